@@ -1,0 +1,21 @@
+// SRAM wrapper, 128 words of 64 bits
+
+module eider_sram_128x64 (
+    input             clk,
+    input             ce,
+    input             we,
+    input  [6:0]      addr,
+    input  [63:0]  wdata,
+    output [63:0]  rdata
+);
+
+    fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
