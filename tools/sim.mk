@@ -1,0 +1,3 @@
+# Simulator commands
+SIM_RUN ?= poppy sim
+SIM_THREADS ?= 4
