@@ -1,0 +1,98 @@
+Budgets
+-------
+
+Pixel rate
+~~~~~~~~~~
+
+A camera of 4,000 x 3,000 pixels at 60 frames/s delivers 720 million pixels
+a second, or 180 million beats of four pixels. At 200 MHz that fills 90% of
+the ``clk_isp`` cycles. The core takes one pixel per camera per ``clk_core``
+cycle, 1,100 million a second, so the crossing drains at 1.53 times the
+peak rate inside a line (0.73 pixels arrive per core cycle), and the front
+end never needs to back-pressure a feed for the pixels alone. A run costs the
+labeler two cycles, and a run needs at least two pixels (one lit, one dark),
+so the labeler keeps up with any line except for merges and for blobs
+closing at its end. Both are absorbed by the crossing FIFO (eight beats) and
+the line blanking (about 10% of a line). The workload run checks the result
+(``stall_beats``, goal 0).
+
+Stereo and target rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+Targets leave the stereo unit at least 260 cycles apart. A neighbor scan of
+512 entries takes 256 cycles of reads on the two list banks, plus one cycle
+for each entry whose neighbors change, so at most 512 cycles, and it serves
+up to two waiting targets. At most the scan in progress and one more are
+therefore due when the last target of a frame arrives.
+
+Solver cycles
+~~~~~~~~~~~~~
+
+Counted in ``clk_core`` cycles from the last triangulated target, for 512
+targets at four lanes. Each lane retires a target every four cycles, so four
+lanes take one list entry a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Neighbor scans still due (the scan in progress and the last one)
+     - 1,040
+   * - Triplet keys, probes, map reads and match writes (pass 1)
+     - 1,050
+   * - Passes 2 to 16 at 512 cycles of issue and about 18 of pipeline
+     - 7,950
+   * - 16 solves and pose updates at 220
+     - 3,520
+   * - Total, against the goal of 14,000
+     - 13,560
+
+Three lanes would give passes of 701 cycles and about 15,900 in all. The
+model gives the exact pass and solve counts at the chosen ``LANES``, and the
+result packet reports the measured total of every frame.
+
+Timing at 909 ps
+~~~~~~~~~~~~~~~~
+
+The two fixed single-cycle paths are the hash read cycle and the accumulate
+loop. The hash read cycle is the macro's clock-to-output of 218 ps plus the
+10% derate, the forward multiplexer, the half select and the 28-bit compare,
+about 480 ps with margin for wire. The accumulate loop is one 52-bit add with
+its operand register in front. Every multiplier is pipelined into stages of
+at most about 550 ps at SS with LVT cells.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Outside delay
+     - Inside the block
+   * - ``pixl_``, ``pixr_``
+     - ``clk_isp``, 5.0 ns
+     - 2.0 ns
+     - 3.0 ns less uncertainty, so the input registers can sit up to about
+       150 um from their pins
+   * - ``ld_``
+     - ``clk_core``, 0.909 ns
+     - 0.4 ns
+     - registered next to the pins
+   * - ``res_``
+     - ``clk_core``, 0.909 ns
+     - 0.45 ns
+     - registered next to the pins
+   * - ``cfg_``
+     - ``clk_cfg``, 1.818 ns
+     - 0.8 ns
+     - about 1 ns
+
+Size
+~~~~
+
+The plan estimated 10,000 cells for the front ends, 20,000 for the
+labelers, 14,000 for the stereo unit, 18,000 for the indexer, 36,000 for the
+solver at four lanes, and 5,000 for configuration, load and result logic,
+with about 10,000 hold buffers on the SRAM inputs on top. The first synthesis
+count, the choice of ``LANES`` and the placed count are recorded in the
+runs.

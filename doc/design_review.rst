@@ -1,0 +1,230 @@
+Eider-RTT design review
+=======================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second reading of the plan against
+the requirements followed. Each finding below states the failing case, its
+severity, what the design does about it, and the bench run or flow run that
+would fail without the fix. Bench runs are named as in the verification
+plan. Findings R1 to R21 come from the first review and S1 to S6 from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``LANES`` chosen by cell count alone, three lanes give 701-cycle
+       passes and about 15,900 cycles a frame, over the 14,000 goal. Five
+       lanes feed 1.25 operands a cycle into a one-add loop.
+     - serious
+     - ``LANES`` is 4 or 5, and five need a pipelined pre-adder. The first
+       synthesis count picks the value, recorded in the runs.
+     - workload (``solve_cycles``), first synthesis record
+   * - R2
+     - 32 targets closing on one line, triangulated 100 to 150 cycles apart,
+       leave 31 neighbor scans of about 520 cycles each, so the solve ends
+       18,000 to 26,000 cycles after the last target.
+     - serious
+     - A scan serves up to two waiting targets and writes back only changed
+       entries (at most 512 cycles), and the stereo unit spaces its targets
+       at least 260 cycles apart.
+     - burst
+   * - R3
+     - The triplet step needs four list accesses a target, 2,048 for 512
+       targets on two single-port macros, against the 800 cycles budgeted.
+     - serious
+     - Budgeted at about 1,050 cycles as the solver's first pass, two cycles
+       a target on the two banks.
+     - model cycle counts, workload
+   * - R4
+     - A 128-bit list entry cannot hold the coordinates, two neighbor indices
+       and two exact 44-bit squared distances, and truncated distances tie
+       for targets 20 to 50 mm apart.
+     - serious
+     - Neighbor ranking uses an order-preserving 24-bit float, and the
+       triplet step recomputes all three sides exactly from the coordinates.
+     - workload, poses
+   * - R5
+     - Pairing by row alone pairs two targets on one row at 300 and 360 mm
+       crosswise, and triangulates them to 1,800 and 180 mm.
+     - serious
+     - Pairs must lie within a row band, inside a calibrated disparity window
+       and within a few closing lines, and a blob with more than one
+       candidate is dropped.
+     - rows
+   * - R6
+     - The kit's models of two macro shapes OR each write into the old word,
+       so a line buffer rewritten with line 2 reads back a merged run at line
+       3, and the other shapes have empty models.
+     - serious
+     - The project's own models of all four shapes overwrite the word.
+     - overflow, every run; gate-level runs of sign-off
+   * - R7
+     - A synchronous reset never reaches registers behind a closed clock
+       gate, so after a mid-traffic core reset the old pose survives.
+     - serious
+     - Every clock gate is forced open while its unit is in reset, and valid
+       and state bits stay on the free clock.
+     - reset_core; gate-level runs from random starts
+   * - R8
+     - ``rst_core_n`` falls just before an edge with ``ld_valid`` and
+       ``ld_ready`` high, and the beat is taken and lost. A core reset alone
+       leaves ``pixl_tready`` high for two ``clk_isp`` edges.
+     - serious
+     - Each ready is its register ANDed with an in-reset flag that is a
+       register of the port's clock, fed by every reset behind the port. A
+       beat taken before the flag rises belongs to the cut command or frame
+       and is dropped by rule.
+     - reset_core
+   * - R9
+     - A hash load cut by a reset resumes with data that the parser reads as
+       a header, and a core reset in the middle of a packet joins it to the
+       next one.
+     - serious
+     - ``ld_first`` marks headers and, after a reset, beats are dropped
+       until it. Each packet starts with a ``tuser`` header, and a cut packet
+       ends without ``tlast``.
+     - reset_core
+   * - R10
+     - After ``rst_isp_n`` alone the ``clk_isp`` copy of the thresholds
+       returns to its default while the register still holds the written
+       value. After ``rst_cfg_n`` a stale acknowledge can lose a write.
+     - serious
+     - The ``clk_isp`` side pulls the thresholds continuously through a
+       toggle handshake, every start of frame takes the latest copy, and the
+       configuration register is the only master copy.
+     - reset_isp, reset_cfg
+   * - R11
+     - A line of 300 runs, a 65th open blob or a saturating blob gives a blob
+       with partial moments that passes the shape test.
+     - serious
+     - Such blobs are tainted, counted and never emitted, in the RTL and the
+       model alike.
+     - overflow
+   * - R12
+     - A frame with two targets gives a zero pivot, a zero or negative
+       disparity divides by zero, and a one-pixel blob passes a
+       square-root-free shape test as 0 <= 0.
+     - serious
+     - A minimum blob weight and a nonzero second moment before the shape
+       test, a disparity window of at least one 1/256 pixel before the
+       divide, and at least three matches with a pivot floor in the solver.
+       A failed frame keeps the previous pose, is flagged, and takes the same
+       cycles.
+     - degenerate
+   * - R13
+     - A load write waiting in the buffer while probes keep its half busy
+       is seen by a later probe or not, depending on unrelated probes.
+     - serious
+     - Every probe and map read searches the write buffer, and a matching
+       word is forwarded ahead of the compare.
+     - load_probe
+   * - R14
+     - 48-bit accumulators wrap for 512 targets near full scale.
+     - minor
+     - 52-bit sums, with the rotated coordinates clamped to 21 bits, and
+       still one add in the loop.
+     - degenerate
+   * - R15
+     - Without an end of frame, blobs on the last line close only at the
+       next start of frame, about 1.8 million cycles later.
+     - minor
+     - The frame height register closes the frame after its last line. Short
+       and long frames are flagged and counted.
+     - frames
+   * - R16
+     - A scan-shift SDC that times only the chains leaves the functional
+       ports unconstrained, and false paths would be blankets.
+     - minor
+     - The shift mode keeps every port delay and crossing bound, and removes
+       functional paths only by case analysis.
+     - sign-off early check in both modes
+   * - R17
+     - The east half held the 4 x 4 array, both list macros and the solver at
+       about 88% density, and pixel pins 2 and 3 lie east of the result pins.
+     - serious
+     - The list macros join the north row, the solver sits in the middle,
+       regions stay at or under 65%, and the pixel input registers take both
+       pin groups on a ``clk_isp`` branch.
+     - first placement's density map, floorplan check
+   * - R18
+     - IR drop over the map and hash array (24 mW in about 10,000 um2) comes
+       to 2% to 4% with coarse feeds.
+     - minor
+     - Denser M7 to M9 straps over the array, stated feed points, and a first
+       measure at placement.
+     - sign-off drop check (an estimate, on typical SRAM power)
+   * - R19
+     - 50 cycles were budgeted for result beats, where 512 targets need 512
+       beats.
+     - minor
+     - Target beats leave during the second pass from the list's spare read
+       port, and only the pose follows the last solve.
+     - workload
+   * - R20
+     - Comparing both halves of each way reads all eight hash macros and
+       leaves no half free for a load write.
+     - minor
+     - Only the addressed half is read.
+     - load_probe
+   * - R21
+     - The size estimate summed to 87,000 cells before about 10,000 hold
+       buffers, so four lanes place near 100,000 to 110,000 cells.
+     - serious
+     - The RTL is written for area, and the first synthesis decides the
+       planned size.
+     - first synthesis record
+   * - S1
+     - Exact side lengths give a different key for a triplet measured one
+       step off the map, so nearly every real target misses.
+     - serious
+     - Sides are quantized in steps of 2^``SIDE_SHIFT``, and the host inserts
+       each map triplet under every key that its sides can reach within the
+       measurement tolerance. A probe stays a single probe, so no cycle is
+       added.
+     - poses
+   * - S2
+     - Three map targets that are each other's nearest neighbors have the
+       same sorted sides, so their entries collide and one observed target
+       takes another's map target.
+     - serious
+     - The key is the side opposite the target followed by the two adjacent
+       sides in sorted order, and more than one hit counts as no match.
+     - poses
+   * - S3
+     - The first complete load after every core reset was discarded, because
+       the parser dropped beats up to the next ``ld_last``.
+     - serious
+     - ``ld_first`` marks headers, and after a reset only beats before the
+       next ``ld_first`` are dropped.
+     - reset_core
+   * - S4
+     - After a line-buffer overflow, the lower part of a target finds no run
+       above it and starts a clean blob, which is emitted about a pixel off.
+     - serious
+     - The front end keeps the column of the first run dropped on a line, and
+       taints every run of the next line that reaches it or lies beyond it.
+     - overflow
+   * - S5
+     - An asynchronously asserted reset reaches synchronous logic, SRAM write
+       enables, neighbors in ``clk_cfg`` and ``pixl_tready`` at any time
+       relative to their clocks, untimed.
+     - serious
+     - Every reset is synchronized on assertion as well as release, in each
+       domain that it affects, so it changes only on that domain's clock and
+       is timed like any other register output.
+     - reset_core; sign-off constrained and crossing checks
+   * - S6
+     - The target list was released by the solver alone, so the next frame
+       overwrote it while back-pressure held the result sender.
+     - serious
+     - The list is released when both the solver and the result sender have
+       finished. Targets that find the stereo queue full meanwhile are
+       dropped, counted and flagged.
+     - backpressure
