@@ -1,0 +1,251 @@
+# Eider-RTT floorplan and scan check
+
+set platform $::env(PLATFORM_DIR)
+set root [file dirname [file dirname [file normalize [info script]]]]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef [glob $platform/lef/fakeram*.lef] {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set passed 0
+set failed 0
+proc verdict {ok what} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "check: pass  $what"
+    } else {
+        incr failed
+        puts "check: FAIL  $what"
+    }
+}
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Outline
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+verdict [expr {abs($die_width / $die_height - 2.0) < 0.01}] \
+    "outline is 2:1 with the long edge south ([format %.3f $die_width] x [format %.3f $die_height] um)"
+
+# Utilization
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+verdict [expr {$utilization <= 0.62}] \
+    "cells and macros fill [format %.1f [expr {100 * $utilization}]]% of the core, at most 62%"
+
+# Macros
+set orientations {}
+foreach inst $macros {
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MY}} {
+        lappend orientations "[$inst getName] $orientation"
+    }
+}
+verdict [expr {[llength $macros] == 24}] "24 macros ([llength $macros] found)"
+verdict [expr {[llength $orientations] == 0}] "every macro is R0 or MY [join $orientations {, }]"
+set unfixed [lmap inst $macros {expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : [$inst getName]}}]
+verdict [expr {[llength $unfixed] == 0}] "every macro is fixed $unfixed"
+set bare [lmap inst $macros {expr {[$inst getHalo] ne "NULL" ? [continue] : [$inst getName]}}]
+verdict [expr {[llength $bare] == 0}] "every macro has a halo $bare"
+
+# Macro rows
+set north [$core yMax]
+set flush [lmap inst $macros {
+    lassign [$inst getLocation] x y
+    expr {$y + [[$inst getMaster] getHeight] == $north ? [$inst getName] : [continue]}
+}]
+set north_row [lsort -command {apply {{a b} {
+    expr {[lindex [[[ord::get_db_block] findInst $a] getLocation] 0] - [lindex [[[ord::get_db_block] findInst $b] getLocation] 0]}
+}}} $flush]
+set row_masters [lmap name $north_row {[[$block findInst $name] getMaster] getName}]
+set expected_row {fakeram7_256x32 fakeram7_256x32 fakeram7_64x256 fakeram7_64x256 fakeram7_256x32 fakeram7_256x32
+    fakeram_256x128 fakeram_256x128 fakeram7_128x64 fakeram7_128x64 fakeram7_128x64 fakeram7_128x64}
+verdict [expr {[join $row_masters] eq [join $expected_row]}] "north row west to east: line buffers, moments tables, line buffers, list pair, array"
+set units [lmap name [lrange $north_row 0 7] {lindex [split $name .] 0}]
+verdict [expr {$units eq {u_fe_l u_fe_l u_lab_l u_lab_r u_fe_r u_fe_r u_index u_index}}] "north row by unit: $units"
+set array_columns {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        dict lappend array_columns [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+    }
+}
+set array_ok [expr {[dict size $array_columns] == 4}]
+dict for {x ys} $array_columns {
+    if {[llength $ys] != 4} {
+        set array_ok 0
+    }
+}
+set east_column [tcl::mathfunc::max {*}[dict keys $array_columns]]
+set east_edge [expr {$east_column + [[[ord::get_db] findMaster fakeram7_128x64] getWidth]}]
+verdict [expr {$array_ok && $east_edge == [$core xMax]}] "map and hash macros form a 4 x 4 array at the east edge"
+
+# Pins
+# Read the south-edge order from the interface document
+set text [read [open $root/doc/interface.rst]]
+set section [string range $text [string first "South-edge pin order" $text] end]
+set section [string range $section 0 [string first "The west edge" $section]]
+set expected_south {}
+foreach {-> pins} [regexp -all -inline {\* - \d+ to \d+\s+- ([^*]+)} $section] {
+    foreach {-> name low high} [regexp -all -inline {``([a-z_]+)(?:\[(\d+)\.\.(\d+)\])?``} $pins] {
+        if {$low eq ""} {
+            lappend expected_south $name
+        } else {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend expected_south "${name}\[$bit\]"
+            }
+        }
+    }
+}
+set edges {south {} west {} north {} east {}}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box yMin] == [$die yMin]} {
+                dict lappend edges south [list $x [$bterm getName] $layer]
+            } elseif {[$box xMin] == [$die xMin]} {
+                dict lappend edges west [list $y [$bterm getName] $layer]
+            } elseif {[$box yMax] == [$die yMax]} {
+                dict lappend edges north [list $x [$bterm getName] $layer]
+            } else {
+                dict lappend edges east [list $y [$bterm getName] $layer]
+            }
+        }
+    }
+}
+set south [lsort -integer -index 0 [dict get $edges south]]
+set south_names [lmap pin $south {lindex $pin 1}]
+verdict [expr {[llength $expected_south] == 288}] "the interface document lists 288 south pins ([llength $expected_south])"
+verdict [expr {$south_names eq $expected_south}] "south pins stand in the interface document's order"
+set pitches [lsort -unique [lmap a [lrange $south 0 end-1] b [lrange $south 1 end] {expr {[lindex $b 0] - [lindex $a 0]}}]]
+verdict [expr {[llength $pitches] == 1}] "south pins stand at one pitch ([join [lmap p $pitches {um $p}] {, }] um)"
+verdict [expr {[lsort -unique [lmap pin $south {lindex $pin 2}]] eq "M5"}] "south pins are on M5"
+set west_names [lmap pin [dict get $edges west] {lindex $pin 1}]
+set west_stray [lmap name $west_names {expr {[regexp {^(cfg_|clk_|rst_|scan_|test_mode)} $name] ? [continue] : $name}}]
+verdict [expr {[llength $west_stray] == 0 && [llength $west_names] == 146}] "west edge holds the configuration, clock, reset and scan pins"
+set stray_pins [lmap pin [concat [dict get $edges north] [dict get $edges east]] {lindex $pin 1}]
+verdict [expr {[llength $stray_pins] == 0}] "north and east edges carry no pins $stray_pins"
+set unfixed_pins [lmap bterm [$block getBTerms] {expr {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM" ? [continue] : [$bterm getName]}}]
+verdict [expr {[llength $unfixed_pins] == 0}] "every pin is fixed"
+
+# Density
+# Every 20 um bin of free rows holds at most 65% cells.
+set bin [expr {20 * $dbu}]
+array set used {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    set used($key) [expr {[info exists used($key)] ? $used($key) + [$box getDX] * [$box getDY] : double([$box getDX]) * [$box getDY]}]
+}
+array set room {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin + 1) * $bin}]} {
+        set end [expr {min([$box xMax], ($x / $bin + 1) * $bin)}]
+        set key "[expr {$x / $bin}],[expr {[$box yMin] / $bin}]"
+        set room($key) [expr {[info exists room($key)] ? $room($key) + ($end - $x) * [$box dy] : double($end - $x) * [$box dy]}]
+    }
+}
+set densest 0.0
+set densest_bin ""
+foreach key [array names used] {
+    if {[info exists room($key)] && $room($key) > 0.25 * $bin * $bin} {
+        set density [expr {$used($key) / $room($key)}]
+        if {$density > $densest} {
+            set densest $density
+            set densest_bin $key
+        }
+    }
+}
+lassign [split $densest_bin ,] bin_x bin_y
+verdict [expr {$densest <= 0.65}] \
+    "densest 20 um bin holds [format %.1f [expr {100 * $densest}]]% (at [expr {$bin_x * 20}], [expr {$bin_y * 20}] um), at most 65%"
+
+# Scan
+set plain {}
+set scan 0
+set kept 0
+set loose {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan
+        foreach pin {SE SI} {
+            if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/$pin"
+            }
+        }
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        if {[string match "u_rst_*" [$inst getName]]} {
+            incr kept
+        } else {
+            lappend plain [$inst getName]
+        }
+    }
+}
+verdict [expr {[llength $plain] == 0 && $scan > 0}] "every flop but the reset synchronizer stages is a scan flop ($scan scan, $kept kept)"
+verdict [expr {[llength $loose] == 0}] "every scan flop has SE and SI connected"
+
+# Flow settings
+set settings [read [open $::env(FLOW_CONFIG)]]
+verdict [regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings] "signals are routed up to M7"
+set signal_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        incr signal_wires
+    }
+}
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                dict set supply_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+verdict [expr {$signal_wires == 0 && [dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
+    "M8 and M9 carry the supplies and no signal ([join [lsort [dict keys $supply_layers]] { }])"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

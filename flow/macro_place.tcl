@@ -1,0 +1,129 @@
+# Eider-RTT macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# Find the macros of one unit and shape, sorted by name
+proc unit_macros {block unit master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq $master && [string match "${unit}\[./\]*" $name]} {
+            lappend found $name
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Check a query against the plan
+proc expect_macros {names count what} {
+    if {[llength $names] != $count} {
+        error "macro_place: found [llength $names] $what, expected $count: $names"
+    }
+    return $names
+}
+
+set line_left [expect_macros [unit_macros $block u_fe_l fakeram7_256x32] 2 "left line buffers"]
+set line_right [expect_macros [unit_macros $block u_fe_r fakeram7_256x32] 2 "right line buffers"]
+set moments_left [expect_macros [unit_macros $block u_lab_l fakeram7_64x256] 1 "left moments tables"]
+set moments_right [expect_macros [unit_macros $block u_lab_r fakeram7_64x256] 1 "right moments tables"]
+set lists [expect_macros [unit_macros $block u_index fakeram_256x128] 2 "list macros"]
+set lookups [expect_macros [unit_macros $block u_index fakeram7_128x64] 16 "map and hash macros"]
+
+# Split the lookup macros into hash ways and map banks
+set hashes [lsearch -all -inline $lookups *hash*]
+set maps [lsearch -all -inline -not $lookups *hash*]
+expect_macros $hashes 8 "hash macros"
+expect_macros $maps 8 "map macros"
+
+# Place one macro and keep its name for the halos
+set placed {}
+proc put_macro {name x y orientation} {
+    upvar placed placed
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    lappend placed $name
+}
+
+# Macro sizes in um
+set line_width 8.36
+set line_height 42.0
+set moments_width 33.25
+set moments_height 46.8
+set list_width 16.72
+set list_height 84.0
+set lookup_width 16.72
+set lookup_height 21.6
+
+# Channel widths in um
+# Pin channels lie between mirrored pairs, whose pins face each other on
+# M4. The lookup channels hold the probe compare and half select, so they
+# are wide enough to keep placement rows with taps.
+set west_band 16.0
+set pin_channel 6.0
+set group_gap 4.0
+set lookup_channel 16.0
+set lookup_back_gap 2.0
+set lookup_row_gap 2.0
+
+# Place the north row, west to east, flush with the north edge
+# Each pair is mirrored (MY on the west, R0 on the east) so that its pins
+# face each other across a channel.
+set x [expr {$core_x0 + $west_band}]
+foreach {group width height} [list \
+        $line_left $line_width $line_height \
+        [concat $moments_left $moments_right] $moments_width $moments_height \
+        $line_right $line_width $line_height \
+        $lists $list_width $list_height] {
+    lassign $group west east
+    put_macro $west $x [expr {$core_y1 - $height}] MY
+    set x [expr {$x + $width + $pin_channel}]
+    put_macro $east $x [expr {$core_y1 - $height}] R0
+    set x [expr {$x + $width + $group_gap}]
+}
+set north_row_end [expr {$x - $group_gap}]
+puts "macro_place: north row from [expr {$core_x0 + $west_band}] to $north_row_end um"
+
+# Place the map and hash array from the north-east corner down
+# The east pair of columns holds the hash ways and the west pair the map
+# banks. Each row holds one way or bank, its two halves facing each other.
+set hash_x1 [expr {$core_x1 - $lookup_width}]
+set hash_x0 [expr {$hash_x1 - $lookup_channel - $lookup_width}]
+set map_x1 [expr {$hash_x0 - $lookup_back_gap - $lookup_width}]
+set map_x0 [expr {$map_x1 - $lookup_channel - $lookup_width}]
+for {set row 0} {$row < 4} {incr row} {
+    set y [expr {$core_y1 - ($row + 1) * $lookup_height - $row * $lookup_row_gap}]
+    put_macro [lindex $maps [expr {2 * $row}]] $map_x0 $y MY
+    put_macro [lindex $maps [expr {2 * $row + 1}]] $map_x1 $y R0
+    put_macro [lindex $hashes [expr {2 * $row}]] $hash_x0 $y MY
+    put_macro [lindex $hashes [expr {2 * $row + 1}]] $hash_x1 $y R0
+}
+if {$map_x0 < $north_row_end + $group_gap} {
+    error "macro_place: the array at x = $map_x0 um overlaps the north row, which ends at $north_row_end um"
+}
+puts "macro_place: array from x = $map_x0 um to the east edge"
+
+# Fix every macro and give it a halo
+set halo [expr {round(2.0 * $dbu)}]
+foreach name $placed {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+puts "macro_place: placed [llength $placed] macros"
+
+# Keep cells out of the narrow channels during global placement
+# The rows there are too short for taps and are dropped, and the soft
+# blockages stop the placer from crowding the mouths of the channels.
+proc soft_blockage {block dbu x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+set array_bottom [expr {$core_y1 - 4 * $lookup_height - 3 * $lookup_row_gap}]
+soft_blockage $block $dbu [expr {$map_x1 + $lookup_width}] $array_bottom $hash_x0 $core_y1
+soft_blockage $block $dbu $north_row_end [expr {$core_y1 - $list_height}] $map_x0 $core_y1
