@@ -1,0 +1,3 @@
+// Bench time unit
+
+`timescale 1ps/1ps
