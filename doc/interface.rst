@@ -463,9 +463,11 @@ registers. Registers are at multiples of four; ``awaddr[1:0]`` and
 
 The port serves one write and one read at a time. A write is accepted when
 both ``awvalid`` and ``wvalid`` are high and no write response is waiting:
-``awready`` and ``wready`` then rise together for one cycle, and ``bvalid``
-follows in the next cycle. A read is accepted when no read response is
-waiting, with ``rvalid`` in the next cycle. ``wstrb`` selects the bytes
+``awready`` and ``wready`` then rise together for one cycle, in the cycle
+after both valids are first seen, and ``bvalid`` follows in the next cycle.
+A read is accepted likewise, with ``arready`` in the cycle after ``arvalid``
+is first seen and ``rvalid`` in the next cycle. Every ready and valid output
+is a register, so none of them depends on an input in the same cycle. ``wstrb`` selects the bytes
 written. A write to a read-only or unmapped address changes nothing and
 answers OKAY. A read of an unmapped address returns zero with SLVERR (2).
 
@@ -680,8 +682,9 @@ Resets alone
        reset.
 
 A port is usable in the first cycle after its reset ends: an AXI4-Lite access
-presented in the first ``clk_cfg`` cycle with ``awready`` high is served,
-and a load header in the first cycle with ``ld_ready`` high is accepted.
+presented in the first ``clk_cfg`` cycle after the reset has released is
+served, and a load header presented in the first cycle with ``ld_ready``
+high is accepted.
 
 South-edge pin order
 --------------------
