@@ -1,0 +1,320 @@
+// Pose solver
+
+module eider_pose_solver #(
+    parameter LANES = 4
+) (
+    input          clk,
+    input          reset,
+    input          scan_en,
+    input  [4:0]   pivot_shift,
+    input          match_valid,
+    output         match_ready,
+    input  [59:0]  match_p,
+    input  [59:0]  match_q,
+    input          pass1_done,
+    input  [9:0]   frame_targets,
+    input  [9:0]   frame_matches,
+    input          solve_clock_start,
+    output         rd_en,
+    output [8:0]   rd_addr,
+    input          rd_grant,
+    input  [127:0] rd_data,
+    output         pass2_start,
+    output         pose_valid,
+    output [161:0] pose_r,
+    output [71:0]  pose_t,
+    output [1:0]   pose_flags,
+    output [15:0]  solve_cycles,
+    output         pose_done,
+    output [15:0]  pass_cycles,
+    output [15:0]  step_cycles
+);
+
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] DRAIN = 2'd1;
+    localparam [1:0] SOLVE = 2'd2;
+    localparam [1:0] ISSUE = 2'd3;
+
+    localparam [3:0] PASS_DRAIN  = 4'd10;
+    localparam [3:0] FIRST_DRAIN = 4'd9;
+
+    localparam [161:0] IDENTITY_R = {18'd65536, 18'd0, 18'd0,
+                                     18'd0, 18'd65536, 18'd0,
+                                     18'd0, 18'd0, 18'd65536};
+
+    reg  [1:0]   state;
+    reg  [1:0]   phase;
+    reg  [3:0]   drain_count;
+    reg  [9:0]   entry;
+    reg  [3:0]   solve_index;
+    reg  [9:0]   targets;
+    reg  [4:0]   shift;
+    reg          few_matches;
+    reg          pivot_failed;
+
+    wire         step_done;
+    wire [161:0] step_r;
+    wire [71:0]  step_t;
+    wire         step_pivot_fail;
+
+    // Sequencer decodes
+    wire lane_phase  = (phase < LANES);
+    wire step_start  = (state == DRAIN) && (drain_count == 4'd0);
+    wire solve_end   = (state == SOLVE) && step_done;
+    wire frame_end   = solve_end && (solve_index == 4'd15);
+    wire next_pass   = solve_end && (solve_index != 4'd15);
+    wire last_entry  = (entry == targets - 10'd1);
+    wire frame_start = (state == IDLE) && pass1_done;
+
+    assign match_ready = (state == IDLE) && lane_phase;
+    assign rd_en       = (state == ISSUE) && lane_phase;
+    assign rd_addr     = entry[8:0];
+
+    // Sequencer
+    always @(posedge clk) begin
+        if (reset) begin
+            state        <= IDLE;
+            phase        <= 2'd0;
+            drain_count  <= 4'd0;
+            entry        <= 10'd0;
+            solve_index  <= 4'd0;
+            targets      <= 10'd0;
+            shift        <= 5'd0;
+            few_matches  <= 1'b0;
+            pivot_failed <= 1'b0;
+        end else begin
+            phase <= next_pass ? 2'd0 : phase + 2'd1;
+            case (state)
+                IDLE: begin
+                    if (pass1_done) begin
+                        state        <= DRAIN;
+                        drain_count  <= FIRST_DRAIN;
+                        solve_index  <= 4'd0;
+                        targets      <= frame_targets;
+                        shift        <= pivot_shift;
+                        few_matches  <= (frame_matches < 10'd3);
+                        pivot_failed <= 1'b0;
+                    end
+                end
+                DRAIN: begin
+                    drain_count <= drain_count - 4'd1;
+                    if (step_start)
+                        state <= SOLVE;
+                end
+                SOLVE: begin
+                    if (step_done) begin
+                        solve_index  <= solve_index + 4'd1;
+                        pivot_failed <= pivot_failed | step_pivot_fail;
+                        entry        <= 10'd0;
+                        drain_count  <= PASS_DRAIN;
+                        if (frame_end)
+                            state <= IDLE;
+                        else if (targets == 10'd0)
+                            state <= DRAIN;
+                        else
+                            state <= ISSUE;
+                    end
+                end
+                ISSUE: begin
+                    if (rd_en) begin
+                        entry <= entry + 10'd1;
+                        if (last_entry)
+                            state <= DRAIN;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Route the list data to the lane of its request one cycle later
+    reg       list_load;
+    reg [1:0] list_lane;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            list_load <= 1'b0;
+            list_lane <= 2'd0;
+        end else begin
+            list_load <= rd_en;
+            list_lane <= phase;
+        end
+    end
+
+    wire        match_take = match_valid && match_ready;
+    wire        load_pair  = list_load ? rd_data[124] : match_take;
+    wire [1:0]  load_lane  = list_load ? list_lane : phase;
+    wire [59:0] load_p     = list_load ? rd_data[59:0] : match_p;
+    wire [59:0] load_q     = list_load ? rd_data[123:64] : match_q;
+
+    // Pose of the pass and frame pose
+    reg  [161:0] work_r;
+    reg  [71:0]  work_t;
+    reg  [161:0] frame_r;
+    reg  [71:0]  frame_t;
+
+    wire frame_keep = few_matches || pivot_failed || step_pivot_fail;
+
+    wire pose_gclk;
+
+    eider_clock_gate u_pose_gate (
+        .clk         (clk),
+        .enable      (solve_end | reset),
+        .test_enable (scan_en),
+        .gclk        (pose_gclk)
+    );
+
+    always @(posedge pose_gclk) begin
+        if (reset) begin
+            work_r  <= IDENTITY_R;
+            work_t  <= 72'd0;
+            frame_r <= IDENTITY_R;
+            frame_t <= 72'd0;
+        end else if (frame_end && frame_keep) begin
+            work_r <= frame_r;
+            work_t <= frame_t;
+        end else begin
+            work_r <= step_r;
+            work_t <= step_t;
+            if (frame_end) begin
+                frame_r <= step_r;
+                frame_t <= step_t;
+            end
+        end
+    end
+
+    assign pose_r = frame_r;
+    assign pose_t = frame_t;
+
+    // Lanes
+    wire [LANES*5-1:0]  stage_valid;
+    wire [LANES*42-1:0] product_square;
+    wire [LANES*42-1:0] product_cross;
+    wire [LANES*42-1:0] product_pair;
+    wire [LANES*21-1:0] point;
+    wire [LANES*22-1:0] residual;
+
+    genvar l;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_lane
+            eider_pose_lane u_lane (
+                .clk            (clk),
+                .reset          (reset),
+                .scan_en        (scan_en),
+                .take           (load_pair && (load_lane == l)),
+                .p              (load_p),
+                .q              (load_q),
+                .rotation       (work_r),
+                .translation    (work_t),
+                .stage_valid    (stage_valid[5 * l +: 5]),
+                .product_square (product_square[42 * l +: 42]),
+                .product_cross  (product_cross[42 * l +: 42]),
+                .product_pair   (product_pair[42 * l +: 42]),
+                .point          (point[21 * l +: 21]),
+                .residual       (residual[22 * l +: 22])
+            );
+        end
+    endgenerate
+
+    // Accumulators, cleared after every solve
+    wire [831:0] sums;
+
+    eider_pose_accum #(
+        .LANES (LANES)
+    ) u_accum (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .clear          (solve_end | reset),
+        .stage_valid    (stage_valid),
+        .product_square (product_square),
+        .product_cross  (product_cross),
+        .product_pair   (product_pair),
+        .point          (point),
+        .residual       (residual),
+        .sums           (sums)
+    );
+
+    // Solve step
+    eider_pose_step u_step (
+        .clk         (clk),
+        .reset       (reset),
+        .scan_en     (scan_en),
+        .start       (step_start),
+        .last        (solve_index == 4'd15),
+        .sums        (sums),
+        .pivot_shift (shift),
+        .r_in        (work_r),
+        .t_in        (work_t),
+        .done        (step_done),
+        .r_out       (step_r),
+        .t_out       (step_t),
+        .pivot_fail  (step_pivot_fail)
+    );
+
+    // Frame end pulses and flags
+    reg       end_pulse;
+    reg       pass2_pulse;
+    reg [1:0] flags;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            end_pulse   <= 1'b0;
+            pass2_pulse <= 1'b0;
+            flags       <= 2'd0;
+        end else begin
+            end_pulse   <= frame_end;
+            pass2_pulse <= next_pass && (solve_index == 4'd0);
+            if (frame_end)
+                flags <= {pivot_failed | step_pivot_fail, few_matches};
+        end
+    end
+
+    assign pose_valid  = end_pulse;
+    assign pose_done   = end_pulse;
+    assign pass2_start = pass2_pulse;
+    assign pose_flags  = flags;
+
+    // Span of the current pass or solve, and the solve cycle counter
+    reg [15:0] span;
+    reg [15:0] pass_length;
+    reg [15:0] step_length;
+    reg [15:0] solve_count;
+    reg        solve_running;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            span          <= 16'd0;
+            pass_length   <= 16'd0;
+            step_length   <= 16'd0;
+            solve_count   <= 16'd0;
+            solve_running <= 1'b0;
+        end else begin
+            if (step_start)
+                span <= 16'd1;
+            else if (solve_end)
+                span <= 16'd0;
+            else if (state != IDLE)
+                span <= span + 16'd1;
+
+            if (step_start && (solve_index == 4'd1))
+                pass_length <= span;
+            if (solve_end && (solve_index == 4'd0))
+                step_length <= span;
+
+            if (solve_clock_start) begin
+                solve_count   <= 16'd1;
+                solve_running <= 1'b1;
+            end else if (end_pulse) begin
+                solve_running <= 1'b0;
+            end else if (solve_running && (solve_count != 16'hFFFF)) begin
+                solve_count <= solve_count + 16'd1;
+            end
+        end
+    end
+
+    assign pass_cycles  = pass_length;
+    assign step_cycles  = step_length;
+    assign solve_cycles = solve_count;
+
+endmodule
