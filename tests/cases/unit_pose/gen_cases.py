@@ -82,15 +82,17 @@ def frames(rng):
     other = rotation_matrix(math.radians(-2.5), math.radians(1.5), math.radians(-3.0))
     shifted = [-30.0, 55.0, -20.0]
     full = int(FULL_SCALE * 0.9)
+    # The last field cuts a frame by a core reset that many cycles after pass1_done
     return [
-        ("twenty", scene(rng, 20, 17, 200000, near, moved), 20),
-        ("full_scale", scene(rng, 512, 480, full, near, moved), 20),
-        ("no_match", scene(rng, 12, 0, 200000, near, moved), 20),
-        ("two_matches", scene(rng, 8, 2, 200000, near, moved), 20),
-        ("collinear", scene(rng, 6, 3, 200000, near, moved, collinear=True), 20),
-        ("empty", ([], []), 20),
-        ("twenty_again", scene(rng, 20, 20, 300000, other, shifted), 18),
-        ("full_again", scene(rng, 512, 512, full, other, shifted), 24),
+        ("twenty", scene(rng, 20, 17, 200000, near, moved), 20, 0),
+        ("full_scale", scene(rng, 512, 480, full, near, moved), 20, 0),
+        ("no_match", scene(rng, 12, 0, 200000, near, moved), 20, 0),
+        ("two_matches", scene(rng, 8, 2, 200000, near, moved), 20, 0),
+        ("collinear", scene(rng, 6, 3, 200000, near, moved, collinear=True), 20, 0),
+        ("empty", ([], []), 20, 0),
+        ("twenty_again", scene(rng, 20, 20, 300000, other, shifted), 18, 0),
+        ("reset_cut", scene(rng, 300, 290, full, near, moved), 20, 2500),
+        ("full_again", scene(rng, 512, 512, full, other, shifted), 24, 0),
     ]
 
 
@@ -121,9 +123,14 @@ def main():
     sequence = frames(rng)
     frame_lines.append([len(sequence)] + [0] * (FRAME_WORDS - 1))
 
-    for name, (matches, entries), pivot_shift in sequence:
+    for name, (matches, entries), pivot_shift, cut in sequence:
         n_targets = len(entries)
-        result = solver.solve_frame(matches, entries, n_targets, pivot_shift)
+        if cut:
+            # Run the frame for its sums, then start again from the identity
+            result = solver.solve_frame(matches, entries, n_targets, pivot_shift)
+            solver = pose.PoseSolver(lanes=args.lanes, step_model=step_model)
+        else:
+            result = solver.solve_frame(matches, entries, n_targets, pivot_shift)
         header = [
             n_targets,
             len(matches),
@@ -137,7 +144,7 @@ def main():
             result["step_cycles"],
             result["iteration_cycles"],
             len(sums_lines),
-            0,
+            cut,
             0,
             0,
             0,

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module pose_tb;
+module pose_tb #(
+    parameter int LANES = 4
+);
 
     localparam int MAX_FRAMES  = 16;
     localparam int MAX_MATCHES = 4096;
@@ -48,7 +50,7 @@ module pose_tb;
     wire [15:0]   step_cycles;
 
     eider_pose_solver #(
-        .LANES (4)
+        .LANES (LANES)
     ) dut (
         .clk               (clk),
         .reset             (reset),
@@ -119,7 +121,7 @@ module pose_tb;
 
     // List read port: data in the cycle after the request, never before pass1_done
     always @(posedge clk) begin
-        if (rd_en) begin
+        if (rd_en && !reset) begin
             check(frame_open, "read request outside a frame");
             check(rd_addr < n_targets, $sformatf("read of entry %0d beyond N = %0d", rd_addr, n_targets));
             if (last_bank >= 0)
@@ -170,6 +172,7 @@ module pose_tb;
         int step_expected;
         int iteration_expected;
         int solve_expected;
+        int cut;
         int waited;
         logic [235:0] pose_expected;
 
@@ -186,6 +189,7 @@ module pose_tb;
         step_expected      = frame_table[base + 9];
         iteration_expected = frame_table[base + 10];
         sums_base          = frame_table[base + 11];
+        cut                = frame_table[base + 12];
         pose_expected      = pose_table[index];
         frame_index        = index;
         solve_seen         = 0;
@@ -224,6 +228,27 @@ module pose_tb;
         pass1_done    = 1'b1;
         @(negedge clk);
         pass1_done = 1'b0;
+
+        // Cut the frame by a core reset, then check that the solver starts afresh
+        if (cut > 0) begin
+            repeat (cut - 1) @(negedge clk);
+            reset = 1'b1;
+            repeat (4) @(negedge clk);
+            reset = 1'b0;
+            frame_open = 1'b0;
+            @(negedge clk);
+            check(pose_r == {18'd65536, 54'd0, 18'd65536, 54'd0, 18'd65536},
+                  $sformatf("frame %0d: pose_r not the identity after the reset", index));
+            check(pose_t == 72'd0, $sformatf("frame %0d: pose_t not zero after the reset", index));
+            check(pose_flags == 2'd0 && solve_cycles == 16'd0 && pass_cycles == 16'd0 && step_cycles == 16'd0,
+                  $sformatf("frame %0d: figures not cleared by the reset", index));
+            check((match_ready || LANES < 4) && !rd_en && !pose_valid, $sformatf("frame %0d: solver not idle after the reset", index));
+            $display("frame %0d: cut by a reset %0d cycles after pass1_done", index, cut);
+            repeat (20) @(negedge clk);
+            check(!rd_en && !pose_valid, $sformatf("frame %0d: solver active after the reset", index));
+            close_test($sformatf("frame %0d", index));
+            return;
+        end
 
         // Wait for the pose
         waited = 0;
@@ -289,7 +314,7 @@ module pose_tb;
         // Check the reset state
         check(pose_r == {18'd65536, 54'd0, 18'd65536, 54'd0, 18'd65536}, "pose_r not the identity after reset");
         check(pose_t == 72'd0, "pose_t not zero after reset");
-        check(match_ready, "match_ready low after reset");
+        check(match_ready || LANES < 4, "match_ready low after reset");
         check(!rd_en && !pose_valid && !pass2_start, "solver active after reset");
         close_test("reset");
 
