@@ -356,4 +356,29 @@ the phase counter, the sequencer and the cycle counters stay on the free
 clock and are reset. The lane datapath is not reset, and no value of it
 reaches an output unless its valid bit is set.
 
+Size and timing
+~~~~~~~~~~~~~~~
+
+Each lane holds six multipliers, three of 20 x 18 bits for the rotation and
+three of 21 x 21 bits for the pairs, and 799 registers. The four lanes hold
+24 multipliers of 850 to 1,000 cells each, which make up three quarters of
+their area. The accumulators hold 1,171 registers (operand registers and
+sums), and the sequencer and the two poses hold 579.
+
+The unit synthesis (``make pose-synth``, SS LVT cells, 909 ps, the solve
+step as a black box) gives 38,900 cells. A run that keeps the submodules
+apart puts about 7,500 in each lane, 5,700 in the accumulators and 2,000 in
+the sequencer and pose registers. Together with the solve step, the solver therefore exceeds the
+plan's 36,000 cells by about a quarter.
+
+The synthesis spends any spare time on area, so every stage ends near zero
+slack at 909 ps, and you need a shorter clock to see how deep the stages
+are. With ``POSE_PERIOD=600`` the build misses by about 80 ps, on a pair
+half product, so the longest stage takes about 680 ps including its
+register overhead and the 27.3 ps margin. ``make pose-loop`` times the
+netlist at 909 ps with ideal clocks and no wire load. It gives the
+accumulate loop 83 ps of slack (a 52-bit sum, 776 ps from clock to data)
+and the unit 52 ps, on the path from a pair half product through the
+lane selection into an operand register.
+
 .. include:: pose_step.rst
