@@ -27,7 +27,7 @@ endif
 POSE_CASE_FILES := $(addprefix $(POSE_CASES)/,frame.hex match.hex entry.hex pose.hex sums.hex)
 POSE_RTL := $(filter rtl/%,$(shell cat $(POSE_FILES))) $(POSE_SYNTH_STEP)
 
-.PHONY: pose pose-cases pose-sim pose-verilator pose-synth
+.PHONY: pose pose-cases pose-sim pose-verilator pose-synth pose-loop
 
 pose: pose-sim pose-verilator
 
@@ -57,6 +57,8 @@ POSE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POSE_LIBS := $(addprefix $(POSE_LIB_DIR)/asap7sc7p5t_,SEQ_LVT_SS_nldm_220123.lib AO_LVT_SS_nldm_211120.lib.gz \
 	INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz)
 
+POSE_PERIOD ?= 909
+
 pose-synth:
 	@mkdir -p $(POSE_BUILD)/synth
 	@echo "pose: synthesis with the $(POSE_STEP) solve step"
@@ -65,5 +67,11 @@ pose-synth:
 	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  SC_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef ADDITIONAL_LEFS= \
 	  VERILOG_FILES="$(POSE_RTL)" SDC_FILE=tests/unit/pose/pose_unit.sdc SDC_HELPER_DIR=tests/unit/pose \
+	  POSE_PERIOD=$(POSE_PERIOD) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(POSE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(POSE_BUILD)/synth/synth.log; false)
 	@grep -h "FLOW-040" $(POSE_BUILD)/synth/synth.log
+
+# Time the accumulate loop on the synthesized netlist
+pose-loop:
+	LIB_FILES="$(POSE_LIBS)" NETLIST=$(POSE_BUILD)/synth/eider_pose_solver.v SDC_FILE=tests/unit/pose/pose_unit.sdc \
+	  POSE_PERIOD=$(POSE_PERIOD) $(PNR_TOOL) -exit -no_init tests/unit/pose/loop_timing.tcl 2>&1 | tee $(POSE_BUILD)/synth/loop.txt

@@ -1,7 +1,13 @@
 # Pose solver alone, for the unit synthesis
 
 # Core clock at SS, with the block's setup margin
-create_clock -name clk_core -period 909 [get_ports clk]
+# POSE_PERIOD gives a shorter clock to see how deep each stage really is,
+# because the synthesis spends any spare time on area.
+set pose_period 909
+if {[info exists ::env(POSE_PERIOD)]} {
+    set pose_period $::env(POSE_PERIOD)
+}
+create_clock -name clk_core -period $pose_period [get_ports clk]
 set_clock_uncertainty -setup 27.3 [get_clocks clk_core]
 
 # Match stream, sequencing inputs and configuration from neighbouring registers
