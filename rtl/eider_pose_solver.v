@@ -64,7 +64,6 @@ module eider_pose_solver #(
     wire frame_end   = solve_end && (solve_index == 4'd15);
     wire next_pass   = solve_end && (solve_index != 4'd15);
     wire last_entry  = (entry == targets - 10'd1);
-    wire frame_start = (state == IDLE) && pass1_done;
 
     assign match_ready = (state == IDLE) && lane_phase;
     assign rd_en       = (state == ISSUE) && lane_phase;
