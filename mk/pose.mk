@@ -3,6 +3,9 @@
 POSE_BUILD := $(BUILD)/pose
 POSE_FILES := tests/unit/pose/files.f
 POSE_CASE_SCRIPT := tests/cases/unit_pose/gen_cases.py
+POSE_LANE_FILES := tests/unit/pose/lane_files.f
+POSE_LANE_CASES := tests/cases/unit_pose/lane
+POSE_LANE_CASE_FILES := $(addprefix $(POSE_LANE_CASES)/,lane_pose.hex lane_pair.hex lane_expect.hex)
 
 # Use the solve step once its RTL and model exist, else the bench's stand-in
 POSE_STEP ?= $(if $(and $(wildcard rtl/eider_pose_step.v),$(wildcard model/eider/pose_step.py)),real,standin)
@@ -27,12 +30,15 @@ endif
 POSE_CASE_FILES := $(addprefix $(POSE_CASES)/,frame.hex match.hex entry.hex pose.hex sums.hex)
 POSE_RTL := $(filter rtl/%,$(shell cat $(POSE_FILES))) $(POSE_SYNTH_STEP)
 
-.PHONY: pose pose-cases pose-sim pose-verilator pose-synth pose-loop
+.PHONY: pose pose-cases pose-sim pose-verilator pose-lane pose-synth pose-loop
 
-pose: pose-sim pose-verilator
+pose: pose-lane pose-sim pose-verilator
 
 # Regenerate the cases from the model
-pose-cases: $(POSE_CASE_FILES)
+pose-cases: $(POSE_CASE_FILES) $(POSE_LANE_CASE_FILES)
+
+$(POSE_LANE_CASE_FILES) &: tests/cases/unit_pose/gen_lane_cases.py model/eider/pose.py model/eider/formats.py
+	$(PYTHON) tests/cases/unit_pose/gen_lane_cases.py --out $(POSE_LANE_CASES)
 
 $(POSE_CASE_FILES) &: $(POSE_CASE_SCRIPT) model/eider/pose.py model/eider/formats.py $(POSE_STEP_MODEL)
 	$(PYTHON) $(POSE_CASE_SCRIPT) --step $(POSE_STEP) --out $(POSE_CASES)
@@ -43,6 +49,16 @@ pose-sim: $(POSE_CASE_FILES)
 	@echo "pose: simulating with the $(POSE_STEP) solve step"
 	$(SIM_RUN) -f $(POSE_FILES) $(POSE_STEP_RTL) --top pose_tb +cases=$(POSE_CASES) 2>&1 | tee $(POSE_BUILD)/sim.log
 	grep -q "^[0-9]* passed, 0 failed" $(POSE_BUILD)/sim.log
+
+# Run the lane bench, which reaches the clamps and extremes, in both simulators
+pose-lane: $(POSE_LANE_CASE_FILES)
+	@mkdir -p $(POSE_BUILD)
+	$(SIM_RUN) -f $(POSE_LANE_FILES) --top lane_tb +cases=$(POSE_LANE_CASES) 2>&1 | tee $(POSE_BUILD)/lane_sim.log
+	grep -q "^1 passed, 0 failed" $(POSE_BUILD)/lane_sim.log
+	verilator --binary --timing -Wno-fatal -Wno-LATCH --top-module lane_tb -f $(POSE_LANE_FILES) \
+	  --Mdir $(POSE_BUILD)/lane_verilator -j 4 > $(POSE_BUILD)/lane_verilator_build.log 2>&1 || (cat $(POSE_BUILD)/lane_verilator_build.log; false)
+	$(POSE_BUILD)/lane_verilator/Vlane_tb +cases=$(POSE_LANE_CASES) 2>&1 | tee $(POSE_BUILD)/lane_verilator.log
+	grep -q "^1 passed, 0 failed" $(POSE_BUILD)/lane_verilator.log
 
 # Run the same bench in Verilator
 pose-verilator: $(POSE_CASE_FILES)
