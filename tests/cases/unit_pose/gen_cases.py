@@ -75,6 +75,20 @@ def scene(rng, n_targets, n_matched, spread, rotation, translation, collinear=Fa
     return matches, entries
 
 
+def corner(rng, n_targets, rotation, translation):
+    """Matched targets in a tight cluster near a corner of the coordinate range."""
+    centre = [int(FULL_SCALE * 0.97), int(FULL_SCALE * 0.97), -int(FULL_SCALE * 0.97)]
+    entries = []
+    matches = []
+    for index in range(n_targets):
+        q = [centre[j] + rng.randint(-8000, 8000) for j in range(3)]
+        q = [max(-FULL_SCALE, min(FULL_SCALE, value)) for value in q]
+        p = measure(q, rotation, translation, 1.0, rng)
+        entries.append(entry_word(p, q, True, rng))
+        matches.append((index, p, q))
+    return matches, entries
+
+
 def frames(rng):
     """The frame sequence of the bench, run back to back from reset."""
     near = rotation_matrix(math.radians(3.0), math.radians(-2.0), math.radians(4.0))
@@ -92,6 +106,7 @@ def frames(rng):
         ("empty", ([], []), 20, 0),
         ("twenty_again", scene(rng, 20, 20, 300000, other, shifted), 18, 0),
         ("reset_cut", scene(rng, 300, 290, full, near, moved), 20, 2500),
+        ("corner", corner(rng, 512, near, moved), 20, 0),
         ("full_again", scene(rng, 512, 512, full, other, shifted), 24, 0),
     ]
 
