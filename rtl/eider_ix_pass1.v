@@ -1,0 +1,275 @@
+// Triplet step sequencer
+
+module eider_ix_pass1 #(
+    parameter WINDOW     = 4,
+    parameter SLOT_BITS  = 2
+) (
+    input              clk,
+    input              data_clk,
+    input              reset,
+
+    input              start,
+    input      [9:0]   count,
+    output             active,
+    output             advance,
+    output reg         done,
+    output reg [9:0]   match_count,
+
+    // List banks
+    input      [127:0] rdata0,
+    input      [127:0] rdata1,
+    output     [1:0]   ce,
+    output     [1:0]   we,
+    output     [7:0]   addr0,
+    output     [7:0]   addr1,
+    output     [127:0] wdata,
+
+    // Distance units: t to a, t to b, a to b
+    output     [59:0]  operand_t,
+    output     [59:0]  operand_a,
+    output     [59:0]  operand_b,
+
+    // Probe pipeline
+    output             side_valid,
+    input              matched,
+    input      [59:0]  map_point,
+
+    output             match_valid,
+    input              match_ready,
+    output     [59:0]  match_p,
+    output     [59:0]  match_q
+);
+
+    localparam DEPTH = 14;
+
+    localparam [1:0] NONE   = 2'd0;
+    localparam [1:0] ENTRY  = 2'd1;
+    localparam [1:0] FIRST  = 2'd2;
+    localparam [1:0] SECOND = 2'd3;
+
+    reg        active_q;
+    reg [9:0]  count_q;
+    reg [9:0]  head;
+    reg [9:0]  pointer [0:1];
+    reg [9:0]  written;
+
+    // Slots, indexed by entry modulo WINDOW
+    reg [59:0] slot_t [0:WINDOW-1];
+    reg [59:0] slot_a [0:WINDOW-1];
+    reg [59:0] slot_b [0:WINDOW-1];
+    reg [8:0]  index_a [0:WINDOW-1];
+    reg [8:0]  index_b [0:WINDOW-1];
+    reg [WINDOW-1:0] has_two;
+    reg [WINDOW-1:0] read_done;
+    reg [WINDOW-1:0] a_issued;
+    reg [WINDOW-1:0] a_done;
+    reg [WINDOW-1:0] b_issued;
+    reg [WINDOW-1:0] b_done;
+
+    // Reads in flight, one a bank
+    reg [1:0]           kind [0:1];
+    reg [SLOT_BITS-1:0] kind_slot [0:1];
+
+    // Delay line of the entries in the triplet pipeline
+    reg [DEPTH-1:0] carry_valid;
+    reg [DEPTH-1:0] carry_two;
+    reg [59:0]      carry_t [0:DEPTH-1];
+
+    reg        out_valid;
+    reg        out_matched;
+    reg [59:0] out_p;
+    reg [59:0] out_q;
+
+    assign active      = active_q;
+    assign match_valid = out_valid & out_matched;
+    assign match_p     = out_p;
+    assign match_q     = out_q;
+    assign advance     = ~(match_valid & ~match_ready);
+    assign side_valid  = carry_valid[5] & carry_two[5];
+
+    wire step = active_q & advance;
+
+    // Issue the oldest entry once its reads have returned
+    wire [SLOT_BITS-1:0] head_slot = head[SLOT_BITS-1:0];
+    wire head_complete = read_done[head_slot]
+                       & (~has_two[head_slot] | (a_done[head_slot] & b_done[head_slot]));
+    wire issue = step & (head != count_q) & head_complete;
+
+    assign operand_t = slot_t[head_slot];
+    assign operand_a = slot_a[head_slot];
+    assign operand_b = slot_b[head_slot];
+
+    // Bank arbitration: match write, then entry read, then neighbor read
+    reg [1:0]           access   [0:1];
+    reg [SLOT_BITS-1:0] access_slot [0:1];
+    reg [7:0]           access_addr [0:1];
+    reg                 found;
+    reg [SLOT_BITS-1:0] candidate;
+    integer bank;
+    integer age;
+
+    always @(*) begin
+        for (bank = 0; bank < 2; bank = bank + 1) begin
+            access[bank]      = NONE;
+            access_slot[bank] = pointer[bank][SLOT_BITS-1:0];
+            access_addr[bank] = pointer[bank][8:1];
+            found             = 1'b0;
+            if (out_valid && written[0] == bank) begin
+                access_addr[bank] = written[8:1];
+            end else if (pointer[bank] < count_q && pointer[bank] < head + WINDOW) begin
+                access[bank] = ENTRY;
+            end else begin
+                for (age = 0; age < WINDOW; age = age + 1) begin
+                    candidate = head_slot + age;
+                    if (!found && read_done[candidate] && has_two[candidate]) begin
+                        if (!a_issued[candidate] && index_a[candidate][0] == bank) begin
+                            found             = 1'b1;
+                            access[bank]      = FIRST;
+                            access_slot[bank] = candidate;
+                            access_addr[bank] = index_a[candidate][8:1];
+                        end else if (!b_issued[candidate] && index_b[candidate][0] == bank) begin
+                            found             = 1'b1;
+                            access[bank]      = SECOND;
+                            access_slot[bank] = candidate;
+                            access_addr[bank] = index_b[candidate][8:1];
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    wire [1:0] writing = {out_valid & written[0], out_valid & ~written[0]};
+
+    assign we[0] = step & writing[0];
+    assign we[1] = step & writing[1];
+    assign ce[0] = step & (writing[0] | (access[0] != NONE));
+    assign ce[1] = step & (writing[1] | (access[1] != NONE));
+    assign addr0 = access_addr[0];
+    assign addr1 = access_addr[1];
+    assign wdata = {3'b000, out_matched, out_matched ? out_q : 60'd0, 4'b0000, out_p};
+
+    // Control state
+    integer slot;
+    integer stage;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            active_q    <= 1'b0;
+            done        <= 1'b0;
+            count_q     <= 10'd0;
+            head        <= 10'd0;
+            pointer[0]  <= 10'd0;
+            pointer[1]  <= 10'd1;
+            written     <= 10'd0;
+            match_count     <= 10'd0;
+            read_done   <= {WINDOW{1'b0}};
+            a_issued    <= {WINDOW{1'b0}};
+            a_done      <= {WINDOW{1'b0}};
+            b_issued    <= {WINDOW{1'b0}};
+            b_done      <= {WINDOW{1'b0}};
+            kind[0]     <= NONE;
+            kind[1]     <= NONE;
+            carry_valid <= {DEPTH{1'b0}};
+            out_valid   <= 1'b0;
+        end else if (start && !active_q) begin
+            active_q    <= 1'b1;
+            done        <= 1'b0;
+            count_q     <= count;
+            head        <= 10'd0;
+            pointer[0]  <= 10'd0;
+            pointer[1]  <= 10'd1;
+            written     <= 10'd0;
+            match_count     <= 10'd0;
+            read_done   <= {WINDOW{1'b0}};
+            a_issued    <= {WINDOW{1'b0}};
+            a_done      <= {WINDOW{1'b0}};
+            b_issued    <= {WINDOW{1'b0}};
+            b_done      <= {WINDOW{1'b0}};
+            kind[0]     <= NONE;
+            kind[1]     <= NONE;
+            carry_valid <= {DEPTH{1'b0}};
+            out_valid   <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (step) begin
+                // Returned reads
+                for (bank = 0; bank < 2; bank = bank + 1) begin
+                    case (kind[bank])
+                        ENTRY:  read_done[kind_slot[bank]] <= 1'b1;
+                        FIRST:  a_done[kind_slot[bank]]    <= 1'b1;
+                        SECOND: b_done[kind_slot[bank]]    <= 1'b1;
+                        default: ;
+                    endcase
+                end
+
+                // Issued reads
+                for (bank = 0; bank < 2; bank = bank + 1) begin
+                    kind[bank]      <= writing[bank] ? NONE : access[bank];
+                    kind_slot[bank] <= access_slot[bank];
+                    if (!writing[bank]) begin
+                        case (access[bank])
+                            ENTRY:  pointer[bank] <= pointer[bank] + 10'd2;
+                            FIRST:  a_issued[access_slot[bank]] <= 1'b1;
+                            SECOND: b_issued[access_slot[bank]] <= 1'b1;
+                            default: ;
+                        endcase
+                    end
+                end
+
+                // Entry into the triplet pipeline
+                if (issue) begin
+                    head                 <= head + 10'd1;
+                    read_done[head_slot] <= 1'b0;
+                    a_issued[head_slot]  <= 1'b0;
+                    a_done[head_slot]    <= 1'b0;
+                    b_issued[head_slot]  <= 1'b0;
+                    b_done[head_slot]    <= 1'b0;
+                end
+                carry_valid <= {carry_valid[DEPTH-2:0], issue};
+
+                // Match write and the end of pass 1
+                out_valid <= carry_valid[DEPTH-1];
+                if (out_valid) begin
+                    written <= written + 10'd1;
+                    if (out_matched)
+                        match_count <= match_count + 10'd1;
+                end
+            end
+            if (active_q && (count_q == 10'd0 || (step && out_valid && written == count_q - 10'd1))) begin
+                active_q <= 1'b0;
+                done     <= 1'b1;
+            end
+        end
+    end
+
+    // Slot and pipeline data
+    always @(posedge data_clk) begin
+        if (step) begin
+            for (bank = 0; bank < 2; bank = bank + 1) begin
+                case (kind[bank])
+                    ENTRY: begin
+                        slot_t[kind_slot[bank]]  <= bank ? rdata1[59:0] : rdata0[59:0];
+                        index_a[kind_slot[bank]] <= bank ? rdata1[68:60] : rdata0[68:60];
+                        index_b[kind_slot[bank]] <= bank ? rdata1[77:69] : rdata0[77:69];
+                        has_two[kind_slot[bank]] <= bank ? (rdata1[125:102] != 24'hFFFFFF)
+                                                         : (rdata0[125:102] != 24'hFFFFFF);
+                    end
+                    FIRST:  slot_a[kind_slot[bank]] <= bank ? rdata1[59:0] : rdata0[59:0];
+                    SECOND: slot_b[kind_slot[bank]] <= bank ? rdata1[59:0] : rdata0[59:0];
+                    default: ;
+                endcase
+            end
+            carry_two[0] <= has_two[head_slot];
+            carry_t[0]   <= slot_t[head_slot];
+            for (stage = 1; stage < DEPTH; stage = stage + 1) begin
+                carry_two[stage] <= carry_two[stage - 1];
+                carry_t[stage]   <= carry_t[stage - 1];
+            end
+            out_matched <= matched;
+            out_p       <= carry_t[DEPTH-1];
+            out_q       <= map_point;
+        end
+    end
+
+endmodule

@@ -1,0 +1,215 @@
+// Hash probe and map read
+
+module eider_ix_probe (
+    input          clk,
+    input          data_clk,
+    input          reset,
+    input          advance,
+
+    input          side_valid,
+    input  [11:0]  side_opp,
+    input  [11:0]  side_b,
+    input  [11:0]  side_c,
+
+    // Write buffer lookups
+    output [7:0]   lookup_set,
+    input  [3:0]   forward_hit,
+    input  [155:0] forward_words,
+    output [9:0]   lookup_index,
+    input          forward_map_hit,
+    input  [59:0]  forward_map_word,
+
+    // Hash macros, way w half h at 2w + h
+    output         hash_read,
+    output         hash_half,
+    output [6:0]   hash_word,
+    input  [311:0] hash_rdata,
+
+    // Map macros, bank b half h at 2b + h
+    output         map_read,
+    output [1:0]   map_bank,
+    output         map_half,
+    output [6:0]   map_word,
+    input  [479:0] map_rdata,
+
+    output         matched,
+    output [59:0]  map_point
+);
+
+    function [35:0] mix;
+        input [35:0] key;
+        reg   [35:0] value;
+        begin
+            value = key;
+            value = value ^ (value << 11);
+            value = value ^ (value >> 7);
+            value = value ^ (value << 19);
+            value = value ^ (value >> 13);
+            mix   = value;
+        end
+    endfunction
+
+    // Valid bits on the free clock
+    reg valid0;
+    reg valid1;
+    reg valid2;
+    reg valid3;
+    reg valid4;
+    reg valid5;
+    reg valid6;
+    reg valid7;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid0 <= 1'b0;
+            valid1 <= 1'b0;
+            valid2 <= 1'b0;
+            valid3 <= 1'b0;
+            valid4 <= 1'b0;
+            valid5 <= 1'b0;
+            valid6 <= 1'b0;
+            valid7 <= 1'b0;
+        end else if (advance) begin
+            valid0 <= side_valid;
+            valid1 <= valid0;
+            valid2 <= valid1;
+            valid3 <= valid2;
+            valid4 <= valid3;
+            valid5 <= valid4;
+            valid6 <= valid5;
+            valid7 <= valid6;
+        end
+    end
+
+    // Edge 0: key
+    reg [35:0] key0;
+
+    always @(posedge data_clk) begin
+        if (side_b < side_c)
+            key0 <= {side_opp, side_b, side_c};
+        else
+            key0 <= {side_opp, side_c, side_b};
+    end
+
+    // Edge 1: set index and signature
+    reg [7:0]  set1;
+    reg [27:0] signature1;
+    wire [35:0] mixed = mix(key0);
+
+    always @(posedge data_clk) begin
+        set1       <= mixed[7:0];
+        signature1 <= mixed[35:8];
+    end
+
+    // Edge 2: macro address next to the macros
+    reg [7:0]  set2;
+    reg [27:0] signature2;
+
+    always @(posedge data_clk) begin
+        set2       <= set1;
+        signature2 <= signature1;
+    end
+
+    assign hash_read  = valid2 & advance;
+    assign hash_half  = set2[7];
+    assign hash_word  = set2[6:0];
+    assign lookup_set = set2;
+
+    // Edge 3: macro read, forwarded words
+    reg         half3;
+    reg [27:0]  signature3;
+    reg [3:0]   forward3;
+    reg [155:0] words3;
+
+    always @(posedge data_clk) begin
+        half3      <= set2[7];
+        signature3 <= signature2;
+        forward3   <= forward_hit;
+        words3     <= forward_words;
+    end
+
+    // Forward mux, half select and compare within the read cycle
+    reg [38:0] way_word [0:3];
+    reg [3:0]  hit;
+    integer way;
+
+    always @(*) begin
+        for (way = 0; way < 4; way = way + 1) begin
+            if (forward3[way])
+                way_word[way] = words3[way*39 +: 39];
+            else if (half3)
+                way_word[way] = hash_rdata[(2*way + 1)*39 +: 39];
+            else
+                way_word[way] = hash_rdata[(2*way)*39 +: 39];
+            hit[way] = way_word[way][0] & (way_word[way][28:1] == signature3);
+        end
+    end
+
+    // Edge 4: hit vector
+    reg [3:0]  hit4;
+    reg [39:0] index4;
+
+    always @(posedge data_clk) begin
+        hit4 <= hit;
+        for (way = 0; way < 4; way = way + 1)
+            index4[way*10 +: 10] <= way_word[way][38:29];
+    end
+
+    // Edge 5: map index of a single hit
+    reg       matched5;
+    reg [9:0] index5;
+    wire      single = (hit4 == 4'b0001) | (hit4 == 4'b0010)
+                     | (hit4 == 4'b0100) | (hit4 == 4'b1000);
+
+    always @(posedge data_clk) begin
+        matched5 <= valid4 & single;
+        index5   <= ({10{hit4[0]}} & index4[9:0])
+                  | ({10{hit4[1]}} & index4[19:10])
+                  | ({10{hit4[2]}} & index4[29:20])
+                  | ({10{hit4[3]}} & index4[39:30]);
+    end
+
+    // Edge 6: map macro address
+    reg       matched6;
+    reg [9:0] index6;
+
+    always @(posedge data_clk) begin
+        matched6 <= matched5;
+        index6   <= index5;
+    end
+
+    assign map_read     = valid6 & matched6 & advance;
+    assign map_bank     = index6[1:0];
+    assign map_half     = index6[9];
+    assign map_word     = index6[8:2];
+    assign lookup_index = index6;
+
+    // Edge 7: map read, forwarded map word
+    reg        matched7;
+    reg [2:0]  macro7;
+    reg        forward7;
+    reg [59:0] word7;
+
+    always @(posedge data_clk) begin
+        matched7 <= matched6;
+        macro7   <= {index6[1:0], index6[9]};
+        forward7 <= forward_map_hit;
+        word7    <= forward_map_word;
+    end
+
+    assign matched   = valid7 & matched7;
+    assign map_point = forward7 ? word7 : map_rdata[macro7*60 +: 60];
+
+`ifndef SYNTHESIS
+    // The hit vector follows the key by exactly four advancing edges
+    property hit_latency;
+        @(posedge clk) disable iff (reset)
+        advance && $past(advance) && $past(advance, 2) && $past(advance, 3)
+        |=> valid4 == $past(valid0, 4);
+    endproperty
+
+    assert property (hit_latency)
+        else $error("probe: hit vector not four edges after the key");
+`endif
+
+endmodule
