@@ -32,7 +32,7 @@ PICTURE := runs/placed.png
 
 FLOOR_HOOKS := $(wildcard flow/*.tcl)
 
-.PHONY: platform synth floorplan place place-def picture check-floorplan early flow-clean FLOW_FORCE
+.PHONY: platform synth floorplan place place-def place-report picture check-floorplan early flow-clean FLOW_FORCE
 FLOW_FORCE:
 
 # Content stamps
@@ -46,7 +46,7 @@ $(FLOW_STAMPS)/$(1).sum: $(2) FLOW_FORCE
 endef
 
 $(eval $(call flow_stamp,platform,flow/platform.sh,,$(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%P:%s ' 2>/dev/null | sha256sum)))
-$(eval $(call flow_stamp,synth,$(FLOW_PLATFORM)/config.mk,tools/synth.tcl tools/flow.mk constraints/func.sdc flow/config.mk $(FLOW_RTL),$(FLOW_RTL)))
+$(eval $(call flow_stamp,synth,$(FLOW_PLATFORM)/config.mk,tools/synth.tcl constraints/func.sdc flow/config.mk $(FLOW_RTL),$(FLOW_RTL)))
 $(eval $(call flow_stamp,floorplan,$(SYNTH_NETLIST),constraints/func.sdc flow/config.mk $(FLOOR_HOOKS),))
 $(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk $(FLOOR_HOOKS),))
 
@@ -96,6 +96,14 @@ $(PLACE_DEF): $(PLACE_ODB)
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
 	  $(PNR_TOOL) -exit -no_init flow/write_def.tcl 2>&1 | tail -3
 
+# Placed timing by module
+place-report: SHELL := /bin/bash
+place-report: $(PLACE_ODB)
+	@mkdir -p $(FLOW_DIR)/reports
+	set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
+	  ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FLOW_RESULTS))/place/eider_rtt.sdc REPORT_LIBERTY="$$LIB_FILES" \
+	  $(PNR_TOOL) -exit -no_init -threads $(FLOW_CORES) flow/report_paths.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/place_paths.txt
+
 # Layout picture
 picture: $(PICTURE)
 
@@ -104,8 +112,10 @@ $(PICTURE): $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash flow/picture.tcl
 
 # Floorplan and scan targets
-check-floorplan: $(PLACE_DEF)
-	DEF_FILE=$(abspath $<) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
+CHECK_DEF ?= $(PLACE_DEF)
+
+check-floorplan: $(CHECK_DEF)
+	DEF_FILE=$(abspath $(CHECK_DEF)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(IMAGE_TOOL) -exit -no_init -no_splash checks/floorplan.tcl
 
 # Early sign-off on the placed layout
