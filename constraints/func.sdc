@@ -108,17 +108,19 @@ set_output_delay {*}$cfg_at -min 0 $cfg_outputs
 # Scan ports
 # Scan chains and clock gates exist in every domain, so each scan port is
 # timed against all three clocks. Paths that join clk_isp to another clock
-# through them fall under the crossing bounds below.
+# through them fall under the crossing bounds below. scan_en fans out to
+# every flop and clock gate, so the tester's side gets 0.1 ns and the tree
+# the rest of the cycle.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_at -max 400 $scan_inputs
+set_input_delay {*}$core_at -max 100 $scan_inputs
 set_input_delay {*}$core_at -min 0 $scan_inputs
-set_output_delay {*}$core_at -max 400 $scan_outputs
+set_output_delay {*}$core_at -max 100 $scan_outputs
 set_output_delay {*}$core_at -min 0 $scan_outputs
 foreach scan_at [list $cfg_at $isp_at] {
-    set_input_delay {*}$scan_at -max 400 -add_delay $scan_inputs
+    set_input_delay {*}$scan_at -max 100 -add_delay $scan_inputs
     set_input_delay {*}$scan_at -min 0 -add_delay $scan_inputs
-    set_output_delay {*}$scan_at -max 400 -add_delay $scan_outputs
+    set_output_delay {*}$scan_at -max 100 -add_delay $scan_outputs
     set_output_delay {*}$scan_at -min 0 -add_delay $scan_outputs
 }
 
