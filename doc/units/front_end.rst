@@ -138,12 +138,13 @@ has no synchronizer.
      - Cut: the start of a frame that is not processed (weights unused)
 
 The write side resets with ``isp_reset`` and the read side with
-``core_reset``. Both reset inputs combine the core and the ISP reset, and
-each reset pin is held at least 20 ns with all clocks running, so the two
-sides are in reset together for at least one ``clk_isp`` cycle. The read
-side enters and leaves reset first, because ``clk_core`` is faster, so it
-never reads a pointer of the write side that goes back to zero. Beats in the
-crossing when either reset arrives are lost.
+``core_reset``. Both reset inputs combine the core and the ISP reset, so
+either pin resets both sides. The read side enters and leaves reset two or
+three ``clk_isp`` cycles before the write side, because ``clk_core`` is
+faster, and each pin is held low for at least 20 ns. The write pointer
+therefore returns to zero while the read side is still in reset, and the
+read side never sees it go back. Beats in the crossing when a reset arrives
+are lost.
 
 Lines and frames
 ~~~~~~~~~~~~~~~~
@@ -200,10 +201,11 @@ first and last columns ``x0`` and ``x1``, and these sums over its pixels.
 
 The widths hold the sums of a full line of 4,096 pixels of weight 1,023
 exactly, so no sum saturates. The encoder is a pipeline of four stages: the
-pixel register, the product ``w * x`` (10 by 12 bits), the product
-``(w * x) * x`` (22 by 12 bits) and the accumulator. Finished runs and the
-markers wait in a run queue of two entries. When the queue is full, the
-pipeline and the pixel reads stop, and the crossing fills.
+pixel register, the product ``w * x`` (10 by 12 bits), the two products of
+``w * x`` with the low and the high six bits of ``x``, and the accumulator,
+which adds both halves into ``swxx`` in one three-input sum. Finished runs
+and the markers wait in a run queue of two entries. When the queue is full,
+the pipeline and the pixel reads stop, and the crossing fills.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -262,7 +264,10 @@ The walk reads one entry per cycle. Entries that lie wholly to the left of
 the run (``p.x1 + 1 < c.x0``) are skipped, and the walk stops at the first
 entry that lies wholly to the right or at the end of the line. The last
 overlapping entry is read again for the next run, because it can overlap
-that run too. At each line end the front end sends the line end marker,
+that run too. A LINK beat waits in a register of its own while the walk goes
+on to the next entry, and the RUN beat follows once the register is empty.
+The register keeps the label, which starts the labeler's alias lookup, off
+the line buffer's output. At each line end the front end sends the line end marker,
 waits until every label of the line has been written, and then swaps the
 buffers. The next line's walk therefore never reads an entry that is still
 waiting for its label. At most two RUN beats wait for their label at any

@@ -136,10 +136,10 @@ A run adds these terms, with ``y`` = ``run_y``::
     m00 += sw       m10 += swx        m01 += y * sw
     m20 += swxx     m11 += y * swx    m02 += y * y * sw
 
-A sum of ``m00`` that reaches 2^24 is set to 2^24 - 1 and taints the blob,
-whether it comes from a run or a merge. Below that, no other moment can
-overflow its field. The other fields of a tainted blob wrap and are never
-seen.
+A sum of ``m00`` that reaches 2^24, whether from a run or a merge, taints
+the blob. While ``m00`` stays below 2^24 no other moment can overflow its
+field. The stored sums of a tainted blob wrap and are never seen, so the
+table does not saturate them.
 
 A blob that is closed tainted is not sent and pulses ``ev_taint`` instead.
 Every blob that is sent pulses ``ev_blob`` in the cycle in which its beat is
@@ -171,18 +171,27 @@ A beat enters an input register and is handled there. The alias lookup is
 made as the beat enters, and it takes into account a merge that happens in
 the same cycle, so the register holds the resolved label.
 
-A RUN takes two cycles in the input register. In the first cycle the slot is
-chosen and the label is registered for return, and one 12 by 34 bit
-multiplier forms ``y * sw``. In the second cycle the same multiplier forms
-``y * swx`` and a second one forms ``y * (y * sw)``, and the six terms are
-registered as the addend. The moment word is read at the end of that cycle,
-and in the next cycle the sum of the word and the addend is written back.
-The add lies in the read cycle, so the next RUN, two cycles later, reads the
-written word and needs no bypass.
+Every product is formed in two halves in one cycle and the halves are added
+in the next, so that each multiplier stage leaves room for wires. The
+labeler keeps the square of the current line, cleared at the frame start
+and raised by ``2y + 1`` at each line end, so ``y * y * sw`` needs one
+product only. A RUN goes through four cycles.
 
-A merge takes three cycles of the port: a read of ``r`` into the addend, a
-read of ``M``, and the write of the sum. A LINK that merges waits until the
-RUN before it has written its word.
+1. In the input register: the slot is chosen and the label is registered
+   for return. The halves of ``y * sw`` (6 by 22 bits) and of ``y^2 * sw``
+   (12 by 22 bits) are registered.
+2. In the input register: the halves of ``y * swx`` (6 by 34 bits) are
+   registered, and the addend takes ``sw``, ``swx``, ``swxx``, the taint and
+   the sums of the first halves.
+3. The addend takes ``y * swx``, and the moment word is read at the end of
+   the cycle (unless the slot is new).
+4. The sum of the word and the addend is written back.
+
+The next RUN starts in cycle 3, so its read follows the write and needs no
+bypass. A merge takes three cycles of the port: a read of ``r`` into the
+addend, a read of ``M``, and the write of the sum. A LINK that merges waits
+until the RUN before it has written its word, and the next merge can start
+three cycles after it, while a RUN can start in the cycle after a merge.
 
 .. list-table:: Cycles per beat
    :header-rows: 1
@@ -192,12 +201,12 @@ RUN before it has written its word.
      - SRAM port
    * - RUN
      - 2
-     - read and write (write only for a new slot)
+     - a read and a write, or only the write for a new slot
    * - LINK without merge
      - 1
      - none
    * - LINK that merges
-     - 1, and the next RUN waits 2
+     - 1, after a wait of up to 3
      - two reads and a write
    * - LINE_END, FRAME_END, FRAME_START
      - 1 when the send queue has room
@@ -225,8 +234,8 @@ not cleared, because a slot is always written in full when it opens.
 Clock gates
 ~~~~~~~~~~~
 
-The input data register, the addend, the output register and the alias table
-each sit behind an ``eider_clock_gate`` that opens only when they are
-loaded, with its enable ORed with ``reset`` and its test enable on
-``scan_en``. The slot states, the send queue and the valid bits stay on the
-free clock.
+The input data register, the product halves, the two parts of the addend,
+the moments of the output register and the alias table each sit behind an
+``eider_clock_gate`` that opens only when they are loaded, with its enable
+ORed with ``reset`` and its test enable on ``scan_en``. The slot states, the
+send queue and the valid bits stay on the free clock.

@@ -86,12 +86,11 @@ class Labeler:
 
     def add(self, slot, terms, taint):
         word = self.moments[slot]
-        m00 = word[0] + terms[0]
+        # A carry out of m00 taints the blob, whose sums then wrap unseen
+        if word[0] + terms[0] >= 1 << M00_BITS:
+            taint = True
         for k, bits in enumerate(MOMENT_BITS):
             word[k] = (word[k] + terms[k]) & mask(bits)
-        if m00 >= 1 << M00_BITS:
-            word[0] = mask(M00_BITS)
-            taint = True
         self.taint[slot] = self.taint[slot] or taint
 
     def link(self, label):
