@@ -1,0 +1,185 @@
+// Front end pixel unpack and frame control
+
+module eider_fe_unpack (
+    input             clk,
+    input             reset,
+
+    input             head_valid,
+    input      [42:0] head_entry,
+    output            head_pop,
+
+    input      [11:0] frame_height,
+    input             advance,
+
+    output reg        event_valid,
+    output reg        event_pixel,
+    output reg [9:0]  event_weight,
+    output reg [11:0] event_x,
+    output reg [1:0]  event_head,
+    output reg [1:0]  event_tail,
+    output reg [11:0] event_line,
+    output reg        event_long,
+
+    output reg        ev_short,
+    output reg        ev_long
+);
+
+    // Marker codes
+    localparam HEAD_NONE  = 2'd0;
+    localparam HEAD_START = 2'd1;
+    localparam HEAD_CUT   = 2'd2;
+    localparam HEAD_RECUT = 2'd3;
+
+    localparam TAIL_NONE  = 2'd0;
+    localparam TAIL_LINE  = 2'd1;
+    localparam TAIL_FRAME = 2'd2;
+
+    // Frame states
+    localparam IDLE   = 2'd0;
+    localparam ACTIVE = 2'd1;
+    localparam AFTER  = 2'd2;
+    localparam LONG   = 2'd3;
+
+    reg [1:0]  state;
+    reg [1:0]  pixel;
+    reg [9:0]  beat;
+    reg        beyond;
+    reg [11:0] line;
+    reg [11:0] height;
+    reg        line_started;
+    reg        long_pending;
+
+    wire entry_cut  = head_entry[42];
+    wire entry_user = head_entry[41];
+    wire entry_last = head_entry[40];
+
+    // Classify the head entry
+    wire take       = head_valid & advance;
+    wire is_cut     = entry_cut;
+    wire is_start   = ~entry_cut & entry_user & (pixel == 2'd0);
+    wire in_frame   = (state == ACTIVE);
+    wire is_pixel   = ~entry_cut & (in_frame | is_start);
+    wire drop_beat  = ~entry_cut & ~is_pixel;
+    wire last_pixel = (pixel == 2'd3);
+    wire line_end   = is_pixel & last_pixel & entry_last;
+
+    wire [11:0] start_height  = (frame_height == 12'd0) ? 12'd1 : frame_height;
+    wire [11:0] current_line  = is_start ? 12'd0 : line;
+    wire [11:0] active_height = is_start ? start_height : height;
+    wire        frame_done    = (current_line == active_height - 12'd1);
+    wire [11:0] cut_lines     = line + {11'd0, line_started};
+
+    reg [9:0] weight;
+
+    always @(*) begin
+        case (pixel)
+            2'd0:    weight = head_entry[9:0];
+            2'd1:    weight = head_entry[19:10];
+            2'd2:    weight = head_entry[29:20];
+            default: weight = head_entry[39:30];
+        endcase
+    end
+
+    assign head_pop = take & (is_cut | drop_beat | last_pixel);
+
+    // Frame state
+    always @(posedge clk) begin
+        if (reset) begin
+            state        <= IDLE;
+            pixel        <= 2'd0;
+            beat         <= 10'd0;
+            beyond       <= 1'b0;
+            line         <= 12'd0;
+            height       <= 12'd1;
+            line_started <= 1'b0;
+            long_pending <= 1'b0;
+        end else if (take) begin
+            if (is_cut) begin
+                state <= IDLE;
+                if (in_frame)
+                    long_pending <= 1'b0;
+            end else if (drop_beat) begin
+                if (state == AFTER) begin
+                    state        <= LONG;
+                    long_pending <= 1'b1;
+                end
+            end else begin
+                pixel <= pixel + 2'd1;
+                if (is_start) begin
+                    state  <= ACTIVE;
+                    height <= start_height;
+                    if (in_frame)
+                        long_pending <= 1'b0;
+                end
+                if (line_end) begin
+                    beat         <= 10'd0;
+                    beyond       <= 1'b0;
+                    line         <= current_line + 12'd1;
+                    line_started <= 1'b0;
+                    if (frame_done) begin
+                        state        <= AFTER;
+                        long_pending <= 1'b0;
+                    end
+                end else begin
+                    line         <= current_line;
+                    line_started <= 1'b1;
+                    if (is_start) begin
+                        beat   <= 10'd0;
+                        beyond <= 1'b0;
+                    end
+                    if (last_pixel) begin
+                        beat <= beat + 10'd1;
+                        if (beat == 10'd1023)
+                            beyond <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // Pixel event
+    always @(posedge clk) begin
+        if (reset) begin
+            event_valid <= 1'b0;
+        end else if (advance) begin
+            event_valid <= take & (is_pixel | (is_cut & in_frame));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            event_pixel  <= is_pixel;
+            event_weight <= (is_start ? 1'b0 : beyond) ? 10'd0 : weight;
+            event_x      <= {(is_start ? 10'd0 : beat), pixel};
+            event_long   <= long_pending;
+            if (is_cut)
+                event_head <= HEAD_CUT;
+            else if (is_start)
+                event_head <= in_frame ? HEAD_RECUT : HEAD_START;
+            else
+                event_head <= HEAD_NONE;
+            if (line_end)
+                event_tail <= frame_done ? TAIL_FRAME : TAIL_LINE;
+            else
+                event_tail <= TAIL_NONE;
+            if (is_cut | (is_start & in_frame))
+                event_line <= cut_lines;
+            else if (line_end & frame_done)
+                event_line <= active_height;
+            else
+                event_line <= current_line;
+        end
+    end
+
+    // Event pulses
+    always @(posedge clk) begin
+        if (reset) begin
+            ev_short <= 1'b0;
+            ev_long  <= 1'b0;
+        end else begin
+            ev_short <= take & (is_cut | is_start) & in_frame;
+            ev_long  <= take & drop_beat & (state == AFTER);
+        end
+    end
+
+endmodule
