@@ -30,7 +30,7 @@ $(addprefix indexer-,$(INDEXER_CASES)): indexer-%:
 	@mkdir -p $(INDEXER_BUILD)
 	$(SIM_RUN) --timescale 1ns/1ps --top tb_indexer $(INDEXER_SOURCES) +case=$* \
 		> $(INDEXER_BUILD)/$*.log 2>&1 || (tail -20 $(INDEXER_BUILD)/$*.log; exit 1)
-	@tail -1 $(INDEXER_BUILD)/$*.log
+	@grep "passed" $(INDEXER_BUILD)/$*.log
 
 indexer-verilator:
 	@mkdir -p $(INDEXER_BUILD)/verilator
@@ -41,5 +41,5 @@ indexer-verilator:
 	@for name in $(INDEXER_CASES); do \
 		$(INDEXER_BUILD)/verilator/tb_indexer +case=$$name +verilator+error+limit+50 > $(INDEXER_BUILD)/verilator/$$name.log 2>&1 \
 			|| { tail -20 $(INDEXER_BUILD)/verilator/$$name.log; exit 1; }; \
-		tail -1 $(INDEXER_BUILD)/verilator/$$name.log; \
+		grep "passed" $(INDEXER_BUILD)/verilator/$$name.log; \
 	done

@@ -290,6 +290,7 @@ module eider_indexer (
         .clk         (clk),
         .data_clk    (pass1_clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .start       (pass1_start),
         .count       (listed),
         .active      (pass1_active),

@@ -7,8 +7,8 @@ module eider_ix_dist (
     output     [41:0] square
 );
 
-    // Register the absolute differences
-    reg [20:0] magnitude [0:2];
+    // Register the absolute differences, which fit 20 bits
+    reg [19:0] magnitude [0:2];
     reg [41:0] square_q;
 
     integer axis;
@@ -18,7 +18,7 @@ module eider_ix_dist (
         for (axis = 0; axis < 3; axis = axis + 1) begin
             difference = $signed({p[axis*20 + 19], p[axis*20 +: 20]})
                        - $signed({q[axis*20 + 19], q[axis*20 +: 20]});
-            magnitude[axis] <= difference[20] ? -difference : difference;
+            magnitude[axis] <= difference[20] ? -difference[19:0] : difference[19:0];
         end
     end
 

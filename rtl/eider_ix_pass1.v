@@ -7,6 +7,7 @@ module eider_ix_pass1 #(
     input              clk,
     input              data_clk,
     input              reset,
+    input              scan_en,
 
     input              start,
     input      [9:0]   count,
@@ -54,17 +55,17 @@ module eider_ix_pass1 #(
     reg [9:0]  written;
 
     // Slots, indexed by entry modulo WINDOW
-    reg [59:0] slot_t [0:WINDOW-1];
-    reg [59:0] slot_a [0:WINDOW-1];
-    reg [59:0] slot_b [0:WINDOW-1];
-    reg [8:0]  index_a [0:WINDOW-1];
-    reg [8:0]  index_b [0:WINDOW-1];
-    reg [WINDOW-1:0] has_two;
-    reg [WINDOW-1:0] read_done;
-    reg [WINDOW-1:0] a_issued;
-    reg [WINDOW-1:0] a_done;
-    reg [WINDOW-1:0] b_issued;
-    reg [WINDOW-1:0] b_done;
+    wire [59:0] slot_t  [0:WINDOW-1];
+    wire [59:0] slot_a  [0:WINDOW-1];
+    wire [59:0] slot_b  [0:WINDOW-1];
+    wire [8:0]  index_a [0:WINDOW-1];
+    wire [8:0]  index_b [0:WINDOW-1];
+    wire [WINDOW-1:0] has_two;
+    reg  [WINDOW-1:0] read_done;
+    reg  [WINDOW-1:0] a_issued;
+    reg  [WINDOW-1:0] a_done;
+    reg  [WINDOW-1:0] b_issued;
+    reg  [WINDOW-1:0] b_done;
 
     // Reads in flight, one a bank
     reg [1:0]           kind [0:1];
@@ -243,33 +244,84 @@ module eider_ix_pass1 #(
         end
     end
 
-    // Slot and pipeline data
-    always @(posedge data_clk) begin
-        if (step) begin
-            for (bank = 0; bank < 2; bank = bank + 1) begin
-                case (kind[bank])
-                    ENTRY: begin
-                        slot_t[kind_slot[bank]]  <= bank ? rdata1[59:0] : rdata0[59:0];
-                        index_a[kind_slot[bank]] <= bank ? rdata1[68:60] : rdata0[68:60];
-                        index_b[kind_slot[bank]] <= bank ? rdata1[77:69] : rdata0[77:69];
-                        has_two[kind_slot[bank]] <= bank ? (rdata1[125:102] != 24'hFFFFFF)
-                                                         : (rdata0[125:102] != 24'hFFFFFF);
-                    end
-                    FIRST:  slot_a[kind_slot[bank]] <= bank ? rdata1[59:0] : rdata0[59:0];
-                    SECOND: slot_b[kind_slot[bank]] <= bank ? rdata1[59:0] : rdata0[59:0];
-                    default: ;
-                endcase
+    // Slot data, each field behind its own gate
+    genvar index;
+
+    generate
+        for (index = 0; index < WINDOW; index = index + 1) begin : g_slot
+            // An entry read always returns on the bank of the slot's parity
+            localparam PARITY = index % 2;
+
+            wire [127:0] own = PARITY ? rdata1 : rdata0;
+            wire take_t  = step & (kind[PARITY] == ENTRY) & (kind_slot[PARITY] == index);
+            wire take_a1 = (kind[1] == FIRST) & (kind_slot[1] == index);
+            wire take_a  = step & (take_a1 | ((kind[0] == FIRST) & (kind_slot[0] == index)));
+            wire take_b1 = (kind[1] == SECOND) & (kind_slot[1] == index);
+            wire take_b  = step & (take_b1 | ((kind[0] == SECOND) & (kind_slot[0] == index)));
+            wire t_clk;
+            wire a_clk;
+            wire b_clk;
+            reg [59:0] t_q;
+            reg [59:0] a_q;
+            reg [59:0] b_q;
+            reg [8:0]  first_q;
+            reg [8:0]  second_q;
+            reg        two_q;
+
+            eider_clock_gate u_t_gate (
+                .clk         (clk),
+                .enable      (take_t | reset),
+                .test_enable (scan_en),
+                .gclk        (t_clk)
+            );
+
+            eider_clock_gate u_a_gate (
+                .clk         (clk),
+                .enable      (take_a | reset),
+                .test_enable (scan_en),
+                .gclk        (a_clk)
+            );
+
+            eider_clock_gate u_b_gate (
+                .clk         (clk),
+                .enable      (take_b | reset),
+                .test_enable (scan_en),
+                .gclk        (b_clk)
+            );
+
+            always @(posedge t_clk) begin
+                t_q      <= own[59:0];
+                first_q  <= own[68:60];
+                second_q <= own[77:69];
+                two_q    <= (own[125:102] != 24'hFFFFFF);
             end
-            carry_two[0] <= has_two[head_slot];
-            carry_t[0]   <= slot_t[head_slot];
-            for (stage = 1; stage < DEPTH; stage = stage + 1) begin
-                carry_two[stage] <= carry_two[stage - 1];
-                carry_t[stage]   <= carry_t[stage - 1];
-            end
-            out_matched <= matched;
-            out_p       <= carry_t[DEPTH-1];
-            out_q       <= map_point;
+
+            always @(posedge a_clk)
+                a_q <= take_a1 ? rdata1[59:0] : rdata0[59:0];
+
+            always @(posedge b_clk)
+                b_q <= take_b1 ? rdata1[59:0] : rdata0[59:0];
+
+            assign slot_t[index]  = t_q;
+            assign slot_a[index]  = a_q;
+            assign slot_b[index]  = b_q;
+            assign index_a[index] = first_q;
+            assign index_b[index] = second_q;
+            assign has_two[index] = two_q;
         end
+    endgenerate
+
+    // Pipeline data, on a clock that runs only on steps
+    always @(posedge data_clk) begin
+        carry_two[0] <= has_two[head_slot];
+        carry_t[0]   <= slot_t[head_slot];
+        for (stage = 1; stage < DEPTH; stage = stage + 1) begin
+            carry_two[stage] <= carry_two[stage - 1];
+            carry_t[stage]   <= carry_t[stage - 1];
+        end
+        out_matched <= matched;
+        out_p       <= carry_t[DEPTH-1];
+        out_q       <= map_point;
     end
 
 endmodule

@@ -12,41 +12,47 @@ module eider_ix_queue (
     output [59:0] second
 );
 
-    reg [2:0]   count_q;
-    reg [239:0] points;
+    reg [2:0] count_q;
+    reg [1:0] head;
 
-    wire [2:0] kept = count_q - {1'b0, pop};
+    wire [1:0] tail = head + count_q[1:0];
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             count_q <= 3'd0;
-        else
-            count_q <= kept + {2'd0, push};
-    end
-
-    wire data_clk;
-
-    eider_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (push | (pop != 2'd0) | reset),
-        .test_enable (scan_en),
-        .gclk        (data_clk)
-    );
-
-    // Move the waiting targets forward and append at the tail
-    integer slot;
-
-    always @(posedge data_clk) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            if (push && kept == slot)
-                points[slot*60 +: 60] <= point;
-            else if (slot + pop < 4)
-                points[slot*60 +: 60] <= points[(slot + pop)*60 +: 60];
+            head    <= 2'd0;
+        end else begin
+            count_q <= count_q - {1'b0, pop} + {2'd0, push};
+            head    <= head + pop;
         end
     end
 
+    // Write each slot behind its own gate
+    wire [59:0] slot [0:3];
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_slot
+            wire       slot_clk;
+            reg [59:0] point_q;
+
+            eider_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((push & (tail == index)) | reset),
+                .test_enable (scan_en),
+                .gclk        (slot_clk)
+            );
+
+            always @(posedge slot_clk)
+                point_q <= point;
+
+            assign slot[index] = point_q;
+        end
+    endgenerate
+
     assign count  = count_q;
-    assign first  = points[59:0];
-    assign second = points[119:60];
+    assign first  = slot[head];
+    assign second = slot[head + 2'd1];
 
 endmodule

@@ -91,16 +91,18 @@ module eider_ix_scan (
     reg [1:0]  valid1;
     reg [1:0]  valid2;
     reg [1:0]  valid3;
-    reg [1:0]  changed3;
+    reg [1:0]  valid4;
+    reg [1:0]  changed4;
+    reg        virtual3;
     reg [7:0]  read_addr0;
     reg [7:0]  read_addr1;
 
     wire issued_all = (pointer0 == reads0) & (pointer1 == reads1);
 
     assign active = active_q;
-    assign finish = active_q & (tail == 3'd4);
+    assign finish = active_q & (tail == 3'd5);
 
-    wire [1:0] write_back = valid3 & changed3;
+    wire [1:0] write_back = valid4 & changed4;
     wire read0 = active_q & ~finish & (pointer0 != reads0) & ~write_back[0];
     wire read1 = active_q & ~finish & (pointer1 != reads1) & ~write_back[1];
 
@@ -111,10 +113,12 @@ module eider_ix_scan (
             virtual_r <= 1'b0;
             virtual1  <= 1'b0;
             virtual2  <= 1'b0;
+            virtual3  <= 1'b0;
             read_r    <= 2'b00;
             valid1    <= 2'b00;
             valid2    <= 2'b00;
             valid3    <= 2'b00;
+            valid4    <= 2'b00;
             pointer0  <= 9'd0;
             pointer1  <= 9'd0;
             reads0    <= 9'd0;
@@ -124,10 +128,12 @@ module eider_ix_scan (
         end else begin
             virtual1 <= virtual_r;
             virtual2 <= virtual1;
+            virtual3 <= virtual2;
             read_r   <= {read1, read0};
             valid1   <= read_r;
             valid2   <= valid1;
             valid3   <= valid2;
+            valid4   <= valid3;
             if (start && !active_q) begin
                 active_q  <= 1'b1;
                 two_q     <= two;
@@ -172,19 +178,20 @@ module eider_ix_scan (
     reg [127:0] word1 [0:1];
     reg [127:0] word2 [0:1];
     reg [127:0] word3 [0:1];
+    reg [127:0] word4 [0:1];
     reg [7:0]   addr1_q [0:1];
     reg [7:0]   addr2_q [0:1];
     reg [7:0]   addr3_q [0:1];
+    reg [7:0]   addr4_q [0:1];
+    reg [23:0]  float00;
+    reg [23:0]  float01;
+    reg [23:0]  float10;
+    reg [23:0]  float11;
     reg [65:0]  tracker0;
     reg [65:0]  tracker1;
 
     assign operand0 = virtual_r ? target1 : rdata0[59:0];
     assign operand1 = rdata1[59:0];
-
-    wire [23:0] float00 = to_float(square00);
-    wire [23:0] float01 = to_float(square01);
-    wire [23:0] float10 = to_float(square10);
-    wire [23:0] float11 = to_float(square11);
 
     wire [8:0] index0 = count_q[8:0];
     wire [8:0] index1 = count_q[8:0] + 9'd1;
@@ -200,7 +207,7 @@ module eider_ix_scan (
         for (bank = 0; bank < 2; bank = bank + 1) begin
             new0 = bank ? float10 : float00;
             new1 = bank ? float11 : float01;
-            pair[bank]   = word2[bank][125:60];
+            pair[bank]   = word3[bank][125:60];
             change[bank] = 1'b0;
             if (new0 < pair[bank][41:18]) begin
                 pair[bank]   = {pair[bank][41:18], new0, pair[bank][8:0], index0};
@@ -228,16 +235,16 @@ module eider_ix_scan (
     always @(*) begin
         next0 = tracker0;
         next1 = tracker1;
-        if (virtual2) begin
+        if (virtual3) begin
             next0 = rank_insert(next0, index1, float00);
             next1 = rank_insert(next1, index0, float00);
-        end else if (valid2[0]) begin
-            next0 = rank_insert(next0, {addr2_q[0], 1'b0}, float00);
-            next1 = rank_insert(next1, {addr2_q[0], 1'b0}, float01);
+        end else if (valid3[0]) begin
+            next0 = rank_insert(next0, {addr3_q[0], 1'b0}, float00);
+            next1 = rank_insert(next1, {addr3_q[0], 1'b0}, float01);
         end
-        if (valid2[1]) begin
-            next0 = rank_insert(next0, {addr2_q[1], 1'b1}, float10);
-            next1 = rank_insert(next1, {addr2_q[1], 1'b1}, float11);
+        if (valid3[1]) begin
+            next0 = rank_insert(next0, {addr3_q[1], 1'b1}, float10);
+            next1 = rank_insert(next1, {addr3_q[1], 1'b1}, float11);
         end
     end
 
@@ -246,11 +253,17 @@ module eider_ix_scan (
         word1[1]   <= rdata1;
         addr1_q[0] <= read_addr0;
         addr1_q[1] <= read_addr1;
+        float00    <= to_float(square00);
+        float01    <= to_float(square01);
+        float10    <= to_float(square10);
+        float11    <= to_float(square11);
         for (bank = 0; bank < 2; bank = bank + 1) begin
             word2[bank]   <= word1[bank];
             addr2_q[bank] <= addr1_q[bank];
-            word3[bank]   <= {2'b00, pair[bank], word2[bank][59:0]};
+            word3[bank]   <= word2[bank];
             addr3_q[bank] <= addr2_q[bank];
+            word4[bank]   <= {2'b00, pair[bank], word3[bank][59:0]};
+            addr4_q[bank] <= addr3_q[bank];
         end
         if (start && !active_q) begin
             tracker0 <= {EMPTY_DIST, EMPTY_DIST, EMPTY_INDEX, EMPTY_INDEX};
@@ -263,9 +276,9 @@ module eider_ix_scan (
 
     always @(posedge clk) begin
         if (reset)
-            changed3 <= 2'b00;
+            changed4 <= 2'b00;
         else
-            changed3 <= {change[1], change[0]};
+            changed4 <= {change[1], change[0]};
     end
 
     // New entries at the end of the scan
@@ -283,11 +296,11 @@ module eider_ix_scan (
     assign we    = finish_write | write_back;
 
     assign addr0 = finish_write[0] ? (first_bank ? next_index[8:1] : count_q[8:1])
-                 : write_back[0] ? addr3_q[0] : pointer0[7:0];
+                 : write_back[0] ? addr4_q[0] : pointer0[7:0];
     assign addr1 = finish_write[1] ? (first_bank ? count_q[8:1] : next_index[8:1])
-                 : write_back[1] ? addr3_q[1] : pointer1[7:0];
+                 : write_back[1] ? addr4_q[1] : pointer1[7:0];
 
-    assign wdata0 = finish_write[0] ? (first_bank ? entry1 : entry0) : word3[0];
-    assign wdata1 = finish_write[1] ? (first_bank ? entry0 : entry1) : word3[1];
+    assign wdata0 = finish_write[0] ? (first_bank ? entry1 : entry0) : word4[0];
+    assign wdata1 = finish_write[1] ? (first_bank ? entry0 : entry1) : word4[1];
 
 endmodule

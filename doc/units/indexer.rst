@@ -323,16 +323,16 @@ Let the scan start at edge ``S``.
 * Bank *b* reads its entries (``b``, ``b + 2``, ...) in order, one an edge
   from edge ``S + 1``.
 * An entry read at edge ``E`` whose neighbors change is written back at
-  edge ``E + 4``, and that bank's next read moves one edge later.
+  edge ``E + 5``, and that bank's next read moves one edge later.
 * Let ``L`` be the edge of the last read of either bank, or ``S`` when the
-  list is empty. The new entries are written at edge ``F = L + 5``, and
+  list is empty. The new entries are written at edge ``F = L + 6``, and
   ``scan_cycles`` is ``F - S``.
 * The next scan can start at edge ``F + 1``, and at the earliest one edge
   after its first target was accepted.
 
-A scan takes ``ceil(n/2) + 5`` cycles when no entry changes, which is 260
+A scan takes ``ceil(n/2) + 6`` cycles when no entry changes, which is 261
 cycles for two targets over 510 entries. When every entry changes, the same
-scan takes 512 cycles, and a scan of one target over 511 entries takes 513.
+scan takes 511 cycles, and a scan of one target over 511 entries takes 517.
 
 Triplet step
 ~~~~~~~~~~~~
@@ -471,7 +471,43 @@ macros.
 Budgets
 ~~~~~~~
 
-The indexer and the load port are planned at about 18,000 cells. The
-critical paths are the probe's read cycle (macro clock to output, half
-select, forward mux and a 28-bit compare) and the sum of three 21-bit
-squares in one cycle in the distance units.
+Trial synthesis of the indexer with the load port alone, with the slow LVT
+libraries and a 909 ps clock, gives the following counts. They rest on an
+estimate of the layout and on the typical-only SRAM views, so treat them as
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Four distance units
+     - 8,660
+   * - Neighbor scan
+     - 4,900
+   * - Pass 1 sequencer, slots and delay line
+     - 4,080
+   * - Side quantizer (three square roots)
+     - 2,620
+   * - Write buffer
+     - 1,590
+   * - Probe and map read
+     - 1,490
+   * - Target queue
+     - 670
+   * - Load port
+     - 290
+   * - Frame control and memory ports
+     - 1,470
+   * - Total, hierarchy kept
+     - 25,780
+   * - Total, flattened
+     - 27,350
+
+The distance units are the largest part, because each one sums three 20-bit
+squares in one cycle, which is also the slowest register-to-register path.
+The probe's read cycle (218 ps from the macro clock to its output, then the
+half select, the forward mux and the 28-bit compare) arrives at the hit
+register at 463 ps, with 406 ps of slack under ideal clocks. The latest path
+into the hit register starts at the forward select register, which drives
+39 multiplexers, and has 211 ps of slack before buffering.

@@ -12,8 +12,8 @@ EMPTY_DIST = 0xFFFFFF
 SIDE_MAX = 4095
 
 # Pipeline depths, in clk_core edges
-SCAN_TAIL = 5            # last read of a scan to the write of its new entries
-WRITE_BACK_DELAY = 4     # scan read to its write-back
+SCAN_TAIL = 6            # last read of a scan to the write of its new entries
+WRITE_BACK_DELAY = 5     # scan read to its write-back
 PASS1_WINDOW = 4         # entries read ahead of the triplet pipeline
 TRIPLET_DEPTH = 14       # issue to the output stage
 PROBE_LATENCY = 4        # key register to hit vector register

@@ -90,7 +90,7 @@ def check_queue(result, arrivals):
 
 
 def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), stalls=(),
-          forward=0, apply_before=(), apply_after=(), label=''):
+          forward=0, apply_before=(), apply_after=(), label='', end_gap=None):
     """Emit one frame and its expected results; returns the model result."""
     for table, start, words in apply_before:
         model.load(table, start, words)
@@ -100,10 +100,11 @@ def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), sta
     for table, start, words in apply_after:
         model.load(table, start, words)
     check_queue(result, arrivals)
-    last = arrivals[-1] if arrivals else 0
-    if result['scan_edges']:
-        last = max(last, result['scan_edges'][-1][1])
-    end_at = last + FRAME_END_GAP
+    last_scan = result['scan_edges'][-1][1] if result['scan_edges'] else 0
+    if end_gap is None:
+        end_at = max(arrivals[-1] if arrivals else 0, last_scan) + FRAME_END_GAP
+    else:
+        end_at = arrivals[-1] + end_gap
 
     script.add('#', label)
     script.add('target', 3, '00000', '00000', '00000', '00', 0)
@@ -115,10 +116,11 @@ def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), sta
     for offset, length in stalls:
         script.add('stall', offset, length)
 
-    # pass1_done is registered pass1_cycles edges after the edge that follows the frame end
+    # Pass 1 starts at the edge after both the frame end and the last scan
     stall_cycles = sum(length for _, length in stalls)
+    waiting = max(0, last_scan - end_at)
     frame_flags = flags | (0x10 if result['dropped'] else 0)
-    script.add('expect', result['pass1_cycles'] + 1 + stall_cycles, result['n_targets'],
+    script.add('expect', result['pass1_cycles'] + 1 + waiting + stall_cycles, result['n_targets'],
                result['n_matches'], '%02x' % frame_flags)
     for index, point, map_point in result['matches']:
         script.add('match', index, '%015x' % ix.pack_point(point),
@@ -173,8 +175,8 @@ def frames_case(rnd, points, hash_words):
     for index in range(len(indices)):
         edge += 3 if index % 2 else 90
         arrivals.append(edge)
-    frame(script, model, view(rnd, points, indices), arrivals=arrivals,
-          label='targets in pairs, two a scan')
+    frame(script, model, view(rnd, points, indices), arrivals=arrivals, end_gap=5,
+          label='targets in pairs, two a scan, frame end while scans are due')
     return script
 
 
