@@ -429,11 +429,11 @@ module eider_indexer (
 
     always @(*) begin
         for (index = 0; index < 8; index = index + 1) begin
-            map_we[index]  = drain & ~drain_table & (drain_addr[1:0] == index / 2) & (drain_addr[9] == index % 2);
-            map_ce[index]  = map_we[index] | (map_read & (map_bank == index / 2) & (map_half == index % 2));
+            map_we[index]  = drain & ~drain_table & (drain_addr[1:0] == index[2:1]) & (drain_addr[9] == index[0]);
+            map_ce[index]  = map_we[index] | (map_read & (map_bank == index[2:1]) & (map_half == index[0]));
             map_addr[index*7 +: 7] = map_we[index] ? drain_addr[8:2] : map_word;
-            hash_we[index] = drain & drain_table & (drain_addr[9:8] == index / 2) & (drain_addr[7] == index % 2);
-            hash_ce[index] = hash_we[index] | (hash_read & (hash_half == index % 2));
+            hash_we[index] = drain & drain_table & (drain_addr[9:8] == index[2:1]) & (drain_addr[7] == index[0]);
+            hash_ce[index] = hash_we[index] | (hash_read & (hash_half == index[0]));
             hash_addr[index*7 +: 7] = hash_we[index] ? drain_addr[6:0] : hash_word;
         end
     end

@@ -9,17 +9,22 @@ module eider_ix_dist (
 
     // Register the absolute differences, which fit 20 bits
     reg [19:0] magnitude [0:2];
+    reg [19:0] next_magnitude [0:2];
     reg [41:0] square_q;
-
-    integer axis;
     reg signed [20:0] difference;
+    integer axis;
 
-    always @(posedge clk) begin
+    always @(*) begin
         for (axis = 0; axis < 3; axis = axis + 1) begin
             difference = $signed({p[axis*20 + 19], p[axis*20 +: 20]})
                        - $signed({q[axis*20 + 19], q[axis*20 +: 20]});
-            magnitude[axis] <= difference[20] ? -difference[19:0] : difference[19:0];
+            next_magnitude[axis] = difference[20] ? -difference[19:0] : difference[19:0];
         end
+    end
+
+    always @(posedge clk) begin
+        for (axis = 0; axis < 3; axis = axis + 1)
+            magnitude[axis] <= next_magnitude[axis];
     end
 
     // Sum the three squares in one cycle

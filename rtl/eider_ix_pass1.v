@@ -110,25 +110,26 @@ module eider_ix_pass1 #(
     integer age;
 
     always @(*) begin
+        candidate = head_slot;
         for (bank = 0; bank < 2; bank = bank + 1) begin
             access[bank]      = NONE;
             access_slot[bank] = pointer[bank][SLOT_BITS-1:0];
             access_addr[bank] = pointer[bank][8:1];
             found             = 1'b0;
-            if (out_valid && written[0] == bank) begin
+            if (out_valid && written[0] == bank[0]) begin
                 access_addr[bank] = written[8:1];
             end else if (pointer[bank] < count_q && pointer[bank] < head + WINDOW) begin
                 access[bank] = ENTRY;
             end else begin
                 for (age = 0; age < WINDOW; age = age + 1) begin
-                    candidate = head_slot + age;
+                    candidate = head_slot + age[SLOT_BITS-1:0];
                     if (!found && read_done[candidate] && has_two[candidate]) begin
-                        if (!a_issued[candidate] && index_a[candidate][0] == bank) begin
+                        if (!a_issued[candidate] && index_a[candidate][0] == bank[0]) begin
                             found             = 1'b1;
                             access[bank]      = FIRST;
                             access_slot[bank] = candidate;
                             access_addr[bank] = index_a[candidate][8:1];
-                        end else if (!b_issued[candidate] && index_b[candidate][0] == bank) begin
+                        end else if (!b_issued[candidate] && index_b[candidate][0] == bank[0]) begin
                             found             = 1'b1;
                             access[bank]      = SECOND;
                             access_slot[bank] = candidate;
@@ -252,7 +253,7 @@ module eider_ix_pass1 #(
             // An entry read always returns on the bank of the slot's parity
             localparam PARITY = index % 2;
 
-            wire [127:0] own = PARITY ? rdata1 : rdata0;
+            wire [127:0] own = (PARITY == 1) ? rdata1 : rdata0;
             wire take_t  = step & (kind[PARITY] == ENTRY) & (kind_slot[PARITY] == index);
             wire take_a1 = (kind[1] == FIRST) & (kind_slot[1] == index);
             wire take_a  = step & (take_a1 | ((kind[0] == FIRST) & (kind_slot[0] == index)));

@@ -44,7 +44,7 @@ module eider_ix_scan (
             exponent = 6'd0;
             for (position = 18; position < 42; position = position + 1)
                 if (square[position])
-                    exponent = position - 17;
+                    exponent = position[5:0] - 6'd17;
             shifted  = square >> exponent;
             to_float = {exponent, shifted[17:0]};
         end
@@ -98,6 +98,7 @@ module eider_ix_scan (
     reg [7:0]  read_addr1;
 
     wire issued_all = (pointer0 == reads0) & (pointer1 == reads1);
+    wire [9:0] rounded = count + 10'd1;
 
     assign active = active_q;
     assign finish = active_q & (tail == 3'd5);
@@ -141,8 +142,8 @@ module eider_ix_scan (
                 tail      <= 3'd0;
                 pointer0  <= 9'd0;
                 pointer1  <= 9'd0;
-                reads0    <= (count + 10'd1) >> 1;
-                reads1    <= count >> 1;
+                reads0    <= rounded[9:1];
+                reads1    <= count[9:1];
                 virtual_r <= two;
             end else begin
                 virtual_r <= 1'b0;
@@ -205,8 +206,8 @@ module eider_ix_scan (
 
     always @(*) begin
         for (bank = 0; bank < 2; bank = bank + 1) begin
-            new0 = bank ? float10 : float00;
-            new1 = bank ? float11 : float01;
+            new0 = (bank == 1) ? float10 : float00;
+            new1 = (bank == 1) ? float11 : float01;
             pair[bank]   = word3[bank][125:60];
             change[bank] = 1'b0;
             if (new0 < pair[bank][41:18]) begin

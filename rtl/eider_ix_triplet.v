@@ -48,39 +48,43 @@ module eider_ix_triplet (
 
     integer side;
     integer step;
-    reg [41:0] shifted;
-    reg [25:0] state;
+    reg [41:0] scaled   [0:2];
+    reg [25:0] state3   [0:2];
+    reg [25:0] state4   [0:2];
+    reg [25:0] state5   [0:2];
+
+    // Scale by the side step, then take five, four and three root digits
+    always @(*) begin
+        for (side = 0; side < 3; side = side + 1) begin
+            scaled[side] = squares[side] >> {side_shift, 1'b0};
+            state3[side] = {12'd0, 14'd0};
+            for (step = 0; step < 5; step = step + 1)
+                state3[side] = root_step(state3[side][25:14], state3[side][13:0],
+                                         radicand2[side][23 - 2*step -: 2]);
+            state4[side] = {root3[side], remainder3[side]};
+            for (step = 0; step < 4; step = step + 1)
+                state4[side] = root_step(state4[side][25:14], state4[side][13:0],
+                                         radicand3[side][13 - 2*step -: 2]);
+            state5[side] = {root4[side], remainder4[side]};
+            for (step = 0; step < 3; step = step + 1)
+                state5[side] = root_step(state5[side][25:14], state5[side][13:0],
+                                         radicand4[side][5 - 2*step -: 2]);
+        end
+    end
 
     always @(posedge clk) begin
         for (side = 0; side < 3; side = side + 1) begin
-            // Scale by the side step
-            shifted           = squares[side] >> {side_shift, 1'b0};
-            radicand2[side]  <= shifted[23:0];
-            saturate2[side]  <= |shifted[41:24];
-
-            // Digits 11 to 7
-            state = {12'd0, 14'd0};
-            for (step = 0; step < 5; step = step + 1)
-                state = root_step(state[25:14], state[13:0], radicand2[side][23 - 2*step -: 2]);
-            root3[side]      <= state[25:14];
-            remainder3[side] <= state[13:0];
+            radicand2[side]  <= scaled[side][23:0];
+            saturate2[side]  <= |scaled[side][41:24];
+            root3[side]      <= state3[side][25:14];
+            remainder3[side] <= state3[side][13:0];
             radicand3[side]  <= radicand2[side][13:0];
             saturate3[side]  <= saturate2[side];
-
-            // Digits 6 to 3
-            state = {root3[side], remainder3[side]};
-            for (step = 0; step < 4; step = step + 1)
-                state = root_step(state[25:14], state[13:0], radicand3[side][13 - 2*step -: 2]);
-            root4[side]      <= state[25:14];
-            remainder4[side] <= state[13:0];
+            root4[side]      <= state4[side][25:14];
+            remainder4[side] <= state4[side][13:0];
             radicand4[side]  <= radicand3[side][5:0];
             saturate4[side]  <= saturate3[side];
-
-            // Digits 2 to 0, saturated to 4095
-            state = {root4[side], remainder4[side]};
-            for (step = 0; step < 3; step = step + 1)
-                state = root_step(state[25:14], state[13:0], radicand4[side][5 - 2*step -: 2]);
-            side5[side] <= saturate4[side] ? 12'hFFF : state[25:14];
+            side5[side]      <= saturate4[side] ? 12'hFFF : state5[side][25:14];
         end
     end
 

@@ -66,7 +66,7 @@ module eider_ix_wbuf (
         end else begin
             count <= base + {2'd0, push};
             for (slot = 0; slot < 4; slot = slot + 1)
-                fresh[slot] <= push && base == slot;
+                fresh[slot] <= push && base == slot[2:0];
         end
     end
 
@@ -82,7 +82,7 @@ module eider_ix_wbuf (
     // Shift down on a drain, append at the first free slot
     always @(posedge data_clk) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            if (push && base == slot) begin
+            if (push && base == slot[2:0]) begin
                 table_q[slot]          <= push_table;
                 addr_q[slot*10 +: 10]  <= push_addr;
                 data_q[slot*64 +: 64]  <= push_data;
@@ -110,7 +110,7 @@ module eider_ix_wbuf (
             if (slot < count && table_q[slot] && !fresh[slot]
                 && addr_q[slot*10 +: 8] == probe_set) begin
                 for (way = 0; way < 4; way = way + 1) begin
-                    if (addr_q[slot*10 + 8 +: 2] == way) begin
+                    if (addr_q[slot*10 + 8 +: 2] == way[1:0]) begin
                         probe_hit_r[way]             = 1'b1;
                         probe_words_r[way*39 +: 39]  = data_q[slot*64 +: 39];
                     end
