@@ -109,6 +109,9 @@ holds a write back.
 it holds at most one word. When ``ld_ready`` falls, at most two more words
 can reach the buffer, and the buffer has room for both, so you see
 ``ld_ready`` fall only when lookups have kept the buffer from draining.
+Unlike the other internal streams, ``wr_valid`` does not wait for
+``wr_ready``: the buffer takes every word in the cycle in which it is
+presented, which keeps the delay from the pins to the buffer fixed.
 
 A header sets the table, the start address and the word count of a command.
 Each data beat of a map or hash command writes the next address, modulo
@@ -260,8 +263,8 @@ The indexer goes through four states in every frame.
      - low
      - The solver and the result sender read the list
 
-A target beat is accepted into a four-entry queue. The *i*-th target of the
-frame that enters the queue becomes list entry *i*. A target accepted after
+A target beat is accepted into a four-entry queue. The frame's targets
+become list entries 0, 1, 2 and so on, in the order of acceptance. A target accepted after
 512 targets is dropped, and ``ev_list_drop`` pulses. A frame start beat is
 taken and copies ``side_shift``, and it has no other effect. A frame end
 beat stores ``tgt_flags`` and moves the indexer to Ending. When the queue is
@@ -417,11 +420,12 @@ edge ``e - 1``.
    from edge ``P + 1``) if that entry is fewer than four entries ahead of
    the oldest entry not yet issued to the triplet pipeline.
 3. Otherwise the bank reads the oldest waiting neighbor on it, oldest entry
-   first and the first neighbor before the second. A neighbor waits from
-   the edge after its entry's read.
+   first and the first neighbor before the second.
 
-An entry is issued to the triplet pipeline at the first edge after its own
-read and both neighbor reads have returned, in list order and one an edge.
+A read at edge ``e`` returns at edge ``e + 1``, so a neighbor can be read
+from edge ``e + 2`` of its entry's read. An entry is issued to the triplet
+pipeline at the first edge after its own read and both neighbor reads have
+returned, in list order and one an edge.
 Its output stage is registered 14 edges later, and its match write and its
 match handshake take place at the next edge. ``pass1_done`` is registered
 at the edge of the last match write, and ``pass1_cycles`` is that edge less
