@@ -16,7 +16,7 @@ module eider_fe_crossing (
     input             scan_en
 );
 
-    // Write pointer
+    // Count the writes in binary and in Gray code
     reg [3:0] write_bin;
     reg [3:0] write_gray;
 
@@ -32,7 +32,7 @@ module eider_fe_crossing (
         end
     end
 
-    // Storage, one gated entry per slot
+    // Store each entry behind its own clock gate
     wire [42:0] storage [0:7];
 
     genvar k;
@@ -57,7 +57,7 @@ module eider_fe_crossing (
         end
     endgenerate
 
-    // Read pointer
+    // Count the reads
     reg [3:0] read_bin;
     reg [3:0] read_gray;
 
@@ -73,7 +73,7 @@ module eider_fe_crossing (
         end
     end
 
-    // Pointer crossings
+    // Pass each pointer to the other clock
     wire [3:0] read_gray_sync;
     wire [3:0] write_gray_sync;
 
@@ -95,7 +95,7 @@ module eider_fe_crossing (
         .q     (write_gray_sync)
     );
 
-    // Occupancy seen from the write side
+    // Count the entries as the write side sees them
     wire [3:0] read_bin_sync;
 
     assign read_bin_sync[3] = read_gray_sync[3];
@@ -105,7 +105,7 @@ module eider_fe_crossing (
 
     assign write_used = write_bin - read_bin_sync;
 
-    // Head entry
+    // Show the oldest entry
     assign read_valid = (read_gray != write_gray_sync);
     assign read_entry = storage[read_bin[2:0]];
 

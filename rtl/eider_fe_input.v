@@ -20,7 +20,7 @@ module eider_fe_input (
     output     [42:0] write_entry
 );
 
-    // Threshold pull
+    // Pull the thresholds
     wire ack_sync;
 
     eider_sync u_ack_sync (
@@ -63,7 +63,7 @@ module eider_fe_input (
         end
     end
 
-    // Input register
+    // Take each beat into the input register
     reg        ready_reg;
     reg        in_valid;
     reg [39:0] in_data;
@@ -89,7 +89,7 @@ module eider_fe_input (
         in_last <= pix_tlast;
     end
 
-    // Frame enable and threshold
+    // Hold the enable and threshold of the frame
     reg       frame_open;
     reg       frame_enable;
     reg [9:0] frame_threshold;
@@ -102,7 +102,7 @@ module eider_fe_input (
 
     assign write_en = in_valid & beat_write & room;
 
-    // Weights
+    // Subtract the threshold
     wire [10:0] diff0 = {1'b0, in_data[9:0]}   - {1'b0, beat_threshold};
     wire [10:0] diff1 = {1'b0, in_data[19:10]} - {1'b0, beat_threshold};
     wire [10:0] diff2 = {1'b0, in_data[29:20]} - {1'b0, beat_threshold};
@@ -116,7 +116,7 @@ module eider_fe_input (
     assign write_entry = {in_user & ~beat_enable, in_user, in_last,
                           weight3, weight2, weight1, weight0};
 
-    // Ready for the next cycle, assuming no read frees an entry meanwhile
+    // Set the next ready as if no read freed an entry meanwhile
     wire       in_valid_next = accept | (in_valid & ~consume);
     wire [3:0] used_next     = write_used + {3'd0, write_en};
 

@@ -28,7 +28,7 @@ module eider_fe_runs (
     input             queue_pop
 );
 
-    // Marker codes of the run queue
+    // Code the markers of the run queue
     localparam MARK_NONE   = 3'd0;
     localparam MARK_LINE   = 3'd1;
     localparam MARK_FRAME  = 3'd2;
@@ -36,7 +36,7 @@ module eider_fe_runs (
     localparam MARK_RECUT  = 3'd4;
     localparam MARK_START  = 3'd5;
 
-    // Pipeline clock, stopped while the queue is full
+    // Stop the pipeline clock while the queue is full
     wire pipe_gclk;
 
     eider_clock_gate u_pipe_gate (
@@ -46,7 +46,7 @@ module eider_fe_runs (
         .gclk        (pipe_gclk)
     );
 
-    // Stage 1: w * x
+    // Form w * x
     reg        s1_valid;
     reg        s1_pixel;
     reg [9:0]  s1_weight;
@@ -68,7 +68,7 @@ module eider_fe_runs (
         s1_long   <= event_long;
     end
 
-    // Stage 2: (w * x) * x, in two halves of x that the accumulator adds
+    // Form (w * x) * x in two halves of x, which the accumulator adds
     reg        s2_valid;
     reg        s2_pixel;
     reg [9:0]  s2_weight;
@@ -104,7 +104,7 @@ module eider_fe_runs (
         end
     end
 
-    // Run accumulator
+    // Accumulate the run
     reg        run_open;
     reg [11:0] run_x0;
     reg [11:0] run_x1;
@@ -123,7 +123,7 @@ module eider_fe_runs (
                            {12'd0, s2_wxx_high, 6'd0};
     wire [11:0] sum_x0   = continues ? run_x0 : s2_x;
 
-    // A run leaves when a head marker, a dark pixel or a tail ends it
+    // End a run at a head marker, a dark pixel or a tail
     wire ends_before = (head_close & run_open) | (continues & s2_pixel & ~lit);
     wire ends_here   = tail & lit;
     wire push        = s2_valid & ((s2_head != 2'd0) | tail | ends_before);
@@ -166,7 +166,7 @@ module eider_fe_runs (
         end
     end
 
-    // Run queue of two entries
+    // Queue two entries
     localparam ENTRY_BITS = 1 + 12 + 12 + 22 + 34 + 46 + 3 + 12 + 1;
 
     wire [ENTRY_BITS-1:0] push_entry = {push_has_run, push_x0, push_x1,

@@ -24,7 +24,7 @@ module eider_fe_unpack (
     output reg        ev_long
 );
 
-    // Marker codes
+    // Code the markers
     localparam HEAD_NONE  = 2'd0;
     localparam HEAD_START = 2'd1;
     localparam HEAD_CUT   = 2'd2;
@@ -34,7 +34,7 @@ module eider_fe_unpack (
     localparam TAIL_LINE  = 2'd1;
     localparam TAIL_FRAME = 2'd2;
 
-    // Frame states
+    // Name the frame states
     localparam IDLE   = 2'd0;
     localparam ACTIVE = 2'd1;
     localparam AFTER  = 2'd2;
@@ -82,7 +82,7 @@ module eider_fe_unpack (
 
     assign head_pop = take & (is_cut | drop_beat | last_pixel);
 
-    // Frame state
+    // Follow the frame
     always @(posedge clk) begin
         if (reset) begin
             state        <= IDLE;
@@ -137,7 +137,7 @@ module eider_fe_unpack (
         end
     end
 
-    // Pixel event
+    // Register the pixel event
     always @(posedge clk) begin
         if (reset) begin
             event_valid <= 1'b0;
@@ -171,7 +171,7 @@ module eider_fe_unpack (
         end
     end
 
-    // Event pulses
+    // Pulse the events
     always @(posedge clk) begin
         if (reset) begin
             ev_short <= 1'b0;

@@ -36,14 +36,14 @@ module eider_fe_walk (
     output reg        ev_run_drop
 );
 
-    // Marker codes of the run queue
+    // Code the markers of the run queue
     localparam MARK_LINE  = 3'd1;
     localparam MARK_FRAME = 3'd2;
     localparam MARK_CUT   = 3'd3;
     localparam MARK_RECUT = 3'd4;
     localparam MARK_START = 3'd5;
 
-    // Steps of one queue entry
+    // Number the steps of one queue entry
     localparam STEP_FIRST = 2'd0;
     localparam STEP_END   = 2'd1;
     localparam STEP_WAIT  = 2'd2;
@@ -71,7 +71,7 @@ module eider_fe_walk (
     reg        run_overflow;
     reg [11:0] line;
 
-    // Line buffers
+    // Read one line buffer and write the other
     wire [31:0] rdata_a;
     wire [31:0] rdata_b;
     wire        read_en;
@@ -134,12 +134,12 @@ module eider_fe_walk (
     wire skip      = examine & entry_left;
     wire overlap   = examine & ~entry_left;
 
-    // LINK beats leave from a register, so that the labeler's label lookup
+    // Send LINK beats from a register, so that the labeler's label lookup
     // does not start from the line buffer's output
     reg       link_valid;
     reg [5:0] link_label;
 
-    // Labels still to be written
+    // Count the labels still to be written
     reg [1:0] outstanding;
     reg       pend_slot;
     reg [24:0] pend0;
@@ -175,7 +175,7 @@ module eider_fe_walk (
     assign read_en   = fetch | advance;
     assign read_addr = fetch ? index[7:0] : index[7:0] + 8'd1;
 
-    // Run beat fields
+    // Form the beat fields
     wire stored = ~run_count[8];
     wire column_taint = taint_valid & ({1'b0, queue_x1} + 13'd1 >= {1'b0, taint_x0});
 
@@ -224,7 +224,7 @@ module eider_fe_walk (
         end
     end
 
-    // Walk state
+    // Advance the walk
     always @(posedge clk) begin
         if (reset) begin
             index         <= 9'd0;
@@ -251,7 +251,7 @@ module eider_fe_walk (
         end
     end
 
-    // Line state, swapped at a line end and cleared at a frame end
+    // Swap the line state at a line end and clear it at a frame end
     always @(posedge clk) begin
         if (reset) begin
             prev_sel     <= 1'b0;
@@ -292,7 +292,7 @@ module eider_fe_walk (
         end
     end
 
-    // Label return and current line writes
+    // Write each returned label into the current line
     wire [24:0] pend_head = pend_slot ? pend1 : pend0;
     reg         pend_write;
 
@@ -328,7 +328,7 @@ module eider_fe_walk (
         end
     end
 
-    // Event pulse
+    // Pulse the event
     always @(posedge clk) begin
         if (reset)
             ev_run_drop <= 1'b0;

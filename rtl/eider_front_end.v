@@ -39,7 +39,7 @@ module eider_front_end (
     output        ev_long
 );
 
-    // Pixel input in clk_isp
+    // Take the pixels in clk_isp
     wire [3:0]  write_used;
     wire        write_en;
     wire [42:0] write_entry;
@@ -61,7 +61,7 @@ module eider_front_end (
         .write_entry (write_entry)
     );
 
-    // Crossing to clk_core
+    // Cross to clk_core
     wire        head_valid;
     wire [42:0] head_entry;
     wire        head_pop;
@@ -80,7 +80,7 @@ module eider_front_end (
         .scan_en     (scan_en)
     );
 
-    // Pixels, lines and frames
+    // Unpack the pixels and follow lines and frames
     wire        advance;
     wire        event_valid;
     wire        event_pixel;
@@ -111,7 +111,7 @@ module eider_front_end (
         .ev_long      (ev_long)
     );
 
-    // Run encoding
+    // Encode the runs
     wire        queue_valid;
     wire        queue_has_run;
     wire [11:0] queue_x0;
@@ -150,7 +150,7 @@ module eider_front_end (
         .queue_pop     (queue_pop)
     );
 
-    // Overlap walk and run stream
+    // Walk the previous line and send the run stream
     eider_fe_walk u_walk (
         .clk           (clk_core),
         .reset         (core_reset),

@@ -29,7 +29,7 @@ module eider_lab_moments (
     output    [255:0] word
 );
 
-    // Square of the line, kept from line to line
+    // Keep the square of the line
     reg [23:0] line_square;
 
     always @(posedge clk) begin
@@ -39,7 +39,7 @@ module eider_lab_moments (
             line_square <= line_square + {11'd0, run_y, 1'b1};
     end
 
-    // Products in halves, added in the next cycle
+    // Form each product in halves, to be added in the next cycle
     // The first cycle forms y * sw and y * y * sw, the second y * swx.
     reg [39:0] y_low_product;
     reg [39:0] y_high_product;
@@ -67,7 +67,7 @@ module eider_lab_moments (
     wire [45:0] y_product      = {6'd0, y_low_product} + {y_high_product, 6'd0};
     wire [45:0] square_product = {12'd0, square_low_product} + {square_high_product, 12'd0};
 
-    // Stages of an update
+    // Step an update through its stages
     reg        third_valid;
     reg        hold_valid;
     reg [5:0]  hold_target;
@@ -100,7 +100,7 @@ module eider_lab_moments (
         end
     end
 
-    // Addend, from a run or from the word of a merged slot
+    // Load the addend from a run or from the word of a merged slot
     reg [23:0] add_m00;
     reg [35:0] add_m10;
     reg [35:0] add_m01;
@@ -151,7 +151,7 @@ module eider_lab_moments (
             add_m11 <= {2'd0, y_product};
     end
 
-    // Sum of the stored word and the addend, in the cycle after the read
+    // Add the addend to the stored word in the cycle after the read
     wire [255:0] base = apply_fresh ? 256'd0 : word;
 
     wire [24:0] sum_m00 = {1'b0, base[23:0]} + {1'b0, add_m00};
@@ -161,13 +161,13 @@ module eider_lab_moments (
     wire [47:0] sum_m11 = base[191:144] + add_m11;
     wire [47:0] sum_m02 = base[239:192] + add_m02;
 
-    // A carry out of m00 taints the blob, whose sums then wrap unseen
+    // Taint the blob on a carry out of m00, and let its sums wrap unseen
     wire new_taint = base[240] | add_taint | sum_m00[24];
 
     wire [255:0] write_word = {15'd0, new_taint, sum_m02, sum_m11, sum_m20,
                                sum_m01, sum_m10, sum_m00[23:0]};
 
-    // Port schedule: the update owns the port, and the sender takes free cycles
+    // Give the port to the update first and to the sender in free cycles
     wire read_run    = third_valid & ~apply_fresh;
     wire read_source = merge;
     wire read_target = hold_valid;

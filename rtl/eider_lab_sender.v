@@ -37,7 +37,7 @@ module eider_lab_sender (
     localparam KIND_BLOB  = 2'd0;
     localparam KIND_FRAME = 2'd2;
 
-    // Two entries: the one being sent and the next
+    // Hold the entry being sent and the next one
     reg        head_valid;
     reg [1:0]  head_kind;
     reg [11:0] head_line;
@@ -52,7 +52,7 @@ module eider_lab_sender (
 
     assign room = ~next_valid;
 
-    // Lowest slot still to send
+    // Find the lowest slot still to send
     reg [5:0] lowest;
     integer   n;
 
@@ -64,7 +64,7 @@ module eider_lab_sender (
         end
     end
 
-    // Output register
+    // Register the output beat
     reg        out_valid;
     reg [1:0]  out_kind;
     reg [11:0] out_line;
@@ -130,7 +130,7 @@ module eider_lab_sender (
         end
     end
 
-    // Blob beats and markers
+    // Load blob beats and markers
     wire moments_gclk;
 
     eider_clock_gate u_moments_gate (
@@ -179,7 +179,7 @@ module eider_lab_sender (
     assign blob_m11   = out_moments[191:144];
     assign blob_m02   = out_moments[239:192];
 
-    // Event pulses
+    // Pulse the events
     always @(posedge clk) begin
         if (reset) begin
             ev_blob  <= 1'b0;

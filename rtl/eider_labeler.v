@@ -45,7 +45,7 @@ module eider_labeler (
     localparam KIND_FRAME = 3'd3;
     localparam KIND_START = 3'd4;
 
-    // Input register, holding the label already resolved
+    // Register each beat with its label already resolved
     reg        in_valid;
     reg [2:0]  in_kind;
     reg [5:0]  in_root;
@@ -79,7 +79,7 @@ module eider_labeler (
         in_flags <= run_flags[2:0];
     end
 
-    // Slot state
+    // Keep the slot states
     reg [63:0] open;
     reg [63:0] touched;
     reg [63:0] hold_high;
@@ -104,7 +104,7 @@ module eider_labeler (
 
     wire free_any = (free != 64'd0);
 
-    // Issue rules
+    // Decide which beat fires
     reg       second;
     reg [1:0] merge_wait;
     wire      room;
@@ -127,7 +127,7 @@ module eider_labeler (
 
     assign run_ready = ~in_valid | consume;
 
-    // Slot for the run
+    // Choose the run's slot
     wire [5:0] chosen_slot = root_valid ? root : free_slot;
     wire       chosen_has  = root_valid | free_any;
     wire       chosen_new  = ~root_valid & free_any;
@@ -164,7 +164,7 @@ module eider_labeler (
         end
     end
 
-    // Label return
+    // Return the label
     always @(posedge clk) begin
         if (reset) begin
             lbl_valid    <= 1'b0;
@@ -182,7 +182,7 @@ module eider_labeler (
         end
     end
 
-    // Slot updates by runs, merges and line ends
+    // Update the slots on runs, merges and line ends
     wire [63:0] closing = open & ~touched;
 
     always @(posedge clk) begin
@@ -224,7 +224,7 @@ module eider_labeler (
         end
     end
 
-    // Alias table
+    // Resolve the labels
     eider_lab_alias u_alias (
         .clk          (clk),
         .reset        (reset),
@@ -238,7 +238,7 @@ module eider_labeler (
         .open_slot    (free_slot)
     );
 
-    // Moments
+    // Update the moments
     wire         send_read;
     wire [5:0]   send_slot;
     wire         send_granted;
@@ -269,7 +269,7 @@ module eider_labeler (
         .word         (word)
     );
 
-    // Send queue and blob stream
+    // Queue and send the blobs
     reg [1:0]  push_kind;
     reg [63:0] push_mask;
 
