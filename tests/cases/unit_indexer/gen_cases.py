@@ -90,7 +90,7 @@ def check_queue(result, arrivals):
 
 
 def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), stalls=(),
-          forward=0, apply_before=(), apply_after=(), label='', end_gap=None):
+          forward=0, apply_before=(), apply_after=(), label='', end_gap=None, background=()):
     """Emit one frame and its expected results; returns the model result."""
     for table, start, words in apply_before:
         model.load(table, start, words)
@@ -115,6 +115,8 @@ def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), sta
         script.add('late', offset, first, last_beat, '%016x' % data)
     for offset, length in stalls:
         script.add('stall', offset, length)
+    for first, last_beat, data in background:
+        script.add('background', first, last_beat, '%016x' % data)
 
     # Pass 1 starts at the edge after both the frame end and the last scan
     stall_cycles = sum(length for _, length in stalls)
@@ -131,6 +133,8 @@ def frame(script, model, targets, arrivals=None, flags=0, gap=None, late=(), sta
         script.add('scan', cycles)
     if forward:
         script.add('forward', forward)
+    if background:
+        script.add('waits')
     script.add('release')
     return result
 
@@ -245,8 +249,12 @@ def load_probe_case(rnd, points, hash_words):
     matched = [index for index, _, _ in result['matches']]
     target = matched[len(matched) // 2]
     offset = 1 + schedule['write'][target]
-    frame(script, model, targets, gap=120, stalls=[(offset, 7)],
-          label='match stream held for seven cycles')
+    # Rewrite both tables with their own words meanwhile, so the buffer fills
+    background = []
+    for table, memory in ((1, model.hash), (0, model.map)):
+        background += command(table, 0, list(memory))
+    frame(script, model, targets, gap=120, stalls=[(offset, 40)], background=background,
+          label='match stream held for 40 cycles while both tables are rewritten')
     return script
 
 

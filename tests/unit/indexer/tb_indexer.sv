@@ -173,6 +173,8 @@ module tb_indexer;
             end
             if (ev_load_error)
                 load_errors = load_errors + 1;
+            if (ld_valid && !ld_ready)
+                load_waits = load_waits + 1;
             if (solve_clock_start)
                 solve_starts = solve_starts + 1;
             if (ev_list_drop)
@@ -223,6 +225,11 @@ module tb_indexer;
     integer stall_count = 0;
     integer stall_offset [0:15];
     integer stall_length [0:15];
+    integer background_count = 0;
+    reg     background_first [0:4095];
+    reg     background_last  [0:4095];
+    reg [63:0] background_data [0:4095];
+    integer load_waits = 0;
 
     task automatic drive_late();
         integer index;
@@ -238,6 +245,16 @@ module tb_indexer;
                 @(posedge clk);
             @(negedge clk);
             ld_valid = 1'b0;
+        end
+    endtask
+
+    // Beats sent as fast as ld_ready allows from the frame end on
+    task automatic drive_background();
+        integer index;
+        if (background_count != 0) begin
+            wait_until(end_edge + 1);
+            for (index = 0; index < background_count; index = index + 1)
+                send_beat(background_first[index], background_last[index], background_data[index]);
         end
     endtask
 
@@ -343,6 +360,7 @@ module tb_indexer;
         fork
             drive_late();
             drive_stalls();
+            drive_background();
         join
         while (done_seen == 0)
             @(negedge clk);
@@ -380,6 +398,8 @@ module tb_indexer;
         entry_total   = 0;
         late_count    = 0;
         stall_count   = 0;
+        background_count = 0;
+        load_waits    = 0;
         forwards      = 0;
         solve_starts  = 0;
         list_drops    = 0;
@@ -448,6 +468,15 @@ module tb_indexer;
                 late_last[late_count]   = value3[0];
                 late_data[late_count]   = data64;
                 late_count = late_count + 1;
+            end else if (word == "background") begin
+                status = $fscanf(script, "%d %d %h", value, value2, data64);
+                background_first[background_count] = value[0];
+                background_last[background_count]  = value2[0];
+                background_data[background_count]  = data64;
+                background_count = background_count + 1;
+            end else if (word == "waits") begin
+                check(load_waits > 0, "ld_ready never fell while the buffer was held");
+                $display("  ld_ready was low for %0d cycles of valid beats", load_waits);
             end else if (word == "stall") begin
                 status = $fscanf(script, "%d %d", value, value2);
                 stall_offset[stall_count] = value;
