@@ -1,4 +1,4 @@
-// Indexer: target list, neighbor scans, triplet probe and map read
+// Indexer
 
 module eider_indexer (
     input          clk,
@@ -76,7 +76,7 @@ module eider_indexer (
     wire        done;
     wire [9:0]  match_count;
 
-    // Target intake
+    // Take targets into the queue
     wire collecting = (state == COLLECT);
     wire accept     = tgt_valid & tgt_ready;
     wire is_target  = (tgt_kind == KIND_TARGET);
@@ -99,7 +99,7 @@ module eider_indexer (
         .second  (queue_second)
     );
 
-    // Frame sequencing
+    // Sequence the frame
     wire scan_start  = (state == COLLECT || state == ENDING) & ~scan_active & (queue_count != 3'd0);
     wire pass1_start = (state == ENDING) & ~scan_active & (queue_count == 3'd0);
 
@@ -157,7 +157,7 @@ module eider_indexer (
             side_shift_q <= side_shift;
     end
 
-    // Frame figures, held until the next pass 1 ends
+    // Hold the frame figures until the next pass 1 ends
     always @(posedge clk) begin
         if (reset) begin
             targets_q <= 10'd0;
@@ -177,7 +177,7 @@ module eider_indexer (
     assign solve_clock_start = solve_start_q;
     assign ev_list_drop      = list_drop_q;
 
-    // Clocks of the wide datapath registers
+    // Gate the wide datapath registers
     wire dist_clk;
     wire pass1_clk;
 
@@ -195,7 +195,7 @@ module eider_indexer (
         .gclk        (pass1_clk)
     );
 
-    // List banks
+    // Connect the scan to the list banks
     wire [127:0] list_rdata0;
     wire [127:0] list_rdata1;
 
@@ -249,7 +249,7 @@ module eider_indexer (
         .wdata1   (scan_wdata1)
     );
 
-    // Distance units, shared by the scans and pass 1
+    // Share the distance units between the scans and pass 1
     eider_ix_dist u_dist_0 (
         .clk    (dist_clk),
         .p      (pass1_active ? operand_t : scan_operand0),
@@ -278,7 +278,7 @@ module eider_indexer (
         .square (square3)
     );
 
-    // Triplet step
+    // Run the triplet step
     wire        side_valid;
     wire [11:0] side_opp;
     wire [11:0] side_b;
@@ -329,7 +329,7 @@ module eider_indexer (
         .side_c     (side_c)
     );
 
-    // Probe and map read
+    // Probe the hash and read the map
     wire [7:0]   lookup_set;
     wire [3:0]   forward_hit;
     wire [155:0] forward_words;
@@ -385,7 +385,7 @@ module eider_indexer (
         .map_point        (map_point)
     );
 
-    // Write buffer
+    // Buffer the load writes
     wire        drain;
     wire        drain_table;
     wire [9:0]  drain_addr;
@@ -418,7 +418,7 @@ module eider_indexer (
         .map_word    (forward_map_word)
     );
 
-    // Map and hash macro ports
+    // Drive the map and hash macro ports
     reg [7:0]  map_ce;
     reg [7:0]  map_we;
     reg [55:0] map_addr;
@@ -438,7 +438,7 @@ module eider_indexer (
         end
     end
 
-    // Memories
+    // Place the memories
     eider_sram_128x64 u_map_b0_h0 (
         .clk   (clk),
         .ce    (map_ce[0]),
@@ -583,7 +583,7 @@ module eider_indexer (
         .rdata (hash_rdata[511:448])
     );
 
-    // List ports of the solver and the result sender
+    // Grant the list ports of the solver and the result sender
     wire held        = (state == HELD);
     wire pose_bank   = pose_rd_addr[0];
     wire res_bank    = res_rd_addr[0];

@@ -54,7 +54,7 @@ module eider_ix_pass1 #(
     reg [9:0]  pointer [0:1];
     reg [9:0]  written;
 
-    // Slots, indexed by entry modulo WINDOW
+    // Hold the slots, indexed by entry modulo WINDOW
     wire [59:0] slot_t  [0:WINDOW-1];
     wire [59:0] slot_a  [0:WINDOW-1];
     wire [59:0] slot_b  [0:WINDOW-1];
@@ -67,11 +67,11 @@ module eider_ix_pass1 #(
     reg  [WINDOW-1:0] b_issued;
     reg  [WINDOW-1:0] b_done;
 
-    // Reads in flight, one a bank
+    // Record the reads in flight, one a bank
     reg [1:0]           kind [0:1];
     reg [SLOT_BITS-1:0] kind_slot [0:1];
 
-    // Delay line of the entries in the triplet pipeline
+    // Delay the coordinates along the triplet pipeline
     reg [DEPTH-1:0] carry_valid;
     reg [DEPTH-1:0] carry_two;
     reg [59:0]      carry_t [0:DEPTH-1];
@@ -151,7 +151,7 @@ module eider_ix_pass1 #(
     assign addr1 = access_addr[1];
     assign wdata = {3'b000, out_matched, out_matched ? out_q : 60'd0, 4'b0000, out_p};
 
-    // Control state
+    // Update the control state
     integer slot;
     integer stage;
 
@@ -195,7 +195,7 @@ module eider_ix_pass1 #(
         end else begin
             done <= 1'b0;
             if (step) begin
-                // Returned reads
+                // Mark the returned reads
                 for (bank = 0; bank < 2; bank = bank + 1) begin
                     case (kind[bank])
                         ENTRY:  read_done[kind_slot[bank]] <= 1'b1;
@@ -205,7 +205,7 @@ module eider_ix_pass1 #(
                     endcase
                 end
 
-                // Issued reads
+                // Record the issued reads
                 for (bank = 0; bank < 2; bank = bank + 1) begin
                     kind[bank]      <= writing[bank] ? NONE : access[bank];
                     kind_slot[bank] <= access_slot[bank];
@@ -219,7 +219,7 @@ module eider_ix_pass1 #(
                     end
                 end
 
-                // Entry into the triplet pipeline
+                // Issue into the triplet pipeline
                 if (issue) begin
                     head                 <= head + 10'd1;
                     read_done[head_slot] <= 1'b0;
@@ -230,7 +230,7 @@ module eider_ix_pass1 #(
                 end
                 carry_valid <= {carry_valid[DEPTH-2:0], issue};
 
-                // Match write and the end of pass 1
+                // Count the match writes
                 out_valid <= carry_valid[DEPTH-1];
                 if (out_valid) begin
                     written <= written + 10'd1;
@@ -245,7 +245,7 @@ module eider_ix_pass1 #(
         end
     end
 
-    // Slot data, each field behind its own gate
+    // Capture slot data, each field behind its own gate
     genvar index;
 
     generate
@@ -312,7 +312,7 @@ module eider_ix_pass1 #(
         end
     endgenerate
 
-    // Pipeline data, on a clock that runs only on steps
+    // Shift the pipeline data, on a clock that runs only on steps
     always @(posedge data_clk) begin
         carry_two[0] <= has_two[head_slot];
         carry_t[0]   <= slot_t[head_slot];

@@ -49,7 +49,7 @@ module eider_ix_probe (
         end
     endfunction
 
-    // Valid bits on the free clock
+    // Keep the valid bits on the free clock
     reg valid0;
     reg valid1;
     reg valid2;
@@ -81,7 +81,7 @@ module eider_ix_probe (
         end
     end
 
-    // Edge 0: key
+    // Register the key at edge 0
     reg [35:0] key0;
 
     always @(posedge data_clk) begin
@@ -91,7 +91,7 @@ module eider_ix_probe (
             key0 <= {side_opp, side_c, side_b};
     end
 
-    // Edge 1: set index and signature
+    // Mix the key into set index and signature at edge 1
     reg [7:0]  set1;
     reg [27:0] signature1;
     wire [35:0] mixed = mix(key0);
@@ -101,7 +101,7 @@ module eider_ix_probe (
         signature1 <= mixed[35:8];
     end
 
-    // Edge 2: macro address next to the macros
+    // Register the macro address next to the macros at edge 2
     reg [7:0]  set2;
     reg [27:0] signature2;
 
@@ -115,7 +115,7 @@ module eider_ix_probe (
     assign hash_word  = set2[6:0];
     assign lookup_set = set2;
 
-    // Edge 3: macro read, forwarded words
+    // Read the macros and register the forwarded words at edge 3
     reg         half3;
     reg [27:0]  signature3;
     reg [3:0]   forward3;
@@ -128,7 +128,7 @@ module eider_ix_probe (
         words3     <= forward_words;
     end
 
-    // Forward mux, half select and compare within the read cycle
+    // Select and compare within the read cycle
     reg [38:0] way_word [0:3];
     reg [3:0]  hit;
     integer way;
@@ -145,7 +145,7 @@ module eider_ix_probe (
         end
     end
 
-    // Edge 4: hit vector
+    // Register the hit vector at edge 4
     reg [3:0]  hit4;
     reg [39:0] index4;
 
@@ -155,7 +155,7 @@ module eider_ix_probe (
             index4[way*10 +: 10] <= way_word[way][38:29];
     end
 
-    // Edge 5: map index of a single hit
+    // Take the map index of a single hit at edge 5
     reg       matched5;
     reg [9:0] index5;
     wire      single = (hit4 == 4'b0001) | (hit4 == 4'b0010)
@@ -169,7 +169,7 @@ module eider_ix_probe (
                   | ({10{hit4[3]}} & index4[39:30]);
     end
 
-    // Edge 6: map macro address
+    // Register the map macro address at edge 6
     reg       matched6;
     reg [9:0] index6;
 
@@ -184,7 +184,7 @@ module eider_ix_probe (
     assign map_word     = index6[8:2];
     assign lookup_index = index6;
 
-    // Edge 7: map read, forwarded map word
+    // Read the map and register the forwarded word at edge 7
     reg        matched7;
     reg [2:0]  macro7;
     reg        forward7;
@@ -201,7 +201,7 @@ module eider_ix_probe (
     assign map_point = forward7 ? word7 : map_rdata[macro7*60 +: 60];
 
 `ifndef SYNTHESIS
-    // The hit vector follows the key by exactly four advancing edges
+    // Check that the hit vector follows the key by four advancing edges
     property hit_latency;
         @(posedge clk) disable iff (reset)
         advance && $past(advance) && $past(advance, 2) && $past(advance, 3)

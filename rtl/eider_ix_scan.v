@@ -75,7 +75,7 @@ module eider_ix_scan (
         end
     endfunction
 
-    // Control
+    // Sequence the scan
     reg        active_q;
     reg        two_q;
     reg [9:0]  count_q;
@@ -166,7 +166,7 @@ module eider_ix_scan (
             read_addr1 <= pointer1[7:0];
     end
 
-    // Pipeline words
+    // Carry the entries along the pipeline
     wire data_clk;
 
     eider_clock_gate u_data_gate (
@@ -282,7 +282,7 @@ module eider_ix_scan (
             changed4 <= {change[1], change[0]};
     end
 
-    // New entries at the end of the scan
+    // Write the new entries at the end of the scan
     wire [127:0] entry0 = {2'b00, tracker0, target0};
     wire [127:0] entry1 = {2'b00, tracker1, target1};
     wire [9:0]   next_index = count_q + 10'd1;

@@ -11,7 +11,7 @@ module eider_ix_triplet (
     output [11:0] side_c
 );
 
-    // One digit of the integer square root: {root, remainder}
+    // Take one digit of the integer square root: {root, remainder}
     function [25:0] root_step;
         input [11:0] root;
         input [13:0] remainder;

@@ -25,7 +25,7 @@ module eider_load_port (
     localparam OPEN    = 2'd1;
     localparam DROP    = 2'd2;
 
-    // Pin registers
+    // Register the pins
     reg        ready_q;
     reg        beat_q;
     reg        first_q;
@@ -66,7 +66,7 @@ module eider_load_port (
         data_q <= ld_data;
     end
 
-    // Parser state
+    // Track the command state
     reg [1:0]  state;
     reg        table_q;
     reg [9:0]  addr_q;
