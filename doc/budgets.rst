@@ -7,8 +7,9 @@ Pixel rate
 A camera of 4,000 x 3,000 pixels at 60 frames/s delivers 720 million pixels
 a second, or 180 million beats of four pixels. At 200 MHz that fills 90% of
 the ``clk_isp`` cycles. The core takes one pixel per camera per ``clk_core``
-cycle, 1,100 million a second, so the crossing drains at 1.53 times the
-peak rate inside a line (0.73 pixels arrive per core cycle), and the front
+cycle, 1,100 million a second, while a line arrives at 800 million a second
+(0.73 pixels per core cycle). The crossing therefore drains at 1.37 times
+the peak rate inside a line and 1.53 times the average rate, and the front
 end never needs to back-pressure a feed for the pixels alone. A run costs the
 labeler two cycles, and a run needs at least two pixels (one lit, one dark),
 so the labeler keeps up with any line except for merges and for blobs

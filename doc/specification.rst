@@ -147,11 +147,14 @@ Blob stream, labeler to stereo (one per camera)
      - 48
      - Sums of w x x, w x y and w y y
 
-For each frame the order is: frame start; then for each line ``y`` except
-the last, the blobs that closed at the end of ``y`` in increasing slot order,
-followed by the line end of ``y``; then at the frame's end, every blob still
-open in increasing slot order, with ``blob_line`` equal to the number of
-lines; then the frame end. Tainted blobs are never sent.
+For each frame the order is: frame start; then for each line ``y`` that
+ends before the frame does, the blobs that closed at the end of ``y`` in
+increasing slot order, followed by the line end of ``y``; then at the
+frame's end, every blob still open in increasing slot order, with
+``blob_line`` equal to the number of lines; then the frame end. A full frame
+ends with its last line, which therefore has no line end of its own. A frame
+cut short ends after its last complete line, or with its partial line.
+Tainted blobs are never sent.
 
 Target stream, stereo to indexer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,7 +317,9 @@ Resets
 
 Each reset pin feeds an ``eider_reset_sync`` in its own domain. The
 ``clk_core`` reset also feeds one in ``clk_isp``, and the ``clk_isp`` reset
-feeds one in ``clk_core``. Every other register resets synchronously from
+feeds one in ``clk_core``. The latter does not reset core logic: it resets
+the read side of both crossings and closes the frame in progress as a short
+frame, so that every unit behind the front ends sees a complete frame. Every other register resets synchronously from
 these outputs, which change only on their clock, so no path starts at an
 unclocked reset edge.
 
@@ -344,7 +349,7 @@ unclocked reset edge.
    * - ``u_rst_isp_core``
      - ``clk_core``
      - ``rst_isp_n``
-     - core side of both front ends
+     - read side of both crossings, frame cut
 
 .. include:: units/front_end.rst
 

@@ -3,6 +3,7 @@
 module eider_fe_unpack (
     input             clk,
     input             reset,
+    input             isp_cut,
 
     input             head_valid,
     input      [42:0] head_entry,
@@ -54,12 +55,16 @@ module eider_fe_unpack (
     wire entry_last = head_entry[40];
 
     // Classify the head entry
-    wire take       = head_valid & advance;
-    wire is_cut     = entry_cut;
-    wire is_start   = ~entry_cut & entry_user & (pixel == 2'd0);
     wire in_frame   = (state == ACTIVE);
-    wire is_pixel   = ~entry_cut & (in_frame | is_start);
-    wire drop_beat  = ~entry_cut & ~is_pixel;
+
+    // Close the frame as short while the pixel clock domain is in reset
+    wire force_cut  = isp_cut & in_frame;
+
+    wire take       = (head_valid | force_cut) & advance;
+    wire is_cut     = entry_cut | force_cut;
+    wire is_start   = ~is_cut & entry_user & (pixel == 2'd0);
+    wire is_pixel   = ~is_cut & (in_frame | is_start);
+    wire drop_beat  = ~is_cut & ~is_pixel;
     wire last_pixel = (pixel == 2'd3);
     wire line_end   = is_pixel & last_pixel & entry_last;
 
@@ -80,7 +85,7 @@ module eider_fe_unpack (
         endcase
     end
 
-    assign head_pop = take & (is_cut | drop_beat | last_pixel);
+    assign head_pop = take & ~force_cut & (is_cut | drop_beat | last_pixel);
 
     // Follow the frame
     always @(posedge clk) begin

@@ -14,6 +14,7 @@ module eider_front_end (
 
     input         clk_core,
     input         core_reset,
+    input         isp_cut,
     input         scan_en,
     input  [11:0] frame_height,
 
@@ -62,6 +63,7 @@ module eider_front_end (
     );
 
     // Cross to clk_core
+    wire        read_reset = core_reset | isp_cut;
     wire        head_valid;
     wire [42:0] head_entry;
     wire        head_pop;
@@ -73,7 +75,7 @@ module eider_front_end (
         .write_entry (write_entry),
         .write_used  (write_used),
         .read_clk    (clk_core),
-        .read_reset  (core_reset),
+        .read_reset  (read_reset),
         .read_pop    (head_pop),
         .read_valid  (head_valid),
         .read_entry  (head_entry),
@@ -94,6 +96,7 @@ module eider_front_end (
     eider_fe_unpack u_unpack (
         .clk          (clk_core),
         .reset        (core_reset),
+        .isp_cut      (isp_cut),
         .head_valid   (head_valid),
         .head_entry   (head_entry),
         .head_pop     (head_pop),

@@ -100,9 +100,8 @@ module eider_rtt #(
         .reset     (isp_reset_core)
     );
 
-    // Pixel side resets
-    wire fe_isp_reset  = isp_reset | core_reset_isp;
-    wire fe_core_reset = core_reset | isp_reset_core;
+    // Pixel side reset
+    wire fe_isp_reset = isp_reset | core_reset_isp;
 
     // Configuration outputs
     wire        cfg_enable;
@@ -225,7 +224,8 @@ module eider_rtt #(
         .thr_ack       (thr_ack_l),
         .thr_data      (thr_data_l),
         .clk_core      (clk_core),
-        .core_reset    (fe_core_reset),
+        .core_reset    (core_reset),
+        .isp_cut       (isp_reset_core),
         .scan_en       (scan_en),
         .frame_height  (cfg_frame_height),
         .run_valid     (run_valid_l),
@@ -260,7 +260,8 @@ module eider_rtt #(
         .thr_ack       (thr_ack_r),
         .thr_data      (thr_data_r),
         .clk_core      (clk_core),
-        .core_reset    (fe_core_reset),
+        .core_reset    (core_reset),
+        .isp_cut       (isp_reset_core),
         .scan_en       (scan_en),
         .frame_height  (cfg_frame_height),
         .run_valid     (run_valid_r),
@@ -316,7 +317,7 @@ module eider_rtt #(
 
     eider_labeler u_lab_l (
         .clk           (clk_core),
-        .reset         (fe_core_reset),
+        .reset         (core_reset),
         .scan_en       (scan_en),
         .run_valid     (run_valid_l),
         .run_ready     (run_ready_l),
@@ -351,7 +352,7 @@ module eider_rtt #(
 
     eider_labeler u_lab_r (
         .clk           (clk_core),
-        .reset         (fe_core_reset),
+        .reset         (core_reset),
         .scan_en       (scan_en),
         .run_valid     (run_valid_r),
         .run_ready     (run_ready_r),

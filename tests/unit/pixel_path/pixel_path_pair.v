@@ -67,6 +67,7 @@ module pixel_path_pair (
         .thr_data     (thr_data),
         .clk_core     (clk_core),
         .core_reset   (core_reset),
+        .isp_cut      (1'b0),
         .scan_en      (scan_en),
         .frame_height (frame_height),
         .run_valid    (run_valid),
