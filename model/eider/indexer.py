@@ -42,17 +42,6 @@ def square_distance(first, second):
     return sum((a - b) * (a - b) for a, b in zip(first, second))
 
 
-def pack_entry(point, neighbors):
-    (index1, dist1), (index2, dist2) = neighbors
-    return pack([(pack_point(point), 60), (index1, 9), (index2, 9),
-                 (dist1, 24), (dist2, 24)])
-
-
-def unpack_entry(word):
-    point, index1, index2, dist1, dist2 = unpack(word, [60, 9, 9, 24, 24])
-    return unpack_point(point), ((index1, dist1), (index2, dist2))
-
-
 def pack_match(point, map_point):
     if map_point is None:
         return pack_point(point)
@@ -81,6 +70,7 @@ def mix(key):
 
 
 def unmix(value):
+    """Recover a key from its mix, as a host reading back the hash can."""
     value = _undo_right(value, 13)
     value = _undo_left(value, 19)
     value = _undo_right(value, 7)
@@ -286,8 +276,6 @@ class Indexer:
         Returns the number of load errors. The parser state carries over
         from one call to the next, as on the pins.
         """
-        if not hasattr(self, '_parser'):
-            self.reset_load_port()
         parser = self._parser
         errors = 0
         for first, last, data in beats:
