@@ -105,6 +105,17 @@ set_input_delay {*}$cfg_at -min 0 $cfg_inputs
 set_output_delay {*}$cfg_at -max 800 $cfg_outputs
 set_output_delay {*}$cfg_at -min 0 $cfg_outputs
 
+# Functional ports in shift
+if {$eider_mode eq "scan_shift"} {
+    # The chains capture nothing from the functional ports, and no budget
+    # holds for them at the tester clock. Bound their paths by the shift
+    # period instead; their hold checks stay.
+    set functional_inputs [concat $pixel_inputs $load_inputs $result_inputs $cfg_inputs]
+    set functional_outputs [concat $pixel_outputs $load_outputs $result_outputs $cfg_outputs]
+    set_max_delay $core_period -from $functional_inputs
+    set_max_delay $core_period -to $functional_outputs
+}
+
 # Scan ports
 # Scan chains and clock gates exist in every domain, so each scan port is
 # timed against all three clocks. Paths that join clk_isp to another clock
