@@ -29,12 +29,14 @@ add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Map and hash array
 # The 16 lookup macros draw most of the block's SRAM power in a small area,
-# so each gets its own denser M7 to M9 straps over it.
+# so each gets M7 and M8 straps at half the core pitch over it. The core
+# grid's M9 stays unbroken over the array, because straps of a macro grid
+# replace the core grid's on the same layer, and joins those M8 straps
+# directly.
 define_pdn_grid -name {lookup} -voltage_domains {CORE} -macro -cells {fakeram7_128x64} \
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid {lookup} -layer {M7} -width {0.544} -spacing {0.8} -pitch {5.4} -offset {1.0}
 add_pdn_stripe -grid {lookup} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {lookup} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
 add_pdn_connect -grid {lookup} -layers {M4 M5}
 add_pdn_connect -grid {lookup} -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {lookup} -layers {M7 M8}
