@@ -188,8 +188,9 @@ class Case:
     def wait_feeds(self):
         self.op(OP_WAIT_FEEDS)
 
-    def wait_packets(self, count):
-        self.op(OP_WAIT_PACKETS, count)
+    def wait_packets(self, count=None):
+        """Wait for count packets of the segment, by default every one expected so far."""
+        self.op(OP_WAIT_PACKETS, len(self.segments[-1]) if count is None else count)
 
     def wait_load(self):
         self.op(OP_WAIT_LOAD)
@@ -305,8 +306,16 @@ class Case:
 
     # Output
 
+    def duration_us(self):
+        """Rough length of the run: pixel beats and gaps, load beats and explicit waits."""
+        isp_cycles = sum(record[1] + len(record[3]) for record in self.records)
+        waits = sum(tokens[1] for tokens in self.ops if tokens[0] == OP_WAIT_NS)
+        return (isp_cycles * 5.0 + len(self.load_beats) * 0.909 + waits) / 1000.0
+
     def write_files(self, directory):
         os.makedirs(directory, exist_ok=True)
+        watchdog = int(2 * self.duration_us()) + 200
+        self.ops = [(OP_WATCHDOG, watchdog) if tokens[0] == OP_WATCHDOG else tokens for tokens in self.ops]
         with open(os.path.join(directory, "seq.hex"), "w") as out:
             out.write(HEADER)
             for tokens in self.ops:
@@ -438,7 +447,7 @@ def run_workload(case):
     case.release_frames(1)
     case.expect_frame(last)
     case.wait_feeds()
-    case.wait_packets(7)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -490,7 +499,7 @@ def run_burst(case):
     outcome = case.expect_frame(second, report=True)
     require(outcome["n_targets"] == 64, "four-line burst has %d targets" % outcome["n_targets"])
     case.wait_feeds()
-    case.wait_packets(2)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -529,7 +538,7 @@ def run_rows(case):
     for depth in expected:
         require(any(abs(depth - found) < 200 for found in depths), "row target at depth %.0f missing" % depth)
     case.wait_feeds()
-    case.wait_packets(len(frames))
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -616,7 +625,7 @@ def run_overflow(case):
     outcome = case.expect_frame(clean)
     require(outcome["n_matches"] >= 6, "the clean frame matches %d" % outcome["n_matches"])
     case.wait_feeds()
-    case.wait_packets(3)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -633,7 +642,13 @@ def run_reset_core(case):
     map_points, hash_words = standard_map(case)
     renderer = small_renderer(case)
     prologue(case, map_points, hash_words)
-    frames = [case.add_frame(view_frame(case, renderer, small_pose(case), map_points)) for _ in range(7)]
+    frames = []
+    for index in range(7):
+        frame = view_frame(case, renderer, small_pose(case), map_points)
+        if index == 2:
+            reset_mark = case.new_mark()
+            frame.marks[8] = reset_mark
+        frames.append(case.add_frame(frame))
 
     # Hash with every word wrong, to be cut by the reset
     wrong_hash, _ = indexer.build_hash(map_points, BASE["side_shift"] + 1, 6)
@@ -646,8 +661,9 @@ def run_reset_core(case):
     case.wait_packets(1)
     case.op(OP_WAIT_BEATS, 1, 3)
     case.ready(READY_LOW)
+    case.op(OP_WAIT_MARK, reset_mark)
     case.load(top.HASH_TABLE, 0, wrong_hash, apply=False)
-    case.wait_ns(120)
+    case.wait_ns(60)
     case.op(OP_IN_FRAME, 2)
     case.op(OP_RESET, CORE, 1)
     case.model.core_reset()
@@ -668,7 +684,7 @@ def run_reset_core(case):
     case.expect_frame(frames[3])
     case.expect_frame(frames[4])
     case.wait_feeds()
-    case.wait_packets(2)
+    case.wait_packets()
     case.read_status()
 
     # Second reset with a map load and a frame start waiting for its end
@@ -688,7 +704,7 @@ def run_reset_core(case):
     case.release_frames(1)
     case.expect_frame(frames[6])
     case.wait_feeds()
-    case.wait_packets(2)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -729,13 +745,14 @@ def run_reset_isp(case):
     case.release_frames(1)
     case.expect_frame(frames[2])
     case.wait_feeds()
+    case.wait_ns(3000)
     case.op(OP_RESET, ISP, 0)
     case.release_frames(1)
     case.wait_ns(120)
     case.op(OP_RELEASE, ISP)
     case.expect_frame(frames[3])
     case.wait_feeds()
-    case.wait_packets(4)
+    case.wait_packets()
     case.read("thresh_l")
     case.read_status()
     case.finish()
@@ -826,7 +843,7 @@ def run_reset_cfg(case):
     for index in rewritten:
         case.expect_frame(index)
     case.wait_feeds()
-    case.wait_packets(4)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -892,7 +909,7 @@ def run_load_probe(case):
     outcome = case.expect_frame(frame_second)
     require(outcome["n_matches"] >= 8, "second cluster matches %d" % outcome["n_matches"])
     case.wait_feeds()
-    case.wait_packets(2)
+    case.wait_packets()
 
     # Frame 2 probes while its sets are rewritten with the same words, and the third cluster arrives
     case.release_frames(1)
@@ -920,7 +937,7 @@ def run_load_probe(case):
     outcome = case.expect_frame(frame_third)
     require(outcome["n_matches"] >= 8, "third cluster matches %d" % outcome["n_matches"])
     case.wait_feeds()
-    case.wait_packets(4)
+    case.wait_packets()
 
     # Protocol errors, each touching map words that the next frame reads
     moved = {index: (x + 3, y - 2, z + 4) for index, (x, y, z) in enumerate(first)}
@@ -943,7 +960,7 @@ def run_load_probe(case):
     outcome = case.expect_frame(frame_after)
     require(outcome["n_matches"] >= 8, "frame after the errors matches %d" % outcome["n_matches"])
     case.wait_feeds()
-    case.wait_packets(5)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -1019,7 +1036,7 @@ def run_degenerate(case):
     require(matches["line"][1] == 3 and matches["line"][2] & 2, "collinear frame %s" % (matches["line"],))
     require(matches["unmapped"][1] == 0, "unmapped frame matches %d" % matches["unmapped"][1])
     case.wait_feeds()
-    case.wait_packets(len(frames))
+    case.wait_packets()
 
     # Targets near full scale, with their own hash and calibration
     far_cfg = dict(cfg, cal_fb=16000000, disp_min=18 << 8, disp_max=60 << 8, side_shift=10)
@@ -1042,7 +1059,7 @@ def run_degenerate(case):
         outcome["n_targets"], outcome["n_matches"], largest))
     require(largest > 400000, "far targets reach only %d" % largest)
     case.wait_feeds()
-    case.wait_packets(len(frames) + 1)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -1085,7 +1102,7 @@ def run_frames(case):
     outcome = case.expect_frame(changed)
     require(outcome["pose_flags"] & 2, "pivot floor not raised by PIVOT_SHIFT 0")
     case.wait_feeds()
-    case.wait_packets(5)
+    case.wait_packets()
 
     # The last frame ends at its height with no start of frame after it
     for name in ("pivot_shift", "side_shift", "row_band", "min_weight"):
@@ -1094,7 +1111,7 @@ def run_frames(case):
     case.release_frames(1)
     case.expect_frame(restored)
     case.wait_feeds()
-    case.wait_packets(6)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -1140,7 +1157,7 @@ def run_poses(case):
                     poses[frames.index(index)].to_map(measured), map_points[i])))
                 require(owner == nearest, "a triangle target matched another's map target")
     case.wait_feeds()
-    case.wait_packets(len(frames))
+    case.wait_packets()
     case.read_status()
     case.finish()
 
@@ -1167,11 +1184,11 @@ def run_backpressure(case):
     outcomes = case.expect_alternatives(dropping, [3], report=True)
     for _, outcome in outcomes:
         require(outcome["n_matches"] < 3, "the dropping frame matches")
-    case.wait_packets(3)
+    case.wait_packets()
     case.release_frames(1)
     case.expect_frame(after)
     case.wait_feeds()
-    case.wait_packets(4)
+    case.wait_packets()
     case.read_status()
     case.finish()
 
