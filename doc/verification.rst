@@ -1,0 +1,360 @@
+Eider-RTT verification
+======================
+
+The top-level testbench (``tb/eider_rtt_tb.sv``) drives the pins of
+``eider_rtt`` and checks every result packet, status register and port
+handshake against the reference model. It never looks inside the design, so
+it runs unchanged on the RTL and on every netlist. Each run replays a case
+that ``model/gen_cases.py`` writes under ``tests/cases/bench/RUN/``: the pixel
+beats of both feeds with their timing, the load commands, a sequence of
+configuration accesses, resets and waits, and the packets that the model
+expects. The generator builds each scene with ``model/eider/scene.py`` and
+runs it through ``model/eider/top.py``, which chains the unit models frame by
+frame, so the bench itself computes nothing but simple bounds.
+
+Running the bench
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``make cases``
+     - Regenerates every run's case files from the model (about 6 s)
+   * - ``make bench``
+     - Runs all twelve runs in the simulator and prints ``bench: N passed,
+       N failed``
+   * - ``make bench-RUN``
+     - Runs one run in the simulator, with its log on the screen
+   * - ``make bench-verilator``
+     - Builds the bench once in Verilator, as sign-off does, and times every
+       run
+
+Logs are written to ``build/bench/RUN.log``. Every run ends with the line
+``BENCH PASS`` or ``BENCH FAIL``, and a failing run also raises ``$error``
+with the number of failed checks. A run is selected by ``+test=RUN`` and
+takes its ``clk_core`` period from ``+period_ns`` (0.909 ns when absent).
+You must regenerate the cases whenever a unit model changes, because the
+expected packets are the model's. The cases are committed, so that the bench
+runs from a clean checkout without Python.
+
+Clocks, resets and timing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Stimulus
+   * - ``clk_core``
+     - ``+period_ns``, high for the period rounded down to 1 ps and halved
+   * - ``clk_cfg``
+     - Toggled on every rising edge of ``clk_core``, so it rises on every
+       other one at twice the period
+   * - ``clk_isp``
+     - 5.0 ns, first rising edge at 1.313 ns, asynchronous to the others
+   * - ``rst_core_n``, ``rst_isp_n``, ``rst_cfg_n``
+     - Low from time 0 to 120 ns, then as each run's sequence says
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - Held low
+
+Every input is driven 50 ps after the clock edge of its domain, and every
+output is sampled through a clocking block just before the edge. This keeps
+Verilator and the simulator in step, because Verilator resumes an initial
+process after the updates of the edge that woke it. No output is judged
+before 60 ns, by which time every domain is in reset, so netlist runs from
+random states are judged only after reset has acted.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Result packets
+     - Every beat equal to the model's, ``tuser`` and ``tlast`` included,
+       except the solve cycles of pose beat 0
+   * - Solve cycles
+     - Between the model's iteration cycles and the bound below
+   * - Result stream
+     - A beat offered and not taken is offered again unchanged in the next
+       cycle, except around a core reset
+   * - Packets and resets
+     - After a core reset the next packet starts a new expected segment,
+       with a frame count of 0; a packet in progress is compared up to the
+       cut
+   * - Ports in reset
+     - ``ld_ready`` and ``res_tvalid`` are low from the fourth ``clk_core``
+       edge of a core reset; both ``tready`` are low from the fourth
+       ``clk_isp`` edge of a pixel reset, or from the fourth ``clk_isp`` edge
+       after the core has been in reset for three cycles; every
+       configuration ready and valid is low from the fourth ``clk_cfg`` edge
+       of a configuration reset
+   * - Unknown values
+     - No ready or valid output is unknown once checks have started
+   * - Configuration port
+     - ``awready`` equals ``wready``; ``bvalid`` and ``rvalid`` come in the
+       cycle after the accepting edge; ``bresp`` and ``rresp`` as expected
+   * - Status registers
+     - Equal to the model's counters at the points the sequence reads them,
+       except ``LAST_SOLVE``, which depends on arrival timing
+   * - Figures
+     - In the workload run, ``stall_beats`` must be 0 and ``solve_cycles``
+       at most 14,000
+   * - Watchdog
+     - A run that lasts longer than twice its stimulus plus 200 us ends with
+       ``BENCH FAIL``
+
+The solve cycles of a frame count from the acceptance of its last target,
+which depends on how the stereo unit and the neighbor scans interleave, so
+the bench compares them with a bound. The bound is the model's tail (twice
+the longest neighbor scan, plus pass 1, plus the 16 iterations) plus 128
+cycles, plus the ``clk_core`` cycles that the bench measured on the feeds
+from the end of the line of the frame's lowest target to the end of the
+frame. The lowest target's line is the line of its centroid less one, which
+can only be earlier than the line on which it closed, so the bound errs
+towards large.
+
+Case files
+----------
+
+Each file starts with one comment line naming the generator, followed by
+whitespace-separated hexadecimal numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Records
+   * - ``pixl.hex``, ``pixr.hex``
+     - One per line of pixels: mark, idle ``clk_isp`` cycles before the first
+       beat, flags (bit 0 ``tuser`` on the first beat, bit 1 ``tlast`` on the
+       last), number of beats, then the beats' ``tdata``
+   * - ``load.hex``
+     - One per beat: idle ``clk_core`` cycles before it, flags (bit 0
+       ``ld_first``, bit 1 ``ld_last``), ``ld_data``
+   * - ``res.hex``
+     - ``1 K`` starts a packet with K alternatives, each given as its number of
+       beats, the two feed events of the wait window (record times two, plus 1
+       for the last beat), the model's tail and lower bound, flags (bit 0
+       prints the figure, bit 1 reports the cycles), then one line per beat
+       with ``tuser`` in bit 0 and ``tlast`` in bit 1 of the first number;
+       ``2 N C`` ends a segment at a core reset, of which N packets must have
+       completed and one must be cut when C is 1
+   * - ``seq.hex``
+     - The operations below, one a line
+
+A packet with several alternatives is matched against the one whose header
+equals the received header. The backpressure run uses this mechanism for the
+targets kept at the stereo queue, with a single alternative today.
+
+.. list-table:: Sequence operations
+   :header-rows: 1
+
+   * - Code
+     - Arguments
+     - Operation
+   * - 00
+     -
+     - End of the run: every expected packet must have arrived
+   * - 01
+     - address, data, strobe
+     - Write and expect OKAY
+   * - 02
+     - address, value, mask, response
+     - Read and compare under the mask
+   * - 03
+     - count
+     - Release that many more frames on both feeds
+   * - 04
+     -
+     - Wait until both feeds have sent every released frame
+   * - 05
+     - count
+     - Release that many more load beats
+   * - 06
+     -
+     - Wait until every released load beat has been taken
+   * - 07
+     - count
+     - Wait until that many packets of the segment are complete
+   * - 08
+     - ns
+     - Wait
+   * - 09
+     - mark
+     - Wait until both feeds have reached the pixel line with that mark
+   * - 0A
+     - domains, alignment
+     - Assert resets (bit 0 core, bit 1 pixel, bit 2 configuration); alignment
+       1 asserts 0.3 ns before a ``clk_core`` edge with ``ld_valid``,
+       ``ld_ready`` and both ``tvalid`` high, alignment 2 asserts 0.3 ns
+       before a ``clk_cfg`` edge with a transfer pending
+   * - 0B
+     - mode
+     - ``res_tready``: 0 high, 1 random (three quarters high), 2 low, 3 low
+       from the next header beat
+   * - 0C
+     - packet, beats
+     - Wait until that many beats of the packet have been taken
+   * - 0D
+     - address, data
+     - Start a write without waiting for it
+   * - 0E
+     - address, packet, values
+     - Read and expect the value that belongs to the alternative the packet
+       matched
+   * - 0F
+     - stall limit, cycle limit
+     - Count stalled pixel beats and check the workload figures
+   * - 10
+     - us
+     - Watchdog
+   * - 11
+     - address, data, old value
+     - Write and read one register in the same cycle
+   * - 12
+     - domains
+     - Release resets
+   * - 13
+     -
+     - Wait for the started write, which must be answered OKAY
+   * - 14
+     - frame
+     - Check that both feeds are inside that frame
+
+Scenes
+------
+
+Most runs use frames of 384 x 40 pixels seen through a calibration of a
+400-pixel focal length and a 4,000-step baseline (``CAL_FB`` = 1,600,000),
+with disparities of 90 to 120 pixels and a disparity window of 80 to 130.
+Targets are Gaussian blobs of peak 650 to 900 and sigma 1.0 to 1.25 pixels on
+a background of 40 with pixel noise of sigma 5, and thresholds are 200. The
+placement keeps every pair of blobs at least 10 pixels apart in both images
+and keeps any two targets within a row band of each other from becoming
+candidates of the wrong partner. Runs that need exact moments draw flat
+disks instead, which noise cannot reach. Lines carry about 10% blanking, as
+a 4,000 x 3,000 feed at 60 frames/s does, and frames are two lines apart.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - Tables loaded in full, five 384 x 40 frames at the full feed rate, one
+       2048 x 160 frame with 512 targets in a staircase of 32 columns, and one
+       more small frame
+     - Every packet; ``FIGURE stall_beats`` = 0; ``FIGURE solve_cycles`` of
+       the 512-target frame at most 14,000; status
+     - R1, R3, R4, R6, R19
+   * - burst
+     - 64 disk targets closing on one line of a 2048 x 32 frame, then 64
+       closing 16 to a line on four lines, with a window of 95 to 115 pixels
+       and ``PAIR_LINES`` = 0
+     - Both packets, with their solve cycles reported; status
+     - R2
+   * - rows
+     - One row with targets at disparities 84, 104 and 126 pixels, a crossed
+       pair on another row, and a row with disparities at both ends of the
+       window
+     - Targets at all three depths and none from the crossed pair; packets;
+       pair rejects
+     - R5
+   * - overflow
+     - 1024 x 40 frames: a comb line of 300 runs with a round target at the
+       first dropped column and clean targets below it, shapes whose runs move
+       every line, 70 bars open at once, a block that saturates ``m00``, then a
+       clean small frame
+     - Packets with run and slot overflow flags; run drops, slot drops and
+       tainted blobs
+     - R6, R11, S4
+   * - reset_core
+     - A core reset at line 8 of a frame, 0.3 ns before an edge with
+       ``ld_valid``, ``ld_ready`` and both ``tvalid`` high, with a packet held
+       after three beats and a wrong hash load in progress; after it the rest
+       of that load and a full hash load. A second core reset with a map load
+       and a frame start offered while in reset, and a status read during it
+     - The cut packet up to the cut; packets after each reset from frame count
+       0 and the identity pose; ``LOAD_ERRORS`` = 1; the reloaded tables in
+       use; ``STATUS`` = 0 in reset; ports held in reset
+     - R7, R8, R9, S3, S5
+   * - reset_isp
+     - Thresholds of 150 and 160 with wide blobs; a pixel reset in a 4 us gap
+       after line 20, then a pixel reset between frames with the next frame
+       start offered
+     - The cut frame as a short frame of 21 lines; the following frames with
+       the written thresholds; ``SHORT_FRAMES``
+     - R10
+   * - reset_cfg
+     - Register port checks (``ID``, unmapped read, strobe, write and read in
+       one cycle); a configuration reset during a write; a disabled frame;
+       frames with the reset values after enable; a second reset with a write
+       offered in its first cycle; rewritten values
+     - No packet for the disabled frame; reset-value frames closed short by
+       the next frame start; the first write after the reset applied; packets
+     - R10, S5
+   * - load_probe
+     - A hash load during the frame that needs it; eight rounds of rewrites of
+       every word of the sets that a frame probes, around its end, followed by
+       the entries of the next frame; five load protocol errors on map words
+       that the next frame reads
+     - Matches of each frame; ``LOAD_ERRORS`` = 5; the map words that the
+       errors left
+     - R13, R20
+   * - degenerate
+     - Hot pixels, an empty frame, pairs of disparity 0, -6 and 0.2 pixels,
+       unmapped targets, a triangle with one target missing from the hash,
+       three collinear disks, and 16 targets at depths of 400,000 to 516,000
+       steps with their own hash
+     - Zero targets, two matches, pivot floor, unchanged pose and same cycle
+       count on failed frames; coordinates above 400,000
+     - R12, R14
+   * - frames
+     - A normal, a short (26 lines) and a long (52 lines) frame; writes of
+       seven registers at line 18 of the next frame; a last frame with no
+       start after it; random ``res_tready``
+     - Short and previous-long flags; the frame in flight unaffected by the
+       writes and the next one using them; the last packet
+     - R15
+   * - poses
+     - Five noisy views (noise sigma 7) from poses drifting by up to 0.4 degrees
+       and 60 steps, with a hash built with a tolerance of 8 steps, and an
+       equilateral triangle of 400-step sides in view
+     - At least 70% of the targets matched in every frame; no triangle target
+       matched to another's map target; packets
+     - S1, S2
+   * - backpressure
+     - ``res_tready`` held low from the header of a frame until the next frame
+       of ten unmapped targets has been sent, then a normal frame
+     - The held packet unchanged; the next frame with three targets and the
+       dropped flag; ``TARGETS_DROPPED``
+     - S6
+
+Each run also checks the ports held in reset at the initial reset. Finding
+R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
+
+Limits
+------
+
+The following are not checked by the bench:
+
+* Which of two orders a load write and a probe take when the beat is accepted
+  between a frame's end and its packet header, because the interface leaves
+  the order free. The load_probe run rewrites words there only with their own
+  values, and loads new words only where the order is fixed.
+* ``LAST_SOLVE`` against an exact value, and the solve cycles of frames other
+  than the workload's largest against anything tighter than the bound.
+* ``test_mode``, the scan ports and the clock gates' test enables.
+* Changes of ``CONTROL.enable`` while a frame is in flight, which the
+  interface forbids.
