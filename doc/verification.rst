@@ -260,8 +260,8 @@ Runs
      - R1, R3, R4, R6, R19
    * - burst
      - 64 disk targets closing on one line of a 2048 x 32 frame, then 64
-       closing 16 to a line on four lines, with a window of 95 to 115 pixels
-       and ``PAIR_LINES`` = 0
+       closing 16 to a line on four lines of a 1024 x 32 frame, with a window
+       of 95 to 115 pixels and ``PAIR_LINES`` = 0
      - Both packets, with their solve cycles reported; status
      - R2
    * - rows

@@ -398,10 +398,10 @@ def run_workload(case):
     cfg = dict(BASE, pair_lines=1)
     renderer = small_renderer(case, cfg)
 
-    # Small cluster seen by the small frames
+    # Place a small cluster for the small frames
     near = cluster(case, 20, cfg)
 
-    # Wide wall of 512 targets, placed far from the small cluster
+    # Place a wall of 512 targets far from the small cluster
     wide_cfg = dict(cfg)
     camera = scene.Camera(wide_cfg)
     placements = []
@@ -458,7 +458,7 @@ def burst_frame(case, cfg, rows, width=2048, height=32):
     left, right = renderer.images(width, height)
     for y, count in rows:
         for index in range(count):
-            x = 120.0 + index * (1880.0 / count) + case.rng.uniform(-0.3, 0.3)
+            x = 120.0 + index * ((width - 168.0) / count) + case.rng.uniform(-0.3, 0.3)
             disparity = 100.0 + case.rng.uniform(0.0, 10.0)
             for image, column in ((left, x), (right, x - disparity)):
                 disk(image, column, float(y), 2.3, 850)
@@ -478,9 +478,9 @@ def run_burst(case):
     cfg = dict(BASE, disp_min=95 << 8, disp_max=115 << 8, pair_lines=0, frame_height=32,
                cal_cx=1024 << 8, cal_cy=16 << 8)
     one_line = burst_frame(case, cfg, [(12, 64)])
-    four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)])
+    four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=1024)
 
-    # Map of the targets of the second frame, as the model measures them
+    # Map the targets of the second frame as the model measures them
     probe = top.Top()
     probe.registers.update(cfg)
     probe.registers["control"] = 1
@@ -514,7 +514,7 @@ def run_rows(case):
     hash_words, _ = indexer.build_hash(map_points, cfg["side_shift"], 6)
     prologue(case, map_points, hash_words, cfg)
 
-    # One row at three depths, spaced so that x order pairs them, and a crossed pair
+    # Put one row at three depths, spaced so that x order pairs them, and a crossed pair
     rows = [(140.0, 8.0, 84.0), (240.0, 8.0, 104.0), (345.0, 8.0, 126.0),
             (180.0, 16.0, 95.0), (205.0, 16.0, 122.0)]
     frames = []
@@ -522,7 +522,7 @@ def run_rows(case):
         frame = renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=scene.view(pose, map_points), pairs=rows)
         frames.append(case.add_frame(frame))
 
-    # Same row, disparities at both ends of the window
+    # Put disparities at both ends of the window on one row
     edges = [(150.0, 10.0, 80.6), (290.0, 10.0, 129.4)]
     frames.append(case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=edges)))
 
@@ -617,7 +617,7 @@ def run_overflow(case):
     require(left_counts["slot_drops"] > 0, "the bar frame drops no slot")
     case.wait_feeds()
 
-    # Back to the small frames, which must be clean
+    # Return to a small frame, which must be clean
     case.write("cal_cx", BASE["cal_cx"])
     case.wait_ns(300)
     clean = case.add_frame(view_frame(case, small_renderer(case), scene.Pose(), map_points))
@@ -650,11 +650,11 @@ def run_reset_core(case):
             frame.marks[8] = reset_mark
         frames.append(case.add_frame(frame))
 
-    # Hash with every word wrong, to be cut by the reset
+    # Build a hash with every word wrong, for the load that the reset cuts
     wrong_hash, _ = indexer.build_hash(map_points, BASE["side_shift"] + 1, 6)
     wrong_hash = [word ^ (1 << 5) if word & 1 else word for word in wrong_hash]
 
-    # Frames 0 and 1, with the packet of frame 1 held after three beats
+    # Hold the packet of frame 1 after three beats, then reset in frame 2
     case.release_frames(3)
     case.expect_frame(frames[0])
     case.expect_frame(frames[1])
@@ -675,7 +675,7 @@ def run_reset_core(case):
     case.wait_ns(60)
     case.op(OP_RELEASE, CORE)
 
-    # The rest of the cut command is dropped as one error, then a full hash load
+    # Expect the rest of the cut command to be dropped as one error, then reload the hash
     case.model.parser.errors += 1
     case.load(top.HASH_TABLE, 0, hash_words)
     case.wait_load()
@@ -687,7 +687,7 @@ def run_reset_core(case):
     case.wait_packets()
     case.read_status()
 
-    # Second reset with a map load and a frame start waiting for its end
+    # Reset again with a map load and a frame start waiting for its end
     moved = [(x + 300, y - 200, z + 100) for x, y, z in map_points]
     case.op(OP_RESET, CORE, 0)
     case.model.core_reset()
@@ -764,7 +764,7 @@ def run_reset_cfg(case):
     map_points, hash_words = standard_map(case, 14, 6, cfg)
     prologue(case, map_points, hash_words, cfg)
 
-    # Register port details
+    # Check the register port's details
     case.read("id")
     case.write("id", 0x12345678)
     case.read("id")
@@ -795,7 +795,7 @@ def run_reset_cfg(case):
     for name in ("control", "thresh_l", "frame_height", "cal_fb"):
         case.read(name)
 
-    # A frame with the reset values is not processed, because enable is 0
+    # Send a frame with the reset values, which enable 0 leaves unprocessed
     reset_cfg = top.reset_values()
     spread = scene.Renderer(scene.Camera(cfg), case.rng, peak=(700.0, 950.0))
     placements = [(130.0 + 30.0 * k, 4.0 + 4.2 * k, 100.0 + 2.0 * k) for k in range(8)]
@@ -804,7 +804,7 @@ def run_reset_cfg(case):
     require(case.expect_frame(disabled) is None, "a disabled frame gave a packet")
     case.wait_feeds()
 
-    # Enable alone: frames run with the reset values and close at the next frame start
+    # Enable alone, so that frames run with the reset values and close at the next start
     case.write("control", 1)
     case.wait_ns(300)
     with_reset = [case.add_frame(spread.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=placements)) for _ in range(2)]
@@ -815,7 +815,7 @@ def run_reset_cfg(case):
     print("  reset_cfg: reset-value frame %d targets" % outcome["n_targets"])
     case.wait_feeds()
 
-    # Second reset with a write offered in the first cycle after it
+    # Reset again with a write offered in the first cycle after it
     case.op(OP_RESET, CFG, 0)
     case.model.cfg_reset()
     case.wait_ns(40)
@@ -826,7 +826,7 @@ def run_reset_cfg(case):
     case.model.write(top.ADDRESSES["control"], 1)
     case.read("control")
 
-    # Rewritten values; the open frame closes at the next start
+    # Rewrite the values, and close the open frame with the next start
     values = dict(cfg)
     case.configure(values)
     case.wait_ns(300)
@@ -901,7 +901,7 @@ def run_load_probe(case):
     third_view = scene.Pose((0.0, 0.0, 0.0), (-40000.0 - 20.0, 5000.0 + 15.0, 10.0))
     frame_third = case.add_frame(view_frame(case, renderer, third_view, third))
 
-    # Frame 0 with the first cluster, frame 1 loads the second cluster's entries mid-frame
+    # Load the second cluster's entries in the middle of the frame that needs them
     case.release_frames(2)
     case.expect_frame(frame_first)
     case.op(OP_WAIT_MARK, load_mark)
@@ -911,7 +911,7 @@ def run_load_probe(case):
     case.wait_feeds()
     case.wait_packets()
 
-    # Frame 2 probes while its sets are rewritten with the same words, and the third cluster arrives
+    # Rewrite the sets that frame 2 probes with their own words, then add the third cluster
     case.release_frames(1)
     before = case.model.clone()
     busy = case.expect_frame(frame_busy)
@@ -926,7 +926,7 @@ def run_load_probe(case):
     case.wait_ns(500)
     case.load_raw(rewrites + case.command(top.HASH_TABLE, 0, hash_all))
 
-    # The frame must not depend on the order of these writes and its probes
+    # Make sure that frame 2 does not depend on the order of these writes and its probes
     before.indexer.hash = list(hash_all)
     busy_frame = case.frames[frame_busy][1]
     require(before.frame(busy_frame.left, busy_frame.right)["beats"] == busy["beats"],
@@ -939,7 +939,7 @@ def run_load_probe(case):
     case.wait_feeds()
     case.wait_packets()
 
-    # Protocol errors, each touching map words that the next frame reads
+    # Send five protocol errors, each on map words that the next frame reads
     moved = {index: (x + 3, y - 2, z + 4) for index, (x, y, z) in enumerate(first)}
     word = {index: indexer.pack_point(point) for index, point in moved.items()}
     stray = [(0, 0, (1 << 32) | 1), (0, 0, indexer.pack_point((5000, 5000, 5000))), (0, 1, 0)]
@@ -1038,7 +1038,7 @@ def run_degenerate(case):
     case.wait_feeds()
     case.wait_packets()
 
-    # Targets near full scale, with their own hash and calibration
+    # Load targets near full scale, with their own hash and calibration
     far_cfg = dict(cfg, cal_fb=16000000, disp_min=18 << 8, disp_max=60 << 8, side_shift=10)
     far_camera = scene.Camera(far_cfg)
     placements = scene.scatter(case.rng, 16, (70.0, SMALL_WIDTH - 6.0), (4.0, SMALL_HEIGHT - 5.0), (31.0, 40.0),
@@ -1093,7 +1093,7 @@ def run_frames(case):
     outcome = case.expect_frame(in_flight)
     require(outcome["flags"] & 2, "frame after the long one lacks the flag")
 
-    # Writes in the middle of a frame apply from the next one
+    # Write in the middle of a frame, which applies from the next one
     case.op(OP_WAIT_MARK, write_mark)
     changes = {"frame_height": 32, "thresh_l": 230, "thresh_r": 220, "min_weight": 900,
                "pivot_shift": 0, "side_shift": 4, "row_band": 1 << 8}
@@ -1104,7 +1104,7 @@ def run_frames(case):
     case.wait_feeds()
     case.wait_packets()
 
-    # The last frame ends at its height with no start of frame after it
+    # End on a frame closed by its height, with no start of frame after it
     for name in ("pivot_shift", "side_shift", "row_band", "min_weight"):
         case.write(name, BASE[name])
     case.wait_ns(300)
@@ -1123,7 +1123,7 @@ def run_poses(case):
     renderer = small_renderer(case, cfg)
     points = cluster(case, 18, cfg, x_range=(130.0, 280.0))
 
-    # Near-equilateral triangle, 400 steps a side, apart from the cluster
+    # Place an equilateral triangle of 400-step sides apart from the cluster
     depth = cfg["cal_fb"] / 105.0
     corner = camera.back_project(340.0, 16.0, 105.0)
     side = 400.0
