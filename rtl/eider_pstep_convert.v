@@ -1,0 +1,47 @@
+// Pose step integer to float conversion
+
+module eider_pstep_convert (
+    input          clk,
+    input  [4:0]   source,
+    input  [831:0] sums,
+    input  [161:0] r_in,
+    output [39:0]  value
+);
+
+    // Select the input and take its magnitude
+    reg signed [51:0] selected;
+
+    always @(*) begin
+        if (source[4])
+            selected = {{34{r_in[18 * source[3:0] + 17]}}, r_in[18 * source[3:0] +: 18]};
+        else
+            selected = sums[52 * source[3:0] +: 52];
+    end
+
+    reg [51:0] magnitude;
+    reg        negative;
+    reg        rotation;
+
+    always @(posedge clk) begin
+        magnitude <= selected[51] ? -selected : selected;
+        negative  <= selected[51];
+        rotation  <= source[4];
+    end
+
+    // Normalize and truncate to 32 bits
+    reg [5:0] leading;
+    integer   i;
+
+    always @(*) begin
+        leading = 6'd52;
+        for (i = 0; i < 52; i = i + 1)
+            if (magnitude[i])
+                leading = 6'd51 - i[5:0];
+    end
+
+    wire [51:0] normalized = magnitude << leading;
+    wire [7:0]  exponent   = 8'd178 - {2'b00, leading} - (rotation ? 8'd16 : 8'd0);
+
+    assign value = (magnitude == 52'd0) ? 40'd0 : {negative, exponent, normalized[50:20]};
+
+endmodule
