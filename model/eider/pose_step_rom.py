@@ -319,7 +319,9 @@ def source_line(operation):
         return "%s = 1/%s, floor %s" % (operation["name"], operation["b"], operation["a"])
     text = ("-" if operation["negate_c"] else "") + operation["c"]
     product = operation["a"] + "*" + operation["b"]
-    if operation["a"] != "zero":
+    if operation["c"] == "zero":
+        text = ("-" if operation["negate_product"] else "") + product
+    elif operation["a"] != "zero":
         text += (" - " if operation["negate_product"] else " + ") + product
     target = "out " + operation["out"] if operation["out"] else operation["name"]
     return target + " = " + text
