@@ -2,7 +2,6 @@
 """Eider-RTT bench case generator."""
 
 import argparse
-import copy
 import math
 import os
 import sys
@@ -867,15 +866,15 @@ def probe_sets(case, outcome):
 
 def offset_cluster(case, count, offset, cfg=None):
     pose = scene.Pose((0.0, 0.0, 0.0), offset)
-    return [round_point(pose.to_map(point)) for point in cluster(case, count, cfg)], pose
+    return [round_point(pose.to_map(point)) for point in cluster(case, count, cfg)]
 
 
 def run_load_probe(case):
     """Load writes during probing, a probe of a busy set, and load protocol errors."""
     cfg = dict(BASE)
-    first, first_pose = offset_cluster(case, 16, (0.0, 0.0, 0.0))
-    second, second_pose = offset_cluster(case, 16, (40000.0, 0.0, 0.0))
-    third, third_pose = offset_cluster(case, 16, (-40000.0, 5000.0, 0.0))
+    first = offset_cluster(case, 16, (0.0, 0.0, 0.0))
+    second = offset_cluster(case, 16, (40000.0, 0.0, 0.0))
+    third = offset_cluster(case, 16, (-40000.0, 5000.0, 0.0))
     map_points = first + second + third
     side_shift = cfg["side_shift"]
     hash_first = indexer.build_hash(first, side_shift, 6)[0]
@@ -972,7 +971,7 @@ def run_degenerate(case):
     camera = scene.Camera(cfg)
     renderer = small_renderer(case, cfg)
 
-    base, _ = offset_cluster(case, 16, (0.0, 0.0, 0.0), cfg)
+    base = offset_cluster(case, 16, (0.0, 0.0, 0.0), cfg)
     triangle_camera = [camera.back_project(200.0, 12.0, 100.0), camera.back_project(240.0, 26.0, 104.0),
                        camera.back_project(280.0, 15.0, 98.0)]
     line_pixels = [(172.0, 12.0), (212.0, 20.0), (272.0, 32.0)]
@@ -1120,16 +1119,13 @@ def run_poses(case):
     """Noisy views from several poses, and three mutual neighbors with equal sides."""
     cfg = dict(BASE)
     camera = scene.Camera(cfg)
-    renderer = small_renderer(case, cfg)
     points = cluster(case, 18, cfg, x_range=(130.0, 280.0))
 
     # Place an equilateral triangle of 400-step sides apart from the cluster
-    depth = cfg["cal_fb"] / 105.0
     corner = camera.back_project(340.0, 16.0, 105.0)
     side = 400.0
     triangle = [corner, (corner[0] + side, corner[1], corner[2]),
                 (corner[0] + side / 2.0, corner[1] + side * math.sqrt(3.0) / 2.0, corner[2])]
-    require(depth > 0, "depth")
     map_points = [round_point(point) for point in points + triangle]
     hash_words, _ = indexer.build_hash(map_points, cfg["side_shift"], 8)
     prologue(case, map_points, hash_words, cfg)
