@@ -28,8 +28,8 @@ module eider_pose_step (
     localparam [5:0] CODE_HALF  = 6'd30;
     localparam [5:0] CODE_NHALF = 6'd31;
 
-    localparam [39:0] FLOAT_ONE  = {1'b0, 8'd127, 31'd0};
-    localparam [39:0] FLOAT_HALF = {1'b0, 8'd126, 31'd0};
+    localparam [40:0] FLOAT_ONE  = {1'b0, 9'd255, 31'd0};
+    localparam [40:0] FLOAT_HALF = {1'b0, 9'd254, 31'd0};
 
     // Step through the program
     reg        busy;
@@ -143,16 +143,16 @@ module eider_pose_step (
     endfunction
 
     // Hold the register file, one clock gate a word
-    wire [40*REGISTERS-1:0] bank;
+    wire [41*REGISTERS-1:0] bank;
     wire [REGISTERS-1:0]    write_enable;
-    wire [39:0]             write_data;
+    wire [40:0]             write_data;
 
     genvar w;
 
     generate
         for (w = 0; w < REGISTERS; w = w + 1) begin : g_word
             wire       word_clk;
-            reg [39:0] word;
+            reg [40:0] word;
 
             eider_clock_gate u_gate (
                 .clk         (clk),
@@ -164,31 +164,31 @@ module eider_pose_step (
             always @(posedge word_clk)
                 word <= write_data;
 
-            assign bank[40 * w +: 40] = word;
+            assign bank[41 * w +: 41] = word;
         end
     endgenerate
 
     // Read a register or a constant
-    function [39:0] read_port;
+    function [40:0] read_port;
         input [5:0]              code;
         input [1:0]              first_axis;
-        input [40*REGISTERS-1:0] words;
+        input [41*REGISTERS-1:0] words;
         input                    last_step;
         reg   [4:0]              index;
         begin
             index = physical(code, first_axis);
             if (code == CODE_ZERO)
-                read_port = 40'd0;
+                read_port = 41'd0;
             else if (code == CODE_ONE)
                 read_port = FLOAT_ONE;
             else if (code == CODE_HALF)
-                read_port = last_step ? FLOAT_HALF : 40'd0;
+                read_port = last_step ? FLOAT_HALF : 41'd0;
             else if (code == CODE_NHALF)
-                read_port = last_step ? {1'b1, FLOAT_HALF[38:0]} : 40'd0;
+                read_port = last_step ? {1'b1, FLOAT_HALF[39:0]} : 41'd0;
             else if (index < REGISTERS)
-                read_port = words[40 * index +: 40];
+                read_port = words[41 * index +: 41];
             else
-                read_port = 40'd0;
+                read_port = 41'd0;
         end
     endfunction
 
@@ -203,8 +203,8 @@ module eider_pose_step (
     );
 
     // Read operands a and b
-    reg [39:0] operand_a;
-    reg [39:0] operand_b;
+    reg [40:0] operand_a;
+    reg [40:0] operand_b;
 
     always @(posedge data_clk) begin
         operand_a <= read_port(read_a, first, bank, last);
@@ -213,25 +213,25 @@ module eider_pose_step (
 
     // Compare, and check the pivot floor
     function less;
-        input [39:0] x;
-        input [39:0] y;
+        input [40:0] x;
+        input [40:0] y;
         begin
-            if (x[39] != y[39])
-                less = x[39];
-            else if (!x[39])
-                less = x[38:0] < y[38:0];
+            if (x[40] != y[40])
+                less = x[40];
+            else if (!x[40])
+                less = x[39:0] < y[39:0];
             else
-                less = x[38:0] > y[38:0];
+                less = x[39:0] > y[39:0];
         end
     endfunction
 
-    wire [7:0]  reference_exponent = operand_a[38:31];
-    wire        floor_zero         = reference_exponent <= {3'b000, pivot_shift};
-    wire [39:0] pivot_floor        = floor_zero ? 40'd0
-                                   : {operand_a[39], reference_exponent - {3'b000, pivot_shift}, operand_a[30:0]};
+    wire [8:0]  reference_exponent = operand_a[39:31];
+    wire        floor_zero         = reference_exponent <= {4'b0000, pivot_shift};
+    wire [40:0] pivot_floor        = floor_zero ? 41'd0
+                                   : {operand_a[40], reference_exponent - {4'b0000, pivot_shift}, operand_a[30:0]};
     wire        ordering           = kind[1] == KIND_ORDER;
     wire        compared           = ordering ? less(operand_a, operand_b) : less(operand_b, pivot_floor);
-    wire        pivot_positive     = ~operand_b[39] & (operand_b[38:31] != 8'd0);
+    wire        pivot_positive     = ~operand_b[40] & (operand_b[39:31] != 9'd0);
     wire        pivot_low          = (kind[1] == KIND_RECIPROCAL) & (~pivot_positive | compared);
     reg         fail_seen;
 
@@ -252,7 +252,7 @@ module eider_pose_step (
     // Divide
     wire        reciprocal_write;
     wire [4:0]  reciprocal_dest;
-    wire [39:0] reciprocal_data;
+    wire [40:0] reciprocal_data;
 
     eider_pstep_reciprocal u_reciprocal (
         .clk               (clk),
@@ -267,7 +267,7 @@ module eider_pose_step (
     );
 
     // Convert an input, or read operand c
-    wire [39:0] converted;
+    wire [40:0] converted;
 
     eider_pstep_convert u_convert (
         .clk    (data_clk),
@@ -277,11 +277,11 @@ module eider_pose_step (
         .value  (converted)
     );
 
-    wire [39:0] c_value  = c_code[3][6] ? converted : read_port(c_code[3][5:0], first, bank, last);
-    wire [39:0] addend   = (negate_c[3] && c_value[38:31] != 8'd0) ? {~c_value[39], c_value[38:0]} : c_value;
+    wire [40:0] c_value = c_code[3][6] ? converted : read_port(c_code[3][5:0], first, bank, last);
+    wire [40:0] addend  = (negate_c[3] && c_value[39:31] != 9'd0) ? {~c_value[40], c_value[39:0]} : c_value;
 
     // Multiply and add
-    wire [39:0] mac_result;
+    wire [40:0] mac_result;
 
     eider_pstep_mac u_mac (
         .clk            (data_clk),
@@ -307,7 +307,7 @@ module eider_pose_step (
     assign write_data = reciprocal_write ? reciprocal_data : mac_result;
 
     // Convert the outputs to fixed point
-    reg [39:0] out_value;
+    reg [40:0] out_value;
 
     always @(posedge data_clk)
         out_value <= mac_result;

@@ -5,7 +5,7 @@ module eider_pstep_convert (
     input  [4:0]   source,
     input  [831:0] sums,
     input  [161:0] r_in,
-    output [39:0]  value
+    output [40:0]  value
 );
 
     // Select the input and take its magnitude
@@ -40,8 +40,8 @@ module eider_pstep_convert (
     end
 
     wire [51:0] normalized = magnitude << leading;
-    wire [7:0]  exponent   = 8'd178 - {2'b00, leading} - (rotation ? 8'd16 : 8'd0);
+    wire [8:0]  exponent   = 9'd306 - {3'b000, leading} - (rotation ? 9'd16 : 9'd0);
 
-    assign value = (magnitude == 52'd0) ? 40'd0 : {negative, exponent, normalized[50:20]};
+    assign value = (magnitude == 52'd0) ? 41'd0 : {negative, exponent, normalized[50:20]};
 
 endmodule

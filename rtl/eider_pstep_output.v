@@ -2,7 +2,7 @@
 
 module eider_pstep_output (
     input             clk,
-    input      [39:0] value,
+    input      [40:0] value,
     input             translation,
     input      [23:0] t_base,
     output     [17:0] rotation_fixed,
@@ -10,14 +10,14 @@ module eider_pstep_output (
 );
 
     // Shift down to one bit below the unit
-    // The unit lies at exponent 142 for rotation (Q2.16) and 154 for
+    // The unit lies at exponent 270 for rotation (Q2.16) and 282 for
     // translation (sixteenths).
-    wire [8:0] unit_exponent = translation ? 9'd154 : 9'd142;
-    wire [8:0] right_shift   = unit_exponent - {1'b0, value[38:31]};
-    wire       zero          = value[38:31] == 8'd0;
-    wire       huge          = ~zero & ({1'b0, value[38:31]} >= unit_exponent);
-    wire [31:0] significand  = {1'b1, value[30:0]};
-    wire [31:0] pre_round    = (right_shift > 9'd32) ? 32'd0 : significand >> (right_shift[5:0] - 6'd1);
+    wire [9:0]  unit_exponent = translation ? 10'd282 : 10'd270;
+    wire [9:0]  right_shift   = unit_exponent - {1'b0, value[39:31]};
+    wire        zero          = value[39:31] == 9'd0;
+    wire        huge          = ~zero & ({1'b0, value[39:31]} >= unit_exponent);
+    wire [31:0] significand   = {1'b1, value[30:0]};
+    wire [31:0] pre_round     = (right_shift > 10'd32) ? 32'd0 : significand >> (right_shift[5:0] - 6'd1);
 
     reg [31:0] o1_pre_round;
     reg        o1_zero;
@@ -28,7 +28,7 @@ module eider_pstep_output (
         o1_pre_round <= pre_round;
         o1_zero      <= zero;
         o1_huge      <= huge;
-        o1_negative  <= value[39];
+        o1_negative  <= value[40];
     end
 
     // Round, clamp and add the old translation

@@ -5,14 +5,14 @@ module eider_pstep_reciprocal (
     input             data_clk,
     input             reset,
     input             begin_op,
-    input      [39:0] operand,
+    input      [40:0] operand,
     input      [4:0]  destination,
     output            write,
     output reg [4:0]  write_destination,
-    output     [39:0] write_data
+    output     [40:0] write_data
 );
 
-    localparam [39:0] LARGEST = {1'b0, 8'd255, 31'h7fffffff};
+    localparam [40:0] LARGEST = {1'b0, 9'd511, 31'h7fffffff};
 
     // Count one set-up cycle, 16 radix-4 steps and the write
     reg       active;
@@ -41,7 +41,7 @@ module eider_pstep_reciprocal (
     reg [33:0] triple;
     reg [31:0] remainder;
     reg [31:0] quotient;
-    reg [7:0]  exponent;
+    reg [8:0]  exponent;
     reg        sign;
     reg        zero;
     reg        power;
@@ -57,9 +57,9 @@ module eider_pstep_reciprocal (
             triple            <= {2'b00, significand} + {1'b0, significand, 1'b0};
             remainder         <= 32'd0 - significand;
             quotient          <= 32'd0;
-            exponent          <= operand[38:31];
-            sign              <= operand[39];
-            zero              <= operand[38:31] == 8'd0;
+            exponent          <= operand[39:31];
+            sign              <= operand[40];
+            zero              <= operand[39:31] == 9'd0;
             power             <= operand[30:0] == 31'd0;
             write_destination <= destination;
         end else if (remaining != 5'd0) begin
@@ -79,13 +79,13 @@ module eider_pstep_reciprocal (
         end
     end
 
-    // Form the result, 253 - e or 254 - e as exponent
-    wire [8:0] result_exponent = (power ? 9'd254 : 9'd253) - {1'b0, exponent};
-    wire       flushed         = result_exponent[8] | (result_exponent == 9'd0);
+    // Form the result, 509 - e or 510 - e as exponent
+    wire [9:0] result_exponent = (power ? 10'd510 : 10'd509) - {1'b0, exponent};
+    wire       flushed         = result_exponent[9] | (result_exponent == 10'd0);
 
     assign write_data = zero ? LARGEST
-                      : flushed ? 40'd0
-                      : power ? {sign, result_exponent[7:0], 31'd0}
-                      : {sign, result_exponent[7:0], quotient[31:1]};
+                      : flushed ? 41'd0
+                      : power ? {sign, result_exponent[8:0], 31'd0}
+                      : {sign, result_exponent[8:0], quotient[31:1]};
 
 endmodule

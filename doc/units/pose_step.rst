@@ -6,7 +6,7 @@ of a pass into a pose update. It builds the 6 x 6 normal equations
 ``J^T J x = -J^T r`` from the sums, factors them by LDLT (square-root-free
 Cholesky), solves for the small rotation ``w`` and the translation ``d``,
 updates the pose and, when ``last`` is high, re-orthonormalizes the
-rotation. It computes in a 40-bit floating-point format on one pipelined
+rotation. It computes in a 41-bit floating-point format on one pipelined
 multiply-add unit and one sequential reciprocal unit, both driven by a
 fixed program of 157 operations. The program never branches, so the step
 takes ``STEP_CYCLES`` = 208 cycles whatever the data.
@@ -83,15 +83,15 @@ The outputs are undefined until the first ``done`` after power-up.
 Number format
 ^^^^^^^^^^^^^
 
-A float is a 40-bit word with the sign in bit 39, the exponent ``e`` in bits
-38:31 and the fraction ``f`` in bits 30:0. A word with ``e`` = 0 is zero,
+A float is a 41-bit word with the sign in bit 40, the exponent ``e`` in bits
+39:31 and the fraction ``f`` in bits 30:0. A word with ``e`` = 0 is zero,
 and every operation returns zero as the all-zero word. Otherwise the value
-is ``(-1)^sign * (1 + f / 2^31) * 2^(e - 127)``. The format has no infinity
-and no NaN, and ``e`` = 255 is an ordinary exponent.
+is ``(-1)^sign * (1 + f / 2^31) * 2^(e - 255)``. The format has no infinity
+and no NaN, and ``e`` = 511 is an ordinary exponent.
 
 Every operation forms its exact result and truncates it toward zero to 32
-significant bits. A truncated result whose exponent would exceed 255 becomes
-the largest magnitude (``e`` = 255, ``f`` all ones) with the sign of the
+significant bits. A truncated result whose exponent would exceed 511 becomes
+the largest magnitude (``e`` = 511, ``f`` all ones) with the sign of the
 exact result. One whose exponent would fall below 1 becomes zero.
 
 .. list-table:: Operations
@@ -315,8 +315,14 @@ The step rounds ``H`` and ``dt`` halfway cases away from zero:
 Precision and use of ``last``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The format keeps 32 significant bits because the pivot floor must lie above
-the rounding noise of a singular system. At the reset value of
+The exponent has 9 bits because the minors grow with the cube of the sums.
+With sums up to their bound of ``2^50``, ``M3`` and ``ref5`` reach about
+``2^150``, and 512 targets spread over half the coordinate range already
+give ``2^133``. An 8-bit exponent saturated them and raised a false pivot
+floor on such a frame.
+
+The significand keeps 32 bits because the pivot floor must lie above the
+rounding noise of a singular system. At the reset value of
 ``PIVOT_SHIFT`` (20) the floor is about 10^-6 of the diagonal. In the model,
 with targets about 200,000 steps from the scanner and 60,000 steps apart,
 the last pivot of three collinear targets stays below 4 x 10^-7 of its
@@ -328,8 +334,84 @@ The update ``Q = R + [w]x R`` is linear in ``w``, so ``Q`` is no longer a
 rotation: it stretches by about ``|w|^2 / 2``. Solves without ``last`` can
 only turn ``R``, not undo the stretch, and the translation then absorbs the
 error. From a start 0.005 rad and 300 steps off the true pose, 16 solves
-with ``last`` on the final one alone end within about 2 steps and
-5 x 10^-6 rad. From 0.02 rad they end 10 to 40 steps off, and from 0.05 rad
+with ``last`` on the final one alone end within 2 to 5 steps and
+10^-5 rad. From 0.02 rad they end 10 to 40 steps off, and from 0.05 rad
 50 to 250 steps off. With ``last`` high on every solve, all of these starts
-end within 2 steps. The re-orthonormalization always runs, so asserting
+end within 2 steps and 10^-5 rad. The re-orthonormalization always runs, so asserting
 ``last`` costs no cycles.
+
+Implementation
+^^^^^^^^^^^^^^
+
+The program is held in a ROM of 32-bit words (``eider_pstep_rom``), one
+word for each cycle of the step, so the schedule is fixed when the ROM is
+written. ``model/eider/pose_step_rom.py`` schedules the model's program and
+assigns its registers, and ``make pose-step-rom`` rewrites the ROM from it.
+Do not edit the ROM by hand. ``make pose-step-model`` checks that the ROM
+in the tree matches the program.
+
+An operation is read from the ROM into the instruction register, and its
+operands ``a`` and ``b`` are read from the register file in the next cycle
+(stage R). The multiply-add unit then runs six stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - M1
+     - Radix-4 Booth rows of the significand product, reduced from 18 rows to
+       4 by carry-save adders
+   * - M2
+     - Reduction to 2 rows and the 64-bit carry-propagate add
+   * - M3
+     - Truncation of the product, and the read of operand ``c`` (register,
+       constant or converted input)
+   * - A1
+     - Magnitude compare, swap and alignment with one guard bit and a sticky
+       bit
+   * - A2
+     - Add or subtract (the sticky bit acts as a borrow), leading-zero count
+   * - A3
+     - Normalization, truncation, and the write to the register file at the
+       end of the stage
+
+A result can therefore be read as ``a`` or ``b`` seven cycles after its
+operation is read, and as ``c`` four cycles after. The input conversion runs
+in stages M2 and M3 beside the multiplier, and the output conversion in two
+more stages after A3, which shift the fixed-point values into two staging
+chains in program order. ``done`` loads the chains into the output
+registers.
+
+The reciprocal unit takes its operand from stage R, spends one cycle on
+set-up and the pivot check, forms two quotient bits in each of 16 cycles by
+comparing the shifted remainder with one, two and three times the divisor,
+and writes its result 18 cycles after the read. The compare operations use
+the pivot check's comparator and set the three order flags one cycle after
+the read.
+
+The register file holds 21 words. Five groups of three words hold ``S``
+(the diagonal and the off-diagonal entries), ``D``, ``Y`` and ``w``, and a
+read of ``Vij``, ``Dvi``, ``Yvi`` or a write of ``Wvi`` adds the first axis
+to the index within its group. Every word has its own clock gate, opened by
+its write. The pipeline registers are gated by a step in progress, the
+staging chains by their shifts and the output registers by ``done``. Every
+gate is also opened by ``reset`` and by ``scan_en``.
+
+Size and timing
+^^^^^^^^^^^^^^^
+
+``make pose-step-synth`` synthesizes the step alone with the SS LVT
+libraries at 909 ps. It gives 11,400 cells, of which 2,360 are registers:
+the register file (861), the output and staging registers (468), the
+multiplier rows and product (320) and the other pipeline and reciprocal
+registers. The clock is met with the time to spare traded for area. With
+``STEP_PERIOD=600`` the build still meets its clock. Its longest stages are
+the reciprocal step, which arrives at 567 ps by the layout estimate, and
+stage A3 with its write to the register file, which arrives at 593 ps by the
+timing of the netlist before its buffers are built.
+
+The step exceeds the plan's 6,000 to 9,000 cells because of the 41-bit
+format. A 24-bit significand would shrink the multiplier and the register
+file, but the pivot floor would then miss about half of the collinear
+cases.

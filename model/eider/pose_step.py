@@ -4,12 +4,13 @@ import re
 
 from .formats import clamp
 
-# Float format: sign, 8-bit exponent, 31-bit fraction with a hidden one
+# Float format: sign, 9-bit exponent, 31-bit fraction with a hidden one
 FRACTION_BITS = 31
 SIGNIFICAND_BITS = FRACTION_BITS + 1
-EXPONENT_BIAS = 127
-EXPONENT_MAX = 255
-WORD_BITS = 1 + 8 + FRACTION_BITS
+EXPONENT_BITS = 9
+EXPONENT_BIAS = 255
+EXPONENT_MAX = 511
+WORD_BITS = 1 + EXPONENT_BITS + FRACTION_BITS
 SIGN_SHIFT = WORD_BITS - 1
 SCALE_OFFSET = EXPONENT_BIAS + FRACTION_BITS
 MAGNITUDE_MAX = (EXPONENT_MAX << FRACTION_BITS) | ((1 << FRACTION_BITS) - 1)
@@ -24,7 +25,7 @@ TRANSLATION_LIMIT = 1 << 23
 
 def unpack_float(word):
     sign = word >> SIGN_SHIFT
-    exponent = (word >> FRACTION_BITS) & 0xFF
+    exponent = (word >> FRACTION_BITS) & EXPONENT_MAX
     if exponent == 0:
         return sign, 0, 0
     significand = (word & ((1 << FRACTION_BITS) - 1)) | (1 << FRACTION_BITS)
