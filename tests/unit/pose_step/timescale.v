@@ -1,0 +1,3 @@
+// Pose step bench time unit
+
+`timescale 1ns / 1ps
