@@ -148,11 +148,6 @@ def round_fixed(word, fraction):
     return -magnitude if sign else magnitude
 
 
-def to_float(word):
-    value, scale = to_value(word)
-    return value * 2.0 ** scale
-
-
 # Program text
 # Each line is one operation in program order. Names s0 to s15 are the sums,
 # r00 to r22 the rotation inputs, and one, half and nhalf constants.

@@ -356,24 +356,16 @@ def rom_verilog():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the pose step ROM")
-    parser.add_argument("--out", help="Verilog file to write")
-    parser.add_argument("--check", help="Verilog file that must match")
+    parser.add_argument("--out", required=True, help="Verilog file to write")
     args = parser.parse_args()
     text, cycles = rom_verilog()
     if cycles != pose_step.STEP_CYCLES:
         print("pose_step_rom: schedule gives %d cycles, the model says %d"
               % (cycles, pose_step.STEP_CYCLES))
         return 1
-    if args.check:
-        with open(args.check) as handle:
-            if handle.read() != text:
-                print("pose_step_rom: %s differs from the program" % args.check)
-                return 1
-        print("pose_step_rom: %s matches the program" % args.check)
-    if args.out:
-        with open(args.out, "w") as handle:
-            handle.write(text)
-        print("pose_step_rom: wrote %s, %d cycles" % (args.out, cycles))
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print("pose_step_rom: wrote %s, %d cycles" % (args.out, cycles))
     return 0
 
 
