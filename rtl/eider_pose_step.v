@@ -169,14 +169,14 @@ module eider_pose_step (
     endgenerate
 
     // Read a register or a constant
+    wire [41*32-1:0] bank_padded = {{(32 - REGISTERS) * 41{1'b0}}, bank};
+
     function [40:0] read_port;
-        input [5:0]              code;
-        input [1:0]              first_axis;
-        input [41*REGISTERS-1:0] words;
-        input                    last_step;
-        reg   [4:0]              index;
+        input [5:0]       code;
+        input [1:0]       first_axis;
+        input [41*32-1:0] words;
+        input             last_step;
         begin
-            index = physical(code, first_axis);
             if (code == CODE_ZERO)
                 read_port = 41'd0;
             else if (code == CODE_ONE)
@@ -185,10 +185,8 @@ module eider_pose_step (
                 read_port = last_step ? FLOAT_HALF : 41'd0;
             else if (code == CODE_NHALF)
                 read_port = last_step ? {1'b1, FLOAT_HALF[39:0]} : 41'd0;
-            else if (index < REGISTERS)
-                read_port = words[41 * index +: 41];
             else
-                read_port = 41'd0;
+                read_port = words[41 * physical(code, first_axis) +: 41];
         end
     endfunction
 
@@ -207,8 +205,8 @@ module eider_pose_step (
     reg [40:0] operand_b;
 
     always @(posedge data_clk) begin
-        operand_a <= read_port(read_a, first, bank, last);
-        operand_b <= read_port(read_b, first, bank, last);
+        operand_a <= read_port(read_a, first, bank_padded, last);
+        operand_b <= read_port(read_b, first, bank_padded, last);
     end
 
     // Compare, and check the pivot floor
@@ -277,7 +275,7 @@ module eider_pose_step (
         .value  (converted)
     );
 
-    wire [40:0] c_value = c_code[3][6] ? converted : read_port(c_code[3][5:0], first, bank, last);
+    wire [40:0] c_value = c_code[3][6] ? converted : read_port(c_code[3][5:0], first, bank_padded, last);
     wire [40:0] addend  = (negate_c[3] && c_value[39:31] != 9'd0) ? {~c_value[40], c_value[39:0]} : c_value;
 
     // Multiply and add
@@ -313,6 +311,7 @@ module eider_pose_step (
         out_value <= mac_result;
 
     wire [1:0]  t_index = out[8][1:0];
+    wire [23:0] t_base  = (t_index == 2'd2) ? t_in[71:48] : (t_index == 2'd1) ? t_in[47:24] : t_in[23:0];
     wire [17:0] rotation_fixed;
     wire [23:0] translation_fixed;
 
@@ -320,7 +319,7 @@ module eider_pose_step (
         .clk               (data_clk),
         .value             (out_value),
         .translation       (out[7][2]),
-        .t_base            (t_in[24 * t_index +: 24]),
+        .t_base            (t_base),
         .rotation_fixed    (rotation_fixed),
         .translation_fixed (translation_fixed)
     );

@@ -9,14 +9,9 @@ module eider_pstep_convert (
 );
 
     // Select the input and take its magnitude
-    reg signed [51:0] selected;
-
-    always @(*) begin
-        if (source[4])
-            selected = {{34{r_in[18 * source[3:0] + 17]}}, r_in[18 * source[3:0] +: 18]};
-        else
-            selected = sums[52 * source[3:0] +: 52];
-    end
+    wire [287:0] rotation_padded = {126'd0, r_in};
+    wire [17:0]  rotation_entry  = rotation_padded[18 * source[3:0] +: 18];
+    wire [51:0]  selected        = source[4] ? {{34{rotation_entry[17]}}, rotation_entry} : sums[52 * source[3:0] +: 52];
 
     reg [51:0] magnitude;
     reg        negative;

@@ -402,14 +402,15 @@ Size and timing
 ^^^^^^^^^^^^^^^
 
 ``make pose-step-synth`` synthesizes the step alone with the SS LVT
-libraries at 909 ps. It gives 11,400 cells, of which 2,360 are registers:
+libraries at 909 ps. It gives 11,300 cells, of which 2,362 are registers:
 the register file (861), the output and staging registers (468), the
 multiplier rows and product (320) and the other pipeline and reciprocal
 registers. The clock is met with the time to spare traded for area. With
-``STEP_PERIOD=600`` the build still meets its clock. Its longest stages are
-the reciprocal step, which arrives at 567 ps by the layout estimate, and
-stage A3 with its write to the register file, which arrives at 593 ps by the
-timing of the netlist before its buffers are built.
+``STEP_PERIOD=600`` the build misses its clock by 5 ps, which shows how deep
+the stages are. The longest are stage M1 (Booth rows and four carry-save
+levels), which arrives at 575 ps by the layout estimate, stage A3 with its
+write to the register file, at 583 ps before its buffers are built, and the
+reciprocal step at about 570 ps.
 
 The step exceeds the plan's 6,000 to 9,000 cells because of the 41-bit
 format. A 24-bit significand would shrink the multiplier and the register
