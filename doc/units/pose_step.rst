@@ -77,8 +77,9 @@ When ``start`` is high in cycle ``c``, ``done`` is high in cycle
 cycle and then hold until the next ``done``. Keep ``sums``, ``r_in``,
 ``t_in``, ``pivot_shift`` and ``last`` stable from ``start`` to ``done``,
 because the program reads them at several points of the step. A reset ends
-a step in progress without ``done`` and leaves the outputs as they were.
-The outputs are undefined until the first ``done`` after power-up.
+a step in progress without ``done`` and clears ``pivot_fail``. ``r_out`` and
+``t_out`` are undefined from a reset until the next ``done``, because their
+clock gates open during the reset.
 
 Number format
 ^^^^^^^^^^^^^
