@@ -235,12 +235,14 @@ module eider_pose_solver #(
     );
 
     // Solve step
+    // Re-orthonormalize after every update, because the first-order update
+    // stretches the rotation by about half the squared angle each time.
     eider_pose_step u_step (
         .clk         (clk),
         .reset       (reset),
         .scan_en     (scan_en),
         .start       (step_start),
-        .last        (solve_index == 4'd15),
+        .last        (1'b1),
         .sums        (sums),
         .pivot_shift (shift),
         .r_in        (work_r),

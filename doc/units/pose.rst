@@ -174,7 +174,10 @@ high (cycle 0). Each step below starts when the previous one ends.
    from bits 123:64 of the entry.
 4. **Solve k** starts in the cycle after the last accumulation of pass
    ``k``. The step takes the pose of the pass on ``r_in`` and ``t_in`` and
-   the sums on ``sums``, with ``last`` high for solve 16 alone. When its
+   the sums on ``sums``, with ``last`` high for every solve, so that the
+   rotation is re-orthonormalized after every update. The first-order update
+   stretches the rotation by about half the squared angle, and without this
+   a pose that starts 0.02 rad off ends tens of steps away. When its
    ``done`` pulses, ``r_out`` and ``t_out`` become the pose of the next pass,
    and the accumulators clear.
 5. **Frame end.** In the cycle after solve 16 ends, ``pose_valid`` and

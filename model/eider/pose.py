@@ -135,8 +135,7 @@ class PoseSolver:
             pairs = first_pairs if iteration == 0 else list_pairs
             sums = accumulate(pairs, r, t)
             passes.append(sums)
-            last = iteration == ITERATIONS - 1
-            r, t, pivot_fail = self.step_model.step(sums, r, t, pivot_shift, last)
+            r, t, pivot_fail = self.step_model.step(sums, r, t, pivot_shift, True)
             r = list(r)
             t = list(t)
             pivot_failed |= bool(pivot_fail)
