@@ -274,10 +274,11 @@ Runs
    * - overflow
      - 1024 x 40 frames: a comb line of 300 runs with a round target at the
        first dropped column and clean targets below it, shapes whose runs move
-       every line, 70 bars open at once, a block that saturates ``m00``, then a
-       clean small frame
+       every line, a U, a comb and a W whose arms merge, 70 bars open at once, a
+       block that saturates ``m00``; a frame of 4,160-pixel lines with targets
+       at and beyond column 4,096; then a clean small frame
      - Packets with run and slot overflow flags; run drops, slot drops and
-       tainted blobs
+       tainted blobs; columns from 4,096 on ignored
      - R6, R11, S4
    * - reset_core
      - A core reset at line 8 of a frame, 0.3 ns before an edge with
@@ -300,7 +301,7 @@ Runs
      - Register port checks (``ID``, unmapped read, strobe, write and read in
        one cycle); a configuration reset during a write; a disabled frame;
        frames with the reset values after enable; a second reset with a write
-       offered in its first cycle; rewritten values
+       offered in its first cycle; rewritten values, each read back
      - No packet for the disabled frame; reset-value frames closed short by
        the next frame start; the first write after the reset applied; packets
      - R10, S5
@@ -308,7 +309,7 @@ Runs
      - A hash load during the frame that needs it; eight rounds of rewrites of
        every word of the sets that a frame probes, around its end, followed by
        the entries of the next frame; five load protocol errors on map words
-       that the next frame reads
+       that the next frame reads, and a command of zero words
      - Matches of each frame; ``LOAD_ERRORS`` = 5; the map words that the
        errors left
      - R13, R20
@@ -355,6 +356,10 @@ The following are not checked by the bench:
   values, and loads new words only where the order is fixed.
 * ``LAST_SOLVE`` against an exact value, and the solve cycles of frames other
   than the workload's largest against anything tighter than the bound.
+* A frame of more than 512 targets, whose extra targets the list drops,
+  because such a frame would take about a sixth of the bench's time. The
+  workload's largest frame has exactly 512, so that its solve cycles measure
+  the budget.
 * ``test_mode``, the scan ports and the clock gates' test enables.
 * Changes of ``CONTROL.enable`` while a frame is in flight, which the
   interface forbids.

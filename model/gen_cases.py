@@ -437,7 +437,8 @@ def run_workload(case):
     case.wait_ns(300)
     case.release_frames(1)
     outcome = case.expect_frame(big, figure=True, report=True)
-    require(outcome["n_targets"] == 512, "the wide frame has %d targets" % outcome["n_targets"])
+    require(outcome["n_targets"] == 512 and not outcome["flags"] & 0x10,
+            "the wide frame has %d targets" % len(outcome["targets"]))
     print("  workload: wide frame %d targets, %d matched, hash %s" % (
         outcome["n_targets"], outcome["n_matches"], report["dropped"]))
     case.wait_feeds()
@@ -554,6 +555,25 @@ def comb_and_target(left, right, disparity):
         disk(image, 860.0 - shift, 26.0, 2.3, 880)
 
 
+def merging_shapes(left, right, disparity):
+    """A U, a comb with its teeth up and a W, whose separate arms merge lower down."""
+    for image, shift in ((left, 0), (right, disparity)):
+        for y in range(2, 12):
+            for x in (150, 151, 166, 167):
+                image.set_pixel(x - shift, y, 880)
+        for x in range(150, 168):
+            image.set_pixel(x - shift, 12, 880)
+        for tooth in range(6):
+            for y in range(2, 10):
+                image.set_pixel(300 + 6 * tooth - shift, y, 870)
+        for x in range(300, 332):
+            image.set_pixel(x - shift, 10, 870)
+            image.set_pixel(x - shift, 11, 870)
+        for y in range(2, 12):
+            for x in (450 + y, 470 - y, 470 + y, 490 - y):
+                image.set_pixel(x - shift, y, 860)
+
+
 def staircase(left, right, disparity):
     """Shapes whose runs move from line to line, to catch merged line-buffer words."""
     for image, shift in ((left, 0), (right, disparity)):
@@ -598,6 +618,7 @@ def run_overflow(case):
     def with_comb(left, right):
         staircase(left, right, 100)
         comb_and_target(left, right, 100)
+        merging_shapes(left, right, 100)
 
     def with_bars(left, right):
         bars_and_block(left, right, 100)
@@ -615,6 +636,18 @@ def run_overflow(case):
     print("  overflow: bar frame %d targets, left %s" % (outcome["n_targets"], left_counts))
     require(left_counts["slot_drops"] > 0, "the bar frame drops no slot")
     case.wait_feeds()
+
+    # Send lines of 4,160 pixels, whose columns from 4,096 on must be ignored
+    long_lines = case.add_frame(renderer.frame(4160, 12, pairs=[(4040.0, 5.0, 100.0), (4110.0, 6.0, 100.0),
+                                                                (4094.0, 6.0, 100.0)]))
+    case.write("frame_height", 12)
+    case.write("cal_cx", 2048 << 8)
+    case.wait_ns(300)
+    case.release_frames(1)
+    outcome = case.expect_frame(long_lines)
+    print("  overflow: long lines give %d targets, left %s" % (outcome["n_targets"], outcome["left_counts"]))
+    case.wait_feeds()
+    case.write("frame_height", BASE["frame_height"])
 
     # Return to a small frame, which must be clean
     case.write("cal_cx", BASE["cal_cx"])
@@ -828,6 +861,8 @@ def run_reset_cfg(case):
     # Rewrite the values, and close the open frame with the next start
     values = dict(cfg)
     case.configure(values)
+    for name in top.CONTROL_REGISTERS:
+        case.read(name)
     case.wait_ns(300)
     rewritten = [case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
                  for _ in range(2)]
@@ -950,7 +985,8 @@ def run_load_probe(case):
     overrun[-1] = (0, 0, overrun[-1][2])
     overrun += [(0, 0, indexer.pack_point((7777, 7777, 7777))), (0, 1, indexer.pack_point((7777, 7777, 7777)))]
     errors_before = case.model.parser.errors
-    case.load_raw(stray + reserved + cut + early + overrun)
+    empty = case.command(top.MAP_TABLE, 9, [])
+    case.load_raw(stray + reserved + cut + early + overrun + empty)
     require(case.model.parser.errors - errors_before == 5, "load errors %d" % (case.model.parser.errors - errors_before))
     case.wait_load()
     case.read("load_errors")
