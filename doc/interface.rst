@@ -587,7 +587,7 @@ write takes effect there and never in the middle of a frame.
      - 4:0
      - 20
      - Each pivot must be at least its diagonal times 2^-PIVOT_SHIFT
-     - start of frame
+     - end of the frame's first solver pass
 
 .. list-table:: Status registers (read only, ``clk_core`` domain, cleared by
    a core reset; counters wrap at 2^32)
