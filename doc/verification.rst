@@ -345,6 +345,51 @@ Runs
 Each run also checks the ports held in reset at the initial reset. Finding
 R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
 
+Results
+-------
+
+All twelve runs were run on the RTL in Verilator and in the simulator, with
+the same outcome in both. Eleven pass. The frames run fails, and it is listed
+in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``stall_beats``, workload
+     - 0
+     - 0
+   * - ``solve_cycles``, 512-target frame
+     - at most 14,000
+     - 12,560
+   * - Solve cycles, 64 targets on one line (burst)
+     - below the bound
+     - 41,154, of which most is the wait for the frame's end
+   * - Solve cycles, 64 targets on four lines (burst)
+     - below the bound
+     - 5,669
+   * - All runs in Verilator
+     - under 40 s
+     - 28 to 35 s, depending on the machine's load
+
+The frames run writes ``PIVOT_SHIFT`` = 0 at line 18 of a frame. The solver
+registers ``PIVOT_SHIFT`` at ``pass1_done``, as the pose solver section says,
+so the frame in flight already uses the new value and its pose beat 0
+carries the pivot-floor flag. The interface takes every register at the start
+of frame, so either the solver or the interface must change. Because a run
+fails, sign-off's coverage and mutant checks cannot run yet. Line coverage
+measured with Verilator over the eleven passing runs reaches every line of
+most units, and leaves a few lines of the front end, the neighbor scan, the
+stereo pairing and the arithmetic unreached.
+
+Note that 64 targets closing on one line give only 16 targets. Each camera's
+pending window holds 16 entries, so the first 48 left blobs of the line are
+pushed out before any right blob arrives. The model and the RTL agree on
+this, and the burst run's second frame shows 64 targets when they close 16 to
+a line.
+
 Limits
 ------
 
