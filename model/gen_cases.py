@@ -263,12 +263,13 @@ class Case:
         return {"beats": outcome["beats"], "from": start_event, "to": end_event,
                 "tail": outcome["tail"], "lower": outcome["lower"], "flags": flags}
 
-    def expect_frame(self, frame_index, lines=None, figure=False, report=False, keep=None):
+    def expect_frame(self, frame_index, lines=None, figure=False, report=False, keep=None,
+                     late=None):
         """Run the model on a frame and expect its packet (None when disabled)."""
         _, frame = self.frames[frame_index]
         count = frame.height if lines is None else lines
         height = self.model.registers["frame_height"]
-        outcome = self.model.frame(frame.left[:count], frame.right[:count], keep=keep)
+        outcome = self.model.frame(frame.left[:count], frame.right[:count], keep=keep, late=late)
         if outcome is None:
             return None
         flags = (1 if figure else 0) | (2 if report else 0)
@@ -1125,13 +1126,15 @@ def run_frames(case):
     outcome = case.expect_frame(short)
     require(outcome["flags"] & 1, "short frame not flagged")
     case.expect_frame(long)
-    outcome = case.expect_frame(in_flight)
-    require(outcome["flags"] & 2, "frame after the long one lacks the flag")
-
-    # Write in the middle of a frame, which applies from the next one
-    case.op(OP_WAIT_MARK, write_mark)
     changes = {"frame_height": 32, "thresh_l": 230, "thresh_r": 220, "min_weight": 900,
                "pivot_shift": 0, "side_shift": 4, "row_band": 1 << 8}
+    outcome = case.expect_frame(in_flight, late={"pivot_shift": changes["pivot_shift"]})
+    require(outcome["flags"] & 2, "frame after the long one lacks the flag")
+    require(outcome["pose_flags"] & 2, "frame in flight did not take PIVOT_SHIFT at its first pass")
+
+    # Write in the middle of a frame, which applies from the next one, but for
+    # PIVOT_SHIFT, which the frame in flight takes when its first pass ends
+    case.op(OP_WAIT_MARK, write_mark)
     for name, value in changes.items():
         case.write(name, value)
     outcome = case.expect_frame(changed)

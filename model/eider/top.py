@@ -215,11 +215,13 @@ class Top:
     def stereo_config(self):
         return {key: self.registers[key] for key in STEREO_KEYS}
 
-    def frame(self, left_lines, right_lines, keep=None):
+    def frame(self, left_lines, right_lines, keep=None, late=None):
         """Process one frame; returns its packet and figures, or None when disabled.
 
         keep, when given, is the number of the frame's targets that reach the
-        indexer, the others being dropped at the stereo output queue.
+        indexer, the others being dropped at the stereo output queue. late
+        holds register values written during the frame that the solver still
+        takes, because it registers PIVOT_SHIFT when its first pass ends.
         """
         regs = self.registers
         if not regs["control"] & 1:
@@ -240,8 +242,9 @@ class Top:
         list_drops = max(0, len(targets) - indexer.LIST_SIZE)
         if found["dropped"]:
             flags |= 0x10
+        pivot_shift = (late or {}).get("pivot_shift", regs["pivot_shift"])
         solved = self.pose.solve_frame(found["matches"], found["entries"],
-                                       found["n_targets"], regs["pivot_shift"])
+                                       found["n_targets"], pivot_shift)
 
         scans = found["scan_cycles"]
         scan_tail = 2 * max(scans) if scans else 0
