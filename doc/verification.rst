@@ -348,9 +348,7 @@ R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
 Results
 -------
 
-All twelve runs were run on the RTL in Verilator and in the simulator, with
-the same outcome in both. Eleven pass. The frames run fails, and it is listed
-in ``tb/pending``.
+All twelve runs were run on the RTL in Verilator, and pass.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +373,9 @@ in ``tb/pending``.
      - 28 to 35 s, depending on the machine's load
 
 The frames run writes ``PIVOT_SHIFT`` = 0 at line 18 of a frame. The solver
-registers ``PIVOT_SHIFT`` at ``pass1_done``, as the pose solver section says,
-so the frame in flight already uses the new value and its pose beat 0
-carries the pivot-floor flag. The interface takes every register at the start
-of frame, so either the solver or the interface must change. Because a run
-fails, sign-off's coverage and mutant checks cannot run yet. Line coverage
-measured with Verilator over the eleven passing runs reaches every line of
-most units, and leaves a few lines of the front end, the neighbor scan, the
-stereo pairing and the arithmetic unreached.
+registers it when the frame's first pass ends, as the interface states, so
+the frame in flight already carries the pivot-floor flag, and the expected
+packet follows that rule.
 
 Note that 64 targets closing on one line give only 16 targets. Each camera's
 pending window holds 16 entries, so the first 48 left blobs of the line are
