@@ -108,8 +108,9 @@ place-report: $(PLACE_ODB)
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACE_DEF)
-	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(FLOW_DIR))/placed_full.png PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash flow/picture.tcl
+	$(PYTHON) flow/shrink_png.py $(FLOW_DIR)/placed_full.png $@
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(PLACE_DEF)
