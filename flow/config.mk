@@ -30,8 +30,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # The outline is derived in the floorplan section of the specification.
-export DIE_AREA = 0 0 305.856 153.36
-export CORE_AREA = 2.16 2.16 303.696 151.2
+export DIE_AREA = 0 0 349.92 174.96
+export CORE_AREA = 2.16 2.16 347.76 172.8
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export IO_CONSTRAINTS = $(EIDER_ROOT)/flow/pins.tcl

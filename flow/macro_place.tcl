@@ -61,11 +61,13 @@ set lookup_height 21.6
 
 # Channel widths in um
 # Pin channels lie between mirrored pairs, whose pins face each other on
-# M4. The lookup channels hold the probe compare and half select, so they
+# M4. The moments tables have about 520 pins each, so their channel is
+# wider. The lookup channels hold the probe compare and half select, so they
 # are wide enough to keep placement rows with taps.
-set west_band 16.0
+set west_band 20.0
 set pin_channel 6.0
-set group_gap 4.0
+set moments_channel 10.0
+set group_gap 10.0
 set lookup_channel 16.0
 set lookup_back_gap 2.0
 set lookup_row_gap 2.0
@@ -74,14 +76,14 @@ set lookup_row_gap 2.0
 # Each pair is mirrored (MY on the west, R0 on the east) so that its pins
 # face each other across a channel.
 set x [expr {$core_x0 + $west_band}]
-foreach {group width height} [list \
-        $line_left $line_width $line_height \
-        [concat $moments_left $moments_right] $moments_width $moments_height \
-        $line_right $line_width $line_height \
-        $lists $list_width $list_height] {
+foreach {group width height channel} [list \
+        $line_left $line_width $line_height $pin_channel \
+        [concat $moments_left $moments_right] $moments_width $moments_height $moments_channel \
+        $line_right $line_width $line_height $pin_channel \
+        $lists $list_width $list_height $pin_channel] {
     lassign $group west east
     put_macro $west $x [expr {$core_y1 - $height}] MY
-    set x [expr {$x + $width + $pin_channel}]
+    set x [expr {$x + $width + $channel}]
     put_macro $east $x [expr {$core_y1 - $height}] R0
     set x [expr {$x + $width + $group_gap}]
 }
@@ -116,14 +118,11 @@ foreach name $placed {
 }
 puts "macro_place: placed [llength $placed] macros"
 
-# Keep cells out of the narrow channels during global placement
-# The rows there are too short for taps and are dropped, and the soft
-# blockages stop the placer from crowding the mouths of the channels.
-proc soft_blockage {block dbu x0 y0 x1 y1} {
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
-}
+# Keep cells out of the gap between the map and hash columns
+# Its rows are too short for taps and are dropped, and the soft blockage
+# stops global placement from crowding the channel mouths at its ends.
 set array_bottom [expr {$core_y1 - 4 * $lookup_height - 3 * $lookup_row_gap}]
-soft_blockage $block $dbu [expr {$map_x1 + $lookup_width}] $array_bottom $hash_x0 $core_y1
-soft_blockage $block $dbu $north_row_end [expr {$core_y1 - $list_height}] $map_x0 $core_y1
+set blockage [odb::dbBlockage_create $block \
+    [expr {round(($map_x1 + $lookup_width) * $dbu)}] [expr {round($array_bottom * $dbu)}] \
+    [expr {round($hash_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+$blockage setSoft

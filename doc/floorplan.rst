@@ -1,0 +1,303 @@
+Floorplan and clocking
+----------------------
+
+``eider_rtt`` is laid out flat on ASAP7 in a rectangle twice as wide as it is
+tall, with its long edge to the south, where the vision interconnect abuts
+it. Data enter at the south edge, flow north through the pixel path into the
+labelers and the stereo unit, east into the indexer and the solver, and
+return south as the result stream. The configuration port, the clocks, the
+resets and the scan ports enter at the west edge. The flow builds the
+floorplan from the synthesized netlist and the scripts in ``flow/``, and
+``make check-floorplan`` holds the placed design to the rules of this
+section.
+
+Outline
+~~~~~~~
+
+The core is sized so that the standard cells, with room for what the flow
+adds to them, and the 24 macros fill 62% of it. The room covers the scan
+flops, which are larger than the flops that synthesis maps, and a fifth of
+the synthesized cell area for the taps, the repair buffers, the clock tree
+and the hold buffers on the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells as synthesized (127,813 cells, of which 22,841 flops)
+     - 18,025
+   * - Scan flops, 0.0729 um2 more than each of the 22,831 flops they
+       replace
+     - 1,664
+   * - Taps, repair, clock tree and hold buffers, 20% of the synthesized cells
+     - 3,605
+   * - 24 macros
+     - 13,104
+   * - Total
+     - 36,399
+   * - Core at 62%
+     - 58,708
+
+The core height is a whole number of 0.27 um rows, and the die adds 2.16 um
+(eight rows) on every side and is exactly twice as wide as it is tall. The
+core's north edge must also lie on the 0.048 um grid to which the macros are
+moved so that their M4 pins sit on tracks, or the north row would stand out
+of the core. That holds for a multiple of eight rows, so the core has 632
+rows and is 345.6 x 170.64 um (58,973 um2), and the die is 349.92 x 174.96
+um. ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` hold these figures.
+When the synthesized area moves by more than a few percent, you derive the
+outline again.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``flow/macro_place.tcl`` finds the macros by the instance names of their
+units and the macro shape, so that a change of the RTL that renames or
+removes a macro stops the floorplan instead of placing it elsewhere. Every
+macro is in R0 or MY orientation. All SRAM pins lie on the west edge of the
+macro in R0 (on M4), so a macro in MY has them on its east edge, and each
+pair below is mirrored so that its pins face each other across a pin channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east
+     - Orientation
+   * - North row, flush with the north edge, from 20 um east of the core's
+       west edge
+     - ``u_fe_l`` line buffers ``u_buffer_a``, ``u_buffer_b``; ``u_lab_l`` and
+       ``u_lab_r`` moments tables; ``u_fe_r`` line buffers; ``u_index`` list
+       banks 0 and 1
+     - MY, R0 in each pair
+   * - North-east corner down, map columns
+     - ``u_map_bB_h0``, ``u_map_bB_h1`` in row B (bank B, from the north)
+     - MY, R0
+   * - North-east corner down, hash columns, flush with the east edge
+     - ``u_hash_wW_h0``, ``u_hash_wW_h1`` in row W (way W)
+     - MY, R0
+
+The gaps are as follows:
+
+* Pin channels inside the north-row pairs are 6 um wide, and 10 um between
+  the moments tables, which have about 520 pins each. Their rows are too
+  short for taps and are dropped, so they carry wires only.
+* The groups of the north row stand 10 um apart.
+* The channels between the two halves of each bank or way are 16 um wide,
+  which keeps rows with taps there, so that the forward multiplexer, the
+  half select and the 28-bit compare sit between the two macros that they
+  read.
+* The map and hash column pairs stand back to back, 2 um apart, and the rows
+  of the array 2 um apart.
+
+Every macro has a 2 um halo, and the rows are cut 2 um around it. A soft
+placement blockage covers the gap between the map and hash column pairs, so
+that global placement does not crowd the mouths of the channels at its
+ends.
+
+No unit is fenced. In the first placement the labelers sit under their
+tables, the result sender above the result pins, the load port beside the
+array, and the indexer in the middle of the die under the list banks and
+the array. The solver spreads along the south-east half below the indexer,
+the stereo unit lies west of the middle, and each front end reaches from its
+pixel pins on the south edge to its line buffers in the north row.
+
+Every 20 um square of free rows holds at most 65% cells after placement,
+before the clock tree and the hold repair add to them.
+
+Pin plan
+~~~~~~~~
+
+``flow/pins.tcl`` places every signal pin and fails if a port of the design
+has no place or a place has no port. North and east edges carry no signal
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+   * - South, west to east
+     - The 288 pins of the section South-edge pin order of the interface
+       document, in that order, centred on the edge
+     - M5
+     - 1.008 um (21 tracks), spanning 289.3 um
+   * - West, south to north
+     - ``scan_en``, ``test_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``,
+       ``rst_core_n``, ``rst_cfg_n``, ``rst_isp_n``, ``clk_core``, ``clk_cfg``,
+       ``clk_isp``, then the ``cfg_`` port in the order of its table in the
+       interface document, bits rising, 146 pins centred on the edge
+     - M4
+     - 0.96 um (20 tracks)
+
+Every pin is fixed, so that the placer's own pin step leaves them where they
+are. The supply pins are the grid's M9 straps.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS. Signals are routed on M2
+to M7 (``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry the supplies only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Vertical mesh
+     - 0.544
+     - 10.8, and 5.4 over each lookup macro
+   * - M8
+     - Horizontal mesh
+     - 1.6
+     - 21.6, and 10.8 over each lookup macro
+   * - M9
+     - Vertical mesh, unbroken over the array, and the block's supply pins
+     - 1.6
+     - 21.6
+
+The 16 lookup macros draw most of the SRAM power in about a third of the
+die's width, so their own grid doubles the M7 and M8 straps over each of
+them, and the core's M9 straps run across the array to meet them. The other
+macros join the M5 straps above their M4 supply pins.
+
+Two via rules of the kit differ from what the grid generator does by
+itself. Cuts between M6 and M7 stand at a pitch of 0.078 um, because the
+deck wants 45 nm between V6 cuts, and cuts between M8 and M9 at 0.114 um,
+where the generator's own pitch breaks the GDS wire check. The platform
+gives M8 and M9 no resistance, so the flow's own drop analysis needs
+``set_layer_rc`` for them (8.4e-3 and 8.9e-3 ohm/um) before it runs.
+Static IR drop is judged by sign-off, with 1.5 mW for each SRAM.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, functional (ps)
+     - Period, scan shift (ps)
+     - Setup uncertainty (ps)
+   * - ``clk_core``
+     - ``clk_core``
+     - 909
+     - 10,000
+     - 27.3 (functional), 300 (shift)
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 1,818
+     - 10,000
+     - 54.6, 300
+   * - ``clk_isp``
+     - ``clk_isp``
+     - 5,000
+     - 10,000
+     - 150, 300
+
+Hold uncertainty is 8 ps on every clock. ``clk_cfg`` has its own port, and
+because its rising edges coincide with every other ``clk_core`` edge at the
+pins, the two are timed as related clocks. ``clk_isp`` is asynchronous to
+both. Cells and nets are derated by 5% early and late, and the SRAMs, whose
+views have a typical corner only, by 10%.
+
+``constraints/func.sdc`` holds the constraints of both modes, and
+``constraints/scan_shift.sdc`` reads it at the tester clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Read by
+   * - ``func``
+     - held at 0 by case analysis
+     - sign-off
+   * - ``scan_shift``
+     - held at 1 by case analysis
+     - sign-off
+   * - ``flow`` (``EIDER_SDC_MODE=flow``)
+     - free, with the functional clocks
+     - synthesis and the layout steps, so that repair also sees the shift
+       paths
+
+The port budgets are those of the specification's limits, counted from the
+mean clock arrival at the registers, with a BUFx4_ASAP7_75t_L driver and a
+4 fF load on every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (ns)
+   * - ``pixl_``, ``pixr_``
+     - ``clk_isp``
+     - 2.0
+   * - ``ld_``
+     - ``clk_core``
+     - 0.4
+   * - ``res_``
+     - ``clk_core``
+     - 0.45
+   * - ``cfg_``
+     - ``clk_cfg``
+     - 0.8
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - all three
+     - 0.1
+
+In the shift mode the same delays stand on the 10 ns clocks, and the
+functional ports are bounded by the shift period with their hold checks
+kept, because the limits give them no budget at the tester clock.
+
+Every path between ``clk_isp`` and either other clock is bounded to one
+``clk_core`` period (909 ps) with ``set_max_delay -ignore_clock_latency``,
+and its hold check is dropped. The pixel crossings carry Gray-coded FIFO
+pointers and FIFO words held until their pointer arrives, and the threshold
+crossings a request and acknowledge toggle pair with the data held behind
+it. The reset pins are timed from their own domain's clock and bounded to
+3 ns, which leaves 1 ns after the pixel feeds' 2.0 ns output budget for the
+test-mode bypass to reach the ready outputs. In the flow mode ``test_mode``
+is bounded in the same way. There is no false path beyond these hold
+exceptions and no clock group.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` is one tree from the west edge, with each unit's clock gates as
+branches and each SRAM's clock pin hung on the register tree next to it, so
+that the SRAMs are clocked with the flops around them. The ``clk_cfg`` tree
+is built to the insertion delay of ``clk_core``. The ``clk_isp`` tree serves
+the pixel input registers along the south edge and the write sides of both
+crossing FIFOs. The trees are built after placement.
+
+Scan
+~~~~
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every flop by its scan
+twin of the same drive and flavor (DFFHQN by SDFH), except the stages of the
+reset synchronizers (``u_rst_*``). The twin takes over the flop's name and
+nets, its SE pin joins ``scan_en``, and its SI pin is tied to its own QN
+until the 16 chains are stitched by location after the first global
+placement. SDFH has only an inverted output, so the chains invert. No chain
+may end on a synchronizer's first stage.
