@@ -32,7 +32,7 @@ PICTURE := runs/placed.png
 
 FLOOR_HOOKS := $(wildcard flow/*.tcl)
 
-.PHONY: platform synth floorplan place place-def place-report picture check-floorplan early flow-clean FLOW_FORCE
+.PHONY: platform synth floorplan place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
 FLOW_FORCE:
 
 # Content stamps
@@ -118,6 +118,43 @@ CHECK_DEF ?= $(PLACE_DEF)
 check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$(abspath $(CHECK_DEF)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(IMAGE_TOOL) -exit -no_init -no_splash checks/floorplan.tcl
+
+# Equivalence of the placed netlist and the RTL
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one folder below. The
+# scan flops take D while scan_en is low, and the taps carry no logic.
+EQ_TOOL ?= eqcheck
+EQ_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQ_CLOCKS = 'clk_core', 'clk_cfg', 'clk_isp'
+
+eqcheck: SHELL := /bin/bash
+eqcheck: $(PLACE_ODB)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp -al $(realpath $(FLOW_RESULTS))/synth/stages $(EQ_DIR)/in/stages
+	ODB_FILE=$(abspath $(PLACE_ODB)) NETLIST_FILE=$(EQ_DIR)/in/placed.v PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	  $(PNR_TOOL) -exit -no_init flow/write_netlist.tcl 2>&1 | tail -1
+	@echo "eqcheck: writing the reference and the job"
+	@source $(ORFS_OBJECTS)/vars.sh && \
+	  $(SYNTH_TOOL) ref --top eider_rtt $$(printf -- '--lib %s ' $$LIB_FILES) -o $(EQ_DIR)/in/ref.v \
+	    --findings $(EQ_DIR)/in/ref.found $(FLOW_RTL) 2>&1 | grep -v "^Note" && \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: 'eider_rtt'"; \
+	    echo "verilog_design2_top: 'eider_rtt'"; \
+	    echo "liberty_files: [$$(printf "'%s', " $$LIB_FILES | sed 's/, $$//')]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [$(EQ_CLOCKS)]"; \
+	    echo "control_rule: off"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: $(FLOW_CORES)"; \
+	    echo "budget_wall_s: 3000"; \
+	    echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
+	set -o pipefail; cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml 2>&1 | tee eqcheck.log | grep -v "^\[.*\] \[debug\]" | tail -20
 
 # Early sign-off on the placed layout
 early: $(PLACE_DEF)
