@@ -124,7 +124,7 @@ check-floorplan: $(CHECK_DEF)
 # it runs in the real build folder with its inputs one folder below. The
 # scan flops take D while scan_en is low, and the taps carry no logic.
 EQ_TOOL ?= eqcheck
-EQ_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow/eqcheck
 EQ_CLOCKS = 'clk_core', 'clk_cfg', 'clk_isp'
 
 eqcheck: SHELL := /bin/bash
