@@ -2,12 +2,10 @@ First synthesis
 ===============
 
 The first synthesis of the complete RTL, at the slow corner with LVT cells
-and the registers kept as written, gave:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 128119 cells, 22810 of them registers, area 31123.3; the clock
-   of 909 ps is missed by 181 ps, at clk_core, by an estimate of the layout
+and the registers kept as written, gave 128,119 cells, 22,810 of them
+registers, and 31,123 um2 with the macros. Its own estimate of the layout
+missed the 909 ps clock by 181 ps. The synthesis log lines are kept in
+``tools/logs/c5410ac.txt``.
 
 The committed RTL of c5410ac, on which the outline and the placements rest,
 gives 127,813 cells with 22,841 registers and 18,025 um2 of standard cells
