@@ -16,10 +16,8 @@ IMAGE_TOOL ?= openroad
 
 ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/eider_rtt/base
-ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/eider_rtt/base
-ORFS_LOGS := $(ORFS_WORK)/logs/asap7/eider_rtt/base
 ORFS_OBJECTS := $(ORFS_WORK)/objects/asap7/eider_rtt/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) EIDER_BUILD=$(abspath $(BUILD)) WORK_HOME=$(ORFS_WORK) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$$(command -v $(PNR_TOOL)) NUM_CORES=$(FLOW_CORES) \
 	VERILOG_FILES="$(FLOW_RTL)"
@@ -92,8 +90,9 @@ $(PLACE_ODB): $(FLOW_STAMPS)/place.sum
 # Placed DEF for the early sign-off check and the picture
 place-def: $(PLACE_DEF)
 
+$(PLACE_DEF): SHELL := /bin/bash
 $(PLACE_DEF): $(PLACE_ODB)
-	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	set -o pipefail; ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
 	  $(PNR_TOOL) -exit -no_init flow/write_def.tcl 2>&1 | tail -3
 
 # Placed timing by module
@@ -102,7 +101,7 @@ place-report: $(PLACE_ODB)
 	@mkdir -p $(FLOW_DIR)/reports
 	set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
 	  ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FLOW_RESULTS))/place/eider_rtt.sdc REPORT_LIBERTY="$$LIB_FILES" \
-	  $(PNR_TOOL) -exit -no_init -threads $(FLOW_CORES) flow/report_paths.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/place_paths.txt
+	  $(PNR_TOOL) -exit -no_init -threads $(FLOW_CORES) flow/report_paths.tcl 2>&1 | sed '/^\[INFO/d' | tee $(FLOW_DIR)/reports/place_paths.txt
 
 # Layout picture
 picture: $(PICTURE)
@@ -132,12 +131,12 @@ eqcheck: $(PLACE_ODB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -al $(realpath $(FLOW_RESULTS))/synth/stages $(EQ_DIR)/in/stages
-	ODB_FILE=$(abspath $(PLACE_ODB)) NETLIST_FILE=$(EQ_DIR)/in/placed.v PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	set -o pipefail; ODB_FILE=$(abspath $(PLACE_ODB)) NETLIST_FILE=$(EQ_DIR)/in/placed.v PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
 	  $(PNR_TOOL) -exit -no_init flow/write_netlist.tcl 2>&1 | tail -1
 	@echo "eqcheck: writing the reference and the job"
-	@source $(ORFS_OBJECTS)/vars.sh && \
+	@set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
 	  $(SYNTH_TOOL) ref --top eider_rtt $$(printf -- '--lib %s ' $$LIB_FILES) -o $(EQ_DIR)/in/ref.v \
-	    --findings $(EQ_DIR)/in/ref.found $(FLOW_RTL) 2>&1 | grep -v "^Note" && \
+	    --findings $(EQ_DIR)/in/ref.found $(FLOW_RTL) 2>&1 | sed '/^Note/d' && \
 	  { echo "input_paths:"; \
 	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	    echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
@@ -154,7 +153,7 @@ eqcheck: $(PLACE_ODB)
 	    echo "threads: $(FLOW_CORES)"; \
 	    echo "budget_wall_s: 3000"; \
 	    echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
-	set -o pipefail; cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml 2>&1 | tee eqcheck.log | grep -v "^\[.*\] \[debug\]" | tail -20
+	set -o pipefail; cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml 2>&1 | tee eqcheck.log | sed '/\[debug\]/d' | tail -20
 
 # Early sign-off on the placed layout
 early: $(PLACE_DEF)
