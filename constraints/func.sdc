@@ -109,7 +109,7 @@ set_output_delay {*}$cfg_at -min 0 $cfg_outputs
 if {$eider_mode eq "scan_shift"} {
     # The chains capture nothing from the functional ports, and no budget
     # holds for them at the tester clock. Bound their paths by the shift
-    # period instead; their hold checks stay.
+    # period instead, and keep their hold checks.
     set functional_inputs [concat $pixel_inputs $load_inputs $result_inputs $cfg_inputs]
     set functional_outputs [concat $pixel_outputs $load_outputs $result_outputs $cfg_outputs]
     set_max_delay $core_period -from $functional_inputs
@@ -157,12 +157,12 @@ set_false_path -hold -from [get_clocks clk_isp] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_isp]
 
 # Resets
-# Each reset pin is asynchronous and reaches the registers through a
+# Each reset pin is asynchronous. It reaches the registers through a
 # two-stage synchronizer in every domain that it affects, and through the
 # test-mode bypass, which also passes it to the ready outputs. Time each pin
-# from its own domain's clock, bound it to 3 ns, which leaves 1 ns after the
-# largest output budget (2.0 ns on the pixel feeds) and reaches every
-# register well within the shift clock, and drop hold.
+# from its own domain's clock and bound it to 3 ns, which leaves 1 ns after
+# the largest output budget (2.0 ns on the pixel feeds) and reaches every
+# register well within the shift clock. Drop hold.
 set_input_delay {*}$core_at 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_at 0 [get_ports rst_cfg_n]
 set_input_delay {*}$isp_at 0 [get_ports rst_isp_n]
@@ -171,7 +171,7 @@ if {$eider_mode eq "flow"} {
     # test_mode is set before a test starts and never moves during one, so
     # the flow bounds it as it bounds the resets.
     set_input_delay {*}$core_at 0 [get_ports test_mode]
-    lappend static_inputs [get_ports test_mode]
+    set static_inputs [concat $static_inputs [get_ports test_mode]]
 }
 set_max_delay 3000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs

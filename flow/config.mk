@@ -25,11 +25,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(EIDER_MACROS),$(PLATFORM_DIR)/lib/NLD
 # DFFHQx4 has no scan twin, and SDF cells come in only through the scan swap.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
-# Synthesis
-export SYNTH_HIERARCHICAL = 0
-
 # Floorplan
-# The outline is derived in the floorplan section of the specification.
+# 632 rows hold the synthesized cells, room for scan, taps and repair, and
+# the macros at 62%, and put the north edge on the macros' pin grid.
 export DIE_AREA = 0 0 349.92 174.96
 export CORE_AREA = 2.16 2.16 347.76 172.8
 export MAX_ROUTING_LAYER = M7
@@ -41,12 +39,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(EIDER_ROOT)/flow/pdn.tcl
-export REMOVE_ABC_BUFFERS = 0
-export TNS_END_PERCENT = 100
 
 # Placement
+# Spread the cells to 62%, so that no region passes 65% before the clock
+# tree and hold repair add to it.
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
@@ -49,15 +48,16 @@ proc put_macro {name x y orientation} {
     lappend placed $name
 }
 
-# Macro sizes in um
-set line_width 8.36
-set line_height 42.0
-set moments_width 33.25
-set moments_height 46.8
-set list_width 16.72
-set list_height 84.0
-set lookup_width 16.72
-set lookup_height 21.6
+# Read the macro sizes in um
+proc macro_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
+}
+lassign [macro_size fakeram7_256x32] line_width line_height
+lassign [macro_size fakeram7_64x256] moments_width moments_height
+lassign [macro_size fakeram_256x128] list_width list_height
+lassign [macro_size fakeram7_128x64] lookup_width lookup_height
 
 # Channel widths in um
 # Pin channels lie between mirrored pairs, whose pins face each other on
