@@ -71,6 +71,32 @@ verdict [expr {[llength $unfixed] == 0}] "every macro is fixed $unfixed"
 set bare [lmap inst $macros {expr {[$inst getHalo] ne "NULL" ? [continue] : [$inst getName]}}]
 verdict [expr {[llength $bare] == 0}] "every macro has a halo $bare"
 
+# Keep-outs
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+verdict [expr {[llength $intruders] == 0}] "no cell stands in a macro or its halo [lrange $intruders 0 4]"
+
 # Macro rows
 set north [$core yMax]
 set flush [lmap inst $macros {
@@ -216,6 +242,20 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $plain] == 0 && $scan > 0}] "every flop but the reset synchronizer stages is a scan flop ($scan scan, $kept kept)"
 verdict [expr {[llength $loose] == 0}] "every scan flop has SE and SI connected"
+
+# Threshold voltage mix
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor]} {
+        incr cells
+        if {$flavor eq "SL"} {
+            incr fast
+        }
+    }
+}
+verdict [expr {$fast <= 0.25 * $cells}] "SLVT cells are [format %.1f [expr {100.0 * $fast / $cells}]]% of $cells, at most 25%"
 
 # Flow settings
 set settings [read [open $::env(FLOW_CONFIG)]]
