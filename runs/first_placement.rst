@@ -138,7 +138,7 @@ product, so a fix there applies to every copy.
 Floorplan check
 ---------------
 
-``make check-floorplan`` passes all 21 checks on this placement. To see it
+``make check-floorplan`` passes all 23 checks on this placement. To see it
 fail, the placed DEF was edited to turn ``u_index.u_list_1.u_macro`` to R180
 and to swap the places of ``res_tdata[0]`` and ``res_tdata[1]``:
 
@@ -146,7 +146,7 @@ and to swap the places of ``res_tdata[0]`` and ``res_tdata[1]``:
 
    check: FAIL  every macro is R0 or MY u_index.u_list_1.u_macro R180
    check: FAIL  south pins stand in the interface document's order
-   19 passed, 2 failed
+   21 passed, 2 failed
    make: *** [tools/flow.mk:118: check-floorplan] Error 1
 
 Not yet checked
