@@ -28,7 +28,7 @@ PLACE_ODB := $(FLOW_RESULTS)/place/eider_rtt.odb
 PLACE_DEF := $(FLOW_RESULTS)/place/eider_rtt.def
 PICTURE := runs/placed.png
 
-FLOOR_HOOKS := $(wildcard flow/*.tcl)
+FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 
 .PHONY: platform synth floorplan place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
 FLOW_FORCE:
@@ -46,7 +46,7 @@ endef
 $(eval $(call flow_stamp,platform,flow/platform.sh,,$(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%P:%s ' 2>/dev/null | sha256sum)))
 $(eval $(call flow_stamp,synth,$(FLOW_PLATFORM)/config.mk,tools/synth.tcl constraints/func.sdc flow/config.mk $(FLOW_RTL),$(FLOW_RTL)))
 $(eval $(call flow_stamp,floorplan,$(SYNTH_NETLIST),constraints/func.sdc flow/config.mk $(FLOOR_HOOKS),))
-$(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk $(FLOOR_HOOKS),))
+$(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk,))
 
 # Technology set-up
 platform: $(FLOW_PLATFORM)/config.mk
