@@ -238,9 +238,10 @@ class Case:
             if y == 0:
                 gap = frame.frame_gap if gap_before is None else gap_before
             gap = frame.gaps.get(y, gap)
-            flags = (1 if y == 0 else 0) | 2
+            flags = (1 if y == 0 else 0) | (0 if y == frame.cut_line else 2)
+            left_delay = frame.left_delay if y == 0 else 0
             self.records.append((frame.marks.get(y, 0), gap, flags,
-                                 pack_pixels(frame.left[y]), pack_pixels(frame.right[y])))
+                                 pack_pixels(frame.left[y]), pack_pixels(frame.right[y]), left_delay))
         self.frames.append((FrameRecord(first, frame.height), frame))
         return len(self.frames) - 1
 
@@ -269,7 +270,8 @@ class Case:
         _, frame = self.frames[frame_index]
         count = frame.height if lines is None else lines
         height = self.model.registers["frame_height"]
-        outcome = self.model.frame(frame.left[:count], frame.right[:count], keep=keep, late=late)
+        outcome = self.model.frame(frame.left[:count], frame.right[:count], keep=keep, late=late,
+                                   cut=frame.cut_line is not None and count > frame.cut_line)
         if outcome is None:
             return None
         flags = (1 if figure else 0) | (2 if report else 0)
@@ -308,7 +310,7 @@ class Case:
 
     def duration_us(self):
         """Rough length of the run: pixel beats and gaps, load beats and explicit waits."""
-        isp_cycles = sum(record[1] + len(record[3]) for record in self.records)
+        isp_cycles = sum(record[1] + record[5] + len(record[3]) for record in self.records)
         waits = sum(tokens[1] for tokens in self.ops if tokens[0] == OP_WAIT_NS)
         return (isp_cycles * 5.0 + len(self.load_beats) * 0.909 + waits) / 1000.0
 
@@ -326,6 +328,8 @@ class Case:
                 for record in self.records:
                     mark, gap, flags = record[:3]
                     beats = record[3 + feed]
+                    if feed == 0:
+                        gap += record[5]
                     out.write("%x %x %x %x %s\n" % (mark, gap, flags, len(beats),
                                                     " ".join("%010x" % beat for beat in beats)))
         with open(os.path.join(directory, "load.hex"), "w") as out:
@@ -476,8 +480,10 @@ def disk(image, cx, cy, radius, value):
 
 def run_burst(case):
     """64 targets closing on one line, then 64 closing 16 to a line."""
+    # Quantize sides to single steps and hash each triplet under its exact key
+    # alone, so that a side root one step off loses the match
     cfg = dict(BASE, disp_min=95 << 8, disp_max=115 << 8, pair_lines=0, frame_height=32,
-               cal_cx=1024 << 8, cal_cy=16 << 8)
+               cal_cx=1024 << 8, cal_cy=16 << 8, side_shift=0)
     one_line = burst_frame(case, cfg, [(12, 64)])
     four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=1024)
 
@@ -489,7 +495,7 @@ def run_burst(case):
     probe.indexer.hash = [0] * top.TABLE_WORDS
     measured = probe.frame(four_lines.left, four_lines.right)["targets"]
     map_points = list(measured)
-    hash_words, _ = indexer.build_hash(map_points, cfg["side_shift"], 6)
+    hash_words, _ = indexer.build_hash(map_points, cfg["side_shift"], 0)
 
     prologue(case, map_points, hash_words, cfg)
     first = case.add_frame(one_line)
@@ -499,6 +505,9 @@ def run_burst(case):
     print("  burst: one line gives %d targets" % outcome["n_targets"])
     outcome = case.expect_frame(second, report=True)
     require(outcome["n_targets"] == 64, "four-line burst has %d targets" % outcome["n_targets"])
+    require(outcome["n_matches"] == 64, "four-line burst matches %d" % outcome["n_matches"])
+    sides = quantized_sides(outcome["targets"], 0)
+    print("  burst: sides of %d to %d steps" % (min(sides), max(sides)))
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -538,6 +547,31 @@ def run_rows(case):
     expected = sorted(camera.back_project(x, y, d)[2] for x, y, d in rows[:3])
     for depth in expected:
         require(any(abs(depth - found) < 200 for found in depths), "row target at depth %.0f missing" % depth)
+    case.wait_feeds()
+
+    # Let the right feed lead by two lines, so that its line ends wait at the
+    # stereo unit while the next ones queue, and pair blobs that close one
+    # line apart, which only the right line numbers keep pending
+    case.write("pair_lines", 1)
+    case.wait_ns(300)
+
+    def one_line_apart(left, right):
+        for x, y in ((120.0, 9.0), (200.0, 17.0), (290.0, 26.0), (340.0, 31.0)):
+            disk(left, x, y, 2.3, 860)
+            disk(right, x - 100.0, y, 2.3, 860)
+            if y < 20.0:
+                extra, image = x - 100.0, right
+            else:
+                extra, image = x, left
+            for column in range(int(extra) - 1, int(extra) + 2):
+                image.set_pixel(column, int(y + 2.3) + 1, 860)
+
+    frame = renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=one_line_apart)
+    frame.left_delay = 2 * (SMALL_WIDTH // 4 + frame.line_gap)
+    skewed = case.add_frame(frame)
+    case.release_frames(1)
+    outcome = case.expect_frame(skewed)
+    require(outcome["n_targets"] == 4, "the skewed frame gives %d targets" % outcome["n_targets"])
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -606,6 +640,25 @@ def bars_and_block(left, right, disparity):
                 image.set_pixel(x - shift, y, 1023)
 
 
+def tall_frame(height, top, rows, right_x0, width, disparity, value):
+    """One-beat lines down to a bar of full-length lines near the bottom."""
+    left = []
+    right = []
+    for y in range(height):
+        if top <= y < top + rows:
+            left_line = [0] * 4096
+            right_line = [0] * 4096
+            for x in range(right_x0, right_x0 + width):
+                right_line[x] = value
+                left_line[x + disparity] = value
+        else:
+            left_line = [0] * 4
+            right_line = [0] * 4
+        left.append(left_line)
+        right.append(right_line)
+    return scene.Frame(left, right, 1, 16)
+
+
 def run_overflow(case):
     """Line-buffer rewrites, more than 256 runs, a 65th blob and a saturating blob."""
     width = 1024
@@ -648,7 +701,26 @@ def run_overflow(case):
     outcome = case.expect_frame(long_lines)
     print("  overflow: long lines give %d targets, left %s" % (outcome["n_targets"], outcome["left_counts"]))
     case.wait_feeds()
-    case.write("frame_height", BASE["frame_height"])
+
+    # Place a bar of five 2,048-pixel runs low enough in a tall frame that
+    # y * swx of every right run reaches 2^43 and m11 needs its top bits
+    value = 1023
+    right_x0 = 1948
+    width = 2048
+    swx = value * sum(range(right_x0, right_x0 + width))
+    top_line = -(-(1 << 43) // swx)
+    require(((top_line + 4) * swx) >> 43 == 1, "the bar's y * swx leaves bit 43")
+    tall = case.add_frame(tall_frame(top_line + 6, top_line, 5, right_x0, width, 100, value))
+    tall_cfg = {"frame_height": top_line + 6, "thresh_l": 0, "thresh_r": 0, "ecc_limit": 0xFFFF}
+    case.configure(tall_cfg)
+    case.wait_ns(300)
+    case.release_frames(1)
+    outcome = case.expect_frame(tall)
+    require(outcome["n_targets"] == 1, "the tall frame gives %d targets" % outcome["n_targets"])
+    print("  overflow: tall frame of %d lines, bar from line %d" % (top_line + 6, top_line))
+    case.wait_feeds()
+    for name in tall_cfg:
+        case.write(name, BASE[name])
 
     # Return to a small frame, which must be clean
     case.write("cal_cx", BASE["cal_cx"])
@@ -900,6 +972,16 @@ def probe_sets(case, outcome):
     return sorted(sets)
 
 
+def quantized_sides(points, side_shift):
+    """The three quantized sides of every target's triplet."""
+    points = [tuple(point) for point in points]
+    sides = []
+    for index, ((first, _), (second, _)) in enumerate(indexer.nearest_pairs(points)):
+        for one, other in ((first, second), (index, first), (index, second)):
+            sides.append(indexer.quantize(indexer.square_distance(points[one], points[other]), side_shift))
+    return sides
+
+
 def offset_cluster(case, count, offset, cfg=None):
     pose = scene.Pose((0.0, 0.0, 0.0), offset)
     return [round_point(pose.to_map(point)) for point in cluster(case, count, cfg)]
@@ -1119,6 +1201,12 @@ def run_frames(case):
     flight.marks[18] = write_mark
     in_flight = case.add_frame(flight)
     changed = case.add_frame(frame_of(32))
+    partial = view_frame(case, renderer, small_pose(case, 0.5, 50.0), map_points, height=21,
+                         pairs=[(330.0, 19.0, 105.0)])
+    partial.cut_line = 20
+    for image in (partial.left, partial.right):
+        image[20] = image[20][:SMALL_WIDTH // 2]
+    cut = case.add_frame(partial)
     restored = case.add_frame(frame_of(32))
 
     case.release_frames(5)
@@ -1142,9 +1230,20 @@ def run_frames(case):
     case.wait_feeds()
     case.wait_packets()
 
-    # End on a frame closed by its height, with no start of frame after it
+    # Cut a frame in the middle of a line, whose open blobs then close on
+    # the partial line, and pair only blobs closed on the same line
     for name in ("pivot_shift", "side_shift", "row_band", "min_weight"):
         case.write(name, BASE[name])
+    case.write("pair_lines", 0)
+    case.wait_ns(300)
+    case.release_frames(1)
+    outcome = case.expect_frame(cut)
+    require(outcome["flags"] & 1 and outcome["n_targets"] >= 3,
+            "cut frame: flags %x, %d targets" % (outcome["flags"], outcome["n_targets"]))
+    case.wait_feeds()
+
+    # End on a frame closed by its height, with no start of frame after it
+    case.write("pair_lines", BASE["pair_lines"])
     case.wait_ns(300)
     case.release_frames(1)
     case.expect_frame(restored)

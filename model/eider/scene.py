@@ -169,7 +169,12 @@ class Image:
 
 
 class Frame:
-    """Both camera images of one frame and the feed timing around them."""
+    """Both camera images of one frame and the feed timing around them.
+
+    left_delay holds the left feed back by that many clk_isp cycles before
+    line 0, so that it trails the right feed through the frame. cut_line is a
+    last line sent without tlast, which the next start of frame cuts.
+    """
 
     def __init__(self, left, right, line_gap, frame_gap):
         self.left = left
@@ -178,6 +183,8 @@ class Frame:
         self.frame_gap = frame_gap
         self.gaps = {}
         self.marks = {}
+        self.left_delay = 0
+        self.cut_line = None
 
     @property
     def width(self):

@@ -215,20 +215,34 @@ class Top:
     def stereo_config(self):
         return {key: self.registers[key] for key in STEREO_KEYS}
 
-    def frame(self, left_lines, right_lines, keep=None, late=None):
+    def frame(self, left_lines, right_lines, keep=None, late=None, cut=False):
         """Process one frame; returns its packet and figures, or None when disabled.
 
         keep, when given, is the number of the frame's targets that reach the
         indexer, the others being dropped at the stereo output queue. late
         holds register values written during the frame that the solver still
         takes, because it registers PIVOT_SHIFT when its first pass ends.
+        cut means that the last line is partial and a start of frame cut it.
         """
         regs = self.registers
         if not regs["control"] & 1:
             return None
         height = regs["frame_height"]
+
+        # A cut partial line ends the frame without a line end of its own,
+        # as the last line of a full frame does, so the frame is run at its
+        # own height and then flagged short
+        if cut:
+            if len(left_lines) >= max(height, 1):
+                raise ValueError("a cut frame must end before FRAME_HEIGHT")
+            height = len(left_lines)
         left_events, left_counts = self.left.process_frame(left_lines, regs["thresh_l"], height)
         right_events, right_counts = self.right.process_frame(right_lines, regs["thresh_r"], height)
+        if cut:
+            for events, counts in ((left_events, left_counts), (right_events, right_counts)):
+                kind, lines, flags = events[-1]
+                events[-1] = (kind, lines, flags | pixel_path.FLAG_SHORT)
+                counts["short"] = 1
         targets, flags, stereo_counts = self.stereo.process_frame(
             left_events, right_events, self.stereo_config())
 
