@@ -33,6 +33,7 @@ ci-early: place-def
 # Fail when the committed bench cases no longer follow the model
 cases-check:
 	rm -rf $(CI_OUT)/cases
+	mkdir -p $(CI_OUT)
 	$(PYTHON) model/gen_cases.py --output $(CI_OUT)/cases > $(CI_OUT)/cases.log
 	diff -r -q tests/cases/bench $(CI_OUT)/cases
 	@echo "cases-check: the committed bench cases follow the model"
