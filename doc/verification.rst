@@ -239,6 +239,9 @@ and keeps any two targets within a row band of each other from becoming
 candidates of the wrong partner. Runs that need exact moments draw flat
 disks instead, which noise cannot reach. Lines carry about 10% blanking, as
 a 4,000 x 3,000 feed at 60 frames/s does, and frames are two lines apart.
+The feeds are described line by line, so a frame can have lines of
+different lengths, a last line without ``tlast``, or a left feed that starts
+later and trails the right one through the frame.
 
 Runs
 ----
@@ -261,24 +264,33 @@ Runs
    * - burst
      - 64 disk targets closing on one line of a 2048 x 32 frame, then 64
        closing 16 to a line on four lines of a 1024 x 32 frame, with a window
-       of 95 to 115 pixels and ``PAIR_LINES`` = 0
-     - Both packets, with their solve cycles reported; status
+       of 95 to 115 pixels and ``PAIR_LINES`` = 0. ``SIDE_SHIFT`` is 0 and
+       the hash holds each triplet under its exact key alone, with sides of
+       225 to 2,059 steps
+     - Both packets, with their solve cycles reported; all 64 targets of the
+       second frame matched, which a side root one step off would lose;
+       status
      - R2
    * - rows
      - One row with targets at disparities 84, 104 and 126 pixels, a crossed
        pair on another row, and a row with disparities at both ends of the
-       window
-     - Targets at all three depths and none from the crossed pair; packets;
-       pair rejects
+       window; then a frame with ``PAIR_LINES`` = 1 whose right feed leads by
+       two lines, with four pairs whose blobs close one line apart
+     - Targets at all three depths and none from the crossed pair; all four
+       pairs of the skewed frame, which need the right line end numbers
+       while those beats wait; packets; pair rejects
      - R5
    * - overflow
      - 1024 x 40 frames: a comb line of 300 runs with a round target at the
        first dropped column and clean targets below it, shapes whose runs move
        every line, a U, a comb and a W whose arms merge, 70 bars open at once, a
        block that saturates ``m00``; a frame of 4,160-pixel lines with targets
-       at and beyond column 4,096; then a clean small frame
+       at and beyond column 4,096; a frame of 1,419 lines, one beat long down
+       to a bar of five 2,048-pixel runs from line 1,413, with thresholds of 0
+       and ``ECC_LIMIT`` = 0xFFFF; then a clean small frame
      - Packets with run and slot overflow flags; run drops, slot drops and
-       tainted blobs; columns from 4,096 on ignored
+       tainted blobs; columns from 4,096 on ignored; the bar as one target,
+       whose shape test needs bit 43 of ``y * swx`` in ``m11``
      - R6, R11, S4
    * - reset_core
      - A core reset at line 8 of a frame, 0.3 ns before an edge with
@@ -323,10 +335,13 @@ Runs
      - R12, R14
    * - frames
      - A normal, a short (26 lines) and a long (52 lines) frame; writes of
-       seven registers at line 18 of the next frame; a last frame with no
-       start after it; random ``res_tready``
+       seven registers at line 18 of the next frame; a frame cut by the next
+       start of frame after half of line 20, with ``PAIR_LINES`` = 0 and a
+       target open across the cut; a last frame with no start after it;
+       random ``res_tready``
      - Short and previous-long flags; the frame in flight unaffected by the
-       writes and the next one using them; the last packet
+       writes and the next one using them; the cut frame with 21 lines in
+       both cameras, so that its open blobs still pair; the last packet
      - R15
    * - poses
      - Five noisy views (noise sigma 7) from poses drifting by up to 0.4 degrees
@@ -370,7 +385,7 @@ All twelve runs were run on the RTL in Verilator, and pass.
      - 5,669
    * - All runs in Verilator
      - under 40 s
-     - 28 to 35 s, depending on the machine's load
+     - 29 s, and up to 35 s on a loaded machine
 
 The frames run writes ``PIVOT_SHIFT`` = 0 at line 18 of a frame. The solver
 registers it when the frame's first pass ends, as the interface states, so
@@ -382,6 +397,57 @@ pending window holds 16 entries, so the first 48 left blobs of the line are
 pushed out before any right blob arrives. The model and the RTL agree on
 this, and the burst run's second frame shows 64 targets when they close 16 to
 a line.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, and the
+bench must catch 26 and 14 of them. Four of the six survivors of the first
+draw are now caught by the cases below, each seen to fail on its mutant. The
+mutant check after these cases passed, with 30 of 30 and 18 of 20 caught and
+mutants 103 and 109 left as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench missed it
+     - Case that catches it
+   * - 26, ``u_lab_r.u_moments.y_product[43]`` stuck at 0
+     - ``y * swx`` reaches 2^43 only for a run of hundreds of bright pixels
+       on a line beyond about 1,000
+     - The tall frame of the overflow run, whose bar fails the shape test
+   * - 29, bit 5 of ``remainder4`` in the third side's root stuck at 0
+     - The remainder has that bit only for quantized sides above 127 steps,
+       and a hash built with a tolerance hides a root one step low
+     - The burst run, with ``SIDE_SHIFT`` = 0 and exact keys
+   * - 92, ``u_lab_r.u_sender.load_marker`` stuck at 1 for ``out_line``
+     - The line of a waiting marker beat changes only when the next line
+       end is queued behind it, and a line end read one line late changes
+       only pairs whose blobs close ``PAIR_LINES`` lines apart
+     - The skewed frame of the rows run
+   * - 95, ``u_fe_r.u_unpack.is_cut`` stuck at 1 for ``line_started``
+     - Every cut frame ended after a complete line
+     - The frame of the frames run cut in the middle of line 20
+
+Two survivors remain. Mutant 103 (``u_index.u_scan.two_q`` loaded in every
+cycle but the start of a scan) shows only when a second target arrives during
+a scan of one target. Targets arrive at least 260 cycles apart, so that scan
+must cover about 510 entries, or fewer with many write-backs. The workload's
+512-target frame reaches that size only in its last few scans, and the
+mutant survives it, so no arrival falls inside such a scan there. A case for it needs a second frame of
+about 500 targets at the full target rate, which would cost about 2.5 s of
+the bench's time.
+
+Mutant 109 (the indexer's ``tgt_ready`` ignoring a full target queue) cannot
+be seen at the pins. The queue holds four targets only while a scan of two
+targets runs and two more have arrived during it. Targets arrive at least 260
+cycles apart, and a scan of two targets lasts at most 511 cycles, so that scan
+has ended before a fifth target can be offered. The only beat that the
+mutant takes early is a frame end, and the indexer then runs the same scans
+before pass 1 at the same edges. The stereo queue entry that the frame end
+frees early is not needed either, because a target of the next frame that
+could find the queue full comes at least 520 cycles after that scan started.
 
 Limits
 ------
