@@ -41,7 +41,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-files
 # Build once in Verilator, as sign-off does, and time every run
 bench-verilator: bench-files
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module eider_rtt_tb -f $(BENCH_FILES) \
-	  --Mdir $(BENCH_BUILD)/verilator -o eider_rtt_tb -j 8 > $(BENCH_BUILD)/verilator_build.log 2>&1 \
+	  --Mdir $(BENCH_BUILD)/verilator -o eider_rtt_tb -j 4 > $(BENCH_BUILD)/verilator_build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_BUILD)/verilator_build.log; false)
 	@passed=0; failed=0; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
