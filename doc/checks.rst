@@ -1,0 +1,170 @@
+Project checks
+==============
+
+The sign-off command judges function, logic, timing, layout and the decks.
+A few targets of ``eider_rtt`` fall outside what it measures, and the
+scripts in ``checks/`` cover them: the outputs after reset in four-state
+simulation, the scan shift through every chain, the probe's read-path slack
+and the clock arrival by unit. Each script prints its progress, ends with a
+line ``NAME: PASS`` or ``NAME: FAIL`` and exits with a non-zero status on a
+failure. A script that cannot read its input, parse a line or find what it
+measures fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Log
+   * - ``make reset-xstate``
+     - ``checks/reset_xstate_tb.sv``
+     - ``rtl/*.v`` with ``models/*.v``
+     - ``build/checks/reset_xstate/rtl/sim.log``
+   * - ``make reset-xstate-netlist``
+     - ``checks/reset_xstate_tb.sv``
+     - ``build/flow/results/synth/eider_rtt.v``
+     - ``build/checks/reset_xstate/netlist/sim.log``
+   * - ``make scan-shift``
+     - ``checks/scan_chains.py``, ``checks/scan_shift_tb.sv``
+     - the routed database, or else the clock-tree database
+     - ``build/checks/scan_shift/``
+   * - ``make probe-slack``
+     - ``checks/probe_slack.tcl``
+     - ``build/flow/results/place/eider_rtt.odb``
+     - ``build/checks/probe_slack.log``
+   * - ``make clock-report``
+     - ``checks/clock_report.tcl``
+     - ``build/flow/results/cts/eider_rtt.odb``
+     - ``build/checks/clock_report.log``
+
+``make checks`` runs all five. The targets are defined in ``tools/checks.mk``
+together with the tools that run them. Every run stays within four threads
+and takes seconds.
+
+Outputs after reset
+-------------------
+
+The testbench drives ``clk_core`` at 0.909 ns, ``clk_cfg`` at 1.818 ns and
+``clk_isp`` at 5.0 ns. The rising edges of ``clk_cfg`` fall on every other
+rising edge of ``clk_core``, and both change in the same statement, so that
+no delta cycle separates them. ``clk_isp`` starts 1.3 ns later, so that none
+of its edges meets the reset release. All three resets are held low for
+30 ns with every input at a known value (``scan_en`` and ``test_mode`` at 0,
+the ready inputs at 1, everything else at 0), then released together.
+
+From the release on, every edge of every clock, rising and falling, is a
+check point for 2 us, which gives 7,400 check points. At each one the
+following 31 outputs must be 0 or 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+   * - ``pixl_tready``, ``pixr_tready``, ``ld_ready``
+     - 3
+   * - ``res_tvalid``, ``res_tuser``, ``res_tlast``
+     - 3
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+       ``cfg_rvalid``
+     - 5
+   * - ``cfg_bresp``, ``cfg_rresp``
+     - 4
+   * - ``scan_out``
+     - 16
+
+The log names each unknown output, the clock edge at which it was seen and
+how often. The data outputs (``res_tdata``, ``cfg_rdata``) are not checked.
+The netlist run uses the kit's behavioral cell models with their specify
+blocks off. The kit ships these models for the RVT flavor only, so the make
+include writes LVT and SLVT copies with the cell names changed into
+``build/checks/cells/``. ``XSTATE_RTL`` and ``XSTATE_NETLIST`` name other
+inputs, such as a copy of the RTL with one change.
+
+Scan shift
+----------
+
+``checks/scan_chains.py`` reads the final netlist and follows each
+``scan_in[i]`` through buffers and inverters to the ``SI`` pin of a scan flop,
+from its ``QN`` to the next ``SI``, and so on until it reaches ``scan_out[i]``.
+It counts the flops and inverters on the way, because each SDFH flop inverts.
+Each flop's clock is traced back through the clock tree and the clock gates
+to a clock port, which gives the chain's domain. The tracer prints one row
+per chain (length, whether the chain inverts, domain, first and last flop)
+and fails on any of these faults:
+
+* a chain that stops, forks, loops or ends at another ``scan_out`` bit
+* a chain that holds no flop, spans two clock domains or holds a
+  falling-edge flop
+* a scan flop that is on no chain
+
+The testbench then drives all three clock ports with one 10 ns shift clock,
+holds ``scan_en`` and ``test_mode`` at 1 and the resets high, and shifts a
+pseudo-random pattern into every chain for the longest chain's length plus
+16 cycles. Each ``scan_out[i]`` is sampled before the next bit is driven and
+must equal the bit driven its chain's length earlier, inverted when the
+chain inverts. Every chain is therefore compared on at least 16 bits. The
+tracer sees only the connections, so a flop whose ``SE`` is not driven by
+``scan_en`` is found by the simulation.
+
+The netlist is written from ``build/flow/results/route/eider_rtt.odb``, or
+from the clock-tree database when the routed one does not exist yet.
+``SCAN_ODB`` names another database and ``SCAN_NETLIST`` a netlist to use as
+it is. ``SCAN_CHAINS`` sets the number of chains traced, 16 by default.
+
+Probe read-path slack
+---------------------
+
+``checks/probe_slack.tcl`` reads a database with the slow-corner Liberty
+(SS, 0.63 V, 100 C) and the constraints saved beside it, and reports the
+worst setup slack of two groups of paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - From
+     - To
+   * - Read cycle
+     - clock pins of the eight hash macros (``u_index.u_hash_w*_h*.u_macro``)
+     - ``D`` of the hit vector registers ``u_index.u_probe.hit4*``
+   * - Address and enable
+     - any register
+     - ``addr_in`` and ``ce_in`` of the eight hash macros
+
+The limit is 0 ps for both, so the check fails on negative slack and on a
+group without a timed path. The worst path of each group follows in full.
+Parasitics are estimated from the placement unless ``SPEF_FILE`` names a
+SPEF. A clock whose port drives at most 16 loads has a built tree and is
+propagated, and the others stay ideal, as on a placed database. ``PROBE_ODB``
+and ``PROBE_SDC`` name another database and its constraints.
+
+Clock arrival by unit
+---------------------
+
+``checks/clock_report.tcl`` propagates the clocks of a database with a built
+tree, takes the late rising arrival (insertion delay with its derate) at
+every register and macro clock pin, and groups the pins by clock and by unit.
+The unit is the first level of the instance name (``u_fe_l``, ``u_index``,
+``u_rst_core`` and so on). For each group and for each clock as a whole it
+prints the number of pins and the minimum, mean and maximum arrival, and the
+skew, which is the maximum minus the minimum. The early arrival is left out,
+so that the derate does not count as skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - Skew among the pins of one unit on one clock
+     - at most 60 ps
+   * - Mean insertion delay of ``clk_cfg`` against that of ``clk_core``
+     - within 30 ps
+   * - Tree on every clock
+     - the port drives at most 16 loads
+
+A failing unit is reported with its earliest and latest pin. The check fails
+on a database without clock trees. You can run it on a placed database with
+``IDEAL_CLOCKS=1``, which counts every arrival as 0, to try the script.
+``CLOCK_ODB`` and ``CLOCK_SDC`` name another database and its constraints.
