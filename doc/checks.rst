@@ -38,8 +38,9 @@ measures fails too.
      - ``build/flow/results/cts/eider_rtt.odb``
      - ``build/checks/clock_report.log``
 
-``make checks`` runs all five. The targets are defined in ``tools/checks.mk``
-together with the tools that run them. Every run stays within four threads
+``make checks`` runs all five, and ``make -k checks`` goes on past a
+failure. The targets are defined in ``tools/checks.mk`` together with the
+tools that run them. Every run stays within four threads
 and takes seconds.
 
 Outputs after reset
