@@ -395,6 +395,24 @@ def require(condition, message):
         raise SystemExit("gen_cases: " + message)
 
 
+# Wide frame of the workload run
+WALL_COUNT = 503
+CLOSING_LINE = 155.0
+CLOSING_HELPER = (1964.0, 150.5, 90.0)
+DEEP_DISPARITY = 90.0
+
+
+def wall_disparity(x, y):
+    return 100.0 + 10.0 * x / 2048.0 + 4.0 * y / 160.0
+
+
+def closing_line():
+    """Column and disparity of each target that ends the wide frame, in list order."""
+    columns = (1542.0, 1600.0, 1658.0, 1716.0, 1774.0, 1832.0, 1900.0, 1950.0)
+    deep = (1832.0, 1950.0)
+    return [(x, DEEP_DISPARITY if x in deep else wall_disparity(x, CLOSING_LINE)) for x in columns]
+
+
 # Runs
 
 def run_workload(case):
@@ -405,19 +423,30 @@ def run_workload(case):
     # Place a small cluster for the small frames
     near = cluster(case, 20, cfg)
 
-    # Place a wall of 512 targets far from the small cluster
+    # Place a wall of 503 targets far from the small cluster
     wide_cfg = dict(cfg)
     camera = scene.Camera(wide_cfg)
     placements = []
-    for index in range(512):
+    for index in range(WALL_COUNT):
         column = index % 32
         x = 150.0 + column * 58.0 + case.rng.uniform(-5.0, 5.0)
         y = 5.0 + index * (150.0 / 512.0) + case.rng.uniform(-0.2, 0.2)
-        disparity = 100.0 + 10.0 * x / 2048.0 + 4.0 * y / 160.0 + case.rng.uniform(-0.5, 0.5)
+        disparity = wall_disparity(x, y) + case.rng.uniform(-0.5, 0.5)
         placements.append(scene.Placement(x, y, disparity))
     wall_camera = scene.points_from_placements(camera, placements)
     wall_pose = scene.Pose((0.0, 0.0, 0.0), (60000.0, 0.0, 0.0))
     wall = [wall_pose.to_map(point) for point in wall_camera]
+
+    # Close the last eight targets on one line. They reach the indexer 260
+    # cycles apart while each scan of the nearly full list lasts longer, so
+    # entry 511 arrives during the scan of entry 510 alone. Entries 509 and 511
+    # lie far behind the wall, and 511 becomes the first neighbor of 509, which
+    # that scan reads last. The helper at the same depth is 509's second neighbor.
+    wall_view = scene.Pose((math.radians(0.3), math.radians(-0.2), math.radians(0.1)),
+                           (60040.0, -30.0, 25.0))
+    closing = [(x, CLOSING_LINE, disparity) for x, disparity in closing_line()]
+    late = [camera.back_project(*place) for place in [CLOSING_HELPER] + closing]
+    wall += [wall_view.to_map(point) for point in late]
 
     map_points = [round_point(point) for point in near + wall]
     hash_words, report = indexer.build_hash(map_points, cfg["side_shift"], 5)
@@ -426,9 +455,15 @@ def run_workload(case):
 
     poses = [small_pose(case, 0.5, 60.0) for _ in range(5)]
     small = [case.add_frame(view_frame(case, renderer, pose, map_points[:20])) for pose in poses]
-    wall_view = scene.Pose((math.radians(0.3), math.radians(-0.2), math.radians(0.1)),
-                           (60040.0, -30.0, 25.0))
-    big = case.add_frame(view_frame(case, renderer, wall_view, map_points[20:], width=2048, height=160))
+
+    # Draw the closing line with one blob size, so that every blob ends on the same line
+    def draw_closing(left, right):
+        for x, y, disparity in closing:
+            left.add_blob(x, y, 800.0, 1.1)
+            right.add_blob(x - disparity, y, 800.0, 1.1)
+
+    drawn = scene.view(wall_view, map_points[20:-len(closing)])
+    big = case.add_frame(renderer.frame(2048, 160, points=drawn, decorate=draw_closing))
     last = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points[:20]),
                           gap_before=4000)
 
@@ -444,7 +479,13 @@ def run_workload(case):
     outcome = case.expect_frame(big, figure=True, report=True)
     require(outcome["n_targets"] == 512 and not outcome["flags"] & 0x10,
             "the wide frame has %d targets" % len(outcome["targets"]))
-    print("  workload: wide frame %d targets, %d matched, hash %s" % (
+    victim = outcome["targets"][509]
+    ranked = sorted((indexer.distance_float(indexer.square_distance(victim, other)), index)
+                    for index, other in enumerate(outcome["targets"]) if index != 509)
+    matched = [match[0] for match in outcome["matches"]]
+    require(ranked[0][1] == 511 and 509 in matched,
+            "entry 509 of the wide frame must be matched with 511 as its first neighbor")
+    print("  workload: wide frame %d targets, %d matched, hash %s, entry 509 matched next to 511" % (
         outcome["n_targets"], outcome["n_matches"], report["dropped"]))
     case.wait_feeds()
     case.write("frame_height", SMALL_HEIGHT)
