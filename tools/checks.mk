@@ -6,9 +6,9 @@ CHECKS_THREADS ?= 4
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_SIM = $(SIM_RUN) --threads $(CHECKS_THREADS) --timescale 1ns/1ps
 
-.PHONY: checks reset-xstate reset-xstate-netlist scan-shift probe-slack clock-report
+.PHONY: checks reset-xstate reset-xstate-netlist reset-xstate-layout scan-shift probe-slack clock-report
 
-checks: reset-xstate reset-xstate-netlist scan-shift probe-slack clock-report
+checks: reset-xstate reset-xstate-netlist reset-xstate-layout scan-shift probe-slack clock-report
 
 # Cell models for gate-level runs
 # The kit ships behavioral models of its RVT cells only. The LVT and SLVT
@@ -53,26 +53,41 @@ reset-xstate-netlist: $(CELL_COPIES)
 	  | tee $(XSTATE_DIR)/netlist/sim.log | grep '^reset_xstate'; \
 	  checks/verdict.sh reset_xstate $(XSTATE_DIR)/netlist/sim.log $$?
 
-# Scan shift through every chain
+# Netlist of the latest layout with its scan chains
 # The netlist is written from the routed database, or else from the
 # clock-tree one. SCAN_NETLIST names a netlist to use as it is.
 SCAN_ODB ?= $(firstword $(wildcard $(BUILD)/flow/results/route/eider_rtt.odb $(BUILD)/flow/results/cts/eider_rtt.odb))
+
+LAYOUT_NETLIST = if [ -n "$(SCAN_NETLIST)" ]; then \
+	  cp $(SCAN_NETLIST) $(2) || { echo "$(1): FAIL, cannot read $(SCAN_NETLIST)"; exit 1; }; \
+	elif [ -n "$(SCAN_ODB)" ]; then \
+	  echo "$(1): writing the netlist of $(SCAN_ODB)"; \
+	  ODB_FILE=$(abspath $(SCAN_ODB)) NETLIST_FILE=$(abspath $(2)) \
+	    $(PNR_TOOL) -exit -no_init checks/scan_netlist.tcl > $(2).log 2>&1 \
+	    || { tail -3 $(2).log; echo "$(1): FAIL, no netlist written"; exit 1; }; \
+	else \
+	  echo "$(1): FAIL, no routed or clock-tree database in $(BUILD)/flow/results"; exit 1; \
+	fi
+
+# Control outputs after reset, on the layout
+# Only the stitched netlist drives scan_out from the chains.
+reset-xstate-layout: SHELL := /bin/bash
+reset-xstate-layout: $(CELL_COPIES)
+	@mkdir -p $(XSTATE_DIR)/layout
+	@$(call LAYOUT_NETLIST,reset_xstate,$(XSTATE_DIR)/layout/eider_rtt.v)
+	@printf '%s\n' $(XSTATE_DIR)/layout/eider_rtt.v $(CELL_MODELS) checks/reset_xstate_tb.sv > $(XSTATE_DIR)/layout/files.f
+	@set -o pipefail; $(CHECKS_SIM) -nospecify -f $(XSTATE_DIR)/layout/files.f --top reset_xstate_tb 2>&1 \
+	  | tee $(XSTATE_DIR)/layout/sim.log | grep '^reset_xstate'; \
+	  checks/verdict.sh reset_xstate $(XSTATE_DIR)/layout/sim.log $$?
+
+# Scan shift through every chain
 SCAN_CHAINS ?= 16
 SCAN_DIR := $(CHECKS_BUILD)/scan_shift
 
 scan-shift: SHELL := /bin/bash
 scan-shift: $(CELL_COPIES)
 	@mkdir -p $(SCAN_DIR)
-	@if [ -n "$(SCAN_NETLIST)" ]; then \
-	  cp $(SCAN_NETLIST) $(SCAN_DIR)/eider_rtt.v || { echo "scan_shift: FAIL, cannot read $(SCAN_NETLIST)"; exit 1; }; \
-	elif [ -n "$(SCAN_ODB)" ]; then \
-	  echo "scan_shift: writing the netlist of $(SCAN_ODB)"; \
-	  ODB_FILE=$(abspath $(SCAN_ODB)) NETLIST_FILE=$(abspath $(SCAN_DIR))/eider_rtt.v PLATFORM_DIR=$(abspath $(BUILD))/platform \
-	    $(PNR_TOOL) -exit -no_init flow/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
-	    || { tail -3 $(SCAN_DIR)/write_netlist.log; echo "scan_shift: FAIL, no netlist written"; exit 1; }; \
-	else \
-	  echo "scan_shift: FAIL, no routed or clock-tree database in $(BUILD)/flow/results"; exit 1; \
-	fi
+	@$(call LAYOUT_NETLIST,scan_shift,$(SCAN_DIR)/eider_rtt.v)
 	@set -o pipefail; $(PYTHON) checks/scan_chains.py $(SCAN_DIR)/eider_rtt.v --chains $(SCAN_CHAINS) \
 	  --table $(SCAN_DIR)/chains.hex 2>&1 | tee $(SCAN_DIR)/chains.txt \
 	  || { echo "scan_shift: FAIL, the chains do not trace"; exit 1; }
