@@ -25,6 +25,10 @@ measures fails too.
      - ``checks/reset_xstate_tb.sv``
      - ``build/flow/results/synth/eider_rtt.v``
      - ``build/checks/reset_xstate/netlist/sim.log``
+   * - ``make reset-xstate-layout``
+     - ``checks/reset_xstate_tb.sv``
+     - the routed database, or else the clock-tree database
+     - ``build/checks/reset_xstate/layout/sim.log``
    * - ``make scan-shift``
      - ``checks/scan_chains.py``, ``checks/scan_shift_tb.sv``
      - the routed database, or else the clock-tree database
@@ -38,7 +42,7 @@ measures fails too.
      - ``build/flow/results/cts/eider_rtt.odb``
      - ``build/checks/clock_report.log``
 
-``make checks`` runs all five, and ``make -k checks`` goes on past a
+``make checks`` runs all six, and ``make -k checks`` goes on past a
 failure. The targets are defined in ``tools/checks.mk`` together with the
 tools that run them. Every run stays within four threads
 and takes seconds.
@@ -77,7 +81,12 @@ following 31 outputs must be 0 or 1:
 
 The log names each unknown output, the clock edge at which it was seen and
 how often. The data outputs (``res_tdata``, ``cfg_rdata``) are not checked.
-The netlist run uses the kit's behavioral cell models with their specify
+
+The RTL and the synthesized netlist tie ``scan_out`` low. Only the layout
+netlist, after the chains are stitched, drives it from the last flop of each
+chain, so ``scan_out`` must be checked there too. It stays unknown after
+reset when a chain ends on a flop that no reset reaches. The layout netlist
+is written as for the scan shift below. The netlist runs use the kit's behavioral cell models with their specify
 blocks off. The kit ships these models for the RVT flavor only, so the make
 include writes LVT and SLVT copies with the cell names changed into
 ``build/checks/cells/``. ``XSTATE_RTL`` and ``XSTATE_NETLIST`` name other
