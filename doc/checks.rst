@@ -51,10 +51,11 @@ Outputs after reset
 -------------------
 
 The testbench drives ``clk_core`` at 0.909 ns, ``clk_cfg`` at 1.818 ns and
-``clk_isp`` at 5.0 ns. The rising edges of ``clk_cfg`` fall on every other
-rising edge of ``clk_core``, and both change in the same statement, so that
-no delta cycle separates them. ``clk_isp`` starts 1.3 ns later, so that none
-of its edges meets the reset release. All three resets are held low for
+``clk_isp`` at 5.0 ns. ``clk_cfg`` toggles on every rising edge of
+``clk_core``, in the same statement, so its rising edges coincide with every
+other one of ``clk_core`` without a delta cycle between them. The first edge
+of ``clk_isp`` comes at 1.3 ns, so that none of its edges meets the reset
+release. All three resets are held low for
 30 ns with every input at a known value (``scan_en`` and ``test_mode`` at 0,
 the ready inputs at 1, everything else at 0), then released together.
 
@@ -86,7 +87,9 @@ The RTL and the synthesized netlist tie ``scan_out`` low. Only the layout
 netlist, after the chains are stitched, drives it from the last flop of each
 chain, so ``scan_out`` must be checked there too. It stays unknown after
 reset when a chain ends on a flop that no reset reaches. The layout netlist
-is written as for the scan shift below. The netlist runs use the kit's behavioral cell models with their specify
+is written as for the scan shift below.
+
+The netlist runs use the kit's behavioral cell models with their specify
 blocks off. The kit ships these models for the RVT flavor only, so the make
 include writes LVT and SLVT copies with the cell names changed into
 ``build/checks/cells/``. ``XSTATE_RTL`` and ``XSTATE_NETLIST`` name other
