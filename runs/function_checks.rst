@@ -10,7 +10,7 @@ an output folder of its own.
    * - Run
      - Checks
      - Result
-   * - ``--only lock,design,bench`` at 86a6c52's RTL and the cases before the
+   * - ``--only lock,design,bench`` at c5410ac, with cases written before the
      pose model raised ``last`` on every solve
      - bench
      - FAIL: six runs failed on the pose beats, because the committed cases
