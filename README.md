@@ -27,6 +27,8 @@ sign-off.
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, 512 targets | at most 14,000 | 12,560 | bench run `workload` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/units/indexer.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `runs/function_checks.rst` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | `runs/function_checks.rst` |
 | Outline | 2:1, long edge south, 62% start | 349.92 x 174.96 um die, core 345.6 x 170.64 um | `doc/floorplan.rst` |
 | Utilization after placement | start at 62% | 57.4% | `runs/first_placement.rst` |
 | SLVT share | at most 25% of cells | 7.7% after placement | `runs/first_placement.rst` |
@@ -46,7 +48,8 @@ Closed at commit given in the last entry of `runs/runs.rst`:
   under `tests/cases/bench/` (`make cases`).
 * The full RTL at `LANES` = 4, with a unit bench for each unit.
 * The top-level bench: twelve runs that pass on the RTL under the sign-off
-  tool, and the mutant check, which passes.
+  tool, with the mutant and coverage checks passing. Mutant 103 still
+  survives (`doc/verification.rst`).
 * Synthesis, floorplan, scan flop swap and placement at full size, with
   placed timing met at SS with ideal clocks.
 
