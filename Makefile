@@ -6,6 +6,7 @@ BUILD ?= build
 
 include tools/sim.mk
 -include tools/flow.mk
+-include tools/checks.mk
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: all
