@@ -256,10 +256,12 @@ Runs
      - Covers
    * - workload
      - Tables loaded in full, five 384 x 40 frames at the full feed rate, one
-       2048 x 160 frame with 512 targets in a staircase of 32 columns, and one
-       more small frame
+       2048 x 160 frame with 512 targets, and one more small frame. The wide
+       frame holds 503 targets in a staircase of 32 columns and ends with
+       eight targets on line 155, two of them at disparity 90 behind the wall
      - Every packet; ``FIGURE stall_beats`` = 0; ``FIGURE solve_cycles`` of
-       the 512-target frame at most 14,000; status
+       the 512-target frame at most 14,000; entry 509 matched, with entry 511
+       as its first neighbor; status
      - R1, R3, R4, R6, R19
    * - burst
      - 64 disk targets closing on one line of a 2048 x 32 frame, then 64
@@ -376,7 +378,7 @@ All twelve runs were run on the RTL in Verilator, and pass.
      - 0
    * - ``solve_cycles``, 512-target frame
      - at most 14,000
-     - 12,560
+     - 12,703
    * - Solve cycles, 64 targets on one line (burst)
      - below the bound
      - 41,154, of which most is the wait for the frame's end
@@ -385,7 +387,7 @@ All twelve runs were run on the RTL in Verilator, and pass.
      - 5,669
    * - All runs in Verilator
      - under 40 s
-     - 29 s, and up to 35 s on a loaded machine
+     - 27 s
 
 The frames run writes ``PIVOT_SHIFT`` = 0 at line 18 of a frame. The solver
 registers it when the frame's first pass ends, as the interface states, so
@@ -402,10 +404,11 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
-bench must catch 26 and 14 of them. Four of the six survivors of the first
-draw are now caught by the cases below, each seen to fail on its mutant. The
-mutant check after these cases passed, with 30 of 30 and 18 of 20 caught and
-mutants 103 and 109 left as survivors.
+bench must catch 26 and 14 of them. Five of the six survivors of the first
+draw are now caught by the cases below, each seen to fail on its mutant.
+The mutant check after these cases passed, with 30 of 30 and 19 of 20 caught
+(mutant 97, which the check found equivalent, is not counted) and mutant 109 left as
+the one survivor.
 
 .. list-table::
    :header-rows: 1
@@ -429,25 +432,40 @@ mutants 103 and 109 left as survivors.
    * - 95, ``u_fe_r.u_unpack.is_cut`` stuck at 1 for ``line_started``
      - Every cut frame ended after a complete line
      - The frame of the frames run cut in the middle of line 20
+   * - 103, ``u_index.u_scan.two_q`` loaded in every cycle but the start of
+       a scan
+     - The mutant shows only when a target arrives during a scan of one
+       target and becomes the first neighbor of an entry that the scan reads
+       after the arrival. No arrival fell that late in a scan
+     - The closing line of the workload's wide frame, where entry 509 loses
+       its match
 
-Two survivors remain. Mutant 103 (``u_index.u_scan.two_q`` loaded in every
-cycle but the start of a scan) shows only when a second target arrives during
-a scan of one target. Targets arrive at least 260 cycles apart, so that scan
-must cover about 510 entries, or fewer with many write-backs. The workload's
-512-target frame reaches that size only in its last few scans, and the
-mutant survives it, so no arrival falls inside such a scan there. A case for it needs a second frame of
-about 500 targets at the full target rate, which would cost about 2.5 s of
-the bench's time.
+The closing line catches mutant 103 as follows. Its eight targets end on line
+155, and the stereo unit offers them 260 cycles apart, and the indexer takes
+each one at once. By the timing rules of the Neighbor scans section of
+Indexer and load port, a scan of one target over 504 to 510 entries then
+takes 259 to 262 cycles, so each scan starts later after its target than the
+one before, and the scan of entry 510 starts 9 cycles after that target was
+taken. Entry 511 is then taken at edge 251 of the scan. An entry read at edge
+``E`` has its neighbors decided with the ``two`` input of edge ``E + 2``, so
+on the mutant every entry read from edge 249 on also takes 511, and entry
+509, which lies behind the wall with 511 as its nearest target, is read at
+edge 255. The next scan inserts 511 again, and 509 ends with 511 as both
+neighbors and no match. The packet header shows 60 matches where the model
+expects 62. You must keep this margin of six edges in mind when you change
+the wall, the stereo spacing or the scan pipeline, and ``model/gen_cases.py``
+stops when 509 is no longer matched next to 511.
 
-Mutant 109 (the indexer's ``tgt_ready`` ignoring a full target queue) cannot
-be seen at the pins. The queue holds four targets only while a scan of two
-targets runs and two more have arrived during it. Targets arrive at least 260
-cycles apart, and a scan of two targets lasts at most 511 cycles, so that scan
-has ended before a fifth target can be offered. The only beat that the
-mutant takes early is a frame end, and the indexer then runs the same scans
-before pass 1 at the same edges. The stereo queue entry that the frame end
-frees early is not needed either, because a target of the next frame that
-could find the queue full comes at least 520 cycles after that scan started.
+Mutant 109 (the indexer's ``tgt_ready`` ignoring a full target queue) is the
+one survivor left, and it cannot be seen at the pins. The queue holds four
+targets only while a scan of two targets runs and two more have arrived
+during it. Targets arrive at least 260 cycles apart, and a scan of two
+targets lasts at most 511 cycles, so that scan has ended before a fifth
+target can be offered. The only beat that the mutant takes early is a frame
+end, and the indexer then runs the same scans before pass 1 at the same
+edges. The stereo queue entry that the frame end frees early is not needed
+either, because a target of the next frame that could find the queue full
+comes at least 520 cycles after that scan started.
 
 Limits
 ------
