@@ -405,10 +405,10 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
 bench must catch 26 and 14 of them. Five of the six survivors of the first
-draw are now caught by the cases below, each seen to fail on its mutant.
-The mutant check after these cases passed, with 30 of 30 and 19 of 20 caught
-(mutant 97, which the check found equivalent, is not counted) and mutant 109 left as
-the one survivor.
+draw are now caught by the cases below, each seen to fail on its mutant. The
+mutant check after these cases passed, with 30 of 30 and 19 of 20 caught
+(mutant 97, which the check found equivalent, is not counted) and mutant 109
+left as the one survivor.
 
 .. list-table::
    :header-rows: 1
