@@ -26,6 +26,11 @@ an output folder of its own.
      - bench, mutants
      - PASS: 30 of 30 and 18 of 20. Mutant 103 survives, and mutant 109 is
        argued to be unobservable at the pins (``doc/verification.rst``).
+   * - ``--only mutants -j 4``, after a case for mutant 103 was added to
+       the workload run
+     - mutants
+     - PASS: 30 of 30 and 19 of 20. Mutant 109 is the only survivor, and
+       ``bench_solve_cycles`` is now 12,703 on the changed workload frame.
    * - ``--only coverage -j 4``
      - coverage
      - PASS: 98.8% of lines and 96.9% of branches, against 90%.

@@ -25,9 +25,9 @@ sign-off.
 | Hold at SS and FF | >= 0 | not yet measured (no clock tree) | |
 | Scan shift | 100 MHz | constraints only, checked by the early sign-off run | `runs/shift_port_bounds.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
-| Solve cycles, 512 targets | at most 14,000 | 12,560 | bench run `workload` |
+| Solve cycles, 512 targets | at most 14,000 | 12,703 | bench run `workload` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/units/indexer.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `runs/function_checks.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/function_checks.rst` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | `runs/function_checks.rst` |
 | Outline | 2:1, long edge south, 62% start | 349.92 x 174.96 um die, core 345.6 x 170.64 um | `doc/floorplan.rst` |
 | Utilization after placement | start at 62% | 57.4% | `runs/first_placement.rst` |
@@ -48,8 +48,9 @@ Closed at commit given in the last entry of `runs/runs.rst`:
   under `tests/cases/bench/` (`make cases`).
 * The full RTL at `LANES` = 4, with a unit bench for each unit.
 * The top-level bench: twelve runs that pass on the RTL under the sign-off
-  tool, with the mutant and coverage checks passing. Mutant 103 still
-  survives (`doc/verification.rst`).
+  tool, with the mutant and coverage checks passing. One mutant (109)
+  survives, argued in `doc/verification.rst` to be unobservable at the
+  pins.
 * Synthesis, floorplan, scan flop swap and placement at full size, with
   placed timing met at SS with ideal clocks.
 
