@@ -27,10 +27,21 @@ FLOORPLAN_ODB := $(FLOW_RESULTS)/floorplan/eider_rtt.odb
 PLACE_ODB := $(FLOW_RESULTS)/place/eider_rtt.odb
 PLACE_DEF := $(FLOW_RESULTS)/place/eider_rtt.def
 PICTURE := runs/placed.png
+CTS_ODB := $(FLOW_RESULTS)/cts/eider_rtt.odb
+GRT_ODB := $(FLOW_RESULTS)/grt/eider_rtt.odb
+ROUTE_ODB := $(FLOW_RESULTS)/route/eider_rtt.odb
+FINAL_DEF := $(FLOW_RESULTS)/final/eider_rtt.def
+FINAL_GDS := $(FLOW_RESULTS)/final/eider_rtt.gds
+ROUTE_PICTURE := runs/routed.png
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/eider_rtt/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/eider_rtt/base
 
-FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
+PLACE_HOOKS := flow/scan_stitch.tcl flow/parasitics.tcl
+CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/parasitics.tcl constraints/func.sdc
 
 .PHONY: platform synth floorplan place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
+.PHONY: cts global-route route finish route-report route-picture eqcheck-routed
 FLOW_FORCE:
 
 # Content stamps
@@ -46,7 +57,11 @@ endef
 $(eval $(call flow_stamp,platform,flow/platform.sh,,$(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%P:%s ' 2>/dev/null | sha256sum)))
 $(eval $(call flow_stamp,synth,$(FLOW_PLATFORM)/config.mk,tools/synth.tcl constraints/func.sdc flow/config.mk $(FLOW_RTL),$(FLOW_RTL)))
 $(eval $(call flow_stamp,floorplan,$(SYNTH_NETLIST),constraints/func.sdc flow/config.mk $(FLOOR_HOOKS),))
-$(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk,))
+$(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk $(PLACE_HOOKS),))
+$(eval $(call flow_stamp,cts,$(PLACE_ODB),flow/config.mk $(CTS_HOOKS),))
+$(eval $(call flow_stamp,grt,$(CTS_ODB),flow/config.mk flow/parasitics.tcl,))
+$(eval $(call flow_stamp,route,$(GRT_ODB),flow/config.mk flow/route_repair.tcl flow/parasitics.tcl,))
+$(eval $(call flow_stamp,finish,$(ROUTE_ODB),flow/config.mk flow/parasitics.tcl,))
 
 # Technology set-up
 platform: $(FLOW_PLATFORM)/config.mk
@@ -85,7 +100,85 @@ $(PLACE_ODB): $(FLOW_STAMPS)/place.sum
 	@mkdir -p $(@D)
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_WORK)/reports/asap7/eider_rtt/base/scan_chains.rpt $(@D)/scan_chains.rpt
 	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/eider_rtt.sdc
+
+# Clock trees and timing repair
+# Each layout stage starts from the saved database of the one before, copied
+# to the name that the stage script reads.
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts.sum
+	@mkdir -p $(@D)
+	cp $(PLACE_ODB) $(ORFS_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/place/eider_rtt.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/eider_rtt.sdc
+	cp $(ORFS_LOGS)/4_1_cts.log $(@D)/cts.log
+
+# Global routing, with repair on the routed estimates
+global-route: $(GRT_ODB)
+
+$(GRT_ODB): $(FLOW_STAMPS)/grt.sum
+	@mkdir -p $(@D)
+	cp $(CTS_ODB) $(ORFS_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/cts/eider_rtt.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/eider_rtt.sdc
+	cp $(ORFS_RESULTS)/route.guide $(@D)/route.guide
+	cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+	cp $(ORFS_LOGS)/5_1_grt.log $(@D)/grt.log
+
+# Detailed routing and antenna repair
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route.sum
+	@mkdir -p $(@D)
+	cp $(GRT_ODB) $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/grt/eider_rtt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	cp $(FLOW_RESULTS)/grt/route.guide $(ORFS_RESULTS)/route.guide
+	$(ORFS) do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/eider_rtt.sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	cp $(ORFS_REPORTS)/drt_antennas.log $(@D)/antennas.log
+	cp $(ORFS_LOGS)/5_2_route.log $(@D)/route.log
+
+# Fill, final report, DEF, netlist and GDS
+finish: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_STAMPS)/finish.sum
+	@mkdir -p $(@D)
+	cp $(ROUTE_ODB) $(ORFS_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/route/eider_rtt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/eider_rtt.odb
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/eider_rtt.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/eider_rtt.sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/eider_rtt.spef
+	cp $(ORFS_LOGS)/6_report.log $(@D)/report.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Routed timing at both corners, on the extracted parasitics
+route-report: SHELL := /bin/bash
+route-report: $(FINAL_GDS)
+	@mkdir -p $(FLOW_DIR)/reports
+	set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
+	  ODB_FILE=$(abspath $(FLOW_RESULTS))/final/eider_rtt.odb SDC_FILE=$(abspath $(FLOW_RESULTS))/final/eider_rtt.sdc \
+	  SPEF_FILE=$(abspath $(FLOW_RESULTS))/final/eider_rtt.spef \
+	  $(PNR_TOOL) -exit -no_init -threads $(FLOW_CORES) flow/report_routed.tcl 2>&1 | sed '/^\[INFO/d; /^read /d' | tee $(FLOW_DIR)/reports/routed.txt
+
+# Routed picture
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL_GDS)
+	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(FLOW_DIR))/routed_full.png PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash flow/route_picture.tcl
+	$(PYTHON) flow/shrink_png.py $(FLOW_DIR)/routed_full.png $@
 
 # Placed DEF for the early sign-off check and the picture
 place-def: $(PLACE_DEF)
@@ -118,28 +211,36 @@ check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$(abspath $(CHECK_DEF)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(IMAGE_TOOL) -exit -no_init -no_splash checks/floorplan.tcl
 
-# Equivalence of the placed netlist and the RTL
+# Equivalence of the placed or routed netlist and the RTL
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below. The
-# scan flops take D while scan_en is low, and the taps carry no logic.
+# scan flops take D while scan_en is low, the taps and fill carry no logic,
+# and the scan outputs, tied low in the RTL, are taken off both sides.
 EQ_TOOL ?= eqcheck
-EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow/eqcheck
+EQ_ROOT = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow
 EQ_CLOCKS = 'clk_core', 'clk_cfg', 'clk_isp'
 
-eqcheck: SHELL := /bin/bash
+eqcheck: EQ_ODB = $(PLACE_ODB)
+eqcheck: EQ_DIR = $(EQ_ROOT)/eqcheck
 eqcheck: $(PLACE_ODB)
+eqcheck-routed: EQ_ODB = $(FLOW_RESULTS)/final/eider_rtt.odb
+eqcheck-routed: EQ_DIR = $(EQ_ROOT)/eqcheck_routed
+eqcheck-routed: $(FINAL_GDS)
+
+eqcheck eqcheck-routed: SHELL := /bin/bash
+eqcheck eqcheck-routed:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -al $(realpath $(FLOW_RESULTS))/synth/stages $(EQ_DIR)/in/stages
-	set -o pipefail; ODB_FILE=$(abspath $(PLACE_ODB)) NETLIST_FILE=$(EQ_DIR)/in/placed.v PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
-	  $(PNR_TOOL) -exit -no_init flow/write_netlist.tcl 2>&1 | tail -1
+	set -o pipefail; ODB_FILE=$(abspath $(EQ_ODB)) NETLIST_FILE=$(EQ_DIR)/in/layout.v PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+	  $(PNR_TOOL) -exit -no_init flow/write_netlist.tcl 2>&1 | tail -2
 	@echo "eqcheck: writing the reference and the job"
 	@set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
 	  $(SYNTH_TOOL) ref --top eider_rtt $$(printf -- '--lib %s ' $$LIB_FILES) -o $(EQ_DIR)/in/ref.v \
-	    --findings $(EQ_DIR)/in/ref.found $(FLOW_RTL) 2>&1 | sed '/^Note/d' && \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found $(FLOW_RTL) 2>&1 | sed '/^Note/d' && \
 	  { echo "input_paths:"; \
 	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	    echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/layout.v', 'in/ref.v.boxes']"; \
 	    echo "verilog_design1_top: 'eider_rtt'"; \
 	    echo "verilog_design2_top: 'eider_rtt'"; \
 	    echo "liberty_files: [$$(printf "'%s', " $$LIB_FILES | sed 's/, $$//')]"; \
