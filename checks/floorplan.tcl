@@ -243,6 +243,90 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain] == 0 && $scan > 0}] "every flop but the reset synchronizer stages is a scan flop ($scan scan, $kept kept)"
 verdict [expr {[llength $loose] == 0}] "every scan flop has SE and SI connected"
 
+# Scan chains
+# Each chain is traced from its scan_in port through buffers, SI and QN to
+# its scan_out port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found $inst
+            } elseif {$pin eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+set chained {}
+set broken {}
+set mixed {}
+set stage_ends {}
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+    set loads [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    set domains {}
+    set length 0
+    set last ""
+    while {[llength $loads] == 1 && ![string match scan_out* [lindex $loads 0]]} {
+        set flop [lindex $loads 0]
+        if {[dict exists $chained [$flop getName]]} {
+            break
+        }
+        dict set chained [$flop getName] $index
+        dict set domains [clock_port [[$flop findITerm CLK] getNet]] 1
+        incr length
+        set last [$flop getName]
+        set loads [scan_loads [[$flop findITerm QN] getNet]]
+    }
+    if {$loads ne [list "scan_out\[$index\]"]} {
+        lappend broken "$index after $length"
+    }
+    if {[dict size $domains] != 1 || [lindex [dict keys $domains] 0] ni {clk_core clk_cfg clk_isp}} {
+        lappend mixed "$index ([join [dict keys $domains] {, }])"
+    }
+    if {[string match *stage1* $last]} {
+        lappend stage_ends $index
+    }
+    lappend lengths $length
+}
+verdict [expr {[llength $broken] == 0}] "16 chains run from scan_in to scan_out $broken"
+verdict [expr {[dict size $chained] == $scan}] "every scan flop is on a chain ([dict size $chained] of $scan, lengths [join $lengths { }])"
+verdict [expr {[llength $mixed] == 0}] "each chain stays in one clock domain $mixed"
+verdict [expr {[llength $stage_ends] == 0}] "no chain ends on a synchronizer's first stage $stage_ends"
+
 # Threshold voltage mix
 set cells 0
 set fast 0

@@ -7,6 +7,12 @@ synth = "build/flow/results/synth/eider_rtt.v"
 def = "build/flow/results/final/eider_rtt.def"
 gds = "build/flow/results/final/eider_rtt.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement, replacing the RTL's tie on scan_out"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
