@@ -44,3 +44,35 @@ export PDN_TCL = $(EIDER_ROOT)/flow/pdn.tcl
 # Spread the cells to 62%, so that no region passes 65% before the clock
 # tree and hold repair add to it.
 export PLACE_DENSITY = 0.62
+# Scan chains
+# The chains are stitched by location after the first global placement,
+# before repair buffers the long scan nets.
+export POST_GLOBAL_PLACE_TCL = $(EIDER_ROOT)/flow/scan_stitch.tcl
+
+# Timing corners
+# Repair sees setup and hold at SS and FF together. The SRAMs have one
+# typical view, which stands in at both corners under its 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(EIDER_ROOT)/flow/parasitics.tcl
+export EIDER_CONSTRAINTS = $(EIDER_ROOT)/constraints/func.sdc
+
+# Clock trees
+# BUFx12 cells on M5 keep the insertion near 300 ps. The SRAM clock pins
+# leave the nets before the tree and join its register leaves after it, and
+# the constraints are read again before repair, so that the port budgets
+# follow the built tree.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40
+export PRE_CTS_TCL = $(EIDER_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(EIDER_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# Hold is padded 10 ps past zero, which the extracted routes and the
+# sign-off timer can take back.
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(EIDER_ROOT)/flow/route_repair.tcl

@@ -66,7 +66,7 @@ lassign [macro_size fakeram7_128x64] lookup_width lookup_height
 # are wide enough to keep placement rows with taps.
 set west_band 20.0
 set pin_channel 6.0
-set moments_channel 10.0
+set moments_channel 16.0
 set group_gap 10.0
 set lookup_channel 16.0
 set lookup_back_gap 2.0
@@ -126,3 +126,4 @@ set blockage [odb::dbBlockage_create $block \
     [expr {round(($map_x1 + $lookup_width) * $dbu)}] [expr {round($array_bottom * $dbu)}] \
     [expr {round($hash_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 $blockage setSoft
+
