@@ -80,9 +80,11 @@ pair below is mirrored so that its pins face each other across a pin channel.
 
 The gaps are as follows:
 
-* Pin channels inside the north-row pairs are 6 um wide, and 10 um between
-  the moments tables, which have about 520 pins each. Their rows are too
+* Pin channels inside the north-row pairs are 6 um wide. Their rows are too
   short for taps and are dropped, so they carry wires only.
+* The channel between the moments tables, which have about 520 pins each,
+  is 16 um wide and keeps rows with taps, so that the hold buffers of the
+  table inputs can stand inside it.
 * The groups of the north row stand 10 um apart.
 * The channels between the two halves of each bank or way are 16 um wide,
   which keeps rows with taps there, so that the forward multiplexer, the
@@ -94,7 +96,9 @@ The gaps are as follows:
 Every macro has a 2 um halo, and the rows are cut 2 um around it. A soft
 placement blockage covers the gap between the map and hash column pairs, so
 that global placement does not crowd the mouths of the channels at its
-ends.
+ends. A partial blockage holds the 10 um below the mouth of the moments
+channel, 4 um wider than the channel on each side, to 50% cells, because
+all the table wires leave the channel there.
 
 No unit is fenced. In the first placement the labelers sit under their
 tables, the result sender above the result pins, the load port beside the
@@ -289,7 +293,58 @@ branches and each SRAM's clock pin hung on the register tree next to it, so
 that the SRAMs are clocked with the flops around them. The ``clk_cfg`` tree
 is built to the insertion delay of ``clk_core``. The ``clk_isp`` tree serves
 the pixel input registers along the south edge and the write sides of both
-crossing FIFOs. The trees are built after placement.
+crossing FIFOs. ``make cts`` builds the trees on the placed design.
+
+All three trees are built from BUFx12 cells, with the skew bounded to 40 ps
+(``CTS_ARGS``), and the clock wires are estimated on M5
+(``flow/parasitics.tcl``), whose resistance is well below the platform's
+mixed figure. The steps around the tree builder are as follows:
+
+#. ``flow/cts_prepare.tcl`` takes the 24 SRAM clock pins off their nets, so
+   that the builder does not put them on a macro tree of their own.
+#. ``flow/cts_repair.tcl`` gives each SRAM a BUFx12 of its own, beside the
+   driver of the nearest net that feeds leaf buffers of its ungated tree.
+   Gates end the search, so an SRAM never joins a gated branch.
+#. The constraints are read again with the tree built, which moves the port
+   budgets to the mean clock arrival at the registers.
+#. Each SRAM buffer whose SRAM is clocked more than 15 ps after the mean
+   arrival at the ``clk_core`` registers at SS takes its input one level
+   further up the tree, until it no longer is.
+#. BUFx4 cells go in between the ``clk_cfg`` port and its tree until its
+   mean arrival at SS lies within 10 ps of that of ``clk_core``.
+#. The constraints are read once more, and setup and hold are repaired at
+   SS and FF together, with 10 ps of hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Register sinks
+     - Mean arrival, routed, SS (ps)
+     - Mean arrival, routed, FF (ps)
+     - Added at the root
+   * - ``clk_core``
+     - 21,671
+     - 332
+     - 196
+     - nothing
+   * - ``clk_cfg``
+     - 298
+     - 341
+     - 196
+     - 9 BUFx4
+   * - ``clk_isp``
+     - 872
+     - 169
+     - not measured
+     - nothing
+
+Note that the SRAM clocks come out earlier after routing than the tree step
+estimates. With placement parasitics every SRAM is within 40 ps of the
+register mean. On the routed layout they lie 10 to 99 ps before it at SS
+(``u_index.u_hash_w0_h1`` is the earliest), which costs the SRAM write paths
+setup slack and gives their inputs hold slack. The routed timing still
+meets both, so the step was left as it is.
 
 Scan
 ~~~~
@@ -298,6 +353,81 @@ After the floorplan, ``flow/scan_swap.tcl`` replaces every flop by its scan
 twin of the same drive and flavor (DFFHQN by SDFH), except the stages of the
 reset synchronizers (``u_rst_*``). The twin takes over the flop's name and
 nets, its SE pin joins ``scan_en``, and its SI pin is tied to its own QN
-until the 16 chains are stitched by location after the first global
-placement. SDFH has only an inverted output, so the chains invert. No chain
-may end on a synchronizer's first stage.
+until the chains are stitched. SDFH has only an inverted output, so the
+chains invert.
+
+``flow/scan_stitch.tcl`` stitches the 16 chains after the first global
+placement, before repair and detailed placement, which then buffer the long
+scan nets and give ``scan_en`` its buffer tree. The flops are sorted by the
+clock port that reaches their clock pin through gates and buffers, so a
+gated flop stays in its master clock's domain. Each domain starts with one
+chain, and each further chain goes to the domain whose chains are longest.
+A domain's flops are cut into vertical stripes of equal count, one for each
+chain, and each chain runs through its stripe in rows of 2.16 um, turning
+at the end of every row. If a chain would end on a synchronizer's first
+stage (``...stage1``), the nearest plain flop before it is moved to the end.
+The tie on each ``scan_out`` gives way to a BUFx4 from the last QN, and each
+``scan_in`` drives its first SI through a BUFx4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+   * - 0 to 13
+     - ``clk_core``
+     - 1,547 or 1,548
+   * - 14
+     - ``clk_cfg``
+     - 296
+   * - 15
+     - ``clk_isp``
+     - 868
+
+The stitch writes each chain's domain, length and first and last flop to
+``build/flow/results/place/scan_chains.rpt``. ``make check-floorplan``
+traces every chain from ``scan_in[i]`` to ``scan_out[i]`` and fails if a
+chain breaks, a scan flop is on no chain, a chain leaves its domain or a
+chain ends on a first synchronizer stage.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and the clock trees on M4 to M7. ``make
+global-route`` routes the tree-built design, repairs slew, setup and hold on
+its estimates and writes the congestion map to
+``build/flow/results/grt/congestion.rpt``. You should read that map and the
+worst paths before you start ``make route``, which runs the detailed router,
+checks antennas and repairs timing once more on extracted parasitics, with
+5 ps of hold margin (``flow/route_repair.tcl``). ASAP7 has no antenna rules,
+so the antenna check finds nothing by construction. ``make finish`` places
+the fill cells, extracts the layout, writes the final DEF, netlist and SPEF
+and merges the GDS, in which the SRAMs are empty cells. ``make
+route-report`` prints the routed slack at both corners, and ``make
+route-picture`` draws ``runs/routed.png``.
+
+The tightest spot of global routing is the south end of the moments
+channel, where the wires of both tables leave it. At 16 um the channel
+leaves 5 tracks over the router's adjusted capacity on 4 gcell edges, all
+with free tracks, and detailed routing is clean there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed result
+     - Value
+   * - Setup WNS, extracted (SS, FF)
+     - 16.6 ps, 213.1 ps
+   * - Hold WNS, extracted (SS, FF)
+     - 7.6 ps, 8.4 ps
+   * - Setup and hold TNS
+     - 0
+   * - Router DRC markers
+     - 0
+   * - Antenna violations
+     - 0
+   * - Cells without taps and fill
+     - 149,259 (22,034 um2), of which 5.4% SLVT
+   * - Signal wire
+     - 905,581 um

@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow through placement at the slow corner, in
-the functional mode of the flow SDC (``EIDER_SDC_MODE=flow``), with ideal
-clocks and placement parasitics. Slacks are in ps, hold slack is before any
-hold repair, overflow is the tracks over capacity in a global route of the
-placed design, and area is the placed standard-cell area in um2 (macros
-excluded). No run has been routed, so no DRC count exists yet.
+Each row is one run of the flow in the functional mode of the flow SDC
+(``EIDER_SDC_MODE=flow``). Up to placement the slacks are at the slow
+corner with ideal clocks and placement parasitics, and hold slack is before
+any hold repair. After the clock tree they are the worst of SS and FF, with
+placement parasitics at the tree, global routing estimates at global route
+and extracted parasitics after detailed routing. Slacks are in ps, overflow
+is the tracks over the global router's adjusted capacity, DRC is the
+detailed router's marker count, and area is the standard-cell area in um2
+(macros, taps and fill excluded).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +21,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - TNS
      - Hold
      - Overflow
+     - DRC
      - Area
      - Record
    * - trial 1
@@ -27,6 +31,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - -4,588
      - 19.4
      - not run
+     - not routed
      - 12,684
      - scan_port_budget.rst
    * - trial 2
@@ -36,6 +41,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - 0
      - 19.5
      - not run
+     - not routed
      - not measured
      - shift_port_bounds.rst
    * - first synthesis
@@ -45,6 +51,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - not placed
      - not placed
      - not placed
+     - not routed
      - 18,019 (synthesized)
      - first_synthesis.rst
    * - outline 1
@@ -54,6 +61,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - 0
      - 19.8
      - not run
+     - not routed
      - not measured
      - first_placement.rst
    * - outline 2
@@ -63,6 +71,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - 0
      - 19.6
      - 131
+     - not routed
      - 20,755
      - first_placement.rst
    * - moments channel
@@ -72,6 +81,7 @@ excluded). No run has been routed, so no DRC count exists yet.
      - 0
      - 19.4
      - 65
+     - not routed
      - not measured
      - first_placement.rst
    * - array blockage
@@ -81,5 +91,76 @@ excluded). No run has been routed, so no DRC count exists yet.
      - 0
      - 20.5
      - 69
+     - not routed
      - 20,759
      - first_placement.rst
+   * - tree 1
+     - c5410ac
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -369.2
+     - not run
+     - not routed
+     - not measured
+     - clock_trees.rst
+   * - tree 2
+     - c5410ac
+     - detailed routing
+     - 2.8
+     - 0
+     - -54.7
+     - 92
+     - 0
+     - not measured
+     - clock_trees.rst
+   * - tree 3
+     - c5410ac
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -88.4
+     - not run
+     - not routed
+     - not measured
+     - clock_trees.rst
+   * - route 1
+     - c5410ac
+     - GDS
+     - 25.9
+     - 0
+     - -0.7
+     - 98
+     - 0
+     - not measured
+     - first_route.rst
+   * - route 2
+     - c5410ac
+     - GDS, sign-off slack, electrical and routing
+     - 16.6
+     - 0
+     - 7.6
+     - 5
+     - 0
+     - 22,034
+     - first_route.rst
+   * - route 3
+     - c5410ac
+     - GDS
+     - 2.2
+     - 0
+     - -0.6
+     - 16
+     - 0
+     - not measured
+     - first_route.rst
+   * - route 4
+     - c5410ac
+     - GDS
+     - 15.6
+     - 0
+     - 6.4
+     - 7
+     - 0
+     - 22,133
+     - first_route.rst
