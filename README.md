@@ -67,7 +67,7 @@ Open:
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
-* Open items of sign-off stand in `signoff/pending` and `tb/pending`.
+* Open items of sign-off stand in `signoff/pending`.
 
 ## Use
 
