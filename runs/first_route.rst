@@ -100,10 +100,28 @@ buffers, about 13,000 of them, mostly on the SRAM inputs, whose views ask
 for 50 ps of hold. Both figures are well above the planned 85,000 to
 100,000 cells, which the layout cannot mend.
 
+Early sign-off
+--------------
+
+The early sign-off check of the stitched placement fails four items of its
+sdc group, because the scan ports are timed now that the chains drive them,
+and the locked limits give them no budget:
+
+.. code-block:: text
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.1] ns as written at SS)
+   fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns (the SDC has [0, 0.1] ns as written at SS)
+
+The same items fail in ``scan_shift``, with or without the ``[[inserted]]``
+entry. They need a ``[[timing.port]]`` entry for ``scan_*`` in the limits.
+
 Not checked
 -----------
 
-The remaining 5 tracks of overflow were not removed. The routed netlist was
+The remaining 5 tracks of overflow were not removed. They lie where the
+lower pins of ``u_lab_l``'s table leave its east edge at its south end
+(x = 87.2 to 88.9 um, y = 125.4 to 126 um), so a wider channel does not
+reach them. The routed netlist was
 proved equal to the RTL with ``scan_en`` held at 0. The chains have not
 been shifted in simulation, and sign-off ran only its slack, electrical and
 routing groups, so its clocks check (skew at the port registers), DRC, LVS
