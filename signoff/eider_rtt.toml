@@ -2,6 +2,36 @@ include = "signoff/eider_rtt.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_cfg is clk_core divided by two outside the block, with rising edges on
+# every other clk_core edge, and the constraints time the two together
+related_clocks = [["clk_cfg", "clk_core"]]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_isp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by two-stage reset synchronizers in its own domain and in each other domain that it affects"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_l.u_crossing.write_gray", "u_fe_l.u_crossing.read_gray", "u_fe_r.u_crossing.write_gray", "u_fe_r.u_crossing.read_gray"]
+reason = "Gray-coded pointers of the pixel crossing FIFOs, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_l.u_input.thr_req", "u_fe_r.u_input.thr_req", "u_cfg.thr_ack_l", "u_cfg.thr_ack_r"]
+reason = "request and acknowledge toggles of the threshold pull"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_l.u_crossing.g_entry[*].data", "u_fe_r.u_crossing.g_entry[*].data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.thr_data_l", "u_cfg.thr_data_r"]
+reason = "held threshold copies, taken only after the synchronized acknowledge toggle has changed"
+
 [files]
 synth = "build/flow/results/synth/eider_rtt.v"
 def = "build/flow/results/final/eider_rtt.def"
@@ -36,3 +66,13 @@ model = ["models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# Scan ports: the specification gives them no budget, so the tester's port
+# delays of the constraints are held here
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "scan_shift"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
