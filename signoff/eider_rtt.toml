@@ -76,3 +76,23 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers lie at multiples of four, so the interface ignores the two low address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "no writable register has bits above 23, so the top byte and its strobe select nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_bresp[1]"]
+reason = "every write answers OKAY, including writes to read-only and unmapped addresses"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[126]", "res_tdata[127]"]
+reason = "the top two bits are zero in every beat of the result packet"
