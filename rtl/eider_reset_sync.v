@@ -17,6 +17,17 @@ module eider_reset_sync (
     end
 
     // Let the pin act directly in test mode
-    assign reset = test_mode ? ~rst_n : stage2;
+    // The bypass is one kit cell that synthesis keeps, so that holding
+    // test_mode low cuts the pin from the reset net in every cell.
+    wire pin_asserted = ~rst_n;
+    wire functional = ~test_mode;
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (test_mode),
+        .A2 (pin_asserted),
+        .B1 (functional),
+        .B2 (stage2),
+        .Y  (reset)
+    );
 
 endmodule

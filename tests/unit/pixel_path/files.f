@@ -19,3 +19,4 @@ rtl/eider_sram_64x256.v
 models/fakeram7_256x32.v
 models/fakeram7_64x256.v
 models/ICGx1_ASAP7_75t_L.v
+models/AO22x1_ASAP7_75t_L.v
