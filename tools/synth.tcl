@@ -44,6 +44,12 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: keeping [llength $gates] clock gates"
 set_dont_touch $gates
 
+# Keep the reset bypass cells, so that case analysis on test_mode cuts the
+# reset pins from the logic they would otherwise be merged into
+set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_L"]
+puts "synth: keeping [llength $bypass] reset bypass cells"
+set_dont_touch $bypass
+
 # Build
 synthesize -stages $out_dir/stages
 report_results
