@@ -127,3 +127,23 @@ been shifted in simulation, and sign-off ran only its slack, electrical and
 routing groups, so its clocks check (skew at the port registers), DRC, LVS
 and IR drop have not been run on this layout. The SRAM timing rests on their
 typical view and is an estimate.
+
+Reset bypass cells
+------------------
+
+Sign-off's crossing check then failed on the reset pins, because synthesis
+had merged each reset synchronizer's test-mode bypass into the logic behind
+it, so that case analysis on ``test_mode`` no longer cut the pin from that
+logic:
+
+.. code-block:: text
+
+   fail reset/rst_core_n: rst_core_n reaches u_fe_l.u_runs.u_entry0_gate.u_icg.ENA,
+   which is no flip-flop ... and 3436 more
+
+The bypass became one kit cell that synthesis keeps (commit 81739ef), and
+the layout was rebuilt from synthesis to GDS with the same scripts (run
+"route 5"). It routed with 0 router DRC markers, 9 tracks over the adjusted
+capacity on 9 gcell edges, all with free tracks, and setup 9.2 ps and hold
+6.6 ps (fast corner) in the router's own timing. Sign-off's structure and
+crossing checks then passed on it.

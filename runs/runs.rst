@@ -164,3 +164,13 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 22,133
      - first_route.rst
+   * - route 5
+     - 81739ef
+     - GDS
+     - 9.2
+     - 0
+     - 6.6
+     - 9
+     - 0
+     - 22,017
+     - first_route.rst
