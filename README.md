@@ -8,38 +8,41 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 16 Gauss-Newton iterations. It is one flat block, `eider_rtt`, on ASAP7 at
 1.1 GHz, with 24 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The layout above is the placed database of the run "array blockage" in
-`runs/runs.rst`, at commit c5410ac of the RTL.
+The layout above is the routed database of the run "route 5" in
+`runs/runs.rst`, at commit 81739ef of the RTL. The block is not signed off:
+the open items are in `signoff/pending` and below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. The SRAMs have a
-typical timing view only, so every timing figure is an estimate until
-sign-off.
+typical timing view only, so every timing figure that touches them is an
+estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, WNS >= 0 | WNS +15.5 ps, TNS 0, ideal clocks, after placement | `runs/first_placement.rst` |
-| Hold at SS and FF | >= 0 | not yet measured (no clock tree) | |
-| Scan shift | 100 MHz | constraints only, checked by the early sign-off run | `runs/shift_port_bounds.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +9.2 ps in the flow (route 5); sign-off's slack check passed on route 2 with +22.7 ps | `runs/first_route.rst`, `runs/first_signoff.rst` |
+| Hold at SS and FF | slack >= 0 | +6.6 ps at FF in the flow (route 5); +8.0 ps by sign-off on route 2 | `runs/first_route.rst`, `runs/first_signoff.rst` |
+| Router DRC | none | 0 markers; global route 9 tracks over on 9 edges, all with free tracks | `runs/first_route.rst` |
+| Scan | 16 chains, one domain each | 16 chains (14 `clk_core`, 1 `clk_cfg`, 1 `clk_isp`), 22,831 flops, shifted in simulation | `doc/checks.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, 512 targets | at most 14,000 | 12,703 | bench run `workload` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/units/indexer.rst` |
+| Probe read-path slack | >= 0 | +332 ps on the routed layout (estimate) | `doc/checks.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/function_checks.rst` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | `runs/function_checks.rst` |
-| Outline | 2:1, long edge south, 62% start | 349.92 x 174.96 um die, core 345.6 x 170.64 um | `doc/floorplan.rst` |
+| Outline | 2:1, long edge south, 62% start | die 349.92 x 174.96 um (61,222 um2), core 345.6 x 170.64 um (58,973 um2) | `doc/floorplan.rst` |
 | Utilization after placement | start at 62% | 57.4% | `runs/first_placement.rst` |
-| SLVT share | at most 25% of cells | 7.7% after placement | `runs/first_placement.rst` |
-| Signal layers | M1 to M7, M8 and M9 power only | set in the flow, held by the floorplan check | `checks/floorplan.tcl` |
+| SLVT share | at most 25% of cells | 3.8% after routing (route 5) | `runs/first_route.rst` |
+| Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
 | Macros | 24, none of `fakeram_256x64` | 24 | `doc/memories.rst` |
-| Size | about 85,000 placed cells | 127,813 synthesized, 142,031 placed | `runs/first_synthesis.rst` |
-| Static IR drop | 2% per rail | not yet measured | |
+| Size | about 85,000 placed cells | 128,024 synthesized, 148,290 routed (route 5) | `runs/first_synthesis.rst` |
+| Static IR drop | 2% per rail | see the sign-off record | `runs/first_signoff.rst` |
 
 ## Status
 
-Closed at commit given in the last entry of `runs/runs.rst`:
+Closed:
 
 * The specification (`doc/specification.rst`), the interface document
   (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
@@ -51,19 +54,22 @@ Closed at commit given in the last entry of `runs/runs.rst`:
   tool, with the mutant and coverage checks passing. One mutant (109)
   survives, argued in `doc/verification.rst` to be unobservable at the
   pins.
-* Synthesis, floorplan, scan flop swap and placement at full size, with
-  placed timing met at SS with ideal clocks.
+* Synthesis, floorplan, scan stitching, clock trees, routing and GDS at full
+  size, with setup and hold met by the router's own timing and by sign-off's
+  slack check.
 
 Open:
 
-* Scan stitching, clock trees, routing, GDS and a whole sign-off run. Only
-  the early sign-off check has run on the placed design.
+* A whole sign-off run has been made once on the routed layout; its misses
+  stand in `signoff/pending` with their figures (`runs/first_signoff.rst`).
+  RTL freeze is not declared yet.
 * The block is 50% above the planned 85,000 cells, because of the solver's
   four lanes and the indexer (`runs/first_synthesis.rst`). Four lanes are
   needed for the solve cycle goal, so `LANES` stays at 4 and the planned size
-  is corrected. A whole sign-off run of one level of this size may not fit
-  the machine's memory; the plan's remedy is to harden the pose solver as a
-  partition.
+  is corrected.
+* Five scan chains end on data flops that no reset reaches, so their
+  `scan_out` bits are unknown after reset in functional mode
+  (`doc/checks.rst`).
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
@@ -82,8 +88,8 @@ runs.
 | `make ci` | The test command: unit benches, the top-level bench and mutants under sign-off, synthesis and placement at full size, the floorplan check, the early sign-off check and the equivalence of the placed netlist |
 | `make cases` | Rebuilds the bench cases from the model |
 | `make bench-verilator` | Runs the twelve bench runs |
-| `make synth floorplan place` | The flow, stage by stage, into `build/flow/` |
-| `make picture` | The placed layout picture |
+| `make synth floorplan place cts route finish` | The flow, stage by stage, into `build/flow/` |
+| `make picture route-picture` | The placed and routed layout pictures |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
