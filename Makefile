@@ -38,3 +38,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --output $(CI_OUT)/cases > $(CI_OUT)/cases.log
 	diff -r -q tests/cases/bench $(CI_OUT)/cases
 	@echo "cases-check: the committed bench cases follow the model"
+
+# Write the drop analysis's feed points from the routed DEF
+power-sources: $(FLOW_RESULTS)/final/eider_rtt.def
+	$(PYTHON) flow/power_sources.py $< signoff/power_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/eider_rtt.limits.toml"
+include = ["signoff/eider_rtt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
