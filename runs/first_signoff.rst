@@ -63,7 +63,11 @@ Results
      - FAIL: VDD 18.3% (128 mV) and VSS 23.1% (162 mV), worst at
        ``u_index.u_hash_w0_h1`` in the north-east corner
      - Open, in ``signoff/pending``
-   * - drc, gatesim, mutants, goals, faults, record
+   * - gatesim
+     - PASS (24 of 24), every run on the synthesized and the final netlist
+       from three random starts and from all ones
+     -
+   * - drc, mutants, goals, faults, record
      - not finished when the session's results were collected
      - Not run to the end
 
