@@ -64,15 +64,14 @@ second.
        3, and the other shapes have empty models.
      - serious
      - The project's own models of all four shapes overwrite the word.
-     - overflow, every run; sign-off's gate-level runs (not yet run)
+     - overflow, every run; sign-off's gate-level runs
    * - R7
      - A synchronous reset never reaches registers behind a closed clock
        gate, so after a mid-traffic core reset the old pose survives.
      - serious
      - Every clock gate is forced open while its unit is in reset, and valid
        and state bits stay on the free clock.
-     - reset_core; sign-off's gate-level runs from random starts (not yet
-       run)
+     - reset_core; sign-off's gate-level runs from random starts
    * - R8
      - ``rst_core_n`` falls just before an edge with ``ld_valid`` and
        ``ld_ready`` high, and the beat is taken and lost. A core reset alone
@@ -160,8 +159,7 @@ second.
      - minor
      - Denser M7 to M9 straps over the array, stated feed points, and a first
        measure at placement.
-     - sign-off drop check (not yet run; an estimate, on typical SRAM
-       power)
+     - sign-off drop check (fails, an estimate on typical SRAM power)
    * - R19
      - 50 cycles were budgeted for result beats, where 512 targets need 512
        beats.
@@ -221,8 +219,7 @@ second.
      - Every reset is synchronized on assertion as well as release, in each
        domain that it affects, so it changes only on that domain's clock and
        is timed like any other register output.
-     - reset_core; sign-off's constrained check (early run) and crossing
-       check (not yet run)
+     - reset_core; sign-off's constrained and crossing checks
    * - S6
      - The target list was released by the solver alone, so the next frame
        overwrote it while back-pressure held the result sender.
