@@ -67,7 +67,12 @@ Results
      - PASS (24 of 24), every run on the synthesized and the final netlist
        from three random starts and from all ones
      -
-   * - drc, mutants, goals, faults, record
+   * - drc
+     - PASS (3 of 3) on 126 of the die's 630 windows, with 79,071 markers
+       in 14 rules that stock blocks also break, which the tool does not
+       judge
+     -
+   * - mutants, goals, faults, record
      - not finished when the session's results were collected
      - Not run to the end
 
