@@ -48,6 +48,7 @@ proc driver_location {net} {
 # buffer stands beside that net's driver and drives the long wire itself,
 # which keeps the leaf buffers on the net, and their registers, on time.
 set dbu [$block getDbUnitsPerMicron]
+set ::eider_buffers_on [dict create]
 foreach entry $::eider_sram_clocks {
     lassign $entry name net_name
     set pin [[$block findInst $name] findITerm clk]
@@ -66,8 +67,17 @@ foreach entry $::eider_sram_clocks {
         }
     }
     $pin connect $best
+
+    # Stack buffers of one net eight rows apart
+    # Several SRAMs can pick the same net, and their buffers side by side on
+    # one rail segment dropped 21 mV of supply.
+    dict incr ::eider_buffers_on [$best getName]
+    set stacked [dict get $::eider_buffers_on [$best getName]]
+    lassign $best_location x y
+    set row_step [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set y [expr {$y + ($stacked - 1) * ($pin_y > $y ? $row_step : -$row_step)}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-        -location [lmap coordinate $best_location {expr {double($coordinate) / $dbu}}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock
     puts [format "cts_repair: %s clk on %s, whose driver is %.1f um away" $name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
@@ -93,28 +103,43 @@ proc clock_arrival {pin corner} {
 # An SRAM far from every register leaf gets its clock late, through the long
 # wire, and then needs far more hold buffers on its inputs than the 50 ps
 # of its own hold time. Its buffer takes its input one level higher until
-# the SRAM is clocked within 15 ps of the registers' mean.
-foreach entry $::eider_sram_clocks {
-    set name [lindex $entry 0]
-    set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
-    set buffer [$buffer getInst]
-    for {set levels 0} {$levels < 8} {incr levels} {
+# the SRAM is clocked within 15 ps of the registers' mean, as estimated
+# from placement. (A bound of 40 ps left one moments table 37 ps late at FF
+# after routing, and the full adder outputs that write it missed hold by
+# 16 ps.) A step up can overshoot by 40 ps, so the step is taken back when the SRAM ends further
+# from the mean than before it. Buffers moved later load the nets of those
+# moved earlier, so a second pass looks at every SRAM again.
+foreach pass {1 2} {
+    foreach entry $::eider_sram_clocks {
+        set name [lindex $entry 0]
+        set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+        set buffer [$buffer getInst]
         set arrival [clock_arrival $name/clk slow]
-        if {$arrival - $core_arrival < 15.0} {
-            break
+        for {set levels 0} {$levels < 8} {incr levels} {
+            if {$arrival - $core_arrival < 15.0} {
+                break
+            }
+            set input [$buffer findITerm A]
+            set lower [$input getNet]
+            set driver [$lower getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            $input disconnect
+            $input connect [[[$driver getInst] findITerm A] getNet]
+            estimate_parasitics -placement
+            set higher_arrival [clock_arrival $name/clk slow]
+            if {$core_arrival - $higher_arrival > $arrival - $core_arrival} {
+                $input disconnect
+                $input connect $lower
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $higher_arrival
         }
-        set input [$buffer findITerm A]
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set higher [[[$driver getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $higher
-        estimate_parasitics -placement
+        puts [format "cts_repair: pass %d, %s clocked at %.1f ps against a mean of %.1f ps, %d levels up" \
+            $pass $name [clock_arrival $name/clk slow] $core_arrival $levels]
     }
-    puts [format "cts_repair: %s clocked at %.1f ps against a mean of %.1f ps, %d levels up" \
-        $name [clock_arrival $name/clk slow] $core_arrival $levels]
 }
 
 # Delay clk_cfg to the insertion of clk_core

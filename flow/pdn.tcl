@@ -14,8 +14,12 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.8} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+
+# M8 and M9 are as resistive as M7 in the kit, so they are covered about
+# two thirds, with straps just under the deck's 2 um width limit and 1 um
+# apart.
+add_pdn_stripe -grid {core} -layer {M8} -width {1.92} -spacing {1.08} -pitch {6.0} -offset {1.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.92} -spacing {1.08} -pitch {6.0} -offset {1.0}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
@@ -25,22 +29,21 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {core} -layers {M7 M8}
 
 # V8 cuts at pdngen's own pitch break the GDS wire check, so space them out.
-add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.24 0.24}
 
 # Map and hash array
 # The 16 lookup macros draw most of the block's SRAM power in a small area,
-# so each gets M7 and M8 straps at half the core pitch over it. The core
-# grid's M9 stays unbroken over the array, because straps of a macro grid
-# replace the core grid's on the same layer, and joins those M8 straps
-# directly.
+# so each gets M5 and M7 straps at half the core pitch over it. Straps of a
+# macro grid replace the core grid's on the same layer, so the core's M6, M8
+# and M9 stay unbroken over the array and join them directly.
 define_pdn_grid -name {lookup} -voltage_domains {CORE} -macro -cells {fakeram7_128x64} \
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {lookup} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
 add_pdn_stripe -grid {lookup} -layer {M7} -width {0.544} -spacing {0.8} -pitch {5.4} -offset {1.0}
-add_pdn_stripe -grid {lookup} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
 add_pdn_connect -grid {lookup} -layers {M4 M5}
+add_pdn_connect -grid {lookup} -layers {M5 M6}
 add_pdn_connect -grid {lookup} -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {lookup} -layers {M7 M8}
-add_pdn_connect -grid {lookup} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Other macros
 # Their M4 supply pins join the core grid's M5 straps above them.
