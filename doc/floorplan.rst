@@ -160,7 +160,7 @@ to M7 (``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry the supplies only.
    * - M5
      - Vertical straps
      - 0.12
-     - 5.4
+     - 5.4, and 2.7 over each lookup macro
    * - M6
      - Horizontal straps
      - 0.288
@@ -170,26 +170,38 @@ to M7 (``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry the supplies only.
      - 0.544
      - 10.8, and 5.4 over each lookup macro
    * - M8
-     - Horizontal mesh
-     - 1.6
-     - 21.6, and 10.8 over each lookup macro
+     - Horizontal mesh, unbroken over the array
+     - 1.92
+     - 6.0
    * - M9
      - Vertical mesh, unbroken over the array, and the block's supply pins
-     - 1.6
-     - 21.6
+     - 1.92
+     - 6.0
 
-The 16 lookup macros draw most of the SRAM power in about a third of the
-die's width, so their own grid doubles the M7 and M8 straps over each of
-them, and the core's M9 straps run across the array to meet them. The other
-macros join the M5 straps above their M4 supply pins.
+M8 and M9 have about the resistance of M7 in the kit, so their straps stand
+just under the deck's 2 um width limit and 1.08 um apart, which covers about
+two thirds of each layer. The 16 lookup macros draw most of the SRAM power
+in about a third of the die's width, so their own grid doubles the M5 and
+M7 straps over each of them. Straps of a macro grid replace the core grid's
+on the same layer, so the core's M6, M8 and M9 run unbroken over the array
+and join the macro grid's straps directly. The other macros join the M5
+straps above their M4 supply pins.
 
 Two via rules of the kit differ from what the grid generator does by
 itself. Cuts between M6 and M7 stand at a pitch of 0.078 um, because the
-deck wants 45 nm between V6 cuts, and cuts between M8 and M9 at 0.114 um,
+deck wants 45 nm between V6 cuts, and cuts between M8 and M9 at 0.24 um,
 where the generator's own pitch breaks the GDS wire check. The platform
 gives M8 and M9 no resistance, so the flow's own drop analysis needs
 ``set_layer_rc`` for them (8.4e-3 and 8.9e-3 ohm/um) before it runs.
-Static IR drop is judged by sign-off, with 1.5 mW for each SRAM.
+
+The block is fed through a bump array of 9 x 5 pads of 16 um over the die,
+VDD and VSS alternating like a checkerboard, and each pad feeds each M9
+strap of its net under it at four points. ``flow/power_sources.py`` writes
+these points from the routed DEF into ``signoff/power_sources.toml``
+(``make power-sources``): 220 points for VDD and 212 for VSS.
+
+Static IR drop is judged by sign-off, with 1.5 mW for each SRAM. The drops
+before and after this grid are in ``runs/power_grid.rst``.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -304,12 +316,19 @@ mixed figure. The steps around the tree builder are as follows:
    that the builder does not put them on a macro tree of their own.
 #. ``flow/cts_repair.tcl`` gives each SRAM a BUFx12 of its own, beside the
    driver of the nearest net that feeds leaf buffers of its ungated tree.
-   Gates end the search, so an SRAM never joins a gated branch.
+   Gates end the search, so an SRAM never joins a gated branch. Buffers of
+   SRAMs that pick the same net are stacked eight rows apart, because side
+   by side on one rail segment they dropped 21 mV of supply.
 #. The constraints are read again with the tree built, which moves the port
    budgets to the mean clock arrival at the registers.
 #. Each SRAM buffer whose SRAM is clocked more than 15 ps after the mean
    arrival at the ``clk_core`` registers at SS takes its input one level
-   further up the tree, until it no longer is.
+   further up the tree, until it no longer is. A step that leaves the SRAM
+   further from the mean than before is taken back. Buffers moved later
+   load the nets of those moved earlier, so the pass runs twice. A bound of
+   40 ps was tried in the run "flow 1" and left a moments table late enough
+   at FF after routing that the full adders writing it missed hold by
+   16.1 ps (``runs/power_grid.rst``).
 #. BUFx4 cells go in between the ``clk_cfg`` port and its tree until its
    mean arrival at SS lies within 10 ps of that of ``clk_core``.
 #. The constraints are read once more, and setup and hold are repaired at
@@ -319,32 +338,38 @@ mixed figure. The steps around the tree builder are as follows:
    :header-rows: 1
 
    * - Clock
-     - Register sinks
+     - Register and macro clock pins
      - Mean arrival, routed, SS (ps)
-     - Mean arrival, routed, FF (ps)
      - Added at the root
    * - ``clk_core``
-     - 21,671
-     - 332
-     - 196
+     - 21,695
+     - 374.1
      - nothing
    * - ``clk_cfg``
      - 298
-     - 341
-     - 196
-     - 9 BUFx4
+     - 391.1
+     - 10 BUFx4
    * - ``clk_isp``
      - 872
-     - 169
-     - not measured
+     - 184.0
      - nothing
 
+The figures are those of the clock report (``make clock-report``) on the
+routed layout of the run "flow 2" in ``runs/runs.rst``.
+
 Note that the SRAM clocks come out earlier after routing than the tree step
-estimates. With placement parasitics every SRAM is within 40 ps of the
-register mean. On the routed layout they lie 10 to 99 ps before it at SS
-(``u_index.u_hash_w0_h1`` is the earliest), which costs the SRAM write paths
-setup slack and gives their inputs hold slack. The routed timing still
-meets both, so the step was left as it is.
+estimates. With placement parasitics the balancing of "flow 2" leaves every
+SRAM between 32.1 ps before (``u_index.u_hash_w1_h0``) and 25.7 ps after
+(``u_index.u_map_b0_h0``) the register mean of 370.0 ps. On its routed layout
+``u_index.u_hash_w3_h1`` is clocked at 316.5 ps, 58.4 ps before the mean of
+``u_index`` at SS, against 340.5 ps estimated at the tree step, and the skew
+inside ``u_index`` is 86.9 ps against the project's 60 ps. The placement
+estimates, made with the platform's wire values, put the long SRAM clock
+wires 23 to 67 ps later than extraction does after routing. Estimates from
+the extraction rules agree with extraction, and a trial that balanced on
+them met the skew limit but missed hold at FF by 20.2 ps
+(``runs/power_grid.rst``). The routed timing of "flow 2" meets setup and
+hold, and the skew miss stands in ``signoff/pending``.
 
 Scan
 ~~~~
