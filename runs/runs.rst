@@ -174,3 +174,43 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 22,017
      - first_route.rst
+   * - flow 1
+     - 81739ef
+     - GDS, sign-off drop check
+     - 7.3
+     - 0
+     - -16.1 (TNS -101)
+     - not recorded
+     - not recorded
+     - not recorded (148,379 cells)
+     - power_grid.rst
+   * - flow 2
+     - 81739ef
+     - GDS
+     - 14.8
+     - 0
+     - 2.5
+     - 9
+     - 0
+     - 22,002
+     - power_grid.rst
+   * - second sign-off
+     - 81739ef
+     - GDS, whole sign-off
+     - 14.8
+     - 0
+     - 2.5
+     - 9
+     - 0
+     - 22,002
+     - second_signoff.rst
+   * - flow 3 (trial)
+     - 81739ef
+     - GDS
+     - 13.9
+     - 0
+     - -20.2
+     - 11
+     - 0
+     - not recorded
+     - power_grid.rst
