@@ -10,9 +10,15 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed database of the run "route 5" in
-`runs/runs.rst`, at commit 81739ef of the RTL. The block is not signed off:
-the open items are in `signoff/pending` and below.
+The layout above is the routed database that `make signoff` rebuilt for the
+run "second sign-off" in `runs/runs.rst`, at commit 81739ef of the RTL. The
+sign-off command passes on it in both modes (`runs/second_signoff.rst`).
+The block is not signed off as a whole: two targets of the project's own
+checks are missed, and they stand in `signoff/pending` and below.
+
+RTL freeze is declared at commit 81739ef. The RTL has not changed since,
+and a later change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
@@ -22,23 +28,24 @@ estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +9.2 ps in the flow (route 5); sign-off's slack check passed on route 2 with +22.7 ps | `runs/first_route.rst`, `runs/first_signoff.rst` |
-| Hold at SS and FF | slack >= 0 | +6.6 ps at FF in the flow (route 5); +8.0 ps by sign-off on route 2 | `runs/first_route.rst`, `runs/first_signoff.rst` |
-| Router DRC | none | 0 markers; global route 9 tracks over on 9 edges, all with free tracks | `runs/first_route.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +20.2 ps by sign-off, +14.8 ps in the flow's routed check | `runs/second_signoff.rst` |
+| Hold at SS and FF, both modes | slack >= 0 | +0.4 ps at FF by sign-off, +2.5 ps in the flow's routed check | `runs/second_signoff.rst` |
+| Router DRC | none | 0 markers; global route 9 tracks over on 9 edges, all with free tracks | `runs/second_signoff.rst`, `runs/power_grid.rst` |
 | Scan | 16 chains, one domain each | 16 chains (14 `clk_core`, 1 `clk_cfg`, 1 `clk_isp`), 22,831 flops, shifted in simulation | `doc/checks.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, 512 targets | at most 14,000 | 12,703 | bench run `workload` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/units/indexer.rst` |
-| Probe read-path slack | >= 0 | +332 ps on the routed layout (estimate) | `doc/checks.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/function_checks.rst` |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | `runs/function_checks.rst` |
+| Probe read-path slack | >= 0 | +289.3 ps on the routed layout (estimate) | `runs/second_signoff.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/second_signoff.rst` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | `runs/second_signoff.rst` |
 | Outline | 2:1, long edge south, 62% start | die 349.92 x 174.96 um (61,222 um2), core 345.6 x 170.64 um (58,973 um2) | `doc/floorplan.rst` |
-| Utilization after placement | start at 62% | 57.4% | `runs/first_placement.rst` |
-| SLVT share | at most 25% of cells | 3.8% after routing (route 5) | `runs/first_route.rst` |
+| Utilization after placement | start at 62% | 57.6% | `runs/second_signoff.rst` |
+| SLVT share | at most 25% of cells | 8.0% after placement, 4.3% after routing | `runs/second_signoff.rst`, `runs/power_grid.rst` |
+| Clock skew inside a unit | at most 60 ps | 86.9 ps inside `u_index`, missed; at most 58.2 ps in every other unit | `runs/second_signoff.rst` |
 | Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
 | Macros | 24, none of `fakeram_256x64` | 24 | `doc/memories.rst` |
-| Size | about 85,000 placed cells | 128,024 synthesized, 148,290 routed (route 5) | `runs/first_synthesis.rst` |
-| Static IR drop | 2% per rail | see the sign-off record | `runs/first_signoff.rst` |
+| Size | about 85,000 placed cells | 128,024 synthesized, 148,223 routed, missed | `runs/first_synthesis.rst`, `runs/second_signoff.rst` |
+| Static IR drop | 2% per rail | VDD 1.53%, VSS 1.52% (estimate) | `runs/second_signoff.rst`, `runs/power_grid.rst` |
 
 ## Status
 
@@ -54,22 +61,20 @@ Closed:
   tool, with the mutant and coverage checks passing. One mutant (109)
   survives, argued in `doc/verification.rst` to be unobservable at the
   pins.
-* Synthesis, floorplan, scan stitching, clock trees, routing and GDS at full
-  size, with setup and hold met by the router's own timing and by sign-off's
-  slack check.
+* Synthesis, floorplan, power grid, scan stitching, clock trees, routing
+  and GDS at full size. The whole sign-off passes on this layout in `func`
+  and `scan_shift` (`runs/second_signoff.rst`).
 
 Open:
 
-* A whole sign-off run has been made once on the routed layout; its misses
-  stand in `signoff/pending` with their figures (`runs/first_signoff.rst`).
-  RTL freeze is not declared yet.
+* The clock skew inside `u_index` is 86.9 ps against 60 ps. The hash
+  macros are clocked early, because the tree step balances the SRAM clocks
+  on placement estimates that put their long clock wires 23 to 67 ps later
+  than extraction does (`doc/floorplan.rst`).
 * The block is 50% above the planned 85,000 cells, because of the solver's
   four lanes and the indexer (`runs/first_synthesis.rst`). Four lanes are
   needed for the solve cycle goal, so `LANES` stays at 4 and the planned size
   is corrected.
-* Five scan chains end on data flops that no reset reaches, so their
-  `scan_out` bits are unknown after reset in functional mode
-  (`doc/checks.rst`).
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
