@@ -20,7 +20,7 @@ ORFS_OBJECTS := $(ORFS_WORK)/objects/asap7/eider_rtt/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) EIDER_BUILD=$(abspath $(BUILD)) WORK_HOME=$(ORFS_WORK) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$$(command -v $(PNR_TOOL)) NUM_CORES=$(FLOW_CORES) \
-	VERILOG_FILES="$(FLOW_RTL)"
+	VERILOG_FILES="$(FLOW_RTL)" EIDER_ESTIMATE_TCL=$(CURDIR)/tools/estimate_rules.tcl
 
 SYNTH_NETLIST := $(FLOW_RESULTS)/synth/eider_rtt.v
 FLOORPLAN_ODB := $(FLOW_RESULTS)/floorplan/eider_rtt.odb
@@ -37,8 +37,8 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/eider_rtt/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/eider_rtt/base
 
 FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
-PLACE_HOOKS := flow/scan_stitch.tcl flow/parasitics.tcl
-CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/parasitics.tcl constraints/func.sdc
+PLACE_HOOKS := flow/scan_stitch.tcl flow/parasitics.tcl tools/estimate_rules.tcl
+CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
 .PHONY: platform synth floorplan place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
 .PHONY: cts global-route route finish route-report route-picture eqcheck-routed
@@ -59,9 +59,9 @@ $(eval $(call flow_stamp,synth,$(FLOW_PLATFORM)/config.mk,tools/synth.tcl constr
 $(eval $(call flow_stamp,floorplan,$(SYNTH_NETLIST),constraints/func.sdc flow/config.mk $(FLOOR_HOOKS),))
 $(eval $(call flow_stamp,place,$(FLOORPLAN_ODB),flow/config.mk $(PLACE_HOOKS),))
 $(eval $(call flow_stamp,cts,$(PLACE_ODB),flow/config.mk $(CTS_HOOKS),))
-$(eval $(call flow_stamp,grt,$(CTS_ODB),flow/config.mk flow/parasitics.tcl,))
-$(eval $(call flow_stamp,route,$(GRT_ODB),flow/config.mk tools/route_repair.tcl flow/parasitics.tcl,))
-$(eval $(call flow_stamp,finish,$(ROUTE_ODB),flow/config.mk flow/parasitics.tcl,))
+$(eval $(call flow_stamp,grt,$(CTS_ODB),flow/config.mk flow/parasitics.tcl tools/estimate_rules.tcl,))
+$(eval $(call flow_stamp,route,$(GRT_ODB),flow/config.mk tools/route_repair.tcl flow/parasitics.tcl tools/estimate_rules.tcl,))
+$(eval $(call flow_stamp,finish,$(ROUTE_ODB),flow/config.mk flow/parasitics.tcl tools/estimate_rules.tcl,))
 
 # Technology set-up
 platform: $(FLOW_PLATFORM)/config.mk
@@ -262,3 +262,26 @@ early: $(PLACE_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_RESULTS) $(FLOW_STAMPS)
+
+# Trial synthesis of the pose solver alone at each lane count
+# Each setting is synthesized with the block's script and libraries, and
+# the table gives its cells and registers.
+LANES_TRIALS := 1 2 3 4
+LANES_DIR := $(FLOW_DIR)/lanes
+
+.PHONY: lanes-table
+lanes-table: SHELL := /bin/bash
+lanes-table: $(FLOW_PLATFORM)/config.mk
+	@mkdir -p $(LANES_DIR)
+	$(ORFS) vars > /dev/null
+	set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
+	for lanes in $(LANES_TRIALS); do \
+	  ( DESIGN_NAME=eider_pose_solver SDC_FILE=$(CURDIR)/constraints/solver_alone.sdc SYNTH_PARAMETERS=LANES=$$lanes \
+	    SYNTH_DIR=$(abspath $(LANES_DIR))/lanes_$$lanes NUM_CORES=2 \
+	    $(SYNTH_TOOL) tools/synth.tcl > $(LANES_DIR)/lanes_$$lanes.log 2>&1; echo $$? > $(LANES_DIR)/lanes_$$lanes.status ) & \
+	done; wait
+	@for lanes in $(LANES_TRIALS); do \
+	  test "$$(cat $(LANES_DIR)/lanes_$$lanes.status)" = 0 || { echo "lanes-table: synthesis at LANES=$$lanes failed"; tail -5 $(LANES_DIR)/lanes_$$lanes.log; exit 1; }; \
+	done
+	@echo "lanes-table: synthesis of eider_pose_solver alone"
+	@for lanes in $(LANES_TRIALS); do grep -h -E "^(cells|registers|area) " $(LANES_DIR)/lanes_$$lanes.log | sed "s/^/LANES=$$lanes /"; done

@@ -36,7 +36,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top $top {*}$::env(VERILOG_FILES)
+# A trial synthesis can set parameters of the top, such as LANES=2.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$::env(VERILOG_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # Keep the instantiated clock gates, open or not
