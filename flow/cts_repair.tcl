@@ -84,41 +84,82 @@ foreach entry $::eider_sram_clocks {
 }
 estimate_parasitics -placement
 
-# Read the mean clock arrival at the registers
+# Read the clock arrivals at the registers
 set ::clock_tree_built 1
 read_sdc $::env(EIDER_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 set core_arrival [mean_clock_arrival clk_core slow]
 
-# Read the clock arrival at a pin, midway between early and late
-proc clock_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner [get_pins $pin]}
-    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+# Read the late clock arrival at a pin
+# The skew check reads the same late rising arrival at the slow corner.
+proc clock_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
         error "cts_repair: no rising clock arrival at $pin"
     }
-    return [expr {($early + $late) / 2.0}]
+    return $arrival
 }
 
-# Move late SRAM clock buffers up the tree
-# An SRAM far from every register leaf gets its clock late, through the long
-# wire, and then needs far more hold buffers on its inputs than the 50 ps
-# of its own hold time. Its buffer takes its input one level higher until
-# the SRAM is clocked within 15 ps of the registers' mean, as estimated
-# from placement. (A bound of 40 ps left one moments table 37 ps late at FF
-# after routing, and the full adder outputs that write it missed hold by
-# 16 ps.) A step up can overshoot by 40 ps, so the step is taken back when the SRAM ends further
-# from the mean than before it. Buffers moved later load the nets of those
-# moved earlier, so a second pass looks at every SRAM again.
+# Average the clk_core arrivals at each unit's registers
+proc unit_means {} {
+    set sums [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_names [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"clk_core" ni $clock_names} {
+            continue
+        }
+        set unit [lindex [split [$inst getName] .] 0]
+        if {![dict exists $sums $unit:count]} {
+            dict set sums $unit:count 0
+            dict set sums $unit:sum 0.0
+        }
+        dict incr sums $unit:count
+        dict set sums $unit:sum [expr {[dict get $sums $unit:sum] + [get_property $pin arrival_max_rise]}]
+    }
+    set means [dict create]
+    foreach key [dict keys $sums *:count] {
+        set unit [lindex [split $key :] 0]
+        dict set means $unit [expr {[dict get $sums $unit:sum] / [dict get $sums $key]}]
+    }
+    return $means
+}
+
+# Measure how far an SRAM clock lies outside its window
+# The window runs from 30 ps to 5 ps before the unit's register mean. An
+# SRAM clocked early gives its write data and address more hold time, which
+# they need beyond the macro's own 50 ps, and the 30 ps bound keeps the
+# unit's skew inside its 60 ps limit.
+set ::window_early 30.0
+set ::window_late 5.0
+proc window_distance {arrival mean} {
+    set early [expr {$mean - $::window_early - $arrival}]
+    set late [expr {$arrival - ($mean - $::window_late)}]
+    return [tcl::mathfunc::max 0.0 $early $late]
+}
+
+# Balance each SRAM clock into its window
+# A late SRAM buffer takes its input one tree level higher, in steps of up
+# to 40 ps. An early one, or one that a step left too early, gets BUFx2
+# delay cells in front of its buffer, in steps of about 12 ps. A step that
+# leaves the SRAM further outside its window is taken back. The buffers
+# moved later load the nets of those moved earlier, and the registers move
+# with them, so a second pass looks at every SRAM again.
+set delay_cells 0
 foreach pass {1 2} {
+    set means [unit_means]
     foreach entry $::eider_sram_clocks {
         set name [lindex $entry 0]
+        set unit [lindex [split $name .] 0]
+        set mean [dict get $means $unit]
         set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
         set buffer [$buffer getInst]
-        set arrival [clock_arrival $name/clk slow]
-        for {set levels 0} {$levels < 8} {incr levels} {
-            if {$arrival - $core_arrival < 15.0} {
-                break
-            }
+        set arrival [clock_arrival $name/clk]
+        set levels 0
+        while {$levels < 8 && $arrival > $mean - $::window_late} {
             set input [$buffer findITerm A]
             set lower [$input getNet]
             set driver [$lower getFirstOutput]
@@ -128,19 +169,45 @@ foreach pass {1 2} {
             $input disconnect
             $input connect [[[$driver getInst] findITerm A] getNet]
             estimate_parasitics -placement
-            set higher_arrival [clock_arrival $name/clk slow]
-            if {$core_arrival - $higher_arrival > $arrival - $core_arrival} {
+            set higher_arrival [clock_arrival $name/clk]
+            if {[window_distance $higher_arrival $mean] > [window_distance $arrival $mean]} {
                 $input disconnect
                 $input connect $lower
                 estimate_parasitics -placement
                 break
             }
             set arrival $higher_arrival
+            incr levels
         }
-        puts [format "cts_repair: pass %d, %s clocked at %.1f ps against a mean of %.1f ps, %d levels up" \
-            $pass $name [clock_arrival $name/clk slow] $core_arrival $levels]
+        set added 0
+        while {$added < 8 && $arrival < $mean - $::window_early} {
+            set location [lrange [$buffer getLocation] 0 1]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+                -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay
+            estimate_parasitics -placement
+            set later_arrival [clock_arrival $name/clk]
+            if {[window_distance $later_arrival $mean] > [window_distance $arrival $mean]} {
+                set delay [[[$buffer findITerm A] getNet] getFirstOutput]
+                set delay [$delay getInst]
+                set upper [[$delay findITerm A] getNet]
+                set between [[$buffer findITerm A] getNet]
+                [$buffer findITerm A] disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $between
+                [$buffer findITerm A] connect $upper
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $later_arrival
+            incr added
+            incr delay_cells
+        }
+        puts [format "cts_repair: pass %d, %s clocked at %.1f ps, %.1f ps before the %s mean of %.1f ps, %d levels up, %d delay cells" \
+            $pass $name $arrival [expr {$mean - $arrival}] $unit $mean $levels $added]
     }
 }
+puts "cts_repair: $delay_cells delay cells ahead of SRAM clock buffers"
 
 # Delay clk_cfg to the insertion of clk_core
 # Its registers talk to clk_core registers every other edge, and its own

@@ -12,3 +12,10 @@ set_wire_rc -clock -layer M5
 # final report stops on them. The figures are the extraction rules' own.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Follow extraction in every estimate
+# The router's own command for this stands with the tool scripts, and the
+# flow names it in EIDER_ESTIMATE_TCL.
+if {[info exists ::env(EIDER_ESTIMATE_TCL)] && $::env(EIDER_ESTIMATE_TCL) ne ""} {
+    source $::env(EIDER_ESTIMATE_TCL)
+}
