@@ -132,7 +132,7 @@ class FrameRecord:
 class Case:
     """One bench run: its sequence, stimulus and expected packets."""
 
-    def __init__(self, name, lanes=4):
+    def __init__(self, name, lanes=1):
         self.name = name
         self.rng = scene.seeded(name)
         self.model = top.Top(lanes)

@@ -17,6 +17,8 @@ WRITE_BACK_DELAY = 5     # scan read to its write-back
 PASS1_WINDOW = 4         # entries read ahead of the triplet pipeline
 TRIPLET_DEPTH = 14       # issue to the output stage
 PROBE_LATENCY = 4        # key register to hit vector register
+LANE_SPACING = 4         # cycles between two pairs of one solver lane
+LANES = 1
 
 
 def probe_latency():
@@ -175,17 +177,18 @@ def scan_timing(existing, changed):
     return last_read + SCAN_TAIL
 
 
-def pass1_timing(neighbors, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
+def pass1_timing(neighbors, lanes=LANES, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
     """Edges from the start of pass 1 to pass1_done."""
-    return pass1_schedule(neighbors, window, depth)['done']
+    return pass1_schedule(neighbors, lanes, window, depth)['done']
 
 
-def pass1_schedule(neighbors, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
+def pass1_schedule(neighbors, lanes=LANES, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
     """Edge of every entry's issue and match write, counted from the start.
 
     neighbors holds ((index1, dist1), (index2, dist2)) for every entry. The
     probe key of an entry issued at edge I is registered at I + 6, and its
-    map index at I + 11.
+    map index at I + 11. At most lanes entries issue in any LANE_SPACING
+    consecutive edges, so that every match finds its solver lane free.
     """
     count = len(neighbors)
     if count == 0:
@@ -200,9 +203,11 @@ def pass1_schedule(neighbors, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
     edge = 0
     while len(write) < count:
         edge += 1
+        recent = sum(1 for past in issue[-lanes:] if past > edge - LANE_SPACING)
         ready = (head < count and head in captured and captured[head] < edge
                  and all(done is not None and done < edge
-                         for _, _, done in requests[head]))
+                         for _, _, done in requests[head])
+                 and recent < lanes)
         writing = [None, None]
         stage = output.get(edge - 1)
         if stage is not None:
@@ -250,7 +255,8 @@ def pass1_schedule(neighbors, window=PASS1_WINDOW, depth=TRIPLET_DEPTH):
 
 class Indexer:
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
         self.map = [None] * TABLE_WORDS
         self.hash = [None] * TABLE_WORDS
         self.reset_load_port()
@@ -358,7 +364,7 @@ class Indexer:
             'n_targets': len(points),
             'n_matches': len(matches),
             'dropped': dropped,
-            'pass1_cycles': pass1_timing(neighbors),
+            'pass1_cycles': pass1_timing(neighbors, self.lanes),
             'scan_cycles': scan_cycles,
             'neighbors': neighbors,
             'probes': probes,

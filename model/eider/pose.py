@@ -10,6 +10,7 @@ SUM_COUNT = 16
 PASS_DEPTH = 10
 FIRST_SOLVE_DELAY = 10
 MIN_MATCHES = 3
+LANES = 1
 
 IDENTITY_R = [65536, 0, 0, 0, 65536, 0, 0, 0, 65536]
 IDENTITY_T = [0, 0, 0]
@@ -106,7 +107,7 @@ def iteration_cycles(n_targets, lanes, step_cycles):
 class PoseSolver:
     """Frame pose state and the 16 iterations of one frame."""
 
-    def __init__(self, lanes=4, step_model=None):
+    def __init__(self, lanes=LANES, step_model=None):
         if not 1 <= lanes <= 4:
             raise ValueError("lanes must be 1 to 4")
         if step_model is None:

@@ -122,10 +122,10 @@ class LoadParser:
 class Top:
     """Transaction-level model of the whole block."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=pose.LANES):
         self.lanes = lanes
         self.registers = reset_values()
-        self.indexer = indexer.Indexer()
+        self.indexer = indexer.Indexer(lanes)
         self.parser = LoadParser()
         self._reset_core_state()
 
