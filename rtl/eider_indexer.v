@@ -1,6 +1,8 @@
 // Indexer
 
-module eider_indexer (
+module eider_indexer #(
+    parameter LANES = 1
+) (
     input          clk,
     input          reset,
     input          scan_en,
@@ -286,7 +288,9 @@ module eider_indexer (
     wire        matched;
     wire [59:0] map_point;
 
-    eider_ix_pass1 u_pass1 (
+    eider_ix_pass1 #(
+        .LANES (LANES)
+    ) u_pass1 (
         .clk         (clk),
         .data_clk    (pass1_clk),
         .reset       (reset),

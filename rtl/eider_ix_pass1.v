@@ -1,6 +1,7 @@
 // Triplet step sequencer
 
 module eider_ix_pass1 #(
+    parameter LANES      = 1,
     parameter WINDOW     = 4,
     parameter SLOT_BITS  = 2
 ) (
@@ -53,6 +54,7 @@ module eider_ix_pass1 #(
     reg [9:0]  head;
     reg [9:0]  pointer [0:1];
     reg [9:0]  written;
+    reg [2:0]  recent;
 
     // Hold the slots, indexed by entry modulo WINDOW
     wire [59:0] slot_t  [0:WINDOW-1];
@@ -94,7 +96,12 @@ module eider_ix_pass1 #(
     wire [SLOT_BITS-1:0] head_slot = head[SLOT_BITS-1:0];
     wire head_complete = read_done[head_slot]
                        & (~has_two[head_slot] | (a_done[head_slot] & b_done[head_slot]));
-    wire issue = step & (head != count_q) & head_complete;
+    // Issue at most LANES entries in any four steps. The output stage keeps
+    // that spacing, so every match finds its solver lane free and pass 1
+    // never stalls on the match stream.
+    wire [1:0] recent_count = {1'b0, recent[0]} + {1'b0, recent[1]} + {1'b0, recent[2]};
+    wire lane_room = (recent_count < LANES);
+    wire issue = step & (head != count_q) & head_complete & lane_room;
 
     assign operand_t = slot_t[head_slot];
     assign operand_a = slot_a[head_slot];
@@ -164,6 +171,7 @@ module eider_ix_pass1 #(
             pointer[0]  <= 10'd0;
             pointer[1]  <= 10'd1;
             written     <= 10'd0;
+            recent      <= 3'd0;
             match_count     <= 10'd0;
             read_done   <= {WINDOW{1'b0}};
             a_issued    <= {WINDOW{1'b0}};
@@ -182,6 +190,7 @@ module eider_ix_pass1 #(
             pointer[0]  <= 10'd0;
             pointer[1]  <= 10'd1;
             written     <= 10'd0;
+            recent      <= 3'd0;
             match_count     <= 10'd0;
             read_done   <= {WINDOW{1'b0}};
             a_issued    <= {WINDOW{1'b0}};
@@ -229,6 +238,7 @@ module eider_ix_pass1 #(
                     b_done[head_slot]    <= 1'b0;
                 end
                 carry_valid <= {carry_valid[DEPTH-2:0], issue};
+                recent      <= {recent[1:0], issue};
 
                 // Count the match writes
                 out_valid <= carry_valid[DEPTH-1];

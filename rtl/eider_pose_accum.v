@@ -1,7 +1,7 @@
 // Pose solver accumulators
 
 module eider_pose_accum #(
-    parameter LANES = 4
+    parameter LANES = 1
 ) (
     input                  clk,
     input                  reset,

@@ -1,7 +1,7 @@
 // Pose solver
 
 module eider_pose_solver #(
-    parameter LANES = 4
+    parameter LANES = 1
 ) (
     input          clk,
     input          reset,
@@ -51,6 +51,8 @@ module eider_pose_solver #(
     reg  [4:0]   shift;
     reg          few_matches;
     reg          pivot_failed;
+    reg  [1:0]   match_lane;
+    reg  [2:0]   taken;
 
     wire         step_done;
     wire [161:0] step_r;
@@ -65,7 +67,14 @@ module eider_pose_solver #(
     wire next_pass   = solve_end && (solve_index != 4'd15);
     wire last_entry  = (entry == targets - 10'd1);
 
-    assign match_ready = (state == IDLE) && lane_phase;
+    // Take pass 1 matches in lane rotation. The next lane took its last pair
+    // LANES matches ago, so it is free when fewer than LANES pairs were taken
+    // in the last three cycles.
+    wire [1:0] taken_count = {1'b0, taken[0]} + {1'b0, taken[1]} + {1'b0, taken[2]};
+    wire       lane_free   = (taken_count < LANES);
+    wire       last_lane   = (match_lane == LANES - 1);
+
+    assign match_ready = (state == IDLE) && lane_free;
     assign rd_en       = (state == ISSUE) && lane_phase;
     assign rd_addr     = entry[8:0];
 
@@ -141,9 +150,21 @@ module eider_pose_solver #(
 
     wire        match_take = match_valid && match_ready;
     wire        load_pair  = list_load ? rd_data[124] : match_take;
-    wire [1:0]  load_lane  = list_load ? list_lane : phase;
+    wire [1:0]  load_lane  = list_load ? list_lane : match_lane;
     wire [59:0] load_p     = list_load ? rd_data[59:0] : match_p;
     wire [59:0] load_q     = list_load ? rd_data[123:64] : match_q;
+
+    // Rotate the pass 1 lanes
+    always @(posedge clk) begin
+        if (reset) begin
+            match_lane <= 2'd0;
+            taken      <= 3'd0;
+        end else begin
+            taken <= {taken[1:0], match_take};
+            if (match_take)
+                match_lane <= last_lane ? 2'd0 : match_lane + 2'd1;
+        end
+    end
 
     // Pose of the pass and frame pose
     reg  [161:0] work_r;

@@ -1,7 +1,7 @@
 // Eider-RTT top level
 
 module eider_rtt #(
-    parameter LANES = 4
+    parameter LANES = 1
 ) (
     input          clk_core,
     input          clk_cfg,
@@ -498,7 +498,9 @@ module eider_rtt #(
 
     wire ev_list_drop;
 
-    eider_indexer u_index (
+    eider_indexer #(
+        .LANES (LANES)
+    ) u_index (
         .clk               (clk_core),
         .reset             (core_reset),
         .scan_en           (scan_en),
@@ -576,6 +578,14 @@ module eider_rtt #(
         .pass_cycles       (pass_cycles),
         .step_cycles       (step_cycles)
     );
+
+`ifndef SYNTHESIS
+    // Check that the throttle in pass 1 offers a match only to a free lane
+    always @(posedge clk_core) begin
+        if (!core_reset && match_valid && !match_ready)
+            $error("pass 1: match offered while match_ready is low");
+    end
+`endif
 
     // Result sender
     wire res_done;
