@@ -282,11 +282,14 @@ def plan_late_writes(result, points):
         return issue[index - 1] == issue[index] - 1 and \
             (probes[index - 1]['set'] >> 7) == (probes[index]['set'] >> 7)
 
+    # At one lane the keys issue at least four edges apart, so no probe finds
+    # its half read by the probe before it, and its hash word is seen in the
+    # macro instead of the buffer
     seen = [index for index in range(len(probes)) if single(index) and busy_half(index)]
     others = [index for index in range(len(probes)) if single(index) and index not in seen]
-    if not seen or len(others) < 3:
+    if len(others) < 4:
         return None
-    hash_seen = seen[0]
+    hash_seen = seen[0] if seen else others.pop(0)
     hash_late, map_seen, map_late = others[0], others[1], others[2]
 
     late = []
@@ -321,7 +324,7 @@ def plan_late_writes(result, points):
     edges = [offset for offset, _, _, _ in late]
     if len(set(edges)) != len(edges) or any(b - a < 3 for a, b in zip(edges[1::2], edges[2::2])):
         return None
-    return late, before, after, 2
+    return late, before, after, 2 if seen else 1
 
 
 def errors_case(rnd, points, hash_words):

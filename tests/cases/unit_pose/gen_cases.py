@@ -119,7 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--step", choices=["real", "standin"], default="real")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=1)
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
 

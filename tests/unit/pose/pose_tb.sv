@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module pose_tb #(
-    parameter int LANES = 4
+    parameter int LANES = 1
 );
 
     localparam int MAX_FRAMES  = 16;
