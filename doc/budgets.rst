@@ -30,8 +30,12 @@ Solver cycles
 ~~~~~~~~~~~~~
 
 Counted in ``clk_core`` cycles from the last triangulated target, for 512
-targets at four lanes. Each lane retires a target every four cycles, so four
-lanes take one list entry a cycle.
+targets that all match, at one lane. The lane retires a target every four
+cycles, so a pass issues one list entry every four cycles. Pass 1 is
+limited by the lane in the same way. The triplet step could issue a key
+every two cycles, but its throttle lets one entry into the probe pipeline
+every four, so that every match finds the lane free. The figures are the
+model's.
 
 .. list-table::
    :header-rows: 1
@@ -40,18 +44,58 @@ lanes take one list entry a cycle.
      - Cycles
    * - Neighbor scans still due (the scan in progress and the last one)
      - 1,040
-   * - Triplet keys, probes, map reads and match writes (pass 1)
-     - 1,050
-   * - Passes 2 to 16 at 512 cycles of issue and about 18 of pipeline
-     - 7,950
-   * - 16 solves and pose updates at 220
-     - 3,520
-   * - Total, against the goal of 14,000
-     - 13,560
+   * - Pass 1: triplet keys, probes, map reads and match writes, one entry
+       every four cycles
+     - 2,065
+   * - Passes 2 to 16 at 2,055 (2,045 cycles of lane issue and 10 of
+       pipeline)
+     - 30,825
+   * - 16 solves and pose updates at 208
+     - 3,328
+   * - Hand-overs: 10 cycles from ``pass1_done`` to the first solve, one
+       before each later pass, one to ``pose_valid``
+     - 26
+   * - Total, against the goal of 37,616
+     - 37,284
 
-Three lanes would give passes of 701 cycles and about 15,900 in all. The
-model gives the exact pass and solve counts at the chosen ``LANES``, and the
-result packet reports the measured total of every frame.
+The plan's count of 1,040 + 16 x 2,055 + 16 x 208 = 37,248 cycles treats
+pass 1 as one more pass. The model's pass 1 is 10 cycles longer (2,065
+against 2,055), because its first key waits five cycles for the list reads
+and its pipeline is 15 cycles deep, and the hand-overs add 26 cycles. That
+leaves 332 cycles of margin. Pass 1 takes ``4N + 16`` or ``4N + 17`` cycles
+at one lane for ``N`` entries whether they match or not, since the throttle
+acts before the match is known.
+
+The model gives the following totals for the other lane counts that the RTL
+accepts, with the same 1,040 cycles of scans and neighbors at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Pass 1
+     - Passes 2 to 16
+     - Total
+   * - 1
+     - 2,065
+     - 2,055
+     - 37,284
+   * - 2
+     - about 1,160
+     - 1,032
+     - about 21,030
+   * - 3
+     - about 1,160
+     - 692
+     - about 15,930
+   * - 4
+     - about 1,160
+     - 522
+     - about 13,380
+
+At two lanes and more the throttle rarely closes, and pass 1 is limited by
+the list accesses, at about 1,150 to 1,160 cycles for neighbor banks at
+random. The result packet reports the measured total of every frame.
 
 Timing at 909 ps
 ~~~~~~~~~~~~~~~~
@@ -95,5 +139,6 @@ The plan estimated 10,000 cells for the front ends, 20,000 for the
 labelers, 14,000 for the stereo unit, 18,000 for the indexer, 36,000 for the
 solver at four lanes, and 5,000 for configuration, load and result logic,
 with about 10,000 hold buffers on the SRAM inputs on top. The first synthesis
-count, the choice of ``LANES`` and the placed count are recorded in the
-runs.
+at four lanes gave 128,000 cells, with the lanes the largest single excess,
+so ``LANES`` is 1. The synthesis and placed counts at one lane are recorded
+in the runs.

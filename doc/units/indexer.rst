@@ -60,6 +60,11 @@ Ports
      - Direction
      - Width
      - Description
+   * - ``LANES``
+     - parameter
+     - 
+     - Number of solver lanes, 1 to 4 (1 in this design), which sets the
+       pass 1 throttle
    * - ``side_shift``
      - in
      - 4
@@ -239,6 +244,10 @@ edge 6, against every word in the buffer, and reads at edge 7 in the same
 way. While the match stream stalls pass 1, a lookup that is held in its
 pipeline can also see words accepted during the stall.
 
+At one lane the keys are at least four edges apart, so a probe never finds
+its half read by the probe before it. Its hash word then comes from the
+buffer only when older words are still queued ahead of it.
+
 Target list and frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -403,7 +412,8 @@ matched entry is sent on the match stream with ``match_p`` = ``t`` and
      - Map word, into the output stage
 
 The hit vector is registered exactly four edges after the key, and an
-assertion in the RTL checks it.
+assertion in the RTL checks it. Pass 1 never stalls in the block, so the
+pipeline keeps this timing at every ``LANES``.
 
 Pass 1 timing
 ~~~~~~~~~~~~~
@@ -425,16 +435,40 @@ edge ``e - 1``.
 A read at edge ``e`` returns at edge ``e + 1``, so a neighbor can be read
 from edge ``e + 2`` of its entry's read. An entry is issued to the triplet
 pipeline at the first edge after its own read and both neighbor reads have
-returned, in list order and one an edge.
+returned, in list order and one an edge, and only while the throttle below
+allows it.
 Its output stage is registered 14 edges later, and its match write and its
 match handshake take place at the next edge. ``pass1_done`` is registered
 at the edge of the last match write, and ``pass1_cycles`` is that edge less
 ``P``. A frame with no target gives ``pass1_cycles`` = 1.
 
-These counts hold while ``match_ready`` is high. A cycle in which
-``match_valid`` is high and ``match_ready`` low stalls every part of pass 1
-and adds exactly one cycle. For 512 targets whose neighbor banks fall at
-random, pass 1 takes about 1,150 cycles.
+The throttle counts the entries issued at the three edges before the
+current one, in a three-bit shift register of issue bits that is cleared at
+the start of pass 1. An entry may issue only when that count is less than
+``LANES``, so any four consecutive edges hold at most ``LANES`` issues. The
+throttle acts before the key register, and every stage after it moves at
+every edge, so the hit vector is still registered exactly four edges after
+its key, and each match reaches the solver exactly 15 edges after its
+issue with the same spacing. The solver takes pass 1 matches in lane
+rotation and raises ``match_ready`` while fewer than ``LANES`` matches were
+taken in the last three cycles, which is the same rule. Every match is
+therefore taken in the cycle in which it is offered. The throttle cannot
+tell which entries will match, so it spaces all of them, matched or not. At
+four lanes it never closes.
+
+At one lane an entry issues every four edges from the first issue, at edge
+``P + 5``. Pass 1 of ``N`` entries then takes ``4N + 16`` or ``4N + 17``
+cycles (the extra cycle comes when a match write delays a neighbor read),
+which is 2,064 or 2,065 cycles for 512 entries, whether they match or not.
+At four lanes, 512 targets whose neighbor banks fall at random take about
+1,150 cycles.
+
+These counts hold while ``match_ready`` is high whenever ``match_valid`` is.
+A cycle in which ``match_valid`` is high and ``match_ready`` low stalls
+every part of pass 1, including the throttle, and adds exactly one cycle.
+In the block that cannot happen, and the top level reports it as an error
+in simulation. The unit bench still holds ``match_ready`` low on purpose to
+test the stall.
 
 Building the hash
 ~~~~~~~~~~~~~~~~~
@@ -478,7 +512,8 @@ Budgets
 Trial synthesis of the indexer with the load port alone, with the slow LVT
 libraries and a 909 ps clock, gives the following counts. They rest on an
 estimate of the layout and on the typical-only SRAM views, so treat them as
-estimates.
+estimates. They were taken before the throttle, which adds three registers
+and a two-bit compare to the sequencer.
 
 .. list-table::
    :header-rows: 1

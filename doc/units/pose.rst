@@ -5,9 +5,10 @@ The pose solver (``u_pose``, ``eider_pose_solver``) estimates the scanner
 pose of every frame by 16 Gauss-Newton iterations on the matched targets.
 Each iteration is a pass over the matched pairs, which builds the normal
 equations in 16 accumulators, followed by a solve, which updates the pose.
-The passes run in ``LANES`` lanes (``eider_pose_lane``, four in this
-design), each of which takes one matched pair every four cycles and shares
-its multipliers over those four cycles. The accumulators
+The passes run in ``LANES`` lanes (``eider_pose_lane``, one in this
+design, and from one to four in the RTL and the model), each of which takes
+one matched pair every four cycles and shares its multipliers over those
+four cycles. The accumulators
 (``eider_pose_accum``) add the contributions of every lane. The solve step
 (``eider_pose_step``, instance ``u_step``) is described at the end of this
 section.
@@ -159,8 +160,10 @@ Cycles in this section are counted from the cycle in which ``pass1_done`` is
 high (cycle 0). Each step below starts when the previous one ends.
 
 1. **Pass 1.** While idle, the solver takes a match in every cycle in which
-   ``match_valid`` is high, since ``match_ready`` stays high at four lanes.
-   Matches taken up to and including cycle 0 belong to the frame.
+   ``match_valid`` and ``match_ready`` are high. The indexer throttles its
+   keys so that ``match_ready`` is always high when a match is offered (see
+   the lanes below). Matches taken up to and including cycle 0 belong to
+   the frame.
    ``frame_targets``, ``frame_matches`` and ``pivot_shift`` are registered
    at the end of cycle 0.
 2. **Solve 1** starts in cycle 10, after the last match has drained from
@@ -211,8 +214,9 @@ from ``start`` to ``done``. The cycle counts are then as follows.
      - cycles from ``solve_clock_start`` to ``pose_valid``, saturating at
        65,535
 
-For 512 targets, four lanes and ``STEP_CYCLES`` = 220, a pass takes 522
-cycles and ``pose_valid`` comes 11,376 cycles after ``pass1_done``. Every
+For 512 targets, one lane and ``STEP_CYCLES`` = 208, a pass takes 2,055
+cycles and ``pose_valid`` comes 34,179 cycles after ``pass1_done``. At four
+lanes a pass takes 522 cycles and ``pose_valid`` comes after 11,184 cycles. Every
 count depends only on ``N``, ``LANES`` and ``STEP_CYCLES``, never on the
 data, the matched bits or the flags.
 
@@ -243,13 +247,20 @@ frame with no match at all gives all-zero sums to each solve.
 Lanes
 ~~~~~
 
-The solver keeps a phase counter that runs through 0 to 3. In pass 1, lane
-``l`` takes the match offered in a cycle of phase ``l``, and
-``match_ready`` is low in phases without a lane, so with four lanes it is
-high throughout the idle state. In passes 2 to 16, the phase restarts at 0
-in the first cycle of the pass, so the entry requested in cycle ``slot(i)``
-goes to lane ``i mod L``. Either way, a lane receives at most one pair
-every four cycles, and the lanes receive their pairs in distinct phases.
+In pass 1 the lanes take the matches in rotation, lane 0 first after the
+reset, and a three-bit shift register records the cycles in which a match
+was taken. ``match_ready`` is high while the solver is idle and fewer than
+``L`` matches were taken in the last three cycles. The next lane in the
+rotation took its last pair ``L`` matches ago, so it is then free. The
+indexer throttles its keys by the same rule, so it offers a match only in a
+cycle in which ``match_ready`` is high, and at four lanes ``match_ready``
+is high throughout the idle state.
+
+The solver keeps a phase counter that runs through 0 to 3. In passes 2 to
+16, the phase restarts at 0 in the first cycle of the pass, so the entry
+requested in cycle ``slot(i)`` goes to lane ``i mod L``. In every pass, a lane
+receives at most one pair every four cycles, and no two lanes receive a
+pair in the same cycle.
 
 A lane loads its pair into its input register. Cycle ``c`` below is the
 first cycle in which the pair stands in that register. Three rotation
@@ -339,7 +350,7 @@ Each sum has an operand register and an accumulator, and its loop is a
 single add from the operand register into the accumulator. In each cycle,
 the operand register takes the contribution of the lane whose valid bit
 for that sum's cycle is set, or zero when there is none. At most one lane is
-selected in a cycle, because the lanes take their pairs in distinct phases,
+selected in a cycle, because no two lanes take a pair in the same cycle,
 so the selection is an AND-OR multiplexer and never an add. The accumulators
 clear at the end of every ``done`` cycle and with the reset, and hold while
 a solve runs, so ``sums`` stays stable from ``start`` to ``done``.
@@ -355,24 +366,27 @@ This keeps an operand register from adding its last value twice, because it
 has always been loaded with zero before its gate closes. The frame pose and
 the pose of the pass share a third gate, opened when either is written.
 Every gate is also opened by the reset and by ``scan_en``. The valid bits,
-the phase counter, the sequencer and the cycle counters stay on the free
-clock and are reset. The lane datapath is not reset, and no value of it
+the phase counter, the pass 1 lane rotation, the sequencer and the cycle
+counters stay on the free clock and are reset. The lane datapath is not reset, and no value of it
 reaches an output unless its valid bit is set.
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
 Each lane holds six multipliers, three of 20 x 18 bits for the rotation and
-three of 21 x 21 bits for the pairs, and 799 registers. The four lanes hold
+three of 21 x 21 bits for the pairs, and 799 registers. Four lanes hold
 24 multipliers of 850 to 1,000 cells each, which make up three quarters of
 their area. The accumulators hold 1,171 registers (operand registers and
 sums), and the sequencer and the two poses hold 579.
 
 The unit synthesis (``make pose-synth``, SS LVT cells, 909 ps, the solve
-step as a black box) gives 38,900 cells. A run that keeps the submodules
-apart puts about 7,500 in each lane, 5,700 in the accumulators and 2,000 in
-the sequencer and pose registers. Together with the solve step, the solver therefore exceeds the
-plan's 36,000 cells by about a quarter.
+step as a black box) gives 38,900 cells at four lanes. A run that keeps the
+submodules apart puts about 7,500 in each lane, 5,700 in the accumulators
+and 2,000 in the sequencer and pose registers. Together with the solve step,
+the solver at four lanes exceeds the plan's 36,000 cells by about a quarter.
+One lane saves about three lanes' worth, some 22,500 cells, and slightly
+narrows the lane selection. That estimate comes from the four-lane run, and
+the unit has not been synthesized again at one lane.
 
 The synthesis spends any spare time on area, so every stage ends near zero
 slack at 909 ps, and you need a shorter clock to see how deep the stages
