@@ -36,12 +36,14 @@ OP_READY = 0x0B
 OP_WAIT_BEATS = 0x0C
 OP_WRITE_START = 0x0D
 OP_READ_CHOICE = 0x0E
-OP_GOALS = 0x0F
+OP_STALL_GOAL = 0x0F
 OP_WATCHDOG = 0x10
 OP_WRITE_READ = 0x11
 OP_RELEASE = 0x12
 OP_WRITE_WAIT = 0x13
 OP_IN_FRAME = 0x14
+OP_SOLVE_GOAL = 0x15
+OP_READ_SOLVE = 0x16
 
 CORE = 1
 ISP = 2
@@ -132,10 +134,10 @@ class FrameRecord:
 class Case:
     """One bench run: its sequence, stimulus and expected packets."""
 
-    def __init__(self, name, lanes=4):
+    def __init__(self, name):
         self.name = name
         self.rng = scene.seeded(name)
-        self.model = top.Top(lanes)
+        self.model = top.Top()
         self.ops = []
         self.records = []
         self.frames = []
@@ -180,6 +182,7 @@ class Case:
         for name in top.STATUS_REGISTERS:
             if name != "last_solve":
                 self.read(name)
+        self.op(OP_READ_SOLVE, top.ADDRESSES["last_solve"])
 
     def release_frames(self, count=1):
         self.op(OP_FRAMES, count)
@@ -451,7 +454,8 @@ def run_workload(case):
     map_points = [round_point(point) for point in near + wall]
     hash_words, report = indexer.build_hash(map_points, cfg["side_shift"], 5)
     prologue(case, map_points, hash_words, cfg, watchdog_us=3000)
-    case.op(OP_GOALS, 0, 14000)
+    case.op(OP_STALL_GOAL, 0)
+    case.op(OP_SOLVE_GOAL, case.model.lanes)
 
     poses = [small_pose(case, 0.5, 60.0) for _ in range(5)]
     small = [case.add_frame(view_frame(case, renderer, pose, map_points[:20])) for pose in poses]
