@@ -455,7 +455,6 @@ def run_workload(case):
     hash_words, report = indexer.build_hash(map_points, cfg["side_shift"], 5)
     prologue(case, map_points, hash_words, cfg, watchdog_us=3000)
     case.op(OP_STALL_GOAL, 0)
-    case.op(OP_SOLVE_GOAL, case.model.lanes)
 
     poses = [small_pose(case, 0.5, 60.0) for _ in range(5)]
     small = [case.add_frame(view_frame(case, renderer, pose, map_points[:20])) for pose in poses]
@@ -480,7 +479,7 @@ def run_workload(case):
     case.write("frame_height", 160)
     case.wait_ns(300)
     case.release_frames(1)
-    outcome = case.expect_frame(big, figure=True, report=True)
+    outcome = case.expect_frame(big, report=True)
     require(outcome["n_targets"] == 512 and not outcome["flags"] & 0x10,
             "the wide frame has %d targets" % len(outcome["targets"]))
     victim = outcome["targets"][509]
@@ -523,8 +522,194 @@ def disk(image, cx, cy, radius, value):
                 image.set_pixel(x, y, value)
 
 
+# Frame of 512 matched targets in the burst run
+STAIR_COLUMNS = 36
+STAIR_PITCH = 6
+STAIR_COUNT = 496
+MATCHED_WIDTH = 1024
+BURST_WIDTH = 2048
+BURST_COUNT = 64
+DISK_RADIUS = 2.3
+DISK_VALUE = 850
+
+
+class DiskMoments:
+    """First moments of the pixels that disk() sets, as the labeler sums them."""
+
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.m00 = 0
+        self.m10 = 0
+        self.m01 = 0
+
+    def set_pixel(self, x, y, value):
+        weight = value - self.threshold
+        self.m00 += weight
+        self.m10 += weight * x
+        self.m01 += weight * y
+
+
+class Lines:
+    """Pixel lines without noise that disk() can draw into."""
+
+    def __init__(self, rows):
+        self.rows = rows
+
+    def set_pixel(self, x, y, value):
+        if 0 <= y < len(self.rows) and 0 <= x < len(self.rows[y]):
+            self.rows[y][x] = value
+
+
+def disk_target(placement, cfg):
+    x, y, disparity = placement
+    centroids = []
+    for column in (x, x - disparity):
+        moments = DiskMoments(cfg["thresh_l"])
+        disk(moments, column, y, DISK_RADIUS, DISK_VALUE)
+        centroids.append(stereo.centroid(moments.m00, moments.m10, moments.m01))
+    return stereo.triangulate(centroids[0][0], centroids[0][1], centroids[1][0], cfg)
+
+
+def nearest_two(points, index, point):
+    ranked = sorted((indexer.distance_float(indexer.square_distance(point, other)), other_index)
+                    for other_index, other in enumerate(points) if other_index != index)
+    return (ranked[0][1], ranked[0][0]), (ranked[1][1], ranked[1][0])
+
+
+def exact_entry(points, index, neighbors):
+    """Hash set and signature of a target's triplet under its exact key."""
+    (first, _), (second, _) = neighbors
+    point = points[index]
+    key = indexer.triplet_key(indexer.quantize(indexer.square_distance(points[first], points[second]), 0),
+                              indexer.quantize(indexer.square_distance(point, points[first]), 0),
+                              indexer.quantize(indexer.square_distance(point, points[second]), 0))
+    return indexer.set_and_signature(key)
+
+
+def hash_clashes(entries):
+    """Entries beyond the four ways of a set, plus repeated signatures in a set."""
+    members = {}
+    for set_index, signature in entries:
+        members.setdefault(set_index, []).append(signature)
+    return sum(max(0, len(found) - indexer.WAYS) + len(found) - len(set(found)) for found in members.values())
+
+
+def fit_exact_hash(case, points, redraw, movable):
+    """Redraw targets until every triplet has a way of its own under its exact key.
+
+    A 512-entry map fills half of the hash, so a few sets always overflow
+    at first. Each step redraws one target next to a clash and keeps the
+    redraw only when the clashes fall.
+    """
+    neighbors = indexer.nearest_pairs(points)
+    entries = [exact_entry(points, index, neighbors[index]) for index in range(len(points))]
+    clashes = hash_clashes(entries)
+    redraws = 0
+    while clashes:
+        redraws += 1
+        require(redraws < 5000, "the matched frame's hash does not settle")
+        members = {}
+        for index, (set_index, _) in enumerate(entries):
+            members.setdefault(set_index, []).append(index)
+        crowded = [index for found in members.values() if hash_clashes([entries[i] for i in found])
+                   for index in found]
+        victim = case.rng.choice(crowded)
+        around = [victim] + [neighbor for neighbor, _ in neighbors[victim]]
+        choices = [index for index in around if index in movable]
+        if not choices:
+            continue
+        moved = case.rng.choice(choices)
+        placement, point = redraw(moved)
+        trial = list(points)
+        trial[moved] = point
+        affected = {moved}
+        for index, ((first, _), (second, second_dist)) in enumerate(neighbors):
+            if index == moved:
+                continue
+            dist = indexer.distance_float(indexer.square_distance(points[index], point))
+            if moved in (first, second) or (dist, moved) < (second_dist, second):
+                affected.add(index)
+        trial_neighbors = list(neighbors)
+        for index in affected:
+            trial_neighbors[index] = nearest_two(trial, index, trial[index])
+        trial_entries = list(entries)
+        for index in range(len(points)):
+            if index in affected or any(neighbor in affected for neighbor, _ in trial_neighbors[index]):
+                trial_entries[index] = exact_entry(trial, index, trial_neighbors[index])
+        trial_clashes = hash_clashes(trial_entries)
+        if trial_clashes < clashes:
+            points[moved] = point
+            movable[moved] = placement
+            neighbors = trial_neighbors
+            entries = trial_entries
+            clashes = trial_clashes
+    return redraws
+
+
+def disk_frame(case, cfg, width, height, placements):
+    left, right = small_renderer(case, cfg).images(width, height)
+    for x, y, disparity in placements:
+        disk(left, x, y, DISK_RADIUS, DISK_VALUE)
+        disk(right, x - disparity, y, DISK_RADIUS, DISK_VALUE)
+    line_gap, frame_gap = scene.feed_gaps(width)
+    return scene.Frame(left.rows(), right.rows(), line_gap, frame_gap)
+
+
+def matched_frame(case, cfg):
+    """512 disk targets: a staircase of 496, then 64 closing on the last line, of which 16 pair."""
+    # Keep the columns 24 pixels apart, beyond the 20-pixel disparity window,
+    # and stagger the rows so that about six targets close on each line
+    def stair_placement(index):
+        column = index % STAIR_COLUMNS
+        return (128.0 + 24.0 * column + case.rng.uniform(-0.3, 0.3),
+                3.0 + STAIR_PITCH * (index // STAIR_COLUMNS) + column % STAIR_PITCH,
+                case.rng.uniform(100.0, 110.0))
+
+    stair = {index: stair_placement(index) for index in range(STAIR_COUNT)}
+
+    # Start the burst once every staircase slot is free again
+    burst_line = int(max(y for _, y, _ in stair.values())) + 9
+    height = burst_line + 3
+    burst = [(120.0 + index * ((BURST_WIDTH - 168.0) / BURST_COUNT) + case.rng.uniform(-0.3, 0.3),
+              burst_line, case.rng.uniform(100.0, 110.0)) for index in range(BURST_COUNT)]
+
+    # Find the burst targets that survive the pairing window, on one-beat lines above them
+    probe = top.Top()
+    probe.registers.update(cfg, frame_height=height, control=1)
+    probe.indexer.map = [0] * top.TABLE_WORDS
+    probe.indexer.hash = [0] * top.TABLE_WORDS
+    rows = [Lines([[0] * (4 if y < burst_line - 2 else BURST_WIDTH) for y in range(height)]) for _ in range(2)]
+    for x, y, disparity in burst:
+        disk(rows[0], x, y, DISK_RADIUS, DISK_VALUE)
+        disk(rows[1], x - disparity, y, DISK_RADIUS, DISK_VALUE)
+    survivors = probe.frame(rows[0].rows, rows[1].rows)["targets"]
+
+    # Redraw staircase targets until the hash holds every triplet
+    points = [disk_target(stair[index], cfg) for index in range(STAIR_COUNT)] + list(survivors)
+
+    def redraw(index):
+        placement = stair_placement(index)
+        return placement, disk_target(placement, cfg)
+
+    redraws = fit_exact_hash(case, points, redraw, stair)
+    hash_words, report = indexer.build_hash(points, 0, 0)
+    require(report["dropped"] == 0, "the matched frame's hash drops %d triplets" % report["dropped"])
+
+    # Draw the frame, narrow above the burst
+    frame = disk_frame(case, cfg, BURST_WIDTH, height, list(stair.values()) + burst)
+    frame.line_gap, frame.frame_gap = scene.feed_gaps(MATCHED_WIDTH)
+    for y in range(burst_line - 2):
+        frame.left[y] = frame.left[y][:MATCHED_WIDTH]
+        frame.right[y] = frame.right[y][:MATCHED_WIDTH]
+    for y in range(burst_line - 2, height):
+        frame.gaps[y] = scene.feed_gaps(BURST_WIDTH)[0]
+    print("  burst: matched frame of %d lines, %d burst targets pair, %d redraws for the hash" % (
+        height, len(survivors), redraws))
+    return frame, points, hash_words
+
+
 def run_burst(case):
-    """64 targets closing on one line, then 64 closing 16 to a line."""
+    """64 targets closing on one line, 64 closing 16 to a line, and 512 that all match."""
     # Quantize sides to single steps and hash each triplet under its exact key
     # alone, so that a side root one step off loses the match
     cfg = dict(BASE, disp_min=95 << 8, disp_max=115 << 8, pair_lines=0, frame_height=32,
@@ -553,6 +738,22 @@ def run_burst(case):
     require(outcome["n_matches"] == 64, "four-line burst matches %d" % outcome["n_matches"])
     sides = quantized_sides(outcome["targets"], 0)
     print("  burst: sides of %d to %d steps" % (min(sides), max(sides)))
+    case.wait_feeds()
+    case.wait_packets()
+
+    # Send 512 targets that all match, the last of them from a burst on the last line
+    matched, map_points, hash_words = matched_frame(case, cfg)
+    case.load_tables(map_words(map_points), hash_words)
+    case.write("frame_height", matched.height)
+    case.wait_ns(300)
+    full = case.add_frame(matched)
+    case.op(OP_SOLVE_GOAL, case.model.lanes)
+    outcome = case.expect_frame(full, figure=True, report=True)
+    require(outcome["n_targets"] == 512 and outcome["n_matches"] == 512 and outcome["flags"] == 0,
+            "matched frame: %d targets, %d matched, flags %x" % (
+                outcome["n_targets"], outcome["n_matches"], outcome["flags"]))
+
+    case.release_frames(1)
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
