@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eider import indexer  # noqa: E402
+from eider import pose  # noqa: E402
 from eider import scene  # noqa: E402
 from eider import stereo  # noqa: E402
 from eider import top  # noqa: E402
@@ -522,7 +523,7 @@ def disk(image, cx, cy, radius, value):
                 image.set_pixel(x, y, value)
 
 
-# Frame of 512 matched targets in the burst run
+# Frame of 512 matched targets, and the frames that follow it, in the burst run
 STAIR_COLUMNS = 36
 STAIR_PITCH = 6
 STAIR_COUNT = 496
@@ -531,6 +532,11 @@ BURST_WIDTH = 2048
 BURST_COUNT = 64
 DISK_RADIUS = 2.3
 DISK_VALUE = 850
+STEREO_SPACING = 260
+CORE_NS = 0.909
+ISP_NS = 5.0
+HOLD_MARGIN_NS = 3000.0
+STEREO_QUEUE = 4
 
 
 class DiskMoments:
@@ -646,6 +652,10 @@ def fit_exact_hash(case, points, redraw, movable):
     return redraws
 
 
+def line_ns(width):
+    return (width // 4 + scene.feed_gaps(width)[0]) * ISP_NS
+
+
 def disk_frame(case, cfg, width, height, placements):
     left, right = small_renderer(case, cfg).images(width, height)
     for x, y, disparity in placements:
@@ -709,7 +719,7 @@ def matched_frame(case, cfg):
 
 
 def run_burst(case):
-    """64 targets closing on one line, 64 closing 16 to a line, and 512 that all match."""
+    """64 targets closing on one line, 64 closing 16 to a line, 512 matched, and the frames held behind them."""
     # Quantize sides to single steps and hash each triplet under its exact key
     # alone, so that a side root one step off loses the match
     cfg = dict(BASE, disp_min=95 << 8, disp_max=115 << 8, pair_lines=0, frame_height=32,
@@ -746,6 +756,8 @@ def run_burst(case):
     case.load_tables(map_words(map_points), hash_words)
     case.write("frame_height", matched.height)
     case.wait_ns(300)
+    height_mark = case.new_mark()
+    matched.marks[10] = height_mark
     full = case.add_frame(matched)
     case.op(OP_SOLVE_GOAL, case.model.lanes)
     outcome = case.expect_frame(full, figure=True, report=True)
@@ -753,7 +765,59 @@ def run_burst(case):
             "matched frame: %d targets, %d matched, flags %x" % (
                 outcome["n_targets"], outcome["n_matches"], outcome["flags"]))
 
+    # Time the rest of the hold from the matched frame's header, which leaves
+    # when pass 2 starts
+    matched_packet = len(case.segments[-1]) - 1
+    step = case.model.last_pass >> 16
+    held_ns = (outcome["lower"] - pose.FIRST_SOLVE_DELAY - step) * CORE_NS
+
+    # Close six targets of the next frame while the list is held, and cut that frame there
+    width = SMALL_WIDTH
+    line = line_ns(width)
+    gap_ns = scene.feed_gaps(width)[1] * ISP_NS
+    held_line = 2
+    held_count = 6
+    held_targets = [(140.0 + 40.0 * index, float(held_line), case.rng.uniform(100.0, 110.0))
+                    for index in range(held_count)]
+    cut_line = held_line + 4
+    held = disk_frame(case, cfg, width, cut_line + 1, held_targets)
+    held.cut_line = cut_line
+    for image in (held.left, held.right):
+        image[cut_line] = image[cut_line][:width // 2]
+    arrival_ns = gap_ns + (held_line + 4) * line + held_count * STEREO_SPACING * CORE_NS
+    next_start_ns = gap_ns + (cut_line + 0.5) * line + gap_ns
+    require(arrival_ns + HOLD_MARGIN_NS < held_ns and next_start_ns + HOLD_MARGIN_NS < held_ns,
+            "the held frame's targets or its cut come after the release")
+
+    # Close four targets of the frame after it once the list is free again
+    after_line = 2
+    while next_start_ns + (after_line + 4) * line < held_ns + HOLD_MARGIN_NS:
+        after_line += 1
+    after_targets = [(150.0 + 60.0 * index, float(after_line), case.rng.uniform(100.0, 110.0))
+                     for index in range(4)]
+    after = disk_frame(case, cfg, width, after_line + 4, after_targets)
+    held_index = case.add_frame(held)
+    after_index = case.add_frame(after)
+
+    # Write their height while the matched frame is in flight, and release them
+    # once its header is out
     case.release_frames(1)
+    case.op(OP_WAIT_MARK, height_mark)
+    case.write("frame_height", after.height)
+    case.op(OP_WAIT_BEATS, matched_packet, 1)
+    case.release_frames(2)
+
+    # Expect the held frame's start and its first three targets in the stereo
+    # queue, and the other three dropped
+    outcome = case.expect_frame(held_index, keep=STEREO_QUEUE - 1, report=True)
+    require(outcome["n_targets"] == STEREO_QUEUE - 1 and outcome["flags"] & 0x11 == 0x11,
+            "held frame: %d targets, flags %x" % (outcome["n_targets"], outcome["flags"]))
+    dropped = case.model.counters["targets_dropped"]
+    outcome = case.expect_frame(after_index, report=True)
+    require(outcome["n_targets"] == len(after_targets) and not outcome["flags"] & 0x10,
+            "frame after the hold: %d targets, flags %x" % (outcome["n_targets"], outcome["flags"]))
+    print("  burst: list held for about %.1f us after the header, %d targets dropped in the cut frame,"
+          " the frame after it closes its targets on line %d" % (held_ns / 1000.0, dropped, after_line + 3))
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
