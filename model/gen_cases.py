@@ -404,6 +404,7 @@ WALL_COUNT = 503
 CLOSING_LINE = 155.0
 CLOSING_HELPER = (1964.0, 150.5, 90.0)
 DEEP_DISPARITY = 90.0
+BLANKING_CYCLES = 10000
 
 
 def wall_disparity(x, y):
@@ -468,8 +469,11 @@ def run_workload(case):
 
     drawn = scene.view(wall_view, map_points[20:-len(closing)])
     big = case.add_frame(renderer.frame(2048, 160, points=drawn, decorate=draw_closing))
+
+    # Leave 50 us of frame blanking after the wide frame, which the specification
+    # asks for so that its list is free again before the next frame's targets close
     last = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points[:20]),
-                          gap_before=4000)
+                          gap_before=BLANKING_CYCLES)
 
     case.write("frame_height", SMALL_HEIGHT)
     case.release_frames(5)
