@@ -294,6 +294,38 @@ Pose and packet signals, solver to result sender
      - Pulses when the solver and the result sender finish the frame; the
        top level ANDs their held states into ``list_release``
 
+Held list
+~~~~~~~~~
+
+From ``pass1_done`` until ``list_release`` the list belongs to the solver and
+the result sender, so the indexer takes no beat of the next frame. At one
+lane a frame of 512 targets that all match holds the list through its whole
+solve. When 64 of its targets close on its last line, the stereo unit first
+spends up to 16,640 cycles on them (64 targets 260 cycles apart), and the
+list is free again up to about 54,000 cycles, or 49 us, after the end of
+that line. A frame of 4,000 x 3,000 pixels at 60 frames/s without frame
+blanking has a line time of 16.67 ms / 3,000 = 5.56 us, so the hold covers
+up to nine lines of the next frame.
+
+Targets of the next frame that close in that window wait in the stereo
+unit's output queue of four beats, which the frame's start beat shares. The
+first three targets therefore wait, and every later one is dropped, counted
+in ``TARGETS_DROPPED`` and flagged in the header of its own frame (*targets
+dropped*). The frame's end beat waits for room and is never lost. If you give
+the ISP at least 50 us of frame blanking, the list is free before the next
+frame's first line closes a target, and nothing is dropped.
+
+Solve cycles
+~~~~~~~~~~~~
+
+A frame's solve cycles run from the acceptance of its last target by the
+indexer (or of its frame end, when no target reached the indexer) to the
+registering of its pose. The count is a 16-bit field, in pose beat 0 and in
+``LAST_SOLVE``, that saturates at 65,535. The solve-cycle goal in the
+Budgets section applies to complete frames and lies well inside the field. A
+frame that a start of frame cuts short is reported with its count as
+measured, which can be above the goal, and the goal does not apply to it.
+
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
