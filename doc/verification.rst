@@ -412,8 +412,8 @@ burst run, while the matched frame's list is held.
 Results
 -------
 
-All twelve runs were run in Verilator on the RTL and the model at one lane,
-and pass.
+All twelve runs were run on the RTL and the model at one lane, in Verilator
+and in the simulator, and pass.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ and pass.
      - as expected; 3,676 cycles (model 3,639 to 3,681)
    * - All runs in Verilator
      - under 40 s
-     - 37.5 s
+     - 37.5 s with ``make bench-verilator``, 53 s in sign-off's bench check
 
 At one lane pass 1 is throttled before a match is known, so a frame of 512
 targets takes about as long whether 62 or all of them match. The two
