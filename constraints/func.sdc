@@ -119,19 +119,26 @@ if {$eider_mode eq "scan_shift"} {
 # Scan ports
 # Scan chains and clock gates exist in every domain, so each scan port is
 # timed against all three clocks. Paths that join clk_isp to another clock
-# through them fall under the crossing bounds below. scan_en fans out to
-# every flop and clock gate, so the tester's side gets 0.1 ns and the tree
-# the rest of the cycle.
+# through them fall under the crossing bounds below. In shift, the tester
+# changes scan_en and scan_in up to 2.0 ns after the shift edge at the pins
+# and strobes scan_out 2.0 ns before the next one. In functional operation
+# and in the flow the scan ports stand still, and scan_en gets 0.1 ns
+# outside, so that repair builds its tree into the rest of the core cycle.
+if {$eider_mode eq "scan_shift"} {
+    set scan_budget 2000
+} else {
+    set scan_budget 100
+}
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_at -max 100 $scan_inputs
+set_input_delay {*}$core_at -max $scan_budget $scan_inputs
 set_input_delay {*}$core_at -min 0 $scan_inputs
-set_output_delay {*}$core_at -max 100 $scan_outputs
+set_output_delay {*}$core_at -max $scan_budget $scan_outputs
 set_output_delay {*}$core_at -min 0 $scan_outputs
 foreach scan_at [list $cfg_at $isp_at] {
-    set_input_delay {*}$scan_at -max 100 -add_delay $scan_inputs
+    set_input_delay {*}$scan_at -max $scan_budget -add_delay $scan_inputs
     set_input_delay {*}$scan_at -min 0 -add_delay $scan_inputs
-    set_output_delay {*}$scan_at -max 100 -add_delay $scan_outputs
+    set_output_delay {*}$scan_at -max $scan_budget -add_delay $scan_outputs
     set_output_delay {*}$scan_at -min 0 -add_delay $scan_outputs
 }
 

@@ -280,11 +280,29 @@ mean clock arrival at the registers, with a BUFx4_ASAP7_75t_L driver and a
      - 0.8
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - all three
-     - 0.1
+     - 0.1 in ``func`` and in the flow, 2.0 in ``scan_shift``
 
-In the shift mode the same delays stand on the 10 ns clocks, and the
-functional ports are bounded by the shift period with their hold checks
-kept, because the limits give them no budget at the tester clock.
+In the shift mode the functional ports keep these delays on the 10 ns
+clocks, and their paths are bounded by the shift period with their hold
+checks kept, because the limits give them no budget at the tester clock.
+
+The specification gives the scan ports no budget, so the shift mode assumes
+this tester timing at the block's pins, with every clock port at 100 MHz:
+
+* The tester changes ``scan_en`` and ``scan_in`` at most 2.0 ns after the
+  rising edge of the shift clock, drive skew and board included, and holds
+  them at least until that edge.
+* It strobes ``scan_out`` 2.0 ns before the next rising edge, and needs the
+  old value held only up to the edge.
+
+The input delay is therefore 2.0 ns at most and 0 at least, and the output
+delay 2.0 ns at most (the 10 ns period less the 8.0 ns strobe) and 0 at
+least. In functional operation the scan ports stand still, with ``scan_en``
+and ``test_mode`` held at 0, and in the flow ``scan_en`` is free at the core
+clock so that repair builds its tree. There the scan ports keep 0.1 ns
+outside, which leaves ``scan_en`` the rest of the 909 ps cycle to reach every
+scan flop and clock gate. ``signoff/eider_rtt.toml`` holds both figures by
+mode.
 
 Every path between ``clk_isp`` and either other clock is bounded to one
 ``clk_core`` period (909 ps) with ``set_max_delay -ignore_clock_latency``,

@@ -67,11 +67,20 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
-# Scan ports: the specification gives them no budget, so the tester's port
-# delays of the constraints are held here
+# Scan ports: the specification gives them no budget. In shift the tester
+# takes 2.0 ns of the 10 ns period on each side; in functional operation the
+# ports stand still and keep 0.1 ns, as the constraints derive them.
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "scan_shift"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
