@@ -204,6 +204,15 @@ $(PICTURE): $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash flow/picture.tcl
 	$(PYTHON) flow/shrink_png.py $(FLOW_DIR)/placed_full.png $@
 
+# Placement picture by unit
+UNIT_PICTURE := runs/units.png
+
+.PHONY: unit-picture
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(PLACE_DEF) flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py $(PLACE_DEF) $@ $(FLOW_PLATFORM)/lef/fakeram*.lef
+
 # Floorplan and scan targets
 CHECK_DEF ?= $(PLACE_DEF)
 
