@@ -101,7 +101,8 @@ proc clock_arrival {pin} {
 }
 
 # Average the clk_core arrivals at each unit's registers
-proc unit_means {} {
+# Each unit gets its mean and its latest register arrival.
+proc unit_arrivals {} {
     set sums [dict create]
     foreach pin [all_registers -clock_pins] {
         set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -113,81 +114,81 @@ proc unit_means {} {
             continue
         }
         set unit [lindex [split [$inst getName] .] 0]
-        if {![dict exists $sums $unit:count]} {
-            dict set sums $unit:count 0
-            dict set sums $unit:sum 0.0
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $sums $unit]} {
+            dict set sums $unit [list 0 0.0 $arrival]
         }
-        dict incr sums $unit:count
-        dict set sums $unit:sum [expr {[dict get $sums $unit:sum] + [get_property $pin arrival_max_rise]}]
+        lassign [dict get $sums $unit] count sum latest
+        dict set sums $unit [list [incr count] [expr {$sum + $arrival}] [tcl::mathfunc::max $latest $arrival]]
     }
-    set means [dict create]
-    foreach key [dict keys $sums *:count] {
-        set unit [lindex [split $key :] 0]
-        dict set means $unit [expr {[dict get $sums $unit:sum] / [dict get $sums $key]}]
+    set units [dict create]
+    dict for {unit figures} $sums {
+        lassign $figures count sum latest
+        dict set units $unit [list [expr {$sum / $count}] $latest]
     }
-    return $means
+    return $units
 }
 
 # Measure how far an SRAM clock lies outside its window
-# The window runs from 30 ps to 5 ps before the unit's register mean. An
-# SRAM clocked early gives its write data and address more hold time, which
-# they need beyond the macro's own 50 ps, and the 30 ps bound keeps the
-# unit's skew inside its 60 ps limit.
-set ::window_early 30.0
-set ::window_late 5.0
-proc window_distance {arrival mean} {
-    set early [expr {$mean - $::window_early - $arrival}]
-    set late [expr {$arrival - ($mean - $::window_late)}]
-    return [tcl::mathfunc::max 0.0 $early $late]
+# The window opens 30 ps before the unit's register mean, since an SRAM
+# clocked early gives its write data and address more hold time, which they
+# need beyond the macro's own 50 ps. It opens no earlier than 40 ps before
+# the unit's latest register, because the routed register arrivals come out
+# up to 17 ps later against the SRAM clock pins than this estimate, and the
+# unit's skew must stay within 60 ps. It closes 5 ps before the mean, or
+# 15 ps after it opens, whichever is later, so that a delay cell of about
+# 12 ps always lands inside it.
+proc window_bounds {mean latest} {
+    set early [tcl::mathfunc::max [expr {$mean - 30.0}] [expr {$latest - 40.0}]]
+    set late [tcl::mathfunc::max [expr {$mean - 5.0}] [expr {$early + 15.0}]]
+    return [list $early $late]
+}
+proc window_distance {arrival bounds} {
+    lassign $bounds early late
+    return [tcl::mathfunc::max 0.0 [expr {$early - $arrival}] [expr {$arrival - $late}]]
 }
 
 # Balance each SRAM clock into its window
 # A late SRAM buffer takes its input one tree level higher, in steps of up
-# to 40 ps. An early one, or one that a step left too early, gets BUFx2
-# delay cells in front of its buffer, in steps of about 12 ps. A step that
-# leaves the SRAM further outside its window is taken back. The buffers
-# moved later load the nets of those moved earlier, and the registers move
-# with them, so a second pass looks at every SRAM again.
+# to 40 ps, until it is no longer late. An early one, or one that a step
+# left early, gets BUFx2 delay cells in front of its buffer, and a delay
+# cell that leaves the SRAM further outside its window is taken back. The
+# buffers moved later load the nets of those moved earlier, and the
+# registers move with them, so a second pass looks at every SRAM again.
 set delay_cells 0
 foreach pass {1 2} {
-    set means [unit_means]
+    set units [unit_arrivals]
     foreach entry $::eider_sram_clocks {
         set name [lindex $entry 0]
         set unit [lindex [split $name .] 0]
-        set mean [dict get $means $unit]
+        lassign [dict get $units $unit] mean latest
+        set bounds [window_bounds $mean $latest]
+        lassign $bounds early late
         set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
         set buffer [$buffer getInst]
         set arrival [clock_arrival $name/clk]
         set levels 0
-        while {$levels < 8 && $arrival > $mean - $::window_late} {
+        while {$levels < 8 && $arrival > $late} {
             set input [$buffer findITerm A]
-            set lower [$input getNet]
-            set driver [$lower getFirstOutput]
+            set driver [[$input getNet] getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
                 break
             }
             $input disconnect
             $input connect [[[$driver getInst] findITerm A] getNet]
             estimate_parasitics -placement
-            set higher_arrival [clock_arrival $name/clk]
-            if {[window_distance $higher_arrival $mean] > [window_distance $arrival $mean]} {
-                $input disconnect
-                $input connect $lower
-                estimate_parasitics -placement
-                break
-            }
-            set arrival $higher_arrival
+            set arrival [clock_arrival $name/clk]
             incr levels
         }
         set added 0
-        while {$added < 8 && $arrival < $mean - $::window_early} {
+        while {$added < 8 && $arrival < $early} {
             set location [lrange [$buffer getLocation] 0 1]
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
                 -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
                 -buffer_name sram_clock_delay -net_name sram_clock_delay
             estimate_parasitics -placement
             set later_arrival [clock_arrival $name/clk]
-            if {[window_distance $later_arrival $mean] > [window_distance $arrival $mean]} {
+            if {[window_distance $later_arrival $bounds] > [window_distance $arrival $bounds]} {
                 set delay [[[$buffer findITerm A] getNet] getFirstOutput]
                 set delay [$delay getInst]
                 set upper [[$delay findITerm A] getNet]
@@ -203,8 +204,8 @@ foreach pass {1 2} {
             incr added
             incr delay_cells
         }
-        puts [format "cts_repair: pass %d, %s clocked at %.1f ps, %.1f ps before the %s mean of %.1f ps, %d levels up, %d delay cells" \
-            $pass $name $arrival [expr {$mean - $arrival}] $unit $mean $levels $added]
+        puts [format "cts_repair: pass %d, %s clocked at %.1f ps, window %.1f to %.1f ps, %s mean %.1f ps, latest %.1f ps, %d levels up, %d delay cells" \
+            $pass $name $arrival $early $late $unit $mean $latest $levels $added]
     }
 }
 puts "cts_repair: $delay_cells delay cells ahead of SRAM clock buffers"
