@@ -117,29 +117,47 @@ if {$eider_mode eq "scan_shift"} {
 }
 
 # Scan ports
-# Scan chains and clock gates exist in every domain, so each scan port is
-# timed against all three clocks. Paths that join clk_isp to another clock
-# through them fall under the crossing bounds below. In shift, the tester
-# changes scan_en and scan_in up to 2.0 ns after the shift edge at the pins
-# and strobes scan_out 2.0 ns before the next one. In functional operation
-# and in the flow the scan ports stand still, and scan_en gets 0.1 ns
-# outside, so that repair builds its tree into the rest of the core cycle.
-if {$eider_mode eq "scan_shift"} {
-    set scan_budget 2000
-} else {
-    set scan_budget 100
-}
+# Scan chains and clock gates exist in every domain, so in functional
+# operation and in the flow each scan port is timed against all three
+# clocks. There the scan ports stand still, and scan_en gets 0.1 ns outside,
+# so that repair builds its tree into the rest of the core cycle.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_at -max $scan_budget $scan_inputs
-set_input_delay {*}$core_at -min 0 $scan_inputs
-set_output_delay {*}$core_at -max $scan_budget $scan_outputs
-set_output_delay {*}$core_at -min 0 $scan_outputs
-foreach scan_at [list $cfg_at $isp_at] {
-    set_input_delay {*}$scan_at -max $scan_budget -add_delay $scan_inputs
-    set_input_delay {*}$scan_at -min 0 -add_delay $scan_inputs
-    set_output_delay {*}$scan_at -max $scan_budget -add_delay $scan_outputs
-    set_output_delay {*}$scan_at -min 0 -add_delay $scan_outputs
+if {$eider_mode ne "scan_shift"} {
+    set_input_delay {*}$core_at -max 100 $scan_inputs
+    set_input_delay {*}$core_at -min 0 $scan_inputs
+    set_output_delay {*}$core_at -max 100 $scan_outputs
+    set_output_delay {*}$core_at -min 0 $scan_outputs
+    foreach scan_at [list $cfg_at $isp_at] {
+        set_input_delay {*}$scan_at -max 100 -add_delay $scan_inputs
+        set_input_delay {*}$scan_at -min 0 -add_delay $scan_inputs
+        set_output_delay {*}$scan_at -max 100 -add_delay $scan_outputs
+        set_output_delay {*}$scan_at -min 0 -add_delay $scan_outputs
+    }
+} else {
+    # The tester changes scan_en and scan_in up to 2.0 ns after the shift
+    # edge at the pins and strobes scan_out 2.0 ns before the next one. Each
+    # chain lies in one domain (0 to 13 clk_core, 14 clk_cfg, 15 clk_isp),
+    # so its ports are timed on that clock alone. Against the other clocks
+    # the 2.0 ns would fall under the crossing bounds below, although no
+    # shift path crosses a domain.
+    foreach scan_at [list $core_at $cfg_at $isp_at] {
+        set_input_delay {*}$scan_at -max 2000 -add_delay [get_ports scan_en]
+        set_input_delay {*}$scan_at -min 0 -add_delay [get_ports scan_en]
+    }
+    for {set chain 0} {$chain < 16} {incr chain} {
+        if {$chain < 14} {
+            set scan_at $core_at
+        } elseif {$chain == 14} {
+            set scan_at $cfg_at
+        } else {
+            set scan_at $isp_at
+        }
+        set_input_delay {*}$scan_at -max 2000 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$scan_at -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$scan_at -max 2000 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$scan_at -min 0 [get_ports "scan_out\[$chain\]"]
+    }
 }
 
 # Pixel crossings
