@@ -1,7 +1,7 @@
 # Eider-RTT
 
 PYTHON ?= python3
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 BUILD ?= build
 
 include tools/sim.mk
