@@ -6,8 +6,8 @@ only the requirements and the plan, and a second reading of the plan against
 the requirements followed. Each finding below states the failing case, its
 severity, what the design does about it, and the bench run or flow run that
 would fail without the fix. Bench runs are named as in the verification
-plan. Findings R1 to R21 come from the first review and S1 to S6 from the
-second.
+plan. Findings R1 to R21 come from the first review, S1 to S6 from the
+second, and L1 to L4 from the review of the change to one solver lane.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +23,10 @@ second.
        passes and about 15,900 cycles a frame, over the 14,000 goal. Five
        lanes feed 1.25 operands a cycle into a one-add loop.
      - serious
-     - ``LANES`` is 4 or 5, and five need a pipelined pre-adder. The first
-       synthesis count picks the value, recorded in the runs.
-     - workload (``solve_cycles``), first synthesis record
+     - ``LANES`` was 4 or 5, and five need a pipelined pre-adder. Since the
+       first synthesis, ``LANES`` is 1 and the goal is the same budget at one
+       lane, 37,616 cycles (L1 to L4).
+     - burst (``solve_cycles``), first synthesis and lane count records
    * - R2
      - 32 targets closing on one line, triangulated 100 to 150 cycles apart,
        leave 31 neighbor scans of about 520 cycles each, so the solve ends
@@ -228,3 +229,37 @@ second.
        finished. Targets that find the stereo queue full meanwhile are
        dropped, counted and flagged.
      - backpressure
+   * - L1
+     - At one lane, pass 1 offers a match every two cycles to a lane that
+       retires one every four. The 512-target frame of the workload has 62
+       matches, so the slowdown is never run, and a lane without a ready
+       check would drop every other match.
+     - serious
+     - Key issue is throttled before the key register to one entry in any
+       four cycles a lane, in the RTL and the model, so the hit vector still
+       follows its key by four cycles and no match meets a low ready, which
+       an assertion checks.
+     - burst (frame of 512 matched targets, ``solve_cycles``)
+   * - L2
+     - One lane was expected at 105,000 to 113,000 synthesized cells, above
+       the 110,000 that one level is known to fit, and the first outline
+       would start near 72%.
+     - serious
+     - The block stays one level. The one-lane synthesis gave 102,716 cells,
+       and the outline is derived again from it at 62%.
+     - lane count record, floorplan check
+   * - L3
+     - 64 targets on a frame's last line keep the list held for about 49 us,
+       nine line times of the next frame without blanking, and targets
+       beyond the four that the stereo output queue holds are dropped.
+     - minor
+     - The specification states the window, that 50 us of frame blanking
+       removes the drops, and that drops are counted and flagged.
+     - burst (frame closing targets while the list is held), workload
+   * - L4
+     - A frame cut short by ``tuser`` while the list is held can count about
+       41,900 cycles from its last target, above the budget.
+     - minor
+     - The budget applies to complete frames, and a cut frame's count is
+       reported as measured and checked against the model.
+     - burst (cut frame)

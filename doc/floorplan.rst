@@ -18,36 +18,39 @@ The core is sized so that the standard cells, with room for what the flow
 adds to them, and the 24 macros fill 62% of it. The room covers the scan
 flops, which are larger than the flops that synthesis maps, and a fifth of
 the synthesized cell area for the taps, the repair buffers, the clock tree
-and the hold buffers on the SRAM inputs.
+and the hold buffers on the SRAM inputs. The figures are those of the
+one-lane synthesis (``LANES`` = 1, ``runs/lanes.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Standard cells as synthesized (127,813 cells, of which 22,841 flops)
-     - 18,025
-   * - Scan flops, 0.0729 um2 more than each of the 22,831 flops they
+   * - Standard cells as synthesized (102,692 cells, of which 20,452 flops)
+     - 14,969
+   * - Scan flops, 0.0729 um2 more than each of the 20,442 flops they
        replace
-     - 1,664
+     - 1,490
    * - Taps, repair, clock tree and hold buffers, 20% of the synthesized cells
-     - 3,605
+     - 2,994
    * - 24 macros
      - 13,104
    * - Total
-     - 36,399
+     - 32,557
    * - Core at 62%
-     - 58,708
+     - 52,512
 
 The core height is a whole number of 0.27 um rows, and the die adds 2.16 um
 (eight rows) on every side and is exactly twice as wide as it is tall. The
 core's north edge must also lie on the 0.048 um grid to which the macros are
 moved so that their M4 pins sit on tracks, or the north row would stand out
-of the core. That holds for a multiple of eight rows, so the core has 632
-rows and is 345.6 x 170.64 um (58,973 um2), and the die is 349.92 x 174.96
-um. ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` hold these figures.
-When the synthesized area moves by more than a few percent, you derive the
-outline again.
+of the core. That holds for a multiple of eight rows. 592 rows give a core
+of 324.0 x 159.84 um (51,788 um2), below the 52,512 um2 needed, so the core
+has 600 rows and is 328.32 x 162.0 um (53,188 um2), and the die is 332.64 x
+166.32 um (55,325 um2). ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``
+hold these figures. The four-lane block had a die of 349.92 x 174.96 um
+(61,222 um2) by the same rule. When the synthesized area moves by more than
+a few percent, you derive the outline again.
 
 Macro placement
 ~~~~~~~~~~~~~~~

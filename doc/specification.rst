@@ -217,7 +217,12 @@ Match stream, indexer to pose solver (pass 1)
      - Input to the indexer: one-cycle pulse when both the solver and the
        result sender have finished with the frame's list
 
-Only matched targets are sent in pass 1, in list order. From ``pass1_done``
+Only matched targets are sent in pass 1, in list order. The indexer issues
+at most ``LANES`` keys in any four cycles, before the key register, and the
+solver raises ``match_ready`` while it is idle and has taken fewer than
+``LANES`` matches in the last three cycles, so every match is taken in the
+cycle in which it is offered and the probe pipeline never stalls. At one
+lane pass 1 therefore takes four cycles a list entry, matched or not. From ``pass1_done``
 until ``list_release``, the indexer leaves the list to the solver and the
 result sender, and holds the next frame's targets back in the stereo queue.
 
