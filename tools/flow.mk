@@ -1,7 +1,7 @@
 # Flow commands for synthesis, place and route
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 FLOW_DIR := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_DIR)/results
 FLOW_STAMPS := $(FLOW_DIR)/stamps
