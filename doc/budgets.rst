@@ -140,5 +140,26 @@ labelers, 14,000 for the stereo unit, 18,000 for the indexer, 36,000 for the
 solver at four lanes, and 5,000 for configuration, load and result logic,
 with about 10,000 hold buffers on the SRAM inputs on top. The first synthesis
 at four lanes gave 128,000 cells, with the lanes the largest single excess,
-so ``LANES`` is 1. The synthesis and placed counts at one lane are recorded
-in the runs.
+so ``LANES`` is 1, the value in the accepted range of one to five that
+comes nearest the planned 85,000 placed cells (``runs/lanes.rst``).
+
+The planned size is corrected to what one lane gives, because no setting of
+the sizing parameter reaches 85,000 and the function needs every unit. The
+block is planned at about 103,000 synthesized and 120,000 routed cells, and
+it fits one level on this kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+     - Run
+   * - Synthesized, with the 24 macros
+     - 102,716 (20,452 registers)
+     - synthesis of commit 487b98d
+   * - Routed, without taps and fill
+     - 120,107
+     - "lane flow 3" (``runs/one_lane_flow.rst``)
+   * - Solver alone
+     - 25,572
+     - "lanes" (``runs/lanes.rst``)

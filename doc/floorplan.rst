@@ -331,7 +331,12 @@ crossing FIFOs. ``make cts`` builds the trees on the placed design.
 All three trees are built from BUFx12 cells, with the skew bounded to 40 ps
 (``CTS_ARGS``), and the clock wires are estimated on M5
 (``flow/parasitics.tcl``), whose resistance is well below the platform's
-mixed figure. The steps around the tree builder are as follows:
+mixed figure. Every layout step then reads the platform's extraction rules
+before it estimates wires, so that its estimates follow extraction. With
+the platform's wire values alone, the long SRAM clock wires were estimated
+23 to 67 ps later than extracted, and SRAMs balanced on those estimates
+came out early after routing (``runs/power_grid.rst``). The steps around
+the tree builder are as follows:
 
 #. ``flow/cts_prepare.tcl`` takes the 24 SRAM clock pins off their nets, so
    that the builder does not put them on a macro tree of their own.
@@ -342,18 +347,30 @@ mixed figure. The steps around the tree builder are as follows:
    by side on one rail segment they dropped 21 mV of supply.
 #. The constraints are read again with the tree built, which moves the port
    budgets to the mean clock arrival at the registers.
-#. Each SRAM buffer whose SRAM is clocked more than 15 ps after the mean
-   arrival at the ``clk_core`` registers at SS takes its input one level
-   further up the tree, until it no longer is. A step that leaves the SRAM
-   further from the mean than before is taken back. Buffers moved later
-   load the nets of those moved earlier, so the pass runs twice. A bound of
-   40 ps was tried in the run "flow 1" and left a moments table late enough
-   at FF after routing that the full adders writing it missed hold by
-   16.1 ps (``runs/power_grid.rst``).
+#. Each SRAM is balanced into a window before the mean ``clk_core``
+   arrival at its own unit's registers at SS. A late SRAM buffer takes its
+   input one level further up the tree until it is no longer late, and an
+   early one gets BUFx2 delay cells in front of it, about 12 ps each. A
+   delay cell that leaves the SRAM further outside its window is taken
+   back. Buffers moved later load the nets of those moved earlier, so the
+   pass runs twice.
 #. BUFx4 cells go in between the ``clk_cfg`` port and its tree until its
    mean arrival at SS lies within 10 ps of that of ``clk_core``.
 #. The constraints are read once more, and setup and hold are repaired at
    SS and FF together, with 10 ps of hold margin.
+
+The window is derived from the two limits that the SRAM clocks must meet.
+An SRAM clocked early gives the address and write data into it more hold
+time, which they need beyond the macro's own 50 ps, so the window ends 5 ps
+before the unit's mean. The unit's skew, SRAMs included, must stay within
+the project's 60 ps, and the routed register arrivals came out up to 17 ps
+later against the SRAM clock pins than the tree step's estimate (run
+"lane flow 1"). The window therefore opens 30 ps before the mean, but no
+earlier than 40 ps before the unit's latest register, which leaves 3 ps for
+the drift. It is at least 15 ps wide, so that a delay cell always lands
+inside it, and where the latest register lies far behind the mean, as a
+group of indexer control registers does at 41 ps, it reaches past the
+mean.
 
 .. list-table::
    :header-rows: 1
@@ -361,36 +378,26 @@ mixed figure. The steps around the tree builder are as follows:
    * - Clock
      - Register and macro clock pins
      - Mean arrival, routed, SS (ps)
+     - Largest skew inside a unit (ps)
      - Added at the root
    * - ``clk_core``
-     - 21,695
-     - 374.1
+     - 19,306
+     - 362.0
+     - 37.7 (``u_index``)
      - nothing
    * - ``clk_cfg``
      - 298
-     - 391.1
-     - 10 BUFx4
+     - 364.9
+     - 9.5 (``u_cfg``)
+     - 9 BUFx4
    * - ``clk_isp``
      - 872
-     - 184.0
+     - 191.3
+     - 23.6 (``u_fe_l``)
      - nothing
 
 The figures are those of the clock report (``make clock-report``) on the
-routed layout of the run "flow 2" in ``runs/runs.rst``.
-
-Note that the SRAM clocks come out earlier after routing than the tree step
-estimates. With placement parasitics the balancing of "flow 2" leaves every
-SRAM between 32.1 ps before (``u_index.u_hash_w1_h0``) and 25.7 ps after
-(``u_index.u_map_b0_h0``) the register mean of 370.0 ps. On its routed layout
-``u_index.u_hash_w3_h1`` is clocked at 316.5 ps, 58.4 ps before the mean of
-``u_index`` at SS, against 340.5 ps estimated at the tree step, and the skew
-inside ``u_index`` is 86.9 ps against the project's 60 ps. The placement
-estimates, made with the platform's wire values, put the long SRAM clock
-wires 23 to 67 ps later than extraction does after routing. Estimates from
-the extraction rules agree with extraction, and a trial that balanced on
-them met the skew limit but missed hold at FF by 20.2 ps
-(``runs/power_grid.rst``). The routed timing of "flow 2" meets setup and
-hold, and the skew miss stands in ``signoff/pending``.
+routed layout of the run "lane flow 3" in ``runs/runs.rst``.
 
 Scan
 ~~~~

@@ -214,3 +214,43 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - not recorded
      - power_grid.rst
+   * - lanes
+     - 982b8b8
+     - synthesis of the solver alone at one to four lanes
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - 3,805 at one lane (synthesized)
+     - lanes.rst
+   * - lane flow 1
+     - 487b98d
+     - GDS
+     - 22.1
+     - 0
+     - 9.0
+     - not recorded
+     - 0
+     - 17,959
+     - one_lane_flow.rst
+   * - lane flow 2 (stopped)
+     - 487b98d
+     - clock tree, stopped in repair
+     - -9.8 before repair
+     - not recorded
+     - not recorded
+     - not run
+     - not routed
+     - not recorded
+     - one_lane_flow.rst
+   * - lane flow 3
+     - 487b98d
+     - GDS
+     - 16.9
+     - 0
+     - 2.8
+     - 22
+     - 0
+     - 18,005
+     - one_lane_flow.rst
