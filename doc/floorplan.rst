@@ -201,7 +201,7 @@ The block is fed through a bump array of 9 x 5 pads of 16 um over the die,
 VDD and VSS alternating like a checkerboard, and each pad feeds each M9
 strap of its net under it at four points. ``flow/power_sources.py`` writes
 these points from the routed DEF into ``signoff/power_sources.toml``
-(``make power-sources``): 220 points for VDD and 212 for VSS.
+(``make power-sources``): 224 points for VDD and 204 for VSS.
 
 Static IR drop is judged by sign-off, with 1.5 mW for each SRAM. The drops
 before and after this grid are in ``runs/power_grid.rst``.
@@ -434,7 +434,7 @@ core's west edge, level with the port.
      - Flops per chain
    * - 0 to 13
      - ``clk_core``
-     - 1,547 or 1,548
+     - 1,377
    * - 14
      - ``clk_cfg``
      - 296
@@ -465,10 +465,9 @@ and merges the GDS, in which the SRAMs are empty cells. ``make
 route-report`` prints the routed slack at both corners, and ``make
 route-picture`` draws ``runs/routed.png``.
 
-The tightest spot of global routing is the south end of the moments
-channel, where the wires of both tables leave it. At 16 um the channel
-leaves 5 tracks over the router's adjusted capacity on 4 gcell edges, all
-with free tracks, and detailed routing is clean there.
+Global routing of the run "lane flow 3" leaves 22 tracks over the router's
+adjusted capacity on 22 gcell edges, each with free tracks beside it, and
+detailed routing is clean.
 
 .. list-table::
    :header-rows: 1
