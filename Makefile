@@ -7,6 +7,7 @@ BUILD ?= build
 include tools/sim.mk
 -include tools/flow.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: all

@@ -1,0 +1,185 @@
+Hand-off views
+==============
+
+``eider_rtt`` goes to chip integration as one hard block of 332.64 x
+166.32 um on ASAP7. Its 434 signal pins lie on the die edge, 288 on M5 along
+the south edge and 146 on M4 along the west edge. M1 to M7 carry its
+signals, and M8 and M9 carry its power grid only, with VDD and VSS on the
+M9 straps.
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the flow in ``build/flow/results/final/``. The target depends on
+the final GDS, so on a clean checkout it runs the whole flow first. To write
+the views from a routed database that you already have, keep make from
+rebuilding it:
+
+.. code-block:: text
+
+   make -o build/flow/results/final/eider_rtt.gds handoff
+
+The target prints one line for each file with its size and a short figure.
+The views are build outputs and are not committed. The figures on this page
+come from the routed database of the run "lane flow 3"
+(``runs/one_lane_flow.rst``), on which the target took about 80 s at four threads.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - How it is made
+     - Corner
+     - Mode
+     - Left out
+   * - ``eider_rtt.gds``
+     - Copy of the GDS that the flow merges in its last step
+     - none
+     - none
+     - The layouts of the 24 SRAM macros, whose cells are empty. The chip's
+       GDS merge must take them from the memory kit.
+   * - ``eider_rtt.lef``
+     - ``write_abstract_lef`` on the final database, with every pin and each
+       layer's shapes merged into obstructions (M8 straps included)
+     - none
+     - none
+     - Antenna data
+   * - ``eider_rtt_ss.lib``
+     - ``write_timing_model`` in a session with only the SS libraries
+       loaded, the final SPEF and the functional constraints without their
+       input driver
+     - SS (0.63 V, 100 C)
+     - ``func``
+     - Exceptions given with ``-to`` or ``-through``, power
+   * - ``eider_rtt_ff.lib``
+     - As the SS model, in a session of its own with only the FF libraries
+       loaded
+     - FF (0.77 V, 0 C)
+     - ``func``
+     - As the SS model
+   * - ``eider_rtt.v``
+     - ``write_verilog`` without taps, fill and decaps (the same netlist as
+       the flow's final one)
+     - none
+     - none
+     - Supply pins, cells without logic
+   * - ``eider_rtt_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS of the
+       chip
+     - none
+     - none
+     - Nothing
+   * - ``eider_rtt_ss.spef``, ``eider_rtt_ff.spef``
+     - Copies of the SPEF of the flow's final extraction
+       (``extract_parasitics -ext_model_file`` with the platform's
+       ``rcx_patterns.rules``)
+     - SS and FF
+     - none
+     - Corner-specific RC
+   * - ``eider_rtt_func.sdc``
+     - ``write_sdc`` after ``constraints/func.sdc`` is read on the routed
+       database at SS and FF, with propagated clocks and the final SPEF
+     - SS and FF
+     - ``func``
+     - Nothing
+   * - ``eider_rtt_scan_shift.sdc``
+     - The same from ``constraints/scan_shift.sdc``
+     - SS and FF
+     - ``scan_shift``
+     - Nothing
+
+The netlists hold 120,131 instances without taps, fill and decaps (the 24
+SRAMs included) and 269,051 with them. The SPEF covers 127,290 nets.
+
+Parasitics
+----------
+
+ASAP7 has one set of extraction rules, so the SS and FF SPEF files come from
+the same rules and are identical. They are copies of the flow's final SPEF,
+not a new extraction, so the models, the constraints and the block's own
+routed checks all read the same parasitics. Only the cell libraries differ
+between the corners.
+
+Timing models
+-------------
+
+Each model is written in a session that loads one corner only, so that every
+arc of the FF model carries FF delays. The clock-to-output arc from
+``clk_core`` to ``res_tdata[0]`` at the smallest load reads 437 ps in the SS
+model and 248 ps in the FF model.
+
+The models read a copy of ``constraints/func.sdc`` without its
+``set_driving_cell`` line, which the target makes in ``build/flow/handoff/``.
+``write_timing_model`` counts the input driver into every arc from a port,
+the clock ports included, so a model written with the block's assumed BUFx4
+driver would count a driver twice once the top adds its own.
+
+The sessions set ``eider_mode`` to ``func`` before they read the
+constraints. Note that the flow's variables set ``EIDER_SDC_MODE=flow``,
+which leaves ``scan_en`` and ``test_mode`` free, and a session that sources
+them would otherwise time that mode.
+
+The layout tool leaves the exceptions that are given with ``-to`` or
+``-through`` out of the models and warns that the models may be too tight.
+In ``func`` these are the crossing bounds and the hold false paths between
+``clk_isp`` and the other two clocks. A port path that one of them covers is
+timed more tightly by the model than by the block's own constraints.
+
+Constraints
+-----------
+
+The files in ``constraints/`` source the port budget procedures of the
+sign-off installation and measure the mean clock arrival on the layout, so
+they can be read only where that installation exists. The SDC files of the
+hand-off are plain SDC written after that measurement. Each port delay
+refers to the clock pin of the register that lies nearest the mean arrival
+at both corners (``-reference_pin``). The files keep the block's own
+environment, a BUFx4 driver on every input and 4 fF on every port, which you
+replace with the chip's.
+
+The target fails if a written SDC contains a ``source`` command, a path
+under ``/opt/``, a read of the environment (``$::env`` or ``$env``) or a
+call of ``at_mean_arrival`` or ``mean_clock_arrival``. You can run the same
+check on other files:
+
+.. code-block:: text
+
+   make handoff-check-sdc HANDOFF_SDC_FILES=constraints/func.sdc
+
+On ``constraints/func.sdc`` it fails on the ``source`` line, the
+``$::env(EIDER_SDC_MODE)`` read and the three ``at_mean_arrival`` calls.
+
+Both written files were read back by hand, alone, on the same database at
+SS and FF, and gave the same worst slack as the sessions that wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``
+     - +10.9
+     - +2.8
+   * - ``scan_shift``
+     - +241.4
+     - +2.8
+
+These are the layout tool's figures on the flow's extraction. The sign-off
+figures of this layout stand in ``runs/one_lane_flow.rst``. The read-back is
+not part of the target.
+
+What the views leave out
+------------------------
+
+* The SRAMs have a typical Liberty view only, so every arc of the models
+  whose path passes through an SRAM is an estimate.
+* There is no Liberty model of ``scan_shift``. Time shift at the chip flat,
+  with ``eider_rtt_scan_shift.sdc``, the netlist and the SPEF.
+* There are no power views. The models hold no leakage or internal power,
+  and there is no UPF, since the block has one supply.
+* The LEF has no antenna data, and the GDS has no SRAM layouts.
+* No view was checked at the chip level. DRC and LVS of the GDS and the
+  netlist with supplies, and a top that reads the LEF and the models, are
+  left to chip integration.

@@ -97,6 +97,7 @@ runs.
 | `make picture route-picture` | The placed and routed layout pictures |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-routed` | Holds the routed layout to its constraints, macro placement, supplies, routing, router DRC and slack at SS and FF |
+| `make handoff` | Writes the views for chip integration (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode) into `build/handoff/`, as `doc/views.rst` describes |
 | `make signoff` | Rebuilds the layout to GDS, runs the sign-off command with `--record` and every project check, and prints a summary of the steps |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
