@@ -180,6 +180,8 @@ What the views leave out
 * There are no power views. The models hold no leakage or internal power,
   and there is no UPF, since the block has one supply.
 * The LEF has no antenna data, and the GDS has no SRAM layouts.
-* No view was checked at the chip level. DRC and LVS of the GDS and the
-  netlist with supplies, and a top that reads the LEF and the models, are
-  left to chip integration.
+* No view was checked at the chip level. OpenROAD reads the LEF with the
+  technology LEF, and both models, without an error (checked by hand on
+  lane flow 3). DRC and LVS of the GDS and the netlist with supplies, and a
+  top that places the abstract and times against the models, are left to
+  chip integration.
