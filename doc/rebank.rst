@@ -1,0 +1,195 @@
+Map and hash rebank
+===================
+
+The memory vendor has withdrawn ``fakeram_256x64``. The first plan held the
+map and the hash of the indexer in eight of them, four banks of each. Each
+of those banks is now two ``fakeram7_128x64`` of the same capacity, split on
+the top address bit (map index bit 9, hash set bit 7). The flow's platform
+set-up (``flow/platform.sh``) copies the ASAP7 platform into the build folder
+without any view of ``fakeram_256x64``, so an instance of it fails the build.
+
+Macro count and area
+--------------------
+
+The sizes are the ``SIZE`` lines of the LEF abstracts in the installed
+platform (``$FLOW_HOME/platforms/asap7/lef``), which still holds
+``fakeram_256x64.lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Use
+     - Before
+     - After
+   * - ``fakeram7_256x32``
+     - 8.360 x 42.000
+     - 351.12
+     - Run line buffers
+     - 4
+     - 4
+   * - ``fakeram7_64x256``
+     - 33.250 x 46.800
+     - 1,556.10
+     - Blob moments
+     - 2
+     - 2
+   * - ``fakeram_256x64``
+     - 16.720 x 42.000
+     - 702.24
+     - Map and hash banks
+     - 8
+     - 0
+   * - ``fakeram7_128x64``
+     - 16.720 x 21.600
+     - 361.15
+     - Map and hash halves
+     - 0
+     - 16
+   * - ``fakeram_256x128``
+     - 16.720 x 84.000
+     - 1,404.48
+     - Target list
+     - 2
+     - 2
+   * - Total count
+     -
+     -
+     -
+     - 16
+     - 24
+   * - Total macro area (um2)
+     -
+     -
+     -
+     - 12,943.56
+     - 13,104.07
+
+The map and hash array grows from 5,617.92 to 5,778.43 um2 (2.9%), because
+a ``fakeram7_128x64`` is 0.6 um taller than half a ``fakeram_256x64``. The
+macro area of the block grows by 160.51 um2 (1.2%). The outline in
+``doc/floorplan.rst`` counts the 13,104 um2 of the 24 macros.
+
+The three rules
+---------------
+
+Load writes never take a lookup cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe enables only the addressed half of each hash way, and a map read
+enables one of the eight map macros. The other half of every way is
+therefore free for a write in the cycle of a probe. Load words wait in the
+indexer's write buffer of four words (``eider_ix_wbuf``), which writes its
+oldest word at an edge where that word's macro is not read. A lookup never
+waits for a write.
+
+Every probe compares its set index with the buffered hash addresses, and
+every map read compares its map index with the buffered map addresses. The
+youngest matching word is used in place of the macro's word, so a lookup
+sees every word accepted at its key edge or before it, as the interface
+document states in Load writes against probes. ``ld_ready`` falls only when
+lookups have kept the buffer from draining. The bench run ``load_probe``
+rewrites the probed sets around a frame's end and checks every match.
+
+The probe stays inside the read cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The half select is the top set bit, known when the set index is registered,
+so it adds one 2:1 multiplexer to the read cycle and no pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 0
+     - Key
+   * - 1
+     - Set index and 28-bit signature
+   * - 2
+     - Macro address, enables and half select, next to the macros
+   * - 3
+     - Macro read and forwarded words. The forward multiplexer, the half
+       select and the four 28-bit compares finish in this cycle.
+   * - 4
+     - Hit vector (four bits)
+
+The hit vector is registered four edges after the key, as in the reference
+model. The property ``hit_latency`` in ``rtl/eider_ix_probe.v`` checks it in
+simulation of the RTL. At one lane the pass 1 throttle holds keys back
+before the key register, so it does not change this latency.
+
+The accumulate loop stays one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebank does not touch the pose solver. Each of the 27 normal-equation
+sums is an ``eider_ps_accumulator``, a 52-bit register that adds its operand
+register in one cycle.
+
+Read-path slack
+---------------
+
+``make probe-slack`` (``checks/probe_slack.tcl``) reports the worst setup
+slack at SS of the two paths that the rebank changed. The SRAM Liberty has a
+typical corner only, derated by 10%, so both figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at SS (ps)
+     - Run
+   * - Hash macro clock to the hit vector registers
+     - +289.3 (estimate)
+     - "second sign-off"
+   * - Any register to the address and enable pins of the hash macros
+     - +138.7 (estimate)
+     - "second sign-off"
+
+"second sign-off" is the four-lane layout of RTL 81739ef
+(``runs/second_signoff.rst``). The probe and the memories are the same at
+one lane, but the check has not yet been run on the one-lane layout of
+"lane flow 3", whose worst setup slack at SS in ``func`` is +22.1 ps by
+sign-off's timing check (``runs/one_lane_flow.rst``, an estimate). The
+sign-off run of the one-lane layout will replace both figures.
+
+Latency and cycle counts against the model
+------------------------------------------
+
+All twelve bench runs pass on the RTL at one lane, in Verilator and in the
+simulator, with cases written by the model at one lane
+(``doc/verification.rst``, Results). In every run each result packet equals
+the model's beat for beat, apart from the solve-cycle field, and a read of
+``LAST_PASS`` must equal the model's cycles of pass 2 and of one solve (208).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench run
+     - Measured
+     - Model
+   * - Hit vector after the key
+     - RTL simulation, by the assertion
+     - 4 edges
+     - 4 edges
+   * - Cycles of one solve (``LAST_PASS``)
+     - all twelve
+     - 208
+     - 208
+   * - Solve cycles of 512 matched targets
+     - ``burst``
+     - 36,514
+     - 34,179 to 36,768
+   * - Solve cycles of 512 targets, 62 matched
+     - ``workload``
+     - 36,663
+     - 34,179 to 36,770
+
+The solve-cycle field depends on when the last target arrives, so the bench
+holds it to the model's bounds rather than to one value. Both 512-target
+frames lie within the goal of 37,616 cycles. The gate-level runs of these
+cases on the one-lane netlists have not been run yet. They are part of the
+sign-off run of that layout.
