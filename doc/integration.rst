@@ -1,0 +1,303 @@
+Eider-RTT integration
+=====================
+
+``eider_rtt`` is one flat hard block on ASAP7 with 24 SRAM macros, closed at
+1.1 GHz. It abuts the vision interconnect with its south edge and takes its
+configuration port, clocks, resets and scan ports at the west edge. This
+note gives what you need to place it, clock it, feed it and test it in the
+chip. The views that you place and time it with, and how ``make`` builds
+them, are described in the section Hand-off views of ``doc/views.rst``.
+
+Figures name the run that gave them. The layout of the one-lane RTL was last
+routed in the run "lane flow 3" (``runs/one_lane_flow.rst``), and the last
+run of the whole sign-off, "second sign-off" (``runs/second_signoff.rst``),
+was made on the earlier four-lane layout. Figures of that run will be
+replaced by those of the sign-off run of the one-lane layout.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 332.64 x 166.32 um (55,325 um2), long edge south
+   * - Core
+     - 328.32 x 162.0 um, 2.16 um inside the die on every side
+   * - Signal routing
+     - M2 to M7
+   * - Supplies
+     - VDD and VSS on the M9 straps of the block's grid, 1.92 um wide at
+       6.0 um. M8 and M9 carry the grid and no signals.
+
+The outline is derived in ``doc/floorplan.rst`` from the one-lane synthesis
+and is the one of "lane flow 3". The south edge carries 288 signal pins on
+M5 at 1.008 um, centred on the edge, in the vision interconnect's order. The
+west edge carries 146 pins on M4 at 0.96 um, centred. The north and east
+edges carry no signal pins. The order of every pin is in the section
+South-edge pin order of the interface document, and ``flow/pins.tcl`` places
+them. The order holds for the block in R0, so place it unmirrored against
+the vision interconnect.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - What the block needs at its pins
+   * - ``clk_core``
+     - 909 ps
+     - 50% duty cycle, as timed
+   * - ``clk_cfg``
+     - 1,818 ps
+     - ``clk_core`` divided by two outside the block. Every rising edge of
+       ``clk_cfg`` coincides with a rising edge of ``clk_core``, on every
+       other ``clk_core`` edge.
+   * - ``clk_isp``
+     - 5.0 ns
+     - Any phase, asynchronous to both other clocks
+
+The constraints time ``clk_cfg`` and ``clk_core`` as related clocks with
+coinciding edges at the pins, and the ``clk_cfg`` tree is built to the
+insertion delay of ``clk_core``, so that the configuration registers and
+the core registers that read them are clocked together. You must deliver
+both clocks to the pins in that phase. A skew between the two pins comes
+out of the slack of the paths between the two domains. The constraints
+carry a setup uncertainty of 3% of each period and a hold uncertainty of
+8 ps, and the jitter of the clocks that you deliver must fit within them.
+In scan shift every clock port runs at 10 ns from the tester.
+
+.. list-table:: Insertion delay, mean arrival at the register and macro clock pins
+   :header-rows: 1
+
+   * - Clock
+     - Clock pins
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 19,306
+     - 362.0
+     - from the sign-off run
+   * - ``clk_cfg``
+     - 298
+     - 364.9
+     - from the sign-off run
+   * - ``clk_isp``
+     - 872
+     - 191.3
+     - from the sign-off run
+
+The SS figures are those of the clock report on the routed layout of
+"lane flow 3" (``doc/floorplan.rst``). The clock report reads the slow
+corner only, and no run has recorded the FF figures yet. Arrivals at the
+SRAM clock pins rest on the typical-only SRAM model and are estimates.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset pin is sampled by a
+two-stage synchronizer in its own domain and in each other domain that it
+affects, so assertion and release take effect two or three cycles of the
+domain's clock after the pin changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized in
+     - Ports held while in reset
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_isp``
+     - ``ld_ready`` and ``res_tvalid`` low. ``pixl_tready`` and
+       ``pixr_tready`` stay low until the core has left reset and a
+       threshold pull has completed.
+   * - ``rst_isp_n``
+     - ``clk_isp``, ``clk_core``
+     - ``pixl_tready`` and ``pixr_tready`` low until a threshold pull has
+       completed
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - Every ready and valid output of ``cfg_`` low
+
+What a reset of each domain alone does to the other two is in the section
+Resets alone of the interface document, so the three resets can be released
+in any order. Bring the block up as follows:
+
+#. Start all three clocks, with ``clk_cfg`` in phase with ``clk_core``.
+#. Hold each reset low for at least 20 ns and at least four cycles of its
+   own clock, with all three clocks running.
+#. Release the resets. An access on ``cfg_`` in the first ``clk_cfg`` cycle
+   after the release is served.
+#. Write the thresholds and the calibration, then load the map and the hash
+   in full through ``ld_``. No reset clears them, and they power up
+   undefined.
+#. Set ``CONTROL.enable`` while both feeds are between frames.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins act on
+the registers directly. The constraints then time each reset pin from its
+own domain's clock and bound its path inside the block to 3 ns.
+
+Port budgets
+------------
+
+Each figure is the part of the cycle that the chip may use outside the
+block. An input must reach its pin at most that long after the clock edge,
+and an output must be captured by a register that needs it at most that
+long before the next edge. Both are counted from the mean clock arrival at
+the block's registers, with a BUFx4_ASAP7_75t_L driving every input and
+4 fF on every output. Minimum delays are 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (ns)
+   * - ``pixl_``, ``pixr_``
+     - ``clk_isp``
+     - 2.0
+   * - ``ld_``
+     - ``clk_core``
+     - 0.4
+   * - ``res_``
+     - ``clk_core``
+     - 0.45
+   * - ``cfg_``
+     - ``clk_cfg``
+     - 0.8
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - all three in ``func``, the chain's own clock in ``scan_shift``
+     - 0.1 in ``func``, 2.0 in ``scan_shift``
+
+The ``ld_`` and ``res_`` ports are registered next to their pins.
+
+Power
+-----
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block takes 2% of the supply on each rail from the chip's IR drop
+budget. Its drop is measured from ideal supplies at its feed points, with
+1.5 mW counted for each SRAM, so the drop of the chip's grid and bumps above
+those points adds to it and must fit in the rest of the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop
+     - Run
+   * - VDD
+     - 1.53% (10.7 mV), estimate
+     - "second sign-off", four-lane layout
+   * - VSS
+     - 1.52% (10.7 mV), estimate
+     - "second sign-off", four-lane layout
+
+The drop of the one-lane layout has not been measured yet. The sign-off run
+of that layout will give it.
+
+Feed points
+~~~~~~~~~~~
+
+The block must be fed through a bump array of 9 x 5 pads of 16 um over the
+die, VDD and VSS alternating like a checkerboard, with VDD on the
+south-west pad. The pads are centred in a 9 x 5 division of the die, 36.96
+um apart in x and 33.264 um in y, the first at (18.48, 16.632) um. Each pad
+feeds every M9 strap of its net that lies under it, at four points 4 um
+apart along the strap. ``make power-sources`` writes these points from the
+routed DEF into ``signoff/power_sources.toml``, which holds 224 points for
+VDD on 23 pads and 204 for VSS on 22 pads for the one-lane outline. If your
+bumps stand elsewhere, the block's drop must be analysed again from their
+real positions.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Sign-off gave 121.2 mW at the typical corner, 110.2 mW of it in the SRAMs,
+with the activity of the bench run ``workload`` ("second sign-off",
+four-lane layout, an estimate). That run loads both tables in full, sends
+five 384 x 40 frames at the full feed rate of both cameras, then one
+2,048 x 160 frame with 512 targets and one more small frame. The one-lane
+layout has not been estimated yet.
+
+Scan
+----
+
+The block has 16 scan chains, each inside one clock domain. The chains
+invert, because the ASAP7 scan flop has an inverted output only. Only the
+stages of the reset synchronizers are left off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+   * - 0 to 13
+     - ``clk_core``
+     - 1,377
+   * - 14
+     - ``clk_cfg``
+     - 296
+   * - 15
+     - ``clk_isp``
+     - 868
+
+No stitch report of the one-lane layout is quoted in ``runs/`` yet. These
+lengths follow from the 20,442 scan flops of the one-lane synthesis and the
+clock pins of each domain in the clock report of "lane flow 3", by the
+stitch rule of ``doc/floorplan.rst``. The scan shift check of the sign-off
+run will confirm them. On the four-lane layout, chains 0 to 13 held 1,547
+or 1,548 flops ("second sign-off").
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and run every clock port
+at 100 MHz. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
+the reset synchronizers. The shift mode assumes the following tester timing
+at the block's pins:
+
+* ``scan_en`` and ``scan_in`` change at most 2.0 ns after the rising edge of
+  the shift clock, and hold until that edge.
+* ``scan_out`` is strobed 2.0 ns before the next rising edge, and its old
+  value is needed only up to the edge.
+
+Each ``scan_out`` is the AND of its chain's last flop with ``scan_en``, so
+it stays at 0 while ``scan_en`` is low. Hold ``scan_en`` and ``test_mode`` at
+0 in functional operation.
+
+SRAM views
+----------
+
+The 24 macros are the kit's ``fakeram`` models. Their Liberty has a typical
+corner only, which the constraints derate by 10% in every mode and corner.
+Every timing figure through them, the IR drop and the power estimate are
+therefore estimates. In the GDS the SRAMs are empty cells, and LVS treats
+them as black boxes. The kit's simulation models are not used, because some
+are empty stubs and the others OR each write into the old word. Simulate the
+block with the project's own models in ``models/``.
+
+Known limits
+------------
+
+* Each camera pairs from a pending window of 16 blobs. When 64 targets close
+  on one line, only 16 of them come out (bench run ``burst``).
+* At one lane the target list is held from pass 1 until its release, up to
+  about 49 us after a frame's last line, which is nine line times of a
+  4,000 x 3,000 feed at 60 frames/s without blanking. Targets of the next
+  frame that close meanwhile wait in the stereo unit's output queue of four
+  beats. The first three wait, and every later one is dropped, counted in
+  ``TARGETS_DROPPED`` and flagged in its frame's header. Frame blanking of at
+  least 50 us removes the drops.
+* The solve-cycle goal of 37,616 cycles applies to complete frames. A frame
+  cut short by a start of frame is reported with its count as measured,
+  which can exceed the goal.
+* The solve cycles count from the acceptance of a frame's last target, so
+  the lines that follow it count too. The first frame of the bench run
+  ``burst``, with 64 targets closing on one line, gave 41,860 cycles, most
+  of them the wait for the frame's end.
