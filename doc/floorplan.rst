@@ -475,9 +475,9 @@ detailed routing is clean.
    * - Routed result
      - Value
    * - Setup WNS, extracted (SS, FF)
-     - 16.6 ps, 213.1 ps
+     - 16.9 ps, 193.0 ps
    * - Hold WNS, extracted (SS, FF)
-     - 7.6 ps, 8.4 ps
+     - 18.1 ps, 2.8 ps
    * - Setup and hold TNS
      - 0
    * - Router DRC markers
@@ -485,6 +485,10 @@ detailed routing is clean.
    * - Antenna violations
      - 0
    * - Cells without taps and fill
-     - 149,259 (22,034 um2), of which 5.4% SLVT
+     - 120,107 (18,005 um2), of which 6.4% SLVT
    * - Signal wire
-     - 905,581 um
+     - 736,119 um
+
+The figures are those of the flow's routed check and of sign-off's routing check
+(signal wire) on the layout of the run "third sign-off"
+(``runs/third_signoff.rst``).

@@ -8,11 +8,9 @@ note gives what you need to place it, clock it, feed it and test it in the
 chip. The views that you place and time it with, and how ``make`` builds
 them, are described in the section Hand-off views of ``doc/views.rst``.
 
-Figures name the run that gave them. The layout of the one-lane RTL was last
-routed in the run "lane flow 3" (``runs/one_lane_flow.rst``), and the last
-run of the whole sign-off, "second sign-off" (``runs/second_signoff.rst``),
-was made on the earlier four-lane layout. Figures of that run will be
-replaced by those of the sign-off run of the one-lane layout.
+Figures name the run that gave them. The layout of the one-lane RTL was
+signed off in the run "third sign-off" (``runs/third_signoff.rst``), whose
+database is identical to that of "lane flow 3" (``runs/one_lane_flow.rst``).
 
 Outline and pins
 ----------------
@@ -81,21 +79,23 @@ In scan shift every clock port runs at 10 ns from the tester.
      - FF (ps)
    * - ``clk_core``
      - 19,306
-     - 362.0
-     - from the sign-off run
+     - 341.9
+     - 201.6
    * - ``clk_cfg``
      - 298
-     - 364.9
-     - from the sign-off run
+     - 341.4
+     - 196.9
    * - ``clk_isp``
      - 872
-     - 191.3
-     - from the sign-off run
+     - 175.8
+     - 101.7
 
-The SS figures are those of the clock report on the routed layout of
-"lane flow 3" (``doc/floorplan.rst``). The clock report reads the slow
-corner only, and no run has recorded the FF figures yet. Arrivals at the
-SRAM clock pins rest on the typical-only SRAM model and are estimates.
+The figures are sign-off's mean clock arrivals in ``func`` on the routed
+layout of "third sign-off" (``runs/signoff.csv`` and its report). The
+project's clock report reads the late arrival with the 5% derate and gives
+about 20 ps more at SS (362.0 ps for ``clk_core``, ``doc/floorplan.rst``).
+Arrivals at the SRAM clock pins rest on the typical-only SRAM model and are
+estimates.
 
 Resets
 ------
@@ -194,14 +194,14 @@ those points adds to it and must fit in the rest of the chip's budget.
      - Static drop
      - Run
    * - VDD
-     - 1.53% (10.7 mV), estimate
-     - "second sign-off", four-lane layout
+     - 1.08% (7.56 mV), estimate
+     - "third sign-off"
    * - VSS
-     - 1.52% (10.7 mV), estimate
-     - "second sign-off", four-lane layout
+     - 1.50% (10.5 mV), estimate
+     - "third sign-off"
 
-The drop of the one-lane layout has not been measured yet. The sign-off run
-of that layout will give it.
+The worst drop on both rails lies at the hash macros in the north-east
+corner.
 
 Feed points
 ~~~~~~~~~~~
@@ -220,12 +220,11 @@ real positions.
 Power estimate
 ~~~~~~~~~~~~~~
 
-Sign-off gave 121.2 mW at the typical corner, 110.2 mW of it in the SRAMs,
-with the activity of the bench run ``workload`` ("second sign-off",
-four-lane layout, an estimate). That run loads both tables in full, sends
+Sign-off gave 120.7 mW at the typical corner, 110.2 mW of it in the SRAMs,
+with the activity of the bench run ``workload`` ("third sign-off", an
+estimate). That run loads both tables in full, sends
 five 384 x 40 frames at the full feed rate of both cameras, then one
-2,048 x 160 frame with 512 targets and one more small frame. The one-lane
-layout has not been estimated yet.
+2,048 x 160 frame with 512 targets and one more small frame.
 
 Scan
 ----
@@ -250,12 +249,8 @@ stages of the reset synchronizers are left off the chains.
      - ``clk_isp``
      - 868
 
-No stitch report of the one-lane layout is quoted in ``runs/`` yet. These
-lengths follow from the 20,442 scan flops of the one-lane synthesis and the
-clock pins of each domain in the clock report of "lane flow 3", by the
-stitch rule of ``doc/floorplan.rst``. The scan shift check of the sign-off
-run will confirm them. On the four-lane layout, chains 0 to 13 held 1,547
-or 1,548 flops ("second sign-off").
+These are the lengths of the stitch report of the one-lane layout, and the
+scan shift check of "third sign-off" shifted every chain at them.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run every clock port
 at 100 MHz. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses

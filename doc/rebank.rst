@@ -142,18 +142,17 @@ typical corner only, derated by 10%, so both figures are estimates.
      - Slack at SS (ps)
      - Run
    * - Hash macro clock to the hit vector registers
-     - +289.3 (estimate)
-     - "second sign-off"
+     - +336.2 (estimate)
+     - "third sign-off"
    * - Any register to the address and enable pins of the hash macros
-     - +138.7 (estimate)
-     - "second sign-off"
+     - +134.1 (estimate)
+     - "third sign-off"
 
-"second sign-off" is the four-lane layout of RTL 81739ef
-(``runs/second_signoff.rst``). The probe and the memories are the same at
-one lane, but the check has not yet been run on the one-lane layout of
-"lane flow 3", whose worst setup slack at SS in ``func`` is +22.1 ps by
-sign-off's timing check (``runs/one_lane_flow.rst``, an estimate). The
-sign-off run of the one-lane layout will replace both figures.
+"third sign-off" is the one-lane layout that ``make signoff`` rebuilt from
+commit 4672785 (``runs/third_signoff.rst``). The worst read path runs from
+``u_index.u_hash_w3_h1`` into ``u_index.u_probe.hit4[3]``, and the worst
+address path from ``u_index.u_probe.index6[0]`` into ``u_index.u_hash_w0_h0``.
+The block's worst setup slack at SS in that run is +22.1 ps, elsewhere.
 
 Latency and cycle counts against the model
 ------------------------------------------

@@ -254,3 +254,13 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 18,005
      - one_lane_flow.rst
+   * - third sign-off
+     - 487b98d
+     - GDS, whole sign-off
+     - 16.9
+     - 0
+     - 2.8
+     - 22
+     - 0
+     - 18,005
+     - third_signoff.rst
