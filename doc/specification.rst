@@ -6,7 +6,12 @@ finds bright blobs in two camera feeds, pairs them along the epipolar rows,
 triangulates them into 3D targets, matches each target to a loaded map of up
 to 1,024 targets through a hash of distance-invariant triplets, and solves the
 scanner pose for every frame by Gauss-Newton iterations. It is one flat
-hardened block, ``eider_rtt``, on ASAP7 at 1.1 GHz.
+hardened block, ``eider_rtt``, on ASAP7 at 1.1 GHz, with 24 SRAM macros.
+The pose solver has one lane (``LANES`` = 1), the value of the accepted one
+to five that comes nearest the first plan's 85,000 placed cells. The planned
+size is corrected to what one lane gives, about 103,000 synthesized and
+120,000 routed cells, because no lane count reaches 85,000
+(``doc/budgets.rst``, Size).
 
 What you see at the pins is in the interface document. This document gives
 the units, their exact arithmetic, the memories, the budgets and the
