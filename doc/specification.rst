@@ -336,13 +336,14 @@ Budgets section applies to complete frames and lies well inside the field. A
 frame that a start of frame cuts short is reported with its count as
 measured, which can be above the goal, and the goal does not apply to it.
 
-Note that the count also holds the stereo unit's work on blobs that close
-after the last target and never pair, because the frame end reaches the
-indexer only behind them. A complete frame whose last line closes 64 blobs
-a camera, of which 16 pair, counts 41,860 cycles at one lane (bench run
-``burst``), above the goal, although its solve after the frame end takes
-about 4,500. The goal holds for the worst list (512 matched targets, 36,514
-cycles) when no unpaired blobs trail the last target.
+Note that the count also holds the lines that follow the last target,
+because pass 1 starts only when the frame end reaches the indexer, and any
+of those lines could still close a target. A complete frame whose 64 blobs a
+camera lie on lines 10 to 14 of 32, of which 16 pair, counts 41,860 cycles
+at one lane (bench run ``burst``), above the goal, although its solve after
+the frame end takes about 4,500. No solver can shorten that wait. The goal
+holds for the worst list (512 matched targets, 36,514 cycles), whose last
+targets close on the frame's last line.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

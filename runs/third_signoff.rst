@@ -144,10 +144,13 @@ wrote with ``--record`` in this run.
 What is still open
 ------------------
 
-* A complete frame whose last line closes 64 blobs a camera counts 41,860
-  solve cycles at one lane (bench run ``burst``), above the 37,616 goal,
-  because the stereo unit's work on the unpaired blobs lies between the last
-  target and the frame end (``signoff/pending``). The locked goal, measured
-  on the frame of 512 matched targets, is met. No fix was tried.
+* A complete frame whose 64 blobs a camera lie on lines 10 to 14 of 32
+  counts 41,860 solve cycles at one lane (bench run ``burst``), above the
+  37,616 goal (``signoff/pending``). This record first gave the stereo
+  unit's work on unpaired blobs as the cause. The bench's own bound shows
+  otherwise: the count starts at the last target, and pass 1 waits for the
+  17 lines that follow it, while the solve after the frame end takes about
+  4,500 cycles (model 4,419 to 4,528). The locked goal, measured on the
+  frame of 512 matched targets, is met. No fix was tried.
 * Not checked by this run: the hand-off views (``make handoff``), which were
   made from the identical database of "lane flow 3" (``doc/views.rst``).

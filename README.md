@@ -15,9 +15,9 @@ run "third sign-off" in `runs/runs.rst`, at commit 4672785 (RTL 487b98d,
 one solver lane). `runs/units.png` shows its placement with each register
 colored by its unit. The sign-off command passes on it in both modes, and
 every check of the project's own passes (`runs/third_signoff.rst`). One
-goal of the specification stays open in `signoff/pending`: a frame that
-closes 64 blobs a camera on its last line counts more solve cycles than the
-goal allows.
+goal of the specification stays open in `signoff/pending`: a frame whose
+last targets close halfway down counts more solve cycles from its last target
+than the goal allows, because the lines after that target are read first.
 
 RTL freeze is declared again at commit 487b98d, which sets the sizing
 parameter `LANES` to 1 and throttles pass 1 to the lane
@@ -38,7 +38,7 @@ estimate.
 | Scan | 16 chains, one domain each | 16 chains (14 of 1,377 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/third_signoff.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, 512 matched targets | at most 37,616 at one lane | 36,514 | bench run `burst` |
-| Solve cycles, any complete frame | at most 37,616 | 41,860 for 64 blobs a camera closing on the last line, missed | bench run `burst`, `signoff/pending` |
+| Solve cycles, any complete frame | at most 37,616 | 41,860 for 64 blobs a camera on lines 10 to 14 of 32 (about 4,500 from the frame end), missed | bench run `burst`, `signoff/pending` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/rebank.rst` |
 | Probe read-path slack | >= 0 | +336.2 ps on the read cycle into the hit vector, +134.1 ps on address and enable (estimate) | `runs/third_signoff.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/third_signoff.rst` |
@@ -75,11 +75,14 @@ Closed:
 
 Open:
 
-* A complete frame whose last line closes 64 blobs a camera counts 41,860
-  solve cycles at one lane, above the 37,616 goal, because the stereo
-  unit's work on the unpaired blobs lies between the last target and the
-  frame end. The locked goal, measured on 512 matched targets, is met
-  (`doc/specification.rst`, Solve cycles, and `signoff/pending`).
+* A complete frame whose 64 blobs a camera lie on lines 10 to 14 of 32
+  counts 41,860 solve cycles at one lane, above the 37,616 goal, because the
+  count starts at the last target and pass 1 waits for the 17 lines that
+  follow it. From the frame end its solve takes about 4,500 cycles. No
+  solver can start before the frame end, so the goal can hold only for
+  frames whose last targets close near it. The locked goal, measured on 512
+  matched targets closing on the last line, is met (`doc/specification.rst`,
+  Solve cycles, and `signoff/pending`).
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
