@@ -296,3 +296,8 @@ Known limits
   the lines that follow it count too. The first frame of the bench run
   ``burst``, with 64 targets closing on one line, gave 41,860 cycles, most
   of them the wait for the frame's end.
+* Hold at FF keeps +2.6 ps of margin inside the block by sign-off (third
+  sign-off), into the write data of the right labeler's moments table. The
+  repair stops there because that path has no setup slack to give. Flat
+  timing at the top can read hold inside a block a few picoseconds worse
+  than the block alone, so time hold flat across the block at FF.

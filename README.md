@@ -90,7 +90,6 @@ Open:
   full-size frame without blanking, the next frame's targets beyond the
   stereo output queue are dropped, counted and flagged; 50 us of frame
   blanking removes the drops (`doc/specification.rst`, Held list).
-* Release 1.0 has not been made.
 
 ## Use
 
