@@ -10,7 +10,9 @@ them, are described in the section Hand-off views of ``doc/views.rst``.
 
 Figures name the run that gave them. The layout of the one-lane RTL was
 signed off in the run "third sign-off" (``runs/third_signoff.rst``), whose
-database is identical to that of "lane flow 3" (``runs/one_lane_flow.rst``).
+database is identical to that of "lane flow 3" (``runs/one_lane_flow.rst``)
+and to that of release 1.0 (``runs/release_1_0.rst``), which gave the same
+sign-off figures.
 
 Outline and pins
 ----------------

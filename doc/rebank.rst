@@ -189,6 +189,6 @@ the model's beat for beat, apart from the solve-cycle field, and a read of
 
 The solve-cycle field depends on when the last target arrives, so the bench
 holds it to the model's bounds rather than to one value. Both 512-target
-frames lie within the goal of 37,616 cycles. The gate-level runs of these
-cases on the one-lane netlists have not been run yet. They are part of the
-sign-off run of that layout.
+frames lie within the goal of 37,616 cycles. The same cases passed on the
+synthesized and the routed one-lane netlists in the gate-level simulation of
+"third sign-off" and of release 1.0 (``runs/release_1_0.rst``).

@@ -19,8 +19,10 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-come from the routed database of the run "lane flow 3"
-(``runs/one_lane_flow.rst``), on which the target took about 80 s at four threads.
+come from the routed database of the run "release 1.0"
+(``runs/release_1_0.rst``), on which the target took 65 s at four threads.
+The run "lane flow 3" (``runs/one_lane_flow.rst``) gave the same figures
+from its identical database.
 
 Views
 -----
@@ -181,7 +183,7 @@ What the views leave out
   and there is no UPF, since the block has one supply.
 * The LEF has no antenna data, and the GDS has no SRAM layouts.
 * No view was checked at the chip level. OpenROAD reads the LEF with the
-  technology LEF, and both models, without an error (checked by hand on
-  lane flow 3). DRC and LVS of the GDS and the netlist with supplies, and a
-  top that places the abstract and times against the models, are left to
-  chip integration.
+  technology LEF, and both models, without an error (read once in a layout
+  session on lane flow 3). DRC and LVS of the GDS and the netlist with
+  supplies, and a top that places the abstract and times against the
+  models, are left to chip integration.

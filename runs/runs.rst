@@ -264,3 +264,13 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 18,005
      - third_signoff.rst
+   * - release 1.0
+     - 487b98d
+     - GDS, whole sign-off, hand-off views
+     - 16.9
+     - 0
+     - 2.8
+     - 22
+     - 0
+     - 18,005
+     - release_1_0.rst

@@ -10,14 +10,15 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed database that `make signoff` rebuilt for the
-run "third sign-off" in `runs/runs.rst`, at commit 4672785 (RTL 487b98d,
-one solver lane). `runs/units.png` shows its placement with each register
-colored by its unit. The sign-off command passes on it in both modes, and
-every check of the project's own passes (`runs/third_signoff.rst`). One
-goal of the specification stays open in `signoff/pending`: a frame whose
-last targets close halfway down counts more solve cycles from its last target
-than the goal allows, because the lines after that target are read first.
+The layout above is the routed database of release 1.0, which `make
+signoff` rebuilt from commit b76a6ac (RTL 487b98d, one solver lane) in the
+run "release 1.0" in `runs/runs.rst`. `runs/units.png` shows its placement
+with each register colored by its unit. The sign-off command passes on it
+in both modes, and every check of the project's own passes
+(`runs/release_1_0.rst`). One goal of the specification stays open in
+`signoff/pending`: a frame whose last targets close halfway down counts
+more solve cycles from its last target than the goal allows, because the
+lines after that target are read first.
 
 RTL freeze is declared again at commit 487b98d, which sets the sizing
 parameter `LANES` to 1 and throttles pass 1 to the lane
@@ -26,32 +27,50 @@ parameter `LANES` to 1 and throttles pass 1 to the lane
 ## Targets and results
 
 Figures come from the runs named in the last column, all on the layout of
-commit 4672785 unless the column says otherwise. The SRAMs have a typical
-timing view only, so every timing and power figure that touches them is an
-estimate.
+release 1.0 (commit b76a6ac) unless the column says otherwise. Bench runs
+are those of that sign-off run. The SRAMs have a typical timing view only,
+so every timing and power figure that touches them is an estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +22.1 ps by sign-off, +16.9 ps in the flow's routed check | `runs/third_signoff.rst` |
-| Hold at SS and FF, both modes | slack >= 0 | +2.6 ps at FF by sign-off, +2.8 ps in the flow's routed check | `runs/third_signoff.rst` |
-| Router DRC | none | 0 markers; global route 22 tracks over on 22 edges, all with free tracks | `runs/third_signoff.rst`, `runs/one_lane_flow.rst` |
-| Scan | 16 chains, one domain each | 16 chains (14 of 1,377 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/third_signoff.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +22.1 ps by sign-off, +16.9 ps in the flow's routed check | `runs/release_1_0.rst` |
+| Hold at SS and FF, both modes | slack >= 0 | +2.6 ps at FF by sign-off, +2.8 ps in the flow's routed check | `runs/release_1_0.rst` |
+| Router DRC | none | 0 markers; global route 22 tracks over on 22 edges, all with free tracks | `runs/release_1_0.rst`, `runs/one_lane_flow.rst` |
+| Scan | 16 chains, one domain each | 16 chains (14 of 1,377 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/release_1_0.rst`, `doc/floorplan.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, 512 matched targets | at most 37,616 at one lane | 36,514 | bench run `burst` |
 | Solve cycles, any complete frame | at most 37,616 | 41,860 for 64 blobs a camera on lines 10 to 14 of 32 (about 4,500 from the frame end), missed | bench run `burst`, `signoff/pending` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/rebank.rst` |
-| Probe read-path slack | >= 0 | +336.2 ps on the read cycle into the hit vector, +134.1 ps on address and enable (estimate) | `runs/third_signoff.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/third_signoff.rst` |
-| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | `runs/third_signoff.rst` |
+| Probe read-path slack | >= 0 | +336.2 ps on the read cycle into the hit vector, +134.1 ps on address and enable (estimate) | `runs/release_1_0.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `runs/release_1_0.rst` |
+| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | `runs/release_1_0.rst` |
 | Outline | 2:1, long edge south, 62% start | die 332.64 x 166.32 um (55,325 um2), core 328.32 x 162.0 um (53,188 um2) | `doc/floorplan.rst` |
 | Utilization after placement | start at 62% | 56.7% | `runs/one_lane_flow.rst` |
-| SLVT share | at most 25% of cells | 7.0% after placement, 3.7% after the tree, 6.4% after routing | `runs/third_signoff.rst`, `runs/one_lane_flow.rst` |
-| Clock skew inside a unit | at most 60 ps | at most 37.7 ps (`u_index`) | `runs/third_signoff.rst` |
+| SLVT share | at most 25% of cells | 7.0% after placement, 3.7% after the tree, 6.4% after routing | `runs/one_lane_flow.rst` (lane flow 3, the same DEF) |
+| Clock skew inside a unit | at most 60 ps | at most 37.7 ps (`u_index`) | `runs/release_1_0.rst` |
 | Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
 | Macros | 24, none of `fakeram_256x64` | 24 | `doc/rebank.rst` |
 | Size | about 85,000 placed cells, corrected to the one-lane count | 102,716 synthesized, 120,107 routed | `runs/lanes.rst`, `doc/budgets.rst` |
-| Static IR drop | 2% per rail | VDD 1.08%, VSS 1.50% (estimate) | `runs/third_signoff.rst` |
-| Power | none stated | 120.7 mW, 110.2 mW of it in the SRAMs, on the `workload` activity (estimate) | `runs/third_signoff.rst` |
+| Static IR drop | 2% per rail | VDD 1.08%, VSS 1.50% (estimate) | `runs/release_1_0.rst` |
+| Power | none stated | 120.7 mW, 110.2 mW of it in the SRAMs, on the `workload` activity (estimate) | `runs/release_1_0.rst` |
+
+## Release 1.0
+
+Release 1.0 is commit b76a6ac, tagged `v1.0`. It contains the RTL at
+`LANES` = 1, the reference model and its bench cases, the unit benches and
+the top-level bench, the constraints of both modes, the layout flow with
+its hooks, the sign-off configuration, the hand-off target and the
+documents. `make signoff` on a clean checkout of it gave SIGNOFF PASS (28
+passed) and passed every project check, and rebuilt the layout of the third
+sign-off byte for byte in its DEF (`runs/release_1_0.rst`). `make handoff`
+then wrote the views that `doc/views.rst` describes.
+
+Signed off: timing in `func` and `scan_shift` at SS and FF, DRC, LVS with
+the SRAMs as black boxes, equivalence, IR drop, power, crossings, the bench,
+gate-level simulation, mutants, coverage and the locked goals. The sign-off
+command was not run with `--release`, because `signoff/pending` lists
+`burst_solve_cycles`, so release 1.0 is not signed off for that goal. It
+stays open, with the known limits below.
 
 ## Status
 
@@ -71,7 +90,8 @@ Closed:
   at the pins.
 * Synthesis, floorplan, power grid, scan stitching, clock trees, routing
   and GDS at full size, and the whole sign-off in `func` and `scan_shift`
-  (`runs/third_signoff.rst`).
+  (`runs/release_1_0.rst`).
+* Release 1.0 at commit b76a6ac, with its hand-off views.
 
 Open:
 
