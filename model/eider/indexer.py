@@ -8,7 +8,8 @@ LIST_SIZE = 512
 TABLE_WORDS = 1024
 WAYS = 4
 EMPTY_INDEX = 0x1FF
-EMPTY_DIST = 0xFFFFFF
+DIST_MANTISSA = 13
+EMPTY_DIST = 0x7FFFF
 SIDE_MAX = 4095
 
 # Pipeline depths, in clk_core edges
@@ -36,18 +37,37 @@ def unpack_point(word):
 
 
 def distance_float(square):
-    exponent = max(0, square.bit_length() - 18)
-    return (exponent << 18) | (square >> exponent)
+    exponent = max(0, square.bit_length() - DIST_MANTISSA)
+    return (exponent << DIST_MANTISSA) | (square >> exponent)
 
 
 def square_distance(first, second):
     return sum((a - b) * (a - b) for a, b in zip(first, second))
 
 
-def pack_match(point, map_point):
-    if map_point is None:
+def pack_entry(point, neighbors, map_index=None):
+    """List word: point, neighbor indices, rank distances, map index, matched flag."""
+    (index1, dist1), (index2, dist2) = neighbors
+    word = pack([(value, 20) for value in point] + [(index1, 9), (index2, 9),
+                                                    (dist1, 19), (dist2, 19)])
+    if map_index is not None:
+        word |= (map_index << 116) | (1 << 126)
+    return word
+
+
+def unpack_entry(word):
+    """Return (point, neighbors, map_index or None) of a list word."""
+    fields = unpack(word, [20, 20, 20, 9, 9, 19, 19, 10, 1])
+    point = tuple(to_signed(value, 20) for value in fields[:3])
+    neighbors = ((fields[3], fields[5]), (fields[4], fields[6]))
+    return point, neighbors, fields[7] if fields[8] else None
+
+
+def pair_word(point, map_word):
+    """Pair read word: measured point and, when matched, the map coordinates."""
+    if map_word is None:
         return pack_point(point)
-    return pack_point(point) | (pack_point(map_point) << 64) | (1 << 124)
+    return pack_point(point) | ((map_word & mask(60)) << 64) | (1 << 124)
 
 
 # Triplet key and hash
@@ -353,10 +373,10 @@ class Indexer:
         for index, point in enumerate(points):
             probe = self._probe(points, neighbors, index, side_shift)
             probes.append(probe)
-            map_point = probe['map_point'] if probe else None
-            entries.append(pack_match(point, map_point))
-            if map_point is not None:
-                matches.append((index, point, map_point))
+            map_index = probe['map_index'] if probe else None
+            entries.append(pack_entry(point, neighbors[index], map_index))
+            if map_index is not None:
+                matches.append((index, point, probe['map_point']))
 
         return {
             'entries': entries,
@@ -370,6 +390,20 @@ class Indexer:
             'probes': probes,
             'scan_edges': scan_edges,
         }
+
+    def pair_words(self, entries):
+        """Pair read words of the list, with the map as it is now."""
+        words = []
+        for entry in entries:
+            point, _, map_index = unpack_entry(entry)
+            if map_index is None:
+                words.append(pair_word(point, None))
+                continue
+            word = self.map[map_index]
+            if word is None:
+                raise ValueError('map word %d read while undefined' % map_index)
+            words.append(pair_word(point, word))
+        return words
 
     @staticmethod
     def _scan(points, neighbors, new_points):

@@ -117,11 +117,13 @@ class PoseSolver:
         self.r = list(IDENTITY_R)
         self.t = list(IDENTITY_T)
 
-    def solve_frame(self, matches, entries, n_targets, pivot_shift):
+    def solve_frame(self, matches, entries, n_targets, pivot_shift, pass_entries=None):
         """Run one frame.
 
-        matches holds the pass-1 list of (index, p, q), entries the final
-        128-bit list words. The frame pose is updated unless a flag is set.
+        matches holds the pass-1 list of (index, p, q), entries the pair read
+        words of passes 2 to 16. pass_entries, when given, returns the pair
+        read words of one pass (2 to 16), for a map that changes during the
+        run. The frame pose is updated unless a flag is set.
         """
         if len(entries) != n_targets:
             raise ValueError("entries must hold n_targets words")
@@ -133,7 +135,13 @@ class PoseSolver:
         pivot_failed = False
         passes = []
         for iteration in range(ITERATIONS):
-            pairs = first_pairs if iteration == 0 else list_pairs
+            if iteration == 0:
+                pairs = first_pairs
+            elif pass_entries is not None:
+                pairs = [pair for pair in map(entry_pair, pass_entries(iteration + 1))
+                         if pair is not None]
+            else:
+                pairs = list_pairs
             sums = accumulate(pairs, r, t)
             passes.append(sums)
             r, t, pivot_fail = self.step_model.step(sums, r, t, pivot_shift, True)

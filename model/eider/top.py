@@ -53,6 +53,33 @@ MAP_TABLE = 0
 HASH_TABLE = 1
 TABLE_WORDS = 1024
 
+# Solve-cycle count, in clk_core cycles, from the last target's stamp at the
+# stereo output queue to the registering of the committed run's pose
+STAMP_TO_SCAN = 3        # stamp to the start of the target's scan
+SCAN_TO_RUN = 1          # write of the new entries to the start of pass 1
+END_TO_RUN = 3           # end marker's stamp to pass 1, for a frame with no target
+TARGET_SPACING = 260     # least spacing of two targets at the stereo output queue
+ITERATIONS_AFTER = 17
+
+
+def solve_count(found, solved):
+    """Lower and upper bound of a frame's solve-cycle count.
+
+    The count is exact when the last target's scan can't meet the scan of
+    the target before it. Otherwise the last target may wait for that scan
+    or share it, and the bound grows by both scans.
+    """
+    run = found["pass1_cycles"] + solved["iteration_cycles"]
+    scans = found["scan_cycles"]
+    if not scans:
+        exact = END_TO_RUN + run
+        return exact, exact
+    lower = STAMP_TO_SCAN + scans[-1] + SCAN_TO_RUN + run
+    upper = lower
+    if len(scans) > 1 and STAMP_TO_SCAN + scans[-2] + SCAN_TO_RUN >= TARGET_SPACING:
+        upper += scans[-2] + scans[-1]
+    return lower, upper
+
 
 def reset_values():
     return {name: fields[2] for name, fields in CONTROL_REGISTERS.items()}
@@ -215,7 +242,7 @@ class Top:
     def stereo_config(self):
         return {key: self.registers[key] for key in STEREO_KEYS}
 
-    def frame(self, left_lines, right_lines, keep=None, late=None, cut=False):
+    def frame(self, left_lines, right_lines, keep=None, late=None, cut=False, map_change=None):
         """Process one frame; returns its packet and figures, or None when disabled.
 
         keep, when given, is the number of the frame's targets that reach the
@@ -223,6 +250,9 @@ class Top:
         holds register values written during the frame that the solver still
         takes, because it registers PIVOT_SHIFT when its first pass ends.
         cut means that the last line is partial and a start of frame cut it.
+        map_change, given as (index, word, first_pass), is a load word to the
+        map during the frame's run, seen from pass first_pass on (1 to 16, or
+        17 when only the result's target beats see it).
         """
         regs = self.registers
         if not regs["control"] & 1:
@@ -252,20 +282,33 @@ class Top:
             targets = targets[:keep]
             flags |= 0x10
 
+        # A map word rewritten during the run is seen from its first pass on
+        change_index = change_word = None
+        first_pass = ITERATIONS_AFTER
+        if map_change is not None:
+            change_index, change_word, first_pass = map_change
+            if first_pass <= 1:
+                self.indexer.map[change_index] = change_word & ((1 << 64) - 1)
         found = self.indexer.process_frame(targets, regs["side_shift"])
         list_drops = max(0, len(targets) - indexer.LIST_SIZE)
         if found["dropped"]:
             flags |= 0x10
-        pivot_shift = (late or {}).get("pivot_shift", regs["pivot_shift"])
-        solved = self.pose.solve_frame(found["matches"], found["entries"],
-                                       found["n_targets"], pivot_shift)
+        old_words = self.indexer.pair_words(found["entries"])
+        if change_index is not None:
+            self.indexer.map[change_index] = change_word & ((1 << 64) - 1)
+        new_words = self.indexer.pair_words(found["entries"])
 
-        scans = found["scan_cycles"]
-        scan_tail = 2 * max(scans) if scans else 0
-        tail = scan_tail + found["pass1_cycles"] + solved["iteration_cycles"]
+        def pass_entries(number):
+            return new_words if number >= first_pass else old_words
+
+        pivot_shift = (late or {}).get("pivot_shift", regs["pivot_shift"])
+        solved = self.pose.solve_frame(found["matches"], old_words, found["n_targets"],
+                                       pivot_shift, pass_entries)
+
+        lower, upper = solve_count(found, solved)
         beats = result.packet(self.frame_count, found["n_targets"], found["n_matches"], flags,
-                              found["entries"], solved["pose_r"], solved["pose_t"],
-                              solved["flags"], min(tail, result.SOLVE_CYCLES_MAX))
+                              new_words, solved["pose_r"], solved["pose_t"],
+                              solved["flags"], min(lower, result.SOLVE_CYCLES_MAX))
 
         counts = self.counters
         counts["frames"] += 1
@@ -294,8 +337,9 @@ class Top:
             "pose_r": solved["pose_r"],
             "pose_t": solved["pose_t"],
             "pose_flags": solved["flags"],
-            "tail": tail,
-            "lower": solved["iteration_cycles"],
+            "solve_lower": min(lower, result.SOLVE_CYCLES_MAX),
+            "solve_upper": min(upper, result.SOLVE_CYCLES_MAX),
+            "run_cycles": found["pass1_cycles"] + solved["iteration_cycles"],
             "left_counts": left_counts,
             "right_counts": right_counts,
             "stereo_counts": stereo_counts,
