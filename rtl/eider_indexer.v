@@ -15,6 +15,7 @@ module eider_indexer #(
     input  [19:0]  tgt_y,
     input  [19:0]  tgt_z,
     input  [7:0]   tgt_flags,
+    input  [15:0]  tgt_age,
 
     input          wr_valid,
     output         wr_ready,
@@ -23,38 +24,50 @@ module eider_indexer #(
     input  [63:0]  wr_data,
 
     output         match_valid,
-    input          match_ready,
     output [59:0]  match_p,
     output [59:0]  match_q,
     output         pass1_done,
     output [9:0]   frame_targets,
     output [9:0]   frame_matches,
     output [7:0]   frame_flags,
+    output         run_cancel,
+    input          pose_done,
+    output         commit,
     input          list_release,
     output         solve_clock_start,
+    output [15:0]  solve_clock_age,
 
     input          pose_rd_en,
     input  [8:0]   pose_rd_addr,
     output         pose_rd_grant,
+    output         pose_rd_valid,
     output [127:0] pose_rd_data,
     input          res_rd_en,
     input  [8:0]   res_rd_addr,
     output         res_rd_grant,
+    output         res_rd_valid,
     output [127:0] res_rd_data,
 
     output         ev_list_drop
 );
 
     localparam [1:0] COLLECT = 2'd0;
-    localparam [1:0] ENDING  = 2'd1;
-    localparam [1:0] PASS1   = 2'd2;
-    localparam [1:0] HELD    = 2'd3;
+    localparam [1:0] ENDED   = 2'd1;
+    localparam [1:0] HELD    = 2'd2;
+
+    localparam [1:0] RUN_IDLE   = 2'd0;
+    localparam [1:0] RUN_PASS1  = 2'd1;
+    localparam [1:0] RUN_SOLVE  = 2'd2;
+    localparam [1:0] RUN_DONE   = 2'd3;
 
     localparam [1:0] KIND_TARGET = 2'd0;
     localparam [1:0] KIND_END    = 2'd2;
     localparam [1:0] KIND_START  = 2'd3;
 
     reg [1:0] state;
+    reg [1:0] run_state;
+    reg       cancel_q;
+    reg [15:0] age_q;
     reg [9:0] accepted;
     reg [9:0] listed;
     reg       dropped;
@@ -65,7 +78,6 @@ module eider_indexer #(
     reg       list_drop_q;
     reg [9:0] targets_q;
     reg [9:0] matches_q;
-    reg [7:0] flags_q;
 
     wire [2:0]  queue_count;
     wire [59:0] queue_first;
@@ -73,8 +85,6 @@ module eider_indexer #(
     wire        scan_active;
     wire        scan_finish;
     wire        pass1_active;
-    wire        pass1_step;
-    wire        advance;
     wire        done;
     wire [9:0]  match_count;
 
@@ -102,21 +112,34 @@ module eider_indexer #(
     );
 
     // Sequence the frame
-    wire scan_start  = (state == COLLECT || state == ENDING) & ~scan_active & (queue_count != 3'd0);
-    wire pass1_start = (state == ENDING) & ~scan_active & (queue_count == 3'd0);
+    wire scan_start = (state == COLLECT || state == ENDED) & ~scan_active & (queue_count != 3'd0);
+
+    // Start a run once every listed target is scanned and none waits. A
+    // frame with no target starts its run at the frame end.
+    wire run_live   = (run_state != RUN_IDLE);
+    wire run_ready  = ~run_live & ~scan_active & (queue_count == 3'd0) & ~push;
+    wire run_start  = run_ready & (((state == COLLECT) & (listed != 10'd0)) | (state == ENDED));
+    wire cancel     = push & run_live;
+    wire run_commit = (state == ENDED) & (run_state == RUN_DONE);
 
     always @(posedge clk) begin
         if (reset) begin
             state         <= COLLECT;
+            run_state     <= RUN_IDLE;
             accepted      <= 10'd0;
             listed        <= 10'd0;
             dropped       <= 1'b0;
             end_flags     <= 8'd0;
             scan_two      <= 1'b0;
             solve_start_q <= 1'b0;
+            age_q         <= 16'd0;
+            cancel_q      <= 1'b0;
             list_drop_q   <= 1'b0;
         end else begin
             solve_start_q <= push | (frame_end & (accepted == 10'd0));
+            if (accept)
+                age_q <= tgt_age;
+            cancel_q      <= cancel;
             list_drop_q   <= drop;
             if (push)
                 accepted <= accepted + 10'd1;
@@ -126,19 +149,39 @@ module eider_indexer #(
                 scan_two <= (queue_count >= 3'd2);
             if (scan_finish)
                 listed <= listed + {8'd0, scan_two, ~scan_two};
+
+            case (run_state)
+                RUN_IDLE: begin
+                    if (run_start)
+                        run_state <= RUN_PASS1;
+                end
+                RUN_PASS1: begin
+                    if (cancel)
+                        run_state <= RUN_IDLE;
+                    else if (done)
+                        run_state <= RUN_SOLVE;
+                end
+                RUN_SOLVE: begin
+                    if (cancel)
+                        run_state <= RUN_IDLE;
+                    else if (pose_done)
+                        run_state <= RUN_DONE;
+                end
+                default: begin
+                    if (cancel || list_release)
+                        run_state <= RUN_IDLE;
+                end
+            endcase
+
             case (state)
                 COLLECT: begin
                     if (frame_end) begin
-                        state     <= ENDING;
+                        state     <= ENDED;
                         end_flags <= tgt_flags;
                     end
                 end
-                ENDING: begin
-                    if (pass1_start)
-                        state <= PASS1;
-                end
-                PASS1: begin
-                    if (done)
+                ENDED: begin
+                    if (run_commit)
                         state <= HELD;
                 end
                 default: begin
@@ -159,24 +202,25 @@ module eider_indexer #(
             side_shift_q <= side_shift;
     end
 
-    // Hold the frame figures until the next pass 1 ends
+    // Hold the run figures until the next pass 1 ends
     always @(posedge clk) begin
         if (reset) begin
             targets_q <= 10'd0;
             matches_q <= 10'd0;
-            flags_q   <= 8'd0;
         end else if (done) begin
             targets_q <= listed;
             matches_q <= match_count;
-            flags_q   <= end_flags | {3'd0, dropped, 4'd0};
         end
     end
 
     assign pass1_done        = done;
     assign frame_targets     = done ? listed : targets_q;
     assign frame_matches     = done ? match_count : matches_q;
-    assign frame_flags       = done ? (end_flags | {3'd0, dropped, 4'd0}) : flags_q;
+    assign frame_flags       = end_flags | {3'd0, dropped, 4'd0};
+    assign run_cancel        = cancel_q;
+    assign commit            = run_commit;
     assign solve_clock_start = solve_start_q;
+    assign solve_clock_age   = age_q;
     assign ev_list_drop      = list_drop_q;
 
     // Gate the wide datapath registers
@@ -185,14 +229,14 @@ module eider_indexer #(
 
     eider_clock_gate u_dist_gate (
         .clk         (clk),
-        .enable      (scan_active | pass1_step | reset),
+        .enable      (scan_active | pass1_active | reset),
         .test_enable (scan_en),
         .gclk        (dist_clk)
     );
 
     eider_clock_gate u_pass1_gate (
         .clk         (clk),
-        .enable      (pass1_step | reset),
+        .enable      (pass1_active | reset),
         .test_enable (scan_en),
         .gclk        (pass1_clk)
     );
@@ -286,6 +330,7 @@ module eider_indexer #(
     wire [11:0] side_b;
     wire [11:0] side_c;
     wire        matched;
+    wire [9:0]  probe_index;
     wire [59:0] map_point;
 
     eider_ix_pass1 #(
@@ -295,10 +340,10 @@ module eider_indexer #(
         .data_clk    (pass1_clk),
         .reset       (reset),
         .scan_en     (scan_en),
-        .start       (pass1_start),
+        .start       (run_start),
+        .cancel      (cancel),
         .count       (listed),
         .active      (pass1_active),
-        .advance     (advance),
         .done        (done),
         .match_count     (match_count),
         .rdata0      (list_rdata0),
@@ -313,14 +358,12 @@ module eider_indexer #(
         .operand_b   (operand_b),
         .side_valid  (side_valid),
         .matched     (matched),
+        .map_index   (probe_index),
         .map_point   (map_point),
         .match_valid (match_valid),
-        .match_ready (match_ready),
         .match_p     (match_p),
         .match_q     (match_q)
     );
-
-    assign pass1_step = pass1_active & advance;
 
     eider_ix_triplet u_triplet (
         .clk        (pass1_clk),
@@ -347,6 +390,10 @@ module eider_indexer #(
     wire [1:0]   map_bank;
     wire         map_half;
     wire [6:0]   map_word;
+    wire         map_read_any;
+    wire [1:0]   map_bank_any;
+    wire         map_half_any;
+    wire [6:0]   map_word_any;
     wire [511:0] hash_rdata;
     wire [511:0] map_rdata;
     wire [311:0] hash_fields;
@@ -365,7 +412,7 @@ module eider_indexer #(
         .clk              (clk),
         .data_clk         (pass1_clk),
         .reset            (reset),
-        .advance          (advance),
+        .flush            (cancel),
         .side_valid       (side_valid),
         .side_opp         (side_opp),
         .side_b           (side_b),
@@ -386,6 +433,7 @@ module eider_indexer #(
         .map_word         (map_word),
         .map_rdata        (map_fields),
         .matched          (matched),
+        .map_index        (probe_index),
         .map_point        (map_point)
     );
 
@@ -404,12 +452,11 @@ module eider_indexer #(
         .push_addr   (wr_addr),
         .push_data   (wr_data),
         .room        (wr_ready),
-        .hold        (~advance),
         .hash_read   (hash_read),
         .hash_half   (hash_half),
-        .map_read    (map_read),
-        .map_bank    (map_bank),
-        .map_half    (map_half),
+        .map_read    (map_read_any),
+        .map_bank    (map_bank_any),
+        .map_half    (map_half_any),
         .drain       (drain),
         .drain_table (drain_table),
         .drain_addr  (drain_addr),
@@ -434,8 +481,8 @@ module eider_indexer #(
     always @(*) begin
         for (index = 0; index < 8; index = index + 1) begin
             map_we[index]  = drain & ~drain_table & (drain_addr[1:0] == index[2:1]) & (drain_addr[9] == index[0]);
-            map_ce[index]  = map_we[index] | (map_read & (map_bank == index[2:1]) & (map_half == index[0]));
-            map_addr[index*7 +: 7] = map_we[index] ? drain_addr[8:2] : map_word;
+            map_ce[index]  = map_we[index] | (map_read_any & (map_bank_any == index[2:1]) & (map_half_any == index[0]));
+            map_addr[index*7 +: 7] = map_we[index] ? drain_addr[8:2] : map_word_any;
             hash_we[index] = drain & drain_table & (drain_addr[9:8] == index[2:1]) & (drain_addr[7] == index[0]);
             hash_ce[index] = hash_we[index] | (hash_read & (hash_half == index[0]));
             hash_addr[index*7 +: 7] = hash_we[index] ? drain_addr[6:0] : hash_word;
@@ -587,34 +634,91 @@ module eider_indexer #(
         .rdata (hash_rdata[511:448])
     );
 
-    // Grant the list ports of the solver and the result sender
-    wire held        = (state == HELD);
-    wire pose_bank   = pose_rd_addr[0];
-    wire res_bank    = res_rd_addr[0];
-    wire pose_grant  = held & pose_rd_en;
-    wire res_grant   = held & res_rd_en & ~(pose_rd_en & (pose_bank == res_bank));
-    reg  pose_bank_q;
-    reg  res_bank_q;
+    // Grant the pair reads, to the solver during its passes and to the
+    // result sender after the commit, which never overlap
+    wire pose_grant = (run_state == RUN_SOLVE) & pose_rd_en;
+    wire res_grant  = (state == HELD) & res_rd_en;
+    wire pair_grant = pose_grant | res_grant;
+    wire [8:0] pair_addr = pose_grant ? pose_rd_addr : res_rd_addr;
 
     assign pose_rd_grant = pose_grant;
     assign res_rd_grant  = res_grant;
 
+    wire [1:0] port_ce;
+    assign port_ce[0] = pair_grant & ~pair_addr[0];
+    assign port_ce[1] = pair_grant & pair_addr[0];
+
+    wire [7:0] port_addr0 = pair_addr[8:1];
+    wire [7:0] port_addr1 = pair_addr[8:1];
+
+    // Follow each pair read through the list and the map. A cancel drops
+    // the reads in flight.
+    reg        pair_valid0;
+    reg        pair_valid1;
+    reg        pair_valid2;
+    reg        pair_pose0;
+    reg        pair_pose1;
+    reg        pair_pose2;
+    reg        pair_bank0;
+
     always @(posedge clk) begin
-        if (pose_grant)
-            pose_bank_q <= pose_bank;
-        if (res_grant)
-            res_bank_q <= res_bank;
+        if (reset || cancel) begin
+            pair_valid0 <= 1'b0;
+            pair_valid1 <= 1'b0;
+            pair_valid2 <= 1'b0;
+        end else begin
+            pair_valid0 <= pair_grant;
+            pair_valid1 <= pair_valid0;
+            pair_valid2 <= pair_valid1;
+        end
+        pair_pose0 <= pose_grant;
+        pair_pose1 <= pair_pose0;
+        pair_pose2 <= pair_pose1;
+        pair_bank0 <= pair_addr[0];
     end
 
-    assign pose_rd_data = pose_bank_q ? list_rdata1 : list_rdata0;
-    assign res_rd_data  = res_bank_q ? list_rdata1 : list_rdata0;
+    wire pair_clk;
 
-    wire [1:0] port_ce;
-    assign port_ce[0] = (pose_grant & ~pose_bank) | (res_grant & ~res_bank);
-    assign port_ce[1] = (pose_grant & pose_bank) | (res_grant & res_bank);
+    eider_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_valid0 | pair_valid1 | reset),
+        .test_enable (scan_en),
+        .gclk        (pair_clk)
+    );
 
-    wire [7:0] port_addr0 = (pose_grant & ~pose_bank) ? pose_rd_addr[8:1] : res_rd_addr[8:1];
-    wire [7:0] port_addr1 = (pose_grant & pose_bank) ? pose_rd_addr[8:1] : res_rd_addr[8:1];
+    wire [127:0] pair_entry = pair_bank0 ? list_rdata1 : list_rdata0;
+
+    reg [59:0] pair_point1;
+    reg [9:0]  pair_index1;
+    reg        pair_matched1;
+    reg [59:0] pair_point2;
+    reg [2:0]  pair_macro2;
+    reg        pair_matched2;
+
+    always @(posedge pair_clk) begin
+        pair_point1   <= pair_entry[59:0];
+        pair_index1   <= pair_entry[125:116];
+        pair_matched1 <= pair_entry[126];
+        pair_point2   <= pair_point1;
+        pair_macro2   <= {pair_index1[1:0], pair_index1[9]};
+        pair_matched2 <= pair_matched1;
+    end
+
+    // Read the model coordinates of a matched entry from the map
+    wire pair_map_read = pair_valid1 & pair_matched1;
+
+    assign map_read_any = map_read | pair_map_read;
+    assign map_bank_any = pair_map_read ? pair_index1[1:0] : map_bank;
+    assign map_half_any = pair_map_read ? pair_index1[9] : map_half;
+    assign map_word_any = pair_map_read ? pair_index1[8:2] : map_word;
+
+    wire [59:0]  pair_model = pair_matched2 ? map_rdata[pair_macro2*64 +: 60] : 60'd0;
+    wire [127:0] pair_data  = {3'b000, pair_matched2, pair_model, 4'b0000, pair_point2};
+
+    assign pose_rd_valid = pair_valid2 & pair_pose2;
+    assign res_rd_valid  = pair_valid2 & ~pair_pose2;
+    assign pose_rd_data  = pair_data;
+    assign res_rd_data   = pair_data;
 
     wire [1:0] list_ce = scan_ce | pass1_ce | port_ce;
     wire [1:0] list_we = scan_we | pass1_we;

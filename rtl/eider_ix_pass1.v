@@ -11,9 +11,9 @@ module eider_ix_pass1 #(
     input              scan_en,
 
     input              start,
+    input              cancel,
     input      [9:0]   count,
     output             active,
-    output             advance,
     output reg         done,
     output reg [9:0]   match_count,
 
@@ -34,15 +34,22 @@ module eider_ix_pass1 #(
     // Probe pipeline
     output             side_valid,
     input              matched,
+    input      [9:0]   map_index,
     input      [59:0]  map_point,
 
     output             match_valid,
-    input              match_ready,
     output     [59:0]  match_p,
     output     [59:0]  match_q
 );
 
     localparam DEPTH = 14;
+
+    // An entry stays in the pipeline for DEPTH + 1 edges, and at most LANES
+    // entries issue in any four edges
+    localparam FIFO_DEPTH = 4 * LANES;
+    localparam FIFO_BITS  = (FIFO_DEPTH > 16) ? 5 : (FIFO_DEPTH > 8) ? 4 : (FIFO_DEPTH > 4) ? 3 : 2;
+    localparam integer FIFO_END = FIFO_DEPTH - 1;
+    localparam [FIFO_BITS-1:0] FIFO_LAST = FIFO_END[FIFO_BITS-1:0];
 
     localparam [1:0] NONE   = 2'd0;
     localparam [1:0] ENTRY  = 2'd1;
@@ -58,6 +65,7 @@ module eider_ix_pass1 #(
 
     // Hold the slots, indexed by entry modulo WINDOW
     wire [59:0] slot_t  [0:WINDOW-1];
+    wire [55:0] slot_neighbors [0:WINDOW-1];
     wire [59:0] slot_a  [0:WINDOW-1];
     wire [59:0] slot_b  [0:WINDOW-1];
     wire [8:0]  index_a [0:WINDOW-1];
@@ -73,24 +81,23 @@ module eider_ix_pass1 #(
     reg [1:0]           kind [0:1];
     reg [SLOT_BITS-1:0] kind_slot [0:1];
 
-    // Delay the coordinates along the triplet pipeline
+    // Track the entries along the triplet pipeline
     reg [DEPTH-1:0] carry_valid;
     reg [DEPTH-1:0] carry_two;
-    reg [59:0]      carry_t [0:DEPTH-1];
 
-    reg        out_valid;
-    reg        out_matched;
-    reg [59:0] out_p;
-    reg [59:0] out_q;
+    reg         out_valid;
+    reg         out_matched;
+    reg [9:0]   out_index;
+    reg [115:0] out_entry;
+    reg [59:0]  out_q;
 
     assign active      = active_q;
     assign match_valid = out_valid & out_matched;
-    assign match_p     = out_p;
+    assign match_p     = out_entry[59:0];
     assign match_q     = out_q;
-    assign advance     = ~(match_valid & ~match_ready);
     assign side_valid  = carry_valid[5] & carry_two[5];
 
-    wire step = active_q & advance;
+    wire step = active_q;
 
     // Issue the oldest entry once its reads have returned
     wire [SLOT_BITS-1:0] head_slot = head[SLOT_BITS-1:0];
@@ -156,7 +163,7 @@ module eider_ix_pass1 #(
     assign ce[1] = step & (writing[1] | (access[1] != NONE));
     assign addr0 = access_addr[0];
     assign addr1 = access_addr[1];
-    assign wdata = {3'b000, out_matched, out_matched ? out_q : 60'd0, 4'b0000, out_p};
+    assign wdata = {1'b0, out_matched, out_matched ? out_index : 10'd0, out_entry};
 
     // Update the control state
     integer slot;
@@ -180,6 +187,11 @@ module eider_ix_pass1 #(
             b_done      <= {WINDOW{1'b0}};
             kind[0]     <= NONE;
             kind[1]     <= NONE;
+            carry_valid <= {DEPTH{1'b0}};
+            out_valid   <= 1'b0;
+        end else if (cancel) begin
+            active_q    <= 1'b0;
+            done        <= 1'b0;
             carry_valid <= {DEPTH{1'b0}};
             out_valid   <= 1'b0;
         end else if (start && !active_q) begin
@@ -277,6 +289,7 @@ module eider_ix_pass1 #(
             reg [59:0] b_q;
             reg [8:0]  first_q;
             reg [8:0]  second_q;
+            reg [55:0] neighbors_q;
             reg        two_q;
 
             eider_clock_gate u_t_gate (
@@ -304,7 +317,8 @@ module eider_ix_pass1 #(
                 t_q      <= own[59:0];
                 first_q  <= own[68:60];
                 second_q <= own[77:69];
-                two_q    <= (own[125:102] != 24'hFFFFFF);
+                neighbors_q <= own[115:60];
+                two_q    <= (own[115:97] != 19'h7FFFF);
             end
 
             always @(posedge a_clk)
@@ -314,6 +328,7 @@ module eider_ix_pass1 #(
                 b_q <= take_b1 ? rdata1[59:0] : rdata0[59:0];
 
             assign slot_t[index]  = t_q;
+            assign slot_neighbors[index] = neighbors_q;
             assign slot_a[index]  = a_q;
             assign slot_b[index]  = b_q;
             assign index_a[index] = first_q;
@@ -322,16 +337,36 @@ module eider_ix_pass1 #(
         end
     endgenerate
 
+    // Hold the issued entries in order until their match write
+    reg [115:0] fifo [0:FIFO_DEPTH-1];
+    reg [FIFO_BITS-1:0] fifo_write;
+    reg [FIFO_BITS-1:0] fifo_read;
+
+    always @(posedge clk) begin
+        if (reset || cancel || (start && !active_q)) begin
+            fifo_write <= {FIFO_BITS{1'b0}};
+            fifo_read  <= {FIFO_BITS{1'b0}};
+        end else begin
+            if (issue)
+                fifo_write <= (fifo_write == FIFO_LAST) ? {FIFO_BITS{1'b0}} : fifo_write + 1'b1;
+            if (step && carry_valid[DEPTH-1])
+                fifo_read <= (fifo_read == FIFO_LAST) ? {FIFO_BITS{1'b0}} : fifo_read + 1'b1;
+        end
+    end
+
+    always @(posedge data_clk) begin
+        if (issue)
+            fifo[fifo_write] <= {slot_neighbors[head_slot], slot_t[head_slot]};
+    end
+
     // Shift the pipeline data, on a clock that runs only on steps
     always @(posedge data_clk) begin
         carry_two[0] <= has_two[head_slot];
-        carry_t[0]   <= slot_t[head_slot];
-        for (stage = 1; stage < DEPTH; stage = stage + 1) begin
+        for (stage = 1; stage < DEPTH; stage = stage + 1)
             carry_two[stage] <= carry_two[stage - 1];
-            carry_t[stage]   <= carry_t[stage - 1];
-        end
         out_matched <= matched;
-        out_p       <= carry_t[DEPTH-1];
+        out_index   <= map_index;
+        out_entry   <= fifo[fifo_read];
         out_q       <= map_point;
     end
 

@@ -4,7 +4,7 @@ module eider_ix_probe (
     input          clk,
     input          data_clk,
     input          reset,
-    input          advance,
+    input          flush,
 
     input          side_valid,
     input  [11:0]  side_opp,
@@ -33,6 +33,7 @@ module eider_ix_probe (
     input  [479:0] map_rdata,
 
     output         matched,
+    output [9:0]   map_index,
     output [59:0]  map_point
 );
 
@@ -60,7 +61,7 @@ module eider_ix_probe (
     reg valid7;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset || flush) begin
             valid0 <= 1'b0;
             valid1 <= 1'b0;
             valid2 <= 1'b0;
@@ -69,7 +70,7 @@ module eider_ix_probe (
             valid5 <= 1'b0;
             valid6 <= 1'b0;
             valid7 <= 1'b0;
-        end else if (advance) begin
+        end else begin
             valid0 <= side_valid;
             valid1 <= valid0;
             valid2 <= valid1;
@@ -110,7 +111,7 @@ module eider_ix_probe (
         signature2 <= signature1;
     end
 
-    assign hash_read  = valid2 & advance;
+    assign hash_read  = valid2;
     assign hash_half  = set2[7];
     assign hash_word  = set2[6:0];
     assign lookup_set = set2;
@@ -178,7 +179,7 @@ module eider_ix_probe (
         index6   <= index5;
     end
 
-    assign map_read     = valid6 & matched6 & advance;
+    assign map_read     = valid6 & matched6;
     assign map_bank     = index6[1:0];
     assign map_half     = index6[9];
     assign map_word     = index6[8:2];
@@ -186,25 +187,28 @@ module eider_ix_probe (
 
     // Read the map and register the forwarded word at edge 7
     reg        matched7;
+    reg [9:0]  index7;
     reg [2:0]  macro7;
     reg        forward7;
     reg [59:0] word7;
 
     always @(posedge data_clk) begin
         matched7 <= matched6;
+        index7   <= index6;
         macro7   <= {index6[1:0], index6[9]};
         forward7 <= forward_map_hit;
         word7    <= forward_map_word;
     end
 
     assign matched   = valid7 & matched7;
+    assign map_index = index7;
     assign map_point = forward7 ? word7 : map_rdata[macro7*60 +: 60];
 
 `ifndef SYNTHESIS
-    // Check that the hit vector follows the key by four advancing edges
+    // Check that the hit vector follows the key by four edges
     property hit_latency;
         @(posedge clk) disable iff (reset)
-        advance && $past(advance) && $past(advance, 2) && $past(advance, 3)
+        !flush && !$past(flush) && !$past(flush, 2) && !$past(flush, 3)
         |=> valid4 == $past(valid0, 4);
     endproperty
 

@@ -33,27 +33,27 @@ module eider_ix_scan (
 );
 
     localparam [8:0]  EMPTY_INDEX = 9'h1FF;
-    localparam [23:0] EMPTY_DIST  = 24'hFFFFFF;
+    localparam [18:0] EMPTY_DIST  = 19'h7FFFF;
 
-    function [23:0] to_float;
+    function [18:0] to_float;
         input [41:0] square;
         integer position;
         reg [5:0]  exponent;
         reg [41:0] shifted;
         begin
             exponent = 6'd0;
-            for (position = 18; position < 42; position = position + 1)
+            for (position = 13; position < 42; position = position + 1)
                 if (square[position])
-                    exponent = position[5:0] - 6'd17;
+                    exponent = position[5:0] - 6'd12;
             shifted  = square >> exponent;
-            to_float = {exponent, shifted[17:0]};
+            to_float = {exponent, shifted[12:0]};
         end
     endfunction
 
     function ranks_before;
-        input [23:0] dist_a;
+        input [18:0] dist_a;
         input [8:0]  index_a;
-        input [23:0] dist_b;
+        input [18:0] dist_b;
         input [8:0]  index_b;
         begin
             ranks_before = (dist_a < dist_b) || (dist_a == dist_b && index_a < index_b);
@@ -61,15 +61,15 @@ module eider_ix_scan (
     endfunction
 
     // Insert a candidate into a ranked pair {dist2, dist1, index2, index1}
-    function [65:0] rank_insert;
-        input [65:0] pair;
+    function [55:0] rank_insert;
+        input [55:0] pair;
         input [8:0]  index;
-        input [23:0] distance;
+        input [18:0] distance;
         begin
-            if (ranks_before(distance, index, pair[41:18], pair[8:0]))
-                rank_insert = {pair[41:18], distance, pair[8:0], index};
-            else if (ranks_before(distance, index, pair[65:42], pair[17:9]))
-                rank_insert = {distance, pair[41:18], index, pair[8:0]};
+            if (ranks_before(distance, index, pair[36:18], pair[8:0]))
+                rank_insert = {pair[36:18], distance, pair[8:0], index};
+            else if (ranks_before(distance, index, pair[55:37], pair[17:9]))
+                rank_insert = {distance, pair[36:18], index, pair[8:0]};
             else
                 rank_insert = pair;
         end
@@ -184,12 +184,12 @@ module eider_ix_scan (
     reg [7:0]   addr2_q [0:1];
     reg [7:0]   addr3_q [0:1];
     reg [7:0]   addr4_q [0:1];
-    reg [23:0]  float00;
-    reg [23:0]  float01;
-    reg [23:0]  float10;
-    reg [23:0]  float11;
-    reg [65:0]  tracker0;
-    reg [65:0]  tracker1;
+    reg [18:0]  float00;
+    reg [18:0]  float01;
+    reg [18:0]  float10;
+    reg [18:0]  float11;
+    reg [55:0]  tracker0;
+    reg [55:0]  tracker1;
 
     assign operand0 = virtual_r ? target1 : rdata0[59:0];
     assign operand1 = rdata1[59:0];
@@ -198,31 +198,31 @@ module eider_ix_scan (
     wire [8:0] index1 = count_q[8:0] + 9'd1;
 
     // Update an existing entry's neighbors
-    reg [65:0]  pair   [0:1];
+    reg [55:0]  pair   [0:1];
     reg         change [0:1];
-    reg [23:0]  new0;
-    reg [23:0]  new1;
+    reg [18:0]  new0;
+    reg [18:0]  new1;
     integer bank;
 
     always @(*) begin
         for (bank = 0; bank < 2; bank = bank + 1) begin
             new0 = (bank == 1) ? float10 : float00;
             new1 = (bank == 1) ? float11 : float01;
-            pair[bank]   = word3[bank][125:60];
+            pair[bank]   = word3[bank][115:60];
             change[bank] = 1'b0;
-            if (new0 < pair[bank][41:18]) begin
-                pair[bank]   = {pair[bank][41:18], new0, pair[bank][8:0], index0};
+            if (new0 < pair[bank][36:18]) begin
+                pair[bank]   = {pair[bank][36:18], new0, pair[bank][8:0], index0};
                 change[bank] = 1'b1;
-            end else if (new0 < pair[bank][65:42]) begin
-                pair[bank]   = {new0, pair[bank][41:18], index0, pair[bank][8:0]};
+            end else if (new0 < pair[bank][55:37]) begin
+                pair[bank]   = {new0, pair[bank][36:18], index0, pair[bank][8:0]};
                 change[bank] = 1'b1;
             end
             if (two_q) begin
-                if (new1 < pair[bank][41:18]) begin
-                    pair[bank]   = {pair[bank][41:18], new1, pair[bank][8:0], index1};
+                if (new1 < pair[bank][36:18]) begin
+                    pair[bank]   = {pair[bank][36:18], new1, pair[bank][8:0], index1};
                     change[bank] = 1'b1;
-                end else if (new1 < pair[bank][65:42]) begin
-                    pair[bank]   = {new1, pair[bank][41:18], index1, pair[bank][8:0]};
+                end else if (new1 < pair[bank][55:37]) begin
+                    pair[bank]   = {new1, pair[bank][36:18], index1, pair[bank][8:0]};
                     change[bank] = 1'b1;
                 end
             end
@@ -230,8 +230,8 @@ module eider_ix_scan (
     end
 
     // Track the new targets' nearest entries
-    reg [65:0] next0;
-    reg [65:0] next1;
+    reg [55:0] next0;
+    reg [55:0] next1;
 
     always @(*) begin
         next0 = tracker0;
@@ -263,7 +263,7 @@ module eider_ix_scan (
             addr2_q[bank] <= addr1_q[bank];
             word3[bank]   <= word2[bank];
             addr3_q[bank] <= addr2_q[bank];
-            word4[bank]   <= {2'b00, pair[bank], word3[bank][59:0]};
+            word4[bank]   <= {12'd0, pair[bank], word3[bank][59:0]};
             addr4_q[bank] <= addr3_q[bank];
         end
         if (start && !active_q) begin
@@ -283,8 +283,8 @@ module eider_ix_scan (
     end
 
     // Write the new entries at the end of the scan
-    wire [127:0] entry0 = {2'b00, tracker0, target0};
-    wire [127:0] entry1 = {2'b00, tracker1, target1};
+    wire [127:0] entry0 = {12'd0, tracker0, target0};
+    wire [127:0] entry1 = {12'd0, tracker1, target1};
     wire [9:0]   next_index = count_q + 10'd1;
     wire         first_bank = count_q[0];
 

@@ -12,7 +12,6 @@ module eider_ix_wbuf (
     output            room,
 
     // Macros read at the coming edge
-    input             hold,
     input             hash_read,
     input             hash_half,
     input             map_read,
@@ -47,7 +46,7 @@ module eider_ix_wbuf (
     wire hash_busy = hash_read & (oldest_addr[7] == hash_half);
     wire map_busy  = map_read & (oldest_addr[1:0] == map_bank) & (oldest_addr[9] == map_half);
 
-    assign drain       = (count != 3'd0) & ~hold & (oldest_hash ? ~hash_busy : ~map_busy);
+    assign drain       = (count != 3'd0) & (oldest_hash ? ~hash_busy : ~map_busy);
     assign drain_table = oldest_hash;
     assign drain_addr  = oldest_addr;
     assign drain_data  = data_q[63:0];
