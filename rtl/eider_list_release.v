@@ -3,39 +3,26 @@
 module eider_list_release (
     input      clk,
     input      reset,
-    input      pass1_done,
-    input      pose_done,
+    input      commit,
     input      res_done,
     output reg list_release
 );
 
     reg armed;
-    reg pose_seen;
-    reg res_seen;
 
-    wire pose_finished = pose_seen | pose_done;
-    wire res_finished = res_seen | res_done;
-    wire release_now = armed & pose_finished & res_finished;
+    wire release_now = armed & res_done;
 
-    // Wait for the solver and the result sender
+    // Wait from the commit for the end of its packet
     always @(posedge clk) begin
         if (reset) begin
             armed <= 1'b0;
-            pose_seen <= 1'b0;
-            res_seen <= 1'b0;
             list_release <= 1'b0;
         end else begin
             list_release <= release_now;
-            if (release_now) begin
+            if (release_now)
                 armed <= 1'b0;
-                pose_seen <= 1'b0;
-                res_seen <= 1'b0;
-            end else if (armed) begin
-                pose_seen <= pose_finished;
-                res_seen <= res_finished;
-            end else if (pass1_done) begin
+            else if (commit)
                 armed <= 1'b1;
-            end
         end
     end
 

@@ -4,11 +4,14 @@ module eider_pose_lane (
     input          clk,
     input          reset,
     input          scan_en,
+    input          flush,
     input          take,
     input  [59:0]  p,
     input  [59:0]  q,
     input  [161:0] rotation,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [71:0]  translation,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [8:4]   stage_valid,
     output [41:0]  product_square,
     output [41:0]  product_cross,
@@ -23,7 +26,7 @@ module eider_pose_lane (
     reg [8:0] stage;
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset || flush)
             stage <= 9'd0;
         else
             stage <= {stage[7:0], take};
@@ -86,9 +89,13 @@ module eider_pose_lane (
     endgenerate
 
     // Add the row and clamp it, in cycles c + 1 to c + 3
+    /* verilator lint_off WIDTHEXPAND */
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [39:0] row_sum = (rotate_high[0] <<< 9) + rotate_low[0]
                                + (rotate_high[1] <<< 9) + rotate_low[1]
                                + (rotate_high[2] <<< 9) + rotate_low[2];
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on WIDTHEXPAND */
 
     wire [23:0] row_shifted = row_sum[39:16];
     wire        row_fits    = (row_shifted[23:20] == {4{row_shifted[20]}});
@@ -207,9 +214,11 @@ module eider_pose_lane (
     );
 
     // Add the half products, in cycles c + 4 to c + 7
+    /* verilator lint_off WIDTHEXPAND */
     wire signed [41:0] whole_0 = (pair_high_0 <<< 10) + pair_low_0;
     wire signed [41:0] whole_1 = (pair_high_1 <<< 10) + pair_low_1;
     wire signed [41:0] whole_2 = (pair_high_2 <<< 10) + pair_low_2;
+    /* verilator lint_on WIDTHEXPAND */
 
     // Subtract the partner of a cross term, except in cycle c + 4
     // The gate has a register of its own, because stage[4] also drives the

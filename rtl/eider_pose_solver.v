@@ -14,12 +14,17 @@ module eider_pose_solver #(
     input          pass1_done,
     input  [9:0]   frame_targets,
     input  [9:0]   frame_matches,
+    input          run_cancel,
+    input          commit,
     input          solve_clock_start,
+    input  [15:0]  solve_clock_age,
     output         rd_en,
     output [8:0]   rd_addr,
     input          rd_grant,
+    input          rd_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [127:0] rd_data,
-    output         pass2_start,
+    /* verilator lint_on UNUSEDSIGNAL */
     output         pose_valid,
     output [161:0] pose_r,
     output [71:0]  pose_t,
@@ -35,7 +40,8 @@ module eider_pose_solver #(
     localparam [1:0] SOLVE = 2'd2;
     localparam [1:0] ISSUE = 2'd3;
 
-    localparam [3:0] PASS_DRAIN  = 4'd10;
+    // The last pair of a pass reaches the sums 12 cycles after its grant
+    localparam [3:0] PASS_DRAIN  = 4'd12;
     localparam [3:0] FIRST_DRAIN = 4'd9;
 
     localparam [161:0] IDENTITY_R = {18'd65536, 18'd0, 18'd0,
@@ -51,6 +57,7 @@ module eider_pose_solver #(
     reg  [4:0]   shift;
     reg          few_matches;
     reg          pivot_failed;
+    reg          step_running;
     reg  [1:0]   match_lane;
     reg  [2:0]   taken;
 
@@ -60,12 +67,15 @@ module eider_pose_solver #(
     wire         step_pivot_fail;
 
     // Sequencer decodes
-    wire lane_phase  = (phase < LANES);
-    wire step_start  = (state == DRAIN) && (drain_count == 4'd0);
-    wire solve_end   = (state == SOLVE) && step_done;
-    wire frame_end   = solve_end && (solve_index == 4'd15);
-    wire next_pass   = solve_end && (solve_index != 4'd15);
-    wire last_entry  = (entry == targets - 10'd1);
+    // A step cancelled mid-solve runs on to its end, so the next run's
+    // first step waits for it.
+    wire lane_phase = (phase < LANES);
+    wire step_start = (state == DRAIN) && (drain_count == 4'd0) && !step_running;
+    wire solve_end  = (state == SOLVE) && step_done;
+    wire run_end    = solve_end && (solve_index == 4'd15);
+    wire next_pass  = solve_end && (solve_index != 4'd15);
+    wire last_entry = (entry == targets - 10'd1);
+    wire read_fire  = rd_en && rd_grant;
 
     // Take pass 1 matches in lane rotation. The next lane took its last pair
     // LANES matches ago, so it is free when fewer than LANES pairs were taken
@@ -90,64 +100,80 @@ module eider_pose_solver #(
             shift        <= 5'd0;
             few_matches  <= 1'b0;
             pivot_failed <= 1'b0;
+            step_running <= 1'b0;
         end else begin
             phase <= next_pass ? 2'd0 : phase + 2'd1;
-            case (state)
-                IDLE: begin
-                    if (pass1_done) begin
-                        state        <= DRAIN;
-                        drain_count  <= FIRST_DRAIN;
-                        solve_index  <= 4'd0;
-                        targets      <= frame_targets;
-                        shift        <= pivot_shift;
-                        few_matches  <= (frame_matches < 10'd3);
-                        pivot_failed <= 1'b0;
+
+            if (step_start)
+                step_running <= 1'b1;
+            else if (step_done)
+                step_running <= 1'b0;
+
+            if (run_cancel) begin
+                state       <= IDLE;
+                solve_index <= 4'd0;
+            end else begin
+                case (state)
+                    IDLE: begin
+                        if (pass1_done) begin
+                            state        <= DRAIN;
+                            drain_count  <= FIRST_DRAIN;
+                            solve_index  <= 4'd0;
+                            targets      <= frame_targets;
+                            shift        <= pivot_shift;
+                            few_matches  <= (frame_matches < 10'd3);
+                            pivot_failed <= 1'b0;
+                        end
                     end
-                end
-                DRAIN: begin
-                    drain_count <= drain_count - 4'd1;
-                    if (step_start)
-                        state <= SOLVE;
-                end
-                SOLVE: begin
-                    if (step_done) begin
-                        solve_index  <= solve_index + 4'd1;
-                        pivot_failed <= pivot_failed | step_pivot_fail;
-                        entry        <= 10'd0;
-                        drain_count  <= PASS_DRAIN;
-                        if (frame_end)
-                            state <= IDLE;
-                        else if (targets == 10'd0)
-                            state <= DRAIN;
-                        else
-                            state <= ISSUE;
+                    DRAIN: begin
+                        if (drain_count != 4'd0)
+                            drain_count <= drain_count - 4'd1;
+                        if (step_start)
+                            state <= SOLVE;
                     end
-                end
-                ISSUE: begin
-                    if (rd_en) begin
-                        entry <= entry + 10'd1;
-                        if (last_entry)
-                            state <= DRAIN;
+                    SOLVE: begin
+                        if (step_done) begin
+                            solve_index  <= solve_index + 4'd1;
+                            pivot_failed <= pivot_failed | step_pivot_fail;
+                            entry        <= 10'd0;
+                            drain_count  <= PASS_DRAIN;
+                            if (run_end)
+                                state <= IDLE;
+                            else if (targets == 10'd0)
+                                state <= DRAIN;
+                            else
+                                state <= ISSUE;
+                        end
                     end
-                end
-            endcase
+                    ISSUE: begin
+                        if (read_fire) begin
+                            entry <= entry + 10'd1;
+                            if (last_entry)
+                                state <= DRAIN;
+                        end
+                    end
+                endcase
+            end
         end
     end
 
-    // Route the list data to the lane of its request one cycle later
-    reg       list_load;
-    reg [1:0] list_lane;
+    // Follow each granted read to its data three cycles later
+    // A cancel drops the reads in flight, so their data never reaches a lane.
+    reg [2:0] read_pending;
+    reg [5:0] read_lanes;
 
     always @(posedge clk) begin
-        if (reset) begin
-            list_load <= 1'b0;
-            list_lane <= 2'd0;
+        if (reset || run_cancel) begin
+            read_pending <= 3'd0;
+            read_lanes   <= 6'd0;
         end else begin
-            list_load <= rd_en;
-            list_lane <= phase;
+            read_pending <= {read_pending[1:0], read_fire};
+            read_lanes   <= {read_lanes[3:0], phase};
         end
     end
 
+    wire        list_load  = rd_valid && read_pending[2];
+    wire [1:0]  list_lane  = read_lanes[5:4];
     wire        match_take = match_valid && match_ready;
     wire        load_pair  = list_load ? rd_data[124] : match_take;
     wire [1:0]  load_lane  = list_load ? list_lane : match_lane;
@@ -156,7 +182,7 @@ module eider_pose_solver #(
 
     // Rotate the pass 1 lanes
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset || run_cancel) begin
             match_lane <= 2'd0;
             taken      <= 3'd0;
         end else begin
@@ -166,19 +192,19 @@ module eider_pose_solver #(
         end
     end
 
-    // Pose of the pass and frame pose
+    // Working pose of the run and committed pose
     reg  [161:0] work_r;
     reg  [71:0]  work_t;
     reg  [161:0] frame_r;
     reg  [71:0]  frame_t;
 
-    wire frame_keep = few_matches || pivot_failed || step_pivot_fail;
+    wire run_keep = few_matches || pivot_failed || step_pivot_fail;
 
     wire pose_gclk;
 
     eider_clock_gate u_pose_gate (
         .clk         (clk),
-        .enable      (solve_end | reset),
+        .enable      (solve_end | commit | run_cancel | reset),
         .test_enable (scan_en),
         .gclk        (pose_gclk)
     );
@@ -189,16 +215,18 @@ module eider_pose_solver #(
             work_t  <= 72'd0;
             frame_r <= IDENTITY_R;
             frame_t <= 72'd0;
-        end else if (frame_end && frame_keep) begin
+        end else if (run_cancel) begin
             work_r <= frame_r;
             work_t <= frame_t;
-        end else begin
+        end else if (commit) begin
+            frame_r <= work_r;
+            frame_t <= work_t;
+        end else if (run_end && run_keep) begin
+            work_r <= frame_r;
+            work_t <= frame_t;
+        end else if (solve_end) begin
             work_r <= step_r;
             work_t <= step_t;
-            if (frame_end) begin
-                frame_r <= step_r;
-                frame_t <= step_t;
-            end
         end
     end
 
@@ -221,6 +249,7 @@ module eider_pose_solver #(
                 .clk            (clk),
                 .reset          (reset),
                 .scan_en        (scan_en),
+                .flush          (run_cancel),
                 .take           (load_pair && (load_lane == l)),
                 .p              (load_p),
                 .q              (load_q),
@@ -236,7 +265,18 @@ module eider_pose_solver #(
         end
     endgenerate
 
-    // Accumulators, cleared after every solve
+    // Accumulators, cleared after every solve and on a cancel
+    // The clear is held for a second cycle on a cancel, because the operand
+    // registers still take the contribution selected in the cancel cycle.
+    reg cancel_held;
+
+    always @(posedge clk) begin
+        if (reset)
+            cancel_held <= 1'b0;
+        else
+            cancel_held <= run_cancel;
+    end
+
     wire [831:0] sums;
 
     eider_pose_accum #(
@@ -245,7 +285,7 @@ module eider_pose_solver #(
         .clk            (clk),
         .reset          (reset),
         .scan_en        (scan_en),
-        .clear          (solve_end | reset),
+        .clear          (solve_end | run_cancel | cancel_held | reset),
         .stage_valid    (stage_valid),
         .product_square (product_square),
         .product_cross  (product_cross),
@@ -274,35 +314,37 @@ module eider_pose_solver #(
         .pivot_fail  (step_pivot_fail)
     );
 
-    // Frame end pulses and flags
-    reg       end_pulse;
-    reg       pass2_pulse;
-    reg [1:0] flags;
+    // Run end and commit pulses
+    reg       done_pulse;
+    reg       valid_pulse;
+    reg [1:0] run_flags;
 
     always @(posedge clk) begin
         if (reset) begin
-            end_pulse   <= 1'b0;
-            pass2_pulse <= 1'b0;
-            flags       <= 2'd0;
+            done_pulse  <= 1'b0;
+            valid_pulse <= 1'b0;
+            run_flags   <= 2'd0;
         end else begin
-            end_pulse   <= frame_end;
-            pass2_pulse <= next_pass && (solve_index == 4'd0);
-            if (frame_end)
-                flags <= {pivot_failed | step_pivot_fail, few_matches};
+            done_pulse  <= run_end && !run_cancel;
+            valid_pulse <= commit && !run_cancel;
+            if (run_end)
+                run_flags <= {pivot_failed | step_pivot_fail, few_matches};
         end
     end
 
-    assign pose_valid  = end_pulse;
-    assign pose_done   = end_pulse;
-    assign pass2_start = pass2_pulse;
-    assign pose_flags  = flags;
+    assign pose_valid = valid_pulse;
+    assign pose_done  = done_pulse;
 
     // Span of the current pass or solve, and the solve cycle counter
+    // The counter takes the age plus one, so it goes on from the age seen in
+    // the start cycle and matches the 1.0 count for an age of zero.
     reg [15:0] span;
     reg [15:0] pass_length;
     reg [15:0] step_length;
     reg [15:0] solve_count;
     reg        solve_running;
+
+    wire [15:0] age_next = (solve_clock_age == 16'hFFFF) ? 16'hFFFF : solve_clock_age + 16'd1;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -325,9 +367,9 @@ module eider_pose_solver #(
                 step_length <= span;
 
             if (solve_clock_start) begin
-                solve_count   <= 16'd1;
+                solve_count   <= age_next;
                 solve_running <= 1'b1;
-            end else if (end_pulse) begin
+            end else if (done_pulse && !run_cancel) begin
                 solve_running <= 1'b0;
             end else if (solve_running && (solve_count != 16'hFFFF)) begin
                 solve_count <= solve_count + 16'd1;
@@ -335,8 +377,38 @@ module eider_pose_solver #(
         end
     end
 
-    assign pass_cycles  = pass_length;
-    assign step_cycles  = step_length;
-    assign solve_cycles = solve_count;
+    // Publish the figures of the run at its commit
+    reg [1:0]  flags_out;
+    reg [15:0] solve_out;
+    reg [15:0] pass_out;
+    reg [15:0] step_out;
+
+    wire figure_gclk;
+
+    eider_clock_gate u_figure_gate (
+        .clk         (clk),
+        .enable      (commit | reset),
+        .test_enable (scan_en),
+        .gclk        (figure_gclk)
+    );
+
+    always @(posedge figure_gclk) begin
+        if (reset) begin
+            flags_out <= 2'd0;
+            solve_out <= 16'd0;
+            pass_out  <= 16'd0;
+            step_out  <= 16'd0;
+        end else if (!run_cancel) begin
+            flags_out <= run_flags;
+            solve_out <= solve_count;
+            pass_out  <= pass_length;
+            step_out  <= step_length;
+        end
+    end
+
+    assign pose_flags   = flags_out;
+    assign solve_cycles = solve_out;
+    assign pass_cycles  = pass_out;
+    assign step_cycles  = step_out;
 
 endmodule

@@ -13,8 +13,11 @@ module eider_ps_accumulator #(
     reg  signed [OPERAND_WIDTH-1:0] operand;
     reg  signed [SUM_WIDTH-1:0]     total;
 
+    // Sign-extend the operand and the narrow sums
+    /* verilator lint_off WIDTHEXPAND */
     wire signed [SUM_WIDTH-1:0]     addend = operand;
     wire signed [51:0]              total_wide = total;
+    /* verilator lint_on WIDTHEXPAND */
 
     // Keep the loop to one add from the operand register
     always @(posedge clk) begin

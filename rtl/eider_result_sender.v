@@ -5,15 +5,19 @@ module eider_result_sender (
     input          reset,
     input          scan_en,
 
-    input          pass2_start,
     input  [9:0]   frame_targets,
     input  [9:0]   frame_matches,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [7:0]   frame_flags,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output         rd_en,
     output [8:0]   rd_addr,
     input          rd_grant,
+    input          rd_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [127:0] rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input          pose_valid,
     input  [161:0] pose_r,
@@ -37,27 +41,28 @@ module eider_result_sender (
     localparam [2:0] POSE0 = 3'd3;
     localparam [2:0] POSE1 = 3'd4;
 
+    // Beats held at the pins and in the queue, or still read from the list
+    localparam [2:0] ROOM = 3'd5;
+
     reg [2:0]  state;
     reg [31:0] frame_count;
     reg [9:0]  issued;
-    reg        in_flight;
-    reg        pose_seen;
-    reg [1:0]  held_flags;
-    reg [15:0] held_cycles;
+    reg [1:0]  pending;
     reg        done_pulse;
 
-    // Pin register and skid queue, each {tlast, tuser, tdata[125:0]}
+    // Pin register and queue, each beat {tlast, tuser, tdata[125:0]}
     reg         pin_valid;
-    reg         skid0_valid;
-    reg         skid1_valid;
     reg [127:0] pin_beat;
-    reg [127:0] skid0_beat;
-    reg [127:0] skid1_beat;
+    reg [127:0] queue_beat [0:3];
+    reg [1:0]   queue_write;
+    reg [1:0]   queue_read;
+    reg [2:0]   queue_count;
 
-    // Start a beat only while fewer than three are queued or in flight. The
-    // decision ignores res_tready, and a list read lands a cycle after it.
-    wire [2:0] queued = {2'd0, pin_valid} + {2'd0, skid0_valid} + {2'd0, skid1_valid} + {2'd0, in_flight};
-    wire room = queued < 3'd3;
+    // Start a beat only while fewer than five are held or on their way. The
+    // decision ignores res_tready, and a list read lands three cycles after
+    // its grant, so five places keep one beat a cycle moving.
+    wire [2:0] held = {2'd0, pin_valid} + queue_count + {1'd0, pending};
+    wire room = held < ROOM;
 
     // Start beats
     assign rd_en = state == TARGETS && room && issued != frame_targets;
@@ -65,7 +70,7 @@ module eider_result_sender (
 
     wire read_fire = rd_en & rd_grant;
     wire push_header = state == HEADER && room;
-    wire push_pose0 = state == POSE0 && room && pose_seen && !in_flight;
+    wire push_pose0 = state == POSE0 && room && pending == 2'd0;
     wire push_pose1 = state == POSE1 && room;
 
     // Format the beat arriving in this cycle
@@ -74,7 +79,7 @@ module eider_result_sender (
     wire [127:0] target_beat = {2'b00, 1'b0, matched, map_point, 4'd0, rd_data[59:0]};
 
     wire [125:0] header_data = {69'd0, frame_flags[3], frame_flags[2], frame_flags[4], frame_flags[1], frame_flags[0], frame_matches, frame_targets, frame_count};
-    wire [125:0] pose0_data = {held_flags[1], held_flags[0], held_cycles, pose_r[107:0]};
+    wire [125:0] pose0_data = {pose_flags[1], pose_flags[0], solve_cycles, pose_r[107:0]};
     wire [125:0] pose1_data = {pose_t, pose_r[161:108]};
 
     reg [127:0] direct_beat;
@@ -87,23 +92,26 @@ module eider_result_sender (
         endcase
     end
 
-    wire         arrive = in_flight | push_header | push_pose0 | push_pose1;
-    wire [127:0] arrive_beat = in_flight ? target_beat : direct_beat;
+    wire         arrive = rd_valid | push_header | push_pose0 | push_pose1;
+    wire [127:0] arrive_beat = rd_valid ? target_beat : direct_beat;
 
-    // Sequence the packet
+    // Sequence the packet from the commit
     always @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
             frame_count <= 32'd0;
             issued <= 10'd0;
-            in_flight <= 1'b0;
+            pending <= 2'd0;
         end else begin
-            in_flight <= read_fire;
+            if (read_fire && !rd_valid)
+                pending <= pending + 2'd1;
+            else if (rd_valid && !read_fire)
+                pending <= pending - 2'd1;
             if (read_fire)
                 issued <= issued + 10'd1;
             case (state)
                 IDLE: begin
-                    if (pass2_start)
+                    if (pose_valid)
                         state <= HEADER;
                 end
                 HEADER: begin
@@ -130,37 +138,31 @@ module eider_result_sender (
         end
     end
 
-    // Keep the pose flags until the pose beats are queued
-    always @(posedge clk) begin
-        if (reset) begin
-            pose_seen <= 1'b0;
-            held_flags <= 2'd0;
-            held_cycles <= 16'd0;
-        end else if (pose_valid && state != IDLE) begin
-            pose_seen <= 1'b1;
-            held_flags <= pose_flags;
-            held_cycles <= solve_cycles;
-        end else if (push_pose1) begin
-            pose_seen <= 1'b0;
-        end
-    end
-
     // Move beats towards the pins
     wire pop = res_tvalid & res_tready;
     wire advance = ~pin_valid | res_tready;
+    wire queue_empty = queue_count == 3'd0;
+    wire load_pin = advance & (~queue_empty | arrive);
+    wire queue_pop = advance & ~queue_empty;
+    wire queue_push = arrive & ~(advance & queue_empty);
 
     always @(posedge clk) begin
         if (reset) begin
             pin_valid <= 1'b0;
-            skid0_valid <= 1'b0;
-            skid1_valid <= 1'b0;
-        end else if (advance) begin
-            pin_valid <= skid0_valid | arrive;
-            skid0_valid <= skid1_valid | (skid0_valid & arrive);
-            skid1_valid <= skid1_valid & arrive;
-        end else if (arrive) begin
-            skid0_valid <= 1'b1;
-            skid1_valid <= skid0_valid;
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (advance)
+                pin_valid <= ~queue_empty | arrive;
+            if (queue_push)
+                queue_write <= queue_write + 2'd1;
+            if (queue_pop)
+                queue_read <= queue_read + 2'd1;
+            if (queue_push && !queue_pop)
+                queue_count <= queue_count + 3'd1;
+            else if (queue_pop && !queue_push)
+                queue_count <= queue_count - 3'd1;
         end
     end
 
@@ -169,27 +171,21 @@ module eider_result_sender (
 
     eider_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (arrive | skid0_valid | reset),
+        .enable      (arrive | ~queue_empty | reset),
         .test_enable (scan_en),
         .gclk        (beat_clk)
     );
-
-    wire load_pin = advance & (skid0_valid | arrive);
-    wire load_skid0 = advance ? (skid1_valid | (skid0_valid & arrive)) : (arrive & ~skid0_valid);
-    wire load_skid1 = arrive & (advance ? skid1_valid : skid0_valid);
 
     always @(posedge beat_clk) begin
         if (reset)
             pin_beat <= 128'd0;
         else if (load_pin)
-            pin_beat <= skid0_valid ? skid0_beat : arrive_beat;
+            pin_beat <= queue_empty ? arrive_beat : queue_beat[queue_read];
     end
 
     always @(posedge beat_clk) begin
-        if (load_skid0)
-            skid0_beat <= (advance && skid1_valid) ? skid1_beat : arrive_beat;
-        if (load_skid1)
-            skid1_beat <= arrive_beat;
+        if (queue_push)
+            queue_beat[queue_write] <= arrive_beat;
     end
 
     // Report the packet once its last beat is taken

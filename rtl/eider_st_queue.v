@@ -23,6 +23,7 @@ module eider_st_queue (
     output [19:0] tgt_y,
     output [19:0] tgt_z,
     output [7:0]  tgt_flags,
+    output [15:0] tgt_age,
 
     output        ev_queue_drop
 );
@@ -71,6 +72,32 @@ module eider_st_queue (
             end
 
             assign entries[62 * slot +: 62] = entry;
+        end
+    endgenerate
+
+    // Age every entry from its write, saturating at 65,535
+    wire [63:0] ages;
+    wire        age_clk;
+
+    eider_clock_gate u_age_gate (
+        .clk         (clk),
+        .enable      (write | (fill != 3'd0) | reset),
+        .test_enable (scan_en),
+        .gclk        (age_clk)
+    );
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_age
+            reg [15:0] age;
+
+            always @(posedge age_clk) begin
+                if (reset || (write && write_index == slot))
+                    age <= 16'd0;
+                else if (age != 16'hFFFF)
+                    age <= age + 16'd1;
+            end
+
+            assign ages[16 * slot +: 16] = age;
         end
     endgenerate
 
@@ -126,6 +153,7 @@ module eider_st_queue (
     assign tgt_y = (out_valid && head_target) ? head[39:20] : 20'd0;
     assign tgt_z = (out_valid && head_target) ? head[59:40] : 20'd0;
     assign tgt_flags = (out_valid && head_kind == KIND_END) ? head[7:0] : 8'd0;
+    assign tgt_age = out_valid ? ages[16 * read_index +: 16] : 16'd0;
     assign ev_queue_drop = drop_q;
 
 endmodule

@@ -26,7 +26,7 @@ module eider_status (
     input          ev_frame,
 
     input          load_busy,
-    input          pass1_done,
+    input          commit,
     input          list_release,
     input          pose_valid,
     input  [9:0]   frame_targets,
@@ -38,13 +38,13 @@ module eider_status (
     output [511:0] status_words
 );
 
-    // Frame held between pass 1 and the list release
+    // Frame held between its commit and the list release
     reg frame_active;
 
     always @(posedge clk) begin
         if (reset)
             frame_active <= 1'b0;
-        else if (pass1_done)
+        else if (commit)
             frame_active <= 1'b1;
         else if (list_release)
             frame_active <= 1'b0;

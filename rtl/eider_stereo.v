@@ -47,6 +47,7 @@ module eider_stereo (
     output [19:0] tgt_y,
     output [19:0] tgt_z,
     output [7:0]  tgt_flags,
+    output [15:0] tgt_age,
 
     output        ev_shape_reject,
     output        ev_pair_reject,
@@ -387,6 +388,7 @@ module eider_stereo (
         .tgt_y         (tgt_y),
         .tgt_z         (tgt_z),
         .tgt_flags     (tgt_flags),
+        .tgt_age       (tgt_age),
         .ev_queue_drop (ev_queue_drop)
     );
 
