@@ -393,6 +393,7 @@ module eider_rtt #(
     wire [19:0] tgt_y;
     wire [19:0] tgt_z;
     wire [7:0]  tgt_flags;
+    wire [15:0] tgt_age;
 
     wire ev_shape_reject;
     wire ev_pair_reject;
@@ -442,6 +443,7 @@ module eider_rtt #(
         .tgt_y           (tgt_y),
         .tgt_z           (tgt_z),
         .tgt_flags       (tgt_flags),
+        .tgt_age         (tgt_age),
         .ev_shape_reject (ev_shape_reject),
         .ev_pair_reject  (ev_pair_reject),
         .ev_range_reject (ev_range_reject),
@@ -486,14 +488,20 @@ module eider_rtt #(
     wire [7:0]   frame_flags;
     wire         list_release;
     wire         solve_clock_start;
+    wire [15:0]  solve_clock_age;
+    wire         run_cancel;
+    wire         commit;
+    wire         pose_done;
 
     wire         pose_rd_en;
     wire [8:0]   pose_rd_addr;
     wire         pose_rd_grant;
+    wire         pose_rd_valid;
     wire [127:0] pose_rd_data;
     wire         res_rd_en;
     wire [8:0]   res_rd_addr;
     wire         res_rd_grant;
+    wire         res_rd_valid;
     wire [127:0] res_rd_data;
 
     wire ev_list_drop;
@@ -512,40 +520,44 @@ module eider_rtt #(
         .tgt_y             (tgt_y),
         .tgt_z             (tgt_z),
         .tgt_flags         (tgt_flags),
+        .tgt_age           (tgt_age),
         .wr_valid          (wr_valid),
         .wr_ready          (wr_ready),
         .wr_table          (wr_table),
         .wr_addr           (wr_addr),
         .wr_data           (wr_data),
         .match_valid       (match_valid),
-        .match_ready       (match_ready),
         .match_p           (match_p),
         .match_q           (match_q),
         .pass1_done        (pass1_done),
         .frame_targets     (frame_targets),
         .frame_matches     (frame_matches),
         .frame_flags       (frame_flags),
+        .run_cancel        (run_cancel),
+        .pose_done         (pose_done),
+        .commit            (commit),
         .list_release      (list_release),
         .solve_clock_start (solve_clock_start),
+        .solve_clock_age   (solve_clock_age),
         .pose_rd_en        (pose_rd_en),
         .pose_rd_addr      (pose_rd_addr),
         .pose_rd_grant     (pose_rd_grant),
+        .pose_rd_valid     (pose_rd_valid),
         .pose_rd_data      (pose_rd_data),
         .res_rd_en         (res_rd_en),
         .res_rd_addr       (res_rd_addr),
         .res_rd_grant      (res_rd_grant),
+        .res_rd_valid      (res_rd_valid),
         .res_rd_data       (res_rd_data),
         .ev_list_drop      (ev_list_drop)
     );
 
     // Pose solver
-    wire         pass2_start;
     wire         pose_valid;
     wire [161:0] pose_r;
     wire [71:0]  pose_t;
     wire [1:0]   pose_flags;
     wire [15:0]  solve_cycles;
-    wire         pose_done;
     wire [15:0]  pass_cycles;
     wire [15:0]  step_cycles;
 
@@ -563,12 +575,15 @@ module eider_rtt #(
         .pass1_done        (pass1_done),
         .frame_targets     (frame_targets),
         .frame_matches     (frame_matches),
+        .run_cancel        (run_cancel),
+        .commit            (commit),
         .solve_clock_start (solve_clock_start),
+        .solve_clock_age   (solve_clock_age),
         .rd_en             (pose_rd_en),
         .rd_addr           (pose_rd_addr),
         .rd_grant          (pose_rd_grant),
+        .rd_valid          (pose_rd_valid),
         .rd_data           (pose_rd_data),
-        .pass2_start       (pass2_start),
         .pose_valid        (pose_valid),
         .pose_r            (pose_r),
         .pose_t            (pose_t),
@@ -580,7 +595,8 @@ module eider_rtt #(
     );
 
 `ifndef SYNTHESIS
-    // Check that the throttle in pass 1 offers a match only to a free lane
+    // Check that the throttle in pass 1 offers a match only to a free lane,
+    // since pass 1 has no way to hold a match back
     always @(posedge clk_core) begin
         if (!core_reset && match_valid && !match_ready)
             $error("pass 1: match offered while match_ready is low");
@@ -595,13 +611,13 @@ module eider_rtt #(
         .clk           (clk_core),
         .reset         (core_reset),
         .scan_en       (scan_en),
-        .pass2_start   (pass2_start),
         .frame_targets (frame_targets),
         .frame_matches (frame_matches),
         .frame_flags   (frame_flags),
         .rd_en         (res_rd_en),
         .rd_addr       (res_rd_addr),
         .rd_grant      (res_rd_grant),
+        .rd_valid      (res_rd_valid),
         .rd_data       (res_rd_data),
         .pose_valid    (pose_valid),
         .pose_r        (pose_r),
@@ -621,8 +637,7 @@ module eider_rtt #(
     eider_list_release u_release (
         .clk          (clk_core),
         .reset        (core_reset),
-        .pass1_done   (pass1_done),
-        .pose_done    (pose_done),
+        .commit       (commit),
         .res_done     (res_done),
         .list_release (list_release)
     );
@@ -652,7 +667,7 @@ module eider_rtt #(
         .ev_load_error     (ev_load_error),
         .ev_frame          (ev_frame),
         .load_busy         (load_busy),
-        .pass1_done        (pass1_done),
+        .commit            (commit),
         .list_release      (list_release),
         .pose_valid        (pose_valid),
         .frame_targets     (frame_targets),
