@@ -7,7 +7,7 @@ from .formats import clamp, mask, pack, to_signed, unpack
 ITERATIONS = 16
 SUM_BITS = 52
 SUM_COUNT = 16
-PASS_DEPTH = 10
+PASS_DEPTH = 12
 FIRST_SOLVE_DELAY = 10
 MIN_MATCHES = 3
 LANES = 1

@@ -55,9 +55,9 @@ TABLE_WORDS = 1024
 
 # Solve-cycle count, in clk_core cycles, from the last target's stamp at the
 # stereo output queue to the registering of the committed run's pose
-STAMP_TO_SCAN = 3        # stamp to the start of the target's scan
+STAMP_TO_SCAN = 1        # stamp to the start of the target's scan
 SCAN_TO_RUN = 1          # write of the new entries to the start of pass 1
-END_TO_RUN = 3           # end marker's stamp to pass 1, for a frame with no target
+END_TO_RUN = 1           # end marker's stamp to pass 1, for a frame with no target
 TARGET_SPACING = 260     # least spacing of two targets at the stereo output queue
 ITERATIONS_AFTER = 17
 
