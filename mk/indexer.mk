@@ -1,7 +1,7 @@
 # Indexer and load port unit
 
 INDEXER_BUILD := $(BUILD)/indexer
-INDEXER_CASES := frames ambiguous load_probe errors full
+INDEXER_CASES := frames ambiguous load_probe runs errors full
 
 INDEXER_RTL := \
 	rtl/eider_load_port.v \
