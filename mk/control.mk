@@ -4,13 +4,21 @@ CONTROL_BUILD := $(BUILD)/control
 CONTROL_FILES := tests/unit/control/files.f
 CONTROL_CASES := tests/cases/unit_control/packets.hex
 
-.PHONY: control control-cases control-sim control-verilator
+CONTROL_LINT_TOPS := eider_result_sender eider_list_release eider_status
 
-control: control-sim control-verilator
+.PHONY: control control-cases control-lint control-sim control-verilator
+
+control: control-lint control-sim control-verilator
 
 # Regenerate the packet cases from the model
 control-cases:
 	$(PYTHON) tests/cases/unit_control/gen_cases.py
+
+# Lint the result sender, the list release and the status unit
+control-lint:
+	@for top in $(CONTROL_LINT_TOPS); do echo "control: lint $$top"; \
+	  verilator --lint-only -Wall --top-module $$top tests/unit/control/lint.vlt \
+	    rtl/$$top.v rtl/eider_clock_gate.v models/ICGx1_ASAP7_75t_L.v || exit 1; done
 
 # Run the bench in the simulator
 control-sim: $(CONTROL_CASES)

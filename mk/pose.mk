@@ -30,9 +30,9 @@ endif
 POSE_CASE_FILES := $(addprefix $(POSE_CASES)/,frame.hex match.hex entry.hex pose.hex sums.hex)
 POSE_RTL := $(filter rtl/%,$(shell cat $(POSE_FILES))) $(POSE_SYNTH_STEP)
 
-.PHONY: pose pose-cases pose-sim pose-verilator pose-lane pose-synth pose-loop
+.PHONY: pose pose-cases pose-sim pose-verilator pose-lane pose-lint pose-synth pose-loop
 
-pose: pose-lane pose-sim pose-verilator
+pose: pose-lint pose-lane pose-sim pose-verilator
 
 # Regenerate the cases from the model
 pose-cases: $(POSE_CASE_FILES) $(POSE_LANE_CASE_FILES)
@@ -67,6 +67,12 @@ pose-verilator: $(POSE_CASE_FILES)
 	  --Mdir $(POSE_BUILD)/verilator -j 4 > $(POSE_BUILD)/verilator_build.log 2>&1 || (cat $(POSE_BUILD)/verilator_build.log; false)
 	$(POSE_BUILD)/verilator/Vpose_tb +cases=$(POSE_CASES) 2>&1 | tee $(POSE_BUILD)/verilator.log
 	grep -q "^[0-9]* passed, 0 failed" $(POSE_BUILD)/verilator.log
+
+# Lint the solver with its solve step
+pose-lint:
+	@echo "pose: lint"
+	verilator --lint-only -Wall --top-module eider_pose_solver tests/unit/pose/lint.vlt \
+	  $(filter rtl/% models/%,$(shell cat $(POSE_FILES))) rtl/eider_pose_step.v $(sort $(wildcard rtl/eider_pstep_*.v))
 
 # Synthesize the solver alone at the slow corner with LVT cells
 POSE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

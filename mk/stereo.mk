@@ -5,13 +5,18 @@ STEREO_RTL := rtl/eider_stereo.v $(sort $(wildcard rtl/eider_st_*.v)) rtl/eider_
 STEREO_BENCH := tests/unit/stereo/tb_stereo.sv tests/unit/stereo/tb_stereo_source.sv
 STEREO_VERILATOR := $(STEREO_BUILD)/verilator/Vtb_stereo
 
-.PHONY: stereo stereo-cases stereo-sim stereo-verilator
+.PHONY: stereo stereo-cases stereo-lint stereo-sim stereo-verilator
 
-stereo: stereo-sim stereo-verilator
+stereo: stereo-lint stereo-sim stereo-verilator
 
 # Regenerate the cases from the model
 stereo-cases:
 	$(PYTHON) tests/cases/unit_stereo/generate.py
+
+# Lint the unit
+stereo-lint:
+	@echo "stereo: lint"
+	verilator --lint-only -Wall --top-module eider_stereo tests/unit/stereo/lint.vlt $(STEREO_RTL)
 
 # Every case in the simulator
 stereo-sim:

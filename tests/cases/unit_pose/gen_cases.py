@@ -19,8 +19,16 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "unit", "pose"))
 from eider import pose  # noqa: E402
 from eider.formats import to_unsigned  # noqa: E402
 
-FRAME_WORDS = 16
+FRAME_WORDS = 32
 FULL_SCALE = (1 << 19) - 1
+
+# Cancel of the first run of a frame, by the point at which it comes
+CANCEL_NONE = 0
+CANCEL_PASS1 = 1        # with the match of this number, in pass 1
+CANCEL_READS = 2        # once this many list reads are granted
+CANCEL_SOLVE = 3        # 50 cycles after the start of this solve
+CANCEL_LAST_SOLVE = 4   # in the cycle in which the last solve ends
+CANCEL_FINISHED = 5     # this many cycles after pose_done
 
 
 def rotation_matrix(roll, pitch, yaw):
@@ -90,24 +98,38 @@ def corner(rng, n_targets, rotation, translation):
 
 
 def frames(rng):
-    """The frame sequence of the bench, run back to back from reset."""
+    """The frame sequence of the bench, run back to back from reset.
+
+    Each frame gives its name, scene, pivot shift, the cycle after pass1_done
+    at which a core reset cuts it, its cancel as (kind, point, restart lead),
+    the commit delay after pose_done and the age of the solve clock start.
+    """
     near = rotation_matrix(math.radians(3.0), math.radians(-2.0), math.radians(4.0))
     moved = [40.0, -25.0, 60.0]
     other = rotation_matrix(math.radians(-2.5), math.radians(1.5), math.radians(-3.0))
     shifted = [-30.0, 55.0, -20.0]
     full = int(FULL_SCALE * 0.9)
-    # The last field cuts a frame by a core reset that many cycles after pass1_done
+    none = (CANCEL_NONE, 0, 0)
     return [
-        ("twenty", scene(rng, 20, 17, 200000, near, moved), 20, 0),
-        ("full_scale", scene(rng, 512, 480, full, near, moved), 20, 0),
-        ("no_match", scene(rng, 12, 0, 200000, near, moved), 20, 0),
-        ("two_matches", scene(rng, 8, 2, 200000, near, moved), 20, 0),
-        ("collinear", scene(rng, 6, 3, 200000, near, moved, collinear=True), 20, 0),
-        ("empty", ([], []), 20, 0),
-        ("twenty_again", scene(rng, 20, 20, 300000, other, shifted), 18, 0),
-        ("reset_cut", scene(rng, 300, 290, full, near, moved), 20, 2500),
-        ("corner", corner(rng, 512, near, moved), 20, 0),
-        ("full_again", scene(rng, 512, 512, full, other, shifted), 24, 0),
+        ("twenty", scene(rng, 20, 17, 200000, near, moved), 20, 0, none, 1, 0),
+        ("full_scale", scene(rng, 512, 480, full, near, moved), 20, 0, none, 300, 1200),
+        ("no_match", scene(rng, 12, 0, 200000, near, moved), 20, 0, none, 5, 3),
+        ("two_matches", scene(rng, 8, 2, 200000, near, moved), 20, 0, none, 1, 17),
+        ("collinear", scene(rng, 6, 3, 200000, near, moved, collinear=True), 20, 0, none, 40, 2),
+        ("empty", ([], []), 20, 0, none, 2, 0),
+        ("twenty_again", scene(rng, 20, 20, 300000, other, shifted), 18, 0, none, 1, 600),
+        ("reset_cut", scene(rng, 300, 290, full, near, moved), 20, 2500, none, 1, 0),
+        ("cancel_pass1", scene(rng, 40, 36, 250000, near, moved), 20, 0, (CANCEL_PASS1, 17, 30), 1, 90),
+        ("cancel_middle", scene(rng, 64, 60, 250000, other, shifted), 20, 0,
+         (CANCEL_READS, 6 * 64 + 29, 12), 7, 400),
+        ("cancel_solve", scene(rng, 24, 22, 200000, near, shifted), 20, 0, (CANCEL_SOLVE, 5, 260), 1, 5),
+        ("cancel_solve_quick", scene(rng, 10, 6, 200000, other, moved), 20, 0, (CANCEL_SOLVE, 9, 2), 3, 0),
+        ("cancel_last_solve", scene(rng, 16, 15, 200000, near, moved), 20, 0, (CANCEL_LAST_SOLVE, 0, 20), 1, 30),
+        ("cancel_finished", scene(rng, 30, 28, 250000, other, shifted), 20, 0, (CANCEL_FINISHED, 40, 8), 200, 2),
+        ("age_saturates", scene(rng, 24, 24, 200000, near, moved), 20, 0, none, 1, 65000),
+        ("age_full", scene(rng, 8, 8, 200000, other, moved), 20, 0, none, 2, 65535),
+        ("corner", corner(rng, 512, near, moved), 20, 0, none, 1, 250),
+        ("full_again", scene(rng, 512, 512, full, other, shifted), 24, 0, none, 900, 64),
     ]
 
 
@@ -138,7 +160,7 @@ def main():
     sequence = frames(rng)
     frame_lines.append([len(sequence)] + [0] * (FRAME_WORDS - 1))
 
-    for name, (matches, entries), pivot_shift, cut in sequence:
+    for name, (matches, entries), pivot_shift, cut, cancel, commit_delay, age in sequence:
         n_targets = len(entries)
         if cut:
             # Run the frame for its sums, then start again from the identity
@@ -160,10 +182,13 @@ def main():
             result["iteration_cycles"],
             len(sums_lines),
             cut,
-            0,
-            0,
-            0,
-        ]
+            commit_delay,
+            cancel[0],
+            cancel[1],
+            age,
+            rng.randrange(4000) if cancel[0] else 0,
+            cancel[2],
+        ] + [0] * (FRAME_WORDS - 19)
         frame_lines.append(header)
         for _, p, q in matches:
             gap = rng.choice([0, 0, 1, 1, 2, 5])
@@ -176,9 +201,9 @@ def main():
         pose_lines.append(hex_line(pose_word, 236))
         for sums in result["passes"]:
             sums_lines.append(hex_line(pose.pack_sums(sums), 832))
-        print("{:13s} N={:3d} matches={:3d} flags={} pass={} iteration={}".format(
+        print("{:18s} N={:3d} matches={:3d} flags={} pass={} iteration={} cancel={}".format(
             name, n_targets, len(matches), result["flags"],
-            result["pass_cycles"], result["iteration_cycles"]))
+            result["pass_cycles"], result["iteration_cycles"], cancel[0]))
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "frame.hex"), "w") as handle:

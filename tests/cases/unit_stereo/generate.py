@@ -149,11 +149,12 @@ def point_at(cfg, cx_left_px, cy_px, z):
 
 class Frame:
     def __init__(self, cfg, lines=120, right_lines=None, left_flags=0,
-                 right_flags=0, stall=False):
+                 right_flags=0, stall=False, stall_cycles=None):
         self.cfg = dict(cfg)
         self.left = Camera(lines, left_flags)
         self.right = Camera(right_lines or lines, right_flags)
         self.stall = stall
+        self.stall_cycles = stall_cycles
 
     def pair(self, point, radius=2.5, peak=400):
         left, right = place(self.cfg, point, radius, peak)
@@ -438,6 +439,20 @@ def case_queue_drop(rng):
     return frames
 
 
+def case_wait_long(rng):
+    # A held queue whose entries age past the 16-bit count
+    frames = []
+    frame = Frame(BENCH_CFG, stall=True, stall_cycles=70000)
+    for k in range(2):
+        frame.pair(point_at(frame.cfg, 100 + 300 * k, 30.5, 3000))
+    frames.append(frame)
+
+    frame = Frame(BENCH_CFG)
+    frame.pair(point_at(frame.cfg, 400, 40.5, 2000))
+    frames.append(frame)
+    return frames
+
+
 def case_large(rng):
     # Full-size frame corners and heavy blobs, with the register reset values
     frame = Frame(DEFAULT_CFG, lines=3000)
@@ -490,6 +505,7 @@ CASES = {
     "large": case_large,
     "no_frame_end": case_no_frame_end,
     "random": case_random,
+    "wait_long": case_wait_long,
 }
 
 
@@ -549,6 +565,8 @@ def write_case(name, frames, rng, out_dir):
             targets = targets[:3]
             flags |= 0x10
         stall_cycles = 300 * (len(targets) + 8) + 2000 if frame.stall else 0
+        if frame.stall and frame.stall_cycles is not None:
+            stall_cycles = frame.stall_cycles
 
         cfg_lines.append(hex_word([(frame.cfg[key], bits) for key, bits in CFG_FIELDS] +
                                   [(stall_cycles, 32)]))

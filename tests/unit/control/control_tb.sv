@@ -146,10 +146,8 @@ module control_tb;
     // Core side
     logic [18:0]  events = '0;
     logic         load_busy = 1'b0;
-    logic         pass1_done = 1'b0;
-    logic         pass2_start = 1'b0;
+    logic         commit = 1'b0;
     logic         pose_valid = 1'b0;
-    logic         pose_done = 1'b0;
     logic [9:0]   frame_targets = '0;
     logic [9:0]   frame_matches = '0;
     logic [7:0]   frame_flags = '0;
@@ -163,7 +161,8 @@ module control_tb;
     wire          rd_en;
     wire  [8:0]   rd_addr;
     wire          rd_grant;
-    logic [127:0] rd_data = '0;
+    logic         rd_valid;
+    logic [127:0] rd_data;
 
     wire  [127:0] res_tdata;
     wire          res_tvalid;
@@ -178,13 +177,13 @@ module control_tb;
         .clk           (clk_core),
         .reset         (core_reset),
         .scan_en       (scan_en),
-        .pass2_start   (pass2_start),
         .frame_targets (frame_targets),
         .frame_matches (frame_matches),
         .frame_flags   (frame_flags),
         .rd_en         (rd_en),
         .rd_addr       (rd_addr),
         .rd_grant      (rd_grant),
+        .rd_valid      (rd_valid),
         .rd_data       (rd_data),
         .pose_valid    (pose_valid),
         .pose_r        (pose_r),
@@ -203,8 +202,7 @@ module control_tb;
     eider_list_release u_release (
         .clk          (clk_core),
         .reset        (core_reset),
-        .pass1_done   (pass1_done),
-        .pose_done    (pose_done),
+        .commit       (commit),
         .res_done     (res_done),
         .list_release (list_release)
     );
@@ -233,7 +231,7 @@ module control_tb;
         .ev_load_error   (events[17]),
         .ev_frame        (ev_frame),
         .load_busy       (load_busy),
-        .pass1_done      (pass1_done),
+        .commit          (commit),
         .list_release    (list_release),
         .pose_valid      (pose_valid),
         .frame_targets   (frame_targets),
@@ -699,19 +697,18 @@ module control_tb;
         expect_read(12'h100, 32'h5, 2'b00);
         load_busy = 1'b0;
         @(negedge clk_core);
-        pass1_done = 1'b1;
-        @(negedge clk_core);
-        pass1_done = 1'b0;
-        expect_read(12'h100, 32'h3, 2'b00);
-        @(negedge clk_core);
         frame_targets = 10'd512;
         frame_matches = 10'd301;
         solve_cycles = 16'd13560;
         pass_cycles = 16'd530;
         step_cycles = 16'd220;
+        commit = 1'b1;
+        @(negedge clk_core);
+        commit = 1'b0;
         pose_valid = 1'b1;
         @(negedge clk_core);
         pose_valid = 1'b0;
+        expect_read(12'h100, 32'h3, 2'b00);
         solve_cycles = 16'hFFFF;
         pass_cycles = 16'hFFFF;
         frame_targets = 10'd0;
@@ -752,22 +749,39 @@ module control_tb;
 
     // Result packets from the case file
     localparam int CASE_WORDS = 4096;
+    localparam int READ_DELAY = 3;
     logic [255:0] case_words [CASE_WORDS];
     logic [127:0] entries [512];
     logic [129:0] expected_beats [520];
 
-    logic solver_busy = 1'b0;
-    logic solver_bank = 1'b0;
+    logic port_busy = 1'b0;
 
-    assign rd_grant = rd_en & ~(solver_busy & (solver_bank == rd_addr[0]));
+    assign rd_grant = rd_en & ~port_busy;
 
-    // List port, data the cycle after a grant
+    // List port, data three cycles after a grant, in order
+    logic [127:0] read_data [READ_DELAY];
+    logic         read_valid [READ_DELAY];
+    int           reads_in_flight;
+
     always @(posedge clk_core) begin
-        solver_bank <= ~solver_bank;
-        if (rd_en && rd_grant)
-            rd_data <= entries[rd_addr];
-        else
-            rd_data <= {core_random, ~core_random, core_random, ~core_random};
+        for (int k = 1; k < READ_DELAY; k++) begin
+            read_valid[k] <= read_valid[k - 1];
+            read_data[k] <= read_data[k - 1];
+        end
+        read_valid[0] <= rd_en && rd_grant && !core_reset;
+        read_data[0] <= entries[rd_addr];
+    end
+
+    always @(*) begin
+        rd_valid = read_valid[READ_DELAY - 1] && !core_reset;
+        rd_data = rd_valid ? read_data[READ_DELAY - 1] : {core_random, ~core_random, core_random, ~core_random};
+    end
+
+    // Count the reads on their way, which the sender must leave room for
+    always @(negedge clk_core) begin
+        reads_in_flight = int'(read_valid[0]) + int'(read_valid[1]) + int'(read_valid[2]);
+        if (!core_reset && reads_in_flight + int'(u_res.pin_valid) + int'(u_res.queue_count) > 5)
+            check(1'b0, $sformatf("%0d beats held or on their way, more than the sender holds", reads_in_flight + int'(u_res.pin_valid) + int'(u_res.queue_count)));
     end
 
     int frames_completed = 0;
@@ -784,14 +798,13 @@ module control_tb;
         int n_targets;
         int n_matches;
         int options;
-        int pose_delay;
         int cut;
         int expected_count;
         int received;
         int cycle;
         int releases;
         int res_done_cycle;
-        int pose_cycle;
+        int release_cycle;
         int pose0_expected;
         logic [7:0] flags;
         logic [1:0] pose_flag_bits;
@@ -811,8 +824,7 @@ module control_tb;
         pose_flag_bits = header[29:28];
         cycles_field = header[45:30];
         options = int'(header[85:78]);
-        pose_delay = int'(header[101:86]);
-        cut = int'(header[117:102]);
+        cut = int'(header[101:86]);
         position += 3;
         for (int entry = 0; entry < n_targets; entry++)
             entries[entry] = case_words[position + entry][127:0];
@@ -823,54 +835,42 @@ module control_tb;
         expected_count = cut > 0 ? cut : n_targets + 3;
 
         section = $sformatf("packet %0d", index);
-        $display("[%0t] %s: %0d targets, %0d matched, options 0x%0x, pose after %0d cycles%s", $time, section,
-                 n_targets, n_matches, options, pose_delay, cut > 0 ? $sformatf(", cut after %0d beats", cut) : "");
+        $display("[%0t] %s: %0d targets, %0d matched, options 0x%0x%s", $time, section,
+                 n_targets, n_matches, options, cut > 0 ? $sformatf(", cut after %0d beats", cut) : "");
 
         if ((options & 8) != 0)
             pulse_core_reset(4);
 
-        // Pass 1 ends and the solver starts pass 2
+        // The indexer commits the run, and the solver publishes its pose a cycle later
         @(negedge clk_core);
         frame_targets = 10'(n_targets);
         frame_matches = 10'(n_matches);
         frame_flags = flags;
-        pass1_done = 1'b1;
+        commit = 1'b1;
         @(negedge clk_core);
-        pass1_done = 1'b0;
-        if (index == 0)
-            expect_read(12'h100, 32'h3, 2'b00);
-        repeat (3) @(negedge clk_core);
-        pass2_start = 1'b1;
-        pose_r = ~rotation;
-        pose_t = ~translation;
+        commit = 1'b0;
+        pose_valid = 1'b1;
+        pose_r = rotation;
+        pose_t = translation;
+        pose_flags = pose_flag_bits;
+        solve_cycles = cycles_field;
 
         received = 0;
         releases = 0;
         res_done_cycle = -1;
-        pose_cycle = -1;
+        release_cycle = -1;
         held = 1'b0;
-        pose0_expected = (n_targets + 4 > pose_delay + 2) ? n_targets + 4 : pose_delay + 2;
+        pose0_expected = n_targets > 0 ? n_targets + 6 : 4;
         for (cycle = 0; cycle < 20000; cycle++) begin
             if (cycle > 0)
                 @(negedge clk_core);
             if (cycle == 1)
-                pass2_start = 1'b0;
+                pose_valid = 1'b0;
+            if (index == 0 && cycle == 0)
+                check(u_status.frame_active, "STATUS frame bit not set by the commit");
 
-            // Solver side
-            pose_valid = cycle == pose_delay;
-            pose_done = cycle == pose_delay;
-            if (cycle == pose_delay) begin
-                pose_r = rotation;
-                pose_t = translation;
-                pose_flags = pose_flag_bits;
-                solve_cycles = cycles_field;
-                pose_cycle = cycle;
-            end else begin
-                pose_flags = ~pose_flag_bits;
-                solve_cycles = ~cycles_field;
-            end
             core_random = next_random(core_random);
-            solver_busy = (options & 2) != 0 ? core_random[3] : 1'b0;
+            port_busy = (options & 2) != 0 ? core_random[3] : 1'b0;
             res_tready = (options & 1) != 0 ? (core_random[9:8] != 2'b00) : 1'b1;
 
             // Held beats stay put
@@ -891,7 +891,7 @@ module control_tb;
                         if (received == 0)
                             check(cycle == 2, $sformatf("header at cycle %0d", cycle));
                         else if (received <= n_targets)
-                            check(cycle == received + 3, $sformatf("target %0d at cycle %0d", received - 1, cycle));
+                            check(cycle == received + 5, $sformatf("target %0d at cycle %0d, expected %0d", received - 1, cycle, received + 5));
                         else if (received == n_targets + 1)
                             check(cycle == pose0_expected, $sformatf("pose beat 0 at cycle %0d, expected %0d", cycle, pose0_expected));
                         else
@@ -901,11 +901,14 @@ module control_tb;
                 received++;
             end
 
-            if (res_done)
+            if (res_done) begin
+                check(res_done_cycle < 0, "second res_done");
                 res_done_cycle = cycle;
+            end
             if (list_release) begin
                 releases++;
-                check(res_done_cycle >= 0 && pose_cycle >= 0, "list released before both were done");
+                release_cycle = cycle;
+                check(res_done_cycle == cycle - 1, "list release not in the cycle after res_done");
             end
 
             // Cut the packet with a core reset
@@ -916,7 +919,6 @@ module control_tb;
                 #1;
                 check(res_tvalid == 1'b0, "res_tvalid high in the first cycle of reset");
                 pose_valid = 1'b0;
-                pose_done = 1'b0;
                 res_tready = 1'b1;
                 repeat (3) begin
                     @(negedge clk_core);
@@ -931,15 +933,16 @@ module control_tb;
             if (received == expected_count && releases > 0) begin
                 repeat (4) begin
                     @(negedge clk_core);
-                    check(!res_tvalid && !list_release && !res_done, "activity after the packet");
+                    check(!res_tvalid && !list_release && !res_done && !rd_en, "activity after the packet");
                 end
                 break;
             end
         end
 
         pose_valid = 1'b0;
-        pose_done = 1'b0;
-        solver_busy = 1'b0;
+        pose_flags = ~pose_flag_bits;
+        solve_cycles = ~cycles_field;
+        port_busy = 1'b0;
         res_tready = 1'b0;
         check(cycle < 20000, "packet timed out");
         check(received == expected_count, $sformatf("%0d beats, expected %0d", received, expected_count));
@@ -976,7 +979,7 @@ module control_tb;
         section = "packets";
         $display("[%0t] %s: FRAMES and last-frame figures", $time, section);
         expect_read(12'h104, 32'(frames_completed), 2'b00);
-        check(frames_completed == 2, $sformatf("%0d frames since the cut", frames_completed));
+        check(frames_completed == 4, $sformatf("%0d frames since the cut", frames_completed));
     endtask
 
     // Watchdog

@@ -34,6 +34,7 @@ module lane_tb;
         .clk            (clk),
         .reset          (reset),
         .scan_en        (1'b0),
+        .flush          (1'b0),
         .take           (take),
         .p              (p),
         .q              (q),

@@ -60,6 +60,7 @@ module tb_stereo;
     wire [19:0] tgt_y;
     wire [19:0] tgt_z;
     wire [7:0]  tgt_flags;
+    wire [15:0] tgt_age;
 
     wire ev_shape_reject;
     wire ev_pair_reject;
@@ -161,6 +162,7 @@ module tb_stereo;
         .tgt_y           (tgt_y),
         .tgt_z           (tgt_z),
         .tgt_flags       (tgt_flags),
+        .tgt_age         (tgt_age),
         .ev_shape_reject (ev_shape_reject),
         .ev_pair_reject  (ev_pair_reject),
         .ev_range_reject (ev_range_reject),
@@ -323,6 +325,47 @@ module tb_stereo;
         end
     end
 
+    // Check the head's age against the write cycle of each queue entry
+    localparam integer AGE_MAX = 65535;
+
+    integer write_cycle [0:7];
+    integer write_count = 0;
+    integer take_count = 0;
+    integer age_want;
+    integer oldest_age = 0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_count = 0;
+            take_count = 0;
+        end else begin
+            if ($isunknown(tgt_age)) begin
+                $error("stereo: tgt_age unknown at cycle %0d", cycle);
+                errors = errors + 1;
+            end
+            if (tgt_valid) begin
+                age_want = cycle - write_cycle[take_count % 8] - 1;
+                if (age_want > AGE_MAX)
+                    age_want = AGE_MAX;
+                if (write_count == take_count || tgt_age != age_want) begin
+                    $error("stereo: tgt_age %0d at cycle %0d, expected %0d", tgt_age, cycle, age_want);
+                    errors = errors + 1;
+                end
+                if (age_want > oldest_age)
+                    oldest_age = age_want;
+            end else if (tgt_age != 16'd0) begin
+                $error("stereo: tgt_age %0d without a valid entry at cycle %0d", tgt_age, cycle);
+                errors = errors + 1;
+            end
+            if (tgt_valid && tgt_ready)
+                take_count = take_count + 1;
+            if (dut.u_queue.write) begin
+                write_cycle[write_count % 8] = cycle;
+                write_count = write_count + 1;
+            end
+        end
+    end
+
     // Finish when every beat has arrived and the unit is quiet
     initial begin
         @(negedge reset);
@@ -341,6 +384,7 @@ module tb_stereo;
                    summary[4], summary[5], summary[6], summary[7]);
             errors = errors + 1;
         end
+        $display("stereo: oldest head entry %0d cycles", oldest_age);
         if (errors == 0)
             $display("stereo: PASS %s, %0d beats in %0d cycles", case_dir, received, cycle);
         else
