@@ -57,7 +57,6 @@ module eider_pose_solver #(
     reg  [4:0]   shift;
     reg          few_matches;
     reg          pivot_failed;
-    reg          step_running;
     reg  [1:0]   match_lane;
     reg  [2:0]   taken;
 
@@ -67,10 +66,8 @@ module eider_pose_solver #(
     wire         step_pivot_fail;
 
     // Sequencer decodes
-    // A step cancelled mid-solve runs on to its end, so the next run's
-    // first step waits for it.
     wire lane_phase = (phase < LANES);
-    wire step_start = (state == DRAIN) && (drain_count == 4'd0) && !step_running;
+    wire step_start = (state == DRAIN) && (drain_count == 4'd0);
     wire solve_end  = (state == SOLVE) && step_done;
     wire run_end    = solve_end && (solve_index == 4'd15);
     wire next_pass  = solve_end && (solve_index != 4'd15);
@@ -100,14 +97,8 @@ module eider_pose_solver #(
             shift        <= 5'd0;
             few_matches  <= 1'b0;
             pivot_failed <= 1'b0;
-            step_running <= 1'b0;
         end else begin
             phase <= next_pass ? 2'd0 : phase + 2'd1;
-
-            if (step_start)
-                step_running <= 1'b1;
-            else if (step_done)
-                step_running <= 1'b0;
 
             if (run_cancel) begin
                 state       <= IDLE;
@@ -126,8 +117,7 @@ module eider_pose_solver #(
                         end
                     end
                     DRAIN: begin
-                        if (drain_count != 4'd0)
-                            drain_count <= drain_count - 4'd1;
+                        drain_count <= drain_count - 4'd1;
                         if (step_start)
                             state <= SOLVE;
                     end
@@ -298,9 +288,13 @@ module eider_pose_solver #(
     // Solve step
     // Re-orthonormalize after every update, because the first-order update
     // stretches the rotation by about half the squared angle each time.
+    // A cancel resets the step, so that a solve in progress ends at once and
+    // the next run's first solve starts on time.
+    wire step_reset = reset | run_cancel;
+
     eider_pose_step u_step (
         .clk         (clk),
-        .reset       (reset),
+        .reset       (step_reset),
         .scan_en     (scan_en),
         .start       (step_start),
         .last        (1'b1),
