@@ -13,6 +13,7 @@ module pose_tb #(
     localparam int FRAME_WORDS = 32;
     localparam int TIMEOUT     = 40000;
     localparam int READ_DELAY  = 3;
+    localparam int FIRST_SOLVE_DELAY = 10;
 
     localparam int CANCEL_NONE       = 0;
     localparam int CANCEL_PASS1      = 1;
@@ -139,7 +140,6 @@ module pose_tb #(
     int valid_cycle = -1;
     int valid_count = 0;
     int commit_cycle = -1;
-    int stale_done_cycle = -1;
     int solve_seen = 0;
     int reads = 0;
     int last_bank = -1;
@@ -190,8 +190,6 @@ module pose_tb #(
                 first_start_cycle <= cycle;
             solve_seen <= solve_seen + 1;
         end
-        if (!reset && dut.u_step.done && dut.state != 2'd2)
-            stale_done_cycle <= cycle;
         if (!reset && pass1_done)
             pass1_cycle <= cycle;
         if (!reset && solve_clock_start)
@@ -242,7 +240,6 @@ module pose_tb #(
         valid_cycle       = -1;
         valid_count       = 0;
         commit_cycle      = -1;
-        stale_done_cycle  = -1;
     endtask
 
     // Start the solve clock, then send pass 1; inputs change on the falling edge
@@ -297,6 +294,7 @@ module pose_tb #(
         check(dut.work_r == dut.frame_r && dut.work_t == dut.frame_t,
               $sformatf("frame %0d: working pose not the committed pose after the cancel", frame_index));
         check(!rd_en && match_ready, $sformatf("frame %0d: solver not idle after the cancel", frame_index));
+        check(!dut.u_step.busy && !dut.u_step.done, $sformatf("frame %0d: solve step busy after the cancel", frame_index));
         @(negedge clk);
         check(dut.sums == 832'd0, $sformatf("frame %0d: sums not cleared by the cancel", frame_index));
 
@@ -331,7 +329,6 @@ module pose_tb #(
         int restart_age;
         int restart_lead;
         int waited;
-        int start_delay;
         bit cancelled;
         bit restarted;
         logic [235:0] pose_expected;
@@ -469,13 +466,6 @@ module pose_tb #(
         check(pose_valid, $sformatf("frame %0d: no pose_valid in the cycle after the commit", index));
         @(negedge clk);
 
-        // A step cancelled mid-solve holds back the first step of the next run
-        start_delay = 10;
-        if (stale_done_cycle >= 0 && stale_done_cycle + 1 - pass1_cycle > start_delay)
-            start_delay = stale_done_cycle + 1 - pass1_cycle;
-        if (start_delay > 10)
-            $display("frame %0d: first solve held %0d cycles for the cancelled step", index, start_delay - 10);
-
         solve_expected = age + done_cycle - clock_start_cycle;
         if (restarted)
             solve_expected = restart_age + done_cycle - clock_start_cycle;
@@ -492,12 +482,12 @@ module pose_tb #(
               $sformatf("frame %0d: pass_cycles %0d, model %0d", index, pass_cycles, pass_expected));
         check(step_cycles == step_expected,
               $sformatf("frame %0d: step_cycles %0d, model %0d", index, step_cycles, step_expected));
-        check(first_start_cycle - pass1_cycle == start_delay,
+        check(first_start_cycle - pass1_cycle == FIRST_SOLVE_DELAY,
               $sformatf("frame %0d: first solve %0d cycles after pass1_done, expected %0d",
-                        index, first_start_cycle - pass1_cycle, start_delay));
-        check(done_cycle - pass1_cycle == iteration_expected + start_delay - 10,
+                        index, first_start_cycle - pass1_cycle, FIRST_SOLVE_DELAY));
+        check(done_cycle - pass1_cycle == iteration_expected,
               $sformatf("frame %0d: pose_done %0d cycles after pass1_done, model %0d",
-                        index, done_cycle - pass1_cycle, iteration_expected + start_delay - 10));
+                        index, done_cycle - pass1_cycle, iteration_expected));
         check(solve_cycles == solve_expected,
               $sformatf("frame %0d: solve_cycles %0d, expected %0d", index, solve_cycles, solve_expected));
         check(solve_seen == 16, $sformatf("frame %0d: %0d solves", index, solve_seen));
