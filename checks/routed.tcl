@@ -43,10 +43,14 @@ proc first_names {names} {
 }
 
 # Check the inputs
-foreach name {ODB_FILE SDC_FILE SPEF_FILE DRC_FILE PENDING_FILE SLOW_LIB_FILES FAST_LIB_FILES} {
+foreach name {ODB_FILE SDC_FILE SPEF_FILE DRC_FILE PENDING_FILE SLOW_LIB_FILES FAST_LIB_FILES EIDER_MACRO_HOLD_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail_check "$name is not set"
     }
+}
+set macro_margin $::env(EIDER_MACRO_HOLD_MARGIN)
+if {![string is double -strict $macro_margin] || $macro_margin < 0} {
+    fail_check "EIDER_MACRO_HOLD_MARGIN is $macro_margin, not a time of 0 ps or more"
 }
 foreach name {ODB_FILE SDC_FILE SPEF_FILE DRC_FILE PENDING_FILE} {
     if {![file readable $::env($name)]} {
@@ -55,8 +59,8 @@ foreach name {ODB_FILE SDC_FILE SPEF_FILE DRC_FILE PENDING_FILE} {
 }
 
 # Read the exempt keys
-# A row of signoff/pending is a key and its reason. Only routed_slack and
-# routed_drc exempt a class here.
+# A row of signoff/pending is a key and its reason. Only routed_slack,
+# routed_macro_hold and routed_drc exempt a class here.
 set listed [dict create]
 set pending [open $::env(PENDING_FILE)]
 foreach line [split [read $pending] \n] {
@@ -66,7 +70,7 @@ foreach line [split [read $pending] \n] {
     dict set listed [lindex [regexp -inline {^\S+} $line] 0] 1
 }
 close $pending
-foreach key {routed_slack routed_drc} {
+foreach key {routed_slack routed_macro_hold routed_drc} {
     if {[dict exists $listed $key]} {
         puts "routed: signoff/pending lists $key"
     }
@@ -354,9 +358,63 @@ foreach corner {slow fast} {
 }
 judge "setup and hold slack at SS and FF" $problems routed_slack
 
+# Hold margin at the macro inputs
+# The SRAM hold checks come from a typical view that no derate reaches, so
+# every macro input must keep the margin on top of its check at FF. A pin
+# without a hold path must be tied to a constant.
+set macro_inputs {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![get_property $pin is_clock]} {
+            lappend macro_inputs $pin
+        }
+    }
+}
+if {[llength $macro_inputs] == 0} {
+    fail_check "the macros have no connected input to time"
+}
+set paths [find_timing_paths -path_delay min -corner fast -to $macro_inputs \
+    -group_path_count [llength $macro_inputs] -endpoint_path_count 1]
+if {[llength $paths] == 0} {
+    fail_check "no hold path at the fast corner reaches a macro input"
+}
+set timed [dict create]
+foreach path $paths {
+    dict set timed [get_full_name [$path endpoint]] [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]]]
+}
+set problems {}
+set tied 0
+foreach pin $macro_inputs {
+    set name [get_full_name $pin]
+    if {[dict exists $timed $name]} {
+        continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+        incr tied
+    } else {
+        lappend problems "$name has no hold path and no tie cell"
+    }
+}
+set ordered [lsort -real -index 1 [lmap {name figures} $timed {list $name {*}$figures}]]
+foreach entry $ordered {
+    lassign $entry name slack start
+    if {$slack < $macro_margin} {
+        lappend problems [format "%s keeps %.1f ps at FF, from %s" $name $slack $start]
+    }
+}
+lassign [lindex $ordered 0] worst_name worst_slack
+puts [format "routed: %d macro inputs, %d timed and %d tied; fast hold slack %.1f ps at %s, against a margin of %.1f ps" \
+    [llength $macro_inputs] [dict size $timed] $tied $worst_slack $worst_name $macro_margin]
+judge [format "hold slack at FF of at least %.1f ps at every macro input" $macro_margin] $problems routed_macro_hold
+
 # Verdict
 if {[llength $failed] > 0} {
-    puts "routed: FAIL, [llength $failed] of 7 classes failed: [join $failed {; }]"
+    puts "routed: FAIL, [llength $failed] of 8 classes failed: [join $failed {; }]"
     exit 1
 }
 puts "routed: PASS"

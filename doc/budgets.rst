@@ -132,6 +132,65 @@ at most about 550 ps at SS with LVT cells.
      - 0.8 ns
      - about 1 ns
 
+Hold margin at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four SRAM libraries that the block uses (``fakeram7_256x32``,
+``fakeram7_64x256``, ``fakeram7_128x64`` and ``fakeram_256x128``) have one
+operating condition, typical at 0.7 V and 25 C. Each gives every input pin
+(address, write data, write enable and chip enable) a setup and a hold
+check of 50 ps against the rising clock, the same at every clock and data
+slew from 9 to 227 ps, and a clock-to-output delay of 218 ps. The
+constraints derate the macros' delays by 10% in every mode and corner,
+which stands in for their missing corners, but a derate acts on delays and
+not on checks. At FF the hold check at a macro input is therefore the
+typical 50 ps as it stands, and the macro clock pin has no inner delay for
+the derate to move.
+
+The kit's sequential cell libraries give every flip-flop's checks at both
+corners, so they show how far a hold check moves from TT (0.7 V, 25 C) to FF
+(0.77 V, 0 C). The figures below were read entry by entry from the tables of
+the 68 flip-flops of the libraries ``asap7sc7p5t_SEQ_*_TT_nldm_220123`` and
+``asap7sc7p5t_SEQ_*_FF_nldm_220123`` in all four flavors (LVT, SLVT, RVT and
+SRAM), at every data input and every table entry from 5 to 320 ps of clock
+and data slew. That range holds the slews at the macro inputs of the release
+1.0 layout at FF, 22 to 100 ps on the clock pins and up to 289 ps on the
+data pins.
+
+.. list-table:: Hold checks of the kit's flip-flops, FF against TT
+   :header-rows: 1
+
+   * - Check at TT
+     - Largest rise at FF
+     - Where
+   * - 40 ps or more
+     - 4.1 ps (10%)
+     - ``SDFLx3`` SLVT, scan enable, 40.9 to 45.1 ps
+   * - 0 to 40 ps
+     - 8.2 ps
+     - ``SDFHx1`` SLVT, scan enable, 8.0 to 16.2 ps
+   * - Below 0
+     - 32.9 ps, to no more than 6.3 ps at FF
+     - ``SDFHx3`` SRAM flavor, scan enable, -103.4 to -70.5 ps
+
+A check that is negative at TT shrinks toward zero at FF with the cell's
+inner delays and stays below 6.3 ps, far under the macro's 50 ps. A positive
+check rises by at most 8.2 ps, and one of the macro's size by at most 10%,
+which is also the derate that the typical view takes on its delays. The
+margin is the larger of the two, rounded up: every macro input keeps at
+least 10 ps of hold slack at FF beyond the 50 ps check and the 8 ps hold
+uncertainty, so that it holds for a macro whose check rises like that of
+any flip-flop of the kit. Slacks against it rest on the typical-only views
+and are estimates.
+
+The repairs of the flow add the margin as hold uncertainty on the 24 macro
+clock pins, which changes only the checks at the macro inputs, and the
+routed check fails when a macro input keeps less at FF. In the release 1.0
+layout 13 of the 2,106 timed macro inputs keep less, all of them write data
+of the two moments tables, the least +2.8 ps in the routed check. Every other
+macro keeps at least 14.4 ps. The release run gives the figures of the
+layout that the flow builds with the margin.
+
 Size
 ~~~~
 

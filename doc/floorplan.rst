@@ -357,7 +357,10 @@ the tree builder are as follows:
 #. BUFx4 cells go in between the ``clk_cfg`` port and its tree until its
    mean arrival at SS lies within 10 ps of that of ``clk_core``.
 #. The constraints are read once more, and setup and hold are repaired at
-   SS and FF together, with 10 ps of hold margin.
+   SS and FF together, with 10 ps of hold margin. Every macro input gets
+   10 ps more (``EIDER_MACRO_HOLD_MARGIN``), which the repair sees as hold
+   uncertainty on the 24 macro clock pins, derived in the Budgets section
+   (Hold margin at the macro inputs).
 
 The window is derived from the two limits that the SRAM clocks must meet.
 An SRAM clocked early gives the address and write data into it more hold
@@ -458,7 +461,13 @@ its estimates and writes the congestion map to
 ``build/flow/results/grt/congestion.rpt``. You should read that map and the
 worst paths before you start ``make route``, which runs the detailed router,
 checks antennas and repairs timing once more on extracted parasitics, with
-5 ps of hold margin (``tools/route_repair.tcl``). ASAP7 has no antenna rules,
+5 ps of hold margin and the macro inputs' 10 ps on top
+(``tools/route_repair.tcl``). The constraints that each stage saves after
+the tree carry the hold uncertainty of the macro clock pins, so the repairs
+of global routing keep the margin too, and ``make route-report`` reads hold
+at the macro inputs against it. ``make check-routed`` reads the project's
+own constraints and holds every macro input to the margin at FF by
+itself. ASAP7 has no antenna rules,
 so the antenna check finds nothing by construction. ``make finish`` places
 the fill cells, extracts the layout, writes the final DEF, netlist and SPEF
 and merges the GDS, in which the SRAMs are empty cells. ``make

@@ -72,6 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is padded 10 ps past zero, which the extracted routes and the
 # sign-off timer can take back.
 export HOLD_SLACK_MARGIN = 10
+# The SRAM hold checks come from a typical view alone, so every macro input
+# keeps 10 ps more at FF. The repairs add it as hold uncertainty on the macro
+# clock pins, and the routed check holds the layout to it.
+export EIDER_MACRO_HOLD_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Detailed routing

@@ -246,6 +246,17 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the hold margin at the macro inputs
+# The SRAM hold checks come from a typical view that no derate reaches, so
+# each macro clock pin takes EIDER_MACRO_HOLD_MARGIN as hold uncertainty. A
+# pin's own uncertainty replaces that of its clock, so it also holds the
+# 8 ps of the constraints. The constraints saved after this stage carry it
+# into the repairs of the later stages.
+set macro_clock_pins [lmap entry $::eider_sram_clocks {get_pins [lindex $entry 0]/clk}]
+set macro_uncertainty [expr {8.0 + $::env(EIDER_MACRO_HOLD_MARGIN)}]
+set_clock_uncertainty -hold $macro_uncertainty $macro_clock_pins
+puts [format "cts_repair: hold uncertainty %.1f ps at %d macro clock pins" $macro_uncertainty [llength $macro_clock_pins]]
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
