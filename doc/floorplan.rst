@@ -113,6 +113,76 @@ pixel pins on the south edge to its line buffers in the north row.
 Every 20 um square of free rows holds at most 65% cells after placement,
 before the clock tree and the hold repair add to them.
 
+.. figure:: ../runs/units.png
+   :alt: Placement of release 1.0 with each register colored by its unit
+
+   Placement of release 1.0, with every register and clock gate colored by
+   its unit (``make unit-picture``)
+
+The picture is drawn from the placed DEF, 700 pixels across the die with
+north up. Each register or clock gate is one pixel in the color of its unit,
+and every other cell is a dark gray pixel beneath them. Taps, fill and
+decaps are left out, so empty rows stay black.
+
+.. list-table:: Colors of the unit picture
+   :header-rows: 1
+
+   * - Color
+     - RGB
+     - Unit
+     - Instances
+     - Registers and clock gates
+   * - Red
+     - 230, 60, 60
+     - Front ends
+     - ``u_fe_l``, ``u_fe_r``
+     - 2,576
+   * - Orange
+     - 240, 150, 40
+     - Labelers
+     - ``u_lab_l``, ``u_lab_r``
+     - 3,322
+   * - Yellow
+     - 220, 220, 50
+     - Stereo unit
+     - ``u_stereo``
+     - 3,364
+   * - Blue
+     - 60, 170, 240
+     - Indexer
+     - ``u_index``
+     - 5,068
+   * - Green
+     - 80, 210, 90
+     - Pose solver
+     - ``u_pose``
+     - 4,944
+   * - Violet
+     - 200, 90, 220
+     - Result sender and list release
+     - ``u_res``, ``u_release``
+     - 458
+   * - White
+     - 255, 255, 255
+     - Load port
+     - ``u_load``
+     - 96
+   * - Brown
+     - 150, 110, 70
+     - Configuration, status and reset synchronizers
+     - ``u_cfg``, ``u_status``, ``u_rst_*``
+     - 761
+   * - Dark gray
+     - 90, 90, 90
+     - Every other cell: logic, buffers, and registers outside these units
+     -
+     -
+   * - Light gray, outlined
+     - 170, 170, 170
+     - The 24 SRAM macros
+     -
+     -
+
 Pin plan
 ~~~~~~~~
 
