@@ -29,13 +29,18 @@ therefore due when the last target of a frame arrives.
 Solver cycles
 ~~~~~~~~~~~~~
 
-Counted in ``clk_core`` cycles from the last triangulated target, for 512
-targets that all match, at one lane. The lane retires a target every four
-cycles, so a pass issues one list entry every four cycles. Pass 1 is
-limited by the lane in the same way. The triplet step could issue a key
-every two cycles, but its throttle lets one entry into the probe pipeline
-every four, so that every match finds the lane free. The figures are the
-model's.
+Counted in ``clk_core`` cycles from the stamp of the last target at the
+stereo output queue, for 512 targets that all match, at one lane. The lane
+retires a target every four cycles, so a pass issues one list entry every
+four cycles. Pass 1 is limited by the lane in the same way. The triplet step
+could issue a key every two cycles, but its throttle lets one entry into the
+probe pipeline every four, so that every match finds the lane free. The
+figures are the model's.
+
+The figures in this section are still those of release 1.0, marked (1.0).
+The early solve start changes the count's start point and the hand-overs,
+and a pass takes two cycles more for the pair read, so the model's figures
+for release 1.1 will replace every row marked (1.0).
 
 .. list-table::
    :header-rows: 1
@@ -43,31 +48,33 @@ model's.
    * - Step
      - Cycles
    * - Neighbor scans still due (the scan in progress and the last one)
-     - 1,040
+     - 1,040 (1.0)
    * - Pass 1: triplet keys, probes, map reads and match writes, one entry
        every four cycles
-     - 2,065
+     - 2,065 (1.0)
    * - Passes 2 to 16 at 2,055 (2,045 cycles of lane issue and 10 of
        pipeline)
-     - 30,825
+     - 30,825 (1.0)
    * - 16 solves and pose updates at 208
      - 3,328
    * - Hand-overs: 10 cycles from ``pass1_done`` to the first solve, one
        before each later pass, one to ``pose_valid``
-     - 26
+     - 26 (1.0)
    * - Total, against the goal of 37,616
-     - 37,284
+     - 37,284 (1.0)
 
 The plan's count of 1,040 + 16 x 2,055 + 16 x 208 = 37,248 cycles treats
 pass 1 as one more pass. The model's pass 1 is 10 cycles longer (2,065
 against 2,055), because its first key waits five cycles for the list reads
 and its pipeline is 15 cycles deep, and the hand-overs add 26 cycles. That
-leaves 332 cycles of margin. Pass 1 takes ``4N + 16`` or ``4N + 17`` cycles
+left 332 cycles of margin in release 1.0. The solve-cycle field holds one
+count, this one. Pass 1 takes ``4N + 16`` or ``4N + 17`` cycles
 at one lane for ``N`` entries whether they match or not, since the throttle
 acts before the match is known.
 
-The model gives the following totals for the other lane counts that the RTL
-accepts, with the same 1,040 cycles of scans and neighbors at random.
+The model gave the following totals in release 1.0 for the other lane
+counts that the RTL accepts, with the same 1,040 cycles of scans and
+neighbors at random.
 
 .. list-table::
    :header-rows: 1
@@ -77,21 +84,21 @@ accepts, with the same 1,040 cycles of scans and neighbors at random.
      - Passes 2 to 16
      - Total
    * - 1
-     - 2,065
-     - 2,055
-     - 37,284
+     - 2,065 (1.0)
+     - 2,055 (1.0)
+     - 37,284 (1.0)
    * - 2
-     - about 1,160
-     - 1,032
-     - about 21,030
+     - about 1,160 (1.0)
+     - 1,032 (1.0)
+     - about 21,030 (1.0)
    * - 3
-     - about 1,160
-     - 692
-     - about 15,930
+     - about 1,160 (1.0)
+     - 692 (1.0)
+     - about 15,930 (1.0)
    * - 4
-     - about 1,160
-     - 522
-     - about 13,380
+     - about 1,160 (1.0)
+     - 522 (1.0)
+     - about 13,380 (1.0)
 
 At two lanes and more the throttle rarely closes, and pass 1 is limited by
 the list accesses, at about 1,150 to 1,160 cycles for neighbor banks at
@@ -200,7 +207,7 @@ solver at four lanes, and 5,000 for configuration, load and result logic,
 with about 10,000 hold buffers on the SRAM inputs on top. The first synthesis
 at four lanes gave 128,000 cells, with the lanes the largest single excess,
 so ``LANES`` is 1, the value in the accepted range of one to five that
-comes nearest the planned 85,000 placed cells (``runs/lanes.rst``).
+comes nearest the planned 85,000 placed cells (run "lanes").
 
 The planned size is corrected to what one lane gives, because no setting of
 the sizing parameter reaches 85,000 and the function needs every unit. The

@@ -279,27 +279,59 @@ them as black boxes. The kit's simulation models are not used, because some
 are empty stubs and the others OR each write into the old word. Simulate the
 block with the project's own models in ``models/``.
 
+Results and timing
+------------------
+
+The block solves each frame while the frame arrives and commits the result
+at the frame end, once the blobs that the frame's last line closes have
+been triangulated. A frame's packet starts at the commit, with the header,
+then one target beat for each of its targets in list order, then the two
+pose beats. Pose beat 0 of a frame of ``N`` targets therefore follows its
+header by ``N + 1`` beats, which leave at one a cycle while ``res_tready``
+is high. When a frame's last target closes early, its run has finished
+before the frame end, and the commit comes at the frame end. When its last
+targets close on the last lines, the commit waits for the run, which at one
+lane takes up to about 37,300 cycles (34 us) after the last target. The
+measured delays from the last line to the header and to the pose are given
+by the release run.
+
+Give the ISP at least 50 us of frame blanking, from the end of a frame's
+last line to the first line of the next frame. A frame's target list is held
+from its frame end until its packet has ended, which at one lane takes up
+to about 49 us after the last line. With that blanking no target of the next
+frame is dropped, and the solve-cycle goal of the specification applies to
+every complete frame. Without it, the next frame's targets that close while
+the list is held wait in the stereo unit's output queue, those beyond the
+first three are dropped, counted and flagged, and the goal does not apply
+to that frame, whose count includes the wait.
+
 Known limits
 ------------
 
 * Each camera pairs from a pending window of 16 blobs. When 64 targets close
   on one line, only 16 of them come out (bench run ``burst``).
-* At one lane the target list is held from pass 1 until its release, up to
-  about 49 us after a frame's last line, which is nine line times of a
+* At one lane the target list is held from the frame end until its release,
+  up to about 49 us after a frame's last line, which is nine line times of a
   4,000 x 3,000 feed at 60 frames/s without blanking. Targets of the next
   frame that close meanwhile wait in the stereo unit's output queue of four
   beats. The first three wait, and every later one is dropped, counted in
   ``TARGETS_DROPPED`` and flagged in its frame's header. Frame blanking of at
   least 50 us removes the drops.
-* The solve-cycle goal of 37,616 cycles applies to complete frames. A frame
-  cut short by a start of frame is reported with its count as measured,
-  which can exceed the goal.
-* The solve cycles count from the acceptance of a frame's last target, so
-  the lines that follow it count too. The first frame of the bench run
-  ``burst``, with 64 targets closing on one line, gave 41,860 cycles, most
-  of them the wait for the frame's end.
-* Hold at FF keeps +2.6 ps of margin inside the block by sign-off (third
-  sign-off), into the write data of the right labeler's moments table. The
-  repair stops there because that path has no setup slack to give. Flat
-  timing at the top can read hold inside a block a few picoseconds worse
-  than the block alone, so time hold flat across the block at FF.
+* The solve-cycle goal of 37,616 cycles applies to complete frames that
+  start at least 50 us after the previous frame's last line. A frame cut
+  short by a start of frame is reported with its count as measured, which
+  can exceed the goal.
+* The solve cycles count from the stamp of a frame's last target at the
+  stereo unit's output queue. In release 1.0 they counted from its
+  acceptance by the indexer, and the first frame of the bench run ``burst``,
+  with 64 targets closing on one line, gave 41,860 cycles, most of them the
+  wait for the frame's end. Its count with the early solve start is given
+  by the release run.
+* Hold at FF kept +2.6 ps of margin inside the block by sign-off in release
+  1.0 (third sign-off), into the write data of the right labeler's moments
+  table, while the SRAM's hold check comes from a typical view alone. From
+  release 1.1 the flow keeps 10 ps more than that check at every macro
+  input at FF (Budgets, Hold margin at the macro inputs). The margin that
+  the release run reaches is given by that run. Flat timing at the top can
+  read hold inside a block a few picoseconds worse than the block alone, so
+  time hold flat across the block at FF.

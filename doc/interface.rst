@@ -126,7 +126,8 @@ Frames
   pull of thresholds has completed, ``tready`` stays low. After that, beats
   are accepted and dropped up to the next beat with ``tuser``.
 * A frame ends after line ``FRAME_HEIGHT - 1``. Every blob still open is then
-  closed, and the frame's results are computed.
+  closed, and once the targets of those blobs have reached the target list,
+  the frame end commits the frame's result (Frame results).
 * A start of frame that arrives before line ``FRAME_HEIGHT - 1`` has ended
   cuts the frame short: the frame is closed at once, flagged *short* in its
   packet header and counted in ``SHORT_FRAMES``. The new frame then starts.
@@ -191,8 +192,8 @@ An AXI4-Stream master on ``clk_core``.
 
 Every processed frame gives one packet of ``N + 3`` beats, where ``N`` is the
 number of targets in the frame (0 to 512): a header, ``N`` target beats in
-list order, and two pose beats. The target beats leave during the second
-solver pass, and the pose beats after the last solve. ``res_tvalid`` follows
+list order, and two pose beats. The packet starts when the frame's result
+is committed, as Frame results describes. ``res_tvalid`` follows
 AXI4-Stream rules: once high, it stays high with stable data until the beat
 is taken.
 
@@ -255,9 +256,7 @@ is taken.
      - Rotation ``R00, R01, R02, R10, R11, R12``, 18 bits each from bit 0,
        signed Q2.16
    * - 123:108
-     - Solve cycles: ``clk_core`` cycles from the acceptance of the frame's
-       last target by the indexer (or of the frame's end, with no target) to
-       the registering of the pose, saturating at 65,535
+     - Solve cycles, as Frame results describes
    * - 124
      - Flag *too few matches*: fewer than three matched targets
    * - 125
@@ -286,9 +285,9 @@ started from (the previous frame's pose, or the identity with zero
 translation after a core reset).
 
 Back-pressure on ``res_tready`` delays the packet and never changes it. The
-target list of a frame is released only when both the solver and the result
-sender have finished with it. Targets of the next frame wait in the stereo
-unit's output queue (four entries) meanwhile. While that queue is full,
+target list of a frame is held from its frame end until its packet has
+ended. Targets of the next frame wait in the stereo unit's output queue
+(four entries) meanwhile. While that queue is full,
 further targets are dropped, counted in ``TARGETS_DROPPED`` and flagged in
 their own frame's header. Line and blob processing never stops for it.
 
@@ -296,6 +295,47 @@ A core reset during a packet ends it without ``tlast``: ``res_tvalid`` falls
 in the cycle in which the core enters reset, and the next packet starts with
 a header beat and a frame count of 0. A receiver detects a cut packet by a
 ``tuser`` beat that arrives without a preceding ``tlast``.
+
+Frame results
+~~~~~~~~~~~~~
+
+The block solves a frame while the frame arrives. Once every target
+triangulated so far has entered the target list, the indexer starts a
+*run* over the list: it matches every target against the map, and the
+solver iterates 16 times on the matches. A target that enters the list
+later cancels the run, and a new run over the longer list starts once that
+target has found its neighbors. Only a target that enters the list cancels
+a run. A target dropped at the stereo unit's output queue or beyond the 512
+of the list does not. The result of a frame is therefore that of one run
+over all of its listed targets, from the pose that the frame started from,
+however many runs were cancelled on the way. Map words loaded during a run
+are the one exception, as Load writes against probes describes.
+
+The frame end commits the run. A run that has finished by then is
+committed at once, and one still in progress is committed when it
+finishes. A frame with no target starts its only run at the frame end. Until
+its commit, a finished run's pose, flags and counts are held inside the
+block, and ``LAST_COUNTS``, ``LAST_SOLVE`` and ``LAST_PASS`` still show the
+previous frame. At the commit they take the new frame's figures,
+``STATUS`` bit 1 rises, and the frame's packet starts: the header, the ``N``
+target beats in list order, then the two pose beats. When the packet's last
+beat has been taken, ``FRAMES`` counts it, the list is released,
+``STATUS`` bit 1 falls and the next frame's targets are taken.
+
+A frame cut short by a start of frame, or by ``rst_isp_n``, is committed in
+the same way. The blobs that the cut closes can give targets, and these
+cancel a finished run as any other target does. When they give none, the
+finished run is committed at once, and the header carries the *short*
+flag.
+
+Pose beat 0 carries the frame's solve cycles. Every target is stamped when
+it is written into the stereo unit's output queue, and the count runs from
+the stamp of the last target that entered the frame's list to the
+registering of the committed run's pose, in ``clk_core`` cycles. It
+therefore includes any wait in that queue and none of the lines that follow
+the last target. For a frame with no target it runs from the stamp of the
+frame end. The count saturates at 65,535. The frames to which the
+specification's goal applies are given in its section Solve cycles.
 
 Map and hash load port
 ----------------------
@@ -411,15 +451,22 @@ Load writes against probes
 
 You may load while frames are tracked. ``ld_ready`` falls only when the
 internal write buffer is full, which happens only when lookups keep the
-written memories busy. A word written by a data beat is seen by every probe
-and map read whose key is registered after the edge that accepted the beat:
-the write buffer is searched on every probe and map read, and a matching
-buffered word is used in place of the memory's. Probes whose key was
-registered earlier see the old word. From the pins, a beat accepted before
-the frame's end (the last pixel of its last line) is therefore used by that
-frame, and a beat accepted after the frame's packet header has been sent is
-not. Between those two points the order is free, and you should not load a
-word that the frame in progress may look up.
+written memories busy. A probe of the hash sees every word accepted at or
+before the edge at which its key is registered, and the map read that
+follows it in a run's first pass every word accepted at or before the edge
+at which its map index is registered. The write buffer is searched on each
+of them, and a matching buffered word is used in place of the memory's. Probes
+whose key was registered earlier see the old word. The later passes of a
+run, and the target beats of the packet, read the map word of each matched
+target from the map itself. A map word accepted during a run is seen from
+the run's next pass on, and by every target beat sent after the commit.
+
+Runs start while a frame's targets arrive, so from the pins you cannot tell
+which probe or pass a beat will meet. A beat accepted before the frame's
+start-of-frame beat is used by every lookup of the frame, and a beat
+accepted after the frame's packet has ended is used by none. Between those
+two points the order is free, and you should not load a word that the frame
+in progress may look up.
 
 Configuration port
 ------------------
@@ -587,7 +634,8 @@ write takes effect there and never in the middle of a frame.
      - 4:0
      - 20
      - Each pivot must be at least its diagonal times 2^-PIVOT_SHIFT
-     - end of the frame's first solver pass
+     - end of the first pass of every run, so the committed run's value
+       counts
 
 .. list-table:: Status registers (read only, ``clk_core`` domain, cleared by
    a core reset; counters wrap at 2^32)
@@ -598,11 +646,12 @@ write takes effect there and never in the middle of a frame.
      - Description
    * - 0x100
      - ``STATUS``
-     - Bit 0: core out of reset; bit 1: a frame is being solved or sent;
-       bit 2: load command in progress
+     - Bit 0: core out of reset; bit 1: a committed frame's packet is being
+       sent (from the commit to the list release); bit 2: load command in
+       progress
    * - 0x104
      - ``FRAMES``
-     - Packets completed
+     - Packets completed, counted when the last beat is taken
    * - 0x108
      - ``BLOBS``
      - Blobs emitted by both labelers
@@ -638,16 +687,22 @@ write takes effect there and never in the middle of a frame.
      - Load protocol errors
    * - 0x134
      - ``LAST_COUNTS``
-     - Last frame: targets in bits 9:0, matches in bits 25:16
+     - Last committed frame: targets in bits 9:0, matches in bits 25:16
    * - 0x138
      - ``LAST_SOLVE``
-     - Last frame: solve cycles (as in pose beat 0) in bits 15:0
+     - Last committed frame: solve cycles (as in pose beat 0) in bits 15:0
    * - 0x13C
      - ``LAST_PASS``
-     - Last frame: cycles of solver pass 2 in bits 15:0, cycles of one
-       solve in bits 31:16
+     - Last committed frame: cycles of solver pass 2 in bits 15:0, cycles
+       of one solve in bits 31:16
 
-A read of a status register while the core is in reset returns zero.
+A read of a status register while the core is in reset returns zero. The
+three ``LAST_`` registers change only at the commit, and ``STATUS`` bit 1
+only at the commit and the list release, as Frame results describes, so
+neither moves while a run is cancelled or started again.
+Every event counter counts its events as they happen, as in release 1.0,
+so ``BLOBS`` and the reject and drop counters of a frame can change before
+its packet starts.
 
 Resets alone
 ------------
@@ -660,9 +715,10 @@ Resets alone
      - Effect on the other domains
    * - ``rst_core_n``
      - Every core unit returns to idle. Open blobs, targets, matches, the
-       frame in progress and any packet in progress are lost. The pose
-       returns to the identity. Status counters clear. A load command in
-       progress is cut.
+       frame in progress, its run (in progress, or finished and not yet
+       committed) and any packet in progress are lost, and no packet comes
+       for that frame. The pose returns to the identity. Status counters
+       clear. A load command in progress is cut.
      - ``pixl_tready`` and ``pixr_tready`` fall (two or three ``clk_isp``
        cycles after the core enters reset) and stay low until the core has
        left reset and a threshold pull has completed. Beats already in the
@@ -672,14 +728,16 @@ Resets alone
      - The pixel input registers and the write side of both crossings
        return to idle.
      - The core side of both front ends closes the frame in progress as a
-       short frame, then waits for the next start of frame. The rest of the
-       core, the load port and the result stream carry on.
+       short frame, then waits for the next start of frame. The frame's run
+       goes on and is committed as for any cut frame. The rest of the core,
+       the load port and the result stream carry on.
    * - ``rst_cfg_n``
      - Every configuration register returns to its reset value. An access in
        progress is lost without response.
      - Frames that start 100 ns or more after the release use the reset
        values, including ``CONTROL.enable`` = 0. Nothing in the core is
-       reset.
+       reset. A run in progress goes on, and a run whose first pass ends
+       after the reset takes the reset value of ``PIVOT_SHIFT``.
 
 A port is usable in the first cycle after its reset ends: an AXI4-Lite access
 presented in the first ``clk_cfg`` cycle after the reset has released is

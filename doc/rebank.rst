@@ -85,13 +85,21 @@ indexer's write buffer of four words (``eider_ix_wbuf``), which writes its
 oldest word at an edge where that word's macro is not read. A lookup never
 waits for a write.
 
+From release 1.1 a list entry holds the map index of its match instead of
+the map coordinates, and passes 2 to 16 read each matched entry's map word
+by that index through the same map read path, at most one word every four
+cycles at one lane, as do the target beats after the commit. Those reads
+enable one map macro and run no probe, so a load write still finds its half
+free and never takes a lookup cycle.
+
 Every probe compares its set index with the buffered hash addresses, and
 every map read compares its map index with the buffered map addresses. The
 youngest matching word is used in place of the macro's word, so a lookup
 sees every word accepted at its key edge or before it, as the interface
 document states in Load writes against probes. ``ld_ready`` falls only when
 lookups have kept the buffer from draining. The bench run ``load_probe``
-rewrites the probed sets around a frame's end and checks every match.
+rewrites probed sets and matched map words while runs are in progress and
+checks every match.
 
 The probe stays inside the read cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,9 +165,9 @@ The block's worst setup slack at SS in that run is +22.1 ps, elsewhere.
 Latency and cycle counts against the model
 ------------------------------------------
 
-All twelve bench runs pass on the RTL at one lane, in Verilator and in the
-simulator, with cases written by the model at one lane
-(``doc/verification.rst``, Results). In every run each result packet equals
+In release 1.0 all twelve bench runs passed on the RTL at one lane, in
+Verilator and in the simulator, with cases written by the model at one lane
+(verification plan, Results). In every run each result packet equals
 the model's beat for beat, apart from the solve-cycle field, and a read of
 ``LAST_PASS`` must equal the model's cycles of pass 2 and of one solve (208).
 
@@ -189,6 +197,8 @@ the model's beat for beat, apart from the solve-cycle field, and a read of
 
 The solve-cycle field depends on when the last target arrives, so the bench
 holds it to the model's bounds rather than to one value. Both 512-target
-frames lie within the goal of 37,616 cycles. The same cases passed on the
+frames lie within the goal of 37,616 cycles. These are the figures of
+release 1.0. The early solve start moves the solve-cycle counts and the
+pass length, and the figures of release 1.1 are given by the release run. The same cases passed on the
 synthesized and the routed one-lane netlists in the gate-level simulation of
 "third sign-off" and of release 1.0 (``runs/release_1_0.rst``).

@@ -10,8 +10,8 @@ hardened block, ``eider_rtt``, on ASAP7 at 1.1 GHz, with 24 SRAM macros.
 The pose solver has one lane (``LANES`` = 1), the value of the accepted one
 to five that comes nearest the first plan's 85,000 placed cells. The planned
 size is corrected to what one lane gives, about 103,000 synthesized and
-120,000 routed cells, because no lane count reaches 85,000
-(``doc/budgets.rst``, Size).
+120,000 routed cells, because no lane count reaches 85,000 (Budgets,
+Size).
 
 What you see at the pins is in the interface document. This document gives
 the units, their exact arithmetic, the memories, the budgets and the
@@ -78,12 +78,15 @@ labeler turns runs into blobs. The stereo unit merges both labelers' blob
 streams in line order, keeps the blobs that pass the weight and shape tests,
 pairs them, and triangulates each pair into a target. The indexer stores
 each target in the target list and keeps every target's two nearest
-neighbors up to date as targets arrive. When the frame ends, the indexer
-forms one triplet key per target, probes the hash, reads the map target of
-a single hit and writes the match into the list. That is the solver's first
-pass. The solver then runs 15 more passes over the list, each followed by a
-solve and a pose update. The result sender streams the target beats during
-the second pass and the pose after the last solve.
+neighbors up to date as targets arrive. As soon as every target that has
+arrived is in the list, the indexer starts the frame's run without waiting
+for the frame end. It forms one triplet key per target, probes the hash,
+reads the map target of a single hit and writes the match into the list,
+which is the solver's first pass. The solver then runs 15 more passes over
+the list, each followed by a solve and a pose update. A target that arrives
+later cancels the run, and the next run starts once that target is in the
+list. At the frame end the finished run is committed, and the result sender
+sends the frame's target beats and then its pose.
 
 Units are connected by valid/ready streams. A beat moves on a rising edge
 where both are high. A source never lowers ``valid`` or changes the beat
@@ -183,93 +186,203 @@ Target stream, stereo to indexer
      - 8
      - Frame end only: bits 0 to 3 are the OR of both cameras'
        ``blob_flags``, bit 4 targets dropped in the stereo unit
+   * - ``tgt_age``
+     - 16
+     - Cycles since the beat was written into the output queue, saturating
+       at 65,535 (zero while ``tgt_valid`` is low)
 
 The stereo unit's output queue holds four beats. A target that finds it full
 is dropped and counted, and its frame is flagged. Frame start and frame end
 beats wait for room instead. Targets leave the stereo unit at least 260
 cycles apart.
 
-Match stream, indexer to pose solver (pass 1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Run signals, indexer to pose solver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
+     - Direction
      - Width
      - Description
-   * - ``match_valid``, ``match_ready``
+   * - ``match_valid``
+     - to the solver
      - 1
-     - Handshake
+     - A matched pair of pass 1, taken in the cycle in which it is offered
    * - ``match_p``
+     - to the solver
      - 60
      - Measured target, X in bits 19:0, Y in 39:20, Z in 59:40
    * - ``match_q``
+     - to the solver
      - 60
      - Matched map target, same layout
    * - ``pass1_done``
+     - to the solver
      - 1
-     - One-cycle pulse after the last match of the frame has been taken
+     - One-cycle pulse after the last match of a run's pass 1
    * - ``frame_targets``, ``frame_matches``
+     - to the solver, sender and status
      - 10
-     - Held from ``pass1_done`` until the list is released
+     - The run's targets and matches, valid in the ``pass1_done`` cycle and
+       held until the next ``pass1_done``
    * - ``frame_flags``
+     - to the result sender
      - 8
-     - Held likewise: ``tgt_flags`` of the frame end, with bit 4 also set when
-       the indexer dropped targets beyond 512
-   * - ``list_release``
+     - ``tgt_flags`` of the frame end, with bit 4 also set when the indexer
+       dropped targets beyond 512, valid from ``commit`` until the next
+       ``commit``
+   * - ``run_cancel``
+     - to the solver
      - 1
-     - Input to the indexer: one-cycle pulse when both the solver and the
-       result sender have finished with the frame's list
+     - One-cycle pulse in the cycle after the acceptance of a target that
+       cancels the run
+   * - ``pose_done``
+     - from the solver
+     - 1
+     - One-cycle pulse when the run's 16th solve has registered its pose
+   * - ``commit``
+     - to the solver, sender and release
+     - 1
+     - One-cycle pulse when the frame's run is committed
+   * - ``solve_clock_start``, ``solve_clock_age``
+     - to the solver
+     - 1, 16
+     - Pulse in the cycle after a target enters the list, or after a frame
+       end with no target is accepted, with the cycles since that beat's
+       stamp
+   * - ``list_release``
+     - to the indexer
+     - 1
+     - One-cycle pulse when the committed frame's packet has ended
 
 Only matched targets are sent in pass 1, in list order. The indexer issues
 at most ``LANES`` keys in any four cycles, before the key register, and the
-solver raises ``match_ready`` while it is idle and has taken fewer than
-``LANES`` matches in the last three cycles, so every match is taken in the
-cycle in which it is offered and the probe pipeline never stalls. At one
-lane pass 1 therefore takes four cycles a list entry, matched or not. From ``pass1_done``
-until ``list_release``, the indexer leaves the list to the solver and the
-result sender, and holds the next frame's targets back in the stereo queue.
+solver takes a match whenever it is idle and has taken fewer than ``LANES``
+matches in the last three cycles. The throttle follows the same rule, so
+every match is taken in the cycle in which it is offered, and the indexer
+never waits for the solver. An assertion at the top level checks that the
+solver's ``match_ready`` is high whenever ``match_valid`` is. At one lane
+pass 1 therefore takes four cycles a list entry, matched or not.
+
+Runs, cancels and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A *run* is pass 1, passes 2 to 16 and the 16 solves over the list as it
+stands when the run starts. The indexer starts a run at the edge that follows a
+cycle in which no run of the frame is in progress or finished and all of
+these hold:
+
+* the list holds at least one target, or the frame end has been accepted;
+* no target waits in the indexer's queue, and no neighbor scan runs;
+* no target is being accepted.
+
+A frame with no target therefore starts its run when its frame end is
+accepted, as in release 1.0, and a frame whose last target is still being
+scanned at the frame end starts it once that scan ends.
+
+A target that enters the list while a run is in progress, or after the run
+has finished but before the frame end, cancels the run. A target dropped
+because the list holds 512 does not. ``run_cancel`` pulses in the cycle
+after the acceptance, and it wins over every other input of the solver. The
+indexer discards the probes of pass 1 in flight, and the solver returns to
+idle, discards its lanes, its accumulators and its count of passes, and
+takes the committed pose as its working pose again. A ``pose_done`` that the
+solver raises in or after the cancel cycle is ignored by the indexer until
+the next ``pass1_done``. The next run starts by the rule above once the new
+target's scan has ended. Every pass 1 rewrites the match state of every
+entry, so no match of a cancelled run survives into the next one.
+
+The frame end commits the run. ``commit`` pulses in the first cycle in which
+the frame end has been accepted and the run has finished, which is at least
+one cycle after ``pose_done``, so a run still in progress at the frame end
+commits when it finishes. The indexer takes no target after the frame end,
+so a committed run covers every target of the list. At the commit the
+solver publishes the run's pose as the frame pose (unless its flags keep the
+old one, as in release 1.0), together with ``pose_flags``,
+``solve_cycles``, ``pass_cycles`` and ``step_cycles``, and pulses
+``pose_valid`` in the next cycle. Until then the solver holds the finished
+run's pose, flags and counts internally, and its outputs keep those of the
+previous frame. At ``pose_valid`` the result sender starts the packet: the
+header, the ``N`` target beats read through its pair port, and the two pose
+beats. The list release unit pulses ``list_release`` once it has seen both
+``commit`` and the sender's ``res_done``, and the indexer then empties the
+list and takes the next frame's beats.
+
+A frame that a start of frame or a reset of ``clk_isp`` cuts short reaches
+the indexer as blobs that the cut closes, then a frame end with bit 0 set.
+A target from those blobs cancels the run as any other target does, and the
+run that follows covers it. When the cut gives no target, the finished run
+is committed and the header is flagged short.
+
+A core reset during a run ends it with everything else in the core. A reset
+of ``clk_isp`` alone cuts the frame as above, and the run goes on. A reset
+of ``clk_cfg`` alone changes nothing in the core, but a run that registers
+``PIVOT_SHIFT`` at a later ``pass1_done`` takes its reset value.
 
 List read ports
 ~~~~~~~~~~~~~~~
 
 The list is two ``fakeram_256x128`` macros, bank 0 for even entries and bank
 1 for odd ones, inside the indexer. The solver and the result sender each
-have a read port: ``*_rd_en``, ``*_rd_addr[8:0]``, ``*_rd_grant`` (in the same
-cycle) and ``*_rd_data[127:0]`` (valid the cycle after a granted request).
-The solver's port always wins its bank. The result sender's request is
-granted when the solver does not use that bank in the same cycle. Neither
-port is granted before ``pass1_done``.
+have a pair read port: ``*_rd_en``, ``*_rd_addr[8:0]``, ``*_rd_grant`` (in
+the same cycle), ``*_rd_valid`` and ``*_rd_data[127:0]``. Data return with
+``*_rd_valid`` exactly three cycles after the grant cycle, in the order of
+the grants, because the indexer reads the entry and then the map word of its
+map index. The solver's port is granted only while the run is in passes 2 to
+16, and the result sender's only from the commit to the list release, so the
+two never meet.
+
+.. list-table:: Pair read word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 59:0
+     - Measured coordinates of the entry
+   * - 63:60
+     - Zero
+   * - 123:64
+     - Map coordinates at the entry's map index (bits 59:0 of the map word),
+       or zero when the entry is unmatched
+   * - 124
+     - Matched
+   * - 127:125
+     - Zero
+
+A pair read returns the map word as the map holds it at the read, so a map
+word accepted during a run is seen from the next pass on and by the target
+beats read after the commit.
 
 .. list-table:: List entry
    :header-rows: 1
 
    * - Bits
-     - Before matching
-     - After matching
+     - Field
    * - 59:0
-     - Measured coordinates
      - Measured coordinates
    * - 68:60
      - First neighbor index
-     - 63:60 zero, 83:64 map X
    * - 77:69
      - Second neighbor index
-     - 103:84 map Y
-   * - 101:78
-     - First neighbor's squared distance, 24-bit order-preserving float
-     - 123:104 map Z
-   * - 125:102
-     - Second neighbor's squared distance, same format
-     - 124 matched
-   * - 127:126
-     - Zero
+   * - 96:78
+     - First neighbor's rank distance, 19-bit order-preserving float
+   * - 115:97
+     - Second neighbor's rank distance, same format
+   * - 125:116
+     - Map index of the match
+   * - 126
+     - Matched
+   * - 127
      - Zero
 
-A match is written as a whole word, because the macros have no write mask.
-Only bits 59:0 of other entries are read after an entry's own triplet has
-been formed, so its neighbor fields may then be overwritten.
+The neighbor fields are written by the scans and never change afterwards,
+so a cancelled run leaves them intact. Pass 1 rewrites every entry as a
+whole word, because the macros have no write mask, with its neighbor fields
+unchanged and with the map index and matched flag of this run (index 0 and
+flag 0 when unmatched). The rank distance format is given in the indexer's
+section.
 
 Pose and packet signals, solver to result sender
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,13 +393,10 @@ Pose and packet signals, solver to result sender
    * - Signal
      - Width
      - Description
-   * - ``pass2_start``
-     - 1
-     - One-cycle pulse when the solver starts pass 2; the result sender then
-       sends the header and reads the ``N`` entries from its list port
    * - ``pose_valid``
      - 1
-     - One-cycle pulse when the frame's pose is registered
+     - One-cycle pulse in the cycle after ``commit``, when the frame's pose
+       is published
    * - ``pose_r``
      - 162
      - ``R00`` in bits 17:0 up to ``R22`` in bits 161:144, row by row
@@ -299,23 +409,23 @@ Pose and packet signals, solver to result sender
    * - ``solve_cycles``
      - 16
      - As in pose beat 0
-   * - ``pose_done``, ``res_done``
+   * - ``res_done``
      - 1
-     - Pulses when the solver and the result sender finish the frame; the
-       top level ANDs their held states into ``list_release``
+     - Pulse when the result sender has sent the frame's last beat
 
 Held list
 ~~~~~~~~~
 
-From ``pass1_done`` until ``list_release`` the list belongs to the solver and
-the result sender, so the indexer takes no beat of the next frame. At one
-lane a frame of 512 targets that all match holds the list through its whole
-solve. When 64 of its targets close on its last line, the stereo unit first
-spends up to 16,640 cycles on them (64 targets 260 cycles apart), and the
-list is free again up to about 54,000 cycles, or 49 us, after the end of
-that line. A frame of 4,000 x 3,000 pixels at 60 frames/s without frame
-blanking has a line time of 16.67 ms / 3,000 = 5.56 us, so the hold covers
-up to nine lines of the next frame.
+From the frame end until ``list_release`` the indexer takes no beat of the
+next frame, and the list belongs to the solver and the result sender. At one
+lane the worst complete frame holds it longest: 512 targets that all match,
+of which 64 close on the frame's last line. The stereo unit first spends up
+to 16,640 cycles on those 64 (260 cycles apart), the last run follows the
+last of them, and the packet of 515 beats follows the commit, so the list
+is free again about 49 us after the end of that line. A frame of 4,000 x
+3,000 pixels at 60 frames/s without frame blanking has a line time of
+16.67 ms / 3,000 = 5.56 us, so the hold covers up to nine lines of the next
+frame.
 
 Targets of the next frame that close in that window wait in the stereo
 unit's output queue of four beats, which the frame's start beat shares. The
@@ -328,22 +438,35 @@ frame's first line closes a target, and nothing is dropped.
 Solve cycles
 ~~~~~~~~~~~~
 
-A frame's solve cycles run from the acceptance of its last target by the
-indexer (or of its frame end, when no target reached the indexer) to the
-registering of its pose. The count is a 16-bit field, in pose beat 0 and in
-``LAST_SOLVE``, that saturates at 65,535. The solve-cycle goal in the
-Budgets section applies to complete frames and lies well inside the field. A
-frame that a start of frame cuts short is reported with its count as
-measured, which can be above the goal, and the goal does not apply to it.
+Every target is stamped as it is written into the stereo unit's output
+queue, and so is every frame end. The queue gives the age of its head beat
+(``tgt_age``, cycles since the stamp, saturating at 65,535), and the indexer
+passes it on with ``solve_clock_start`` when the beat enters the list. The
+solver loads its counter with that age, counts every cycle up to
+``pose_done`` of the run, where it stops, and publishes the count at the
+commit. A frame's solve cycles therefore run from the stamp of the last
+target that entered its list to the registering of the committed run's
+pose, or from the stamp of the frame end for a frame with no target. The
+count is a 16-bit field, in pose beat 0 and in ``LAST_SOLVE``, that
+saturates at 65,535.
 
-Note that the count also holds the lines that follow the last target,
-because pass 1 starts only when the frame end reaches the indexer, and any
-of those lines could still close a target. A complete frame whose 64 blobs a
-camera lie on lines 10 to 14 of 32, of which 16 pair, counts 41,860 cycles
-at one lane (bench run ``burst``), above the goal, although its solve after
-the frame end takes about 4,500. No solver can shorten that wait. The goal
-holds for the worst list (512 matched targets, 36,514 cycles), whose last
-targets close on the frame's last line.
+The solve-cycle goal of the Budgets section applies to complete frames that
+start at least 50 us after the previous frame's last line, which is the
+blanking that the drop rule of the held list already asks for. Without that
+blanking no schedule at one lane can meet the goal. Targets that close in
+the first lines of the frame wait in the stereo output queue, stamped, while
+the previous frame's list is held for up to about 49 us (54,000 cycles).
+Their 16 solves alone take 3,328 cycles and cannot start before that list is
+released, so their count exceeds the goal once the wait passes 34,288 cycles.
+A frame cut short is reported with its count as measured, and the goal does
+not apply to it.
+
+Because the run starts without waiting for the frame end, the count no
+longer holds the lines that follow the last target. A complete frame whose
+64 blobs a camera lie on lines 10 to 14 of 32, of which 16 pair, is planned
+at about 4,500 cycles from its last target, where release 1.0 counted
+41,860 (bench run ``burst``). The measured figure is given by the release
+run.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ the threshold pulls of both front ends. The status unit (``u_status``,
 ``clk_core``. The result sender (``u_res``, ``eider_result_sender``) formats
 each frame's packet and drives the result stream. The list release
 (``u_release``, ``eider_list_release``) hands the target list back to the
-indexer once the solver and the result sender are both done with it.
+indexer once the frame's run is committed and its packet has been sent.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -139,13 +139,15 @@ both, so two pulses in one cycle count two.
      - ``ev_load_error``
 
 Word 0 is ``STATUS``. Its bit 0 is high while the core is out of reset, bit
-1 is a register that is set by ``pass1_done`` and cleared by
-``list_release``, and bit 2 is ``load_busy``. Words 13 to 15 are registered
-in every cycle in which ``pose_valid`` is high: ``LAST_COUNTS`` takes
-``frame_targets`` in bits 9:0 and ``frame_matches`` in bits 25:16,
-``LAST_SOLVE`` takes ``solve_cycles`` in bits 15:0, and ``LAST_PASS`` takes
-``pass_cycles`` in bits 15:0 and ``step_cycles`` in bits 31:16. Bits not
-named read as zero.
+1 is a register that is set by ``commit`` and cleared by ``list_release``,
+and bit 2 is ``load_busy``. Words 13 to 15 are registered in every cycle in
+which ``pose_valid`` is high, which is the cycle after the commit:
+``LAST_COUNTS`` takes ``frame_targets`` in bits 9:0 and ``frame_matches`` in
+bits 25:16, ``LAST_SOLVE`` takes ``solve_cycles`` in bits 15:0, and
+``LAST_PASS`` takes ``pass_cycles`` in bits 15:0 and ``step_cycles`` in bits
+31:16. ``frame_targets`` and ``frame_matches`` then still hold the figures
+of the committed run's pass 1, because the indexer starts no run between
+the commit and the list release. Bits not named read as zero.
 
 The counters and words 13 to 15 sit behind one clock gate, opened when any
 event wire or ``pose_valid`` is high and during the reset. ``STATUS`` bit 1
@@ -154,13 +156,14 @@ stays on the free clock.
 Result sender
 ~~~~~~~~~~~~~
 
-The sender starts a packet on ``pass2_start`` and sends it in this order:
+The sender starts a packet on ``pose_valid``, in the cycle after the
+commit, and sends it in this order:
 
 1. The header beat, with the frame count, ``N`` = ``frame_targets``, the
    matched count and the flags.
 2. One target beat for each list entry from 0 to ``N`` - 1, in order.
-3. Pose beat 0 and pose beat 1, which carries ``tlast``, once ``pose_valid``
-   has been seen.
+3. Pose beat 0 and pose beat 1, which carries ``tlast``, once the last
+   target beat has arrived.
 
 The frame count is a 32-bit register, cleared by the core reset and
 incremented after each header. The header flags come from ``frame_flags``
@@ -188,45 +191,30 @@ as follows.
      - targets dropped
      - 54
 
-Entries are read through the sender's list port, one request a cycle at
-most. A request that is not granted is repeated with the same address in
-the next cycle. The data arrive in the cycle after the grant. A target beat
-takes bits 59:0 of the entry as the measured coordinates and bit 124 as the
-matched flag. Bits 123:64 are sent as the map coordinates when the flag is
-set, and as zero otherwise. This relies on the indexer writing every entry
-in pass 1, matched or not, so that bit 124 of an unmatched entry is zero and
-never a leftover bit of its neighbor distances.
+Entries are read through the sender's pair read port, one request a cycle
+at most. A request that is not granted is repeated with the same address in
+the next cycle, although every request is granted while the list is held.
+The pair read word arrives with ``rd_valid`` three cycles after the grant.
+A target beat takes bits 59:0 of the word as the measured coordinates, bit
+124 as the matched flag and bits 123:64 as the map coordinates, which the
+indexer has read from the map by the entry's map index and set to zero for
+an unmatched entry.
 
-The pose beats are formatted from ``pose_r`` and ``pose_t``, which the
-solver holds from ``pose_valid`` until the next frame's first solve. That
-solve cannot begin before the list has been released, which waits for this
-sender. ``pose_flags`` and ``solve_cycles`` are registered at ``pose_valid``.
-The pose may arrive before every target beat has left, and the sender then
-keeps it until the last target beat has been queued.
+The pose beats are formatted from ``pose_r``, ``pose_t``, ``pose_flags`` and
+``solve_cycles``, which the solver writes at the commit and holds until the
+next commit. That cannot come before the list has been released, which
+waits for this sender.
 
-The beats leave through a pin register and a skid queue of two beats behind
-it. ``res_tdata``, ``res_tuser`` and ``res_tlast`` are the pin register, and
-``res_tvalid`` is its valid bit ANDed with the inverse of the core reset.
-``res_tready`` selects the pin register's next beat directly and reaches no
-other logic, so the sender never holds the stream on it combinationally. A
-beat is started only while fewer than three beats are queued or on their way
-from the list, because a list read is committed one cycle before its data
-arrive. With ``res_tready`` held high and every request granted, the
-sequence in ``clk_core`` cycles after ``pass2_start`` is as follows.
-
-.. list-table:: Packet timing with no back-pressure
-   :header-rows: 1
-
-   * - Beat
-     - First cycle at the pins
-   * - Header
-     - 2
-   * - Target ``k``
-     - ``4 + k``
-   * - Pose beat 0
-     - ``N + 4``, or 2 cycles after ``pose_valid`` if that is later
-   * - Pose beat 1
-     - one cycle after pose beat 0
+The beats leave through a pin register and a skid queue of four beats
+behind it. ``res_tdata``, ``res_tuser`` and ``res_tlast`` are the pin
+register, and ``res_tvalid`` is its valid bit ANDed with the inverse of the
+core reset. ``res_tready`` selects the pin register's next beat directly and
+reaches no other logic, so the sender never holds the stream on it
+combinationally. A beat is started only while fewer than five beats are in
+the pin register, in the queue or on their way from the list, because a
+pair read is committed three cycles before its word arrives. With
+``res_tready`` held high the sender keeps one beat a cycle moving. The
+cycle of each beat after ``pose_valid`` is given by the release run.
 
 ``res_done`` and ``ev_frame`` pulse together in the cycle after the
 ``tlast`` beat has been taken. Back-pressure only delays beats. A core reset
@@ -234,10 +222,9 @@ clears the sender in the cycle in which the core enters reset, and
 ``res_tvalid`` falls in that cycle, so a cut packet ends without ``tlast``
 and the next one starts with a header and a frame count of 0.
 
-Note that ``pass2_start`` must pulse for every frame, including one with
-``N`` = 0, whose packet is a header and the two pose beats. The next frame's
-``pass2_start`` cannot come before ``res_done``, because the list release
-waits for it.
+Note that every frame is committed, including one with ``N`` = 0, whose
+packet is a header and the two pose beats. The next frame's ``pose_valid``
+cannot come before ``res_done``, because the list release waits for it.
 
 The pin register and the skid queue sit behind one clock gate, opened while
 a beat arrives, while the queue holds a beat, and during the reset. The pin
@@ -249,8 +236,8 @@ must be placed next to the ``res_`` pins, because ``res_tready`` arrives
 List release
 ~~~~~~~~~~~~
 
-The release unit arms itself on ``pass1_done``. While armed, it remembers
-``pose_done`` and ``res_done``, and when both have been seen it pulses
-``list_release`` for one cycle in the next cycle and disarms. Pulses of
-``pose_done`` or ``res_done`` while it is not armed are ignored, and the core
-reset disarms it.
+The release unit arms itself on ``commit``. While armed, a ``res_done``
+makes it pulse ``list_release`` for one cycle in the next cycle and disarm.
+A ``res_done`` while it is not armed is ignored, and the core reset disarms
+it. The solver needs no place in the release, because its run has finished
+before the commit.

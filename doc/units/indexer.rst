@@ -2,17 +2,19 @@ Indexer and load port
 ---------------------
 
 The indexer (``u_index``) keeps the frame's target list, finds each target's
-two nearest neighbors while the targets arrive, and, at the frame's end,
-turns every target and its two neighbors into a triplet key. It probes the
-hash with that key, reads the map target of a single hit and writes the
-match into the list. This is the solver's first pass. The load port
+two nearest neighbors while the targets arrive, and starts the frame's run
+as soon as every target that has arrived is in the list. The run's first
+pass turns every target and its two neighbors into a triplet key, probes
+the hash with that key, reads the map target of a single hit and writes the
+match into the list. A later target cancels the run, and the frame end
+commits the run that has finished. The load port
 (``u_load``) parses load commands from the pins and hands each word to the
 indexer's write buffer, which writes the map and hash memories in the cycles
 that lookups leave free.
 
 The reference model is ``model/eider/indexer.py``. It gives the list words,
-the match stream, the scan and pass 1 cycle counts, and the host's hash
-builder.
+the pair read words, the match stream, the scan and pass 1 cycle counts,
+and the host's hash builder.
 
 Ports
 ~~~~~
@@ -72,24 +74,30 @@ Ports
    * - ``tgt_*``
      - in
      - 
-     - Target stream from the stereo unit
+     - Target stream from the stereo unit, with ``tgt_age``
    * - ``wr_*``
      - in
      - 
      - Writes from the load port
-   * - ``match_*``, ``pass1_done``, ``frame_*``, ``list_release``
+   * - ``match_valid``, ``match_p``, ``match_q``, ``pass1_done``,
+       ``frame_*``, ``run_cancel``, ``pose_done``, ``commit``,
+       ``list_release``
      - 
      - 
-     - Match stream and frame figures, as in the internal streams
+     - Run signals, as in the internal streams
    * - ``solve_clock_start``
      - out
      - 1
      - High in the cycle after the acceptance of every target that enters
        the list, and after the acceptance of a frame end with no target
+   * - ``solve_clock_age``
+     - out
+     - 16
+     - ``tgt_age`` of that beat, registered at its acceptance
    * - ``pose_rd_*``, ``res_rd_*``
      - 
      - 
-     - List read ports of the solver and the result sender
+     - Pair read ports of the solver and the result sender
    * - ``ev_list_drop``
      - out
      - 1
@@ -220,8 +228,8 @@ Write buffer
 
 The write buffer holds up to four words in arrival order. At every edge the
 oldest word is written to its macro unless that macro is read at the same
-edge, or pass 1 is stalled by the match stream. One word is written an edge
-at most.
+edge by a probe, a map read of pass 1 or a pair read. One word is written an
+edge at most.
 
 Every probe compares its set index with every buffered hash address of each
 way, and every map read compares its map index with every buffered map
@@ -241,19 +249,25 @@ entered at edge 1 or before is either still in the buffer or already in its
 macro. A word that entered at edge 2 cannot reach the macro before edge 4,
 because the macro is read at edge 3. A map read compares in the cycle after
 edge 6, against every word in the buffer, and reads at edge 7 in the same
-way. While the match stream stalls pass 1, a lookup that is held in its
-pipeline can also see words accepted during the stall.
+way.
 
 At one lane the keys are at least four edges apart, so a probe never finds
 its half read by the probe before it. Its hash word then comes from the
 buffer only when older words are still queued ahead of it.
 
+Pair reads take the map word from the macro and do not search the buffer.
+Passes 2 to 16 run no probes and read the map at most once every four
+edges at one lane, so a buffered word reaches its macro within a few
+cycles. A map word accepted during a pass is seen by every later pass and
+by the target beats read after the commit. Within the pass in which it was
+accepted, the order is free.
+
 Target list and frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The indexer goes through four states in every frame.
+The indexer keeps two states, one for the frame and one for its run.
 
-.. list-table::
+.. list-table:: Frame states
    :header-rows: 1
 
    * - State
@@ -261,55 +275,83 @@ The indexer goes through four states in every frame.
      - Work
    * - Collect
      - high while the target queue has room
-     - Targets enter the queue, and neighbor scans run
-   * - Ending
+     - Targets enter the queue, neighbor scans run, and runs start and are
+       cancelled
+   * - Ended
      - low
-     - The frame end has been taken, and the scans still due run
-   * - Pass 1
-     - low
-     - Triplet keys, probes, map reads, match writes and the match stream
+     - The frame end has been taken. Scans still due run, then the last
+       run, and the indexer waits for that run to finish.
    * - Held
      - low
-     - The solver and the result sender read the list
+     - The run is committed, and the result sender reads the list
+
+.. list-table:: Run states
+   :header-rows: 1
+
+   * - State
+     - Work
+   * - Idle
+     - No run. A run starts by the rule of the internal streams (Runs,
+       cancels and commits).
+   * - Pass 1
+     - Triplet keys, probes, map reads, match writes and the match stream
+   * - Solve
+     - From ``pass1_done`` to ``pose_done``: the solver's passes 2 to 16 and
+       its solves, with the solver's pair read port granted
+   * - Done
+     - The run has finished and waits for the commit
 
 A target beat is accepted into a four-entry queue. The frame's targets
-become list entries 0, 1, 2 and so on, in the order of acceptance. A target accepted after
-512 targets is dropped, and ``ev_list_drop`` pulses. A frame start beat is
-taken and copies ``side_shift``, and it has no other effect. A frame end
-beat stores ``tgt_flags`` and moves the indexer to Ending. When the queue is
-empty and no scan runs, pass 1 starts at the next edge.
+become list entries 0, 1, 2 and so on, in the order of acceptance. A target
+accepted after 512 targets is dropped, and ``ev_list_drop`` pulses. A
+dropped target neither cancels a run nor restarts the solve cycle count. A
+frame start beat is taken and copies ``side_shift``, and it has no other
+effect. A frame end beat stores ``tgt_flags`` and moves the indexer to
+Ended.
 
-After the last match word has been written, ``pass1_done`` pulses, and
-``frame_targets`` (the number of entries), ``frame_matches`` and
-``frame_flags`` (``tgt_flags`` of the frame end, with bit 4 also set when a
-target was dropped beyond 512) hold their values until the next
-``pass1_done``. The list is then held for the solver and the result sender.
-``list_release`` empties the list and returns the indexer to Collect.
+A run starts from Idle when the list holds a target (or the frame is in
+Ended), the queue is empty, no scan runs and no target is being accepted. A
+target that enters the list in Pass 1, Solve or Done cancels the run: the
+run state returns to Idle at the same edge, ``run_cancel`` pulses in the
+next cycle, and the probes and pair reads in flight are dropped. In Ended,
+``commit`` is high in the cycle in which the run state is Done, and the
+indexer moves to Held at that edge. ``list_release`` empties the list and
+returns both states to Collect and Idle.
 
-In Held the two read ports reach the list. The solver's request is always
-granted. The result sender's request is granted unless the solver requests
-the same bank in the same cycle. A granted request reads at the next edge,
-and its data is on ``*_rd_data`` in the following cycle. No request is
-granted in any other state.
+After the last match word of a pass 1 has been written, ``pass1_done``
+pulses, and ``frame_targets`` (the number of entries) and ``frame_matches``
+hold their values until the next ``pass1_done``. ``frame_flags`` is
+``tgt_flags`` of the frame end, with bit 4 also set when a target was
+dropped beyond 512, and it is valid from the commit until the next one.
+
+The pair read ports reach the list only in Solve (the solver's port) and in
+Held (the result sender's port), so at most one of them requests in any
+cycle, and every request in those states is granted. A granted request
+reads its entry at the next edge and, for a matched entry, the map word of
+its map index at the edge after that. The pair read word is on
+``*_rd_data`` with ``*_rd_valid`` exactly three cycles after the grant
+cycle. No request is granted in any other state.
 
 Neighbor format
 ~~~~~~~~~~~~~~~
 
 A squared distance ``d`` between two targets is exact, from 21-bit
-coordinate differences. For ranking, ``d`` is stored as a 24-bit float that
+coordinate differences. For ranking, ``d`` is stored as a 19-bit float that
 keeps its order:
 
 .. code-block:: text
 
-   e = max(0, bitlen(d) - 18)
-   f = {e[5:0], (d >> e)[17:0]}
+   e = max(0, bitlen(d) - 13)
+   f = {e[5:0], (d >> e)[12:0]}
 
-Distances that differ only in bits below the 18 leading ones give the same
-float. An empty neighbor has index 0x1FF and float 0xFFFFFF, which is larger
-than any float of a real distance. Each entry keeps its first neighbor (the
-nearer) in bits 68:60 and 101:78 and its second neighbor in bits 77:69 and
-125:102. The neighbors of an entry are the two other entries whose floats
-are smallest, and of equal floats the one with the lower index comes first.
+Distances that differ only in bits below the 13 leading ones give the same
+float, so neighbors tie more often than with the 18 bits of release 1.0,
+which the entry no longer has room for. An empty neighbor has index 0x1FF
+and float 0x7FFFF, which is larger than any float of a real distance. Each
+entry keeps its first neighbor (the nearer) in bits 68:60 and 96:78 and its
+second neighbor in bits 77:69 and 115:97. The neighbors of an entry are the
+two other entries whose floats are smallest, and of equal floats the one
+with the lower index comes first.
 
 Neighbor scans
 ~~~~~~~~~~~~~~
@@ -381,10 +423,10 @@ is set and its signature equals the probe's. Exactly one hit gives the map
 index in that word, and the map word at that index gives the map target.
 No hit, or more than one, leaves the entry unmatched.
 
-Every entry is then rewritten as a whole word in the matched layout of the
-list entry (map coordinates and bit 124 zero when unmatched), and every
-matched entry is sent on the match stream with ``match_p`` = ``t`` and
-``match_q`` = the map target.
+Every entry is then rewritten as a whole word with its neighbor fields
+unchanged, its map index in bits 125:116 and its matched flag in bit 126
+(both zero when unmatched), and every matched entry is sent on the match
+stream with ``match_p`` = ``t`` and ``match_q`` = the map target.
 
 .. list-table:: Probe pipeline
    :header-rows: 1
@@ -463,12 +505,15 @@ which is 2,064 or 2,065 cycles for 512 entries, whether they match or not.
 At four lanes, 512 targets whose neighbor banks fall at random take about
 1,150 cycles.
 
-These counts hold while ``match_ready`` is high whenever ``match_valid`` is.
-A cycle in which ``match_valid`` is high and ``match_ready`` low stalls
-every part of pass 1, including the throttle, and adds exactly one cycle.
-In the block that cannot happen, and the top level reports it as an error
-in simulation. The unit bench still holds ``match_ready`` low on purpose to
-test the stall.
+The indexer does not read ``match_ready``, so pass 1 has no stall, and the
+top level reports a match offered while ``match_ready`` is low as an error
+in simulation. A cancel ends pass 1 at the edge of the cancelling target's
+acceptance. The entries that it has already rewritten keep their new match
+state until the next pass 1 rewrites them, and the matches that it has sent
+are discarded by the solver.
+
+The pass 1 counts above are those of release 1.0, and the release run
+gives those of release 1.1.
 
 Building the hash
 ~~~~~~~~~~~~~~~~~
@@ -502,7 +547,7 @@ Reset
 ~~~~~
 
 A core reset returns both units to idle. The queue, the list, the scan and
-pass 1 are emptied, the write buffer loses its words, and the parser is
+the run are emptied, the write buffer loses its words, and the parser is
 outside a command. The words that the buffer held are left undefined in the
 macros.
 

@@ -14,9 +14,12 @@ four cycles. The accumulators
 section.
 
 Pass 1 takes the matched pairs from the match stream while the indexer
-forms them. Passes 2 to 16 read them back from the target list. The pose of
-each pass is the output of the previous solve, the first pass uses the pose
-of the previous frame, and the result of solve 16 becomes the frame's pose.
+forms them. Passes 2 to 16 read them back through the pair read port. The
+pose of each pass is the output of the previous solve, and the first pass
+uses the committed pose, which is the pose that the previous frame left. A
+run that finishes holds its pose until the indexer commits it, and a cancel
+drops it, so the result of solve 16 becomes the frame's pose only at the
+commit.
 
 .. list-table:: Ports of ``eider_pose_solver``
    :header-rows: 1
@@ -44,15 +47,24 @@ of the previous frame, and the result of solve 16 becomes the frame's pose.
    * - ``pass1_done``
      - in
      - 1
-     - Pulse after the frame's last match has been taken
+     - Pulse after the run's last match has been taken
    * - ``frame_targets``, ``frame_matches``
      - in
      - 10
-     - Targets ``N`` and matches of the frame, registered at ``pass1_done``
-   * - ``solve_clock_start``
+     - Targets ``N`` and matches of the run, registered at ``pass1_done``
+   * - ``run_cancel``
      - in
      - 1
-     - Pulse that restarts the solve cycle counter
+     - Pulse that cancels the run, over every other input
+   * - ``commit``
+     - in
+     - 1
+     - Pulse that commits the finished run
+   * - ``solve_clock_start``, ``solve_clock_age``
+     - in
+     - 1, 16
+     - Pulse that restarts the solve cycle counter, and the cycles that the
+       beat waited since its stamp
    * - ``rd_en``, ``rd_addr``
      - out
      - 1, 9
@@ -60,25 +72,24 @@ of the previous frame, and the result of solve 16 becomes the frame's pose.
    * - ``rd_grant``
      - in
      - 1
-     - Always high with ``rd_en``, because the solver's port wins its bank,
-       and not used
-   * - ``rd_data``
+     - Always high with ``rd_en`` during passes 2 to 16, and not used
+   * - ``rd_valid``, ``rd_data``
      - in
-     - 128
-     - List entry, in the cycle after the request
-   * - ``pass2_start``
+     - 1, 128
+     - Pair read word, three cycles after the request
+   * - ``pose_done``
      - out
      - 1
-     - Pulse in the first cycle of pass 2
-   * - ``pose_valid``, ``pose_done``
+     - Pulse in the cycle after solve 16 of the run ends
+   * - ``pose_valid``
      - out
      - 1
-     - Pulses in the cycle in which the frame's pose is first seen on the
-       outputs
+     - Pulse in the cycle after ``commit``, the first in which the frame's
+       pose is seen on the outputs
    * - ``pose_r``, ``pose_t``
      - out
      - 162, 72
-     - Frame pose, held from ``pose_valid`` until the next one
+     - Frame pose, written at the commit and held until the next one
    * - ``pose_flags``
      - out
      - 2
@@ -86,11 +97,12 @@ of the previous frame, and the result of solve 16 becomes the frame's pose.
    * - ``solve_cycles``
      - out
      - 16
-     - Cycles from ``solve_clock_start`` to ``pose_valid``
+     - Solve cycle count of the committed run, held likewise
    * - ``pass_cycles``, ``step_cycles``
      - out
      - 16
-     - Length of pass 2 and of one solve, held until the next frame
+     - Length of pass 2 and of one solve of the committed run, held
+       likewise
 
 Residuals and sums
 ~~~~~~~~~~~~~~~~~~
@@ -153,28 +165,30 @@ on ``sums``. Sum ``k`` lies in bits ``52k+51`` to ``52k`` of the step's
 ``sums`` input. Every sum is exact, so the order in which the pairs are
 added does not matter.
 
-Frame sequence
-~~~~~~~~~~~~~~
+Run sequence
+~~~~~~~~~~~~
 
 Cycles in this section are counted from the cycle in which ``pass1_done`` is
-high (cycle 0). Each step below starts when the previous one ends.
+high (cycle 0). Each step below starts when the previous one ends, and a
+``run_cancel`` in any of them returns the solver to step 1 (see Cancel and
+commit).
 
 1. **Pass 1.** While idle, the solver takes a match in every cycle in which
    ``match_valid`` and ``match_ready`` are high. The indexer throttles its
    keys so that ``match_ready`` is always high when a match is offered (see
    the lanes below). Matches taken up to and including cycle 0 belong to
-   the frame.
+   the run.
    ``frame_targets``, ``frame_matches`` and ``pivot_shift`` are registered
    at the end of cycle 0.
 2. **Solve 1** starts in cycle 10, after the last match has drained from
    the lanes.
 3. **Passes 2 to 16.** Pass ``k`` starts in the cycle after solve ``k - 1``
-   ends, and ``pass2_start`` is high in the first cycle of pass 2. The
-   solver requests entry ``i`` of the list (``rd_addr`` = ``i``) in cycle
+   ends. The solver requests entry ``i`` (``rd_addr`` = ``i``) in cycle
    ``slot(i)`` of the pass for ``i`` from 0 to ``N - 1``, which alternates
-   the banks at four lanes. An entry with bit 124 clear is skipped, but it
-   keeps its issue slot. Otherwise ``p`` is taken from bits 59:0 and ``q``
-   from bits 123:64 of the entry.
+   the banks at four lanes, and its pair read word arrives three cycles
+   later. A word with bit 124 clear is skipped, but it keeps its issue slot.
+   Otherwise ``p`` is taken from bits 59:0 and ``q`` from bits 123:64 of the
+   word.
 4. **Solve k** starts in the cycle after the last accumulation of pass
    ``k``. The step takes the pose of the pass on ``r_in`` and ``t_in`` and
    the sums on ``sums``, with ``last`` high for every solve, so that the
@@ -183,9 +197,9 @@ high (cycle 0). Each step below starts when the previous one ends.
    a pose that starts 0.02 rad off ends tens of steps away. When its
    ``done`` pulses, ``r_out`` and ``t_out`` become the pose of the next pass,
    and the accumulators clear.
-5. **Frame end.** In the cycle after solve 16 ends, ``pose_valid`` and
-   ``pose_done`` pulse, with the new pose on ``pose_r`` and ``pose_t`` and
-   the flags on ``pose_flags``. The solver is then idle again.
+5. **Run end.** In the cycle after solve 16 ends, ``pose_done`` pulses.
+   The solver holds the run's pose, flags and counts until the commit and
+   is idle again.
 
 With ``L`` lanes, the issue slots of a pass are::
 
@@ -201,40 +215,60 @@ from ``start`` to ``done``. The cycle counts are then as follows.
    * - Figure
      - Value
    * - Pass ``k`` (2 to 16), from its first cycle to its last accumulation
-     - ``P = S + 10``
+     - ``P = S + 12``
    * - ``pass_cycles``
      - ``P``
    * - ``step_cycles``
      - ``STEP_CYCLES``
    * - Solve 1 ``start``
      - cycle 10
-   * - ``pose_valid``
+   * - ``pose_done``
      - cycle ``16 * STEP_CYCLES + 15 * P + 26``
+   * - ``pose_valid``
+     - the cycle after ``commit``, which comes at least one cycle after
+       ``pose_done``
    * - ``solve_cycles``
-     - cycles from ``solve_clock_start`` to ``pose_valid``, saturating at
-       65,535
+     - ``solve_clock_age`` plus the cycles from ``solve_clock_start`` to
+       ``pose_done``, saturating at 65,535
 
-For 512 targets, one lane and ``STEP_CYCLES`` = 208, a pass takes 2,055
-cycles and ``pose_valid`` comes 34,179 cycles after ``pass1_done``. At four
-lanes a pass takes 522 cycles and ``pose_valid`` comes after 11,184 cycles. Every
-count depends only on ``N``, ``LANES`` and ``STEP_CYCLES``, never on the
-data, the matched bits or the flags.
+The pass is two cycles longer than in release 1.0, because a pair read word
+arrives three cycles after its request where a list word arrived after one.
+Every count depends only on ``N``, ``LANES`` and ``STEP_CYCLES``, never on
+the data, the matched bits or the flags. The figures for 512 targets stand
+in the Budgets section.
 
-``solve_cycles`` is a counter that is set to 1 at the end of the cycle in
-which ``solve_clock_start`` is high, counts every cycle up to the
-``pose_valid`` cycle, and then holds. It therefore shows the distance in
-cycles between the two pulses. ``pass_cycles`` and ``step_cycles`` are
-measured on pass 2 and solve 1 by counters of the same kind, and hold from
-then until the next frame's measurement. All three are cleared by the
+``solve_cycles`` comes from a counter that is loaded with
+``solve_clock_age`` + 1 at the end of the cycle in which
+``solve_clock_start`` is high, counts every cycle up to the ``pose_done``
+cycle, and then holds. With an age of zero it therefore shows the distance
+in cycles between the two pulses, as in release 1.0. ``pass_cycles`` and
+``step_cycles`` are measured on pass 2 and solve 1 by counters of the same
+kind. The three figures and the flags are copied to the outputs at the
+commit and hold until the next commit. All of them are cleared by the
 reset.
+
+Cancel and commit
+~~~~~~~~~~~~~~~~~
+
+A ``run_cancel`` wins over every other input. In the cycle after it the
+solver is idle: the lanes, the pair reads that it still waits for and the
+accumulators are cleared, its count of passes and solves starts again, and
+the working pose takes the committed pose. A ``pose_done`` that the cancel
+cycle would have given is not raised. Matches taken before the cancel are
+lost with the lanes, and the next run's pass 1 sends every match again.
+
+``commit`` copies the working pose into the frame pose, together with the
+run's flags and figures, and ``pose_valid`` pulses in the next cycle. The
+solve cycle counter stops at ``pose_done``, so the wait for the commit does
+not count.
 
 Frame pose and flags
 ~~~~~~~~~~~~~~~~~~~~
 
 The frame pose register resets to the identity (``R`` diagonal 65,536, the
-other entries and ``t`` zero) with the core reset, and every frame starts
-from the pose that the previous frame left. At the frame end the flags are
-formed as follows:
+other entries and ``t`` zero) with the core reset, and every run starts
+from the committed pose that the previous frame left. At the end of the run
+the flags are formed as follows:
 
 * bit 0 when ``frame_matches`` is less than 3;
 * bit 1 when any of the 16 solves raised ``pivot_fail``.
@@ -364,7 +398,8 @@ registers and accumulators share one gate, opened while any lane holds a
 valid bit from ``c + 4`` to ``c + 8`` and in the cycle that clears them.
 This keeps an operand register from adding its last value twice, because it
 has always been loaded with zero before its gate closes. The frame pose and
-the pose of the pass share a third gate, opened when either is written.
+the pose of the pass share a third gate, opened when either is written,
+and the published flags and figures a fourth, opened at the commit.
 Every gate is also opened by the reset and by ``scan_en``. The valid bits,
 the phase counter, the pass 1 lane rotation, the sequencer and the cycle
 counters stay on the free clock and are reset. The lane datapath is not reset, and no value of it

@@ -45,7 +45,7 @@ Ports
    * - ``tgt_*``
      - out, ``ready`` in
      - as the target stream
-     - Target stream to the indexer
+     - Target stream to the indexer, with ``tgt_age``
    * - ``ev_shape_reject``, ``ev_pair_reject``, ``ev_range_reject``,
        ``ev_queue_drop``
      - out
@@ -257,6 +257,12 @@ pulse. At the head of the queue, a target beat is made valid no sooner than
 ``tgt_valid`` then stays high until the beat is taken, as for every stream.
 Frame start and frame end beats leave as soon as they reach the head.
 
+Every entry carries a 16-bit age, cleared in the cycle in which the beat is
+written into the queue and counted up every cycle after it, saturating at
+65,535. ``tgt_age`` is the age of the head entry, and zero while the queue
+is empty. The indexer takes it with every target and frame end as the stamp
+from which the solve cycles count.
+
 .. list-table:: Beat fields
    :header-rows: 1
 
@@ -280,7 +286,7 @@ Frame start and frame end beats leave as soon as they reach the head.
 
 While the indexer takes every beat, the offer spacing keeps at most one
 target in the queue, so nothing is dropped. Drops happen only while the
-indexer holds ``tgt_ready`` low between ``pass1_done`` and ``list_release``.
+indexer holds ``tgt_ready`` low between the frame end and ``list_release``.
 If ``tgt_ready`` stays low through a frame of more than three targets that
 starts with an empty queue, you will see the frame start, the first three
 targets and a frame end with bit 4 set. All outputs are 0 while

@@ -16,9 +16,11 @@ run "release 1.0" in `runs/runs.rst`. `runs/units.png` shows its placement
 with each register colored by its unit. The sign-off command passes on it
 in both modes, and every check of the project's own passes
 (`runs/release_1_0.rst`). One goal of the specification stays open in
-`signoff/pending`: a frame whose last targets close halfway down counts
-more solve cycles from its last target than the goal allows, because the
-lines after that target are read first.
+`signoff/pending`: in release 1.0 a frame whose last targets close halfway
+down counts more solve cycles from its last target than the goal allows,
+because its solve waits for the lines after that target. Release 1.1 starts
+each frame's solve as soon as its targets are in the list, without that
+wait.
 
 RTL freeze is declared again at commit 487b98d, which sets the sizing
 parameter `LANES` to 1 and throttles pass 1 to the lane
@@ -95,14 +97,17 @@ Closed:
 
 Open:
 
-* A complete frame whose 64 blobs a camera lie on lines 10 to 14 of 32
-  counts 41,860 solve cycles at one lane, above the 37,616 goal, because the
-  count starts at the last target and pass 1 waits for the 17 lines that
-  follow it. From the frame end its solve takes about 4,500 cycles. No
-  solver can start before the frame end, so the goal can hold only for
-  frames whose last targets close near it. The locked goal, measured on 512
-  matched targets closing on the last line, is met (`doc/specification.rst`,
-  Solve cycles, and `signoff/pending`).
+* In release 1.0 a complete frame whose 64 blobs a camera lie on lines 10
+  to 14 of 32 counts 41,860 solve cycles at one lane, above the 37,616 goal,
+  because pass 1 waits for the 17 lines that follow its last target. Release
+  1.1 starts the frame's solve once every target that has arrived is in the
+  list, cancels it when a later target arrives and commits it at the frame
+  end, so the count no longer holds those lines. The count runs from the
+  last target's stamp at the stereo unit's output queue, and the goal applies
+  to complete frames that start at least 50 us after the previous frame's
+  last line (the specification, Solve cycles). The count of that frame in
+  release 1.1 is given by the release run, and `signoff/pending` keeps the
+  goal open until then.
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
