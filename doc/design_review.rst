@@ -7,7 +7,8 @@ the requirements followed. Each finding below states the failing case, its
 severity, what the design does about it, and the bench run or flow run that
 would fail without the fix. Bench runs are named as in the verification
 plan. Findings R1 to R21 come from the first review, S1 to S6 from the
-second, and L1 to L4 from the review of the change to one solver lane.
+second, L1 to L4 from the review of the change to one solver lane, and E1
+to E4 from the review of the early solve start, which release 1.1 brings.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,7 @@ second, and L1 to L4 from the review of the change to one solver lane.
      - serious
      - Neighbor ranking uses an order-preserving 24-bit float, and the
        triplet step recomputes all three sides exactly from the coordinates.
+       From release 1.1 the float has 19 bits (E1).
      - workload, poses
    * - R5
      - Pairing by row alone pairs two targets on one row at 300 and 360 mm
@@ -166,7 +168,9 @@ second, and L1 to L4 from the review of the change to one solver lane.
        beats.
      - minor
      - Target beats leave during the second pass from the list's spare read
-       port, and only the pose follows the last solve.
+       port, and only the pose follows the last solve. From release 1.1 the
+       target beats follow the commit (E1), and the solve-cycle count ends
+       when the pose is registered, so the beats no longer count.
      - workload
    * - R20
      - Comparing both halves of each way reads all eight hash macros and
@@ -263,3 +267,54 @@ second, and L1 to L4 from the review of the change to one solver lane.
      - The budget applies to complete frames, and a cut frame's count is
        reported as measured and checked against the model.
      - burst (cut frame)
+   * - E1
+     - Ten targets close on lines 100 to 200, a run starts, and its pass 1
+       writes the map coordinates over the neighbor fields of all ten
+       entries. A target on line 400 cancels the run, and its scan and the
+       next pass 1 read neighbor fields that now hold map coordinates, so
+       the committed pose comes from wrong matches. This happens in nearly
+       every frame whose targets close on more than one line.
+     - serious
+     - The entry keeps its neighbor fields through matching. The rank
+       distances narrow to 19 bits in the same order-preserving format, pass
+       1 writes a 10-bit map index and a matched flag, and passes 2 to 16
+       and the target beats read the model coordinates from the map by that
+       index. A map word accepted during a run is seen from the next pass
+       on.
+     - bench run ``cancel`` (targets on several lines, each cancelling a
+       run after its pass 1, checked against the model), bench run
+       ``load_probe`` (a map word during a run)
+   * - E2
+     - Frame N holds its list for about 49 us after its last line, and frame
+       N + 1, with no blanking, has four targets on lines 1 and 2. They wait
+       in the stereo output queue, and their pose comes about 40,150 cycles
+       after they were triangulated, while a count from the indexer's
+       acceptance reads about 3,700 and passes.
+     - serious
+     - Each target is stamped as it enters the stereo output queue, and the
+       count runs from the last stamp. No schedule at one lane can meet the
+       goal for such frames, so it applies to complete frames that start at
+       least 50 us after the previous frame's last line, the blanking that
+       the drop rule already asks for.
+     - bench run ``held_list`` (a frame after a held list with and without
+       50 us of blanking, counts checked against the model), bench run
+       ``burst``
+   * - E3
+     - A run finishes on line 1,005 of 3,000, and a start of frame on line
+       2,999 cuts the frame. A cut that cancels the run makes the rerun hold
+       the list into the next frame, where targets beyond the queue of four
+       are dropped, although no target changed the run.
+     - minor
+     - Only a target cancels a run. A cut whose closing blobs give no target
+       commits the finished run, and the header is flagged short.
+     - bench run ``cut`` (a cut after a finished run, and a cut whose
+       closing blobs give a target)
+   * - E4
+     - The change states a bound of 37,284 cycles where the budget table
+       gives 37,248, and the budget paragraph still speaks of the larger of
+       two counts.
+     - minor
+     - 37,248 is the plan's sum of scans, passes and solves, and the model's
+       37,284 adds 10 cycles of pass 1 pipeline and 26 of hand-overs. The
+       field holds one count.
+     - the model's cycle count in the specification's Budgets section
