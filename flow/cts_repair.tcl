@@ -259,6 +259,7 @@ puts [format "cts_repair: hold uncertainty %.1f ps at %d macro clock pins" $macr
 
 # Repair setup and hold at both corners
 repair_timing_helper
+source [file join [file dirname [info script]] macro_hold.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
