@@ -250,13 +250,21 @@ fails.
      - a copy of ``func.sdc`` with ``clk_core`` at 800 ps (-867.7 ps of
        setup slack at SS), and one with a hold margin of 30 ps (-7.9 ps at
        SS, -15.4 ps at FF)
+   * - Macro hold
+     - a macro input whose hold slack at FF is below the macro hold margin
+       (``EIDER_MACRO_HOLD_MARGIN``, 10 ps), or one with no hold path that
+       no tie cell drives
+     - the release 1.0 layout (13 write-data pins of the moments tables
+       below 10 ps, the least at +2.8 ps), and a margin of 2.9 ps on that
+       layout (2 pins)
 
 Thirteen inputs drive nothing (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``,
 ``cfg_wdata[31:24]`` and ``cfg_wstrb[3]``), so the timer lists them as
 unconstrained endpoints. The check names them and does not fail on them.
 
-Two rows of ``signoff/pending`` exempt a class: ``routed_drc`` for the router
-DRC and ``routed_slack`` for the slack. A listed class prints ``open`` with
+Three rows of ``signoff/pending`` exempt a class: ``routed_drc`` for the
+router DRC, ``routed_slack`` for the slack and ``routed_macro_hold`` for the
+macro hold margin. A listed class prints ``open`` with
 its figures and does not fail the check. A listed class with nothing failing
 does fail, so that its row is removed. Both were seen to work on the DRC
 report of that stopped route with a ``routed_drc`` row and on a clean layout

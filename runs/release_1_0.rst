@@ -121,8 +121,11 @@ What is open
   blobs a camera lie on lines 10 to 14 of 32 counts 41,860 solve cycles
   from its last target (bench run ``burst``), above the 37,616 goal. Pass 1
   waits for the 17 lines that follow that target, and the solve after the
-  frame end takes about 4,500 cycles (model 4,419 to 4,528). No solver can
-  start before the frame end, so no design change was tried.
+  frame end takes about 4,500 cycles (model 4,419 to 4,528). This record
+  held that no solver can start before the frame end, so no design change
+  was tried. That was wrong: a run can start once no target waits and be
+  cancelled by a later target, which release 1.1 does
+  (``runs/early_start.rst``).
 * The known limits of ``doc/integration.rst``: the pairing window of 16
   blobs a camera, the drop window while the list is held, and +2.6 ps of
   hold margin at FF.

@@ -151,6 +151,8 @@ What is still open
   otherwise: the count starts at the last target, and pass 1 waits for the
   17 lines that follow it, while the solve after the frame end takes about
   4,500 cycles (model 4,419 to 4,528). The locked goal, measured on the
-  frame of 512 matched targets, is met. No fix was tried.
+  frame of 512 matched targets, is met. No fix was tried. Release 1.1
+  starts the run before the frame end and meets the goal on this frame
+  (``runs/early_start.rst``).
 * Not checked by this run: the hand-off views (``make handoff``), which were
   made from the identical database of "lane flow 3" (``doc/views.rst``).
