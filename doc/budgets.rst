@@ -37,44 +37,49 @@ could issue a key every two cycles, but its throttle lets one entry into the
 probe pipeline every four, so that every match finds the lane free. The
 figures are the model's.
 
-The figures in this section are still those of release 1.0, marked (1.0).
-The early solve start changes the count's start point and the hand-overs,
-and a pass takes two cycles more for the pair read, so the model's figures
-for release 1.1 will replace every row marked (1.0).
-
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
    * - Neighbor scans still due (the scan in progress and the last one)
-     - 1,040 (1.0)
+     - 1,040
    * - Pass 1: triplet keys, probes, map reads and match writes, one entry
        every four cycles
-     - 2,065 (1.0)
-   * - Passes 2 to 16 at 2,055 (2,045 cycles of lane issue and 10 of
-       pipeline)
-     - 30,825 (1.0)
+     - 2,065
+   * - Passes 2 to 16 at 2,057 (2,045 cycles of lane issue and 12 of
+       pipeline, which includes the three-cycle pair read of the list and
+       the map)
+     - 30,855
    * - 16 solves and pose updates at 208
      - 3,328
-   * - Hand-overs: 10 cycles from ``pass1_done`` to the first solve, one
-       before each later pass, one to ``pose_valid``
-     - 26 (1.0)
+   * - Hand-overs: one cycle from the stamp to the scan, one from the scan
+       to pass 1, 10 from ``pass1_done`` to the first solve, one before each
+       later pass, one to ``pose_done``
+     - 28
    * - Total, against the goal of 37,616
-     - 37,284 (1.0)
+     - 37,316
 
 The plan's count of 1,040 + 16 x 2,055 + 16 x 208 = 37,248 cycles treats
 pass 1 as one more pass. The model's pass 1 is 10 cycles longer (2,065
 against 2,055), because its first key waits five cycles for the list reads
-and its pipeline is 15 cycles deep, and the hand-overs add 26 cycles. That
-left 332 cycles of margin in release 1.0. The solve-cycle field holds one
-count, this one. Pass 1 takes ``4N + 16`` or ``4N + 17`` cycles
-at one lane for ``N`` entries whether they match or not, since the throttle
-acts before the match is known.
+and its pipeline is 15 cycles deep. Each later pass is two cycles longer
+than the plan's for the map read by index, and the hand-overs add 28
+cycles. That leaves 300 cycles of margin. The solve-cycle field holds one
+count, this one. Pass 1 takes ``4N + 16`` or ``4N + 17`` cycles at one lane
+for ``N`` entries whether they match or not, since the throttle acts before
+the match is known, and a later pass takes ``4(N - 1) + 13``.
 
-The model gave the following totals in release 1.0 for the other lane
-counts that the RTL accepts, with the same 1,040 cycles of scans and
-neighbors at random.
+The count does not depend on the line on which the last target closes,
+because the run starts as soon as that target's scan is done. It holds for
+complete frames that start at least 50 us after the previous frame's last
+line. A frame that starts sooner can find the list still held by the
+previous frame, and its targets then wait in the stereo output queue, which
+the count includes from their stamps.
+
+The model gives the following totals for the other lane counts that the RTL
+accepts, with the same 1,040 cycles of scans and neighbors at random (20
+draws each, model/eider/indexer.py and model/eider/pose.py).
 
 .. list-table::
    :header-rows: 1
@@ -84,21 +89,21 @@ neighbors at random.
      - Passes 2 to 16
      - Total
    * - 1
-     - 2,065 (1.0)
-     - 2,055 (1.0)
-     - 37,284 (1.0)
+     - 2,064 to 2,065
+     - 2,057
+     - 37,315 to 37,316
    * - 2
-     - about 1,160 (1.0)
-     - 1,032 (1.0)
-     - about 21,030 (1.0)
+     - 1,144 to 1,188
+     - 1,034
+     - 21,050 to 21,094
    * - 3
-     - about 1,160 (1.0)
-     - 692 (1.0)
-     - about 15,930 (1.0)
+     - 1,140 to 1,171
+     - 694
+     - 15,946 to 15,977
    * - 4
-     - about 1,160 (1.0)
-     - 522 (1.0)
-     - about 13,380 (1.0)
+     - 1,139 to 1,184
+     - 524
+     - 13,395 to 13,440
 
 At two lanes and more the throttle rarely closes, and pass 1 is limited by
 the list accesses, at about 1,150 to 1,160 cycles for neighbor banks at
