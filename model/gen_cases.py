@@ -249,7 +249,7 @@ class Case:
         self.frames.append((FrameRecord(first, frame.height), frame))
         return len(self.frames) - 1
 
-    def _slot_meta(self, frame_index, outcome, lines_seen, height, flags):
+    def _slot_meta(self, frame_index, outcome, lines_seen, height):
         record, _ = self.frames[frame_index]
         first = record.first_record
         if lines_seen >= height:
@@ -264,12 +264,14 @@ class Case:
                 continue
             line = max(0, min(line, min(lines_seen, height) - 1))
             latest = line if latest is None else max(latest, line)
-        start_event = end_event if latest is None else min(end_event, 2 * (first + latest) + 1)
-        return {"beats": outcome["beats"], "from": start_event, "to": end_event,
-                "tail": outcome["tail"], "lower": outcome["lower"], "flags": flags}
+        last_target = end_event if latest is None else min(end_event, 2 * (first + latest))
+        previous_end = NO_EVENT if first == 0 else 2 * first - 1
+        flags = 0 if outcome["flags"] & 1 else 1
+        return {"beats": outcome["beats"], "last_target": last_target, "start": 2 * first,
+                "previous_end": previous_end, "lower": outcome["solve_lower"],
+                "upper": outcome["solve_upper"], "flags": flags}
 
-    def expect_frame(self, frame_index, lines=None, figure=False, report=False, keep=None,
-                     late=None):
+    def expect_frame(self, frame_index, lines=None, keep=None, late=None):
         """Run the model on a frame and expect its packet (None when disabled)."""
         _, frame = self.frames[frame_index]
         count = frame.height if lines is None else lines
@@ -278,24 +280,22 @@ class Case:
                                    cut=frame.cut_line is not None and count > frame.cut_line)
         if outcome is None:
             return None
-        flags = (1 if figure else 0) | (2 if report else 0)
-        meta = self._slot_meta(frame_index, outcome, count, height, flags)
+        meta = self._slot_meta(frame_index, outcome, count, height)
         self.segments[-1].append([meta])
         return outcome
 
-    def expect_alternatives(self, frame_index, keeps, report=False):
-        """Expect one of several packets, one per number of targets kept."""
+    def expect_alternatives(self, frame_index, variants):
+        """Expect one of several packets, one for each set of model options."""
         _, frame = self.frames[frame_index]
         height = self.model.registers["frame_height"]
         alternatives = []
         outcomes = []
-        for keep in keeps:
+        for options in variants:
             model = self.model.clone()
-            outcome = model.frame(frame.left, frame.right, keep=keep)
+            outcome = model.frame(frame.left, frame.right, **options)
             saved = self.model
             self.model = model
-            alternatives.append(self._slot_meta(frame_index, outcome, frame.height, height,
-                                                2 if report else 0))
+            alternatives.append(self._slot_meta(frame_index, outcome, frame.height, height))
             self.model = saved
             outcomes.append((model, outcome))
         self.segments[-1].append(alternatives)
@@ -306,7 +306,7 @@ class Case:
         self.segment_info.append((min_done, expect_cut))
         self.segments.append([])
 
-    def finish(self, tail_ns=3000):
+    def finish(self, tail_ns=1000):
         self.wait_ns(tail_ns)
         self.op(OP_END)
 
@@ -346,8 +346,9 @@ class Case:
                 for alternatives in slots:
                     out.write("1 %x\n" % len(alternatives))
                     for alt in alternatives:
-                        out.write("%x %x %x %x %x %x\n" % (len(alt["beats"]), alt["from"], alt["to"],
-                                                           alt["tail"], alt["lower"], alt["flags"]))
+                        out.write("%x %x %x %x %x %x %x\n" % (
+                            len(alt["beats"]), alt["last_target"], alt["start"], alt["previous_end"],
+                            alt["lower"], alt["upper"], alt["flags"]))
                         for tdata, tuser, tlast in alt["beats"]:
                             out.write("%x %032x\n" % (tuser | (tlast << 1), tdata))
                 if index < len(self.segment_info):
@@ -380,9 +381,10 @@ def small_pose(case, degrees=1.0, steps=120.0):
     return scene.Pose(angles, shift)
 
 
-def prologue(case, map_points, hash_words, cfg=None, watchdog_us=2000):
+def prologue(case, map_points, hash_words, cfg=None, watchdog_us=2000, figure=False):
     """Load both tables in full, then configure and enable tracking."""
     case.watchdog(watchdog_us)
+    case.op(OP_SOLVE_GOAL, case.model.lanes, int(figure))
     case.load_tables(map_words(map_points), hash_words)
     values = dict(cfg or BASE)
     values["control"] = 1
@@ -401,20 +403,26 @@ def require(condition, message):
 
 # Wide frame of the workload run
 WALL_COUNT = 503
-CLOSING_LINE = 155.0
-CLOSING_HELPER = (1964.0, 150.5, 90.0)
+WALL_COLUMNS = 36
+WALL_PITCH = 8
+WIDE_WIDTH = 1024
+WIDE_HEIGHT = 127
+CLOSING_LINE = 122.0
+CLOSING_HELPER = (1000.0, 114.5, 90.0)
+SMALL_FRAMES = 2
 DEEP_DISPARITY = 90.0
+WIDE_WINDOW = (88 << 8, 115 << 8)
 BLANKING_CYCLES = 10000
 
 
 def wall_disparity(x, y):
-    return 100.0 + 10.0 * x / 2048.0 + 4.0 * y / 160.0
+    return 101.0 + 8.0 * x / WIDE_WIDTH + 2.0 * y / WIDE_HEIGHT
 
 
 def closing_line():
     """Column and disparity of each target that ends the wide frame, in list order."""
-    columns = (1542.0, 1600.0, 1658.0, 1716.0, 1774.0, 1832.0, 1900.0, 1950.0)
-    deep = (1832.0, 1950.0)
+    columns = (771.0, 800.0, 829.0, 858.0, 887.0, 916.0, 950.0, 990.0)
+    deep = (916.0, 990.0)
     return [(x, DEEP_DISPARITY if x in deep else wall_disparity(x, CLOSING_LINE)) for x in columns]
 
 
@@ -431,11 +439,15 @@ def run_workload(case):
     # Place a wall of 503 targets far from the small cluster
     wide_cfg = dict(cfg)
     camera = scene.Camera(wide_cfg)
+    # Keep the columns 24 pixels apart and stagger the rows, so that about
+    # five targets close on each line, within what the stereo unit takes at
+    # the full feed rate. Inside the narrow disparity window of the wide frame
+    # no crossed candidate of neighboring columns can pair.
     placements = []
     for index in range(WALL_COUNT):
-        column = index % 32
-        x = 150.0 + column * 58.0 + case.rng.uniform(-5.0, 5.0)
-        y = 5.0 + index * (150.0 / 512.0) + case.rng.uniform(-0.2, 0.2)
+        column = index % WALL_COLUMNS
+        x = 128.0 + column * 24.0 + case.rng.uniform(-0.3, 0.3)
+        y = 4.0 + WALL_PITCH * (index // WALL_COLUMNS) + column % WALL_PITCH + case.rng.uniform(-0.2, 0.2)
         disparity = wall_disparity(x, y) + case.rng.uniform(-0.5, 0.5)
         placements.append(scene.Placement(x, y, disparity))
     wall_camera = scene.points_from_placements(camera, placements)
@@ -455,11 +467,8 @@ def run_workload(case):
 
     map_points = [round_point(point) for point in near + wall]
     hash_words, report = indexer.build_hash(map_points, cfg["side_shift"], 5)
-    prologue(case, map_points, hash_words, cfg, watchdog_us=3000)
+    prologue(case, map_points, hash_words, cfg, watchdog_us=3000, figure=True)
     case.op(OP_STALL_GOAL, 0)
-
-    poses = [small_pose(case, 0.5, 60.0) for _ in range(5)]
-    small = [case.add_frame(view_frame(case, renderer, pose, map_points[:20])) for pose in poses]
 
     # Draw the closing line with one blob size, so that every blob ends on the same line
     def draw_closing(left, right):
@@ -467,24 +476,22 @@ def run_workload(case):
             left.add_blob(x, y, 800.0, 1.1)
             right.add_blob(x - disparity, y, 800.0, 1.1)
 
+    # Send the wide frame first, so that the goal applies to it, and leave
+    # 50 us of frame blanking after it, which the specification asks for so
+    # that its list is free again before the next frame's targets close
     drawn = scene.view(wall_view, map_points[20:-len(closing)])
-    big = case.add_frame(renderer.frame(2048, 160, points=drawn, decorate=draw_closing))
+    big = case.add_frame(renderer.frame(WIDE_WIDTH, WIDE_HEIGHT, points=drawn, decorate=draw_closing))
+    small = []
+    for index in range(SMALL_FRAMES):
+        frame = view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points[:20])
+        small.append(case.add_frame(frame, gap_before=BLANKING_CYCLES if index == 0 else None))
 
-    # Leave 50 us of frame blanking after the wide frame, which the specification
-    # asks for so that its list is free again before the next frame's targets close
-    last = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points[:20]),
-                          gap_before=BLANKING_CYCLES)
-
-    case.write("frame_height", SMALL_HEIGHT)
-    case.release_frames(5)
-    for index in small:
-        outcome = case.expect_frame(index)
-        require(outcome["n_targets"] >= 15, "workload small frame has %d targets" % outcome["n_targets"])
-    case.wait_feeds()
-    case.write("frame_height", 160)
+    case.write("frame_height", WIDE_HEIGHT)
+    case.write("disp_min", WIDE_WINDOW[0])
+    case.write("disp_max", WIDE_WINDOW[1])
     case.wait_ns(300)
     case.release_frames(1)
-    outcome = case.expect_frame(big, report=True)
+    outcome = case.expect_frame(big)
     require(outcome["n_targets"] == 512 and not outcome["flags"] & 0x10,
             "the wide frame has %d targets" % len(outcome["targets"]))
     victim = outcome["targets"][509]
@@ -497,9 +504,13 @@ def run_workload(case):
         outcome["n_targets"], outcome["n_matches"], report["dropped"]))
     case.wait_feeds()
     case.write("frame_height", SMALL_HEIGHT)
+    case.write("disp_min", cfg["disp_min"])
+    case.write("disp_max", cfg["disp_max"])
     case.wait_ns(300)
-    case.release_frames(1)
-    case.expect_frame(last)
+    case.release_frames(SMALL_FRAMES)
+    for index in small:
+        outcome = case.expect_frame(index)
+        require(outcome["n_targets"] >= 15, "workload small frame has %d targets" % outcome["n_targets"])
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -540,6 +551,9 @@ STEREO_SPACING = 260
 CORE_NS = 0.909
 ISP_NS = 5.0
 HOLD_MARGIN_NS = 3000.0
+HELD_HEIGHT = 16
+BURST_TOP = 9
+AFTER_LINE = 10
 STEREO_QUEUE = 4
 
 
@@ -669,6 +683,9 @@ def disk_frame(case, cfg, width, height, placements):
     return scene.Frame(left.rows(), right.rows(), line_gap, frame_gap)
 
 
+# Timing of runs against the pixel lines
+
+
 def matched_frame(case, cfg):
     """512 disk targets: a staircase of 496, then 64 closing on the last line, of which 16 pair."""
     # Keep the columns 24 pixels apart, beyond the 20-pixel disparity window,
@@ -729,6 +746,12 @@ def run_burst(case):
     cfg = dict(BASE, disp_min=95 << 8, disp_max=115 << 8, pair_lines=0, frame_height=32,
                cal_cx=1024 << 8, cal_cy=16 << 8, side_shift=0)
     one_line = burst_frame(case, cfg, [(12, 64)])
+
+    # Send the lines above the disks one beat long, which saves simulation
+    # time, and keep the 17 lines below them full, which 1.0 would have counted
+    for y in range(BURST_TOP):
+        one_line.left[y] = one_line.left[y][:4]
+        one_line.right[y] = one_line.right[y][:4]
     four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=1024)
 
     # Map the targets of the second frame as the model measures them
@@ -745,9 +768,9 @@ def run_burst(case):
     first = case.add_frame(one_line)
     second = case.add_frame(four_lines)
     case.release_frames(2)
-    outcome = case.expect_frame(first, report=True)
+    outcome = case.expect_frame(first)
     print("  burst: one line gives %d targets" % outcome["n_targets"])
-    outcome = case.expect_frame(second, report=True)
+    outcome = case.expect_frame(second)
     require(outcome["n_targets"] == 64, "four-line burst has %d targets" % outcome["n_targets"])
     require(outcome["n_matches"] == 64, "four-line burst matches %d" % outcome["n_matches"])
     sides = quantized_sides(outcome["targets"], 0)
@@ -763,65 +786,42 @@ def run_burst(case):
     height_mark = case.new_mark()
     matched.marks[10] = height_mark
     full = case.add_frame(matched)
-    case.op(OP_SOLVE_GOAL, case.model.lanes)
-    outcome = case.expect_frame(full, figure=True, report=True)
+    outcome = case.expect_frame(full)
     require(outcome["n_targets"] == 512 and outcome["n_matches"] == 512 and outcome["flags"] == 0,
             "matched frame: %d targets, %d matched, flags %x" % (
                 outcome["n_targets"], outcome["n_matches"], outcome["flags"]))
 
-    # Time the rest of the hold from the matched frame's header, which leaves
-    # when pass 2 starts
-    matched_packet = len(case.segments[-1]) - 1
-    step = case.model.last_pass >> 16
-    held_ns = (outcome["lower"] - pose.FIRST_SOLVE_DELAY - step) * CORE_NS
-
-    # Close six targets of the next frame while the list is held, and cut that frame there
+    # Follow it without blanking by a frame whose four targets close on line 4
+    # while the matched frame's list is held. Its start and three targets wait
+    # in the stereo output queue, the fourth is dropped, and its end waits for
+    # room, which holds the feeds until the release.
     width = SMALL_WIDTH
-    line = line_ns(width)
-    gap_ns = scene.feed_gaps(width)[1] * ISP_NS
     held_line = 2
-    held_count = 6
-    held_targets = [(140.0 + 40.0 * index, float(held_line), case.rng.uniform(100.0, 110.0))
-                    for index in range(held_count)]
-    cut_line = held_line + 4
-    held = disk_frame(case, cfg, width, cut_line + 1, held_targets)
-    held.cut_line = cut_line
-    for image in (held.left, held.right):
-        image[cut_line] = image[cut_line][:width // 2]
-    arrival_ns = gap_ns + (held_line + 4) * line + held_count * STEREO_SPACING * CORE_NS
-    next_start_ns = gap_ns + (cut_line + 0.5) * line + gap_ns
-    require(arrival_ns + HOLD_MARGIN_NS < held_ns and next_start_ns + HOLD_MARGIN_NS < held_ns,
-            "the held frame's targets or its cut come after the release")
+    held_targets = [(140.0 + 60.0 * index, float(held_line), case.rng.uniform(100.0, 110.0))
+                    for index in range(STEREO_QUEUE)]
+    held = disk_frame(case, cfg, width, HELD_HEIGHT, held_targets)
+    held_ns = (scene.feed_gaps(width)[1] + (held_line + 4) * (width // 4 + scene.feed_gaps(width)[0])) * ISP_NS
+    require(held_ns + HOLD_MARGIN_NS < outcome["solve_lower"] * CORE_NS,
+            "the held frame's targets close after the matched frame's list is released")
 
-    # Close four targets of the frame after it once the list is free again
-    after_line = 2
-    while next_start_ns + (after_line + 4) * line < held_ns + HOLD_MARGIN_NS:
-        after_line += 1
-    after_targets = [(150.0 + 60.0 * index, float(after_line), case.rng.uniform(100.0, 110.0))
+    # Close four targets of the frame after it, which the feeds send once the list is free again
+    after_targets = [(150.0 + 60.0 * index, float(AFTER_LINE), case.rng.uniform(100.0, 110.0))
                      for index in range(4)]
-    after = disk_frame(case, cfg, width, after_line + 4, after_targets)
+    after = disk_frame(case, cfg, width, HELD_HEIGHT, after_targets)
     held_index = case.add_frame(held)
     after_index = case.add_frame(after)
 
-    # Write their height while the matched frame is in flight, and release them
-    # once its header is out
-    case.release_frames(1)
+    # Write their height while the matched frame is in flight
+    case.release_frames(3)
     case.op(OP_WAIT_MARK, height_mark)
-    case.write("frame_height", after.height)
-    case.op(OP_WAIT_BEATS, matched_packet, 1)
-    case.release_frames(2)
-
-    # Expect the held frame's start and its first three targets in the stereo
-    # queue, and the other three dropped
-    outcome = case.expect_frame(held_index, keep=STEREO_QUEUE - 1, report=True)
-    require(outcome["n_targets"] == STEREO_QUEUE - 1 and outcome["flags"] & 0x11 == 0x11,
+    case.write("frame_height", HELD_HEIGHT)
+    outcome = case.expect_frame(held_index, keep=STEREO_QUEUE - 1)
+    require(outcome["n_targets"] == STEREO_QUEUE - 1 and outcome["flags"] == 0x10,
             "held frame: %d targets, flags %x" % (outcome["n_targets"], outcome["flags"]))
-    dropped = case.model.counters["targets_dropped"]
-    outcome = case.expect_frame(after_index, report=True)
+    outcome = case.expect_frame(after_index)
     require(outcome["n_targets"] == len(after_targets) and not outcome["flags"] & 0x10,
             "frame after the hold: %d targets, flags %x" % (outcome["n_targets"], outcome["flags"]))
-    print("  burst: list held for about %.1f us after the header, %d targets dropped in the cut frame,"
-          " the frame after it closes its targets on line %d" % (held_ns / 1000.0, dropped, after_line + 3))
+    print("  burst: the held frame's targets close %.1f us after the matched frame's end" % (held_ns / 1000.0))
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -1054,6 +1054,10 @@ def standard_map(case, count=18, tol=6, cfg=None):
     points = [round_point(point) for point in cluster(case, count, cfg)]
     hash_words, _ = indexer.build_hash(points, cfg["side_shift"], tol)
     return points, hash_words
+
+
+# A reset this long after a frame's last line falls in the run that the
+# frame's last targets start, which lasts about 4 us for 18 targets
 
 
 def run_reset_core(case):
@@ -1629,7 +1633,7 @@ def run_backpressure(case):
     case.wait_feeds()
     case.wait_ns(8000)
     case.ready(READY_HIGH)
-    outcomes = case.expect_alternatives(dropping, [3], report=True)
+    outcomes = case.expect_alternatives(dropping, [{"keep": 3}])
     for _, outcome in outcomes:
         require(outcome["n_matches"] < 3, "the dropping frame matches")
     case.wait_packets()
