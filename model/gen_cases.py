@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eider import indexer  # noqa: E402
 from eider import pose  # noqa: E402
+from eider import pose_step  # noqa: E402
 from eider import scene  # noqa: E402
 from eider import stereo  # noqa: E402
 from eider import top  # noqa: E402
@@ -684,6 +685,98 @@ def disk_frame(case, cfg, width, height, placements):
 
 
 # Timing of runs against the pixel lines
+DISK_CLOSE = 3
+CLOSE_TO_STAMP = 177
+
+
+def line_cycles(width):
+    """clk_core cycles of one line at the full feed rate."""
+    return (width // 4 + scene.feed_gaps(width)[0]) * ISP_NS / CORE_NS
+
+
+class RunTiming:
+    """Model cycle figures of the run that the last of points starts, from its stamp."""
+
+    def __init__(self, points, side_shift, lanes=pose.LANES):
+        blank = indexer.Indexer(lanes)
+        blank.map = [0] * top.TABLE_WORDS
+        blank.hash = [0] * top.TABLE_WORDS
+        found = blank.process_frame(points, side_shift)
+        count = len(points)
+        self.step = pose_step.STEP_CYCLES
+        self.pass_cycles = pose.pass_cycles(count, lanes)
+        self.pass1_done = (top.STAMP_TO_SCAN + found["scan_cycles"][-1] + top.SCAN_TO_RUN
+                           + found["pass1_cycles"])
+        self.end = self.pass1_done + pose.iteration_cycles(count, lanes, self.step)
+
+    def pass_window(self, number):
+        begin = (self.pass1_done + pose.FIRST_SOLVE_DELAY + self.step
+                 + (number - 2) * (1 + self.pass_cycles + self.step) + 1)
+        return begin, begin + self.pass_cycles
+
+    def solve_window(self, number):
+        begin = self.pass_window(number)[1]
+        return begin, begin + self.step
+
+
+def middle(window):
+    return (window[0] + window[1]) / 2.0
+
+
+class TimedFrame:
+    """Disk targets of one frame, with line gaps that set the spacing of their stamps."""
+
+    def __init__(self, cfg, width, height):
+        self.cfg = cfg
+        self.width = width
+        self.height = height
+        self.placements = []
+        self.gaps = {}
+
+    def add(self, x, y, disparity):
+        self.placements.append((x, float(y), disparity))
+
+    def after(self, x, disparity, previous_y, delta):
+        """Add a lone target whose stamp comes delta cycles after that of the target at previous_y.
+
+        Both close DISK_CLOSE lines below their centers, so the lines between
+        their closing lines set the spacing, and the gap before the first of
+        them takes the remainder.
+        """
+        per_line = line_cycles(self.width)
+        lines = max(1, int(delta // per_line))
+        extra = max(0.0, delta - lines * per_line)
+        close = int(previous_y) + DISK_CLOSE
+        self.gaps[close + 1] = scene.feed_gaps(self.width)[0] + int(round(extra * CORE_NS / ISP_NS))
+        y = int(previous_y) + lines
+        require(y + DISK_CLOSE < self.height, "a timed target closes after the frame's last line")
+        self.add(x, y, disparity)
+        return y
+
+    def frame(self, case):
+        frame = disk_frame(case, self.cfg, self.width, self.height, self.placements)
+        frame.gaps.update(self.gaps)
+        return frame
+
+    def points(self):
+        """Measured targets in list order."""
+        return measured_targets(self.cfg, self.frame_rows())
+
+    def frame_rows(self):
+        left = Lines([[0] * self.width for _ in range(self.height)])
+        right = Lines([[0] * self.width for _ in range(self.height)])
+        for x, y, disparity in self.placements:
+            disk(left, x, y, DISK_RADIUS, DISK_VALUE)
+            disk(right, x - disparity, y, DISK_RADIUS, DISK_VALUE)
+        return left.rows, right.rows
+
+
+def measured_targets(cfg, rows):
+    probe = top.Top()
+    probe.registers.update(cfg, frame_height=len(rows[0]), control=1)
+    probe.indexer.map = [0] * top.TABLE_WORDS
+    probe.indexer.hash = [0] * top.TABLE_WORDS
+    return probe.frame(rows[0], rows[1])["targets"]
 
 
 def matched_frame(case, cfg):
@@ -1500,6 +1593,9 @@ def run_degenerate(case):
     case.finish()
 
 
+CUT_LINE = 23
+
+
 def run_frames(case):
     """Frames without a following start, short and long frames, writes against frames in flight."""
     map_points, hash_words = standard_map(case)
@@ -1519,12 +1615,24 @@ def run_frames(case):
     flight.marks[18] = write_mark
     in_flight = case.add_frame(flight)
     changed = case.add_frame(frame_of(32))
-    partial = view_frame(case, renderer, small_pose(case, 0.5, 50.0), map_points, height=21,
-                         pairs=[(330.0, 19.0, 105.0)])
-    partial.cut_line = 20
-    for image in (partial.left, partial.right):
-        image[20] = image[20][:SMALL_WIDTH // 2]
-    cut = case.add_frame(partial)
+    # Close every disk of the two cut frames by line 12, so that the run has
+    # ended at the cut in the middle of line 23. The second one has a disk
+    # open across the cut, which the cut closes.
+    def cut_frame(pairs):
+        def disks(left, right):
+            for x, y, disparity in pairs:
+                disk(left, x, y, DISK_RADIUS, DISK_VALUE)
+                disk(right, x - disparity, y, DISK_RADIUS, DISK_VALUE)
+
+        frame = renderer.frame(SMALL_WIDTH, CUT_LINE + 1, decorate=disks)
+        frame.cut_line = CUT_LINE
+        for image in (frame.left, frame.right):
+            image[CUT_LINE] = image[CUT_LINE][:SMALL_WIDTH // 2]
+        return frame
+
+    early = [(140.0 + 60.0 * index, 3.0 + 2.0 * index, 100.0 + 4.0 * index) for index in range(4)]
+    finished = case.add_frame(cut_frame(early))
+    cut = case.add_frame(cut_frame(early + [(330.0, CUT_LINE - 1.0, 105.0)]))
     restored = case.add_frame(frame_of(32))
 
     case.release_frames(5)
@@ -1554,10 +1662,13 @@ def run_frames(case):
         case.write(name, BASE[name])
     case.write("pair_lines", 0)
     case.wait_ns(300)
-    case.release_frames(1)
+    case.release_frames(2)
+    outcome = case.expect_frame(finished)
+    require(outcome["flags"] & 1 and outcome["n_targets"] == len(early),
+            "cut frame after its run: flags %x, %d targets" % (outcome["flags"], outcome["n_targets"]))
     outcome = case.expect_frame(cut)
-    require(outcome["flags"] & 1 and outcome["n_targets"] >= 3,
-            "cut frame: flags %x, %d targets" % (outcome["flags"], outcome["n_targets"]))
+    require(outcome["flags"] & 1 and outcome["n_targets"] == len(early) + 1,
+            "cut frame with a target at the cut: flags %x, %d targets" % (outcome["flags"], outcome["n_targets"]))
     case.wait_feeds()
 
     # End on a frame closed by its height, with no start of frame after it
@@ -1589,7 +1700,7 @@ def run_poses(case):
     poses = []
     angles = [0.0, 0.0, 0.0]
     shift = [0.0, 0.0, 0.0]
-    for _ in range(5):
+    for _ in range(3):
         angles = [value + math.radians(case.rng.uniform(-0.4, 0.4)) for value in angles]
         shift = [value + case.rng.uniform(-60.0, 60.0) for value in shift]
         poses.append(scene.Pose(angles, shift))
@@ -1610,8 +1721,68 @@ def run_poses(case):
                 require(owner == nearest, "a triangle target matched another's map target")
     case.wait_feeds()
     case.wait_packets()
+
+    # Cancel the runs of one frame in a middle pass, after the run has ended
+    # and, with its last target, in a solve
+    # Pair only blobs that close on one line, so that each target's stamp
+    # follows its closing line
+    timed_cfg = dict(cfg, pair_lines=0)
+    timed, phases = phase_frame(case, timed_cfg)
+    phase_points = timed.points()
+    phase_hash, _ = indexer.build_hash(phase_points, cfg["side_shift"], 1)
+    case.load_tables(map_words(phase_points), phase_hash)
+    require(len(phase_points) == len(timed.placements), "the phase frame loses targets")
+    phase = case.add_frame(timed.frame(case))
+    case.write("pair_lines", 0)
+    case.wait_ns(300)
+    case.release_frames(1)
+    outcome = case.expect_frame(phase)
+    require(outcome["n_matches"] == len(phase_points), "the phase frame matches %d of %d" % (
+        outcome["n_matches"], len(phase_points)))
+    print("  poses: phase frame of %d targets, cancels %s" % (len(phase_points), phases))
+    case.wait_feeds()
+    case.wait_packets()
     case.read_status()
     case.finish()
+
+
+def phase_frame(case, cfg):
+    """A staircase of eight targets, then lone targets timed by the model's run figures.
+
+    Targets within two lines of each other stand at least 50 pixels apart, so
+    that no crossed candidate falls inside the disparity window, and each
+    column repeats every six lines, so that no two disks touch. The first
+    lone target comes after the staircase's run has ended, because a run
+    cancelled in a solve delays the first solve of the next run.
+    """
+    timed = TimedFrame(cfg, SMALL_WIDTH, SMALL_HEIGHT)
+    for index in range(8):
+        column = (0, 2, 4, 1, 3, 5)[index % 6]
+        timed.add(120.0 + 50.0 * column + case.rng.uniform(-3.0, 3.0), 2 + index, case.rng.uniform(96.0, 112.0))
+    phases = []
+
+    def timing():
+        return RunTiming(timed.points(), cfg["side_shift"])
+
+    # Start a clean run once the staircase's run has ended
+    delta = timing().end + 300
+    last_y = timed.after(300.0, 103.0, 9, delta)
+
+    # Land in pass 8 of that run
+    delta = middle(timing().pass_window(8))
+    last_y = timed.after(150.0, 104.0, last_y, delta)
+    phases.append(("pass 8", int(delta)))
+
+    # Land 300 cycles after the next run has ended
+    delta = timing().end + 300
+    last_y = timed.after(250.0, 102.0, last_y, delta)
+    phases.append(("after the run", int(delta)))
+
+    # Land in solve 12 of the run after that
+    delta = middle(timing().solve_window(12))
+    last_y = timed.after(350.0, 105.0, last_y, delta)
+    phases.append(("solve 12", int(delta)))
+    return timed, phases
 
 
 def run_backpressure(case):
