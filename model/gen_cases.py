@@ -1151,6 +1151,7 @@ def standard_map(case, count=18, tol=6, cfg=None):
 
 # A reset this long after a frame's last line falls in the run that the
 # frame's last targets start, which lasts about 4 us for 18 targets
+RUN_RESET_NS = 1500
 
 
 def run_reset_core(case):
@@ -1159,7 +1160,7 @@ def run_reset_core(case):
     renderer = small_renderer(case)
     prologue(case, map_points, hash_words)
     frames = []
-    for index in range(7):
+    for index in range(6):
         frame = view_frame(case, renderer, small_pose(case), map_points)
         if index == 2:
             reset_mark = case.new_mark()
@@ -1196,18 +1197,22 @@ def run_reset_core(case):
     case.load(top.HASH_TABLE, 0, hash_words)
     case.wait_load()
     case.wait_feeds()
-    case.release_frames(2)
+    case.release_frames(1)
     case.expect_frame(frames[3])
-    case.expect_frame(frames[4])
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
 
-    # Reset again with a map load and a frame start waiting for its end
+    # Reset again during the run that the end of frame 4 starts, which is
+    # lost with its packet, and offer a map load and a frame start during the
+    # reset, which the ports take in their first cycle after it
     moved = [(x + 300, y - 200, z + 100) for x, y, z in map_points]
+    case.release_frames(1)
+    case.wait_feeds()
+    case.wait_ns(RUN_RESET_NS)
     case.op(OP_RESET, CORE, 0)
     case.model.core_reset()
-    case.end_segment(2, False)
+    case.end_segment(1, False)
     case.wait_ns(30)
     case.read_value("status", 0)
     case.load(top.MAP_TABLE, 0, map_words(moved))
@@ -1216,9 +1221,6 @@ def run_reset_core(case):
     case.op(OP_RELEASE, CORE)
     case.wait_load()
     case.expect_frame(frames[5])
-    case.wait_feeds()
-    case.release_frames(1)
-    case.expect_frame(frames[6])
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -1398,6 +1400,9 @@ def offset_cluster(case, count, offset, cfg=None):
     return [round_point(pose.to_map(point)) for point in cluster(case, count, cfg)]
 
 
+REWRITE_BEATS = 3000
+
+
 def run_load_probe(case):
     """Load writes during probing, a probe of a busy set, and load protocol errors."""
     cfg = dict(BASE)
@@ -1416,7 +1421,6 @@ def run_load_probe(case):
     prologue(case, map_points, hash_first, cfg)
     renderer = small_renderer(case, cfg)
 
-    frame_first = case.add_frame(view_frame(case, renderer, scene.Pose(), first))
     second_view = scene.Pose((0.0, 0.0, 0.0), (40000.0 + 30.0, 10.0, -20.0))
     frame = view_frame(case, renderer, second_view, second)
     load_mark = case.new_mark()
@@ -1430,8 +1434,7 @@ def run_load_probe(case):
     frame_third = case.add_frame(view_frame(case, renderer, third_view, third))
 
     # Load the second cluster's entries in the middle of the frame that needs them
-    case.release_frames(2)
-    case.expect_frame(frame_first)
+    case.release_frames(1)
     case.op(OP_WAIT_MARK, load_mark)
     case.load(top.HASH_TABLE, 0, hash_second)
     outcome = case.expect_frame(frame_second)
@@ -1444,14 +1447,17 @@ def run_load_probe(case):
     before = case.model.clone()
     busy = case.expect_frame(frame_busy)
     sets = probe_sets(case, busy)
+    # Start the rewrites at the frame's end, which closes its pending blobs.
+    # Their targets come 260 cycles apart, and the last run's pass 1 follows
+    # the last of them, so the rewrites must last beyond eight of them.
     rewrites = []
-    for _ in range(8):
+    while len(rewrites) < REWRITE_BEATS:
         for set_index in sets:
             for way in range(indexer.WAYS):
                 address = (way << 8) | set_index
                 rewrites += case.command(top.HASH_TABLE, address, [hash_second[address]])
     case.op(OP_WAIT_MARK, probe_mark)
-    case.wait_ns(500)
+    case.wait_ns(line_ns(SMALL_WIDTH) - 100)
     case.load_raw(rewrites + case.command(top.HASH_TABLE, 0, hash_all))
 
     # Make sure that frame 2 does not depend on the order of these writes and its probes
@@ -1488,6 +1494,46 @@ def run_load_probe(case):
     case.release_frames(1)
     outcome = case.expect_frame(frame_after)
     require(outcome["n_matches"] >= 8, "frame after the errors matches %d" % outcome["n_matches"])
+    case.wait_feeds()
+    case.wait_packets()
+
+    # Rewrite a matched map word in solve 15 of the last run of a frame, so
+    # that pass 16 reads the new word, and the target beats read it after the
+    # commit. Where it lands depends on the pixel clock, so the packets of
+    # passes 15, 16 and 17 (none) are all accepted.
+    timed_cfg = dict(cfg, pair_lines=0)
+    timed = TimedFrame(timed_cfg, SMALL_WIDTH, SMALL_HEIGHT)
+    for index in range(10):
+        column = (0, 2, 4, 1, 3, 5)[index % 6]
+        timed.add(120.0 + 50.0 * column + case.rng.uniform(-3.0, 3.0), 2 + index, case.rng.uniform(96.0, 112.0))
+    last_y = timed.after(300.0, 103.0, 11, RunTiming(timed.points(), side_shift).end + 300)
+    change_points = timed.points()
+    require(len(change_points) == len(timed.placements), "the map change frame loses targets")
+    change_hash, _ = indexer.build_hash(change_points, side_shift, 1)
+    case.load_tables(map_words(change_points), change_hash)
+    case.write("pair_lines", 0)
+    case.wait_ns(300)
+    frame = timed.frame(case)
+    close_line = last_y + DISK_CLOSE
+    change_mark = case.new_mark()
+    frame.marks[close_line] = change_mark
+    change = case.add_frame(frame)
+    run = RunTiming(change_points, side_shift)
+    delay_ns = ((frame.gaps.get(close_line, frame.line_gap) + SMALL_WIDTH // 4) * ISP_NS
+                + (CLOSE_TO_STAMP + middle(run.solve_window(15))) * CORE_NS)
+    moved_index = 4
+    moved = tuple(value + shift for value, shift in zip(change_points[moved_index], (30, -20, 25)))
+    moved_word = indexer.pack_point(round_point(moved))
+    case.release_frames(1)
+    case.op(OP_WAIT_MARK, change_mark)
+    case.wait_ns(delay_ns)
+    case.load(top.MAP_TABLE, moved_index, [moved_word], apply=False)
+    outcomes = case.expect_alternatives(change, [{"map_change": (moved_index, moved_word, first_pass)}
+                                                 for first_pass in (15, 16, 17)])
+    poses = set(tuple(outcome["pose_r"] + outcome["pose_t"]) for _, outcome in outcomes)
+    require(len(poses) == 3, "the map change frame's alternatives give only %d poses" % len(poses))
+    require(all(outcome["n_matches"] == len(change_points) for _, outcome in outcomes),
+            "the map change frame does not match every target")
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
