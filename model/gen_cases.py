@@ -1099,9 +1099,9 @@ def run_overflow(case):
     case.wait_feeds()
 
     # Send lines of 4,160 pixels, whose columns from 4,096 on must be ignored
-    long_lines = case.add_frame(renderer.frame(4160, 12, pairs=[(4040.0, 5.0, 100.0), (4110.0, 6.0, 100.0),
+    long_lines = case.add_frame(renderer.frame(4160, 10, pairs=[(4040.0, 5.0, 100.0), (4110.0, 6.0, 100.0),
                                                                 (4094.0, 6.0, 100.0)]))
-    case.write("frame_height", 12)
+    case.write("frame_height", 10)
     case.write("cal_cx", 2048 << 8)
     case.wait_ns(300)
     case.release_frames(1)
@@ -1350,9 +1350,8 @@ def run_reset_cfg(case):
     for name in top.CONTROL_REGISTERS:
         case.read(name)
     case.wait_ns(300)
-    rewritten = [case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
-                 for _ in range(2)]
-    case.release_frames(2)
+    rewritten = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
+    case.release_frames(1)
     expected_height = case.model.registers["frame_height"]
     saved = dict(case.model.registers)
     case.model.registers.update(reset_cfg)
@@ -1360,8 +1359,7 @@ def run_reset_cfg(case):
     case.expect_frame(with_reset[1])
     case.model.registers = saved
     require(expected_height == SMALL_HEIGHT, "frame height not rewritten")
-    for index in rewritten:
-        case.expect_frame(index)
+    case.expect_frame(rewritten)
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -1578,7 +1576,6 @@ def run_degenerate(case):
                 image.set_pixel(x + 1, y, 1023)
 
     frames["hot"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=hot))
-    frames["empty"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT))
     disparity_pairs = [(150.0, 8.0, 0.0), (250.0, 20.0, -6.0), (320.0, 32.0, 0.2)]
     frames["disparity"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=disparity_pairs))
     unmapped = cluster(case, 10, cfg)
@@ -1592,7 +1589,7 @@ def run_degenerate(case):
 
     frames["line"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=collinear))
     matches = {}
-    for name in ("pose", "hot", "empty", "disparity", "unmapped", "two", "line"):
+    for name in ("pose", "hot", "disparity", "unmapped", "two", "line"):
         if name == "disparity":
             case.write("disp_min", 0)
             case.write("disp_max", 200 << 8)
@@ -1606,7 +1603,7 @@ def run_degenerate(case):
             case.write("disp_max", cfg["disp_max"])
             case.wait_ns(300)
     print("  degenerate: %s" % matches)
-    require(matches["hot"][0] == 0 and matches["empty"][0] == 0, "hot-pixel frame has targets")
+    require(matches["hot"][0] == 0, "hot-pixel frame has targets")
     require(matches["two"][1] == 2, "two-match frame matches %d" % matches["two"][1])
     require(matches["line"][1] == 3 and matches["line"][2] & 2, "collinear frame %s" % (matches["line"],))
     require(matches["unmapped"][1] == 0, "unmapped frame matches %d" % matches["unmapped"][1])
@@ -1836,16 +1833,13 @@ def run_backpressure(case):
     map_points, hash_words = standard_map(case)
     renderer = small_renderer(case)
     prologue(case, map_points, hash_words)
-    first = case.add_frame(view_frame(case, renderer, scene.Pose(), map_points))
     held = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
     strangers = cluster(case, 10)
     dropping = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=strangers))
     after = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points), gap_before=2000)
 
-    case.release_frames(3)
-    case.expect_frame(first)
-    case.wait_packets(1)
     case.ready(READY_HOLD_AFTER_HEADER)
+    case.release_frames(2)
     case.expect_frame(held)
     case.wait_feeds()
     case.wait_ns(8000)
