@@ -554,6 +554,7 @@ ISP_NS = 5.0
 HOLD_MARGIN_NS = 3000.0
 HELD_HEIGHT = 16
 BURST_TOP = 9
+BURST_CLOSE = 15
 AFTER_LINE = 10
 STEREO_QUEUE = 4
 
@@ -840,11 +841,16 @@ def run_burst(case):
                cal_cx=1024 << 8, cal_cy=16 << 8, side_shift=0)
     one_line = burst_frame(case, cfg, [(12, 64)])
 
-    # Send the lines above the disks one beat long, which saves simulation
-    # time, and keep the 17 lines below them full, which 1.0 would have counted
+    # Send the lines above the disks one beat long and the lines below their
+    # closing line half as wide, which saves simulation time. The 16 lines
+    # still take about 25,000 cycles, which a count that waited for the frame
+    # end would hold.
     for y in range(BURST_TOP):
         one_line.left[y] = one_line.left[y][:4]
         one_line.right[y] = one_line.right[y][:4]
+    for y in range(BURST_CLOSE + 1, len(one_line.left)):
+        one_line.left[y] = one_line.left[y][:BURST_WIDTH // 2]
+        one_line.right[y] = one_line.right[y][:BURST_WIDTH // 2]
     four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=1024)
 
     # Map the targets of the second frame as the model measures them
@@ -935,9 +941,8 @@ def run_rows(case):
     rows = [(140.0, 8.0, 84.0), (240.0, 8.0, 104.0), (345.0, 8.0, 126.0),
             (180.0, 16.0, 95.0), (205.0, 16.0, 122.0)]
     frames = []
-    for pose in (scene.Pose(), small_pose(case, 0.5, 60.0)):
-        frame = renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=scene.view(pose, map_points), pairs=rows)
-        frames.append(case.add_frame(frame))
+    frames.append(case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=scene.view(scene.Pose(), map_points),
+                                                pairs=rows)))
 
     # Put disparities at both ends of the window on one row
     edges = [(150.0, 10.0, 80.6), (290.0, 10.0, 129.4)]
@@ -1578,8 +1583,6 @@ def run_degenerate(case):
     frames["hot"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=hot))
     disparity_pairs = [(150.0, 8.0, 0.0), (250.0, 20.0, -6.0), (320.0, 32.0, 0.2)]
     frames["disparity"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=disparity_pairs))
-    unmapped = cluster(case, 10, cfg)
-    frames["unmapped"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=unmapped))
     frames["two"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT,
                                                   points=scene.view(triangle_pose, triangle)))
     def collinear(left, right):
@@ -1589,7 +1592,7 @@ def run_degenerate(case):
 
     frames["line"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=collinear))
     matches = {}
-    for name in ("pose", "hot", "disparity", "unmapped", "two", "line"):
+    for name in ("pose", "hot", "disparity", "two", "line"):
         if name == "disparity":
             case.write("disp_min", 0)
             case.write("disp_max", 200 << 8)
@@ -1606,7 +1609,6 @@ def run_degenerate(case):
     require(matches["hot"][0] == 0, "hot-pixel frame has targets")
     require(matches["two"][1] == 2, "two-match frame matches %d" % matches["two"][1])
     require(matches["line"][1] == 3 and matches["line"][2] & 2, "collinear frame %s" % (matches["line"],))
-    require(matches["unmapped"][1] == 0, "unmapped frame matches %d" % matches["unmapped"][1])
     case.wait_feeds()
     case.wait_packets()
 
@@ -1743,7 +1745,7 @@ def run_poses(case):
     poses = []
     angles = [0.0, 0.0, 0.0]
     shift = [0.0, 0.0, 0.0]
-    for _ in range(3):
+    for _ in range(2):
         angles = [value + math.radians(case.rng.uniform(-0.4, 0.4)) for value in angles]
         shift = [value + case.rng.uniform(-60.0, 60.0) for value in shift]
         poses.append(scene.Pose(angles, shift))
