@@ -21,7 +21,10 @@ Running the bench
    * - Command
      - Effect
    * - ``make cases``
-     - Regenerates every run's case files from the model (about 12 s)
+     - Regenerates every run's case files from the model (about 20 s)
+   * - ``make cases-check``
+     - Writes the cases into the build folder and fails when they differ
+       from the committed ones
    * - ``make bench``
      - Runs all twelve runs in the simulator and prints ``bench: N passed,
        N failed``
@@ -76,10 +79,7 @@ Checks
      - Rule
    * - Result packets
      - Every beat equal to the model's, ``tuser`` and ``tlast`` included,
-       except the solve cycles of pose beat 0
-   * - Solve cycles
-     - Between the model's iteration cycles and the bound below, and no more
-       than the cycles measured at the pins since the frame's last target
+       except the solve cycles of pose beat 0, which the next section covers
    * - Result stream
      - A beat offered and not taken is offered again unchanged in the next
        cycle, except around a core reset
@@ -101,44 +101,84 @@ Checks
        cycle after the accepting edge; ``bresp`` and ``rresp`` as expected
    * - Status registers
      - Equal to the model's counters at the points the sequence reads them.
-       ``LAST_SOLVE``, which depends on arrival timing, must equal the solve
-       cycles of the last packet
+       ``LAST_SOLVE`` must equal the solve cycles of the last packet
    * - Figures
-     - ``stall_beats`` of the workload run must be 0. ``solve_cycles`` of
-       the matched frame of the burst run must be at most the goal at the
-       ``LANES`` for which the cases were written (below)
+     - ``stall_beats`` of the workload run must be 0, and ``solve_cycles``
+       of the workload run must be at most the goal (below)
    * - Watchdog
      - A run that lasts longer than twice its stimulus plus 200 us ends with
        ``BENCH FAIL``
 
-The solve cycles of a frame count from the acceptance of its last target,
-which depends on how the stereo unit and the neighbor scans interleave, so
-the bench compares them with a bound. The bound is the model's tail (twice
-the longest neighbor scan, plus pass 1, plus the 16 iterations) plus 128
-cycles, plus the ``clk_core`` cycles that the bench measured on the feeds
-from the end of the line of the frame's lowest target to the end of the
-frame. The lowest target's line is the line of its centroid less one, which
-can only be earlier than the line on which it closed, so the bound errs
-towards large. The bench also counts the ``clk_core`` cycles from the end of
-that line to the edge that takes pose beat 0, which must hold the whole
-count. The lower end, the model's iteration cycles, shows that the 16-bit
-field holds the count, because a narrower field that wrapped or saturated
-would read under it.
+A slot of the expected packets can hold several alternatives. The bench
+keeps every alternative whose beats so far equal the received ones, so
+alternatives that differ in any beat, the pose beats included, are told
+apart, and at pose beat 0 it prefers those whose bounds hold the solve
+cycles. The packet fails at the first beat that no alternative matches.
+The backpressure run uses this for the targets kept at the stereo output
+queue, and the load_probe run for a map word rewritten during a run.
 
-The goal for ``solve_cycles`` comes from the ``LANES`` that the model used
-for the cases, which the generator writes into ``seq.hex``. It is the budget
-table's sum (1,040 cycles of scans, pass 1 at no less than 1,050 cycles, 15
-passes of four cycles per lane slot and 18 of pipeline, and 16 solves of
-220), which gives 37,616 at one lane. At four lanes it is the 14,000 of the
-specification. Cases written for other lanes than those of the RTL fail
-anyway, because every status read compares ``LAST_PASS`` with the model's
-pass length.
+Solve cycles
+------------
+
+The count in pose beat 0 runs from the stamp of the frame's last listed
+target at the stereo output queue to the registering of the committed run's
+pose, as the interface document describes under Frame results. For each
+frame the model gives a lower and an upper bound for a last target that
+enters an idle stereo output queue. The bounds are equal, so the count is
+held exactly, when the last target's neighbor scan cannot meet the scan of
+the target before it. That holds for every list of up to about 500 entries,
+because the stereo unit sends targets at least 260 cycles apart. For the
+two 512-target frames the bounds differ by both scans.
+
+A target that closes while the previous frame's list is still held waits in
+the stereo output queue, stamped, until the list is released at the last
+beat of the previous packet. The pixel clock, which is asynchronous to the
+core, sets that wait. When the previous packet's last beat was taken after
+the first beat of the line of the frame's last target, the bench therefore
+adds the ``clk_core`` cycles between the two to the upper bound. The line of
+a target is the line of its centroid less one, which is never later than
+the line on which it closed, so the window errs towards large. Every count
+must also be no more than the cycles measured at the pins from the start of
+that line to the beat.
+
+.. list-table:: How each frame's count is held
+   :header-rows: 1
+
+   * - Frames
+     - Check
+   * - Every frame of up to about 500 targets whose last target finds the
+       previous list released, frames without a target included
+     - Exactly the model's count
+   * - The 512-target frames of the workload and burst runs
+     - Within the model's bounds (36,538 to 37,063 cycles)
+   * - Frames whose last target closes before the previous packet has
+       ended: the two frames after the matched frame (burst) and the frame
+       after the held packet (backpressure)
+     - Within the model's bounds plus the queue window
+
+The goal of 37,616 cycles applies to complete frames that start at least
+50 us after the previous frame's last line. The generator marks the complete
+frames, and the bench measures the blanking at the pins, from the last beat
+of the previous frame to the first beat of the frame, so a frame that waited
+longer for its release than the stimulus says is still judged correctly. The
+first frame of a run has no previous frame, and the goal applies to it. Every
+run checks its goal frames, and the workload run prints ``FIGURE
+solve_cycles``, the largest count of its goal frames, which are the
+512-target frame and the first small frame after 50 us of blanking. The goal
+comes from the ``LANES`` that the model used for the cases, which the
+generator writes into ``seq.hex``. It is the budget table's sum (1,040 cycles
+of scans, pass 1 at no less than 1,050 cycles, 15 passes of four cycles per
+lane slot and 18 of pipeline, and 16 solves of 220), which gives 37,616 at one
+lane. At four lanes it is the 14,000 of the specification.
 
 Case files
 ----------
 
 Each file starts with one comment line naming the generator, followed by
-whitespace-separated hexadecimal numbers.
+whitespace-separated hexadecimal numbers. A feed event is a record number
+times two, plus 1 for the record's last beat, and the bench takes the
+earlier of the two feeds' times for a first beat and the later for a last
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -153,19 +193,16 @@ whitespace-separated hexadecimal numbers.
      - One per beat: idle ``clk_core`` cycles before it, flags (bit 0
        ``ld_first``, bit 1 ``ld_last``), ``ld_data``
    * - ``res.hex``
-     - ``1 K`` starts a packet with K alternatives, each given as its number of
-       beats, the two feed events of the wait window (record times two, plus 1
-       for the last beat), the model's tail and lower bound, flags (bit 0
-       gives the solve figure, bit 1 reports the cycles), then one line per beat
-       with ``tuser`` in bit 0 and ``tlast`` in bit 1 of the first number;
-       ``2 N C`` ends a segment at a core reset, of which N packets must have
-       completed and one must be cut when C is 1
+     - ``1 K`` starts a packet with K alternatives. Each alternative gives
+       its number of beats, the feed events of its last target's line, of its
+       first line and of the previous frame's last line (``FFFFFFFF`` for
+       none), the model's lower and upper bound, and flags (bit 0 complete
+       frame), then one line per beat with ``tuser`` in bit 0 and ``tlast``
+       in bit 1 of the first number. ``2 N C`` ends a segment at a core
+       reset, of which N packets must have completed and one must be cut when
+       C is 1
    * - ``seq.hex``
      - The operations below, one a line
-
-A packet with several alternatives is matched against the one whose header
-equals the received header. The backpressure run uses this mechanism for the
-targets kept at the stereo queue, with a single alternative today.
 
 .. list-table:: Sequence operations
    :header-rows: 1
@@ -242,9 +279,9 @@ targets kept at the stereo queue, with a single alternative today.
      - frame
      - Check that both feeds are inside that frame
    * - 15
-     - lanes
-     - Print ``solve_cycles`` of the packet that gives the figure, and check
-       it against the goal at these lanes
+     - lanes, print
+     - Check every goal frame against the goal at these lanes, and print
+       ``FIGURE solve_cycles`` when print is 1
    * - 16
      - address
      - Read ``LAST_SOLVE`` and expect the solve cycles of the last packet
@@ -273,6 +310,15 @@ generator redraws the few staircase targets whose triplets would overflow a
 set or repeat a signature in it, until every one of the 512 has a way of its
 own.
 
+Frames that aim targets at a phase of a run are drawn as disks with
+``PAIR_LINES`` = 0, so that each target is stamped about 177 cycles after the
+end of its closing line, three lines below its center (a figure measured on
+the RTL for a lone target with the stereo unit idle). The generator takes the
+spacing of two stamps from the model's cycle figures (``RunTiming`` in
+``model/gen_cases.py``, from ``pose.py`` and ``indexer.py``) and turns it into
+whole lines of the frame's width at 5 ns a beat, with the remainder in the
+blanking before the first of them.
+
 Runs
 ----
 
@@ -285,35 +331,36 @@ Runs
      - Checks
      - Covers
    * - workload
-     - Tables loaded in full, five 384 x 40 frames at the full feed rate, one
-       2048 x 160 frame with 512 targets, and one more small frame after
-       50 us of frame blanking. The wide frame holds 503 targets in a
-       staircase of 32 columns and ends with eight targets on line 155, two
-       of them at disparity 90 behind the wall
-     - Every packet; ``FIGURE stall_beats`` = 0; the solve cycles of the
-       512-target frame reported; entry 509 matched, with entry 511 as its
-       first neighbor; no target of the last frame dropped; status
-     - R3, R4, R6, R19
+     - Tables loaded in full, then a 1024 x 127 frame with 512 targets: a
+       staircase of 503 in 36 columns 24 pixels apart, about four closing on
+       each line, seen with a disparity window of 88 to 115, and eight
+       targets on line 122, two of them at disparity 90 behind the wall.
+       After 50 us of frame blanking, two 384 x 40 frames at the full feed
+       rate
+     - Every packet; ``FIGURE stall_beats`` = 0; ``FIGURE solve_cycles``
+       over the wide frame and the first small frame, both under the goal;
+       entry 509 matched, with entry 511 as its first neighbor; status
+     - R3, R4, R6, R19, E2
    * - burst
-     - 64 disk targets closing on one line of a 2048 x 32 frame, then 64
-       closing 16 to a line on four lines of a 1024 x 32 frame, with a window
-       of 95 to 115 pixels and ``PAIR_LINES`` = 0. ``SIDE_SHIFT`` is 0 and
-       the hash holds each triplet under its exact key alone, with sides of
-       225 to 2,059 steps. Then new tables and the matched frame: 1024 x 98
-       pixels with 496 targets in a staircase of 36 columns, about six
-       closing on each line, and 64 closing on the last line, whose last five
-       lines are 2,048 pixels wide. Once its header is out, a 384-pixel frame
-       that closes six targets on line 5 and is cut in line 6 by the next
-       start of frame, and a frame that closes four targets after the list is
-       released
-     - Every packet, with the solve cycles reported; all 64 targets of the
-       second frame matched, which a side root one step off would lose; all
-       512 targets of the matched frame matched, and ``FIGURE solve_cycles``
-       of that frame at most the goal; the cut frame with three targets, the
-       short and dropped flags, ``TARGETS_DROPPED`` = 3 and its solve cycles
-       within the model's bounds; the last frame with all four targets;
-       status
-     - R1, R2, S6
+     - 64 disk targets closing on one line of a 2048 x 32 frame, whose first
+       nine lines are one beat long and whose 16 lines after the closing line
+       are 1,024 pixels wide, then 64 closing 16 to a line on four
+       lines of a 1024 x 32 frame, with a window of 95 to 115 pixels and
+       ``PAIR_LINES`` = 0. ``SIDE_SHIFT`` is 0 and the hash holds each
+       triplet under its exact key alone, with sides of 225 to 2,059 steps.
+       Then new tables and the matched frame: 1024 x 98 pixels with 496
+       targets in a staircase of 36 columns, about six closing on each line,
+       and 64 closing on the last line, whose last five lines are 2,048
+       pixels wide. Without blanking, a 384 x 16 frame with four targets on
+       line 2 and a frame with four targets on line 10
+     - Every packet; the burst frame's count exactly the model's and under
+       the goal, without the 16 lines after its closing line, which take
+       about 25,000 cycles; all 64 targets of the second frame
+       matched, which a side root one step off would lose; all 512 targets
+       of the matched frame matched; the held frame with three targets, the
+       dropped flag and a count that holds its wait for the release; the
+       last frame with all four targets; status
+     - R1, R2, S6, L3, E2
    * - rows
      - One row with targets at disparities 84, 104 and 126 pixels, a crossed
        pair on another row, and a row with disparities at both ends of the
@@ -327,10 +374,10 @@ Runs
      - 1024 x 40 frames: a comb line of 300 runs with a round target at the
        first dropped column and clean targets below it, shapes whose runs move
        every line, a U, a comb and a W whose arms merge, 70 bars open at once, a
-       block that saturates ``m00``; a frame of 4,160-pixel lines with targets
-       at and beyond column 4,096; a frame of 1,419 lines, one beat long down
-       to a bar of five 2,048-pixel runs from line 1,413, with thresholds of 0
-       and ``ECC_LIMIT`` = 0xFFFF; then a clean small frame
+       block that saturates ``m00``; a frame of ten 4,160-pixel lines with
+       targets at and beyond column 4,096; a frame of 1,419 lines, one beat
+       long down to a bar of five 2,048-pixel runs from line 1,413, with
+       thresholds of 0 and ``ECC_LIMIT`` = 0xFFFF; then a clean small frame
      - Packets with run and slot overflow flags; run drops, slot drops and
        tainted blobs; columns from 4,096 on ignored; the bar as one target,
        whose shape test needs bit 43 of ``y * swx`` in ``m11``
@@ -339,81 +386,141 @@ Runs
      - A core reset at line 8 of a frame, 0.3 ns before an edge with
        ``ld_valid``, ``ld_ready`` and both ``tvalid`` high, with a packet held
        after three beats and a wrong hash load in progress; after it the rest
-       of that load and a full hash load. A second core reset with a map load
-       and a frame start offered while in reset, and a status read during it
-     - The cut packet up to the cut; packets after each reset from frame count
-       0 and the identity pose; ``LOAD_ERRORS`` = 1; the reloaded tables in
-       use; ``STATUS`` = 0 in reset; ports held in reset
+       of that load and a full hash load. A second core reset 1.5 us after
+       the last line of a frame, in the run that its last targets started,
+       with a map load and the next frame start offered while in reset, and
+       a status read during it
+     - The cut packet up to the cut; no packet from the frame whose run the
+       second reset ended; packets after each reset from frame count 0 and
+       the identity pose; the map load and the frame start taken in the
+       first cycle after the reset; ``LOAD_ERRORS`` = 1; the reloaded tables
+       in use; ``STATUS`` = 0 in reset; ports held in reset
      - R7, R8, R9, S3, S5
    * - reset_isp
      - Thresholds of 150 and 160 with wide blobs; a pixel reset in a 4 us gap
-       after line 20, then a pixel reset between frames with the next frame
+       after line 20, while a run is in progress, then a pixel reset between
+       frames, in the run that the frame end started, with the next frame
        start offered
-     - The cut frame as a short frame of 21 lines; the following frames with
-       the written thresholds; ``SHORT_FRAMES``
+     - The cut frame as a short frame of 21 lines, whose closing blobs cancel
+       the run; the following frames with the written thresholds;
+       ``SHORT_FRAMES``
      - R10
    * - reset_cfg
      - Register port checks (``ID``, unmapped read, strobe, write and read in
        one cycle); a configuration reset during a write; a disabled frame;
-       frames with the reset values after enable; a second reset with a write
-       offered in its first cycle; rewritten values, each read back
+       frames with the reset values after enable; a second reset, in the run
+       of the open frame, with a write offered in its first cycle; rewritten
+       values, each read back
      - No packet for the disabled frame; reset-value frames closed short by
-       the next frame start; the first write after the reset applied; packets
+       the next frame start, the run in progress unaffected by the reset;
+       the first write after the reset applied; packets
      - R10, S5
    * - load_probe
-     - A hash load during the frame that needs it; eight rounds of rewrites of
-       every word of the sets that a frame probes, around its end, followed by
-       the entries of the next frame; five load protocol errors on map words
-       that the next frame reads, and a command of zero words
+     - A hash load during the frame that needs it; about 3,000 beats of
+       rewrites of every word of the sets that a frame probes, from its
+       end, which closes its pending blobs, so that they cover its last run's
+       pass 1, followed by the entries of the next frame; five load protocol
+       errors on map words that the next frame reads, and a command of zero
+       words; new tables and a last frame whose map word 4, a matched one,
+       is rewritten in solve 15 of its last run
      - Matches of each frame; ``LOAD_ERRORS`` = 5; the map words that the
-       errors left
-     - R13, R20
+       errors left; the last frame against three alternatives, with the new
+       word read from pass 15, from pass 16, or only by the target beats,
+       which differ in the pose beats alone
+     - R13, R20, E1
    * - degenerate
-     - Hot pixels, an empty frame, pairs of disparity 0, -6 and 0.2 pixels,
-       unmapped targets, a triangle with one target missing from the hash,
-       three collinear disks, and 16 targets at depths of 400,000 to 516,000
-       steps with their own hash
-     - Zero targets, two matches, pivot floor, unchanged pose and same cycle
-       count on failed frames; coordinates above 400,000
+     - Hot pixels, pairs of disparity 0, -6 and 0.2 pixels, a triangle with
+       one target missing from the hash, three collinear disks, and 16
+       targets at depths of 400,000 to 516,000 steps with their own hash
+     - Zero targets, whose count runs from the frame end; two matches, pivot
+       floor, unchanged pose and same cycle count on failed frames;
+       coordinates above 400,000
      - R12, R14
    * - frames
      - A normal, a short (26 lines) and a long (52 lines) frame; writes of
-       seven registers at line 18 of the next frame; a frame cut by the next
-       start of frame after half of line 20, with ``PAIR_LINES`` = 0 and a
-       target open across the cut; a last frame with no start after it;
-       random ``res_tready``
+       seven registers at line 18 of the next frame; two frames cut by the
+       next start of frame in the middle of line 23, with ``PAIR_LINES`` = 0
+       and four disks that close by line 12, the second with a disk open
+       across the cut; a last frame with no start after it; random
+       ``res_tready``
      - Short and previous-long flags; the frame in flight unaffected by the
-       writes and the next one using them; the cut frame with 21 lines in
-       both cameras, so that its open blobs still pair; the last packet
-     - R15
+       writes and the next one using them; the first cut frame committing
+       the run that had ended, flagged short; the second with the fifth
+       target that the cut closes, which cancels the finished run; the last
+       packet
+     - R15, E3
    * - poses
-     - Five noisy views (noise sigma 7) from poses drifting by up to 0.4 degrees
-       and 60 steps, with a hash built with a tolerance of 8 steps, and an
-       equilateral triangle of 400-step sides in view
-     - At least 70% of the targets matched in every frame; no triangle target
-       matched to another's map target; packets
-     - S1, S2
+     - Two noisy views (noise sigma 7) from poses drifting by up to 0.4
+       degrees and 60 steps, with a hash built with a tolerance of 8 steps,
+       and an equilateral triangle of 400-step sides in view. Then new
+       tables and a frame of eight disks on lines 2 to 9 followed by four
+       lone targets placed by the model's cycle figures: one after the
+       staircase's run has ended, one in pass 8 of the next run, one 300
+       cycles after the run after that has ended, and the last in solve 12
+     - At least 70% of the targets matched in every noisy frame; no triangle
+       target matched to another's map target; all 12 targets of the timed
+       frame matched, and its count exactly the model's; packets
+     - S1, S2, E1
    * - backpressure
      - ``res_tready`` held low from the header of a frame until the next frame
        of ten unmapped targets has been sent, then a normal frame
-     - The held packet unchanged; the next frame with three targets and the
-       dropped flag; ``TARGETS_DROPPED``
+     - The held packet unchanged; the next frame with three targets, the
+       dropped flag and a count that holds its wait; ``TARGETS_DROPPED``
      - S6
 
 Each run also checks the ports held in reset at the initial reset. Finding
 R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
 
 Targets dropped while the list is held are covered twice: in the burst run
-the solver's own passes after the matched frame hold the list, and in the
-backpressure run ``res_tready`` does. A frame is cut in the middle of a line
-in the frames run, with no list held, and at the start of a line in the
-burst run, while the matched frame's list is held.
+the matched frame's run holds the list, and in the backpressure run
+``res_tready`` does. A frame is cut in the middle of a line twice in the
+frames run, with no list held.
+
+Runs of the early start
+-----------------------
+
+A target that enters the list while a run is in progress, or after it has
+ended and before the frame end, cancels the run. The table gives where each
+phase of a run is met. The phases of the timed frame and of the burst run's
+second frame were confirmed once on the RTL, with a copy of the bench that
+prints the solver's state at each cancel. The bench itself sees only the
+pins, and what it checks is that the result and the count of every such
+frame are the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the run
+     - Where
+   * - Neighbor scans still running, so no run to cancel
+     - The last target of the burst run's matched frame, which comes 260
+       cycles after the one before while a scan of the full list takes
+       longer; the workload's wide frame
+   * - Pass 1
+     - The last eleven targets of the burst run's second frame, whose lists
+       of 54 to 64 entries take longer in pass 1 than the 260 cycles between
+       targets; most targets of the two 512-target frames
+   * - A middle pass
+     - Pass 8 in the poses run's timed frame
+   * - A solve
+     - Solve 12 by the last target of the timed frame; solves 1 to 3 in
+       nearly every small frame, whose targets come one or two lines apart
+   * - After the run, before the frame end
+     - Twice in the timed frame; the closing disk of the second cut frame
+       in the frames run
+   * - After pass 1 for every target (finding E1)
+     - Every small frame: pass 1 of fewer than about 50 entries is shorter
+       than the 260 cycles between two targets, so every later target
+       cancels a run that has rewritten every entry
 
 Results
 -------
 
-All twelve runs were run on the RTL and the model at one lane, in Verilator
-and in the simulator, and pass.
+All twelve runs were run on the RTL and the model of release 1.1 at one
+lane, in the simulator with ``make bench`` and in Verilator with ``make
+bench-verilator``, and pass. Sign-off's bench check (``signoff run
+signoff/eider_rtt.toml --only bench``) passes as well. The machine was busy
+with other jobs during these runs, so the times below vary by a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -424,34 +531,64 @@ and in the simulator, and pass.
    * - ``stall_beats``, workload
      - 0
      - 0
-   * - ``solve_cycles``, matched frame (burst)
+   * - ``solve_cycles``, workload (512 targets)
      - at most 37,616
-     - 36,514 (model 34,179 to 36,768)
-   * - Solve cycles, 512-target frame with 62 matches (workload)
-     - below the bound
-     - 36,663 (model 34,179 to 36,770)
-   * - Solve cycles, 64 targets on one line (burst)
-     - below the bound
-     - 41,860, of which most is the wait for the frame's end
+     - 36,549 (model 36,538 to 37,063)
+   * - Solve cycles, 512 matched targets (burst)
+     - within the model's bounds
+     - 36,544 (model 36,538 to 37,061)
+   * - Solve cycles, 64 blobs a camera on lines 10 to 14 of 32 (burst)
+     - at most 37,616
+     - 4,546 (model exactly 4,546; release 1.0 counted 41,860 with full
+       lines)
    * - Solve cycles, 64 targets on four lines (burst)
-     - below the bound
-     - 8,627
-   * - Cut frame while the list is held (burst)
-     - 3 targets, 3 dropped, short and dropped flags; cycles within the
-       model's bounds
-     - as expected; 3,676 cycles (model 3,639 to 3,681)
+     - the model's
+     - 7,642 (exactly)
+   * - Solve cycles, frame after the held list (burst)
+     - within the model's bounds plus the wait
+     - 38,940 (model 3,706, wait window up to 48,116)
+   * - Solve cycles, timed frame (poses)
+     - the model's
+     - 4,287 (exactly)
    * - All runs in Verilator
      - under 40 s
-     - 37.5 s with ``make bench-verilator``, 53 s in sign-off's bench check
+     - 28 to 29 s with ``make bench-verilator``; in sign-off's bench check
+       33 to 37 s on one core and 41 to 43 s with ``-j 4``, where sign-off
+       notes that more than 40 s slows its netlist and mutant checks
+   * - All runs in the simulator
+     -
+     - 17 s with ``make bench``
 
-At one lane pass 1 is throttled before a match is known, so a frame of 512
-targets takes about as long whether 62 or all of them match. The two
-512-target frames differ only by their neighbor scans.
+Every other frame of the twelve runs is held to the model's count exactly,
+apart from the frames after a held list, which stay within the model's
+bounds plus the window. A frame of 512 targets takes about as long whether
+20 or all of them match, because the passes read every entry.
+
+Each new check was seen to fail once on a bad input, in copies of the case
+files, after which the cases were written again by the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Failure
+   * - Both bounds of the timed frame one cycle high
+     - ``packet 3: solve cycles 4287 outside 4288 to 4288``
+   * - The right alternative of the map word rewrite removed
+     - ``packet 5 beat 12: got pose R0 (65536 13 -3) ..., expected pose R0
+       (65536 14 -6) ... or 1 other alternatives``
+   * - No last-target line for the frame after the held list, so no window
+     - ``packet 3: solve cycles 38940 outside 3706 to 3706``
+   * - No previous frame for the same frame, so the goal applies
+     - ``packet 3: solve cycles 38940, at most 37616 allowed at 1 lanes``
+   * - Goal at four lanes for the workload
+     - ``packet 0: solve cycles 36549, at most 14000 allowed at 4 lanes`` and
+       ``FIGURE solve_cycles 36549, at most 14000 allowed at 4 lanes``
 
 The frames run writes ``PIVOT_SHIFT`` = 0 at line 18 of a frame. The solver
-registers it when the frame's first pass ends, as the interface states, so
-the frame in flight already carries the pivot-floor flag, and the expected
-packet follows that rule.
+registers it at the end of every run's first pass, so the frame in flight,
+whose committed run starts after its last target, already carries the
+pivot-floor flag, and the expected packet follows that rule.
 
 Note that 64 targets closing on one line give only 16 targets. Each camera's
 pending window holds 16 entries, so the first 48 left blobs of the line are
@@ -463,11 +600,12 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
-bench must catch 26 and 14 of them. Five of the six survivors of the first
-draw are now caught by the cases below, each seen to fail on its mutant. The
-mutant check after these cases passed, with 30 of 30 and 19 of 20 caught
-(mutant 97, which the check found equivalent, is not counted) and mutant 109
-left as the one survivor.
+bench must catch 26 and 14 of them. On release 1.0 the check caught 30 of 30
+and 19 of 20 (mutant 97, which the check found equivalent, is not counted),
+with mutant 109 left as the one survivor, after five survivors of the first
+draw were answered by the cases below. Release 1.1 changed the indexer's
+scan, pass 1 and probe, and the mutant check has not been run on it yet, so
+the catches below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +628,7 @@ left as the one survivor.
      - The skewed frame of the rows run
    * - 95, ``u_fe_r.u_unpack.is_cut`` stuck at 1 for ``line_started``
      - Every cut frame ended after a complete line
-     - The frame of the frames run cut in the middle of line 20
+     - The two frames of the frames run cut in the middle of line 23
    * - 103, ``u_index.u_scan.two_q`` loaded in every cycle but the start of
        a scan
      - The mutant shows only when a target arrives during a scan of one
@@ -499,32 +637,29 @@ left as the one survivor.
      - The closing line of the workload's wide frame, where entry 509 loses
        its match
 
-The closing line catches mutant 103 as follows. Its eight targets end on line
-155, and the stereo unit offers them 260 cycles apart, and the indexer takes
-each one at once. By the timing rules of the Neighbor scans section of
-Indexer and load port, a scan of one target over 504 to 510 entries then
-takes 259 to 262 cycles, so each scan starts later after its target than the
-one before, and the scan of entry 510 starts 9 cycles after that target was
-taken. Entry 511 is then taken at edge 251 of the scan. An entry read at edge
-``E`` has its neighbors decided with the ``two`` input of edge ``E + 2``, so
-on the mutant every entry read from edge 249 on also takes 511, and entry
-509, which lies behind the wall with 511 as its nearest target, is read at
-edge 255. The next scan inserts 511 again, and 509 ends with 511 as both
-neighbors and no match. The packet header shows 60 matches where the model
-expects 62. You must keep this margin of six edges in mind when you change
-the wall, the stereo spacing or the scan pipeline, and ``model/gen_cases.py``
-stops when 509 is no longer matched next to 511.
+On release 1.0 the closing line caught mutant 103 as follows. Its eight
+targets end on one line, the stereo unit offers them 260 cycles apart, and
+the indexer takes each one at once. A scan of one target over 504 to 510
+entries takes 259 to 262 cycles, so each scan starts later after its target
+than the one before, and the scan of entry 510 started 9 cycles after that
+target was taken. Entry 511 was then taken at edge 251 of the scan. An entry
+read at edge ``E`` has its neighbors decided with the ``two`` input of edge
+``E + 2``, so on the mutant every entry read from edge 249 on also took 511,
+and entry 509, which lies behind the wall with 511 as its nearest target,
+was read at edge 255. The next scan inserted 511 again, and 509 ended with
+511 as both neighbors and no match. The wide frame is now 1024 pixels wide
+and its closing line is line 122, with the same eight targets, the two deep
+ones at list entries 509 and 511, and the helper as 509's second neighbor.
+``model/gen_cases.py`` stops when 509 is no longer matched next to 511. You
+must rerun the mutant check to see whether the six edges of margin survive
+the new scan.
 
-Mutant 109 (the indexer's ``tgt_ready`` ignoring a full target queue) is the
-one survivor left, and it cannot be seen at the pins. The queue holds four
+Mutant 109 (the indexer's ``tgt_ready`` ignoring a full target queue) was
+the one survivor, and it cannot be seen at the pins. The queue holds four
 targets only while a scan of two targets runs and two more have arrived
 during it. Targets arrive at least 260 cycles apart, and a scan of two
 targets lasts at most 511 cycles, so that scan has ended before a fifth
-target can be offered. The only beat that the mutant takes early is a frame
-end, and the indexer then runs the same scans before pass 1 at the same
-edges. The stereo queue entry that the frame end frees early is not needed
-either, because a target of the next frame that could find the queue full
-comes at least 520 cycles after that scan started.
+target can be offered.
 
 Limits
 ------
@@ -532,18 +667,21 @@ Limits
 The following are not checked by the bench:
 
 * Which of two orders a load write and a probe take when the beat is accepted
-  between a frame's end and its packet header, because the interface leaves
-  the order free. The load_probe run rewrites words there only with their own
+  in the cycle of the probe's key edge, because the interface leaves the
+  order free. The load_probe run rewrites probed words only with their own
   values, and loads new words only where the order is fixed.
-* The solve cycles of frames other than the matched frame against anything
-  tighter than the model's bounds and the cycles measured at the pins.
+* The phase of a run in which a timed target lands. The bench sees only the
+  pins, so a change of the stereo unit's latency or of a pass length can move
+  a target out of its phase without a failure. The phases were confirmed
+  once, as Runs of the early start says.
 * The worst hold of the list, which needs 64 targets to pair on the last
   line of a 512-target frame. Only 16 of 64 pair on one line (see above), so
   the matched frame holds the list for less than the 49 us of the
   specification, and 50 us of frame blanking is checked only after the
   workload's wide frame.
-* A cut frame whose own count exceeds the goal. The burst run's cut frame
-  keeps three targets, and its count is small.
+* A cut frame while a list is held, and a cut frame whose own count exceeds
+  the goal. The frames run's cut frames come with no list held and count
+  about 3,800 cycles.
 * A frame of more than 512 targets, whose extra targets the list drops,
   because such a frame would take about a sixth of the bench's time. The
   workload's largest frame has exactly 512, so that its solve cycles measure
