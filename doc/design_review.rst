@@ -266,7 +266,9 @@ to E4 from the review of the early solve start, which release 1.1 brings.
      - minor
      - The budget applies to complete frames, and a cut frame's count is
        reported as measured and checked against the model.
-     - burst (cut frame)
+     - frames (two cut frames, each count checked exactly against the
+       model); a cut frame behind a held list is no longer run in release
+       1.1, as ``doc/verification.rst`` says
    * - E1
      - Ten targets close on lines 100 to 200, a run starts, and its pass 1
        writes the map coordinates over the neighbor fields of all ten
@@ -281,9 +283,11 @@ to E4 from the review of the early solve start, which release 1.1 brings.
        and the target beats read the model coordinates from the map by that
        index. A map word accepted during a run is seen from the next pass
        on.
-     - bench run ``cancel`` (targets on several lines, each cancelling a
-       run after its pass 1, checked against the model), bench run
-       ``load_probe`` (a map word during a run)
+     - every small frame of the bench (each later target cancels a run
+       after its pass 1, results and counts checked against the model), the
+       timed frame of ``poses`` (cancels in pass 8, in solve 12 and after a
+       finished run), ``load_probe`` (a matched map word rewritten during a
+       run)
    * - E2
      - Frame N holds its list for about 49 us after its last line, and frame
        N + 1, with no blanking, has four targets on lines 1 and 2. They wait
@@ -296,9 +300,9 @@ to E4 from the review of the early solve start, which release 1.1 brings.
        goal for such frames, so it applies to complete frames that start at
        least 50 us after the previous frame's last line, the blanking that
        the drop rule already asks for.
-     - bench run ``held_list`` (a frame after a held list with and without
-       50 us of blanking, counts checked against the model), bench run
-       ``burst``
+     - ``burst`` (a complete frame after a held list without blanking, its
+       count checked against the model and the measured wait) and
+       ``workload`` (frames after 50 us of blanking, held to the goal)
    * - E3
      - A run finishes on line 1,005 of 3,000, and a start of frame on line
        2,999 cuts the frame. A cut that cancels the run makes the rerun hold
@@ -307,8 +311,8 @@ to E4 from the review of the early solve start, which release 1.1 brings.
      - minor
      - Only a target cancels a run. A cut whose closing blobs give no target
        commits the finished run, and the header is flagged short.
-     - bench run ``cut`` (a cut after a finished run, and a cut whose
-       closing blobs give a target)
+     - ``frames`` (a cut after a finished run, and a cut whose closing disk
+       gives a target and cancels the finished run)
    * - E4
      - The change states a bound of 37,284 cycles where the budget table
        gives 37,248, and the budget paragraph still speaks of the larger of
@@ -316,5 +320,7 @@ to E4 from the review of the early solve start, which release 1.1 brings.
      - minor
      - 37,248 is the plan's sum of scans, passes and solves, and the model's
        37,284 adds 10 cycles of pass 1 pipeline and 26 of hand-overs. The
-       field holds one count.
-     - the model's cycle count in the specification's Budgets section
+       field holds one count. With the pair read of release 1.1 the model
+       gives 37,316.
+     - the model's cycle count in the Solver cycles section of the
+       budgets
