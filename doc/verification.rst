@@ -603,9 +603,24 @@ Sign-off draws 30 mutants over all modules and 20 in control logic, and the
 bench must catch 26 and 14 of them. On release 1.0 the check caught 30 of 30
 and 19 of 20 (mutant 97, which the check found equivalent, is not counted),
 with mutant 109 left as the one survivor, after five survivors of the first
-draw were answered by the cases below. Release 1.1 changed the indexer's
-scan, pass 1 and probe, and the mutant check has not been run on it yet, so
-the catches below are those of release 1.0.
+draw were answered by the cases below.
+
+On release 1.1 (``signoff run --only lock,design,bench,mutants,coverage``
+on the RTL of commit 8d9c0c3 and the bench of commit a69890f) the check
+caught 28 of 30 and 19 of 20, and coverage passed. Three mutants survive,
+and none of them changes what the ports show:
+
+* 11, the enable of the pass 1 clock gate in ``u_index`` stuck at 1. Pass 1
+  has no stall, so the gate is open for every cycle of pass 1 already, and
+  the mutant only clocks the triplet and probe data registers outside pass
+  1, where their valid bits, which run on the free clock, are low.
+* 28, the reset of ``u_index.u_scan.virtual_r`` stuck at 0. The register is
+  cleared in every cycle that starts no scan, and no scan starts while the
+  reset holds the target queue empty, so it is low one cycle into any reset.
+* 110, the indexer's ``tgt_ready`` ignoring a full target queue, which is
+  mutant 109 of release 1.0 with the reasoning below.
+
+The cases below were written for release 1.0 and stay in the bench.
 
 .. list-table::
    :header-rows: 1
