@@ -76,7 +76,9 @@ module eider_pose_solver #(
 
     // Take pass 1 matches in lane rotation. The next lane took its last pair
     // LANES matches ago, so it is free when fewer than LANES pairs were taken
-    // in the last three cycles.
+    // in the last three cycles. Pass 1 offers a match only to a free lane at
+    // any lane count, so match_ready gates nothing and only serves the check
+    // at the top level, which synthesis leaves without cells.
     wire [1:0] taken_count = {1'b0, taken[0]} + {1'b0, taken[1]} + {1'b0, taken[2]};
     wire       lane_free   = (taken_count < LANES);
     wire       last_lane   = (match_lane == LANES - 1);
@@ -164,7 +166,7 @@ module eider_pose_solver #(
 
     wire        list_load  = rd_valid && read_pending[2];
     wire [1:0]  list_lane  = read_lanes[5:4];
-    wire        match_take = match_valid && match_ready;
+    wire        match_take = match_valid;
     wire        load_pair  = list_load ? rd_data[124] : match_take;
     wire [1:0]  load_lane  = list_load ? list_lane : match_lane;
     wire [59:0] load_p     = list_load ? rd_data[59:0] : match_p;

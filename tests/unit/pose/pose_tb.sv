@@ -257,11 +257,13 @@ module pose_tb #(
             logic [127:0] word;
             word = match_table[match_base + m];
             repeat (word[127:120]) @(negedge clk);
+
+            // Offer a match only to a free lane, as pass 1 does
+            while (!match_ready)
+                @(negedge clk);
             match_valid = 1'b1;
             match_p     = word[59:0];
             match_q     = word[119:60];
-            while (!match_ready)
-                @(negedge clk);
 
             // Cancel with this match offered, so the solver takes it and drops it
             if (m == cancel_match) begin
