@@ -512,8 +512,9 @@ acceptance. The entries that it has already rewritten keep their new match
 state until the next pass 1 rewrites them, and the matches that it has sent
 are discarded by the solver.
 
-The pass 1 counts above are those of release 1.0, and the release run
-gives those of release 1.1.
+Release 1.1 keeps these pass 1 counts. The indexer unit bench measures
+every run's pass 1 equal to the model's in all 625 runs of its cases, from 1
+to 512 targets, and the last scan's end one edge before pass 1 starts.
 
 Building the hash
 ~~~~~~~~~~~~~~~~~
