@@ -164,7 +164,7 @@ longer for its release than the stimulus says is still judged correctly. The
 first frame of a run has no previous frame, and the goal applies to it. Every
 run checks its goal frames, and the workload run prints ``FIGURE
 solve_cycles``, the largest count of its goal frames, which are the
-512-target frame and the first small frame after 50 us of blanking. The goal
+512-target frame and the small frame after 50 us of blanking. The goal
 comes from the ``LANES`` that the model used for the cases, which the
 generator writes into ``seq.hex``. It is the budget table's sum (1,040 cycles
 of scans, pass 1 at no less than 1,050 cycles, 15 passes of four cycles per
@@ -303,6 +303,18 @@ The feeds are described line by line, so a frame can have lines of
 different lengths, a last line without ``tlast``, or a left feed that starts
 later and trails the right one through the frame.
 
+To keep the runs short, most lines are sent only as wide as their pixels
+above the threshold need, with one beat to spare, and in both feeds alike.
+A line without such a pixel keeps its full width, because the time of the
+idle lines at the bottom of a frame and the top of the next keeps a frame's
+first target clear of the previous frame's held list, which the bench would
+see as a count outside the model's. Idle lines are sent one beat long only
+where that list is free anyway: above the first target of a run's first
+frame or of a frame that follows a wait for all packets, below the last
+target of a frame whose packet is awaited before the next one, and in lines
+that the design drops (after a reset, or beyond the frame height). The
+first frame of a run starts 40 ``clk_isp`` cycles after it is released.
+
 The burst run draws flat disks of radius 2.3 pixels, and its map holds the
 targets exactly as the model measures them, hashed under their exact keys
 with ``SIDE_SHIFT`` = 0. A map of 512 targets fills half of the hash, so the
@@ -335,19 +347,19 @@ Runs
        staircase of 503 in 36 columns 24 pixels apart, about four closing on
        each line, seen with a disparity window of 88 to 115, and eight
        targets on line 122, two of them at disparity 90 behind the wall.
-       After 50 us of frame blanking, two 384 x 40 frames at the full feed
+       After 50 us of frame blanking, a 384 x 40 frame at the full feed
        rate
      - Every packet; ``FIGURE stall_beats`` = 0; ``FIGURE solve_cycles``
-       over the wide frame and the first small frame, both under the goal;
+       over the wide frame and the small frame, both under the goal;
        entry 509 matched, with entry 511 as its first neighbor; status
      - R3, R4, R6, R19, E2
    * - burst
-     - 64 disk targets closing on one line of a 2048 x 32 frame, whose first
-       nine lines are one beat long and whose 16 lines after the closing line
-       are 1,024 pixels wide, then 64 closing 16 to a line on four
-       lines of a 1024 x 32 frame, with a window of 95 to 115 pixels and
+     - 64 disk targets on lines 10 to 14 of a 2048 x 32 frame, whose first
+       ten lines are one beat long and whose closing line and 16 lines after
+       it are 256 pixels wide, then 64 closing 16 to a line on four
+       lines of a 768 x 32 frame, with a window of 95 to 115 pixels and
        ``PAIR_LINES`` = 0. ``SIDE_SHIFT`` is 0 and the hash holds each
-       triplet under its exact key alone, with sides of 225 to 2,059 steps.
+       triplet under its exact key alone, with sides of 226 to 1,840 steps.
        Then new tables and the matched frame: 1024 x 98 pixels with 496
        targets in a staircase of 36 columns, about six closing on each line,
        and 64 closing on the last line, whose last five lines are 2,048
@@ -355,7 +367,7 @@ Runs
        line 2 and a frame with four targets on line 10
      - Every packet; the burst frame's count exactly the model's and under
        the goal, without the 16 lines after its closing line, which take
-       about 25,000 cycles; all 64 targets of the second frame
+       about 6,000 cycles; all 64 targets of the second frame
        matched, which a side root one step off would lose; all 512 targets
        of the matched frame matched; the held frame with three targets, the
        dropped flag and a count that holds its wait for the release; the
@@ -365,7 +377,9 @@ Runs
      - One row with targets at disparities 84, 104 and 126 pixels, a crossed
        pair on another row, and a row with disparities at both ends of the
        window; then a frame with ``PAIR_LINES`` = 1 whose right feed leads by
-       two lines, with four pairs whose blobs close one line apart
+       two lines, with four pairs whose blobs close one line apart. The
+       skewed frame keeps its lines at full width, since the lead is counted
+       in lines of 384 pixels
      - Targets at all three depths and none from the crossed pair; all four
        pairs of the skewed frame, which need the right line end numbers
        while those beats wait; packets; pair rejects
@@ -377,16 +391,19 @@ Runs
        block that saturates ``m00``; a frame of ten 4,160-pixel lines with
        targets at and beyond column 4,096; a frame of 1,419 lines, one beat
        long down to a bar of five 2,048-pixel runs from line 1,413, with
-       thresholds of 0 and ``ECC_LIMIT`` = 0xFFFF; then a clean small frame
+       thresholds of 0 and ``ECC_LIMIT`` = 0xFFFF. Idle lines of the first
+       three frames are one beat long
      - Packets with run and slot overflow flags; run drops, slot drops and
-       tainted blobs; columns from 4,096 on ignored; the bar as one target,
+       tainted blobs; no overflow flag on the frame of long lines that
+       follows them; columns from 4,096 on ignored; the bar as one target,
        whose shape test needs bit 43 of ``y * swx`` in ``m11``
      - R6, R11, S4
    * - reset_core
      - A core reset at line 8 of a frame, 0.3 ns before an edge with
        ``ld_valid``, ``ld_ready`` and both ``tvalid`` high, with a packet held
        after three beats and a wrong hash load in progress; after it the rest
-       of that load and a full hash load. A second core reset 1.5 us after
+       of that load, the frame's lines from line 12 on as one beat each, and
+       a full hash load. A second core reset 1.5 us after
        the last line of a frame, in the run that its last targets started,
        with a map load and the next frame start offered while in reset, and
        a status read during it
@@ -397,17 +414,19 @@ Runs
        in use; ``STATUS`` = 0 in reset; ports held in reset
      - R7, R8, R9, S3, S5
    * - reset_isp
-     - Thresholds of 150 and 160 with wide blobs; a pixel reset in a 4 us gap
-       after line 20, while a run is in progress, then a pixel reset between
-       frames, in the run that the frame end started, with the next frame
-       start offered
+     - Thresholds of 150 and 160 with wide blobs; in the first frame, a pixel
+       reset in a 2 us gap after line 20, while a run is in progress, with
+       the frame's lines from line 22 on as one beat each; then a pixel reset
+       between frames, in the run that the frame end started, with the next
+       frame start offered
      - The cut frame as a short frame of 21 lines, whose closing blobs cancel
        the run; the following frames with the written thresholds;
        ``SHORT_FRAMES``
      - R10
    * - reset_cfg
      - Register port checks (``ID``, unmapped read, strobe, write and read in
-       one cycle); a configuration reset during a write; a disabled frame;
+       one cycle); a configuration reset during a write, before any frame;
+       a disabled frame of three targets;
        frames with the reset values after enable; a second reset, in the run
        of the open frame, with a write offered in its first cycle; rewritten
        values, each read back
@@ -429,7 +448,8 @@ Runs
        which differ in the pose beats alone
      - R13, R20, E1
    * - degenerate
-     - Hot pixels, pairs of disparity 0, -6 and 0.2 pixels, a triangle with
+     - Hot pixels over pairs of disparity 0, -6 and 0.2 pixels, seen with a
+       window of 0 to 200 pixels, a triangle with
        one target missing from the hash, three collinear disks, and 16
        targets at depths of 400,000 to 516,000 steps with their own hash
      - Zero targets, whose count runs from the frame end; two matches, pivot
@@ -437,8 +457,9 @@ Runs
        coordinates above 400,000
      - R12, R14
    * - frames
-     - A normal, a short (26 lines) and a long (52 lines) frame; writes of
-       seven registers at line 18 of the next frame; two frames cut by the
+     - A short (26 lines) and a long (52 lines, the last 12 one beat long)
+       frame; writes of seven registers at line 18 of the 40-line frame
+       after them; two frames cut by the
        next start of frame in the middle of line 23, with ``PAIR_LINES`` = 0
        and four disks that close by line 12, the second with a disk open
        across the cut; a last frame with no start after it; random
@@ -450,20 +471,20 @@ Runs
        packet
      - R15, E3
    * - poses
-     - Two noisy views (noise sigma 7) from poses drifting by up to 0.4
+     - A noisy view (noise sigma 7) from a pose moved by up to 0.4
        degrees and 60 steps, with a hash built with a tolerance of 8 steps,
        and an equilateral triangle of 400-step sides in view. Then new
        tables and a frame of eight disks on lines 2 to 9 followed by four
        lone targets placed by the model's cycle figures: one after the
        staircase's run has ended, one in pass 8 of the next run, one 300
        cycles after the run after that has ended, and the last in solve 12
-     - At least 70% of the targets matched in every noisy frame; no triangle
+     - At least 70% of the targets matched in the noisy frame; no triangle
        target matched to another's map target; all 12 targets of the timed
        frame matched, and its count exactly the model's; packets
      - S1, S2, E1
    * - backpressure
-     - ``res_tready`` held low from the header of a frame until the next frame
-       of ten unmapped targets has been sent, then a normal frame
+     - ``res_tready`` held low from the header of a frame until 3 us after
+       the next frame, of ten unmapped targets, has been sent
      - The held packet unchanged; the next frame with three targets, the
        dropped flag and a count that holds its wait; ``TARGETS_DROPPED``
      - S6
@@ -482,10 +503,12 @@ Runs of the early start
 A target that enters the list while a run is in progress, or after it has
 ended and before the frame end, cancels the run. The table gives where each
 phase of a run is met. The phases of the timed frame and of the burst run's
-second frame were confirmed once on the RTL, with a copy of the bench that
-prints the solver's state at each cancel. The bench itself sees only the
-pins, and what it checks is that the result and the count of every such
-frame are the model's.
+second frame were confirmed on the RTL, with a copy of the bench that
+prints the solver's state at each cancel, and confirmed again after the
+runs were shortened, together with the three resets that must fall inside
+a run (each came after a pass 1 and before the run's pose). The bench
+itself sees only the pins, and what it checks is that the result and the
+count of every such frame are the model's.
 
 .. list-table::
    :header-rows: 1
@@ -546,18 +569,84 @@ with other jobs during these runs, so the times below vary by a few seconds.
      - 7,642 (exactly)
    * - Solve cycles, frame after the held list (burst)
      - within the model's bounds plus the wait
-     - 38,940 (model 3,706, wait window up to 48,116)
+     - 38,941 (model 3,706, wait window up to 48,116)
    * - Solve cycles, timed frame (poses)
      - the model's
      - 4,287 (exactly)
    * - All runs in Verilator
      - under 40 s
-     - 28 to 29 s with ``make bench-verilator``; in sign-off's bench check
-       33 to 37 s on one core and 41 to 43 s with ``-j 4``, where sign-off
-       notes that more than 40 s slows its netlist and mutant checks
+     - 23 to 25 s with ``make bench-verilator`` on a quiet machine, where
+       the runs before shortening took 35 s; 34.7 s in sign-off's bench
+       check (``rtl_simulation_s``) with other jobs running
    * - All runs in the simulator
      -
-     - 17 s with ``make bench``
+     - 15 s with ``make bench``
+
+Run times
+---------
+
+The runs were shortened for release 1.1 by sending lines only as wide as
+their content needs, sending idle lines one beat long where no held list
+depends on their time (see Scenes), and dropping frames that repeated
+another frame's check: the second small frame of workload, the first frames
+of frames, reset_isp and reset_cfg, the second noisy view of poses, the
+normal frame after the dropping frame in backpressure and the clean frame
+at the end of overflow. The hot pixels of degenerate share a frame with its
+degenerate disparities. Every check of the Runs table is kept. Frames drawn
+after a dropped frame take other random draws, so a few of their counts
+differ from before, and each is still held to the model's.
+
+.. list-table:: Simulated time of each run
+   :header-rows: 1
+
+   * - Run
+     - Before (us)
+     - After (us)
+   * - workload
+     - 282
+     - 251
+   * - burst
+     - 348
+     - 310
+   * - overflow
+     - 258
+     - 166
+   * - frames
+     - 165
+     - 125
+   * - load_probe
+     - 136
+     - 108
+   * - reset_core
+     - 148
+     - 104
+   * - degenerate
+     - 148
+     - 96
+   * - rows
+     - 73
+     - 53
+   * - reset_cfg
+     - 126
+     - 66
+   * - reset_isp
+     - 104
+     - 60
+   * - poses
+     - 80
+     - 48
+   * - backpressure
+     - 96
+     - 45
+   * - All runs
+     - 1,964
+     - 1,432
+
+Verilator runs at about 40 us of simulated time a second on a busy machine
+and 50 to 70 us a second on a quiet one. The two 512-target frames take
+about 170 us each at the pins and 33 us more for their solves, and neither
+can be sent faster, because the wide frame already feeds the stereo unit at
+the rate it takes without a stall, and the matched frame stalls the feeds.
 
 Every other frame of the twelve runs is held to the model's count exactly,
 apart from the frames after a held list, which stay within the model's
@@ -565,7 +654,8 @@ bounds plus the window. A frame of 512 targets takes about as long whether
 20 or all of them match, because the passes read every entry.
 
 Each new check was seen to fail once on a bad input, in copies of the case
-files, after which the cases were written again by the generator.
+files of the runs before they were shortened, after which the cases were
+written again by the generator.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +709,13 @@ and none of them changes what the ports show:
   reset holds the target queue empty, so it is low one cycle into any reset.
 * 110, the indexer's ``tgt_ready`` ignoring a full target queue, which is
   mutant 109 of release 1.0 with the reasoning below.
+
+The shortened runs were checked against the mutants of that draw with
+sign-off's own mutant build of the bench: every one of the 45 caught
+mutants still fails a run. Mutant 25 (bit 2 of an axis difference in
+``u_index.u_dist_1``) was caught by the second noisy view of poses, which is
+gone, and is now caught by workload, burst, reset_core and degenerate. The
+cases below keep their mechanism.
 
 The cases below were written for release 1.0 and stay in the bench.
 

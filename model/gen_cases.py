@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eider import indexer  # noqa: E402
+from eider import pixel_path  # noqa: E402
 from eider import pose  # noqa: E402
 from eider import pose_step  # noqa: E402
 from eider import scene  # noqa: E402
@@ -80,6 +81,9 @@ BASE = {
 }
 
 DISPARITIES = (90.0, 120.0)
+
+# clk_isp cycles before the first line of a frame that follows a wait
+START_GAP = 40
 
 
 def pack_pixels(line):
@@ -236,7 +240,10 @@ class Case:
 
     # Frames
 
-    def add_frame(self, frame, gap_before=None):
+    def add_frame(self, frame, gap_before=None, narrow=None, lead=False, tail=False):
+        """Queue a frame's lines, cut to their content above the threshold narrow when given."""
+        if narrow is not None:
+            narrow_lines(frame, narrow, lead, tail)
         first = len(self.records)
         for y in range(frame.height):
             gap = frame.line_gap
@@ -307,7 +314,7 @@ class Case:
         self.segment_info.append((min_done, expect_cut))
         self.segments.append([])
 
-    def finish(self, tail_ns=1000):
+    def finish(self, tail_ns=500):
         self.wait_ns(tail_ns)
         self.op(OP_END)
 
@@ -410,7 +417,7 @@ WIDE_WIDTH = 1024
 WIDE_HEIGHT = 127
 CLOSING_LINE = 122.0
 CLOSING_HELPER = (1000.0, 114.5, 90.0)
-SMALL_FRAMES = 2
+SMALL_FRAMES = 1
 DEEP_DISPARITY = 90.0
 WIDE_WINDOW = (88 << 8, 115 << 8)
 BLANKING_CYCLES = 10000
@@ -481,11 +488,13 @@ def run_workload(case):
     # 50 us of frame blanking after it, which the specification asks for so
     # that its list is free again before the next frame's targets close
     drawn = scene.view(wall_view, map_points[20:-len(closing)])
-    big = case.add_frame(renderer.frame(WIDE_WIDTH, WIDE_HEIGHT, points=drawn, decorate=draw_closing))
+    big = case.add_frame(renderer.frame(WIDE_WIDTH, WIDE_HEIGHT, points=drawn, decorate=draw_closing),
+                         gap_before=START_GAP)
     small = []
     for index in range(SMALL_FRAMES):
         frame = view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points[:20])
-        small.append(case.add_frame(frame, gap_before=BLANKING_CYCLES if index == 0 else None))
+        small.append(case.add_frame(frame, gap_before=BLANKING_CYCLES if index == 0 else None,
+                                    narrow=cfg["thresh_l"], lead=index == 0, tail=index == SMALL_FRAMES - 1))
 
     case.write("frame_height", WIDE_HEIGHT)
     case.write("disp_min", WIDE_WINDOW[0])
@@ -555,6 +564,8 @@ HOLD_MARGIN_NS = 3000.0
 HELD_HEIGHT = 16
 BURST_TOP = 9
 BURST_CLOSE = 15
+BURST_TAIL = 256
+FOUR_WIDTH = 768
 AFTER_LINE = 10
 STEREO_QUEUE = 4
 
@@ -674,6 +685,52 @@ def fit_exact_hash(case, points, redraw, movable):
 
 def line_ns(width):
     return (width // 4 + scene.feed_gaps(width)[0]) * ISP_NS
+
+
+def shorten_lines(frame, lines, gap=4, threshold=None):
+    """Send lines one beat long, after a short gap, where no pixel of theirs is needed.
+
+    With a threshold, every cut pixel must lie below it, so that only
+    background is dropped. Line 0 keeps the frame gap.
+    """
+    for y in lines:
+        if threshold is not None:
+            require(max(frame.left[y][4:] + frame.right[y][4:] + [0]) < threshold,
+                    "line %d is not idle" % y)
+        frame.left[y] = frame.left[y][:4]
+        frame.right[y] = frame.right[y][:4]
+        if y:
+            frame.gaps[y] = gap
+
+
+def narrow_lines(frame, threshold, lead=False, tail=False):
+    """Cut every line one beat after its last pixel above the threshold.
+
+    Idle lines keep their width, because their time keeps the targets of
+    consecutive frames clear of each other's held list. With lead, the idle
+    lines above the first target are sent one beat long, for a frame that
+    starts with the list free. With tail, so are the idle lines below the
+    last target, for a frame whose packet is awaited before the next frame.
+    """
+    busy = []
+    for y in range(frame.height):
+        columns = [x for line in (frame.left[y], frame.right[y]) for x, value in enumerate(line) if value > threshold]
+        if not columns:
+            continue
+        busy.append(y)
+        width = min(len(frame.left[y]), 4 * (max(columns) // 4 + 2))
+        frame.left[y] = frame.left[y][:width]
+        frame.right[y] = frame.right[y][:width]
+    if lead and busy:
+        shorten_lines(frame, range(busy[0]))
+    if tail and busy:
+        shorten_lines(frame, range(busy[-1] + 1, frame.height))
+
+
+def idle_lines(frame, threshold, lines=None):
+    """Lines of a frame that hold no pixel at or above the threshold in either image."""
+    lines = range(frame.height) if lines is None else lines
+    return [y for y in lines if max(frame.left[y] + frame.right[y]) < threshold]
 
 
 def disk_frame(case, cfg, width, height, placements):
@@ -841,17 +898,17 @@ def run_burst(case):
                cal_cx=1024 << 8, cal_cy=16 << 8, side_shift=0)
     one_line = burst_frame(case, cfg, [(12, 64)])
 
-    # Send the lines above the disks one beat long and the lines below their
-    # closing line half as wide, which saves simulation time. The 16 lines
-    # still take about 25,000 cycles, which a count that waited for the frame
-    # end would hold.
-    for y in range(BURST_TOP):
-        one_line.left[y] = one_line.left[y][:4]
-        one_line.right[y] = one_line.right[y][:4]
-    for y in range(BURST_CLOSE + 1, len(one_line.left)):
-        one_line.left[y] = one_line.left[y][:BURST_WIDTH // 2]
-        one_line.right[y] = one_line.right[y][:BURST_WIDTH // 2]
-    four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=1024)
+    # Send the lines above the disks one beat long and the lines from their
+    # closing line on 256 pixels wide. These 17 lines still take about 6,000
+    # cycles, which a count that waited for the frame end would hold.
+    shorten_lines(one_line, range(BURST_TOP + 1), threshold=cfg["thresh_l"])
+    tail_gap = scene.feed_gaps(BURST_TAIL)[0]
+    for y in range(BURST_CLOSE, len(one_line.left)):
+        one_line.left[y] = one_line.left[y][:BURST_TAIL]
+        one_line.right[y] = one_line.right[y][:BURST_TAIL]
+        one_line.gaps[y] = tail_gap
+    four_lines = burst_frame(case, cfg, [(6, 16), (12, 16), (18, 16), (24, 16)], width=FOUR_WIDTH)
+    shorten_lines(four_lines, list(range(4)) + list(range(28, 32)), threshold=cfg["thresh_l"])
 
     # Map the targets of the second frame as the model measures them
     probe = top.Top()
@@ -864,7 +921,7 @@ def run_burst(case):
     hash_words, _ = indexer.build_hash(map_points, cfg["side_shift"], 0)
 
     prologue(case, map_points, hash_words, cfg)
-    first = case.add_frame(one_line)
+    first = case.add_frame(one_line, gap_before=START_GAP)
     second = case.add_frame(four_lines)
     case.release_frames(2)
     outcome = case.expect_frame(first)
@@ -884,7 +941,7 @@ def run_burst(case):
     case.wait_ns(300)
     height_mark = case.new_mark()
     matched.marks[10] = height_mark
-    full = case.add_frame(matched)
+    full = case.add_frame(matched, gap_before=START_GAP)
     outcome = case.expect_frame(full)
     require(outcome["n_targets"] == 512 and outcome["n_matches"] == 512 and outcome["flags"] == 0,
             "matched frame: %d targets, %d matched, flags %x" % (
@@ -942,11 +999,14 @@ def run_rows(case):
             (180.0, 16.0, 95.0), (205.0, 16.0, 122.0)]
     frames = []
     frames.append(case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=scene.view(scene.Pose(), map_points),
-                                                pairs=rows)))
+                                                pairs=rows), gap_before=START_GAP, narrow=cfg["thresh_l"], lead=True))
 
     # Put disparities at both ends of the window on one row
+    # Send the idle lines below them one beat long
     edges = [(150.0, 10.0, 80.6), (290.0, 10.0, 129.4)]
-    frames.append(case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=edges)))
+    frame = renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=edges)
+    shorten_lines(frame, idle_lines(frame, cfg["thresh_l"], range(14, SMALL_HEIGHT)))
+    frames.append(case.add_frame(frame, narrow=cfg["thresh_l"]))
 
     case.release_frames(len(frames))
     outcomes = []
@@ -1089,9 +1149,15 @@ def run_overflow(case):
     def with_bars(left, right):
         bars_and_block(left, right, 100)
 
-    comb = case.add_frame(renderer.frame(width, SMALL_HEIGHT, decorate=with_comb))
-    bars = case.add_frame(renderer.frame(width, SMALL_HEIGHT, pairs=[(980.0, 20.0, 100.0)],
-                                         decorate=with_bars))
+    # Send the idle lines one beat long. The bar frame has no target before
+    # line 17, so the comb frame's packet is out before it needs the list.
+    threshold = cfg["thresh_l"]
+    frame = renderer.frame(width, SMALL_HEIGHT, decorate=with_comb)
+    shorten_lines(frame, idle_lines(frame, threshold))
+    comb = case.add_frame(frame, gap_before=START_GAP, narrow=threshold)
+    frame = renderer.frame(width, SMALL_HEIGHT, pairs=[(980.0, 20.0, 100.0)], decorate=with_bars)
+    shorten_lines(frame, idle_lines(frame, threshold))
+    bars = case.add_frame(frame, narrow=threshold)
     case.release_frames(2)
     outcome = case.expect_frame(comb)
     left_counts = outcome["left_counts"]
@@ -1104,14 +1170,17 @@ def run_overflow(case):
     case.wait_feeds()
 
     # Send lines of 4,160 pixels, whose columns from 4,096 on must be ignored
-    long_lines = case.add_frame(renderer.frame(4160, 10, pairs=[(4040.0, 5.0, 100.0), (4110.0, 6.0, 100.0),
-                                                                (4094.0, 6.0, 100.0)]))
+    frame = renderer.frame(4160, 10, pairs=[(4040.0, 5.0, 100.0), (4110.0, 6.0, 100.0), (4094.0, 6.0, 100.0)])
+    shorten_lines(frame, idle_lines(frame, threshold))
+    long_lines = case.add_frame(frame, gap_before=START_GAP)
     case.write("frame_height", 10)
     case.write("cal_cx", 2048 << 8)
     case.wait_ns(300)
     case.release_frames(1)
     outcome = case.expect_frame(long_lines)
     print("  overflow: long lines give %d targets, left %s" % (outcome["n_targets"], outcome["left_counts"]))
+    require(not outcome["flags"] & (pixel_path.FLAG_RUN_OVERFLOW | pixel_path.FLAG_SLOT_OVERFLOW),
+            "the frame after the overflow frames is flagged %x" % outcome["flags"])
     case.wait_feeds()
 
     # Place a bar of five 2,048-pixel runs low enough in a tall frame that
@@ -1130,17 +1199,6 @@ def run_overflow(case):
     outcome = case.expect_frame(tall)
     require(outcome["n_targets"] == 1, "the tall frame gives %d targets" % outcome["n_targets"])
     print("  overflow: tall frame of %d lines, bar from line %d" % (top_line + 6, top_line))
-    case.wait_feeds()
-    for name in tall_cfg:
-        case.write(name, BASE[name])
-
-    # Return to a small frame, which must be clean
-    case.write("cal_cx", BASE["cal_cx"])
-    case.wait_ns(300)
-    clean = case.add_frame(view_frame(case, small_renderer(case), scene.Pose(), map_points))
-    case.release_frames(1)
-    outcome = case.expect_frame(clean)
-    require(outcome["n_matches"] >= 6, "the clean frame matches %d" % outcome["n_matches"])
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
@@ -1170,7 +1228,11 @@ def run_reset_core(case):
         if index == 2:
             reset_mark = case.new_mark()
             frame.marks[8] = reset_mark
-        frames.append(case.add_frame(frame))
+            # Send the rest of the frame one beat a line, which the core drops
+            shorten_lines(frame, range(12, frame.height))
+        # Frames 0 and 3 to 5 start with the list free
+        frames.append(case.add_frame(frame, gap_before=START_GAP if index == 0 else None, narrow=BASE["thresh_l"],
+                                     lead=index in (0, 3, 4, 5), tail=index in (3, 5)))
 
     # Build a hash with every word wrong, for the load that the reset cuts
     wrong_hash, _ = indexer.build_hash(map_points, BASE["side_shift"] + 1, 6)
@@ -1245,35 +1307,37 @@ def run_reset_isp(case):
     renderer = small_renderer(case, cfg)
     prologue(case, map_points, hash_words, cfg)
     frames = []
-    for index in range(4):
+    for index in range(3):
         frame = threshold_scene(case, renderer, small_pose(case, 0.5, 60.0), map_points)
-        if index == 1:
+        if index == 0:
             mark = case.new_mark()
             frame.marks[21] = mark
-            frame.gaps[21] = 800
-        frames.append(case.add_frame(frame))
+            frame.gaps[21] = 400
+            # Send the lines after the reset one beat long, which the front end drops
+            shorten_lines(frame, range(22, frame.height))
+        frames.append(case.add_frame(frame, gap_before=START_GAP if index == 0 else None,
+                                     narrow=min(cfg["thresh_l"], cfg["thresh_r"]), lead=index == 0, tail=index == 2))
 
-    # Reset in the long gap after line 20 of frame 1
-    case.release_frames(2)
-    case.expect_frame(frames[0])
+    # Reset in the long gap after line 20 of frame 0
+    case.release_frames(1)
     case.op(OP_WAIT_MARK, mark)
     case.wait_ns(600)
     case.op(OP_RESET, ISP, 0)
     case.wait_ns(100)
     case.op(OP_RELEASE, ISP)
-    case.expect_frame(frames[1], lines=21)
+    case.expect_frame(frames[0], lines=21)
     case.wait_feeds()
 
     # Reset between frames with the next frame start already offered
     case.release_frames(1)
-    case.expect_frame(frames[2])
+    case.expect_frame(frames[1])
     case.wait_feeds()
     case.wait_ns(3000)
     case.op(OP_RESET, ISP, 0)
     case.release_frames(1)
     case.wait_ns(120)
     case.op(OP_RELEASE, ISP)
-    case.expect_frame(frames[3])
+    case.expect_frame(frames[2])
     case.wait_feeds()
     case.wait_packets()
     case.read("thresh_l")
@@ -1302,11 +1366,6 @@ def run_reset_cfg(case):
     case.write("ecc_limit", BASE["ecc_limit"])
 
     renderer = small_renderer(case, cfg)
-    normal = case.add_frame(view_frame(case, renderer, scene.Pose(), map_points))
-    case.release_frames(1)
-    case.expect_frame(normal)
-    case.wait_feeds()
-    case.wait_packets(1)
 
     # Reset during a write, which is lost
     case.op(OP_WRITE_START, top.ADDRESSES["thresh_l"], 333)
@@ -1322,7 +1381,9 @@ def run_reset_cfg(case):
     reset_cfg = top.reset_values()
     spread = scene.Renderer(scene.Camera(cfg), case.rng, peak=(700.0, 950.0))
     placements = [(130.0 + 30.0 * k, 4.0 + 4.2 * k, 100.0 + 2.0 * k) for k in range(8)]
-    disabled = case.add_frame(spread.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=placements))
+    frame = spread.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=placements[:3])
+    shorten_lines(frame, idle_lines(frame, cfg["thresh_l"], range(16, SMALL_HEIGHT)))
+    disabled = case.add_frame(frame)
     case.release_frames(1)
     require(case.expect_frame(disabled) is None, "a disabled frame gave a packet")
     case.wait_feeds()
@@ -1330,7 +1391,8 @@ def run_reset_cfg(case):
     # Enable alone, so that frames run with the reset values and close at the next start
     case.write("control", 1)
     case.wait_ns(300)
-    with_reset = [case.add_frame(spread.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=placements)) for _ in range(2)]
+    with_reset = [case.add_frame(spread.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=placements), narrow=cfg["thresh_l"],
+                                 lead=index == 0) for index in range(2)]
     case.release_frames(2)
     outcome = case.expect_frame(with_reset[0])
     require(outcome["flags"] & 1 and outcome["n_targets"] >= 4,
@@ -1355,7 +1417,8 @@ def run_reset_cfg(case):
     for name in top.CONTROL_REGISTERS:
         case.read(name)
     case.wait_ns(300)
-    rewritten = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
+    rewritten = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points),
+                               narrow=cfg["thresh_l"], tail=True)
     case.release_frames(1)
     expected_height = case.model.registers["frame_height"]
     saved = dict(case.model.registers)
@@ -1428,13 +1491,14 @@ def run_load_probe(case):
     frame = view_frame(case, renderer, second_view, second)
     load_mark = case.new_mark()
     frame.marks[6] = load_mark
-    frame_second = case.add_frame(frame)
+    frame_second = case.add_frame(frame, gap_before=START_GAP, narrow=cfg["thresh_l"], lead=True, tail=True)
     frame = view_frame(case, renderer, scene.Pose((0.002, 0.0, 0.001), (20.0, 0.0, 0.0)), first)
     probe_mark = case.new_mark()
     frame.marks[SMALL_HEIGHT - 1] = probe_mark
-    frame_busy = case.add_frame(frame)
+    frame_busy = case.add_frame(frame, narrow=cfg["thresh_l"], lead=True)
     third_view = scene.Pose((0.0, 0.0, 0.0), (-40000.0 - 20.0, 5000.0 + 15.0, 10.0))
-    frame_third = case.add_frame(view_frame(case, renderer, third_view, third))
+    frame_third = case.add_frame(view_frame(case, renderer, third_view, third), narrow=cfg["thresh_l"], lead=True,
+                                 tail=True)
 
     # Load the second cluster's entries in the middle of the frame that needs them
     case.release_frames(1)
@@ -1470,6 +1534,7 @@ def run_load_probe(case):
             "the busy frame depends on the third cluster's entries")
     case.wait_feeds()
     case.wait_load()
+    case.wait_packets()
     case.release_frames(1)
     outcome = case.expect_frame(frame_third)
     require(outcome["n_matches"] >= 8, "third cluster matches %d" % outcome["n_matches"])
@@ -1493,7 +1558,8 @@ def run_load_probe(case):
     require(case.model.parser.errors - errors_before == 5, "load errors %d" % (case.model.parser.errors - errors_before))
     case.wait_load()
     case.read("load_errors")
-    frame_after = case.add_frame(view_frame(case, renderer, scene.Pose((0.0, 0.001, 0.0), (10.0, 5.0, 0.0)), first))
+    frame_after = case.add_frame(view_frame(case, renderer, scene.Pose((0.0, 0.001, 0.0), (10.0, 5.0, 0.0)), first),
+                                 narrow=cfg["thresh_l"], lead=True, tail=True)
     case.release_frames(1)
     outcome = case.expect_frame(frame_after)
     require(outcome["n_matches"] >= 8, "frame after the errors matches %d" % outcome["n_matches"])
@@ -1520,8 +1586,12 @@ def run_load_probe(case):
     close_line = last_y + DISK_CLOSE
     change_mark = case.new_mark()
     frame.marks[close_line] = change_mark
-    change = case.add_frame(frame)
     run = RunTiming(change_points, side_shift)
+
+    # Send the lines after the last run one beat long
+    run_lines = int(math.ceil((CLOSE_TO_STAMP + run.end) / line_cycles(SMALL_WIDTH)))
+    shorten_lines(frame, range(close_line + run_lines + 2, frame.height), threshold=cfg["thresh_l"])
+    change = case.add_frame(frame)
     delay_ns = ((frame.gaps.get(close_line, frame.line_gap) + SMALL_WIDTH // 4) * ISP_NS
                 + (CLOSE_TO_STAMP + middle(run.solve_window(15))) * CORE_NS)
     moved_index = 4
@@ -1568,7 +1638,8 @@ def run_degenerate(case):
     prologue(case, map_points, hash_words, cfg)
 
     frames = {}
-    frames["pose"] = case.add_frame(view_frame(case, renderer, scene.Pose(), base))
+    frames["pose"] = case.add_frame(view_frame(case, renderer, scene.Pose(), base), gap_before=START_GAP,
+                                    narrow=cfg["thresh_l"], lead=True, tail=True)
 
     def hot(left, right):
         scene.hot_pixels(case.rng, left, 80)
@@ -1580,23 +1651,29 @@ def run_degenerate(case):
                 image.set_pixel(x, y, 1023)
                 image.set_pixel(x + 1, y, 1023)
 
-    frames["hot"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=hot))
+    # Scatter the hot pixels over the frame of degenerate disparities, whose
+    # wide window would pair any of them that passed the shape test
     disparity_pairs = [(150.0, 8.0, 0.0), (250.0, 20.0, -6.0), (320.0, 32.0, 0.2)]
-    frames["disparity"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=disparity_pairs))
+    frames["disparity"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, pairs=disparity_pairs,
+                                                        decorate=hot), narrow=cfg["thresh_l"], lead=True, tail=True)
     frames["two"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT,
-                                                  points=scene.view(triangle_pose, triangle)))
+                                                  points=scene.view(triangle_pose, triangle)),
+                                   narrow=cfg["thresh_l"], lead=True, tail=True)
     def collinear(left, right):
         for x, y in line_pixels:
             disk(left, x, y, 2.3, 880)
             disk(right, x - 100.0, y, 2.3, 880)
 
-    frames["line"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=collinear))
+    frames["line"] = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, decorate=collinear),
+                                    narrow=cfg["thresh_l"], lead=True, tail=True)
     matches = {}
-    for name in ("pose", "hot", "disparity", "two", "line"):
+    for name in ("pose", "disparity", "two", "line"):
         if name == "disparity":
             case.write("disp_min", 0)
             case.write("disp_max", 200 << 8)
             case.wait_ns(300)
+        # Start each frame with the list free, so that its idle top lines can be short
+        case.wait_packets()
         case.release_frames(1)
         outcome = case.expect_frame(frames[name])
         matches[name] = (outcome["n_targets"], outcome["n_matches"], outcome["pose_flags"])
@@ -1606,7 +1683,7 @@ def run_degenerate(case):
             case.write("disp_max", cfg["disp_max"])
             case.wait_ns(300)
     print("  degenerate: %s" % matches)
-    require(matches["hot"][0] == 0, "hot-pixel frame has targets")
+    require(matches["disparity"][0] == 0, "hot-pixel frame has targets")
     require(matches["two"][1] == 2, "two-match frame matches %d" % matches["two"][1])
     require(matches["line"][1] == 3 and matches["line"][2] & 2, "collinear frame %s" % (matches["line"],))
     case.wait_feeds()
@@ -1625,7 +1702,8 @@ def run_degenerate(case):
     case.wait_ns(300)
     far_renderer = scene.Renderer(far_camera, case.rng)
     far_frame = case.add_frame(far_renderer.frame(SMALL_WIDTH, SMALL_HEIGHT,
-                                                  points=scene.view(small_pose(case, 0.3, 400.0), far_points)))
+                                                  points=scene.view(small_pose(case, 0.3, 400.0), far_points)),
+                               narrow=far_cfg["thresh_l"], lead=True, tail=True)
     case.release_frames(1)
     outcome = case.expect_frame(far_frame)
     largest = max(max(abs(value) for value in target) for target in outcome["targets"])
@@ -1652,14 +1730,16 @@ def run_frames(case):
         frame = view_frame(case, renderer, small_pose(case, 0.5, 50.0), map_points, height=lines)
         return frame
 
-    normal = case.add_frame(frame_of(SMALL_HEIGHT))
-    short = case.add_frame(frame_of(26))
-    long = case.add_frame(frame_of(SMALL_HEIGHT + 12))
+    short = case.add_frame(frame_of(26), gap_before=START_GAP, narrow=BASE["thresh_l"], lead=True)
+    # Send the lines beyond the frame height one beat long
+    frame = frame_of(SMALL_HEIGHT + 12)
+    shorten_lines(frame, range(SMALL_HEIGHT, frame.height), threshold=BASE["thresh_l"])
+    long = case.add_frame(frame, narrow=BASE["thresh_l"])
     flight = frame_of(SMALL_HEIGHT)
     write_mark = case.new_mark()
     flight.marks[18] = write_mark
-    in_flight = case.add_frame(flight)
-    changed = case.add_frame(frame_of(32))
+    in_flight = case.add_frame(flight, narrow=BASE["thresh_l"])
+    changed = case.add_frame(frame_of(32), narrow=BASE["thresh_l"], tail=True)
     # Close every disk of the two cut frames by line 12, so that the run has
     # ended at the cut in the middle of line 23. The second one has a disk
     # open across the cut, which the cut closes.
@@ -1678,10 +1758,9 @@ def run_frames(case):
     early = [(140.0 + 60.0 * index, 3.0 + 2.0 * index, 100.0 + 4.0 * index) for index in range(4)]
     finished = case.add_frame(cut_frame(early))
     cut = case.add_frame(cut_frame(early + [(330.0, CUT_LINE - 1.0, 105.0)]))
-    restored = case.add_frame(frame_of(32))
+    restored = case.add_frame(frame_of(32), narrow=BASE["thresh_l"], tail=True)
 
-    case.release_frames(5)
-    case.expect_frame(normal)
+    case.release_frames(4)
     outcome = case.expect_frame(short)
     require(outcome["flags"] & 1, "short frame not flagged")
     case.expect_frame(long)
@@ -1745,12 +1824,13 @@ def run_poses(case):
     poses = []
     angles = [0.0, 0.0, 0.0]
     shift = [0.0, 0.0, 0.0]
-    for _ in range(2):
+    for _ in range(1):
         angles = [value + math.radians(case.rng.uniform(-0.4, 0.4)) for value in angles]
         shift = [value + case.rng.uniform(-60.0, 60.0) for value in shift]
         poses.append(scene.Pose(angles, shift))
     noisy = scene.Renderer(camera, case.rng, noise=7.0)
-    frames = [case.add_frame(view_frame(case, noisy, pose, map_points)) for pose in poses]
+    frames = [case.add_frame(view_frame(case, noisy, pose, map_points), gap_before=START_GAP, narrow=cfg["thresh_l"],
+                             lead=True, tail=True) for pose in poses]
     case.release_frames(len(frames))
     triangle_indices = set(range(len(points), len(points) + 3))
     for index in frames:
@@ -1835,23 +1915,20 @@ def run_backpressure(case):
     map_points, hash_words = standard_map(case)
     renderer = small_renderer(case)
     prologue(case, map_points, hash_words)
-    held = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points))
+    held = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points), gap_before=START_GAP,
+                          narrow=BASE["thresh_l"], lead=True)
     strangers = cluster(case, 10)
-    dropping = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=strangers))
-    after = case.add_frame(view_frame(case, renderer, small_pose(case, 0.5, 60.0), map_points), gap_before=2000)
+    dropping = case.add_frame(renderer.frame(SMALL_WIDTH, SMALL_HEIGHT, points=strangers), narrow=BASE["thresh_l"])
 
     case.ready(READY_HOLD_AFTER_HEADER)
     case.release_frames(2)
     case.expect_frame(held)
     case.wait_feeds()
-    case.wait_ns(8000)
+    case.wait_ns(3000)
     case.ready(READY_HIGH)
     outcomes = case.expect_alternatives(dropping, [{"keep": 3}])
     for _, outcome in outcomes:
         require(outcome["n_matches"] < 3, "the dropping frame matches")
-    case.wait_packets()
-    case.release_frames(1)
-    case.expect_frame(after)
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
