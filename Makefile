@@ -51,8 +51,11 @@ power-sources: $(FLOW_RESULTS)/final/eider_rtt.def
 # when one before it fails, and the summary gives each step's result.
 FINAL_DIR = $(FLOW_RESULTS)/final
 SIGNOFF_STATUS := $(BUILD)/signoff_steps
-# SIGNOFF_FLAGS=--release applies the release bars in the same run
-SIGNOFF_FLAGS ?=
+# A sign-off run either writes its figures to runs/signoff.csv or, with
+# SIGNOFF_RELEASE=1, applies the release bars and compares its figures with
+# that file, which must then hold those of the same layout
+SIGNOFF_RELEASE ?=
+SIGNOFF_RUN_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 SIGNOFF_STEPS := flow-clean finish power-sources signoff-run reset-xstate reset-xstate-netlist \
 	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-routed
 
@@ -89,4 +92,4 @@ signoff:
 signoff-run:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || \
 	  { echo "signoff-run: the configuration reads build/, which is not $(BUILD)"; exit 1; }
-	signoff run signoff/eider_rtt.toml -j 4 --record $(SIGNOFF_FLAGS)
+	signoff run signoff/eider_rtt.toml -j 4 $(SIGNOFF_RUN_FLAGS)

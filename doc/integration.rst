@@ -292,8 +292,8 @@ is high. When a frame's last target closes early, its run has finished
 before the frame end, and the commit comes at the frame end. When its last
 targets close on the last lines, the commit waits for the run, which at one
 lane takes up to about 37,300 cycles (34 us) after the last target. The
-measured delays from the last line to the header and to the pose are given
-by the release run.
+header follows the commit by three cycles and the first pose beat by
+``N + 7`` cycles while ``res_tready`` is high (``doc/units/control.rst``).
 
 Give the ISP at least 50 us of frame blanking, from the end of a frame's
 last line to the first line of the next frame. A frame's target list is held
@@ -325,8 +325,8 @@ Known limits
   stereo unit's output queue. In release 1.0 they counted from its
   acceptance by the indexer, and the first frame of the bench run ``burst``,
   with 64 targets closing on one line, gave 41,860 cycles, most of them the
-  wait for the frame's end. Its count with the early solve start is given
-  by the release run.
+  wait for the frame's end. With the early solve start it counts 4,546
+  cycles, the model's exact count for it.
 * Hold at FF kept +2.6 ps of margin inside the block by sign-off in release
   1.0 (third sign-off), into the write data of the right labeler's moments
   table, while the SRAM's hold check comes from a typical view alone. From

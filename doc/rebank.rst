@@ -165,7 +165,7 @@ The block's worst setup slack at SS in that run is +22.1 ps, elsewhere.
 Latency and cycle counts against the model
 ------------------------------------------
 
-In release 1.0 all twelve bench runs passed on the RTL at one lane, in
+In release 1.1 all twelve bench runs pass on the RTL at one lane, in
 Verilator and in the simulator, with cases written by the model at one lane
 (verification plan, Results). In every run each result packet equals
 the model's beat for beat, apart from the solve-cycle field, and a read of
@@ -188,17 +188,22 @@ the model's beat for beat, apart from the solve-cycle field, and a read of
      - 208
    * - Solve cycles of 512 matched targets
      - ``burst``
-     - 36,514
-     - 34,179 to 36,768
-   * - Solve cycles of 512 targets, 62 matched
+     - 36,544
+     - 36,538 to 37,061
+   * - Solve cycles of 512 targets
      - ``workload``
-     - 36,663
-     - 34,179 to 36,770
+     - 36,549
+     - 36,538 to 37,063
+   * - Solve cycles of 64 blobs a camera on lines 10 to 14 of 32
+     - ``burst``
+     - 4,546
+     - 4,546
 
-The solve-cycle field depends on when the last target arrives, so the bench
-holds it to the model's bounds rather than to one value. Both 512-target
-frames lie within the goal of 37,616 cycles. These are the figures of
-release 1.0. The early solve start moves the solve-cycle counts and the
-pass length, and the figures of release 1.1 are given by the release run. The same cases passed on the
-synthesized and the routed one-lane netlists in the gate-level simulation of
-"third sign-off" and of release 1.0 (``runs/release_1_0.rst``).
+The solve-cycle field of a frame of 512 targets depends on whether its last
+target meets the scan of the one before, which the pixel clock decides, so
+the bench holds it to the model's bounds. The count of a smaller frame is
+held exactly. Every such frame lies within the goal of 37,616 cycles. In
+release 1.0 the two 512-target frames counted 36,514 and 36,663 and the
+frame on lines 10 to 14 counted 41,860. The gate-level simulation of the
+release 1.1 run (``runs/early_start.rst``) runs the same cases on the
+synthesized and the routed netlists.

@@ -213,8 +213,12 @@ reaches no other logic, so the sender never holds the stream on it
 combinationally. A beat is started only while fewer than five beats are in
 the pin register, in the queue or on their way from the list, because a
 pair read is committed three cycles before its word arrives. With
-``res_tready`` held high the sender keeps one beat a cycle moving. The
-cycle of each beat after ``pose_valid`` is given by the release run.
+``res_tready`` held high the sender keeps one beat a cycle moving. Counting
+the cycle of ``pose_valid`` as cycle 0, the header is on the pins in cycle
+2, target beat ``k`` (from 0) in cycle ``k + 6`` and the pose beats in
+cycles ``N + 6`` and ``N + 7``, or 4 and 5 for a frame with no target, as
+the control unit bench of release 1.1 shows. The three cycles after the
+header are the first pair read.
 
 ``res_done`` and ``ev_frame`` pulse together in the cycle after the
 ``tlast`` beat has been taken. Back-pressure only delays beats. A core reset
