@@ -114,9 +114,9 @@ Every 20 um square of free rows holds at most 65% cells after placement,
 before the clock tree and the hold repair add to them.
 
 .. figure:: ../runs/units.png
-   :alt: Placement of release 1.0 with each register colored by its unit
+   :alt: Placement of release 1.1 with each register colored by its unit
 
-   Placement of release 1.0, with every register and clock gate colored by
+   Placement of release 1.1, with every register and clock gate colored by
    its unit (``make unit-picture``)
 
 The picture is drawn from the placed DEF, 700 pixels across the die with
@@ -146,22 +146,22 @@ decaps are left out, so empty rows stay black.
      - 220, 220, 50
      - Stereo unit
      - ``u_stereo``
-     - 3,364
+     - 3,429
    * - Blue
      - 60, 170, 240
      - Indexer
      - ``u_index``
-     - 5,068
+     - 5,051
    * - Green
      - 80, 210, 90
      - Pose solver
      - ``u_pose``
-     - 4,944
+     - 4,999
    * - Violet
      - 200, 90, 220
      - Result sender and list release
      - ``u_res``, ``u_release``
-     - 458
+     - 699
    * - White
      - 255, 255, 255
      - Load port
