@@ -200,8 +200,10 @@ clock pins, which changes only the checks at the macro inputs, and the
 routed check fails when a macro input keeps less at FF. In the release 1.0
 layout 13 of the 2,106 timed macro inputs keep less, all of them write data
 of the two moments tables, the least +2.8 ps in the routed check. Every other
-macro keeps at least 14.4 ps. The release run gives the figures of the
-layout that the flow builds with the margin.
+macro keeps at least 14.4 ps. In the release 1.1 layout, which the flow
+builds with the margin and the delay cells of ``flow/macro_hold.tcl``, every
+macro input keeps at least 13.8 ps in the routed check, the least at
+``u_lab_l.u_moments.u_table.u_macro/wd_in[38]`` (run "release 1.1").
 
 Size
 ~~~~

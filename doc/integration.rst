@@ -324,14 +324,13 @@ Known limits
 * The solve cycles count from the stamp of a frame's last target at the
   stereo unit's output queue. In release 1.0 they counted from its
   acceptance by the indexer, and the first frame of the bench run ``burst``,
-  with 64 targets closing on one line, gave 41,860 cycles, most of them the
+  whose 64 blobs a camera close on lines 10 to 14 of 32, gave 41,860 cycles, most of them the
   wait for the frame's end. With the early solve start it counts 4,546
   cycles, the model's exact count for it.
-* Hold at FF kept +2.6 ps of margin inside the block by sign-off in release
-  1.0 (third sign-off), into the write data of the right labeler's moments
-  table, while the SRAM's hold check comes from a typical view alone. From
-  release 1.1 the flow keeps 10 ps more than that check at every macro
-  input at FF (Budgets, Hold margin at the macro inputs). The margin that
-  the release run reaches is given by that run. Flat timing at the top can
-  read hold inside a block a few picoseconds worse than the block alone, so
-  time hold flat across the block at FF.
+* Hold at FF keeps +9.6 ps of margin inside the block by sign-off in
+  release 1.1, while the SRAMs' hold checks come from a typical view alone.
+  The flow keeps 10 ps more than that check at every macro input at FF
+  (Budgets, Hold margin at the macro inputs), and the release 1.1 layout
+  keeps at least 13.8 ps there. Flat timing at the top can read hold inside
+  a block a few picoseconds worse than the block alone, so time hold flat
+  across the block at FF.

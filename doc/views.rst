@@ -19,10 +19,8 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-come from the routed database of the run "release 1.0"
-(``runs/release_1_0.rst``), on which the target took 65 s at four threads.
-The run "lane flow 3" (``runs/one_lane_flow.rst``) gave the same figures
-from its identical database.
+come from the routed database of release 1.1 (``runs/early_start.rst``), on
+which the target took 85 s at four threads.
 
 Views
 -----
@@ -91,8 +89,8 @@ Views
      - ``scan_shift``
      - Nothing
 
-The netlists hold 120,131 instances without taps, fill and decaps (the 24
-SRAMs included) and 269,051 with them. The SPEF covers 127,290 nets.
+The netlists hold 121,760 instances without taps, fill and decaps (the 24
+SRAMs included) and 270,924 with them. The SPEF covers 129,288 nets.
 
 Parasitics
 ----------
@@ -108,8 +106,12 @@ Timing models
 
 Each model is written in a session that loads one corner only, so that every
 arc of the FF model carries FF delays. The clock-to-output arc from
-``clk_core`` to ``res_tdata[0]`` at the smallest load reads 437 ps in the SS
-model and 248 ps in the FF model.
+``clk_core`` to ``res_tdata[0]`` at the smallest load and input slew reads
+542 ps (rise) in the SS model and 304 ps in the FF model, and the arc to
+``res_tvalid`` 574 ps and 322 ps. Release 1.0 read 426 ps and 246 ps to
+``res_tdata[0]``. The mean clock arrival at ``u_res`` rose only from 356.7
+to 368.8 ps, and the rest of the difference was not traced. The sign-off
+command's port budget check passes on both.
 
 The models read a copy of ``constraints/func.sdc`` without its
 ``set_driving_cell`` line, which the target makes in ``build/flow/handoff/``.
@@ -152,8 +154,9 @@ check on other files:
 On ``constraints/func.sdc`` it fails on the ``source`` line, the
 ``$::env(EIDER_SDC_MODE)`` read and the three ``at_mean_arrival`` calls.
 
-Both written files were read back by hand, alone, on the same database at
-SS and FF, and gave the same worst slack as the sessions that wrote them.
+Both written files of release 1.0 were read back by hand, alone, on its
+database at SS and FF, and gave the same worst slack as the sessions that
+wrote them. The read-back was not repeated on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +171,8 @@ SS and FF, and gave the same worst slack as the sessions that wrote them.
      - +241.4
      - +2.8
 
-These are the layout tool's figures on the flow's extraction. The sign-off
-figures of this layout stand in ``runs/one_lane_flow.rst``. The read-back is
+These are the layout tool's figures on the flow's extraction of release
+1.0. The sign-off figures of release 1.1 stand in ``runs/early_start.rst``. The read-back is
 not part of the target.
 
 What the views leave out
@@ -184,6 +187,6 @@ What the views leave out
 * The LEF has no antenna data, and the GDS has no SRAM layouts.
 * No view was checked at the chip level. OpenROAD reads the LEF with the
   technology LEF, and both models, without an error (read once in a layout
-  session on lane flow 3). DRC and LVS of the GDS and the netlist with
+  session on lane flow 3 of release 1.0, not repeated on release 1.1). DRC and LVS of the GDS and the netlist with
   supplies, and a top that places the abstract and times against the
   models, are left to chip integration.
