@@ -577,7 +577,9 @@ with other jobs during these runs, so the times below vary by a few seconds.
      - under 40 s
      - 23 to 25 s with ``make bench-verilator`` on a quiet machine, where
        the runs before shortening took 35 s; 34.7 s in sign-off's bench
-       check (``rtl_simulation_s``) with other jobs running
+       check (``rtl_simulation_s``) with other jobs running, and 15.0 s in
+       the bench check of the release run (``runs/early_start.rst``) on a
+       faster machine
    * - All runs in the simulator
      -
      - 15 s with ``make bench``
@@ -709,6 +711,11 @@ and none of them changes what the ports show:
   reset holds the target queue empty, so it is low one cycle into any reset.
 * 110, the indexer's ``tgt_ready`` ignoring a full target queue, which is
   mutant 109 of release 1.0 with the reasoning below.
+
+The release run of release 1.1 (``runs/early_start.rst``, RTL 5b48ad2 and
+the bench of commit 0840879) drew the same mutants and gave the same
+result: 28 of 30, 19 of 20, and survivors 11, 28 and 110. No test catches
+these three; each stays listed here.
 
 The shortened runs were checked against the mutants of that draw with
 sign-off's own mutant build of the bench: every one of the 45 caught

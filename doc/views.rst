@@ -20,7 +20,8 @@ rebuilding it:
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
 come from the routed database of release 1.1 (``runs/early_start.rst``), on
-which the target took 85 s at four threads.
+which the target took 85 s at four threads on the machine of the first
+build and 39 s after the release run.
 
 Views
 -----

@@ -274,3 +274,53 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 18,005
      - release_1_0.rst
+   * - early start flow 1
+     - c6c9485
+     - GDS
+     - 16.1
+     - 0
+     - 2.0
+     - 10
+     - 0
+     - 18,310
+     - early_start.rst
+   * - early start flow 2
+     - 8d9c0c3
+     - clock tree, stopped
+     - 12.1
+     - 0
+     - -26.4 (macro margin)
+     - not run
+     - not routed
+     - not recorded
+     - early_start.rst
+   * - early start flow 3
+     - 8d9c0c3
+     - GDS
+     - 4.8
+     - 0
+     - 10.2
+     - not recorded
+     - 0
+     - 18,384
+     - early_start.rst
+   * - early start flow 4
+     - 5b48ad2
+     - GDS
+     - 13.8
+     - 0
+     - 9.7
+     - 11
+     - 0
+     - 18,302
+     - early_start.rst
+   * - release 1.1
+     - 5b48ad2
+     - GDS, whole sign-off, hand-off views
+     - 13.8
+     - 0
+     - 9.7
+     - 11
+     - 0
+     - 18,302
+     - early_start.rst
