@@ -110,9 +110,51 @@ arc of the FF model carries FF delays. The clock-to-output arc from
 ``clk_core`` to ``res_tdata[0]`` at the smallest load and input slew reads
 542 ps (rise) in the SS model and 304 ps in the FF model, and the arc to
 ``res_tvalid`` 574 ps and 322 ps. Release 1.0 read 426 ps and 246 ps to
-``res_tdata[0]``. The mean clock arrival at ``u_res`` rose only from 356.7
-to 368.8 ps, and the rest of the difference was not traced. The sign-off
-command's port budget check passes on both.
+``res_tdata[0]``. The sign-off command's port budget check passes on both.
+
+The difference lies in the placement of the result sender's pin registers.
+A timing session at SS on the final database of the release 1.1 run, and on
+that of release 1.0 rebuilt with ``make finish`` from commit b76a6ac, both
+with the functional constraints behind the built trees, gave the following
+for ``res_tdata[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Pin register ``u_res.pin_beat[0]``, x
+     - 31.8 um
+     - 54.1 um (port at 18.5 um)
+   * - Clock arrival at the pin register
+     - 325.8 ps
+     - 332.6 ps
+   * - Register output load, clock to output
+     - 1.5 fF, 70.5 ps
+     - 8.6 fF, 108.3 ps
+   * - Inverter to the output buffer: load, slew, delay
+     - 2.7 fF, 39 ps, 27.8 ps
+     - 10.2 fF, 126 ps, 75.9 ps
+   * - Output buffer delay
+     - 47.0 ps
+     - 76.9 ps
+   * - Arrival at the port
+     - 479.8 ps
+     - 601.3 ps
+   * - Setup slack against the port budget
+     - +245.2 ps
+     - +139.5 ps
+
+Release 1.1 added a four-beat queue behind the pin register, so the result
+sender holds more registers, and the placer put the pin registers in the
+middle of that larger group, 20 to 36 um further from the south pins than
+before. The output buffers stay at the pins, and the wire between them and
+the registers is driven by an ``INVx1`` whose slew then slows both cells.
+The clock adds 7 ps. ``res_tvalid`` comes from the core reset synchronizer
+through the reset bypass and the valid gate, a path that repair buffered
+differently in the two layouts. No placement constraint holds the pin
+registers at the pins.
 
 The models read a copy of ``constraints/func.sdc`` without its
 ``set_driving_cell`` line, which the target makes in ``build/flow/handoff/``.

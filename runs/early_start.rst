@@ -367,9 +367,10 @@ What was not checked
 * The views were not read back into a chip-level session on release 1.1
   (``doc/views.rst``).
 * The clock-to-output arcs to the ``res_`` ports are about 115 ps longer
-  at SS than in release 1.0 (542 against 426 ps to ``res_tdata[0]``), while
-  the mean clock arrival at ``u_res`` rose by 12 ps. The port budget check
-  passes, and the rest of the difference was not traced.
+  at SS than in release 1.0 (542 against 426 ps to ``res_tdata[0]``). The
+  cause, the pin registers placed further from the pins, was found after
+  the release run (``doc/views.rst``, Timing models); no placement
+  constraint was added, and the port budget check passes.
 * The limits of the bench in ``doc/verification.rst`` (Limits): the worst
   hold of the list is not reached, no frame is cut while a list is held,
   and the phase in which a timed target lands is checked only through its

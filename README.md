@@ -119,8 +119,10 @@ Open (none of them in `signoff/pending`, which is empty):
   argued, not proved, to change nothing at the pins
   (`doc/verification.rst`, Mutants).
 * The clock-to-output arcs to the `res_` ports are about 115 ps longer at
-  SS than in release 1.0; the port budgets pass, and the cause was not
-  traced (`doc/views.rst`, Timing models).
+  SS than in release 1.0, because the placer put the result sender's pin
+  registers 20 to 36 um further from the south pins. The port budgets pass
+  (+139.5 ps on `res_tdata[0]`), and no placement constraint holds those
+  registers at the pins (`doc/views.rst`, Timing models).
 * The hand-off views were not read back into a chip-level session on
   release 1.1 (`doc/views.rst`).
 
