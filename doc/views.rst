@@ -197,25 +197,32 @@ check on other files:
 On ``constraints/func.sdc`` it fails on the ``source`` line, the
 ``$::env(EIDER_SDC_MODE)`` read and the three ``at_mean_arrival`` calls.
 
-Both written files of release 1.0 were read back by hand, alone, on its
-database at SS and FF, and gave the same worst slack as the sessions that
-wrote them. The read-back was not repeated on release 1.1.
+Both written files were read back alone, in a session with both corners
+loaded on the final database and SPEF, on release 1.0 and again on the
+release 1.1 run's database. Each gave the same worst slack as the session
+that wrote it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup (ps)
-     - Hold (ps)
+     - Release 1.0 setup (ps)
+     - Release 1.0 hold (ps)
+     - Release 1.1 setup (ps)
+     - Release 1.1 hold (ps)
    * - ``func``
      - +10.9
      - +2.8
+     - +7.6
+     - +9.7
    * - ``scan_shift``
      - +241.4
      - +2.8
+     - +215.7
+     - +9.7
 
-These are the layout tool's figures on the flow's extraction of release
-1.0. The sign-off figures of release 1.1 stand in ``runs/early_start.rst``. The read-back is
+These are the layout tool's figures on the flow's extraction. The sign-off
+figures of release 1.1 stand in ``runs/early_start.rst``. The read-back is
 not part of the target.
 
 What the views leave out
@@ -229,7 +236,9 @@ What the views leave out
   and there is no UPF, since the block has one supply.
 * The LEF has no antenna data, and the GDS has no SRAM layouts.
 * No view was checked at the chip level. OpenROAD reads the LEF with the
-  technology LEF, and both models, without an error (read once in a layout
-  session on lane flow 3 of release 1.0, not repeated on release 1.1). DRC and LVS of the GDS and the netlist with
-  supplies, and a top that places the abstract and times against the
-  models, are left to chip integration.
+  technology LEF, and both models, without an error (read in a layout
+  session on lane flow 3 of release 1.0, and on the views of the release
+  1.1 run, where the abstract reads 332.64 x 166.32 um with 436 pins and
+  each model warns only of the 20 pins that have no timing arc). DRC and
+  LVS of the GDS and the netlist with supplies, and a top that places the
+  abstract and times against the models, are left to chip integration.

@@ -364,8 +364,10 @@ counts at most 36,549 cycles in release 1.1.
 What was not checked
 --------------------
 
-* The views were not read back into a chip-level session on release 1.1
-  (``doc/views.rst``).
+* No view was read into a chip-level design. After the release run the
+  written SDC files were read back alone on the database, with the same
+  worst slack as when written, and the LEF and both models were read in a
+  layout session without an error (``doc/views.rst``).
 * The clock-to-output arcs to the ``res_`` ports are about 115 ps longer
   at SS than in release 1.0 (542 against 426 ps to ``res_tdata[0]``). The
   cause, the pin registers placed further from the pins, was found after

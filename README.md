@@ -123,8 +123,10 @@ Open (none of them in `signoff/pending`, which is empty):
   registers 20 to 36 um further from the south pins. The port budgets pass
   (+139.5 ps on `res_tdata[0]`), and no placement constraint holds those
   registers at the pins (`doc/views.rst`, Timing models).
-* The hand-off views were not read back into a chip-level session on
-  release 1.1 (`doc/views.rst`).
+* No hand-off view was checked in a chip-level design. The views of
+  release 1.1 were only read back alone: the plain SDC files on the block's
+  database, with the same worst slack as when written, and the LEF and both
+  models in a layout session (`doc/views.rst`).
 
 ## Use
 
