@@ -113,6 +113,9 @@ Sign-off command
        ``func``; setup +235.7 ps at SS and hold +9.6 ps at FF in
        ``scan_shift``. The least hold at SS is +30.0 ps. Paths through the
        SRAMs are estimates, because their timing views are typical only.
+       The port budgets leave at least +101.0 ps of output setup at SS
+       (``res_tvalid``) and +50.1 ps of output hold at FF
+       (``res_tdata[122]``).
    * - ir
      - PASS, VDD 1.24% (8.68 mV) and VSS 1.51% (10.6 mV) against 2% (an
        estimate)

@@ -35,6 +35,9 @@ touches them is an estimate.
 |---|---|---|---|
 | `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +23.2 ps by sign-off, +13.8 ps in the flow's routed check | `runs/early_start.rst` |
 | Hold at SS and FF, both modes | slack >= 0 | +9.6 ps at FF (+30.0 ps at SS) by sign-off, +9.7 ps in the flow's routed check | `runs/early_start.rst` |
+| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +101.0 ps at SS (`res_tvalid`), worst output hold +50.1 ps at FF (`res_tdata[122]`) by sign-off | `runs/early_start.rst` |
+| Pins | south edge in the interface document's order, one pitch, M5; configuration, clock, reset and scan on the west | held by the floorplan check (288 south pins at 1.008 um) | `runs/early_start.rst`, `doc/floorplan.rst` |
+| Reset with unknown start | every control output known after reset | 31 outputs known on all 7,400 edges, on the RTL, the synthesized and the routed netlist | `runs/early_start.rst` |
 | Hold margin at macro inputs | 10 ps above the SRAM's check at FF | at least 13.8 ps (`u_lab_l.u_moments.u_table.u_macro/wd_in[38]`) in the routed check | `doc/budgets.rst`, `runs/early_start.rst` |
 | Router DRC | none | 0 markers; global route 11 tracks over on 11 edges, none short of tracks | `runs/early_start.rst` |
 | Scan | 16 chains, one domain each | 16 chains (14 of 1,401 or 1,402 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/early_start.rst`, `doc/floorplan.rst` |
