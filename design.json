@@ -43,6 +43,7 @@
     "rtl/eider_sram_256x128.v",
     "rtl/eider_sram_256x32.v",
     "rtl/eider_sram_64x256.v",
+    "rtl/eider_sram_clock_gate.v",
     "rtl/eider_st_arith.v",
     "rtl/eider_st_div.v",
     "rtl/eider_st_mul.v",

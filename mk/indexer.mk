@@ -9,12 +9,14 @@ INDEXER_RTL := \
 	$(sort $(wildcard rtl/eider_ix_*.v)) \
 	rtl/eider_sram_128x64.v \
 	rtl/eider_sram_256x128.v \
+	rtl/eider_sram_clock_gate.v \
 	rtl/eider_clock_gate.v
 
 INDEXER_MODELS := \
 	models/fakeram7_128x64.v \
 	models/fakeram_256x128.v \
-	models/ICGx1_ASAP7_75t_L.v
+	models/ICGx1_ASAP7_75t_L.v \
+	models/ICGx4_ASAP7_75t_L.v
 
 INDEXER_BENCH := tests/unit/indexer/tb_indexer.sv
 INDEXER_SOURCES := $(INDEXER_BENCH) $(INDEXER_RTL) $(INDEXER_MODELS)

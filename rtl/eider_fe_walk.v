@@ -3,6 +3,7 @@
 module eider_fe_walk (
     input             clk,
     input             reset,
+    input             scan_en,
 
     input             queue_valid,
     input             queue_has_run,
@@ -83,6 +84,7 @@ module eider_fe_walk (
 
     eider_sram_256x32 u_buffer_a (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (prev_sel ? write_en : read_en),
         .we    (prev_sel),
         .addr  (prev_sel ? write_index[7:0] : read_addr),
@@ -92,6 +94,7 @@ module eider_fe_walk (
 
     eider_sram_256x32 u_buffer_b (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (prev_sel ? read_en : write_en),
         .we    (~prev_sel),
         .addr  (prev_sel ? read_addr : write_index[7:0]),

@@ -157,6 +157,7 @@ module eider_front_end (
     eider_fe_walk u_walk (
         .clk           (clk_core),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .queue_valid   (queue_valid),
         .queue_has_run (queue_has_run),
         .queue_x0      (queue_x0),

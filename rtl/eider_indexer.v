@@ -492,6 +492,7 @@ module eider_indexer #(
     // Place the memories
     eider_sram_128x64 u_map_b0_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[0]),
         .we    (map_we[0]),
         .addr  (map_addr[6:0]),
@@ -501,6 +502,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b0_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[1]),
         .we    (map_we[1]),
         .addr  (map_addr[13:7]),
@@ -510,6 +512,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b1_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[2]),
         .we    (map_we[2]),
         .addr  (map_addr[20:14]),
@@ -519,6 +522,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b1_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[3]),
         .we    (map_we[3]),
         .addr  (map_addr[27:21]),
@@ -528,6 +532,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b2_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[4]),
         .we    (map_we[4]),
         .addr  (map_addr[34:28]),
@@ -537,6 +542,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b2_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[5]),
         .we    (map_we[5]),
         .addr  (map_addr[41:35]),
@@ -546,6 +552,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b3_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[6]),
         .we    (map_we[6]),
         .addr  (map_addr[48:42]),
@@ -555,6 +562,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_map_b3_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (map_ce[7]),
         .we    (map_we[7]),
         .addr  (map_addr[55:49]),
@@ -564,6 +572,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w0_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[0]),
         .we    (hash_we[0]),
         .addr  (hash_addr[6:0]),
@@ -573,6 +582,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w0_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[1]),
         .we    (hash_we[1]),
         .addr  (hash_addr[13:7]),
@@ -582,6 +592,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w1_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[2]),
         .we    (hash_we[2]),
         .addr  (hash_addr[20:14]),
@@ -591,6 +602,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w1_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[3]),
         .we    (hash_we[3]),
         .addr  (hash_addr[27:21]),
@@ -600,6 +612,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w2_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[4]),
         .we    (hash_we[4]),
         .addr  (hash_addr[34:28]),
@@ -609,6 +622,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w2_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[5]),
         .we    (hash_we[5]),
         .addr  (hash_addr[41:35]),
@@ -618,6 +632,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w3_h0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[6]),
         .we    (hash_we[6]),
         .addr  (hash_addr[48:42]),
@@ -627,6 +642,7 @@ module eider_indexer #(
 
     eider_sram_128x64 u_hash_w3_h1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (hash_ce[7]),
         .we    (hash_we[7]),
         .addr  (hash_addr[55:49]),
@@ -728,6 +744,7 @@ module eider_indexer #(
 
     eider_sram_256x128 u_list_0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (list_ce[0]),
         .we    (list_we[0]),
         .addr  (list_addr0),
@@ -737,6 +754,7 @@ module eider_indexer #(
 
     eider_sram_256x128 u_list_1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (list_ce[1]),
         .we    (list_we[1]),
         .addr  (list_addr1),

@@ -192,6 +192,7 @@ module eider_lab_moments (
 
     eider_sram_64x256 u_table (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (busy | send_read),
         .we    (apply_valid),
         .addr  (address),

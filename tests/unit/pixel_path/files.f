@@ -16,7 +16,9 @@ rtl/eider_reset_sync.v
 rtl/eider_clock_gate.v
 rtl/eider_sram_256x32.v
 rtl/eider_sram_64x256.v
+rtl/eider_sram_clock_gate.v
 models/fakeram7_256x32.v
 models/fakeram7_64x256.v
 models/ICGx1_ASAP7_75t_L.v
+models/ICGx4_ASAP7_75t_L.v
 models/AO22x1_ASAP7_75t_L.v
