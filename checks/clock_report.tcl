@@ -71,11 +71,15 @@ puts "clock_report: [llength $clock_pins] register and macro clock pins"
 set arrivals [dict create]
 set pin_names [dict create]
 set unclocked 0
+set macro_pins 0
 foreach pin $clock_pins {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
         incr unclocked
         continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        incr macro_pins
     }
     set clock_name [get_name [lindex $clocks 0]]
     set instance [lindex [split [get_full_name $pin] /] 0]
@@ -94,6 +98,20 @@ foreach pin $clock_pins {
 }
 if {$unclocked != 0} {
     lappend problems "$unclocked register clock pins are reached by no clock"
+}
+
+# Count the macros in their units
+# Each macro clock pin lies behind its own gate and counts in its unit's
+# skew like a register.
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+puts "clock_report: $macro_pins of $macro_count macro clock pins clocked and counted in their units"
+if {$macro_pins != $macro_count} {
+    lappend problems "[expr {$macro_count - $macro_pins}] macro clock pins are reached by no clock"
 }
 
 # Summarize a list of arrivals

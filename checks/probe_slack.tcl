@@ -67,6 +67,28 @@ set macro_clocks [get_pins -of_objects $hash_macros -filter "name == clk"]
 set macro_inputs [get_pins -of_objects $hash_macros -filter "name =~ addr_in* || name == ce_in"]
 set hit_inputs [get_pins -of_objects $hit_registers -filter "name == D"]
 
+# Find the clock gates of the hash and map macros
+# Each gate's enable is its macro's chip enable, checked at the gate's
+# clock pin, so it has less time than ce_in itself.
+set map_macros [get_cells -quiet {u_index.u_map_b*_h*.u_macro}]
+if {[llength $map_macros] != 8} {
+    fail_check "expected 8 map macros, found [llength $map_macros]"
+}
+proc gate_enables {macros} {
+    set enables {}
+    foreach macro $macros {
+        set driver [[[[[ord::get_db_block] findInst [get_full_name $macro]] findITerm clk] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+            fail_check "the clock pin of [get_full_name $macro] is not driven by a clock gate"
+        }
+        lappend enables [get_pins [[$driver getInst] getName]/ENA]
+    }
+    return $enables
+}
+set hash_enables [gate_enables $hash_macros]
+set map_enables [gate_enables $map_macros]
+puts "probe_slack: [llength $hash_enables] hash and [llength $map_enables] map macro gates"
+
 # Report one group and keep its worst slack
 proc check_group {label args} {
     global limit failed
@@ -90,15 +112,19 @@ proc check_group {label args} {
 puts "\nprobe_slack: setup slack at the slow corner, limit [format %.0f $limit] ps"
 check_group "read cycle into the hit vector" -from $macro_clocks -to $hit_inputs
 check_group "address and enable into the macros" -to $macro_inputs
+check_group "enable into the hash macro gates" -to $hash_enables
+check_group "enable into the map macro gates" -to $map_enables
 
 # Show both worst paths in full
 puts "\nRead cycle"
 report_checks -path_delay max -from $macro_clocks -to $hit_inputs -fields {fanout cap slew} -digits 1
 puts "\nMacro address and enable"
 report_checks -path_delay max -to $macro_inputs -fields {fanout cap slew} -digits 1
+puts "\nHash and map gate enables"
+report_checks -path_delay max -to [concat $hash_enables $map_enables] -fields {fanout cap slew} -digits 1
 
 if {$failed != 0} {
-    puts "probe_slack: FAIL, $failed of 2 groups below the limit or untimed"
+    puts "probe_slack: FAIL, $failed of 4 groups below the limit or untimed"
     exit 1
 }
-puts "probe_slack: PASS, both groups at or above the limit"
+puts "probe_slack: PASS, all 4 groups at or above the limit"

@@ -361,8 +361,12 @@ judge "setup and hold slack at SS and FF" $problems routed_slack
 # Hold margin at the macro inputs
 # The SRAM hold checks come from a typical view that no derate reaches, so
 # every macro input must keep the margin on top of its check at FF. A pin
-# without a hold path must be tied to a constant.
+# without a hold path must be tied to a constant. The enable of the gate
+# that clocks each macro keeps the same margin, since a late gated edge
+# moves every check at that macro.
+set problems {}
 set macro_inputs {}
+set gate_enables 0
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -373,6 +377,13 @@ foreach inst $macros {
             lappend macro_inputs $pin
         }
     }
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![regexp {^ICG} [[[$gate getInst] getMaster] getName]]} {
+        lappend problems "the clock pin of [$inst getName] is not driven by a clock gate"
+        continue
+    }
+    lappend macro_inputs [get_pins [[$gate getInst] getName]/ENA]
+    incr gate_enables
 }
 if {[llength $macro_inputs] == 0} {
     fail_check "the macros have no connected input to time"
@@ -386,7 +397,6 @@ set timed [dict create]
 foreach path $paths {
     dict set timed [get_full_name [$path endpoint]] [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]]]
 }
-set problems {}
 set tied 0
 foreach pin $macro_inputs {
     set name [get_full_name $pin]
@@ -408,9 +418,9 @@ foreach entry $ordered {
     }
 }
 lassign [lindex $ordered 0] worst_name worst_slack
-puts [format "routed: %d macro inputs, %d timed and %d tied; fast hold slack %.1f ps at %s, against a margin of %.1f ps" \
-    [llength $macro_inputs] [dict size $timed] $tied $worst_slack $worst_name $macro_margin]
-judge [format "hold slack at FF of at least %.1f ps at every macro input" $macro_margin] $problems routed_macro_hold
+puts [format "routed: %d macro inputs and gate enables (%d gate enables), %d timed and %d tied; fast hold slack %.1f ps at %s, against a margin of %.1f ps" \
+    [llength $macro_inputs] $gate_enables [dict size $timed] $tied $worst_slack $worst_name $macro_margin]
+judge [format "hold slack at FF of at least %.1f ps at every macro input and macro gate enable" $macro_margin] $problems routed_macro_hold
 
 # Verdict
 if {[llength $failed] > 0} {

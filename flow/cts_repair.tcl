@@ -42,16 +42,17 @@ proc driver_location {net} {
     return [list [$box xMin] [$box yMin]]
 }
 
-# Hang each SRAM clock pin on the register tree beside it
-# The SRAM gets a BUFx12 of its own on the nearest net that drives leaf
-# buffers, so that it sits at the level of the leaf buffers around it. The
-# buffer stands beside that net's driver and drives the long wire itself,
-# which keeps the leaf buffers on the net, and their registers, on time.
+# Hang each SRAM clock gate on the register tree beside it
+# The gate gets a BUFx12 of its own on the nearest net that drives leaf
+# buffers, so that its macro sits near the level of the leaf buffers around
+# it. The buffer stands beside that net's driver and drives the long wire
+# itself, which keeps the leaf buffers on the net, and their registers, on
+# time.
 set dbu [$block getDbUnitsPerMicron]
 set ::eider_buffers_on [dict create]
 foreach entry $::eider_sram_clocks {
-    lassign $entry name net_name
-    set pin [[$block findInst $name] findITerm clk]
+    lassign $entry name gate net_name
+    set pin [[$block findInst $gate] findITerm CLK]
     set root [$block findNet $net_name]
     lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
     set best $root
@@ -76,10 +77,10 @@ foreach entry $::eider_sram_clocks {
     lassign $best_location x y
     set row_step [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set y [expr {$y + ($stacked - 1) * ($pin_y > $y ? $row_step : -$row_step)}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock
-    puts [format "cts_repair: %s clk on %s, whose driver is %.1f um away" $name [$best getName] \
+    puts [format "cts_repair: %s clock gate on %s, whose driver is %.1f um away" $name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
 }
 estimate_parasitics -placement
@@ -159,12 +160,12 @@ set delay_cells 0
 foreach pass {1 2} {
     set units [unit_arrivals]
     foreach entry $::eider_sram_clocks {
-        set name [lindex $entry 0]
+        lassign $entry name gate
         set unit [lindex [split $name .] 0]
         lassign [dict get $units $unit] mean latest
         set bounds [window_bounds $mean $latest]
         lassign $bounds early late
-        set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+        set buffer [[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput]
         set buffer [$buffer getInst]
         set arrival [clock_arrival $name/clk]
         set levels 0
@@ -252,10 +253,14 @@ report_worst_slack -min
 # pin's own uncertainty replaces that of its clock, so it also holds the
 # 8 ps of the constraints. The constraints saved after this stage carry it
 # into the repairs of the later stages.
-set macro_clock_pins [lmap entry $::eider_sram_clocks {get_pins [lindex $entry 0]/clk}]
+set macro_clock_pins {}
+foreach entry $::eider_sram_clocks {
+    lassign $entry name gate
+    lappend macro_clock_pins [get_pins $name/clk] [get_pins $gate/CLK]
+}
 set macro_uncertainty [expr {8.0 + $::env(EIDER_MACRO_HOLD_MARGIN)}]
 set_clock_uncertainty -hold $macro_uncertainty $macro_clock_pins
-puts [format "cts_repair: hold uncertainty %.1f ps at %d macro clock pins" $macro_uncertainty [llength $macro_clock_pins]]
+puts [format "cts_repair: hold uncertainty %.1f ps at %d macro and macro gate clock pins" $macro_uncertainty [llength $macro_clock_pins]]
 
 # Repair setup and hold at both corners
 repair_timing_helper

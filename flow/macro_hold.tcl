@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
             lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }
+
+    # Hold the gate's enable to the same margin
+    # A late gated edge moves every check at the macro.
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate ne "NULL" && [regexp {^ICG} [[[$gate getInst] getMaster] getName]]} {
+        lappend macro_inputs [get_pins [[$gate getInst] getName]/ENA]
+    }
 }
 
 # Find the pin on a short path that can take a delay cell
