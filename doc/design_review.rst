@@ -7,8 +7,10 @@ the requirements followed. Each finding below states the failing case, its
 severity, what the design does about it, and the bench run or flow run that
 would fail without the fix. Bench runs are named as in the verification
 plan. Findings R1 to R21 come from the first review, S1 to S6 from the
-second, L1 to L4 from the review of the change to one solver lane, and E1
-to E4 from the review of the early solve start, which release 1.1 brings.
+second, L1 to L4 from the review of the change to one solver lane, E1 to E4
+from the review of the early solve start, which release 1.1 brings, and G1
+to G3 from the review of the macro clock gating (its findings 30 to 32),
+which release 1.2 brings.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,41 @@ to E4 from the review of the early solve start, which release 1.1 brings.
        gives 37,316.
      - the model's cycle count in the Solver cycles section of the
        budgets
+   * - G1
+     - A macro gated by ``ICGx1``, the cell of the register gates, gets a
+       clock slew of 325 ps at SS. With a 40 ps input slew the cell drives
+       the 25 fF clock pin and about 3 fF of wire in 159 ps, past the kit's
+       320 ps limit and beyond the SRAM tables, which end at 227 ps, so
+       sign-off fails on slew and every macro arc is timed on extrapolated
+       values. The gate's enable is also checked 159 ps ahead of the macro
+       clock, which takes about 169 ps of the +210.6 ps that the probe's
+       address and enable path has in release 1.1.
+     - serious
+     - The SRAM wrappers use ``ICGx4``, which drives the same load in 62 ps
+       with an 86 ps slew. The enable paths then lose about 68 ps, as the
+       Budgets section of the specification derives, and the probe's address
+       and enable path keeps about +143 ps.
+     - sign-off slew, capacitance and setup checks; probe slack check, which
+       reports the enable paths into the hash and map macro gates
+   * - G2
+     - The chip enables, and with them the macro gates, were said to be 0
+       and known throughout a reset. They come from registers with a
+       synchronous reset, so after a power-up they are unknown until the
+       first edge that samples the core reset, and a gated macro clock can
+       carry unknown pulses up to that edge.
+     - minor
+     - The specification states that the enables are 0 and known from the
+       first edge in reset, that the gates are closed from the next edge,
+       and that a macro gate is not opened by the reset, because a macro has
+       no reset.
+     - four-state reset runs on the RTL, the synthesized and the routed
+       netlists
+   * - G3
+     - The gating was said to lower the static IR drop, while the drop limit
+       of the specification counts a fixed 1.5 mW for each macro.
+     - minor
+     - No change of design. Sign-off computes the drop at the power of the
+       workload activity and adds the 1.5 mW of each macro on top, so the
+       clock-pin power that the gates remove does lower the drop.
+     - sign-off IR drop check, with both rails before and after in the run
+       record

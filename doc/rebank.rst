@@ -8,6 +8,11 @@ the top address bit (map index bit 9, hash set bit 7). The flow's platform
 set-up (``flow/platform.sh``) copies the ASAP7 platform into the build folder
 without any view of ``fakeram_256x64``, so an instance of it fails the build.
 
+Release 1.2 keeps the same 24 macros and shapes, and clocks each of them
+through an ``ICGx4`` clock gate in its wrapper, enabled by the wrapper's chip
+enable. The specification describes the gate in its section SRAM clock
+gates.
+
 Macro count and area
 --------------------
 
@@ -75,6 +80,10 @@ macro area of the block grows by 160.51 um2 (1.2%). The outline in
 The three rules
 ---------------
 
+The macro clock gates of release 1.2 leave all three rules as they were. A
+gate passes exactly the edges at which its macro reads or writes, so every
+access keeps its cycle, and the read data are the same.
+
 Load writes never take a lookup cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -117,7 +126,9 @@ so it adds one 2:1 multiplexer to the read cycle and no pipeline stage.
    * - 1
      - Set index and 28-bit signature
    * - 2
-     - Macro address, enables and half select, next to the macros
+     - Macro address, enables and half select, next to the macros. From
+       release 1.2 the enables also feed the enable pins of the hash macro
+       gates.
    * - 3
      - Macro read and forwarded words. The forward multiplexer, the half
        select and the four 28-bit compares finish in this cycle.
@@ -132,35 +143,50 @@ before the key register, so it does not change this latency.
 The accumulate loop stays one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rebank does not touch the pose solver. Each of the 27 normal-equation
-sums is an ``eider_ps_accumulator``, a 52-bit register that adds its operand
-register in one cycle.
+Neither the rebank nor the macro clock gates touch the pose solver. Each of
+the 27 normal-equation sums is an ``eider_ps_accumulator``, a 52-bit register
+that adds its operand register in one cycle.
 
 Read-path slack
 ---------------
 
 ``make probe-slack`` (``checks/probe_slack.tcl``) reports the worst setup
-slack at SS of the two paths that the rebank changed. The SRAM Liberty has a
-typical corner only, derated by 10%, so both figures are estimates.
+slack at SS of the paths that the rebank and the macro clock gates change.
+From release 1.2 the probe's address and enable path ends at the enable pins
+of the hash macro gates as well as at the macros. A gate checks its enable
+against its own clock pin, which the clock reaches one gate delay before the
+macro clock pin, so that path loses about 68 ps with the ``ICGx4``, as the
+specification derives in its Budgets section. The SRAM Liberty has a typical
+corner only, derated by 10%, so every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Slack at SS (ps)
-     - Run
+     - Release 1.1, slack at SS (ps)
+     - Release 1.2, planned (ps)
    * - Hash macro clock to the hit vector registers
-     - +336.2 (estimate)
-     - "third sign-off"
+     - +329.7 (estimate)
+     - no change planned
    * - Any register to the address and enable pins of the hash macros
-     - +134.1 (estimate)
-     - "third sign-off"
+     - +210.6 (estimate)
+     - no change planned
+   * - Any register to the enable pins of the hash macro gates
+     - not present
+     - about +143 (estimate), the release 1.1 figure less about 68
+   * - Any register to the enable pins of the map macro gates
+     - not present
+     - no figure planned
 
-"third sign-off" is the one-lane layout that ``make signoff`` rebuilt from
-commit 4672785 (``runs/third_signoff.rst``). The worst read path runs from
-``u_index.u_hash_w3_h1`` into ``u_index.u_probe.hit4[3]``, and the worst
-address path from ``u_index.u_probe.index6[0]`` into ``u_index.u_hash_w0_h0``.
-The block's worst setup slack at SS in that run is +22.1 ps, elsewhere.
+The release 1.1 figures come from the run "release 1.1", which ``make
+signoff`` rebuilt from commit bbfb288 (record "Release 1.1: early solve
+start"). Its worst read path runs from ``u_index.u_hash_w0_h1`` into
+``u_index.u_probe.hit4[0]``. Its worst address and enable path runs from the
+write buffer's ``u_index.u_wbuf.addr_q[7]`` into ``ce_in`` of
+``u_index.u_hash_w2_h0``, and in release 1.2 the same chip enable also drives
+that macro's gate. In that run sign-off gives the block a worst setup slack
+at SS of +23.2 ps, elsewhere. The measured figures of release 1.2, with the
+worst path of each group, are given in the record of its release run.
 
 Latency and cycle counts against the model
 ------------------------------------------
@@ -207,3 +233,8 @@ release 1.0 the two 512-target frames counted 36,514 and 36,663 and the
 frame on lines 10 to 14 counted 41,860. The gate-level simulation of the
 release 1.1 run (``runs/early_start.rst``) runs the same cases on the
 synthesized and the routed netlists.
+
+Release 1.2 changes no function. Its bench, the reference model and the
+model's cases are those of release 1.1, and the bench holds release 1.2 to
+the same counts and bounds as in the table above. The results of release 1.2
+are given in the record of its release run.

@@ -483,8 +483,133 @@ Clock gates
 Every unit has at least one ``eider_clock_gate`` on its wide data registers
 (moment accumulators, pipeline data, the pose registers), opened by the
 unit's own activity. Valid bits, counters and state stay on the free clock.
-Every gate's enable is ORed with the unit's reset, so that gated registers see
-the reset, and its test enable is ``scan_en``.
+The enable of each of these register gates is ORed with the unit's reset, so
+that gated registers see the reset, and its test enable is ``scan_en``. The
+SRAM macros have gates of their own, which the reset does not open.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.2 each SRAM wrapper clocks its macro through an
+``eider_sram_clock_gate`` (instance ``u_clock_gate``), so that the macro's
+clock pin toggles only at the edges at which the macro reads or writes. The
+gate's enable is the wrapper's chip enable ``ce``, its test enable is
+``scan_en``, and its output drives the macro's ``clk``. The macro still
+receives ``ce`` on ``ce_in``.
+
+.. list-table:: SRAM wrapper ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - ``clk_core``, to the gate's clock input
+   * - ``scan_en``
+     - in
+     - Opens the gate for every edge
+   * - ``ce``
+     - in
+     - Chip enable, to the gate's enable and to the macro's ``ce_in``
+   * - ``we``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``addr``, ``wdata``
+     - in
+     - Word address and write data
+   * - ``rdata``
+     - out
+     - Read data, valid in the cycle after a read and held until the next
+       read
+
+Each ``ce`` is formed in the unit that drives the wrapper.
+
+.. list-table:: Chip enables
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper instances
+     - ``ce`` is 1 in a cycle in which
+   * - Line buffers
+     - ``u_walk.u_buffer_a`` and ``u_walk.u_buffer_b`` in ``u_fe_l`` and
+       ``u_fe_r``
+     - the walk fetches an entry of the previous line, or a returned label
+       is written into the current line
+   * - Moments tables
+     - ``u_moments.u_table`` in ``u_lab_l`` and ``u_lab_r``
+     - an update or a merge reads or writes a slot, or the send queue reads
+       a closed blob
+   * - Map halves
+     - ``u_index.u_map_b0_h0`` to ``u_index.u_map_b3_h1``
+     - the write buffer writes a map word into the half, or a probe's map
+       read or a pair read addresses it
+   * - Hash halves
+     - ``u_index.u_hash_w0_h0`` to ``u_index.u_hash_w3_h1``
+     - the write buffer writes a hash word into the half, or a probe
+       addresses it
+   * - Target list
+     - ``u_index.u_list_0``, ``u_index.u_list_1``
+     - a neighbor scan, pass 1 or a pair read accesses the bank
+
+The gate is the kit's ``ICGx4_ASAP7_75t_L``, where the register gates use
+``ICGx1``. A macro clock pin is 25 fF. With about 3 fF of wire and a 40 ps
+input slew, the kit's SS Liberty gives the ``ICGx1`` a delay of 159 ps and an
+output slew of 325 ps, which is above the kit's 320 ps limit and beyond the
+SRAM tables, which end at 227 ps. The ``ICGx4`` drives the same load in
+62 ps with an 86 ps slew. The gate checks its enable against its own clock
+pin, one gate delay ahead of the macro clock, so a path into a chip enable
+has about 68 ps less time at the gate than at ``ce_in`` (Budgets).
+
+The function at the macro pins is the same as with a free clock. The gate's
+latch holds ``ce`` from the low phase before each edge, which is the value
+that ``ce_in`` has at that edge, so the gate passes exactly the edges at
+which the macro samples its pins. The edges it removes are those at which
+the macro did nothing. A read returns its word in the cycle after the read,
+and ``rdata`` holds until the next read whether or not the macro is clocked
+in between, so every unit sees the same read data in the same cycles as in
+release 1.1.
+
+.. list-table:: Gate and macro by mode and reset
+   :header-rows: 1
+
+   * - Condition
+     - Gate
+     - Macro
+   * - Functional operation
+     - Passes each edge before which ``ce`` was 1
+     - Reads or writes at those edges only
+   * - ``clk_core`` domain in reset
+     - Closed from the second edge at which the core registers sample the
+       reset
+     - Keeps its contents
+   * - ``rst_isp_n`` or ``rst_cfg_n`` alone
+     - As in functional operation, because the units that drive the
+       memories are not reset
+     - As in functional operation
+   * - ``scan_shift`` (``scan_en`` = 1)
+     - Passes every edge
+     - Contents undefined after the shift
+
+A macro has no reset, so its gate is not opened during a reset as the
+register gates are. All 24 macros are in the ``clk_core`` domain, and every
+chip enable is made from registers that reset synchronously from
+``u_rst_core``. The enables are therefore 0 and known from the first edge at
+which those registers sample the reset, and not throughout the reset. That
+edge is the third rising edge of ``clk_core`` that samples ``rst_core_n``
+low, or the first one in ``test_mode``. At that edge a gate still passes the
+clock if ``ce`` was 1 before it, so an access requested in the cycle before
+completes, as it did with the free clock. After a power-up ``ce`` is unknown
+until that edge, and a gated clock can carry unknown pulses up to it, just as
+an unknown ``ce_in`` left the macro's access unknown in release 1.1. From the
+next edge on every gate stays closed until the reset has released and a unit
+requests an access.
+
+In ``scan_shift`` the gate passes every edge while ``scan_en`` is 1, as every
+clock gate does. The chip enables, write enables and addresses then come from
+registers that are shifting, so the macros can be written anywhere, and their
+contents are undefined after a shift, as in release 1.1. The map and the hash
+must be loaded again after a scan test.
 
 Resets
 ~~~~~~
