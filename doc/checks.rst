@@ -144,7 +144,7 @@ Probe read-path slack
 
 ``checks/probe_slack.tcl`` reads a database with the slow-corner Liberty
 (SS, 0.63 V, 100 C) and the constraints saved beside it, and reports the
-worst setup slack of two groups of paths:
+worst setup slack of four groups of paths:
 
 .. list-table::
    :header-rows: 1
@@ -158,9 +158,18 @@ worst setup slack of two groups of paths:
    * - Address and enable
      - any register
      - ``addr_in`` and ``ce_in`` of the eight hash macros
+   * - Hash gate enables
+     - any register
+     - ``ENA`` of the clock gate that drives each hash macro's clock pin
+   * - Map gate enables
+     - any register
+     - ``ENA`` of the clock gate that drives each map macro's clock pin
+       (``u_index.u_map_b*_h*.u_macro``)
 
-The limit is 0 ps for both, so the check fails on negative slack and on a
-group without a timed path. The worst path of each group follows in full.
+The limit is 0 ps for every group, so the check fails on negative slack and
+on a group without a timed path. It also fails when a hash or map macro's
+clock pin is not driven by a clock gate, as on the layout of release 1.1.
+The worst path of each group follows in full.
 Parasitics are estimated from the placement unless ``SPEF_FILE`` names a
 SPEF. A clock whose port drives at most 16 loads has a built tree and is
 propagated, and the others stay ideal, as on a placed database. ``PROBE_ODB``
@@ -190,8 +199,11 @@ so that the derate does not count as skew.
    * - Tree on every clock
      - the port drives at most 16 loads
 
-A failing unit is reported with its earliest and latest pin. The check fails
-on a database without clock trees. You can run it on a placed database with
+A failing unit is reported with its earliest and latest pin. The 24 macro
+clock pins, each behind its gate, count in their units like registers, and
+the check fails when fewer than all macros are clocked (seen on a copy of
+the database with the clock pin of one hash macro's gate disconnected). The
+check fails on a database without clock trees. You can run it on a placed database with
 ``IDEAL_CLOCKS=1``, which counts every arrival as 0, to try the script.
 ``CLOCK_ODB`` and ``CLOCK_SDC`` name another database and its constraints.
 

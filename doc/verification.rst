@@ -717,6 +717,17 @@ the bench of commit 0840879) drew the same mutants and gave the same
 result: 28 of 30, 19 of 20, and survivors 11, 28 and 110. No test catches
 these three; each stays listed here.
 
+Release 1.2 puts a clock gate in each SRAM wrapper. The wrappers and their
+gate hold no operator, condition, constant or register, so no mutant can
+fall in them, and the draw is the one of release 1.1 with its line numbers
+moved. ``signoff run --only lock,design,bench,mutants,coverage`` on the RTL
+of commit 29309a9 and the unchanged bench caught 28 of 30 and 19 of 20, with
+survivors 11, 28 and 110 again, and gave 98.8% of lines and 97.1% of
+branches. Mutant 11 does no more than hold the enable of a clock gate at 1,
+so it is listed as a change of power alone. The registers behind that gate
+are clocked in cycles whose data nothing reads, and the only effect is the
+clock power of those cycles.
+
 The shortened runs were checked against the mutants of that draw with
 sign-off's own mutant build of the bench: every one of the 45 caught
 mutants still fails a run. Mutant 25 (bit 2 of an axis difference in
