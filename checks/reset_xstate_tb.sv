@@ -1,4 +1,4 @@
-// Control outputs after reset
+// Control outputs and macro pins around reset
 
 `timescale 1ns/100fs
 
@@ -11,6 +11,12 @@ module reset_xstate_tb;
   localparam real WINDOW_NS = 2000.0;
   localparam integer REPORT_LIMIT = 20;
   localparam integer OUTPUTS = 31;
+  localparam integer MACROS = 24;
+  localparam integer MACRO_REPORT_LIMIT = 10;
+  localparam integer RESET_SYNC_STAGES = 2;
+
+  // The enables clear one edge after the synchronizer stages, and the gates are closed from the next
+  localparam integer GATES_CLOSED_EDGE = RESET_SYNC_STAGES + 2;
 
   // Clocks and resets
   reg clk_core = 1'b0;
@@ -115,14 +121,20 @@ module reset_xstate_tb;
     .scan_out    (scan_out)
   );
 
+  // Count the rising clk_core edges in reset
+  integer core_reset_edges = 0;
+
   // Toggle clk_cfg on every rising clk_core edge
   // Both clocks change in one statement, so that no delta cycle separates
-  // their coinciding edges.
+  // their coinciding edges. The edge count changes there too, before any
+  // sampling process reads it.
   always begin
     #(CORE_HALF_NS);
     clk_core = ~clk_core;
     if (clk_core)
       clk_cfg = ~clk_cfg;
+    if (clk_core && !rst_core_n)
+      core_reset_edges = core_reset_edges + 1;
   end
 
   // Run clk_isp at its own phase
@@ -166,6 +178,83 @@ module reset_xstate_tb;
     endcase
   endfunction
 
+  // Macros in reset
+  // Every macro model gets a reset_xstate_macro_watch by bind, which reaches
+  // the hierarchical RTL and the flat netlists with their escaped names
+  // alike. The watches report here.
+  localparam string MACRO_NAMES [0:MACROS-1] = '{
+    "u_fe_l.u_walk.u_buffer_a.u_macro",
+    "u_fe_l.u_walk.u_buffer_b.u_macro",
+    "u_fe_r.u_walk.u_buffer_a.u_macro",
+    "u_fe_r.u_walk.u_buffer_b.u_macro",
+    "u_lab_l.u_moments.u_table.u_macro",
+    "u_lab_r.u_moments.u_table.u_macro",
+    "u_index.u_map_b0_h0.u_macro",
+    "u_index.u_map_b0_h1.u_macro",
+    "u_index.u_map_b1_h0.u_macro",
+    "u_index.u_map_b1_h1.u_macro",
+    "u_index.u_map_b2_h0.u_macro",
+    "u_index.u_map_b2_h1.u_macro",
+    "u_index.u_map_b3_h0.u_macro",
+    "u_index.u_map_b3_h1.u_macro",
+    "u_index.u_hash_w0_h0.u_macro",
+    "u_index.u_hash_w0_h1.u_macro",
+    "u_index.u_hash_w1_h0.u_macro",
+    "u_index.u_hash_w1_h1.u_macro",
+    "u_index.u_hash_w2_h0.u_macro",
+    "u_index.u_hash_w2_h1.u_macro",
+    "u_index.u_hash_w3_h0.u_macro",
+    "u_index.u_hash_w3_h1.u_macro",
+    "u_index.u_list_0.u_macro",
+    "u_index.u_list_1.u_macro"
+  };
+
+  event macro_sample;
+  bit macro_found [string];
+  integer macro_pins = 0;
+  integer macro_samples = 0;
+  integer macro_pin_samples = 0;
+  integer macro_faults = 0;
+  integer macro_bad_count [string];
+  real macro_first_bad_ns [string];
+  integer window_first_edge = 0;
+  integer window_last_edge = 0;
+  real last_macro_sample_ns = -1.0;
+
+  // Strip the testbench and watch levels from a watch path
+  function automatic string macro_name(input string path);
+    string prefix;
+    string suffix;
+    prefix = "reset_xstate_tb.dut.";
+    suffix = ".u_reset_watch";
+    if (path.len() > prefix.len() + suffix.len()
+        && path.substr(0, prefix.len() - 1) == prefix
+        && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix)
+      return path.substr(prefix.len(), path.len() - suffix.len() - 1);
+    return path;
+  endfunction
+
+  task automatic macro_register(input string path, input integer pins);
+    macro_found[macro_name(path)] = 1;
+    macro_pins = macro_pins + pins;
+  endtask
+
+  task automatic macro_check(input string path, input string pin, input logic value);
+    string name;
+    macro_pin_samples = macro_pin_samples + 1;
+    if (value !== 1'b0) begin
+      name = {macro_name(path), ".", pin};
+      if (macro_faults < MACRO_REPORT_LIMIT)
+        $display("reset_xstate: %s is %b at %0.3f ns, clk_core edge %0d in reset", name, value, $realtime, core_reset_edges);
+      if (!macro_bad_count.exists(name)) begin
+        macro_bad_count[name] = 0;
+        macro_first_bad_ns[name] = $realtime;
+      end
+      macro_bad_count[name] = macro_bad_count[name] + 1;
+      macro_faults = macro_faults + 1;
+    end
+  endtask
+
   // Count unknown bits on every clock edge of the window
   reg checking = 1'b0;
   integer edges = 0;
@@ -175,6 +264,17 @@ module reset_xstate_tb;
 
   task automatic sample(input string clock_name);
     integer i;
+
+    // Wake the macro watches once for each sample time in the reset window
+    if (!rst_core_n && core_reset_edges >= GATES_CLOSED_EDGE && $realtime != last_macro_sample_ns) begin
+      if (window_first_edge == 0)
+        window_first_edge = core_reset_edges;
+      window_last_edge = core_reset_edges;
+      last_macro_sample_ns = $realtime;
+      macro_samples = macro_samples + 1;
+      -> macro_sample;
+    end
+
     if (checking) begin
       edges = edges + 1;
       for (i = 0; i < OUTPUTS; i = i + 1) begin
@@ -201,13 +301,35 @@ module reset_xstate_tb;
 
   // Reset, release and watch
   integer i;
+  integer macros_matched;
+  integer macro_bad_pins;
+  integer failures;
+  string name;
   initial begin
     for (i = 0; i < OUTPUTS; i = i + 1) begin
       bad_count[i] = 0;
       first_bad_ns[i] = 0.0;
     end
-    $display("reset_xstate: resets low for %0.1f ns", RESET_NS);
+    $display("reset_xstate: resets low for %0.1f ns, macro pins checked from clk_core edge %0d in reset",
+             RESET_NS, GATES_CLOSED_EDGE);
     #(RESET_NS);
+
+    // Match the macros found against the design
+    macros_matched = 0;
+    for (i = 0; i < MACROS; i = i + 1) begin
+      if (macro_found.exists(MACRO_NAMES[i]))
+        macros_matched = macros_matched + 1;
+      else
+        $display("reset_xstate: macro %s not found", MACRO_NAMES[i]);
+    end
+    foreach (macro_found[name]) begin
+      if (!(name inside {MACRO_NAMES}))
+        $display("reset_xstate: macro %s is not one of the %0d", name, MACROS);
+    end
+    $display("reset_xstate: %0d of %0d macros found, %0d pins watched on %0d samples from clk_core edge %0d to %0d in reset, %0d unknown or 1",
+             macros_matched, MACROS, macro_pins, macro_samples, window_first_edge, window_last_edge, macro_faults);
+
+    // Release
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     rst_isp_n = 1'b1;
@@ -226,16 +348,73 @@ module reset_xstate_tb;
       if (bad_count[i] != 0)
         $display("reset_xstate: %s unknown on %0d edges, first at %0.3f ns", control_name(i), bad_count[i], first_bad_ns[i]);
     end
-    if (edges == 0) begin
-      $display("reset_xstate: FAIL, no clock edge was seen");
-      $error("no clock edge");
-    end else if (unknown != 0) begin
-      $display("reset_xstate: FAIL, %0d unknown values on %0d edges", unknown, edges);
-      $error("unknown control outputs");
-    end else begin
-      $display("reset_xstate: PASS, %0d control outputs known on all %0d edges", OUTPUTS, edges);
+
+    // Summarize by macro pin
+    macro_bad_pins = 0;
+    foreach (macro_bad_count[name]) begin
+      if (macro_bad_pins < REPORT_LIMIT)
+        $display("reset_xstate: %s unknown or 1 on %0d samples in reset, first at %0.3f ns",
+                 name, macro_bad_count[name], macro_first_bad_ns[name]);
+      macro_bad_pins = macro_bad_pins + 1;
     end
+
+    // Verdict
+    failures = 0;
+    if (edges == 0) begin
+      $display("reset_xstate: FAIL, no clock edge was seen after reset");
+      failures = failures + 1;
+    end
+    if (unknown != 0) begin
+      $display("reset_xstate: FAIL, %0d unknown values on %0d edges", unknown, edges);
+      failures = failures + 1;
+    end
+    if (macros_matched != MACROS || macro_found.num() != MACROS) begin
+      $display("reset_xstate: FAIL, %0d of %0d macros found, %0d watched", macros_matched, MACROS, macro_found.num());
+      failures = failures + 1;
+    end
+    if (window_last_edge <= window_first_edge) begin
+      $display("reset_xstate: FAIL, clk_core did not run in reset from edge %0d", GATES_CLOSED_EDGE);
+      failures = failures + 1;
+    end
+
+    // A watch that missed a wake would leave its pins unchecked
+    if (macro_pin_samples != macro_pins * macro_samples) begin
+      $display("reset_xstate: FAIL, %0d macro pin values read where %0d pins on %0d samples give %0d",
+               macro_pin_samples, macro_pins, macro_samples, macro_pins * macro_samples);
+      failures = failures + 1;
+    end
+    if (macro_faults != 0) begin
+      $display("reset_xstate: FAIL, %0d macro pins unknown or 1 in reset, %0d values in all", macro_bad_pins, macro_faults);
+      failures = failures + 1;
+    end
+
+    if (failures != 0)
+      $error("reset check failed");
+    else
+      $display("reset_xstate: PASS, %0d control outputs known on all %0d edges, %0d macro pins at 0 on all %0d samples in reset",
+               OUTPUTS, edges, macro_pins, macro_samples);
     $finish;
   end
 
 endmodule
+
+// Macro pins in reset
+module reset_xstate_macro_watch (
+  input clk,
+  input ce_in
+);
+
+  initial
+    reset_xstate_tb.macro_register($sformatf("%m"), 2);
+
+  always @(reset_xstate_tb.macro_sample) begin
+    reset_xstate_tb.macro_check($sformatf("%m"), "ce_in", ce_in);
+    reset_xstate_tb.macro_check($sformatf("%m"), "clk", clk);
+  end
+
+endmodule
+
+bind fakeram7_256x32 reset_xstate_macro_watch u_reset_watch (.clk(clk), .ce_in(ce_in));
+bind fakeram7_64x256 reset_xstate_macro_watch u_reset_watch (.clk(clk), .ce_in(ce_in));
+bind fakeram7_128x64 reset_xstate_macro_watch u_reset_watch (.clk(clk), .ce_in(ce_in));
+bind fakeram_256x128 reset_xstate_macro_watch u_reset_watch (.clk(clk), .ce_in(ce_in));

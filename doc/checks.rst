@@ -53,8 +53,8 @@ failure. The targets are defined in ``tools/checks.mk`` together with the
 tools that run them. Every run stays within four threads
 and takes seconds.
 
-Outputs after reset
--------------------
+Outputs and macro pins in reset
+-------------------------------
 
 The testbench drives ``clk_core`` at 0.909 ns, ``clk_cfg`` at 1.818 ns and
 ``clk_isp`` at 5.0 ns. ``clk_cfg`` toggles on every rising edge of
@@ -88,6 +88,60 @@ following 31 outputs must be 0 or 1:
 
 The log names each unknown output, the clock edge at which it was seen and
 how often. The data outputs (``res_tdata``, ``cfg_rdata``) are not checked.
+
+Before the release the testbench watches the 24 SRAM macros. At every edge
+of every clock from the fourth rising edge of ``clk_core`` in reset until the
+release, the chip enable ``ce_in`` and the clock pin ``clk`` of each macro
+must be 0. The clock pin is driven by the macro's clock gate. The core
+reset passes two synchronizer stages, so the registers that form the chip
+enables first sample it at the third edge, and the gates latch the cleared
+enables in the low phase that follows. Up to that edge both pins may be unknown after a power-up, and a
+gated clock may carry an unknown pulse at the third edge itself. With 30 ns
+of reset the window runs from edge 4 to edge 33 and holds 71 check points,
+at which 48 pins are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro instances
+     - Model
+   * - Line buffers
+     - ``u_walk.u_buffer_a.u_macro`` and ``u_walk.u_buffer_b.u_macro`` in
+       ``u_fe_l`` and ``u_fe_r``
+     - ``fakeram7_256x32``
+   * - Moments tables
+     - ``u_moments.u_table.u_macro`` in ``u_lab_l`` and ``u_lab_r``
+     - ``fakeram7_64x256``
+   * - Map halves
+     - ``u_index.u_map_b0_h0.u_macro`` to ``u_index.u_map_b3_h1.u_macro``
+     - ``fakeram7_128x64``
+   * - Hash halves
+     - ``u_index.u_hash_w0_h0.u_macro`` to ``u_index.u_hash_w3_h1.u_macro``
+     - ``fakeram7_128x64``
+   * - Target list
+     - ``u_index.u_list_0.u_macro`` and ``u_index.u_list_1.u_macro``
+     - ``fakeram_256x128``
+
+The testbench binds a watch module into each of the four macro models, so
+that it finds the macros in the hierarchical RTL and in the flat netlists,
+whose instance names are escaped, with no change between the runs. The
+watches report their instance names, and these must be exactly the 24 of
+the table. The log gives the number of macros found and pins watched, the
+first ten values that are unknown or 1 with their time and edge, and every
+failing pin with its count. The check fails on such a value, on a missing
+or unexpected macro, and when ``clk_core`` did not run in the window.
+
+The check was seen to fail on a copy of the RTL in which the chip enable of
+``u_index.u_list_0`` is ORed with the core reset, as the enables of the
+register gates are. Its ``ce_in`` was 1 at all 71 check points and its
+``clk`` at 36, while the 31 outputs stayed known after the release, so the
+output check alone passes that copy. It also fails on the RTL, the
+synthesized netlist and the routed netlist of release 1.2 when the window
+starts one edge early, at edge 3, because every gate then still holds the
+unknown enable. On release 1.2 the three runs find the 24 macros and pass.
+The testbench holds ``test_mode`` low, so the test-mode case, in which the
+enables clear at the first edge, is not simulated.
 
 The RTL and the synthesized netlist tie ``scan_out`` low. In the layout
 netlist, after the chains are stitched, each ``scan_out[i]`` is the AND of

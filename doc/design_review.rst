@@ -350,11 +350,14 @@ which release 1.2 brings.
        carry unknown pulses up to that edge.
      - minor
      - The specification states that the enables are 0 and known from the
-       first edge in reset, that the gates are closed from the next edge,
+       first edge at which the core registers sample the reset (the third
+       ``clk_core`` edge with ``rst_core_n`` low, behind the two-stage
+       synchronizer), that the gates are closed from the next edge,
        and that a macro gate is not opened by the reset, because a macro has
        no reset.
      - four-state reset runs on the RTL, the synthesized and the routed
-       netlists
+       netlists, which watch every macro's ``ce_in`` and ``clk`` from the
+       fourth edge in reset
    * - G3
      - The gating was said to lower the static IR drop, while the drop limit
        of the specification counts a fixed 1.5 mW for each macro.
