@@ -144,6 +144,44 @@ at most about 550 ps at SS with LVT cells.
      - 0.8 ns
      - about 1 ns
 
+Enable paths into the macro gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each chip enable ends at two pins, ``ce_in`` of the macro
+and ``ENA`` of the gate in front of its clock. The tree places the macro
+clock pin where it was, so the gate's clock pin sees the edge one gate delay
+earlier, and the enable is checked there against the gate's own setup time.
+At SS the loss against ``ce_in`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``ICGx4`` clock to ``GCLK`` into 25 fF of pin and about 3 fF of wire,
+       40 ps input slew
+     - 62
+   * - The same delay under the 5% early derate of the capture clock
+     - 59
+   * - ``ENA`` setup of ``ICGx4`` (56 ps) less the 50 ps ``ce_in`` setup of
+       the SRAM libraries
+     - 6
+   * - Spread of wire and tree between the gate and the macro
+     - about 3
+   * - Loss on an enable path
+     - about 68
+
+``ICGx1``, the cell of the register gates, would take 159 ps with a 325 ps
+slew on the same load, past the kit's 320 ps limit and the SRAM tables'
+227 ps, and cost the probe's enable about 169 ps. With ``ICGx4`` the probe's
+address and enable path of release 1.1 (+210.6 ps) keeps about +143 ps.
+
+On the first routed layout of release 1.2 (run "clock gating flow 1" in
+``runs/runs.rst``, RTL 29309a9), the same launch gave 58 to 74 ps less
+slack at each hash and map gate's ``ENA`` than at the macro's ``ce_in``. The
+worst enable slacks were +166.2 ps into a hash gate and +136.0 ps into a map
+gate (estimates, as every SRAM path).
+
 Hold margin at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -236,3 +274,308 @@ it fits one level on this kit.
    * - Solver alone
      - 25,572
      - "lanes" (``runs/lanes.rst``)
+
+Power
+~~~~~
+
+Sign-off computes the block's power at the typical corner from the activity
+of the bench run ``workload``, which loads the map and hash and then tracks
+two frames in 251.0 us. The four SRAM libraries are typical-only and give
+1.345 pJ for every rising and every falling clock edge whether ``ce_in`` is
+asserted or not. Every figure that contains SRAM power rests on that model
+and is an estimate.
+
+The power table of a sign-off run holds each instance's internal, switching
+and leakage power, and the macro rows hold only what the SRAM libraries
+give. The 1.5 mW counted for each SRAM macro is added on top of those rows.
+In run "release 1.1" ``power_mw`` is the table's sum plus 36.0 mW, and
+``macro_power_mw`` is the 24 macro rows plus the same 36.0 mW. The static
+IR drop analysis takes each macro's row plus 1.5 mW, so it falls with the
+macro rows.
+
+You share out a run's power with ``make power-groups POWER_RUN=<run folder>``,
+where the run folder is the one that holds ``power/`` and ``activity/``
+(``build/signoff/eider_rtt`` if you leave ``POWER_RUN`` out). It reads the
+routed DEF that sign-off copies into the run folder, or the one that
+``POWER_DEF`` names, and writes ``build/reports/power_groups.txt``. The
+script (``checks/power_groups.py``) traces the clock trees from the clock
+ports through buffers, inverters and clock gates, so its groups add up to
+the run's own ``clock_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw``, ``leakage_power_mw`` and ``macro_power_mw``, and
+it fails when they do not. It also fails on a missing file or column, a line
+that it cannot read, or a chip enable without activity.
+
+.. list-table:: Power of release 1.1 on the workload at TT (run "release 1.1", ``make power-groups``)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Of it, macro clock pins (mW)
+     - Share
+   * - ``fakeram7_256x32`` in ``u_fe_l``
+     - 2
+     - 5.919 (estimate)
+     - 5.919 (estimate)
+     - 4.7%
+   * - ``fakeram7_256x32`` in ``u_fe_r``
+     - 2
+     - 5.919 (estimate)
+     - 5.919 (estimate)
+     - 4.7%
+   * - ``fakeram7_64x256`` in ``u_lab_l``
+     - 1
+     - 2.961 (estimate)
+     - 2.959 (estimate)
+     - 2.4%
+   * - ``fakeram7_64x256`` in ``u_lab_r``
+     - 1
+     - 2.961 (estimate)
+     - 2.959 (estimate)
+     - 2.4%
+   * - ``fakeram7_128x64`` in ``u_index`` (map and hash)
+     - 16
+     - 47.361 (estimate)
+     - 47.349 (estimate)
+     - 38.0%
+   * - ``fakeram_256x128`` in ``u_index`` (list)
+     - 2
+     - 6.054 (estimate)
+     - 5.919 (estimate)
+     - 4.9%
+   * - Clock buffers and inverters
+     - 1,161
+     - 4.418
+     -
+     - 3.5%
+   * - Clock gates
+     - 140
+     - 0.072
+     -
+     - 0.1%
+   * - Registers
+     - 20,793
+     - 7.139
+     -
+     - 5.7%
+   * - Other logic
+     - 99,642
+     - 2.585
+     -
+     - 2.1%
+   * - Leakage of every cell and macro
+     -
+     - 3.313 (estimate)
+     -
+     - 2.7%
+   * - 1.5 mW for each macro
+     - 24
+     - 36.000
+     -
+     - 28.9%
+   * - Total (``power_mw``)
+     -
+     - 124.702 (estimate)
+     - 71.023 (estimate)
+     - 100%
+
+The cell counts leave out fill, tap and decoupling cells. Of the clock
+buffers, 50 serve one macro clock pin each (24 buffers and 26 delay cells)
+and draw 0.651 mW with their leakage. The macro clock pins alone draw 71.0
+mW, 57% of the block, while the macros are accessed in few cycles.
+
+Access duty of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's duty is the share of the workload's ``clk_core`` cycles in which
+its chip enable is asserted. The script finds the net on each macro's
+``ce_in`` pin in the routed DEF and reads that net's activity from the run's
+activity file, which gives the toggle rate and the share of time at 1 of
+every pin on the net. The chip enables change only after ``clk_core`` edges, so
+the share of time at 1 is the share of cycles. The run lasts 276,157
+cycles. In a layout with the macro clock gates the script reads the
+gate's enable as well, and fails when it differs from ``ce_in``.
+
+.. list-table:: Chip enable duty on the workload (run "release 1.1", ``make power-groups``)
+   :header-rows: 1
+
+   * - Macro (``.u_macro`` of)
+     - Shape
+     - Duty
+     - Cycles with ``ce_in`` at 1
+     - Power after gating (mW, estimate)
+   * - ``u_fe_l.u_walk.u_buffer_a``
+     - 256x32
+     - 0.779%
+     - 2,151
+     - 0.155
+   * - ``u_fe_l.u_walk.u_buffer_b``
+     - 256x32
+     - 0.768%
+     - 2,121
+     - 0.155
+   * - ``u_fe_r.u_walk.u_buffer_a``
+     - 256x32
+     - 0.781%
+     - 2,156
+     - 0.155
+   * - ``u_fe_r.u_walk.u_buffer_b``
+     - 256x32
+     - 0.767%
+     - 2,118
+     - 0.155
+   * - ``u_lab_l.u_moments.u_table``
+     - 64x256
+     - 1.513%
+     - 4,178
+     - 0.179
+   * - ``u_lab_r.u_moments.u_table``
+     - 64x256
+     - 1.511%
+     - 4,174
+     - 0.179
+   * - ``u_index.u_hash_w0_h0`` to ``u_hash_w3_h0``, each
+     - 128x64
+     - 6.099%
+     - 16,842
+     - 0.315
+   * - ``u_index.u_hash_w0_h1`` to ``u_hash_w3_h1``, each
+     - 128x64
+     - 2.161%
+     - 5,968
+     - 0.197
+   * - ``u_index.u_map_b0_h0``
+     - 128x64
+     - 0.243%
+     - 670
+     - 0.139
+   * - ``u_index.u_map_b0_h1``
+     - 128x64
+     - 0.053%
+     - 146
+     - 0.133
+   * - ``u_index.u_map_b1_h0``
+     - 128x64
+     - 0.080%
+     - 221
+     - 0.134
+   * - ``u_index.u_map_b1_h1``
+     - 128x64
+     - 0.053%
+     - 145
+     - 0.133
+   * - ``u_index.u_map_b2_h0``
+     - 128x64
+     - 0.101%
+     - 279
+     - 0.135
+   * - ``u_index.u_map_b2_h1``
+     - 128x64
+     - 0.065%
+     - 179
+     - 0.134
+   * - ``u_index.u_map_b3_h0``
+     - 128x64
+     - 0.231%
+     - 638
+     - 0.139
+   * - ``u_index.u_map_b3_h1``
+     - 128x64
+     - 0.077%
+     - 213
+     - 0.134
+   * - ``u_index.u_list_0``
+     - 256x128
+     - 43.437%
+     - 119,955
+     - 1.487
+   * - ``u_index.u_list_1``
+     - 256x128
+     - 42.990%
+     - 118,721
+     - 1.483
+   * - All 24 macros
+     -
+     -
+     -
+     - 7.074
+
+The two list macros serve the neighbor scans and the solver, and they are
+accessed in 43% of the cycles, so they keep 2.97 of the 7.07 mW that gating
+leaves in the macros.
+
+Power after gating the macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each SRAM wrapper clocks its macro through an ``ICGx4``
+gate enabled by its chip enable, so a macro clock pin toggles only in the
+cycles with ``ce_in`` asserted. The power that each macro then draws is the
+clock-pin energy of 2.69 pJ a cycle times 1.1 GHz times its duty, plus the
+rest of its row in the power table (0.129 mW of leakage and the energy of
+its other pins), plus its gate.
+
+The gate is estimated from ``ICGx4_ASAP7_75t_L`` in the kit's TT LVT
+sequential library (0.7 V, 25 C). In each cycle it takes the largest
+internal energy of the clock pin and of the clock-to-output arc on each
+supply rail, at a 40 ps clock slew and a 28 fF load (the 25 fF macro clock
+pin and 3 fF of wire). That is 2.37 fJ in an enabled cycle and 2.45 fJ in a
+disabled one. An enabled cycle also switches the 28 fF at 0.7 V (13.7 fJ).
+With the enable pin's energy and the largest leakage (5.4 nW), a gate draws
+between 2.7 uW (never enabled) and 17.7 uW (always enabled). Summing both
+rails and taking the largest arc bounds the internal energy from above.
+
+.. list-table:: Power after gating, from the figures of run "release 1.1" (``make power-groups``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (mW)
+     - After gating (mW, estimate)
+   * - Macro clock pins
+     - 71.023
+     - 3.743
+   * - Rest of the macro rows
+     - 3.246
+     - 3.246
+   * - 24 macro clock gates
+     -
+     - 0.085
+   * - ``macro_power_mw``
+     - 110.269
+     - 42.989
+   * - ``clock_power_mw``
+     - 4.496
+     - 4.581
+   * - ``power_mw``
+     - 124.702
+     - 57.507
+
+The static IR drop falls as well, because the macro rows that the drop
+analysis loads lose their clock-pin power while the 1.5 mW count stays.
+
+The block's own goal on ``power_mw`` for release 1.2 is 61 mW, the estimate
+after gating plus the margins below. The SRAM figures need no margin of
+their own against the goal, because release 1.2 is measured with the same
+typical-only model and the same bench, whose chip enables are unchanged in
+every cycle. Sign-off records ``macro_power_mw`` and ``clock_power_mw`` with
+every run, so that both can be compared with release 1.1.
+
+.. list-table:: Goal on ``power_mw`` for release 1.2
+   :header-rows: 1
+
+   * - Item
+     - mW
+   * - Estimate after gating
+     - 57.5
+   * - The 24 gates passing every clock (0.42 mW), less the 0.085 mW in the
+       estimate
+     - 0.4
+   * - Extra clock wire and buffers, as much again as the 0.65 mW of the 50
+       cells that serve one macro clock pin each in release 1.1
+     - 0.7
+   * - A rebuilt layout, 10% of the clock tree, registers and other logic
+       (14.4 mW with their leakage)
+     - 1.5
+   * - Sum
+     - 60.1
+   * - Goal, rounded up
+     - 61

@@ -105,3 +105,15 @@ reason = "every write answers OKAY, including writes to read-only and unmapped a
 what = "constant_output"
 names = ["res_tdata[126]", "res_tdata[127]"]
 reason = "the top two bits are zero in every beat of the result packet"
+
+# Gating the macro clocks leaves an estimated 57.5 mW of the 124.7 mW of release
+# 1.1 on the workload, and 3.5 mW is added for the gates, their branches and a new layout
+[[goal]]
+figure = "power_mw"
+max = 61
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
