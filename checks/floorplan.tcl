@@ -182,6 +182,185 @@ verdict [expr {[llength $stray_pins] == 0}] "north and east edges carry no pins 
 set unfixed_pins [lmap bterm [$block getBTerms] {expr {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM" ? [continue] : [$bterm getName]}}]
 verdict [expr {[llength $unfixed_pins] == 0}] "every pin is fixed"
 
+# Pin registers
+# The registers are found from the ports again, by the rule that the
+# placement script follows, and measured from the centre of the pin to the
+# centre of the cell along x and y. The bound is derived in the section Pin
+# registers of the floorplan document. Bits 127:126 of every result beat
+# are zero, so those two outputs are tied and have no register.
+set pin_register_bound 2.94
+set tied_outputs {res_tdata[126] res_tdata[127]}
+
+proc cell_role {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return macro
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+        return register
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+        return buffer
+    } elseif {[regexp {^TIE} $name]} {
+        return tie
+    }
+    return logic
+}
+
+# Find the cell that drives a net, through buffers and inverters
+proc source_cell {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[cell_role $inst] ne "buffer"} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Find the registers behind an output, through at most one masking gate
+proc output_sources {net} {
+    set cell [source_cell $net]
+    if {$cell eq ""} {
+        return {}
+    }
+    switch [cell_role $cell] {
+        register {
+            return [list $cell]
+        }
+        tie {
+            return tie
+        }
+        logic {
+            set found {}
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set source [source_cell [$iterm getNet]]
+                    if {$source ne "" && [cell_role $source] eq "register"} {
+                        lappend found $source
+                    }
+                }
+            }
+            return $found
+        }
+    }
+    return {}
+}
+
+# Find the registers and clock gates behind an input, each with its gate count
+proc input_loads {net} {
+    set found {}
+    set seen {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net gates
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set role [cell_role $inst]
+            if {$role eq "register"} {
+                if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![dict exists $found $inst]} {
+                    dict set found $inst $gates
+                }
+                continue
+            }
+            set next [expr {$role eq "logic" ? $gates + 1 : $gates}]
+            if {$role eq "macro" || $next > 2} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $next]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Find the registers of each port
+# A register that drives an output belongs to it, and any other to the
+# input that reaches it through the fewest gates.
+set interface_ports [lmap bterm [$block getBTerms] {
+    expr {[regexp {^(res|ld|pix[lr])_} [$bterm getName]] ? $bterm : [continue]}
+}]
+set holder {}
+set tied {}
+set missing {}
+foreach bterm $interface_ports {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set found [output_sources [$bterm getNet]]
+        if {$found eq "tie"} {
+            lappend tied [$bterm getName]
+            continue
+        }
+        if {[llength $found] == 0} {
+            lappend missing [$bterm getName]
+        }
+        foreach inst $found {
+            dict set holder $inst [list $bterm -1]
+        }
+    }
+}
+foreach bterm $interface_ports {
+    if {[$bterm getIoType] eq "INPUT"} {
+        set found [input_loads [$bterm getNet]]
+        if {[dict size $found] == 0} {
+            lappend missing [$bterm getName]
+        }
+        dict for {inst gates} $found {
+            if {![dict exists $holder $inst] || [lindex [dict get $holder $inst] 1] > $gates} {
+                dict set holder $inst [list $bterm $gates]
+            }
+        }
+    }
+}
+
+# Measure each register from its pin
+set groups {}
+set held {}
+dict for {inst claim} $holder {
+    lassign $claim bterm gates
+    dict set held [$bterm getName] 1
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set distance [um [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0 \
+        + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0}]]
+    regexp {^(res|ld|pix)} [$bterm getName] -> interface
+    set group "$interface [expr {$gates < 0 ? "outputs" : "inputs"}]"
+    dict lappend groups $group [list $distance [$inst getName] [$bterm getName]]
+}
+foreach bterm $interface_ports {
+    set name [$bterm getName]
+    if {![dict exists $held $name] && [lsearch -exact $tied $name] < 0 && [lsearch -exact $missing $name] < 0} {
+        lappend missing $name
+    }
+}
+# Hold each group to the bound
+foreach group {{res outputs} {res inputs} {ld outputs} {ld inputs} {pix outputs} {pix inputs}} {
+    if {![dict exists $groups $group]} {
+        verdict 0 "$group: no pin register found"
+        continue
+    }
+    set measured [lsort -real -decreasing -index 0 [dict get $groups $group]]
+    lassign [lindex $measured 0] distance name port
+    verdict [expr {$distance <= $pin_register_bound}] [format "%s: %d registers, worst %.3f um from its pin (%s at %s), at most %.2f um" \
+        $group [llength $measured] $distance $name $port $pin_register_bound]
+}
+verdict [expr {[llength $missing] == 0}] "every port of the result stream, load port and pixel feeds has a register [lrange $missing 0 9]"
+verdict [expr {[lsort $tied] eq [lsort $tied_outputs]}] "the tied outputs are exactly [join $tied_outputs {, }] ([join $tied {, }])"
+
 # Density
 # Every 20 um bin of free rows holds at most 65% cells.
 set bin [expr {20 * $dbu}]

@@ -213,6 +213,119 @@ pins.
 Every pin is fixed, so that the placer's own pin step leaves them where they
 are. The supply pins are the grid's M9 straps.
 
+Pin registers
+~~~~~~~~~~~~~
+
+The registers of the result stream, the load port and both pixel feeds
+stand in the first rows of the core, directly north of their pins, so that
+the port budgets are spent outside the block. ``flow/pin_registers.tcl``
+finds them from the ports by these rules:
+
+* The register of an output drives it through buffers and inverters, or
+  through the one gate that masks a valid or ready register with the reset
+  of its domain (``res_tvalid``, ``ld_ready``, ``pixl_tready``,
+  ``pixr_tready``).
+* The registers of an input are the registers and clock gates that it
+  reaches through at most two gates, with buffers and inverters not
+  counted.
+* A register that drives an output belongs to that output. Any other
+  register that several inputs reach belongs to the input with the fewest
+  gates in front of it.
+
+Bits 127:126 of every result beat are zero, so ``res_tdata[126]`` and
+``res_tdata[127]`` are tied and have no register. The script stops if any
+other port has none.
+
+The script runs before global placement. It takes each register to the row
+and site that bring its centre nearest its pin, clear of the taps and of
+any hard placement blockage, and fixes it as FIRM. Neither global nor
+detailed placement moves a FIRM cell, so the other cells are placed around
+the registers. After detailed placement the same script sets them back to
+PLACED, so that the repairs of the clock tree step can size them. The scan
+flops among them stay on their chains, which are stitched by location after
+global placement.
+
+Distances are taken from the centre of the pin to the centre of the
+register, as the sum of the distances along x and along y. Each register is
+a scan flop (SDFHx1 1.350 um or SDFHx2 1.404 um wide) or a clock gate
+(ICGx1, 0.972 um), and the pins stand 1.008 um apart. A flop is wider than
+the pitch, so one row cannot hold a register over every pin. Two rows give
+2.016 um of row to each pin, more than the widest flop, so neighbouring
+registers alternate between the first two rows, each centred on its pin to
+within half a site (0.027 um). Taps (0.108 um) take the place of some of
+them, and three inputs (``ld_valid``, ``pixl_tvalid``, ``pixr_tvalid``)
+have a second register. Such a register moves sideways only while that is
+shorter than moving up into the third row, and goes into the fourth row
+where a tap stands in the third, because the taps of the third and fourth
+rows stand 25 um apart. No register is therefore further from its pin than
+a free site over it in the fourth row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Distance (um)
+   * - Die edge to the core, less the pin's centre (2.16 - 0.20)
+     - 1.960
+   * - Up to the centre of the fourth row (3.5 x 0.27)
+     - 0.945
+   * - Sideways, half a site
+     - 0.027
+   * - Bound
+     - 2.932
+
+``make check-floorplan`` finds the registers from the ports again by the
+same rules, prints the worst distance of each group and fails when a
+register stands more than 2.94 um from its pin, when a port other than the
+two tied outputs has no register, or when another output is tied. The
+bound holds while no pin register is wider than two pitches (2.016 um), and
+the widest scan flop of the kit (SDFHx4) is 1.674 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Registers
+     - Worst distance (um)
+     - Worst register (port)
+   * - Result outputs
+     - 129
+     - 129
+     - 2.728
+     - ``u_res.pin_beat[102]`` (``res_tdata[102]``)
+   * - Result input
+     - 1
+     - 1
+     - 2.110
+     - ``u_res.done_pulse`` (``res_tready``)
+   * - Load output
+     - 1
+     - 1
+     - 2.422
+     - ``u_load.ready_q`` (``ld_ready``)
+   * - Load inputs
+     - 67
+     - 68
+     - 2.728
+     - ``u_load.data_q[29]`` (``ld_data[29]``)
+   * - Pixel outputs
+     - 2
+     - 2
+     - 2.692
+     - ``u_fe_r.u_input.ready_reg`` (``pixr_tready``)
+   * - Pixel inputs
+     - 86
+     - 88
+     - 2.614
+     - ``u_fe_l.u_input.in_data[12]`` (``pixl_tdata[12]``)
+
+The figures are those of ``make check-floorplan`` on the placement of the
+release 1.2 RTL (``make place``), before the clock tree. Of the 289
+registers, 145 stand in the first row, 143 in the second and one in the
+third. The registers that are furthest from their pins stand in the second
+row, moved 0.36 um sideways by a tap in the first and third rows.
+
 Power grid
 ~~~~~~~~~~
 

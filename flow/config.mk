@@ -44,6 +44,12 @@ export PDN_TCL = $(EIDER_ROOT)/flow/pdn.tcl
 # Spread the cells to 62%, so that no region passes 65% before the clock
 # tree and hold repair add to it.
 export PLACE_DENSITY = 0.62
+# Pin registers
+# The registers of the south-edge ports are placed north of their pins and
+# fixed before global placement, and freed once detailed placement is done,
+# so that the later repairs can size them.
+export PRE_GLOBAL_PLACE_TCL = $(EIDER_ROOT)/flow/pin_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(EIDER_ROOT)/flow/pin_registers.tcl
 # Scan chains
 # The chains are stitched by location after the first global placement,
 # before repair buffers the long scan nets.
