@@ -177,6 +177,15 @@ foreach pass {1 2} {
             }
             $input disconnect
             $input connect [[[$driver getInst] findITerm A] getNet]
+
+            # Remove a delay cell of the first pass that the step leaves idle
+            set skipped [$driver getInst]
+            set idle [[$skipped findITerm Y] getNet]
+            if {[string match sram_clock_delay* [$skipped getName]] && [llength [$idle getITerms]] == 1} {
+                odb::dbInst_destroy $skipped
+                odb::dbNet_destroy $idle
+                incr delay_cells -1
+            }
             estimate_parasitics -placement
             set arrival [clock_arrival $name/clk]
             incr levels
