@@ -240,8 +240,11 @@ The script runs before global placement. It takes each register to the row
 and site that bring its centre nearest its pin, clear of the taps and of
 any hard placement blockage, and fixes it as FIRM. Neither global nor
 detailed placement moves a FIRM cell, so the other cells are placed around
-the registers. After detailed placement the same script sets them back to
-PLACED, so that the repairs of the clock tree step can size them. The scan
+the registers. They stay FIRM to the end of the flow. When they were set
+back to PLACED after detailed placement, the legalization that follows the
+clock tree and its repairs moved some of them up to 114 um from their pins
+(``u_res.pin_beat[0]`` 16.7 um, the clock gate of ``pixr_tvalid`` 113.8 um),
+and the repairs cannot size them now, which no port path needed. The scan
 flops among them stay on their chains, which are stitched by location after
 global placement.
 
@@ -321,7 +324,11 @@ the widest scan flop of the kit (SDFHx4) is 1.674 um.
      - ``u_fe_l.u_input.in_data[12]`` (``pixl_tdata[12]``)
 
 The figures are those of ``make check-floorplan`` on the placement of the
-release 1.2 RTL (``make place``), before the clock tree. Of the 289
+release 1.2 RTL (``make place``), before the clock tree. The same check on
+the final DEF of run "clock gating flow 3" (``CHECK_DEF`` set to it) gives
+the same distances, since the registers stay fixed; only its density item
+then fails, because that limit holds at placement, before the tree and the
+repairs fill the rows. Of the 289
 registers, 145 stand in the first row, 143 in the second and one in the
 third. The registers that are furthest from their pins stand in the second
 row, moved 0.36 um sideways by a tap in the first and third rows.

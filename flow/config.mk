@@ -46,10 +46,10 @@ export PDN_TCL = $(EIDER_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 # Pin registers
 # The registers of the south-edge ports are placed north of their pins and
-# fixed before global placement, and freed once detailed placement is done,
-# so that the later repairs can size them.
+# fixed before global placement. They stay fixed to the end, because the
+# legalization after the clock tree and its repairs moved freed ones up to
+# 114 um away.
 export PRE_GLOBAL_PLACE_TCL = $(EIDER_ROOT)/flow/pin_registers.tcl
-export POST_DETAIL_PLACE_TCL = $(EIDER_ROOT)/flow/pin_registers.tcl
 # Scan chains
 # The chains are stitched by location after the first global placement,
 # before repair buffers the long scan nets.

@@ -2,23 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Free the registers after detailed placement
-# The same script runs before global placement, where it places the
-# registers on legal sites and fixes them as FIRM, which neither placer
-# moves, and again after detailed placement, where it finds them FIRM and
-# sets them back to PLACED for the repairs of the later stages.
-set released 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-        incr released
-    }
-}
-if {$released > 0} {
-    puts "pin_registers: freed $released pin registers"
-    return
-}
-
 # Sort a cell by what it does to a signal
 proc cell_kind {inst} {
     set master [$inst getMaster]
