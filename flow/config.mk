@@ -50,6 +50,11 @@ export PLACE_DENSITY = 0.62
 # legalization after the clock tree and its repairs moved freed ones up to
 # 114 um away.
 export PRE_GLOBAL_PLACE_TCL = $(EIDER_ROOT)/flow/pin_registers.tcl
+# Port buffers
+# Every input port meets a buffer before the logic, which the placement
+# repair does not always leave. The detailed placement that follows places
+# any buffer that the hook adds.
+export PRE_DETAIL_PLACE_TCL = $(EIDER_ROOT)/flow/port_buffers.tcl
 # Scan chains
 # The chains are stitched by location after the first global placement,
 # before repair buffers the long scan nets.
