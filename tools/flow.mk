@@ -37,7 +37,7 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/eider_rtt/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/eider_rtt/base
 
 FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
-PLACE_HOOKS := flow/pin_registers.tcl flow/scan_stitch.tcl flow/parasitics.tcl tools/estimate_rules.tcl
+PLACE_HOOKS := flow/pin_registers.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/parasitics.tcl tools/estimate_rules.tcl
 CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
 .PHONY: platform synth floorplan place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
