@@ -579,3 +579,9 @@ every run, so that both can be compared with release 1.1.
      - 60.1
    * - Goal, rounded up
      - 61
+
+Release 1.2 meets the goal. Its release run (run "release 1.2",
+``runs/power_recovery.rst``) gave ``power_mw`` 57.4 mW, ``macro_power_mw``
+43.0 mW and ``clock_power_mw`` 4.4 mW, all estimates, within 0.1 mW of the
+estimate above. The macro clock pins drew 3.74 mW, as estimated, and the 60
+buffers and delay cells that serve one macro clock each drew 0.37 mW.

@@ -222,11 +222,36 @@ real positions.
 Power estimate
 ~~~~~~~~~~~~~~
 
-Sign-off gave 120.7 mW at the typical corner, 110.2 mW of it in the SRAMs,
-with the activity of the bench run ``workload`` ("third sign-off", an
-estimate). That run loads both tables in full, sends
-five 384 x 40 frames at the full feed rate of both cameras, then one
-2,048 x 160 frame with 512 targets and one more small frame.
+For the chip's power plan, take 57.4 mW at the typical corner on the
+activity of the bench run ``workload`` (run "release 1.2", an estimate).
+That run loads both tables in full, sends five 384 x 40 frames at the full
+feed rate of both cameras, then one 2,048 x 160 frame with 512 targets and
+one more small frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros, with the 1.5 mW counted for each of the 24
+     - 43.0 (36.0 of it the count)
+   * - Clock tree, clock gates included
+     - 4.4
+   * - Registers
+     - 7.2
+   * - Other logic
+     - 2.9
+   * - Leakage of every cell and macro, at TT
+     - 3.4 (within the parts above)
+   * - Block
+     - 57.4
+
+Each SRAM macro is clocked only in its access cycles from release 1.2, so
+the macro power follows the memories' duty. A workload that reads the list
+banks in more cycles than the bench does draws more, up to about 2.96 mW for
+each macro that is accessed in every cycle. Release 1.1 drew 124.7 mW on
+the same activity with free-running macro clocks. Leakage was computed at
+TT only.
 
 Scan
 ----

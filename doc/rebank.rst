@@ -165,18 +165,23 @@ corner only, derated by 10%, so every figure below is an estimate.
    * - Path
      - Release 1.1, slack at SS (ps)
      - Release 1.2, planned (ps)
+     - Release 1.2, measured (ps)
    * - Hash macro clock to the hit vector registers
      - +329.7 (estimate)
      - no change planned
+     - +301.9 (estimate)
    * - Any register to the address and enable pins of the hash macros
      - +210.6 (estimate)
      - no change planned
+     - +228.4 (estimate)
    * - Any register to the enable pins of the hash macro gates
      - not present
      - about +143 (estimate), the release 1.1 figure less about 68
+     - +198.6 (estimate)
    * - Any register to the enable pins of the map macro gates
      - not present
      - no figure planned
+     - +202.4 (estimate)
 
 The release 1.1 figures come from the run "release 1.1", which ``make
 signoff`` rebuilt from commit bbfb288 (record "Release 1.1: early solve
@@ -185,8 +190,15 @@ start"). Its worst read path runs from ``u_index.u_hash_w0_h1`` into
 write buffer's ``u_index.u_wbuf.addr_q[7]`` into ``ce_in`` of
 ``u_index.u_hash_w2_h0``, and in release 1.2 the same chip enable also drives
 that macro's gate. In that run sign-off gives the block a worst setup slack
-at SS of +23.2 ps, elsewhere. The measured figures of release 1.2, with the
-worst path of each group, are given in the record of its release run.
+at SS of +23.2 ps, elsewhere. The release 1.2 figures come from the probe
+slack check of the release 1.2 run (record "Release 1.2: macro clock
+power"). There the worst read path runs from ``u_index.u_hash_w1_h0`` into
+``u_index.u_probe.hit4[1]``, and the worst paths into the hash macros and
+their gates start at the write buffer (``u_index.u_wbuf.table_q[0]`` and
+``addr_q[7]``) and end at ``u_index.u_hash_w3_h0``. The worst path into a
+map gate starts at ``u_index.pair_valid1``. On the same launch, a gate's
+enable keeps 58 to 74 ps less slack than its macro's ``ce_in``
+(``doc/budgets.rst``, Enable paths into the macro gates).
 
 Latency and cycle counts against the model
 ------------------------------------------
@@ -236,5 +248,7 @@ synthesized and the routed netlists.
 
 Release 1.2 changes no function. Its bench, the reference model and the
 model's cases are those of release 1.1, and the bench holds release 1.2 to
-the same counts and bounds as in the table above. The results of release 1.2
-are given in the record of its release run.
+the same counts and bounds as in the table above. On the RTL of release 1.2
+the twelve runs print the same lines as on release 1.1, every solve and
+probe count and its time included, and the release run passes them on the
+RTL and both netlists (record "Release 1.2: macro clock power").

@@ -19,9 +19,10 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-come from the routed database of release 1.1 (``runs/early_start.rst``), on
-which the target took 85 s at four threads on the machine of the first
-build and 39 s after the release run.
+come from the routed database of release 1.2, which the release run
+rebuilt unchanged from run "clock gating flow 4" (``runs/power_recovery.rst``).
+On that database the target took 52 s. The views of release 1.1 are
+described in the version of this page at its release commit.
 
 Views
 -----
@@ -90,8 +91,9 @@ Views
      - ``scan_shift``
      - Nothing
 
-The netlists hold 121,760 instances without taps, fill and decaps (the 24
-SRAMs included) and 270,924 with them. The SPEF covers 129,288 nets.
+The netlists hold 121,833 instances without taps, fill and decaps (the 24
+SRAMs and their 24 clock gates included) and 272,046 with them. The SPEF
+covers 129,187 nets.
 
 Parasitics
 ----------
@@ -108,53 +110,57 @@ Timing models
 Each model is written in a session that loads one corner only, so that every
 arc of the FF model carries FF delays. The clock-to-output arc from
 ``clk_core`` to ``res_tdata[0]`` at the smallest load and input slew reads
-542 ps (rise) in the SS model and 304 ps in the FF model, and the arc to
-``res_tvalid`` 574 ps and 322 ps. Release 1.0 read 426 ps and 246 ps to
-``res_tdata[0]``. The sign-off command's port budget check passes on both.
+386 ps (rise) in the SS model and 224 ps in the FF model, and the arc to
+``res_tvalid`` 440 ps and 255 ps. Release 1.1 read 542 ps and 304 ps to
+``res_tdata[0]``, and 574 ps and 322 ps to ``res_tvalid``. Release 1.0 read
+426 ps and 246 ps to ``res_tdata[0]``.
 
-The difference lies in the placement of the result sender's pin registers.
-A timing session at SS on the final database of the release 1.1 run, and on
-that of release 1.0 rebuilt with ``make finish`` from commit b76a6ac, both
-with the functional constraints behind the built trees, gave the following
-for ``res_tdata[0]``:
+The difference lies in the placement of the pin registers. Release 1.2
+places the registers of the result stream, the load port and the pixel
+feeds north of their pins before global placement and keeps them fixed
+(Floorplan, Pin registers). A timing session at SS on the final database,
+with the functional constraints behind the built trees and the final SPEF,
+gave the following for ``res_tdata[0]``, whose pin stands at x = 74.1 um:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
      - Release 1.1
-   * - Pin register ``u_res.pin_beat[0]``, x
-     - 31.8 um
-     - 54.1 um (port at 18.5 um)
+     - Release 1.2
+   * - Pin register ``u_res.pin_beat[0]``, left edge
+     - x = 216.3 um, one row up
+     - x = 73.4 um, first row
    * - Clock arrival at the pin register
-     - 325.8 ps
      - 332.6 ps
+     - 347.3 ps
    * - Register output load, clock to output
-     - 1.5 fF, 70.5 ps
      - 8.6 fF, 108.3 ps
-   * - Inverter to the output buffer: load, slew, delay
-     - 2.7 fF, 39 ps, 27.8 ps
-     - 10.2 fF, 126 ps, 75.9 ps
+     - 1.7 fF, 70.5 ps
+   * - Inverter to the output buffer: load, delay
+     - 10.2 fF, 75.9 ps
+     - 1.4 fF, 20.0 ps
    * - Output buffer delay
-     - 47.0 ps
      - 76.9 ps
+     - 34.0 ps
    * - Arrival at the port
-     - 479.8 ps
      - 601.3 ps
+     - 472.5 ps
    * - Setup slack against the port budget
-     - +245.2 ps
      - +139.5 ps
+     - +283.9 ps
 
-Release 1.1 added a four-beat queue behind the pin register, so the result
-sender holds more registers, and the placer put the pin registers in the
-middle of that larger group, 20 to 36 um further from the south pins than
-before. The output buffers stay at the pins, and the wire between them and
-the registers is driven by an ``INVx1`` whose slew then slows both cells.
-The clock adds 7 ps. ``res_tvalid`` comes from the core reset synchronizer
-through the reset bypass and the valid gate, a path that repair buffered
-differently in the two layouts. No placement constraint holds the pin
-registers at the pins.
+The release 1.2 figures come from the database of run "clock gating flow
+4", whose layout the release run rebuilt unchanged (``runs/power_recovery.rst``).
+The release 1.1 figures come from the database of the release 1.1 run.
+Earlier versions of this page gave the release 1.1 register at x = 54.1 um
+and its pin at 18.5 um, and the release 1.0 register at 31.8 um. Those
+positions had been divided by 4,000 database units per micron, where the
+database has 1,000, so the release 1.1 register stood 142 um from its pin.
+By the same correction the release 1.0 register stood at x = 127.2 um, which
+was not measured again.
+The output buffers stayed at the pins, and the long wire from the register
+was driven by an ``INVx1``, whose slow slope slowed both cells.
 
 The models read a copy of ``constraints/func.sdc`` without its
 ``set_driving_cell`` line, which the target makes in ``build/flow/handoff/``.
@@ -198,9 +204,9 @@ On ``constraints/func.sdc`` it fails on the ``source`` line, the
 ``$::env(EIDER_SDC_MODE)`` read and the three ``at_mean_arrival`` calls.
 
 Both written files were read back alone, in a session with both corners
-loaded on the final database and SPEF, on release 1.0 and again on the
-release 1.1 run's database. Each gave the same worst slack as the session
-that wrote it.
+loaded on the final database and SPEF, on release 1.0, on the release 1.1
+run's database and on the database of release 1.2. Each gave the same worst
+slack as the session that wrote it.
 
 .. list-table::
    :header-rows: 1
@@ -210,20 +216,26 @@ that wrote it.
      - Release 1.0 hold (ps)
      - Release 1.1 setup (ps)
      - Release 1.1 hold (ps)
+     - Release 1.2 setup (ps)
+     - Release 1.2 hold (ps)
    * - ``func``
      - +10.9
      - +2.8
      - +7.6
      - +9.7
+     - +8.6
+     - +9.1
    * - ``scan_shift``
      - +241.4
      - +2.8
      - +215.7
      - +9.7
+     - +265.7
+     - +9.1
 
 These are the layout tool's figures on the flow's extraction. The sign-off
-figures of release 1.1 stand in ``runs/early_start.rst``. The read-back is
-not part of the target.
+figures of release 1.2 stand in ``runs/power_recovery.rst``. The read-back
+is not part of the target.
 
 What the views leave out
 ------------------------
@@ -237,8 +249,8 @@ What the views leave out
 * The LEF has no antenna data, and the GDS has no SRAM layouts.
 * No view was checked at the chip level. OpenROAD reads the LEF with the
   technology LEF, and both models, without an error (read in a layout
-  session on lane flow 3 of release 1.0, and on the views of the release
-  1.1 run, where the abstract reads 332.64 x 166.32 um with 436 pins and
+  session on lane flow 3 of release 1.0, on the views of the release 1.1
+  run, and on those of release 1.2, where the abstract reads 332.64 x 166.32 um with 436 pins and
   each model warns only of the 20 pins that have no timing arc). DRC and
   LVS of the GDS and the netlist with supplies, and a top that places the
   abstract and times against the models, are left to chip integration.
