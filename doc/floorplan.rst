@@ -114,9 +114,9 @@ Every 20 um square of free rows holds at most 65% cells after placement,
 before the clock tree and the hold repair add to them.
 
 .. figure:: ../runs/units.png
-   :alt: Placement of release 1.1 with each register colored by its unit
+   :alt: Placement of release 1.2 with each register colored by its unit
 
-   Placement of release 1.1, with every register and clock gate colored by
+   Placement of release 1.2, with every register and clock gate colored by
    its unit (``make unit-picture``)
 
 The picture is drawn from the placed DEF, 700 pixels across the die with
@@ -136,12 +136,12 @@ decaps are left out, so empty rows stay black.
      - 230, 60, 60
      - Front ends
      - ``u_fe_l``, ``u_fe_r``
-     - 2,576
+     - 2,580
    * - Orange
      - 240, 150, 40
      - Labelers
      - ``u_lab_l``, ``u_lab_r``
-     - 3,322
+     - 3,324
    * - Yellow
      - 220, 220, 50
      - Stereo unit
@@ -151,7 +151,7 @@ decaps are left out, so empty rows stay black.
      - 60, 170, 240
      - Indexer
      - ``u_index``
-     - 5,051
+     - 5,069
    * - Green
      - 80, 210, 90
      - Pose solver
