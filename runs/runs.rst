@@ -324,3 +324,43 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 18,302
      - early_start.rst
+   * - clock gating flow 1
+     - 29309a9
+     - GDS
+     - 21.8
+     - 0
+     - 8.1
+     - 13
+     - 0
+     - 18,272
+     - power_recovery.rst
+   * - clock gating flow 2
+     - 29309a9, pin registers placed and freed after placement
+     - GDS
+     - 3.0
+     - 0
+     - 8.7
+     - 11
+     - 0
+     - 18,509
+     - power_recovery.rst
+   * - clock gating flow 3
+     - 29309a9, pin registers fixed
+     - GDS
+     - 21.2
+     - 0
+     - 8.6
+     - 22
+     - 0
+     - 18,412
+     - power_recovery.rst
+   * - clock gating flow 4
+     - 29309a9, input port buffers kept
+     - GDS
+     - 8.6
+     - 0
+     - 9.1
+     - 19
+     - 0
+     - 18,408
+     - power_recovery.rst

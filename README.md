@@ -10,79 +10,83 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed database of release 1.1, which `make
-signoff SIGNOFF_RELEASE=1` rebuilt from commit bbfb288 in the run "release
-1.1" in `runs/runs.rst`. `runs/units.png` shows its placement with each
-register colored by its unit (key in `doc/floorplan.rst`). The sign-off
-command passes on it with the release bars, in both modes, and every check
-of the project's own passes (`runs/early_start.rst`).
+The layout above is the routed database of release 1.2, which `make
+signoff SIGNOFF_RELEASE=1` rebuilt from commit 36a8a21 in the run "release
+1.2" in `runs/runs.rst`. `runs/units.png` shows its placement
+with each register colored by its unit (key in `doc/floorplan.rst`). The
+sign-off command passes on release 1.2 with the release bars, in both modes,
+and every check of the project's own passes (`runs/power_recovery.rst`).
 
-Release 1.1 starts each frame's solve as soon as its targets are in the
-list, cancels it when a later target arrives and commits it at the frame
-end, so a frame whose targets close halfway down no longer waits for the
-lines below them. RTL freeze is declared again at commit 5b48ad2, the RTL of
-release 1.1, with the sizing parameter `LANES` at 1. The RTL has not
-changed since.
+Release 1.2 clocks each SRAM macro through a clock gate in its wrapper,
+enabled by the macro's chip enable, so a macro's clock pin toggles only in
+the cycles in which it reads or writes. On the `workload` activity this
+takes the block from 124.7 mW to 57.4 mW (estimates). It also places the pin
+registers of the result stream, the load port and the pixel feeds next to
+their pins. The function at the pins is unchanged. RTL freeze is declared
+again at commit 29309a9, the RTL of release 1.2, with the sizing parameter
+`LANES` at 1. The RTL has not changed since.
 
 ## Targets and results
 
-Figures come from the run "release 1.1" (`runs/early_start.rst`) on the
-layout of commit bbfb288 unless the last column says otherwise. The SRAMs
+Figures come from the run "release 1.2" (`runs/power_recovery.rst`) on the
+layout of commit 36a8a21 unless the last column says otherwise. The SRAMs
 have a typical timing view only, so every timing and power figure that
 touches them is an estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +23.2 ps by sign-off, +13.8 ps in the flow's routed check | `runs/early_start.rst` |
-| Hold at SS and FF, both modes | slack >= 0 | +9.6 ps at FF (+30.0 ps at SS) by sign-off, +9.7 ps in the flow's routed check | `runs/early_start.rst` |
-| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +101.0 ps at SS (`res_tvalid`), worst output hold +50.1 ps at FF (`res_tdata[122]`) by sign-off | `runs/early_start.rst` |
-| Pins | south edge in the interface document's order, one pitch, M5; configuration, clock, reset and scan on the west | held by the floorplan check (288 south pins at 1.008 um) | `runs/early_start.rst`, `doc/floorplan.rst` |
-| Reset with unknown start | every control output known after reset | 31 outputs known on all 7,400 edges, on the RTL, the synthesized and the routed netlist | `runs/early_start.rst` |
-| Hold margin at macro inputs | 10 ps above the SRAM's check at FF | at least 13.8 ps (`u_lab_l.u_moments.u_table.u_macro/wd_in[38]`) in the routed check | `doc/budgets.rst`, `runs/early_start.rst` |
-| Router DRC | none | 0 markers; global route 11 tracks over on 11 edges, none short of tracks | `runs/early_start.rst` |
-| Scan | 16 chains, one domain each | 16 chains (14 of 1,401 or 1,402 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/early_start.rst`, `doc/floorplan.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +22.5 ps by sign-off, +8.6 ps in the flow's routed check | `runs/power_recovery.rst` |
+| Hold at SS and FF, both modes | slack >= 0 | +7.5 ps at FF (+26.4 ps at SS) by sign-off, +9.1 ps in the flow's routed check | `runs/power_recovery.rst` |
+| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +187.7 ps at SS (`ld_ready`), worst output hold +33.3 ps at FF (`res_tdata[61]`) by sign-off | `runs/power_recovery.rst` |
+| Pin registers | next to their pins | every register of the `res_`, `ld_` and pixel ports within 2.73 um of its pin, against a derived bound of 2.94 um; clock to `res_tdata[0]` 386 ps at SS (542 ps in release 1.1) | `doc/floorplan.rst`, `doc/views.rst` |
+| Pins | south edge in the interface document's order, one pitch, M5; configuration, clock, reset and scan on the west | held by the floorplan check (288 south pins at 1.008 um) | `runs/power_recovery.rst`, `doc/floorplan.rst` |
+| Reset with unknown start | every control output known after reset | 31 outputs known on all 7,400 edges, and every macro's `ce_in` and `clk` known and low from the fourth edge in reset, on the RTL, the synthesized and the routed netlist | `runs/power_recovery.rst` |
+| Hold margin at macro inputs and macro gate enables | 10 ps above the check at FF | at least 20.3 ps in the routed check | `doc/budgets.rst`, `runs/power_recovery.rst` |
+| Router DRC | none | 0 markers; global route 19 tracks over on 18 edges, none short of tracks | `runs/power_recovery.rst` |
+| Scan | 16 chains, one domain each | 16 chains (14 of 1,401 or 1,402 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), shifted in simulation | `runs/power_recovery.rst`, `doc/floorplan.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
-| Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets); 4,546 for 64 blobs a camera on lines 10 to 14 of 32, which counted 41,860 in release 1.0 | bench runs `workload`, `burst` |
+| Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets), every count equal to release 1.1's | bench runs `workload`, `burst` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/rebank.rst` |
-| Probe read-path slack | >= 0 | +329.7 ps on the read cycle into the hit vector, +210.6 ps on address and enable (estimate) | `runs/early_start.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 11, 28 and 110) | `runs/early_start.rst` |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/early_start.rst` |
-| Bench run time | all runs under 40 s | 15.0 s in the release run's bench check; 23 to 25 s with `make bench-verilator` on the machine of the first build | `runs/early_start.rst`, `doc/verification.rst` |
+| Probe read-path slack | >= 0 | +301.9 ps on the read cycle, +228.4 ps on address and enable, +198.6 ps into the hash gate enables, +202.4 ps into the map gate enables (estimates) | `doc/rebank.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 11, 28 and 110) | `runs/power_recovery.rst` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/power_recovery.rst` |
+| Bench run time | all runs under 40 s | 23.0 s in the release run's bench check | `runs/power_recovery.rst` |
 | Outline | 2:1, long edge south, 62% start | die 332.64 x 166.32 um (55,325 um2), core 328.32 x 162.0 um (53,188 um2) | `doc/floorplan.rst` |
-| Utilization after placement | start at 62% | 57.0% | `runs/early_start.rst` |
-| SLVT share | at most 25% of cells | 9.9% after placement (floorplan check), 5.1% after routing (6,227 of 121,736 cells) | `runs/early_start.rst` |
-| Clock skew inside a unit | at most 60 ps | at most 47.3 ps (`u_index`) | `runs/early_start.rst` |
+| Utilization after placement | start at 62% | 57.4% | `runs/power_recovery.rst` |
+| SLVT share | at most 25% of cells | 6.8% after placement (floorplan check), 10.7% after routing (13,040 of 121,809 cells) | `runs/power_recovery.rst` |
+| Clock skew inside a unit | at most 60 ps, macros included | at most 40.6 ps (`u_index`) | `runs/power_recovery.rst` |
 | Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
-| Macros | 24, none of `fakeram_256x64` | 24 | `doc/rebank.rst` |
-| Size | about 85,000 placed cells, corrected to the one-lane count | 103,422 synthesized, 121,736 routed | `runs/early_start.rst`, `doc/budgets.rst` |
-| Static IR drop | 2% per rail | VDD 1.24%, VSS 1.51% (estimate) | `runs/early_start.rst` |
-| Power | none stated | 124.7 mW, 110.3 mW of it in the SRAMs, on the `workload` activity (estimate) | `runs/early_start.rst` |
+| Macros | 24, none of `fakeram_256x64` | 24, each behind its own `ICGx4` clock gate | `doc/rebank.rst` |
+| Size | about 85,000 placed cells, corrected to the one-lane count | 104,184 synthesized, 121,809 routed | `runs/power_recovery.rst`, `doc/budgets.rst` |
+| Static IR drop | 2% per rail | VDD 1.02%, VSS 0.84% (estimate; 1.24% and 1.51% in release 1.1) | `runs/power_recovery.rst` |
+| Power | the project's goal of 61 mW on the `workload` activity | 57.4 mW, 43.0 mW of it in the SRAMs, 36.0 mW of that the 1.5 mW counted for each macro (estimate) | `runs/power_recovery.rst`, `doc/budgets.rst` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit bbfb288. It holds the early solve start in the RTL
-(commit 5b48ad2), the model and the bench, the hold margin at the macro
-inputs in the flow and the routed check, and the documents that describe
-both. `make signoff SIGNOFF_RELEASE=1` on a clean checkout of it rebuilt
-the layout and ran the sign-off command with `--release` (SIGNOFF PASS, 29
-passed, nothing pending), which also compares its figures with
-`runs/signoff.csv`, and then every project check, all of which passed
-(`runs/early_start.rst`). That record was written by the sign-off command
-with `--record` on the layout that `make signoff` built from commit 0840879,
-which differs from the release only in the Makefile's sign-off flags, the
-pictures, the record and documents; all 17 recorded figures came out
-equal. `make handoff` then wrote the views that `doc/views.rst` describes.
+Release 1.2 is commit 36a8a21. It holds the macro clock gates in the RTL
+(commit 29309a9), their place in the clock tree, the hold margin at the gate
+enables, the pin register and port buffer scripts, the project's power goal
+and the checks that follow them. `make signoff SIGNOFF_RELEASE=1` on a clean
+checkout of it rebuilt the layout and ran the sign-off command with
+`--release` (SIGNOFF PASS, nothing pending), which also compares its figures
+with `runs/signoff.csv`, and then every project check, all of which passed
+(`runs/power_recovery.rst`). That record was written by the sign-off command
+with `--record` on the same layout, built from commit bfd6537, which differs
+from the release only in the record itself.
 
 Signed off: timing in `func` and `scan_shift` at SS and FF, DRC, LVS with
-the SRAMs as black boxes, equivalence, IR drop, power, crossings, the bench,
-gate-level simulation, mutants, coverage and the locked goals, with
-`signoff/pending` empty.
+the SRAMs as black boxes, equivalence, IR drop, power with the project's
+goal, crossings, the bench, gate-level simulation, mutants, coverage and the
+locked goals, with `signoff/pending` empty.
 
-Release 1.0 stays at commit b76a6ac. To rebuild it, clone the repository
-into a clean folder, run `git checkout b76a6ac` and then `make signoff`,
-which rebuilds its layout and runs its sign-off with `--record`
-(`runs/release_1_0.rst`). Its one open goal, `burst_solve_cycles`, is
-closed by release 1.1.
+To rebuild an earlier release, clone the repository into a clean folder,
+check out its commit and run `make signoff` there, which rebuilds its layout
+and runs its sign-off with `--record` against its own record:
+
+* Release 1.1, commit bbfb288 (`runs/early_start.rst`). Add
+  `SIGNOFF_RELEASE=1` for its release bars.
+* Release 1.0, commit b76a6ac (`runs/release_1_0.rst`). Its one open goal,
+  `burst_solve_cycles`, is closed by release 1.1.
 
 ## Status
 
@@ -98,12 +102,11 @@ Closed:
 * The full RTL at `LANES` = 1, with a unit bench for each unit.
 * The top-level bench: twelve runs that pass on the RTL and the netlists
   under the sign-off tool, with the mutant and coverage checks passing.
-  Three mutants survive, argued in `doc/verification.rst` to change
-  nothing at the pins.
-* Synthesis, floorplan, power grid, scan stitching, clock trees, routing
-  and GDS at full size, and the whole sign-off in `func` and `scan_shift`
-  with the release bars (`runs/early_start.rst`).
-* Releases 1.0 and 1.1, with their hand-off views.
+* Synthesis, floorplan, pin registers, power grid, scan stitching, clock
+  trees with the gated macros, routing and GDS at full size, and the whole
+  sign-off in `func` and `scan_shift` with the release bars
+  (`runs/power_recovery.rst`).
+* Releases 1.0, 1.1 and 1.2, with their hand-off views.
 
 Open (none of them in `signoff/pending`, which is empty):
 
@@ -118,16 +121,16 @@ Open (none of them in `signoff/pending`, which is empty):
 * The bench does not run a frame cut while a list is held, and the worst
   hold of the list (64 targets pairing on the last line of a 512-target
   frame) is not reached (`doc/verification.rst`, Limits).
-* Three mutants survive (11, 28 and 110) and no test catches them; each is
-  argued, not proved, to change nothing at the pins
-  (`doc/verification.rst`, Mutants).
-* The clock-to-output arcs to the `res_` ports are about 115 ps longer at
-  SS than in release 1.0, because the placer put the result sender's pin
-  registers 20 to 36 um further from the south pins. The port budgets pass
-  (+139.5 ps on `res_tdata[0]`), and no placement constraint holds those
-  registers at the pins (`doc/views.rst`, Timing models).
+* Three mutants survive (11, 28 and 110) and no test catches them. Mutant
+  11 only holds the enable of a clock gate at 1 and is listed as a change
+  of power alone; 28 and 110 are argued, not proved, to change nothing at
+  the pins (`doc/verification.rst`, Mutants).
+* The 2,952 registers on the free clock draw 3.9 mW of the 7.1 mW of the
+  registers. They were not examined one by one for cycles whose data is
+  idle, and no register gate was added in this release
+  (`runs/power_recovery.rst`).
 * No hand-off view was checked in a chip-level design. The views of
-  release 1.1 were only read back alone: the plain SDC files on the block's
+  release 1.2 were only read back alone: the plain SDC files on the block's
   database, with the same worst slack as when written, and the LEF and both
   models in a layout session (`doc/views.rst`).
 
@@ -143,6 +146,7 @@ runs.
 |---|---|
 | `make ci` | The test command: unit benches, the top-level bench, mutants and coverage under sign-off, the floorplan check and the early sign-off check on the placed layout, the flow at full size through detailed routing to GDS, the routed check and the equivalence of the routed netlist |
 | `make cases` | Rebuilds the bench cases from the model |
+| `make power-groups` | Shares out the power of a sign-off run by group and gives each macro's access duty (`doc/budgets.rst`, Power) |
 | `make bench-verilator` | Runs the twelve bench runs |
 | `make synth floorplan place cts route finish` | The flow, stage by stage, into `build/flow/` |
 | `make picture route-picture unit-picture` | The placed and routed layout pictures, and the placement colored by unit |
