@@ -726,7 +726,9 @@ survivors 11, 28 and 110 again, and gave 98.8% of lines and 97.1% of
 branches. Mutant 11 does no more than hold the enable of a clock gate at 1,
 so it is listed as a change of power alone. The registers behind that gate
 are clocked in cycles whose data nothing reads, and the only effect is the
-clock power of those cycles.
+clock power of those cycles. The release run of release 1.2
+(``runs/power_recovery.rst``, commit 36a8a21) drew the same mutants and gave
+the same result, and its twelve bench runs took 23.0 s.
 
 The shortened runs were checked against the mutants of that draw with
 sign-off's own mutant build of the bench: every one of the 45 caught

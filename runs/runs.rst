@@ -364,3 +364,13 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 18,408
      - power_recovery.rst
+   * - release 1.2
+     - 29309a9
+     - GDS, whole sign-off, hand-off views
+     - 8.6
+     - 0
+     - 9.1
+     - 19
+     - 0
+     - 18,408
+     - power_recovery.rst
