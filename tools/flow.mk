@@ -41,8 +41,8 @@ FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tc
 PLACE_HOOKS := flow/pin_registers.tcl flow/port_buffers.tcl flow/parasitics.tcl tools/estimate_rules.tcl
 CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/macro_hold.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
-.PHONY: platform synth floorplan floorplan-def place place-def place-report picture check-floorplan early eqcheck flow-clean FLOW_FORCE
-.PHONY: cts global-route route finish route-report route-picture eqcheck-routed
+.PHONY: platform synth floorplan floorplan-def place place-def place-report picture check-floorplan early equivalence flow-clean FLOW_FORCE
+.PHONY: cts global-route route finish route-report route-picture equivalence-routed
 FLOW_FORCE:
 
 # Content stamps
@@ -257,15 +257,15 @@ EQ_TOOL ?= eqcheck
 EQ_ROOT = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow
 EQ_CLOCKS = 'clk_core', 'clk_cfg', 'clk_isp'
 
-eqcheck: EQ_ODB = $(PLACE_ODB)
-eqcheck: EQ_DIR = $(EQ_ROOT)/eqcheck
-eqcheck: $(PLACE_ODB)
-eqcheck-routed: EQ_ODB = $(FLOW_RESULTS)/final/eider_rtt.odb
-eqcheck-routed: EQ_DIR = $(EQ_ROOT)/eqcheck_routed
-eqcheck-routed: $(FINAL_GDS)
+equivalence: EQ_ODB = $(PLACE_ODB)
+equivalence: EQ_DIR = $(EQ_ROOT)/equivalence
+equivalence: $(PLACE_ODB)
+equivalence-routed: EQ_ODB = $(FLOW_RESULTS)/final/eider_rtt.odb
+equivalence-routed: EQ_DIR = $(EQ_ROOT)/equivalence_routed
+equivalence-routed: $(FINAL_GDS)
 
-eqcheck eqcheck-routed: SHELL := /bin/bash
-eqcheck eqcheck-routed:
+equivalence equivalence-routed: SHELL := /bin/bash
+equivalence equivalence-routed:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -al $(realpath $(FLOW_RESULTS))/synth/stages $(EQ_DIR)/in/stages
