@@ -22,7 +22,7 @@ CI_OUT := $(BUILD)/ci
 UNIT_CHECKS := pixel-path stereo indexer pose pose-step control
 
 .PHONY: ci ci-units ci-function ci-early cases-check
-ci: cases-check ci-units ci-function place-def check-floorplan ci-early finish check-chains check-routed eqcheck-routed
+ci: cases-check ci-units ci-function place-def check-floorplan ci-early finish check-chains check-routed equivalence-routed
 	@echo "ci: every step passed"
 
 ci-units:

@@ -107,7 +107,7 @@ SI pin. The slacks rest on the typical-only SRAM model and are estimates.
 
 ``make check-chains`` and ``make scan-shift`` pass on the final database
 (``scan_shift: PASS, 16 chains shift 1426 bits``), and so do ``make
-check-routed``, ``make eqcheck-routed`` and the early sign-off check on the
+check-routed``, the routed equivalence check (now ``make equivalence-routed``) and the early sign-off check on the
 placed DEF. The chain check failed on a copy of the routed netlist in
 which ``u_cfg.u_sync_thr_l.stage1`` was moved to the end of chain 14:
 
