@@ -788,3 +788,251 @@ detailed routing is clean.
 The figures are those of the flow's routed check and of sign-off's routing check
 (signal wire) on the layout of the run "third sign-off"
 (``runs/third_signoff.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the block carries groups of spare cells, so that a later
+functional change can be made in the metal layers alone. Every group holds
+the cells that a small fix needs, in drives that the flow itself uses, so
+that the repairs and sign-off treat them like the rest of the netlist. The
+cells are LVT (``*_ASAP7_75t_L``) and one row high.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1
+     - 2 for each clock domain of the tile
+     - New state. It is the design's own scan flop, so a used spare stays on
+       its chain and testable.
+   * - INVx1
+     - 4
+     - Polarity
+   * - BUFx4
+     - 2
+     - Drive for a long or heavily loaded new net
+   * - NAND2x1, NOR2x1
+     - 6 each
+     - Any function, since both are universal. A word decode with an enable
+       alone takes several.
+   * - AOI22x1, OAI22x1
+     - 3 each
+     - Multiplexers and and-or terms in one stage
+   * - XOR2x1
+     - 2
+     - Compares and parity
+   * - HB4xp67
+     - 2
+     - Hold fixes inside the change
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - Ties for every input of the group
+
+The gates are x1 drives because their output limit (46 fF at FF) is twice
+that of the weak xp gates (23 fF), which the flow bars anyway
+(``DONT_USE_CELLS``). The delay cells are HB4xp67, one of the two delay
+cells that the hold repair may use. It gives about 29 to 34 ps at FF at a small
+load, where HB1xp67 gives 10 to 14 ps and is barred in the flow. Every input
+of a spare cell is tied, so every output is static and the idle group draws
+leakage only. A group with two spare flops has 32 cells and 3.67 um2, and
+each further domain adds two flops (0.73 um2).
+
+Grid
+^^^^
+
+The core is cut into 13 columns and 6 rows of tiles, each 24.258 x 25.92 um,
+named ``cCCrRR`` by column from the west and row from the south. A tile
+gets one group if the origin of at least one register lies in it. Registers
+are the scan flops and the plain flops of the reset synchronizers. A
+register is then no further than about 25 um (x plus y, half a tile each
+way) from a group, unless macros push the group off its tile's center.
+
+A group stands at a wanted point, which the layout packs into about four
+rows by 4 um on free sites around it. The wanted point is the tile's center
+if a box of 4.5 x 1.2 um around it is clear of the following:
+
+* every macro grown by its 2 um halo,
+* every placement blockage, soft or hard,
+* the 3.0 um above the core's south edge, where the pin registers and the
+  logic next to them fill the first rows over the south pins,
+* the 1 um inside every other core edge,
+* the box of every group before it in the order of tile names.
+
+Otherwise the point moves to the nearest clear point (x plus y distance) on
+a 0.27 um step, inside the tile where one exists. ``flow/spare_grid.py``
+applies these rules to release 1.3's routed DEF, since release 1.4 keeps
+its netlist, macros and blockages, and writes ``flow/spare_tiles.txt``, one
+line per tile with its wanted point and domains. The table is generated and
+committed with its generator. You regenerate it only when the macros,
+blockages or register placement change::
+
+   flow/spare_grid.py --def RELEASE_1_3_DEF \
+       --macro-lef PLATFORM_DIR/lef/fakeram*.lef \
+       --cell-lef PLATFORM_DIR/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+       --table flow/spare_tiles.txt --summary SUMMARY
+
+71 of the 78 tiles hold registers, and 46 of their groups stand at the tile
+center. The other 25 move off it, beside the north row of macros, the map
+and hash array and the soft blockage between its column pairs.
+
+Clock domains
+^^^^^^^^^^^^^
+
+The generator traces every register's clock pin back through the buffers,
+inverters, delay cells and clock gates of the tree to its port, and stops
+with an error for a register that reaches none. Each tile lists every domain
+that has registers in it, the one with most registers first, and its group
+gets two spare flops of each. One pair per tile would not do, because a
+spare flop of ``clk_cfg`` sees only every other ``clk_core`` edge, and a
+``clk_isp`` flop is asynchronous to both.
+
+.. list-table:: Tiles by clock domain
+   :header-rows: 1
+
+   * - Domains
+     - Tiles
+     - Spare flops
+   * - ``clk_core``
+     - 58
+     - 116
+   * - ``clk_core``, ``clk_cfg``
+     - 5
+     - 20
+   * - ``clk_core``, ``clk_isp``
+     - 5
+     - 20
+   * - ``clk_core``, ``clk_cfg``, ``clk_isp``
+     - 3
+     - 18
+
+The traced registers are 19,623 of ``clk_core``, 298 of ``clk_cfg`` and 872
+of ``clk_isp`` (20,793 in all).
+
+.. list-table:: Spare cells of the 71 groups
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - SDFHx1
+     - 174
+     - 63.42
+   * - INVx1
+     - 284
+     - 12.42
+   * - BUFx4
+     - 142
+     - 14.49
+   * - NAND2x1
+     - 426
+     - 37.27
+   * - NOR2x1
+     - 426
+     - 37.27
+   * - AOI22x1
+     - 213
+     - 31.06
+   * - OAI22x1
+     - 213
+     - 31.06
+   * - XOR2x1
+     - 142
+     - 24.84
+   * - HB4xp67
+     - 142
+     - 14.49
+   * - TIEHIx1
+     - 71
+     - 3.11
+   * - TIELOx1
+     - 71
+     - 3.11
+   * - Total
+     - 2,304
+     - 272.53
+
+Distances are taken from each register's center to the wanted points, as x
+plus y.
+
+.. list-table:: Register to spare group distance
+   :header-rows: 1
+
+   * - To the nearest group
+     - Worst (um)
+     - 95th percentile (um)
+     - Mean (um)
+   * - Of any domain
+     - 58.42
+     - 21.34
+     - 12.46
+   * - With a spare flop of the register's domain
+     - 58.42
+     - 21.34
+     - 12.46
+   * - The same, ``clk_cfg`` registers
+     - 24.72
+     - 20.94
+     - 12.03
+   * - The same, ``clk_isp`` registers
+     - 24.86
+     - 19.82
+     - 11.10
+
+The 162 registers further than 30 um all lie in the pin channel of the list
+pair (tiles ``c07r03`` to ``c07r05``), whose 3.3 um between the two halos
+cannot hold a group. The worst is ``u_fe_r.u_walk.write_index[6]`` at the
+north end of that channel. The figures are those of the generator run on
+release 1.3's routed DEF that wrote the table of commit 5048644. The same
+distances are measured again against the groups as placed on the release
+1.4 floorplan (``--groups`` with that floorplan's DEF), since the layout
+packs each group on free sites near its point.
+
+Creation and area
+^^^^^^^^^^^^^^^^^
+
+The floorplan stage sweeps every cell that drives no port, macro or marked
+cell, so spare cells taken in through the netlist would be removed there.
+``flow/spare_cells.tcl`` therefore creates the groups in the floorplan
+stage's hook right after that sweep. It places and fixes them on their
+points after the macros and taps and before global placement, so that the
+placement flows around them. The spare gates and ties are marked don't-touch,
+so that no repair sizes, buffers or removes them.
+
+The spare flops are not marked, because a marked flop stops the clock tree
+builder. Each has D tied, SE on ``scan_en`` and SI on its own QN until the
+chains are stitched, like every flop after the scan swap, and takes the
+clock of its domain. The spare flops then join the clock tree and the scan
+chains by their leaf nets like every other flop, so a metal-only change
+needs no new clock or scan connection.
+
+The floorplan check counts the spare cells in the starting utilization,
+since they stand in the floorplan database. With release 1.3's netlist the
+spares keep it under 62% of the 576-row core:
+
+.. list-table:: Starting utilization with the spare cells
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Share of the core
+   * - Netlist with its scan flops and the 24 macros (release 1.3)
+     - 29,882.2
+     - 60.93%
+   * - Spare cells, 71 groups
+     - 272.5
+     - 0.56%
+   * - Total
+     - 30,154.7
+     - 61.48%
+   * - Core of 576 rows (315.36 x 155.52 um)
+     - 49,044.8
+     - 100%
+
+This leaves 253.0 um2 below 62%, and the total would fill 63.2% of the
+568-row core, so the outline stays 319.68 x 159.84 um (51,098 um2). The
+first line is the floorplan check of the run "release 1.3" (commit
+cf6ebaa), and the total is computed from it and the generator's summary,
+not read from a release 1.4 floorplan.
