@@ -11,8 +11,8 @@ CORE = (2.16, 2.16, 317.52, 157.68)
 COLUMNS = 13
 ROWS = 6
 STEP = 0.27
-BOX_WIDTH = 4.5
-BOX_HEIGHT = 1.2
+# A group fits a wide box, or a narrow one in a pin channel between halos
+BOXES = ((4.5, 1.2), (2.2, 2.7))
 SOUTH_MARGIN = 3.0
 EDGE_MARGIN = 1.0
 DEFAULT_HALO = 2.0
@@ -296,11 +296,19 @@ def keepouts(layout, sizes):
     return rectangles, macros
 
 
-def is_free(x, y, rectangles):
-    left = x - BOX_WIDTH / 2
-    right = x + BOX_WIDTH / 2
-    bottom = y - BOX_HEIGHT / 2
-    top = y + BOX_HEIGHT / 2
+def box_around(x, y, box):
+    return (x - box[0] / 2, y - box[1] / 2, x + box[0] / 2, y + box[1] / 2)
+
+
+def free_box(x, y, rectangles):
+    for box in BOXES:
+        if is_free(box_around(x, y, box), rectangles):
+            return box
+    return None
+
+
+def is_free(area, rectangles):
+    left, bottom, right, top = area
     if bottom < CORE[1] + SOUTH_MARGIN:
         return False
     if left < CORE[0] + EDGE_MARGIN or right > CORE[2] - EDGE_MARGIN or top > CORE[3] - EDGE_MARGIN:
@@ -315,8 +323,9 @@ def wanted_point(column, row, rectangles):
     bounds = tile_bounds(column, row)
     center_x = (bounds[0] + bounds[2]) / 2
     center_y = (bounds[1] + bounds[3]) / 2
-    if is_free(center_x, center_y, rectangles):
-        return center_x, center_y, False
+    box = free_box(center_x, center_y, rectangles)
+    if box is not None:
+        return center_x, center_y, box, False
     outside = None
     for distance in range(1, SEARCH_LIMIT):
         inside = None
@@ -325,18 +334,19 @@ def wanted_point(column, row, rectangles):
             for step_x in sorted({-remainder, remainder}):
                 x = center_x + step_x * STEP
                 y = center_y + step_y * STEP
-                if not is_free(x, y, rectangles):
+                box = free_box(x, y, rectangles)
+                if box is None:
                     continue
                 within = bounds[0] <= x <= bounds[2] and bounds[1] <= y <= bounds[3]
                 if within and inside is None:
-                    inside = (x, y)
+                    inside = (x, y, box)
                 elif not within and outside is None:
-                    outside = (x, y)
+                    outside = (x, y, box)
         if inside is not None:
-            return inside[0], inside[1], True
+            return inside[0], inside[1], inside[2], True
     if outside is None:
         fail(f"no free point near tile c{column:02d}r{row:02d}")
-    return outside[0], outside[1], True
+    return outside[0], outside[1], outside[2], True
 
 
 def tile_name(column, row):
@@ -433,12 +443,12 @@ def main():
     moved = 0
     for (column, row), counts in sorted(tile_counts.items()):
         ordered = sorted(counts, key=lambda domain: (-counts[domain], DOMAINS.index(domain)))
-        x, y, shifted = wanted_point(column, row, rectangles)
+        x, y, box, shifted = wanted_point(column, row, rectangles)
         moved += shifted
         tiles[tile_name(column, row)] = (round(x, 2), round(y, 2), ordered)
 
         # Keep later groups off this one, or two crowded tiles can share a point.
-        rectangles.append((x - BOX_WIDTH / 2, y - BOX_HEIGHT / 2, x + BOX_WIDTH / 2, y + BOX_HEIGHT / 2))
+        rectangles.append(box_around(x, y, box))
     log(f"{len(tiles)} of {COLUMNS * ROWS} tiles hold registers, {moved} group points moved off the tile center")
 
     with open(arguments.table, "w") as table:
