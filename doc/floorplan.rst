@@ -852,7 +852,8 @@ way) from a group, unless macros push the group off its tile's center.
 
 A group stands at a wanted point, which the layout packs into about four
 rows by 4 um on free sites around it. The wanted point is the tile's center
-if a box of 4.5 x 1.2 um around it is clear of the following:
+if a box of 4.5 x 1.2 um around it, or in a pin channel a narrow box of
+2.2 x 2.7 um, is clear of the following:
 
 * every macro grown by its 2 um halo,
 * every placement blockage, soft or hard,
@@ -965,13 +966,13 @@ plus y.
      - 95th percentile (um)
      - Mean (um)
    * - Of any domain
-     - 58.42
-     - 21.34
-     - 12.46
+     - 25.02
+     - 20.81
+     - 12.17
    * - With a spare flop of the register's domain
-     - 58.42
-     - 21.34
-     - 12.46
+     - 25.02
+     - 20.81
+     - 12.17
    * - The same, ``clk_cfg`` registers
      - 24.72
      - 20.94
@@ -981,11 +982,13 @@ plus y.
      - 19.82
      - 11.10
 
-The 162 registers further than 30 um all lie in the pin channel of the list
-pair (tiles ``c07r03`` to ``c07r05``), whose 3.3 um between the two halos
-cannot hold a group. The worst is ``u_fe_r.u_walk.write_index[6]`` at the
-north end of that channel. The figures are those of the generator run on
-release 1.3's routed DEF that wrote the table of commit 5048644. The same
+The narrow box lets the groups of tiles ``c07r03`` to ``c07r05`` stand in
+the pin channel of the list pair, whose 3.3 um between the two halos holds
+no wide box. With the wide box alone, those groups stood south of the
+macros and 162 registers in the channel lay further than 30 um from a group
+(58.42 um at worst). The farthest register is now
+``u_index.u_dist_2.magnitude[0][3]`` in tile ``c09r02``, at 25.02 um. The figures are those of the generator run on
+release 1.3's routed DEF that wrote the table of commit 61d72aa. The same
 distances are measured again against the groups as placed on the release
 1.4 floorplan (``--groups`` with that floorplan's DEF), since the layout
 packs each group on free sites near its point.

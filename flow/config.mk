@@ -38,7 +38,11 @@ export CORE_AREA = 2.16 2.16 317.52 157.68
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export IO_CONSTRAINTS = $(EIDER_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(EIDER_ROOT)/flow/scan_swap.tcl
+# The scan swap and the spare cell groups come right after the floorplan
+# step's dead-logic sweep, which would remove spare cells that drive
+# nothing. The groups are placed and fixed once the macros and taps stand.
+export POST_FLOORPLAN_TCL = $(EIDER_ROOT)/flow/floorplan_netlist.tcl
+export POST_TAPCELL_TCL = $(EIDER_ROOT)/flow/spare_cells.tcl
 export MACRO_PLACEMENT_TCL = $(EIDER_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
