@@ -37,7 +37,7 @@ ROUTE_PICTURE := runs/routed.png
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/eider_rtt/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/eider_rtt/base
 
-FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
+FLOOR_HOOKS := flow/pins.tcl flow/floorplan_netlist.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/spare_tiles.txt flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
 PLACE_HOOKS := flow/pin_registers.tcl flow/port_buffers.tcl flow/parasitics.tcl tools/estimate_rules.tcl
 CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/macro_hold.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
