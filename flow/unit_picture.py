@@ -20,6 +20,7 @@ UNITS = [
     ("load port", ("u_load.",), (255, 255, 255)),
     ("configuration", ("u_cfg.", "u_status.", "u_rst_"), (150, 110, 70)),
 ]
+SPARE = (255, 0, 255)
 OTHER = (90, 90, 90)
 MACRO = (170, 170, 170)
 
@@ -68,6 +69,7 @@ def main():
     pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
     counts = {name: 0 for name, _, _ in UNITS}
     macros = []
+    spares = []
     for record in section.split(";"):
         found = pattern.search(record)
         if not found:
@@ -81,6 +83,13 @@ def main():
             continue
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        column = min(WIDTH - 1, max(0, int(x)))
+        row = min(height - 1, max(0, int(y)))
+
+        # Mark the spare cells larger, so that each group shows as a dot
+        if instance.startswith("spare_"):
+            spares.append((row, column))
+            continue
         color = OTHER
         if master.startswith(("SDF", "DFF", "ICG")):
             for name, prefixes, unit_color in UNITS:
@@ -88,10 +97,11 @@ def main():
                     color = unit_color
                     counts[name] += 1
                     break
-        column = min(WIDTH - 1, max(0, int(x)))
-        row = min(height - 1, max(0, int(y)))
         if color != OTHER or not pixels[row, column].any():
             pixels[row, column] = color
+
+    for row, column in spares:
+        pixels[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = SPARE
 
     # Draw the macros over the cells
     for x, y, (macro_width, macro_height) in macros:
@@ -106,6 +116,7 @@ def main():
     write_png(sys.argv[2], pixels)
     for name, _, color in UNITS:
         print(f"unit_picture: {name} in rgb{color}, {counts[name]} registers and clock gates")
+    print(f"unit_picture: spare cells in rgb{SPARE}, {len(spares)} cells")
     print(f"unit_picture: {len(macros)} macros, wrote {sys.argv[2]} ({WIDTH} x {height})")
 
 
