@@ -788,3 +788,273 @@ detailed routing is clean.
 The figures are those of the flow's routed check and of sign-off's routing check
 (signal wire) on the layout of the run "third sign-off"
 (``runs/third_signoff.rst``).
+
+Reach of the first metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5, the first functional change after release 1.4, adds the two
+flags of pose beat 0 of the last committed frame to ``LAST_COUNTS`` (word
+0x134): bit 26 is
+*too few matches* and bit 27 is *pivot floor*. Both are captured at
+``pose_valid`` with the other ``LAST_`` figures and cleared by a core reset.
+The change is made in the metal layers of release 1.4's routed database,
+using the spare groups of the section Spare cells. Release 1.4 keeps release
+1.3's synthesized netlist, so the existing nets below carry their synthesis
+names. Their positions are read from the routed layout of the run "release
+1.3" (commit cf6ebaa), and the group points from ``flow/spare_tiles.txt``.
+
+Where the change connects
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``LAST_`` registers are in ``u_status`` on ``clk_core``, behind the
+status counter clock gate. No scan flop has an asynchronous reset, so the core
+reset reaches them through their D logic. For ``last_matches[1:0]`` synthesis
+built that logic as one OAI22 per bit from two common nets, a capture term
+and a hold term that both contain the core reset. The new flags use the same
+form and the same two nets, so no separate reset leaf is needed.
+
+The read side is in ``u_cfg`` on ``clk_cfg``. The read address is not
+registered. The read data multiplexer decodes ``cfg_araddr[11:2]`` straight
+from the port, and ``cfg_rdata`` is registered on ``clk_cfg`` in the cycle
+in which the read is accepted (``read_ready`` and ``cfg_arvalid``).
+Bits 26 and 27 of word 0x134 were constant 0, so their multiplexer has no
+term for that word. In each bit an AND tree gives the complement of the
+register's D, which an inverter turns into D. The select for word 0x134 is
+built again from four partial decodes that the multiplexer already has.
+
+The two spare flops must be ``clk_core`` flops. A ``clk_cfg`` flop sees
+only every other ``clk_core`` edge and would miss half of the one-cycle
+``pose_valid`` pulses. A spare flop takes the ungated clock leaf of its
+group, and its hold term keeps it equal to a register behind the status
+clock gate, so the clock tree is not touched. The path from the spare flops
+to ``cfg_rdata`` crosses from ``clk_core`` to ``clk_cfg`` like every other
+status word.
+
+.. list-table:: Existing nets that the change uses
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Function
+   * - ``_048755_``
+     - OR2 ``_136949_``
+     - Not (core running and ``pose_valid``), the capture term of
+       ``last_matches[1:0]``
+   * - ``_048500_``
+     - INVxp33 ``_136697_``
+     - Not (core running and not ``pose_valid``), the hold term of
+       ``last_matches[1:0]``
+   * - ``_001377_``
+     - QN of ``u_pose.flags_out[0]``
+     - Not *too few matches*
+   * - ``_001378_``
+     - QN of ``u_pose.flags_out[1]``
+     - Not *pivot floor*
+   * - ``_047364_``
+     - AND2 ``_135602_``
+     - Read accepted (``read_ready`` and ``cfg_arvalid``)
+   * - ``_031961_``
+     - AND4 ``_120608_``
+     - ``cfg_araddr[11:6]`` is 0b000100 (the status words)
+   * - ``_031998_``
+     - AND2 ``_120645_``
+     - ``cfg_araddr[5]`` and ``cfg_araddr[4]``
+   * - ``_048507_``
+     - AND2 ``_136704_``
+     - ``cfg_araddr[3:2]`` is 0b01, core running, ``clk_cfg`` domain out of
+       reset
+   * - ``_048648_``
+     - AND5 ``_136845_``
+     - Complement of the D of ``u_cfg.cfg_rdata[26]``
+   * - ``_048656_``
+     - AND4 ``_136853_``
+     - Complement of the D of ``u_cfg.cfg_rdata[27]``
+
+In release 1.3's routed netlist each of these nets keeps its synthesis
+driver and loads. The layout resized some drivers and added only the scan
+connections of the two flag flops. The ECO script finds each net by its
+driver and must stop if the driver or its inputs differ in release 1.4's
+database.
+
+Gate list
+^^^^^^^^^
+
+The change takes ten spare cells. Each flop holds its flag in true polarity
+(D is the next flag), so equivalence can match it to the patched RTL's
+register. Its QN gives the complement, which every gate that reads it takes
+as it is. Each OAI22 that feeds ``cfg_rdata`` has A1 and A2 on the same net,
+which makes it an OAI21, and gives D or (select and flag).
+
+.. list-table:: Gate list
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Group
+     - Inputs
+     - Output
+   * - ``few_flop``
+     - SDFHx1
+     - ``c04r01``
+     - D ``last_few_next``; CLK, SE and SI unchanged
+     - QN ``last_few_n``
+   * - ``pivot_flop``
+     - SDFHx1
+     - ``c04r01``
+     - D ``last_pivot_next``; CLK, SE and SI unchanged
+     - QN ``last_pivot_n``
+   * - ``few_hold``
+     - OAI22x1
+     - ``c04r01``
+     - A1 ``_048755_``, A2 ``_001377_``, B1 ``_048500_``, B2 ``last_few_n``
+     - ``last_few_next``
+   * - ``pivot_hold``
+     - OAI22x1
+     - ``c04r01``
+     - A1 ``_048755_``, A2 ``_001378_``, B1 ``_048500_``, B2
+       ``last_pivot_n``
+     - ``last_pivot_next``
+   * - ``read_status``
+     - NAND2x1
+     - ``c02r01``
+     - A ``_047364_``, B ``_031961_``
+     - ``read_status_n``
+   * - ``read_index``
+     - NAND2x1
+     - ``c02r01``
+     - A ``_031998_``, B ``_048507_``
+     - ``read_index_n``
+   * - ``read_counts``
+     - NOR2x1
+     - ``c02r01``
+     - A ``read_status_n``, B ``read_index_n``
+     - ``read_counts``
+   * - ``read_counts_inv``
+     - INVx1
+     - ``c02r01``
+     - A ``read_counts``
+     - ``read_counts_n``
+   * - ``rdata26_or``
+     - OAI22x1
+     - ``c02r01``
+     - A1 and A2 ``_048648_``, B1 ``read_counts_n``, B2 ``last_few_n``
+     - ``rdata26_next``, to D of ``u_cfg.cfg_rdata[26]``
+   * - ``rdata27_or``
+     - OAI22x1
+     - ``c02r01``
+     - A1 and A2 ``_048656_``, B1 ``read_counts_n``, B2 ``last_pivot_n``
+     - ``rdata27_next``, to D of ``u_cfg.cfg_rdata[27]``
+
+The D pins of ``u_cfg.cfg_rdata[26]`` and ``[27]`` leave their old nets
+(``_048649_`` and ``_048657_``). The inverters that drove them (``_136846_``
+and ``_136854_``) stay in place with no load, because no cell is removed.
+By kind the list holds 2 SDFHx1, 4 OAI22x1, 2 NAND2x1, 1 NOR2x1 and
+1 INVx1. A decode from the address ports would take about ten more gates,
+but synthesis already holds the capture and hold terms and most of the word
+decode. A random simulation of the list on release 1.3's routed netlist
+against the RTL function gave no mismatch in 16,384 vectors. That is no
+proof, and the equivalence check of the ECO configuration remains the proof.
+
+Groups and distances
+^^^^^^^^^^^^^^^^^^^^
+
+Three groups lie within reach of the registers that the change touches.
+``c02r01`` is 8.6 um from ``cfg_rdata[26]`` and 8.3 um from
+``cfg_rdata[27]``. ``c04r01`` is 2.4 to 27.9 um from the 68 ``LAST_``
+registers (median 12.4 um), and ``c03r01`` is 8.3 to 25.0 um from them.
+The flags and ``pose_valid`` come from ``u_pose``, 53.7 to 56.2 um east of
+``c04r01``, and only their wires reach the change. Distances are x plus y,
+from a group point to a register center or to the nearest routed segment
+of a net.
+
+.. list-table:: Spare groups around u_cfg and u_status
+   :header-rows: 1
+
+   * - Group
+     - Point (um)
+     - Domains
+     - Used
+     - Free after the change
+   * - ``c02r01``
+     - 62.81, 41.04
+     - ``clk_core``, ``clk_cfg``
+     - 2 NAND2x1, 1 NOR2x1, 1 INVx1, 2 OAI22x1
+     - 2 SDFHx1 of each domain, 3 INVx1, 2 BUFx4, 4 NAND2x1, 5 NOR2x1,
+       3 AOI22x1, 1 OAI22x1, 2 XOR2x1, 2 HB4xp67
+   * - ``c03r01``
+     - 87.06, 41.04
+     - ``clk_core``, ``clk_cfg``
+     - None
+     - The whole group, with 2 SDFHx1 of each domain
+   * - ``c04r01``
+     - 111.32, 41.04
+     - ``clk_core``
+     - 2 SDFHx1, 2 OAI22x1
+     - 4 INVx1, 2 BUFx4, 6 NAND2x1, 6 NOR2x1, 3 AOI22x1, 1 OAI22x1,
+       2 XOR2x1, 2 HB4xp67
+
+.. list-table:: New connections
+   :header-rows: 1
+
+   * - Connection
+     - Group
+     - Distance (um)
+   * - ``_048755_`` to ``few_hold`` and ``pivot_hold``
+     - ``c04r01``
+     - 10.6
+   * - ``_048500_`` to ``few_hold`` and ``pivot_hold``
+     - ``c04r01``
+     - 11.0
+   * - ``_001377_`` to ``few_hold``
+     - ``c04r01``
+     - 38.9
+   * - ``_001378_`` to ``pivot_hold``
+     - ``c04r01``
+     - 54.4
+   * - ``last_few_n`` and ``last_pivot_n`` to ``c02r01``
+     - ``c04r01`` to ``c02r01``
+     - 48.5 each
+   * - ``_047364_`` to ``read_status``
+     - ``c02r01``
+     - 0.9
+   * - ``_031961_`` to ``read_status``
+     - ``c02r01``
+     - 4.9
+   * - ``_031998_`` to ``read_index``
+     - ``c02r01``
+     - 6.2
+   * - ``_048507_`` to ``read_index``
+     - ``c02r01``
+     - 6.5
+   * - ``_048648_`` to ``rdata26_or``
+     - ``c02r01``
+     - 9.5
+   * - ``_048656_`` to ``rdata27_or``
+     - ``c02r01``
+     - 10.2
+   * - ``rdata26_next`` to ``u_cfg.cfg_rdata[26]``
+     - ``c02r01``
+     - 8.6
+   * - ``rdata27_next`` to ``u_cfg.cfg_rdata[27]``
+     - ``c02r01``
+     - 8.3
+
+The two flag wires and the two state wires are the long ones, about 190 um
+of the roughly 270 um of new wire. In release 1.3 a buffered copy of
+``_001377_`` on a scan connection passes 6.9 um from ``c04r01`` on M6, but
+the chains are stitched again in release 1.4, so you should not count on
+it. The flops could move to ``c03r01``. That shortens each state wire by
+24 um, lengthens each flag wire by 24 um and each capture and hold wire by
+12 um, and leaves ``c04r01`` its spare flops.
+
+Timing is not checked yet. In the run "release 1.3" the D pins of
+``cfg_rdata[26]`` and ``[27]`` have 469 and 459 ps of setup slack at SS and
+38 and 32 ps of hold slack at FF. After the decode nets that it reuses, the
+new select has fewer logic levels than the existing worst path into those
+pins. The state path from a spare flop carries about 57 um of wire and has
+one ``clk_core`` period, like the other status words. The loop from each spare flop's QN through its OAI22 back
+to D is as short as that of ``last_matches[0]``, which has 33 ps of hold
+slack at FF. Both groups keep their HB4xp67 cells for a hold fix in the
+change. If a net above is missing from release 1.4's database, the free
+NAND2x1, NOR2x1 and INVx1 cells of ``c02r01`` and ``c03r01`` (10, 11 and 7)
+are enough to build the select again from the address port nets.
