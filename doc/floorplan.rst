@@ -605,8 +605,10 @@ the tree builder are as follows:
    budgets to the mean clock arrival at the registers.
 #. Each SRAM is balanced into a window before the mean ``clk_core``
    arrival at its own unit's registers at SS. A late SRAM buffer takes its
-   input one level further up the tree until it is no longer late, and an
-   early one gets BUFx2 delay cells in front of it, about 12 ps each. A
+   input one level further up the tree until it is no longer late. At
+   each step it is moved beside the driver of its new net, so that its
+   wire does not load the register tree. An early SRAM buffer gets BUFx2
+   delay cells in front of it, about 12 ps each. A
    delay cell that leaves the SRAM further outside its window is taken
    back. Buffers moved later load the nets of those moved earlier, so the
    pass runs twice.

@@ -178,6 +178,18 @@ foreach pass {1 2} {
             $input disconnect
             $input connect [[[$driver getInst] findITerm A] getNet]
 
+            # Move the buffer beside its new driver
+            # Left in place, the buffer hung up to 126 um of wire on a net
+            # two levels below the root, which made the registers under it
+            # later and pushed the SRAM windows after the registers that
+            # write the SRAMs.
+            set upper [$input getNet]
+            lassign [driver_location $upper] x y
+            lassign [lrange [[[$block findInst $gate] findITerm CLK] getAvgXY] 1 2] pin_x pin_y
+            dict incr ::eider_buffers_on [$upper getName]
+            set stacked [dict get $::eider_buffers_on [$upper getName]]
+            $buffer setLocation $x [expr {$y + ($stacked - 1) * ($pin_y > $y ? $row_step : -$row_step)}]
+
             # Remove a delay cell of the first pass that the step leaves idle
             set skipped [$driver getInst]
             set idle [[$skipped findITerm Y] getNet]

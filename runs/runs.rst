@@ -484,3 +484,13 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,598
      - area_recovery.rst
+   * - hold clock hookup
+     - 29309a9, release 1.3 placement
+     - global route
+     - 9.5
+     - 0
+     - 8.7
+     - 2
+     - not routed
+     - 17,490
+     - hold_trace.rst
