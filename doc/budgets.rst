@@ -243,6 +243,26 @@ builds with the margin and the delay cells of ``flow/macro_hold.tcl``, every
 macro input keeps at least 13.8 ps in the routed check, the least at
 ``u_lab_l.u_moments.u_table.u_macro/wd_in[38]`` (run "release 1.1").
 
+Hold margin at the routed check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout again and finds less hold slack at FF
+than the routed check, which times the flow's own SPEF. On the release 1.3
+layout the pixel input register ``u_fe_l.u_input.in_data[4]`` kept +8.2 ps
+in the routed check and +5.1 ps in sign-off (runs "release 1.3" and "hold
+trace", ``runs/hold_trace.rst``). Both apply the same derates, uncertainty
+and input delays, and nearly all of the difference comes from the extra
+capacitance that sign-off's extraction finds on the gated clock branch of
+the pixel input registers. Over the worst hold endpoints, that extraction took up to
+7.3 ps at the input registers of both pixel feeds and less than 3 ps at
+every other endpoint near the margin. In the routed check, you must
+therefore see at least 8 ps of hold slack at FF at every pin of the
+``u_fe_l.u_input`` and ``u_fe_r.u_input`` registers, and at least 3 ps at
+every other endpoint, so that sign-off keeps a positive hold slack. The
+repairs keep 10 ps (``HOLD_SLACK_MARGIN``), and routing took 2 ps of it in
+release 1.3. The routed check fails only below 0 ps outside the macro
+inputs, so you must read these two figures from the routed timing.
+
 Size
 ~~~~
 
