@@ -2,10 +2,9 @@
 
 set platform $::env(PLATFORM_DIR)
 set root [file dirname [file dirname [file normalize [info script]]]]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach lef [glob $platform/lef/fakeram*.lef] {
+set lefs [concat $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef [glob $platform/lef/fakeram*.lef]]
+foreach lef $lefs {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
@@ -28,6 +27,371 @@ proc um {value} {
     global dbu
     return [expr {double($value) / $dbu}]
 }
+proc summary {} {
+    global passed failed
+    puts "$passed passed, $failed failed"
+    if {$failed} {
+        exit 1
+    }
+    exit 0
+}
+
+# Spare cells
+# The floorplan DEF is loaded into a second database, so that every spare
+# group can be compared cell by cell with the layout under check.
+set floor_db [odb::dbDatabase_create]
+foreach lef $lefs {
+    odb::read_lef $floor_db $lef
+}
+odb::read_def [$floor_db getTech] $::env(FLOORPLAN_DEF_FILE)
+set floor_block [[$floor_db getChip] getBlock]
+
+# Read the tile table
+set tiles_file [expr {[info exists ::env(SPARE_TILES)] ? $::env(SPARE_TILES) : "$root/flow/spare_tiles.txt"}]
+set tiles [dict create]
+set unread {}
+if {[catch {open $tiles_file} channel]} {
+    lappend unread "cannot open $tiles_file"
+} else {
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^\s*(c\d+r\d+)\s+[\d.]+\s+[\d.]+\s+(\S+)\s*$} $line -> tile domains]
+            || [dict exists $tiles $tile]} {
+            lappend unread "line $number"
+            continue
+        }
+        set domains [split $domains ,]
+        if {[llength [lsearch -all -inline -not -regexp $domains {^clk_(core|cfg|isp)$}]] != 0} {
+            lappend unread "line $number"
+            continue
+        }
+        dict set tiles $tile $domains
+    }
+    close $channel
+}
+verdict [expr {[llength $unread] == 0 && [dict size $tiles] > 0}] \
+    "the tile table lists [dict size $tiles] spare groups ([file tail $tiles_file]) [join $unread {, }]"
+
+# List the cells of every group
+# Each group holds the gates and ties below and two scan flops for each
+# clock domain of its tile. NAND and AOI inputs are tied high, every other
+# gate input and every flop D low.
+set gate_kinds {inv INVx1 4 buf BUFx4 2 nand NAND2x1 6 nor NOR2x1 6 aoi AOI22x1 3 oai OAI22x1 3 xor XOR2x1 2 hold HB4xp67 2}
+set flop_domains {core clk_core cfg clk_cfg isp clk_isp}
+set kinds [dict create tiehi TIEHIx1 tielo TIELOx1]
+foreach {kind cell count} $gate_kinds {
+    dict set kinds $kind $cell
+}
+foreach {kind domain} $flop_domains {
+    dict set kinds $kind SDFHx1
+}
+set expected_spares [dict create]
+dict for {tile domains} $tiles {
+    dict set expected_spares spare_${tile}_tiehi TIEHIx1_ASAP7_75t_L
+    dict set expected_spares spare_${tile}_tielo TIELOx1_ASAP7_75t_L
+    foreach {kind cell count} $gate_kinds {
+        for {set index 0} {$index < $count} {incr index} {
+            dict set expected_spares spare_${tile}_$kind$index ${cell}_ASAP7_75t_L
+        }
+    }
+    foreach {kind domain} $flop_domains {
+        if {$domain in $domains} {
+            dict set expected_spares spare_${tile}_${kind}0 SDFHx1_ASAP7_75t_L
+            dict set expected_spares spare_${tile}_${kind}1 SDFHx1_ASAP7_75t_L
+        }
+    }
+}
+
+# Read the ECO cell list
+# Cells that a metal-only ECO uses may have their inputs off the tie nets
+# and their outputs connected in the layout under check, never at the
+# floorplan.
+set eco_cells [dict create]
+if {[info exists ::env(SPARE_ECO_CELLS)] && $::env(SPARE_ECO_CELLS) ne ""} {
+    if {[catch {open $::env(SPARE_ECO_CELLS)} channel]} {
+        verdict 0 "cannot read the ECO cell list $::env(SPARE_ECO_CELLS)"
+    } else {
+        foreach name [regexp -all -inline {\S+} [read $channel]] {
+            dict set eco_cells $name 1
+        }
+        close $channel
+        puts "check: note  [dict size $eco_cells] spare cells of the ECO list may be connected in the layout"
+    }
+}
+
+# Follow a net back through the named cells to an input port
+proc port_behind {net cells} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp $cells $master]} {
+            return ""
+        }
+        set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+# Follow a scan output forward through buffers and end gates
+# The result is the next scan flop or scan_out port, or empty.
+proc chain_next {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    set seen [dict create]
+    while {[llength $queue] && [dict size $seen] < 32} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {![$iterm isInputSignal] || $load eq $inst} {
+                continue
+            }
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [$load getName]
+            }
+            if {[regexp {^(BUF|HB|INV|AND)} $master]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Hold one layout to the spare rules
+# The floorplan is checked as created, and the layout under check also
+# against the floorplan's placement of every spare cell.
+proc check_spares {block label reference} {
+    global expected_spares tiles kinds eco_cells
+    set counts [dict create]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            dict set found [$inst getName] $inst
+        }
+    }
+
+    # Count the groups and their cells
+    set missing {}
+    set extra {}
+    set resized {}
+    dict for {name master} $expected_spares {
+        if {![dict exists $found $name]} {
+            lappend missing $name
+        } elseif {[[[dict get $found $name] getMaster] getName] ne $master} {
+            lappend resized "$name [[[dict get $found $name] getMaster] getName]"
+        }
+    }
+    set groups [dict create]
+    dict for {name inst} $found {
+        if {![dict exists $expected_spares $name]} {
+            lappend extra $name
+        }
+        if {[regexp {^spare_(c\d+r\d+)_([a-z]+?)\d*$} $name -> tile kind]} {
+            dict incr counts $kind
+            dict set groups $tile 1
+        } else {
+            dict incr counts other
+        }
+    }
+    set bare [lmap tile [dict keys $tiles] {expr {[dict exists $groups $tile] ? [continue] : $tile}}]
+    verdict [expr {[llength $bare] == 0}] "$label: every listed tile has its spare group [lrange $bare 0 9]"
+    verdict [expr {[llength $missing] == 0 && [llength $extra] == 0}] \
+        "$label: every group holds exactly its cells ([dict size $found] spare cells, [llength $missing] missing, [llength $extra] extra) [lrange [concat $missing $extra] 0 9]"
+    verdict [expr {[llength $resized] == 0}] "$label: every spare cell has its own master [lrange $resized 0 9]"
+
+    # Compare the placement with the floorplan
+    set unfixed [lmap name [dict keys $found] {expr {[[dict get $found $name] isFixed] ? [continue] : $name}}]
+    verdict [expr {[llength $unfixed] == 0}] "$label: every spare cell is fixed [lrange $unfixed 0 9]"
+    if {$reference ne ""} {
+        set moved {}
+        foreach inst [$reference getInsts] {
+            set name [$inst getName]
+            if {![string match spare_* $name] || ![dict exists $found $name]} {
+                continue
+            }
+            set other [dict get $found $name]
+            if {[[$inst getMaster] getName] ne [[$other getMaster] getName]
+                || [$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient]} {
+                lappend moved $name
+            }
+        }
+        verdict [expr {[llength $moved] == 0}] "$label: every spare cell keeps its floorplan master, place and orientation [lrange $moved 0 9]"
+    }
+
+    # Check the ties and the gate inputs and outputs
+    set off_tie {}
+    set tie_faults {}
+    set driven {}
+    set allowed [expr {$reference ne "" ? $eco_cells : {}}]
+    dict for {tile domains} $tiles {
+        foreach {level tie pin} {high tiehi H low tielo L} {
+            set tie_net($level) NULL
+            if {![dict exists $found spare_${tile}_$tie]} {
+                continue
+            }
+            set tie_net($level) [[[dict get $found spare_${tile}_$tie] findITerm $pin] getNet]
+            if {$tie_net($level) eq "NULL"} {
+                lappend tie_faults "spare_${tile}_$tie has no output net"
+                continue
+            }
+            foreach bterm [$tie_net($level) getBTerms] {
+                lappend tie_faults "[$tie_net($level) getName] reaches port [$bterm getName]"
+            }
+            foreach iterm [$tie_net($level) getITerms] {
+                set name [[$iterm getInst] getName]
+                set pin_name [[$iterm getMTerm] getName]
+                if {$name eq "spare_${tile}_$tie"} {
+                    continue
+                }
+                set kind ""
+                regexp "^spare_${tile}_(\[a-z\]+?)\\d*\$" $name -> kind
+                if {![dict exists $kinds $kind] || $kind in {tiehi tielo} || [$iterm isOutputSignal]
+                    || ($kind in {nand aoi} ? "high" : "low") ne $level
+                    || ([dict get $kinds $kind] eq "SDFHx1" && $pin_name ne "D")} {
+                    lappend tie_faults "[$tie_net($level) getName] reaches $name/$pin_name"
+                }
+            }
+        }
+        foreach name [dict keys $found spare_${tile}_*] {
+            regexp {^spare_c\d+r\d+_([a-z]+?)\d*$} $name -> kind
+            if {$kind in {tiehi tielo} || [dict exists $allowed $name]} {
+                continue
+            }
+            set inst [dict get $found $name]
+            set level [expr {$kind in {nand aoi} ? "high" : "low"}]
+            foreach iterm [$inst getITerms] {
+                set pin_name [[$iterm getMTerm] getName]
+                if {[dict get $kinds $kind] eq "SDFHx1"} {
+                    if {$pin_name eq "D" && [$iterm getNet] ne $tie_net(low)} {
+                        lappend off_tie $name/D
+                    }
+                    continue
+                }
+                if {[$iterm isInputSignal] && ($tie_net($level) eq "NULL" || [$iterm getNet] ne $tie_net($level))} {
+                    lappend off_tie $name/$pin_name
+                } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                        lappend driven $name/$pin_name
+                    }
+                }
+            }
+        }
+    }
+    verdict [expr {[llength $off_tie] == 0}] "$label: every spare gate input and flop D is on its group's tie net [lrange $off_tie 0 9]"
+    verdict [expr {[llength $tie_faults] == 0}] "$label: every tie net has its tie cell as only driver and its own group as only loads [lrange $tie_faults 0 9]"
+    verdict [expr {[llength $driven] == 0}] "$label: no spare gate output is connected [lrange $driven 0 9]"
+
+    # Check the spare flops
+    # The chains are taken as stitched when most design scan flops no
+    # longer have SI on their own QN.
+    set looped 0
+    set design_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            incr design_flops
+            set si [[$inst findITerm SI] getNet]
+            if {$si ne "NULL" && $si eq [[$inst findITerm QN] getNet]} {
+                incr looped
+            }
+        }
+    }
+    set stitched [expr {2 * $looped < $design_flops}]
+    puts "check: note  $label: $looped of $design_flops design scan flops have SI on their own QN, so the chains are [expr {$stitched ? "stitched" : "not stitched"}]"
+    set scan_faults {}
+    set clock_faults {}
+    set chain_faults {}
+    set flops 0
+    foreach name [dict keys $found] {
+        if {![regexp {^spare_c\d+r\d+_(core|cfg|isp)\d$} $name -> kind]} {
+            continue
+        }
+        incr flops
+        set inst [dict get $found $name]
+        if {[port_behind [[$inst findITerm SE] getNet] {^(BUF|HB)}] ne "scan_en"} {
+            lappend scan_faults $name
+        }
+        set domain [dict get {core clk_core cfg clk_cfg isp clk_isp} $kind]
+        set port [port_behind [[$inst findITerm CLK] getNet] {^(BUF|HB|INV|CKINV|ICG)}]
+        if {$port ne $domain} {
+            lappend clock_faults "$name ([expr {$port eq "" ? "no port" : $port}])"
+        }
+        set looped_back [expr {[[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]}]
+        if {!$stitched && !$looped_back} {
+            lappend chain_faults "$name SI is not on its QN"
+        } elseif {$stitched && $looped_back} {
+            lappend chain_faults "$name SI is still on its QN"
+        } elseif {$stitched && [chain_next $inst] eq ""} {
+            lappend chain_faults "$name QN reaches no SI or scan_out"
+        }
+    }
+    verdict [expr {[llength $scan_faults] == 0}] "$label: every spare flop has SE on scan_en or a buffer of it [lrange $scan_faults 0 9]"
+    verdict [expr {[llength $clock_faults] == 0}] "$label: every spare flop is clocked from its domain's port [lrange $clock_faults 0 9]"
+    verdict [expr {[llength $chain_faults] == 0}] \
+        "$label: every spare flop [expr {$stitched ? "is on a chain" : "has SI on its own QN"}] ($flops flops) [lrange $chain_faults 0 9]"
+    return $counts
+}
+
+set floor_counts [check_spares $floor_block floorplan ""]
+set layout_counts [check_spares $block layout $floor_block]
+
+# Print the cells by kind
+set area_of [dict create]
+foreach name [dict keys $expected_spares] {
+    set master [[ord::get_db] findMaster [dict get $expected_spares $name]]
+    regexp {^spare_c\d+r\d+_([a-z]+?)\d*$} $name -> kind
+    dict set area_of $kind [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "%-6s %-9s %8s %9s %8s %10s" kind cell expected floorplan layout "area um2"]
+set totals {0 0 0 0.0}
+foreach kind [concat [dict keys $kinds] other] {
+    set want 0
+    foreach name [dict keys $expected_spares] {
+        if {[regexp "^spare_c\\d+r\\d+_$kind\\d*\$" $name]} {
+            incr want
+        }
+    }
+    set floor_count [expr {[dict exists $floor_counts $kind] ? [dict get $floor_counts $kind] : 0}]
+    set layout_count [expr {[dict exists $layout_counts $kind] ? [dict get $layout_counts $kind] : 0}]
+    if {$kind eq "other" && $floor_count + $layout_count == 0} {
+        continue
+    }
+    set area [expr {[dict exists $area_of $kind] ? $want * [dict get $area_of $kind] : 0.0}]
+    puts [format "%-6s %-9s %8d %9d %8d %10.2f" $kind [expr {$kind eq "other" ? "" : [dict get $kinds $kind]}] \
+        $want $floor_count $layout_count $area]
+    lassign $totals total_want total_floor total_layout total_area
+    set totals [list [expr {$total_want + $want}] [expr {$total_floor + $floor_count}] \
+        [expr {$total_layout + $layout_count}] [expr {$total_area + $area}]]
+}
+puts [format "%-6s %-9s %8d %9d %8d %10.2f" total "" {*}$totals]
+
+if {[info exists ::env(SPARES_ONLY)] && $::env(SPARES_ONLY) eq "1"} {
+    summary
+}
 
 # Outline
 set die [$block getDieArea]
@@ -37,30 +401,29 @@ verdict [expr {abs($die_width / $die_height - 2.0) < 0.01}] \
     "outline is 2:1 with the long edge south ([format %.3f $die_width] x [format %.3f $die_height] um)"
 
 # Starting utilization
-# The netlist at the floorplan, with its scan flops and before taps, and the
-# macros at their LEF footprint fill at most 62% of the core, and would fill
-# more than 62% of the next smaller outline by the sizing rule: eight rows
-# fewer, 2.16 um from core to die on every side, a die twice as wide as it
-# is tall. The floorplan's DEF is read as text, since one block is loaded.
-set floor_file [open $::env(FLOORPLAN_DEF_FILE)]
-set floor_text [read $floor_file]
-close $floor_file
-set section [string range $floor_text [string first "\nCOMPONENTS " $floor_text] [string first "\nEND COMPONENTS" $floor_text]]
+# The netlist at the floorplan, with its scan flops and before taps, the
+# spare groups and the macros at their LEF footprint fill at most 62% of the
+# core, and would fill more than 62% of the next smaller outline by the
+# sizing rule: eight rows fewer, 2.16 um from core to die on every side, a
+# die twice as wide as it is tall.
 set start_area 0.0
 set start_cells 0
+set start_spare_area 0.0
+set start_spares 0
 set taps 0
-foreach {-> name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $section] {
-    set cell [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL"} {
-        verdict 0 "floorplan cell $name has the unknown master $master"
-        continue
-    }
-    if {[$cell getType] eq "CORE_WELLTAP" || [string match TAPCELL* $master]} {
+foreach inst [$floor_block getInsts] {
+    set cell [$inst getMaster]
+    if {[$cell getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$cell getName]]} {
         incr taps
         continue
     }
-    set start_area [expr {$start_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    set area [expr {[um [$cell getWidth]] * [um [$cell getHeight]]}]
+    set start_area [expr {$start_area + $area}]
     incr start_cells
+    if {[string match spare_* [$inst getName]]} {
+        set start_spare_area [expr {$start_spare_area + $area}]
+        incr start_spares
+    }
 }
 verdict [expr {$start_cells > 0}] "the floorplan holds $start_cells cells and macros ($taps taps left out)"
 set core [$block getCoreArea]
@@ -72,6 +435,9 @@ set smaller_height [expr {($rows - 8) * 0.27}]
 set smaller_area [expr {(2 * ($smaller_height + 4.32) - 4.32) * $smaller_height}]
 set start [expr {$start_area / $core_area}]
 set smaller_start [expr {$start_area / $smaller_area}]
+verdict [expr {$start_spares > 0 && $start_spares == [dict size $expected_spares]}] [format \
+    "the measure counts %d of the %d spare cells (%.1f um2, %.2f%% of the core)" \
+    $start_spares [dict size $expected_spares] $start_spare_area [expr {100 * $start_spare_area / $core_area}]]
 verdict [expr {$start <= 0.62}] [format "netlist and macros fill %.2f%% of the core at the floorplan (%.1f of %.1f um2, %d rows), at most 62%%" \
     [expr {100 * $start}] $start_area $core_area $rows]
 verdict [expr {$smaller_start > 0.62}] [format "they would fill %.2f%% of the next smaller outline (%d rows, %.1f um2), over 62%%" \
@@ -503,7 +869,4 @@ foreach net [$block getNets] {
 verdict [expr {$signal_wires == 0 && [dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
     "M8 and M9 carry the supplies and no signal ([join [lsort [dict keys $supply_layers]] { }])"
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-    exit 1
-}
+summary
