@@ -123,11 +123,13 @@ if {[info exists ::env(SPARE_ECO_CELLS)] && $::env(SPARE_ECO_CELLS) ne ""} {
     }
 }
 
-# Follow a net back through the named cells to an input port
-proc port_behind {net cells} {
+# Follow a net back through buffers, inverters and clock gates to a port
+# The result is the port and the number of inverters on the way, or empty.
+proc port_behind {net} {
+    set inverters 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $inverters]
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -135,8 +137,11 @@ proc port_behind {net cells} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp $cells $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
             return ""
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inverters
         }
         set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
     }
@@ -332,13 +337,14 @@ proc check_spares {block label reference} {
         }
         incr flops
         set inst [dict get $found $name]
-        if {[port_behind [[$inst findITerm SE] getNet] {^(BUF|HB)}] ne "scan_en"} {
+        lassign [port_behind [[$inst findITerm SE] getNet]] port inverters
+        if {$port ne "scan_en" || $inverters % 2} {
             lappend scan_faults $name
         }
         set domain [dict get {core clk_core cfg clk_cfg isp clk_isp} $kind]
-        set port [port_behind [[$inst findITerm CLK] getNet] {^(BUF|HB|INV|CKINV|ICG)}]
-        if {$port ne $domain} {
-            lappend clock_faults "$name ([expr {$port eq "" ? "no port" : $port}])"
+        lassign [port_behind [[$inst findITerm CLK] getNet]] port inverters
+        if {$port ne $domain || $inverters % 2} {
+            lappend clock_faults "$name ([expr {$port eq "" ? "no port" : $port}], $inverters inverters)"
         }
         set looped_back [expr {[[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]}]
         if {!$stitched && !$looped_back} {
@@ -349,8 +355,8 @@ proc check_spares {block label reference} {
             lappend chain_faults "$name QN reaches no SI or scan_out"
         }
     }
-    verdict [expr {[llength $scan_faults] == 0}] "$label: every spare flop has SE on scan_en or a buffer of it [lrange $scan_faults 0 9]"
-    verdict [expr {[llength $clock_faults] == 0}] "$label: every spare flop is clocked from its domain's port [lrange $clock_faults 0 9]"
+    verdict [expr {[llength $scan_faults] == 0}] "$label: every spare flop has SE on scan_en through buffers or inverter pairs [lrange $scan_faults 0 9]"
+    verdict [expr {[llength $clock_faults] == 0}] "$label: every spare flop is clocked from its domain's port without inversion [lrange $clock_faults 0 9]"
     verdict [expr {[llength $chain_faults] == 0}] \
         "$label: every spare flop [expr {$stitched ? "is on a chain" : "has SI on its own QN"}] ($flops flops) [lrange $chain_faults 0 9]"
     return $counts
