@@ -195,6 +195,7 @@ set count [dict create]
 set area [dict create]
 set unknown {}
 set done 0
+set spare_flops 0
 foreach inst $insts {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -206,6 +207,11 @@ foreach inst $insts {
         set class "taps"
     } elseif {[[$inst getMaster] isBlock]} {
         set class "macros"
+    } elseif {[string match spare_* $name]} {
+        set class "spare cells"
+        if {[string match SDF* $master]} {
+            incr spare_flops
+        }
     } elseif {[dict exists $synthesized $name]} {
         set input [$inst findITerm A]
         set source [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
@@ -270,7 +276,7 @@ foreach class [lsort [dict keys $count]] {
         lappend order $class
     }
 }
-lappend order "hold at SI" "hold at D and logic" "hold at ports" "hold at macros" "port cells"
+lappend order "hold at SI" "hold at D and logic" "hold at ports" "hold at macros" "port cells" "spare cells"
 set routed 0
 set routed_area 0.0
 set synthesized_count 0
@@ -294,6 +300,9 @@ foreach class {"taps" "fill and decap" "macros"} {
 }
 set synthesized_cells [expr {[dict size $synthesized] - [dict get $count macros]}]
 puts "cell_classes: $synthesized_count of the $synthesized_cells synthesized cells are left, [expr {$routed - $synthesized_count}] cells were added"
+if {[dict exists $count "spare cells"]} {
+    puts "cell_classes: [dict get $count {spare cells}] spare cells, $spare_flops of them scan flops outside the scan flops class"
+}
 
 # Verdict
 if {[llength $unknown] > 0} {
