@@ -61,6 +61,29 @@ foreach clock_name $clock_names {
     }
 }
 
+# Find the unit of a spare flop
+# Spare flops stand at the top level, so each counts with the unit that
+# holds most of the other clock pins on its leaf net.
+proc leaf_unit {iterm} {
+    set votes [dict create]
+    foreach other [[$iterm getNet] getITerms] {
+        set name [[$other getInst] getName]
+        set unit [lindex [split $name .] 0]
+        if {$other ne $iterm && [[$other getMTerm] getSigType] eq "CLOCK" && $unit ne $name} {
+            dict incr votes $unit
+        }
+    }
+    set best spare
+    set most 0
+    dict for {unit count} $votes {
+        if {$count > $most} {
+            set best $unit
+            set most $count
+        }
+    }
+    return $best
+}
+
 # Collect the clock arrival at every register and macro clock pin
 # Each pin gives its late rising arrival, derate included. The early arrival
 # is left out, so that the derate does not count as skew. A pin of an ideal
@@ -72,6 +95,7 @@ set arrivals [dict create]
 set pin_names [dict create]
 set unclocked 0
 set macro_pins 0
+set spares [dict create]
 foreach pin $clock_pins {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
@@ -84,7 +108,11 @@ foreach pin $clock_pins {
     set clock_name [get_name [lindex $clocks 0]]
     set instance [lindex [split [get_full_name $pin] /] 0]
     set unit [lindex [split $instance .] 0]
-    if {$unit eq $instance} {
+    if {[string match spare_* $instance]} {
+        set unit [leaf_unit [sta::sta_to_db_pin $pin]]
+        dict incr spares [list $clock_name $unit]
+        dict incr spares [list $clock_name all]
+    } elseif {$unit eq $instance} {
         set unit top
     }
     if {$clock_name in $ideal} {
@@ -124,7 +152,7 @@ proc spread {values} {
 
 # Report by clock and unit
 puts ""
-puts [format "%-9s %-14s %6s %8s %8s %8s %8s  %s" clock unit pins min mean max skew verdict]
+puts [format "%-9s %-14s %6s %6s %8s %8s %8s %8s  %s" clock unit pins spare min mean max skew verdict]
 set means [dict create]
 foreach key [lsort [dict keys $arrivals]] {
     lassign $key clock_name unit
@@ -142,7 +170,15 @@ foreach key [lsort [dict keys $arrivals]] {
     } else {
         set verdict pass
     }
-    puts [format "%-9s %-14s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock_name $unit $count $low $mean $high $skew $verdict]
+    set spare [expr {[dict exists $spares $key] ? [dict get $spares $key] : 0}]
+    puts [format "%-9s %-14s %6d %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock_name $unit $count $spare $low $mean $high $skew $verdict]
+}
+foreach key [lsort [dict keys $spares]] {
+    lassign $key clock_name unit
+    if {$unit ne "all"} {
+        set registers [expr {[llength [dict get $arrivals $key]] - [dict get $spares $key]}]
+        puts "clock_report: $clock_name $unit: $registers registers and macro pins, [dict get $spares $key] spare flops"
+    }
 }
 
 # Compare the configuration clock with the core clock
