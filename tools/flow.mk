@@ -41,7 +41,7 @@ FLOOR_HOOKS := flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tc
 PLACE_HOOKS := flow/pin_registers.tcl flow/port_buffers.tcl flow/parasitics.tcl tools/estimate_rules.tcl
 CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/macro_hold.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
-.PHONY: platform synth floorplan floorplan-def place place-def place-report picture check-floorplan early equivalence flow-clean FLOW_FORCE
+.PHONY: platform synth floorplan floorplan-def place place-def place-report picture check-floorplan check-spares early equivalence flow-clean FLOW_FORCE
 .PHONY: cts global-route route finish route-report route-picture equivalence-routed
 FLOW_FORCE:
 
@@ -246,6 +246,17 @@ CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
 
 check-floorplan: $(CHECK_DEF) $(CHECK_FLOORPLAN_DEF)
 	DEF_FILE=$(abspath $(CHECK_DEF)) FLOORPLAN_DEF_FILE=$(abspath $(CHECK_FLOORPLAN_DEF)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
+	  $(IMAGE_TOOL) -exit -no_init -no_splash checks/floorplan.tcl
+
+# Spare cells on the final layout
+# Routing adds hold buffers that push the bin density of the final DEF past
+# the placement target, so only the spare rules run on it.
+SPARES_DEF ?= $(FINAL_DEF)
+
+$(FINAL_DEF): $(FINAL_GDS) ;
+
+check-spares: $(SPARES_DEF) $(CHECK_FLOORPLAN_DEF)
+	SPARES_ONLY=1 DEF_FILE=$(abspath $(SPARES_DEF)) FLOORPLAN_DEF_FILE=$(abspath $(CHECK_FLOORPLAN_DEF)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(IMAGE_TOOL) -exit -no_init -no_splash checks/floorplan.tcl
 
 # Equivalence of the placed or routed netlist and the RTL
