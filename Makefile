@@ -15,14 +15,14 @@ all:
 
 # Continuous integration: unit benches, the top-level bench under sign-off,
 # the floorplan check and the early sign-off check on the placed layout, the
-# flow at full size through detailed routing to GDS, the scan chain rules and
-# the routed check on the final layout, and the equivalence of the routed
-# netlist
+# flow at full size through detailed routing to GDS, the spare cell rules, the
+# scan chain rules and the routed check on the final layout, and the
+# equivalence of the routed netlist
 CI_OUT := $(BUILD)/ci
 UNIT_CHECKS := pixel-path stereo indexer pose pose-step control
 
 .PHONY: ci ci-units ci-function ci-early cases-check
-ci: cases-check ci-units ci-function place-def check-floorplan ci-early finish check-chains check-routed equivalence-routed
+ci: cases-check ci-units ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
 	@echo "ci: every step passed"
 
 ci-units:
@@ -58,7 +58,7 @@ SIGNOFF_STATUS := $(BUILD)/signoff_steps
 SIGNOFF_RELEASE ?=
 SIGNOFF_RUN_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 SIGNOFF_STEPS := flow-clean finish power-sources signoff-run reset-xstate reset-xstate-netlist \
-	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-routed
+	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-spares check-routed
 
 SIGNOFF_ARGS_reset-xstate-layout = SCAN_ODB=$(FINAL_DIR)/eider_rtt.odb
 SIGNOFF_ARGS_scan-shift = SCAN_ODB=$(FINAL_DIR)/eider_rtt.odb
