@@ -4,8 +4,8 @@ Project checks
 The sign-off command judges function, logic, timing, layout and the decks. A
 few targets of ``eider_rtt`` fall outside what it measures, and the scripts
 in ``checks/`` cover them: the outputs after reset in four-state simulation,
-the scan shift through every chain, the probe's read-path slack, the clock
-arrival by unit and the routed layout that CI builds. Each script prints its
+the scan shift through every chain, the spare cells, the probe's read-path
+slack, the clock arrival by unit and the routed layout that CI builds. Each script prints its
 progress, ends with a line ``NAME: PASS`` or ``NAME: FAIL`` and exits with a
 non-zero status on a failure. A script that cannot read its input, parse a
 line or find what it measures fails too.
@@ -51,6 +51,11 @@ line or find what it measures fails too.
        ``build/flow/results/route/drc.rpt``, ``constraints/func.sdc``
        and ``signoff/pending``
      - ``build/checks/routed.log``
+   * - ``make check-spares``
+     - ``checks/floorplan.tcl``
+     - ``build/flow/results/final/eider_rtt.def``, the floorplan DEF and
+       ``flow/spare_tiles.txt``
+     - standard output
    * - ``make cell-classes``
      - ``checks/cell_classes.tcl``
      - ``build/flow/results/final/eider_rtt.odb``, the synthesized netlist
@@ -60,7 +65,12 @@ line or find what it measures fails too.
 ``make cell-classes`` sorts every routed cell into the classes of the
 section Area of the budgets and fails on a cell that fits none. It was seen
 to fail on a copy of the release 1.2 database in which one repair inverter
-was renamed to ``spare_cell_1``.
+was renamed to ``spare_cell_1``. From release 1.4 every cell named
+``spare_*`` is in the class ``spare cells``, the spare flops included, so
+the class ``scan flops`` holds the design's flops alone. On the first
+release 1.4 layout (71 groups) the class holds 2,304 cells and 272.5 um2,
+174 of them flops, and the script before that change left 2,162 of them
+unclassed.
 
 ``make checks`` runs the first eight, and ``make -k checks`` goes on past a
 failure. The targets are defined in ``tools/checks.mk`` together with the
@@ -227,6 +237,104 @@ of the routed netlist of the run "leaf stitch" in which
 release 1.2 netlist, whose chains cross between leaf nets 9,853 times over
 1,066 leaf nets.
 
+Spare cells
+-----------
+
+The floorplan check holds the spare groups to their rules on two layouts:
+the floorplan DEF, as the groups were created, and the layout under check,
+which is the placed DEF for ``make check-floorplan`` and the final DEF for
+``make check-spares``. The second run sets ``SPARES_ONLY=1`` and stops after
+the spare rules, because the hold buffers of routing raise the bin density
+past the placement target. The tile table ``flow/spare_tiles.txt`` gives one
+group for each tile, with the clock domains of its registers, and
+``SPARE_TILES`` names another table. A line that does not parse fails the
+check. Every group must hold exactly these cells, named
+``spare_<tile>_<kind><index>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each, no index
+     - none
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx4``
+     - 4, 2
+     - tie-low net
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+     - 6 each
+     - ``nand`` tie-high net, ``nor`` tie-low net
+   * - ``aoi``, ``oai``
+     - ``AOI22x1``, ``OAI22x1``
+     - 3 each
+     - ``aoi`` tie-high net, ``oai`` tie-low net
+   * - ``xor``, ``hold``
+     - ``XOR2x1``, ``HB4xp67``
+     - 2 each
+     - tie-low net
+   * - ``core``, ``cfg``, ``isp``
+     - ``SDFHx1``
+     - 2 for each domain of the tile
+     - ``D`` on the tie-low net
+
+On each layout the check fails on:
+
+* a listed tile without its group, and a missing, extra or resized cell
+* a spare cell that is not fixed, or, in the layout under check, one whose
+  master, place or orientation differs from the floorplan
+* a gate input or flop ``D`` that is not on its group's tie net, which is
+  the net on the tie cell's output, and a tie net with another driver, a
+  port or any other load, such as a repair buffer
+* a gate output connected to anything
+* a spare flop whose ``SE`` does not trace back to ``scan_en`` through
+  buffers and pairs of inverters, or whose ``CLK`` does not trace back
+  through buffers, inverter pairs and clock gates to the port of its domain
+  (``core`` to ``clk_core``, ``cfg`` to ``clk_cfg``, ``isp`` to ``clk_isp``)
+* before the chains are stitched, a spare flop whose ``SI`` is not on its
+  own ``QN``, and after, one whose ``SI`` is still on it or whose ``QN``
+  reaches no other flop's ``SI`` or ``scan_out`` through buffers, inverters
+  and the chain's end gate
+
+The chains count as stitched when fewer than half of the design's scan
+flops have ``SI`` on their own ``QN``. ``SPARE_ECO_CELLS`` names a file of
+spare cells that a metal-only ECO uses. Their inputs and outputs are then
+not checked in the layout under check, but they still are on the
+floorplan. A table gives the spare cells by kind, expected, on the
+floorplan and in the layout, with their area. The starting utilization
+counts the spare cells, gives their area and share of the core, and fails
+unless it counts exactly the cells that the tile table asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - First release 1.4 layout (71 groups): floorplan and placed DEF
+     - the spare rules pass, with 2,304 cells and 272.5 um2 (0.56% of the
+       core), and the floorplan measure is 61.48%
+   * - The same, final DEF (``make check-spares``)
+     - 22 pass, with the chains stitched and every spare flop on one
+   * - Floorplan DEF of the three-group trial without the group of tile
+       ``c03r02``
+     - FAIL: the tile has no group, 32 cells missing, the measure counts
+       68 of 100 spare cells
+   * - Placed DEF of that trial with five faults
+     - FAIL on each: a moved cell, an unfixed cell, a ``NAND`` input on
+       the tie-low net, an ``XOR`` output on ``clk_isp``, a ``cfg`` flop
+       clocked from ``clk_isp``
+   * - Final DEF of the first layout with one flop's ``QN`` disconnected
+       and another's ``SI`` on its own ``QN``
+     - FAIL on both flops
+
+The placed DEF of the first release 1.4 layout fails the bin density rule
+of the floorplan check (65.5% at 220, 60 um), which is not a spare rule.
+
 Probe read-path slack
 ---------------------
 
@@ -294,6 +402,14 @@ the database with the clock pin of one hash macro's gate disconnected). The
 check fails on a database without clock trees. You can run it on a placed database with
 ``IDEAL_CLOCKS=1``, which counts every arrival as 0, to try the script.
 ``CLOCK_ODB`` and ``CLOCK_SDC`` name another database and its constraints.
+
+The spare flops stand at the top level. Each counts with the unit that
+holds most of the other clock pins on its leaf net, and the column
+``spare`` and one line per unit give the spare flops in it. A spare flop on
+a leaf net without other clock pins counts in a unit named ``spare``. On the
+routed database of the first release 1.4 layout, with its SPEF, the 174
+spare flops joined ten units and 21 stood in ``spare``. Every unit passed,
+the widest being ``u_fe_r`` on ``clk_core`` at 39.8 ps.
 
 Routed layout
 -------------
@@ -391,7 +507,7 @@ slack and the clock report on the final database with its SPEF, the
 floorplan check on the placed DEF of the same run, whose utilization and
 bin density are placement targets (the hold buffers that routing adds
 raise the bin density of the final DEF past 65%, which this check does not
-judge), and the routed check. Every
+judge), the spare cell rules on the final DEF and the routed check. Every
 step runs even when one before it fails. The summary gives each step's
 result, the logs stay in ``build/signoff_steps/``, and the target fails when
 any step failed. The configuration reads the layout under ``build/``, so

@@ -160,14 +160,15 @@ runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit benches, the top-level bench, mutants and coverage under sign-off, the floorplan check and the early sign-off check on the placed layout, the flow at full size through detailed routing to GDS, the chain check and the routed check on the final database, and the equivalence of the routed netlist |
+| `make ci` | The test command: unit benches, the top-level bench, mutants and coverage under sign-off, the floorplan check and the early sign-off check on the placed layout, the flow at full size through detailed routing to GDS, the spare cell, chain and routed checks on the final database, and the equivalence of the routed netlist |
 | `make cases` | Rebuilds the bench cases from the model |
 | `make power-groups` | Shares out the power of a sign-off run by group and gives each macro's access duty (`doc/budgets.rst`, Power) |
 | `make bench-verilator` | Runs the twelve bench runs |
 | `make synth floorplan place cts route finish` | The flow, stage by stage, into `build/flow/` |
 | `make picture route-picture unit-picture` | The placed and routed layout pictures, and the placement colored by unit |
 | `make lanes-table` | Synthesizes the pose solver alone at one to four lanes |
-| `make check-floorplan` | Holds the floorplan database to the 62% starting utilization, and the placed design to the floorplan and scan targets |
+| `make check-floorplan` | Holds the floorplan database to the 62% starting utilization, spare cells included, and the placed design to the floorplan, scan and spare cell targets |
+| `make check-spares` | Holds the final DEF to the spare cell rules against the floorplan |
 | `make check-chains` | Traces the scan chains of the final database and holds them to the chain rules |
 | `make cell-classes` | Sorts the routed cells into classes with their areas (`doc/budgets.rst`, Area) |
 | `make congestion-map` | Draws the demand of the global route against the track capacity (`runs/congestion.png`) |
