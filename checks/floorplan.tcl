@@ -44,6 +44,10 @@ foreach lef $lefs {
     odb::read_lef $floor_db $lef
 }
 odb::read_def [$floor_db getTech] $::env(FLOORPLAN_DEF_FILE)
+if {[$floor_db getChip] eq "NULL"} {
+    verdict 0 "cannot read the floorplan DEF $::env(FLOORPLAN_DEF_FILE)"
+    summary
+}
 set floor_block [[$floor_db getChip] getBlock]
 
 # Read the tile table
