@@ -273,7 +273,7 @@ proc check_spares {block label reference} {
             foreach iterm [$tie_net($level) getITerms] {
                 set name [[$iterm getInst] getName]
                 set pin_name [[$iterm getMTerm] getName]
-                if {$name eq "spare_${tile}_$tie"} {
+                if {$name eq "spare_${tile}_$tie" || [dict exists $allowed $name]} {
                     continue
                 }
                 set kind ""

@@ -331,6 +331,10 @@ unless it counts exactly the cells that the tile table asks for.
    * - Final DEF of the first layout with one flop's ``QN`` disconnected
        and another's ``SI`` on its own ``QN``
      - FAIL on both flops
+   * - Final DEF of the first layout with a ``NAND`` input on the tie-low
+       net and an ``XOR`` output on a design net
+     - FAIL on three rules, and passes with both cells in
+       ``SPARE_ECO_CELLS``
 
 The placed DEF of the first release 1.4 layout fails the bin density rule
 of the floorplan check (65.5% at 220, 60 um), which is not a spare rule.
