@@ -143,15 +143,17 @@ set blockage [odb::dbBlockage_create $block \
 $blockage setSoft
 
 # Keep cells from under the inner corners of the moments tables
-# The table wires to logic south of the tables come down the pin edges, and
-# the global route overflowed where they leave the corners, so 6 um on
-# either side of each pin edge below the table is left to the wires during
-# global placement.
+# The read data pins fill the lowest 19.5 um of each pin edge, and their
+# wires run straight down beside the edge to the read-modify-write logic
+# placed below the corner, which overflowed the vertical tracks there by one
+# or two. Keeping 6 um on either side of the edge free for 18 um below the
+# table moves that logic south and east, so the wires spread over the
+# channel before they turn down.
 foreach name [list [lindex $moments_left 0] [lindex $moments_right 0]] {
     set box [[$block findInst $name] getBBox]
     set edge [expr {[[$block findInst $name] getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     set corner [odb::dbBlockage_create $block \
-        [expr {$edge - round(6.0 * $dbu)}] [expr {[$box yMin] - round(6.0 * $dbu)}] \
+        [expr {$edge - round(6.0 * $dbu)}] [expr {[$box yMin] - round(18.0 * $dbu)}] \
         [expr {$edge + round(6.0 * $dbu)}] [$box yMin]]
     $corner setSoft
 }
