@@ -20,5 +20,8 @@ puts [format "route_repair: hold uncertainty %.1f ps at %d macro and macro gate 
 
 # Repair on extracted parasitics
 # Global routing estimates miss some short hold paths by about 10 ps, which
-# the hold margin of the earlier repairs does not always cover.
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# the hold margin of the earlier repairs does not always cover. Only ends
+# that miss the margin are mended: padding the ends that meet it narrowly
+# put 291 delay cells, HB1xp67 and HB2xp67 among them, on paths that met
+# the 5 ps margin and took 8 ps of setup slack from a macro input.
+repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::env(RCX_RULES)]
