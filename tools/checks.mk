@@ -164,7 +164,7 @@ check-routed:
 # the names of each stage are written first, one database to a run.
 CLASS_ODB ?= $(BUILD)/flow/results/final/eider_rtt.odb
 CLASS_NETLIST ?= $(BUILD)/flow/results/synth/eider_rtt.v
-CLASS_STAGES ?= floorplan place cts grt
+CLASS_STAGES ?= floorplan place cts grt route
 CLASS_DIR := $(CHECKS_BUILD)/cell_classes
 CLASS_RESULTS = $(abspath $(dir $(CLASS_ODB))..)
 
