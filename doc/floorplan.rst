@@ -989,11 +989,19 @@ the pin channel of the list pair, whose 3.3 um between the two halos holds
 no wide box. With the wide box alone, those groups stood south of the
 macros and 162 registers in the channel lay further than 30 um from a group
 (58.42 um at worst). The farthest register is now
-``u_index.u_dist_2.magnitude[0][3]`` in tile ``c09r02``, at 25.02 um. The figures are those of the generator run on
-release 1.3's routed DEF that wrote the table of commit 61d72aa. The same
-distances are measured again against the groups as placed on the release
-1.4 floorplan (``--groups`` with that floorplan's DEF), since the layout
-packs each group on free sites near its point.
+``u_index.u_dist_2.magnitude[0][3]`` in tile ``c09r02``, at 25.02 um. The
+figures are those of the generator run on release 1.3's routed DEF that
+wrote the table of commit 61d72aa. 
+
+The layout packs each group on free sites near its point, so the
+distances were measured again against the groups as placed (``--groups``
+with the floorplan DEF of the run "spare flow 4" in ``runs/spare_cells.rst``).
+Against release 1.3's registers the worst is 25.06 um and the 95th
+percentile 20.82 um. Against the registers of that run's routed layout
+(``--registers`` with its final DEF) the worst is 25.08 um
+(``u_fe_r.u_runs.s2_line[0]``), the 95th percentile 20.71 um and the mean
+12.23 um, and every ``clk_cfg`` register is within 20.98 um of a
+``clk_cfg`` spare flop.
 
 Creation and area
 ^^^^^^^^^^^^^^^^^
@@ -1039,8 +1047,9 @@ spares keep it under 62% of the 576-row core:
 This leaves 253.0 um2 below 62%, and the total would fill 63.2% of the
 568-row core, so the outline stays 319.68 x 159.84 um (51,098 um2). The
 first line is the floorplan check of the run "release 1.3" (commit
-cf6ebaa), and the total is computed from it and the generator's summary,
-not read from a release 1.4 floorplan.
+cf6ebaa). On the floorplan database of release 1.4 the check reads the
+same total, 30,154.8 um2 or 61.48% of the core, with 2,304 spare cells
+counted (run "spare flow 4").
 
 Reach of the first metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
