@@ -93,6 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is padded 10 ps past zero, which the extracted routes and the
 # sign-off timer can take back.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 20 ps past zero. Repaired to zero, a layout lost up to
+# 13 ps between the clock tree and the routed check, and kept 8 ps.
+export SETUP_SLACK_MARGIN = 20
 # The SRAM hold checks come from a typical view alone, so every macro input
 # keeps 10 ps more at FF. The repairs add it as hold uncertainty on the macro
 # clock pins, and the routed check holds the layout to it.
