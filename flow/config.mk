@@ -93,8 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is padded 10 ps past zero, which the extracted routes and the
 # sign-off timer can take back.
 export HOLD_SLACK_MARGIN = 10
-# Setup is repaired to 20 ps past zero. Repaired to zero, a layout lost up to
-# 13 ps between the clock tree and the routed check, and kept 8 ps.
+# Setup is repaired to 20 ps past zero. Repaired to zero, the release 1.4
+# layouts kept 0.4 to 21 ps at SS in the routed check, which leaves too
+# little for what extraction and sign-off can take back.
 export SETUP_SLACK_MARGIN = 20
 # The SRAM hold checks come from a typical view alone, so every macro input
 # keeps 10 ps more at FF. The repairs add it as hold uncertainty on the macro
