@@ -10,5 +10,12 @@
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+
+# Stop on any overflow
+# Detailed routing starts only from a route that fits the adjusted capacity,
+# and the router writes its report only when an edge overflows.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    error "global_route_final: the route overflows the adjusted capacity, see $congestion_report"
+}
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
