@@ -92,6 +92,17 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+# Tell a buffer that a tie cell drives
+# The repair puts one behind a tie cell whose row is too far from a macro pin.
+proc tied_buffer {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Find where a hold chain ends
 # The net is followed forward through buffers to the first loads that are
 # not buffers. A chain that reaches several kinds of load takes the one
@@ -241,6 +252,8 @@ foreach inst $insts {
     } elseif {[regexp {^(rebuffer|load_slew|remap)[0-9]+$} $name -> kind]} {
         set class "repair $kind"
     } elseif {[string match TIE* $master]} {
+        set class "repair tie"
+    } elseif {[string match BUF* $master] && [tied_buffer $inst]} {
         set class "repair tie"
     }
     if {$class eq ""} {

@@ -403,7 +403,13 @@ foreach pin $macro_inputs {
     if {[dict exists $timed $name]} {
         continue
     }
+    # Follow buffers back from the pin
+    # The repair puts a buffer behind a tie cell whose row is too far from a
+    # macro pin, and the pin is then tied through it.
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
         incr tied
     } else {
