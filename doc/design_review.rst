@@ -10,8 +10,11 @@ plan. Findings R1 to R21 come from the first review, S1 to S6 from the
 second, L1 to L4 from the review of the change to one solver lane, E1 to E4
 from the review of the early solve start, which release 1.1 brings, and G1
 to G3 from the review of the macro clock gating (its findings 30 to 32),
-which release 1.2 brings, and A1 to A4 from the review of the area recovery
-(its findings 33 to 36), which release 1.3 brings.
+which release 1.2 brings, A1 to A4 from the review of the area recovery
+(its findings 33 to 36), which release 1.3 brings, and P1 to P7 from the
+review of the spare cells and the first metal-only ECO (its findings 37 to
+43). Release 1.4 brings the spare cells, and release 1.5 the ECO, which
+covers P1 and P3.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +421,86 @@ which release 1.2 brings, and A1 to A4 from the review of the area recovery
      - Every script that the clock tree stage runs is among its inputs.
      - clean rebuild of the release commit, whose DEF equals that of the
        recorded layout
+   * - P1
+     - The ECO froze M6 to M9. The nets that the change touches
+       (``pose_valid``, the solver's committed flags, a core reset leaf,
+       the read address and the read data D nets) run 60 to 200 um between
+       ``u_pose`` and ``u_cfg``. An ECO round that rips up and reroutes each
+       touched net whole, and a router that moves neighbouring wires and
+       clock trunks on M4 to M7 even when they are marked fixed, would fail
+       the frozen layers check.
+     - serious
+     - The changed nets are routed in a session in which every other net is
+       held as special wiring, and their wiring is spliced into the
+       database. New connections stay on M5 and below where their length
+       allows. The frozen layers are M8, M9 and every layer that the routed
+       change leaves alone, read from the result, and the ECO note names the
+       layers that change.
+     - release 1.5: the frozen check of the ECO configuration with its
+       layer list, and the rerouted net count in the ECO note
+   * - P2
+     - Spare cells taken in through the netlist are removed by the floorplan
+       step's dead-logic sweep, which keeps only cells that drive a port, a
+       macro or a marked cell. A spare flop with D tied and QN open is not
+       marked, so every spare flop would be removed and the release would
+       ship none. Spares written into the RTL serve no function of the RTL.
+     - serious
+     - ``flow/spare_cells.tcl`` creates the groups in the floorplan hook
+       right after the sweep, so that the floorplan database and its
+       measure count them, and places and fixes them on their tiles after
+       the macros and taps and before global placement. Each spare flop has
+       SE on ``scan_en`` and SI on its own QN until the chains are stitched.
+     - floorplan check and ``make check-spares``, which count the spare
+       cells by kind on the floorplan and final databases, seen to fail on a
+       floorplan DEF with one group removed
+   * - P3
+     - The change was sized at 12 to 16 cells, found as the difference of two
+       syntheses. A fresh synthesis keeps register names only, and word
+       0x134 is missing from the read multiplexer of bit 26, which was
+       constant 0, so no select net exists to reuse. A hand patch needs
+       capture flops with enable and reset, a word decode with the read
+       enable and an OR into each read data bit. A ``clk_cfg`` spare flop
+       would miss half of the one-cycle ``pose_valid`` pulses.
+     - serious
+     - The ECO is an explicit list of gates on named spare cells and existing
+       nets, connected by a script by query and proved by equivalence
+       against the patched synthesis. Every group holds six NAND2 and six
+       NOR2, and a tile with registers of two domains gets two spare flops
+       of each.
+     - release 1.5: equivalence of the ECO configuration, the gate list in
+       the ECO note and the testbench of the patched copy
+   * - P4
+     - The spare gates first planned (``NAND2xp5``, ``NOR2xp33``,
+       ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``, ``HB1xp67``) are all barred
+       by the flow. Their output limit is about 23 fF, and ``HB1xp67`` gives
+       10 to 14 ps of hold delay at FF against 29 to 34 ps for ``HB4xp67``.
+     - minor
+     - The groups hold ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1`` and ``HB4xp67``, 3.7 um2 a group and 272.5 um2 in all,
+       which starts at 61.48% of the core.
+     - floorplan check of the starting utilization; sign-off's electrical
+       check
+   * - P5
+     - The clock report groups registers by the first part of the instance
+       name, so top-level spare flops would form one unit spread over the
+       whole die, held to 60 ps where units already reached 57.0 ps.
+     - minor
+     - The clock report counts each spare flop with the unit that holds most
+       of the other clock pins on its leaf net.
+     - clock report on release 1.4
+   * - P6
+     - The cell class table fails on a cell that fits no class, and the
+       spare cells fit none.
+     - minor
+     - The table has a class for spare cells.
+     - ``make cell-classes`` on release 1.4
+   * - P7
+     - The distance from a tile's center to its corner was given as about
+       17 um, which is the straight line. Wires run along x and y, so the
+       worst case is about 24 um, and more where a halo or channel pushes a
+       group off center.
+     - minor
+     - Distances are given as wire distance (x plus y). A group that its
+       tile's macros push off center takes a narrow box in a pin channel.
+     - the derivation of the grid in the floorplan document (worst 25.08 um
+       on release 1.4)
