@@ -19,9 +19,9 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-are those of the run "release 1.3", measured on the release 1.3 layout, the
-routed database that the release run rebuilds. On that database the target
-took 52 s with two threads (``HANDOFF_THREADS=2``). The views of earlier
+are those of the release 1.4 layout (run "spare flow 5" in
+``runs/spare_cells.rst``, whose DEF the release run rebuilds), unless a
+table names release 1.3. On that database the target took 61 s. The views of earlier
 releases are described in the versions of this page at their release
 commits.
 
@@ -92,7 +92,7 @@ Views
      - ``scan_shift``
      - Nothing
 
-The target printed the following for the release 1.3 layout:
+The target printed the following for the release 1.4 layout:
 
 .. list-table::
    :header-rows: 1
@@ -101,29 +101,29 @@ The target printed the following for the release 1.3 layout:
      - Size (MB)
      - Contents
    * - ``eider_rtt.gds``
-     - 152.1
+     - 151.5
      - Copy of the final GDS
    * - ``eider_rtt.lef``
-     - 2.7
+     - 2.6
      - 436 pins (434 signal pins, VDD and VSS)
    * - ``eider_rtt_ss.lib``, ``eider_rtt_ff.lib``
      - 1.1 each
      - 436 pins, 803 arcs and checks
    * - ``eider_rtt.v``
-     - 14.9
-     - 111,353 instances without taps, fill and decaps (the 24 SRAMs and
-       their 24 clock gates included)
+     - 15.1
+     - 113,164 instances without taps, fill and decaps (the 24 SRAMs, their
+       24 clock gates and the 2,304 spare cells included)
    * - ``eider_rtt_pg.v``
-     - 26.7
-     - 240,287 instances
+     - 27.1
+     - 244,010 instances
    * - ``eider_rtt_ss.spef``, ``eider_rtt_ff.spef``
-     - 133.9 each
-     - 118,708 nets
+     - 135.7 each
+     - 118,532 nets
    * - ``eider_rtt_func.sdc``
-     - 0.24
+     - 0.25
      - 1,727 lines
    * - ``eider_rtt_scan_shift.sdc``
-     - 0.23
+     - 0.24
      - 1,995 lines
 
 Parasitics
@@ -150,27 +150,32 @@ follows (rise, in ps):
      - Arc
      - Release 1.2, SS
      - Release 1.3, SS
-     - Release 1.3, FF
+     - Release 1.4, SS
+     - Release 1.4, FF
    * - ``res_tdata[0]``
      - first
      - 386
      - 390
+     - 393
      - 229
    * - ``res_tdata[0]``
      - second
      - 406
      - 410
+     - 414
      - 239
    * - ``res_tvalid``
      - first
      - 440
      - 401
-     - 234
+     - 424
+     - 249
    * - ``res_tvalid``
      - second
      - 519
      - 568
-     - 345
+     - 581
+     - 342
 
 A top that times against a model uses the longer of the two arcs. The
 release 1.2 figures come from an SS model written again from the release 1.2
@@ -185,7 +190,9 @@ The pin registers of the result stream, the load port and the pixel feeds
 stand north of their pins from before global placement and stay fixed
 (Floorplan, Pin registers). A timing session on the final database, with
 both corners loaded, the functional constraints behind the built trees and
-the final SPEF, gave the following at SS for ``res_tdata[0]``:
+the final SPEF, gave the following at SS for ``res_tdata[0]``. This session
+was not repeated on the release 1.4 layout, whose model arcs are given
+above.
 
 .. list-table::
    :header-rows: 1
