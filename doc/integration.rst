@@ -8,10 +8,13 @@ note gives what you need to place it, clock it, feed it and test it in the
 chip. The views that you place and time it with, and how ``make`` builds
 them, are described in the section Hand-off views of ``doc/views.rst``.
 
-Figures name the run that gave them. Those of the run "release 1.3" were
-measured on the release 1.3 layout, the routed database that the release
-run rebuilds, with the layout tool and the project's own checks. Sign-off
-figures of the release 1.3 layout are not given here.
+Figures name the run that gave them. Those of the run "release 1.4" were
+measured on the release 1.4 layout, the routed database that the release
+run rebuilds, by the sign-off command, the layout tool and the project's own
+checks. Figures of the run "release 1.3" were not measured again on release
+1.4, which keeps release 1.3's outline, pins, netlist and macro placement
+and adds 71 groups of spare cells for metal-only changes
+(``doc/floorplan.rst``, Spare cells).
 
 Outline and pins
 ----------------
@@ -38,7 +41,7 @@ Outline and pins
        6.0 um. M8 and M9 carry the grid and no signals.
 
 The outline is derived in ``doc/floorplan.rst`` (Outline) from the one-lane
-synthesis of release 1.2, which release 1.3 keeps. The south pins are
+synthesis of release 1.2, which releases 1.3 and 1.4 keep. The south pins are
 centred on the edge in the vision interconnect's order, and the west pins
 are centred too. Both edges keep the order and pitch of release 1.2, so
 every pin has moved with the centre of its edge, by 6.432 um west on the
@@ -108,9 +111,10 @@ register clock pins without the macros and clock gates. They were read on
 the release 1.3 layout (run "release 1.3") in a layout session with both
 corners and the final SPEF. The pin counts are those of the clock report
 (``make clock-report``), which also counts the 24 SRAM clock pins and
-reads the late arrival with the 5% derate. It gives 352.1 ps for
-``clk_core`` at SS, 23 ps more, and a largest skew inside a unit of
-57.0 ps (``u_index``) against the project's 60 ps. Its arrivals at the SRAM
+reads the late arrival with the 5% derate. On release 1.3 it gave 352.1 ps
+for ``clk_core`` at SS, 23 ps more. On release 1.4 it gives a largest skew
+inside a unit of 47.3 ps (``u_index``, with its 14 spare flops) against the
+project's 60 ps (57.0 ps in release 1.3). Its arrivals at the SRAM
 clock pins rest on the typical-only SRAM model and are estimates.
 
 Resets
@@ -232,7 +236,7 @@ um apart in x and 31.968 um in y, the first at (17.76, 15.984) um. Each pad
 feeds every M9 strap of its net that lies under it, at four points 4 um
 apart along the strap. ``make power-sources`` writes these points from the
 routed DEF into ``signoff/power_sources.toml``. On the final DEF of the
-release 1.3 layout it writes 204 points for VDD on 23 pads and 216 for VSS
+release 1.4 layout it writes 204 points for VDD on 23 pads and 216 for VSS
 on 22 pads. If your
 bumps stand elsewhere, the block's drop must be analysed again from their
 real positions.
@@ -289,18 +293,20 @@ stages of the reset synchronizers are left off the chains.
      - Flops per chain
    * - 0 to 13
      - ``clk_core``
-     - 1,377 to 1,419
+     - 1,388 to 1,429
    * - 14
      - ``clk_cfg``
-     - 296
+     - 312
    * - 15
      - ``clk_isp``
-     - 868
+     - 884
 
-These are the lengths on the release 1.3 layout (run "release 1.3"), which
+These are the lengths on the release 1.4 layout (run "release 1.4"), which
 ``make check-chains`` traced on the netlist of the final database, and
 ``make scan-shift`` shifted every chain at them in the simulator. The 16
-chains hold all 20,783 scan flops on 879 clock leaf nets. Each chain keeps
+chains hold all 20,957 scan flops on 910 clock leaf nets, the 174 spare
+flops among them, which your test patterns must shift like every other
+flop. Each chain keeps
 the flops of one clock leaf net together, so the lengths follow the leaf
 groups and can change with the clock tree.
 
@@ -379,9 +385,9 @@ Known limits
   cycles, the model's exact count for it.
 * The SRAMs' hold checks come from a typical view alone. The flow keeps
   10 ps more than that check at every macro input at FF (Budgets, Hold
-  margin at the macro inputs). On the release 1.3 layout the routed check
-  (``make check-routed``) reads a worst hold slack at FF of +8.0 ps, from
-  ``pixl_tdata[6]``, and at least +20.7 ps at every macro input and macro
-  gate enable, on the flow's extraction. Flat timing at the top can read
+  margin at the macro inputs). On the release 1.4 layout the routed check
+  (``make check-routed``) reads a worst hold slack at FF of +9.9 ps, at a
+  scan input of ``u_index.u_scan``, and at least +19.8 ps at every macro
+  input and macro gate enable, on the flow's extraction. Flat timing at the top can read
   hold inside a block a few picoseconds worse than the block alone, so time
   hold flat across the block at FF.

@@ -494,3 +494,63 @@ detailed router's marker count, and area is the standard-cell area in um2
      - not routed
      - 17,490
      - hold_trace.rst
+   * - spare flow 1
+     - 29309a9, 71 spare groups
+     - GDS, routed check, floorplan check (failed)
+     - 21.2
+     - 0
+     - 7.2
+     - 5
+     - 0
+     - 17,767
+     - spare_cells.rst
+   * - spare flow 2
+     - as spare flow 1, SRAM clock buffers moved to their new drivers
+     - GDS, routed check, clock report
+     - 13.4
+     - 0
+     - 7.8
+     - 4
+     - 0
+     - 17,766
+     - spare_cells.rst
+   * - strap corridors
+     - 29309a9, release 1.3 placement, straps kept out of the table corners
+     - global route
+     - 15.6
+     - 0
+     - not read
+     - 1
+     - not routed
+     - not read
+     - spare_cells.rst
+   * - spare flow 3
+     - as spare flow 2, corner blockages 18 um deep
+     - GDS, routed check
+     - 0.4
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 17,710
+     - spare_cells.rst
+   * - spare flow 4
+     - as spare flow 3, routed repair mends missed hold ends only
+     - GDS, every project check
+     - 8.2
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 17,698
+     - spare_cells.rst
+   * - spare flow 5
+     - as spare flow 4, setup repaired to 20 ps
+     - GDS, every project check, hand-off views
+     - 47.4
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 17,778
+     - spare_cells.rst

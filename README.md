@@ -62,6 +62,21 @@ touches them is an estimate.
 | Static IR drop | 2% per rail | VDD 0.53%, VSS 0.70% (estimate; 1.02% and 0.84% in release 1.2) | `runs/area_recovery.rst` |
 | Power | the project's goal of 61 mW on the `workload` activity | 57.2 mW, 43.0 mW of it in the SRAMs (estimate) | `runs/area_recovery.rst`, `doc/budgets.rst` |
 
+## Release 1.4
+
+Release 1.4 is commit 889225e. It adds 71 spare cell groups (2,304 cells,
+272.5 um2, 174 of them scan flops), one in every tile of about 24 x 24 um
+that holds registers, for metal-only changes, with the outline, pins,
+netlist and function of release 1.3 (`runs/spare_cells.rst`,
+`doc/floorplan.rst`, Spare cells). `make signoff` on a clean clone of it
+rebuilt the layout and ran the sign-off command with `--record`: SIGNOFF
+PASS, 28 passed, nothing pending, and every project step passed (setup
++62.4 ps at SS, hold +5.8 ps at FF, power 57.6 mW and IR drop 0.52%,
+estimates; no global route overflow; 0 DRC). The `--release` run has not
+been made on it yet, so release 1.4 is not yet signed off with the release
+bars. The targets table below still gives the release 1.3 figures. To
+rebuild release 1.3, check out commit cf6ebaa as described below.
+
 ## Release 1.3
 
 Release 1.3 is commit cf6ebaa. It holds the 576-row outline, the macro
