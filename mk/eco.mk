@@ -26,3 +26,49 @@ ECO_SYNTH := $(ECO_DIR)/flow/results/synth/eider_rtt.v
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) FLOW_RTL="$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.v) $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.v))))"
 	@test -s $(ECO_SYNTH) || { echo "eco: no patched synthesis netlist"; false; }
+
+# Project checks on the release 1.5 layout
+# Each runs the release check on the change's netlists and database, in a
+# checks folder of its own.
+ECO_FINAL := $(ECO_DIR)/final
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+ECO_SPARES := $(ECO_DIR)/spare_cells.txt
+ECO_CHECK = $(MAKE) --no-print-directory CHECKS_BUILD=$(ECO_CHECKS)
+
+.PHONY: eco-reset-xstate eco-reset-xstate-netlist eco-reset-xstate-layout eco-scan-shift eco-check-chains
+.PHONY: eco-probe-slack eco-clock-report eco-check-spares eco-check-routed
+
+eco-reset-xstate:
+	$(ECO_CHECK) reset-xstate XSTATE_RTL="$(ECO_RTL)"
+
+eco-reset-xstate-netlist:
+	$(ECO_CHECK) reset-xstate-netlist XSTATE_NETLIST=$(ECO_SYNTH)
+
+eco-reset-xstate-layout:
+	$(ECO_CHECK) reset-xstate-layout SCAN_ODB=$(ECO_FINAL)/eider_rtt.odb
+
+eco-scan-shift:
+	$(ECO_CHECK) scan-shift SCAN_ODB=$(ECO_FINAL)/eider_rtt.odb
+
+eco-check-chains:
+	$(ECO_CHECK) check-chains CHAINS_ODB=$(ECO_FINAL)/eider_rtt.odb
+
+eco-probe-slack:
+	$(ECO_CHECK) probe-slack PROBE_ODB=$(ECO_FINAL)/eider_rtt.odb SPEF_FILE=$(abspath $(ECO_FINAL))/eider_rtt.spef
+
+eco-clock-report:
+	$(ECO_CHECK) clock-report CLOCK_ODB=$(ECO_FINAL)/eider_rtt.odb SPEF_FILE=$(abspath $(ECO_FINAL))/eider_rtt.spef
+
+eco-check-routed:
+	$(ECO_CHECK) check-routed ROUTED_ODB=$(ECO_FINAL)/eider_rtt.odb ROUTED_SPEF=$(ECO_FINAL)/eider_rtt.spef \
+	  ROUTED_DRC=$(ECO_FINAL)/drc.rpt
+
+# Spare rules, with the cells of the gate list allowed off their ties
+$(ECO_SPARES): eco/gate_list.txt
+	@mkdir -p $(@D)
+	awk '$$1 ~ /^spare_/ { print $$1 }' $< | sort -u > $@
+	@test -s $@ || { echo "eco: no spare cells in $<"; false; }
+
+eco-check-spares: $(ECO_SPARES)
+	$(ECO_CHECK) check-spares SPARES_DEF=$(ECO_FINAL)/eider_rtt.def SPARE_ECO_CELLS=$(abspath $(ECO_SPARES))
