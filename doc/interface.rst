@@ -687,7 +687,10 @@ write takes effect there and never in the middle of a frame.
      - Load protocol errors
    * - 0x134
      - ``LAST_COUNTS``
-     - Last committed frame: targets in bits 9:0, matches in bits 25:16
+     - Last committed frame: targets in bits 9:0, matches in bits 25:16,
+       and from release 1.5 the flags of its pose beat 0, *too few
+       matches* in bit 26 and *pivot floor* in bit 27 (release 1.4 and
+       earlier read both as 0)
    * - 0x138
      - ``LAST_SOLVE``
      - Last committed frame: solve cycles (as in pose beat 0) in bits 15:0
@@ -699,7 +702,10 @@ write takes effect there and never in the middle of a frame.
 A read of a status register while the core is in reset returns zero. The
 three ``LAST_`` registers change only at the commit, and ``STATUS`` bit 1
 only at the commit and the list release, as Frame results describes, so
-neither moves while a run is cancelled or started again.
+neither moves while a run is cancelled or started again. The flags in
+``LAST_COUNTS`` are taken at the commit together with its counts, so the
+word always describes one frame, and a core reset clears them with the
+rest of the word.
 Every event counter counts its events as they happen, as in release 1.0,
 so ``BLOBS`` and the reject and drop counters of a frame can change before
 its packet starts.

@@ -477,6 +477,14 @@ timed together with ``clk_core``, and each unit registers its own copy at the
 point that the interface document gives. Each unit reports events to
 ``u_status`` as one-cycle pulses, one wire for each event and camera.
 
+``u_status`` also keeps the figures of the last committed frame. At
+``pose_valid`` it registers the frame's target and match counts,
+``solve_cycles``, ``pass_cycles`` and ``step_cycles``, and from release 1.5
+also ``pose_flags``, which ``LAST_COUNTS`` shows in bits 26 (*too few
+matches*) and 27 (*pivot floor*). Release 1.4 and earlier read those two
+bits as 0. All of these registers take their values in the same cycle, so
+a read never mixes two frames, and a core reset clears them.
+
 Clock gates
 ~~~~~~~~~~~
 
