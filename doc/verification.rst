@@ -798,6 +798,97 @@ during it. Targets arrive at least 260 cycles apart, and a scan of two
 targets lasts at most 511 cycles, so that scan has ended before a fifth
 target can be offered.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the committed pose flags to ``LAST_COUNTS`` as a metal-only
+change, so the bench and the committed cases stay those of release 1.4.
+``make eco-source`` applies the patches in ``eco/`` to a copy in
+``build/eco/src`` and writes the copy's cases from its patched model. The
+model patch sets bits 26 and 27, and the test patch changes two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What it catches
+   * - degenerate
+     - ``LAST_COUNTS`` is read after each of the four small frames
+     - The collinear frame gives *pivot floor* without *too few matches*,
+       which is the only read in which the two bits differ, so swapped or
+       shorted flags fail there
+   * - reset_core
+     - A frame without targets, with both flags set, follows the last frame.
+       The idle core is then reset, and every status register is read
+       200 ns after the release
+     - Flags that a core reset does not clear
+
+``make eco-flag-reads`` rebuilds the copy and lists every read of
+``LAST_COUNTS`` in its cases. It fails when a read masks bit 26 or 27 off,
+when a flag is never seen set or never seen clear, or when the two bits are
+equal in every read. On the release 1.4 cases it fails, since both bits are
+always 0, and on the cases of the model patch alone it fails because the
+bits never differ. The patched cases expect these values of bits 27 and 26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads
+     - Bits 27, 26
+   * - backpressure, burst, overflow, rows
+     - 1 each
+     - 1, 1
+   * - degenerate
+     - 5
+     - 0, 0 then 1, 1 (no targets), 1, 1 (two matches), 1, 0 (collinear)
+       and 0, 0 (far frame)
+   * - reset_core
+     - 4
+     - 0, 0 twice, 1, 1 before the last reset and 0, 0 after it
+   * - frames, load_probe, poses, reset_cfg, reset_isp, workload
+     - 1 each
+     - 0, 0
+
+Sign-off runs the bench from the repository root, where
+``tests/cases/bench`` holds the cases of release 1.4. ``signoff run
+signoff/eider_rtt_eco1.toml --only lock,design,bench`` therefore checks the
+patched RTL against those cases, and fails burst, rows, overflow and
+backpressure on their ``LAST_COUNTS`` reads. The results below were taken
+on commit 4cd79a7 from a folder in which ``tests/cases/bench`` is the
+copy's and every other path is the repository's: sign-off's bench, coverage
+and mutant checks of that configuration on the patched RTL, and sign-off's
+bench build of the release 1.4 RTL for the second row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, patched RTL
+     - All twelve runs pass, 26.4 s (``rtl_simulation_s``)
+   * - Bench, release 1.4 RTL with the patched cases
+     - Fails backpressure, burst, degenerate, overflow, reset_core and rows,
+       each on its first read of ``LAST_COUNTS`` with a flag set
+   * - Coverage
+     - 98.8% of lines and 97.1% of branches
+   * - Mutants
+     - 27 of 30 and 19 of 20 caught, survivors 11, 19, 28 and 110
+
+Mutant 19 is new to the draw and lies outside the change. It sets the reset
+value of the solver's ``shift`` to 4 instead of 0. ``shift`` is loaded from
+``PIVOT_SHIFT`` at every ``pass1_done``, before any solve reads it, so the
+reset value is never used. No mutant of the draw lies in the new logic, so
+four changes of it were made by hand in a scratch copy of the patched RTL
+and run against the patched cases in Verilator. A flag register without its
+reset fails reset_core, and swapped flags, or bit 27 taken from the *too few
+matches* flag, fail degenerate. None of the three fails a run on the cases
+of the model patch alone. Flags taken in every cycle instead of at
+``pose_valid`` pass every run, because the solver's ``pose_flags`` change
+only at the commit, one cycle before ``pose_valid``, and no read lands in
+that cycle.
+
 Limits
 ------
 
