@@ -7,12 +7,12 @@ source [file join [file dirname [file normalize [info script]]] report_routed.tc
 # the new select term, and the through points are the flags, the capture
 # flops' outputs and the far end of the status select.
 set points {
-    to spare_c04r01_core0/D
-    to spare_c04r01_core1/D
+    to spare_c03r01_core0/D
+    to spare_c03r01_core1/D
     to {u_cfg.cfg_rdata[26]$_SDFFE_PP0P_/D}
     to {u_cfg.cfg_rdata[27]$_SDFFE_PP0P_/D}
-    through spare_c04r01_oai0/A2
-    through spare_c04r01_oai1/A2
+    through spare_c03r01_oai0/A2
+    through spare_c03r01_oai1/A2
     through spare_c02r01_oai0/B2
     through spare_c02r01_oai1/B2
     through spare_c02r01_nand0/A
@@ -35,4 +35,13 @@ foreach {kind name} $points {
 foreach {kind name} $points {
     report_checks -$kind $name -path_delay max -corner slow -fields {slew cap fanout} -digits 1
     report_checks -$kind $name -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+}
+
+# Count slew and capacitance misses at the slow corner
+# The change stretches existing nets, so their drivers are checked too.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco_timing: $slew_misses slew and $cap_misses capacitance misses"
+if {$slew_misses > 0 || $cap_misses > 0} {
+    report_check_types -max_slew -max_capacitance -violators
 }
