@@ -39,10 +39,12 @@ synth = "build/eco/flow/results/synth/eider_rtt.v"
 def = "build/eco/final/eider_rtt.def"
 gds = "build/eco/final/eider_rtt.gds"
 
+# The change reroutes its 28 touched nets whole on M1 to M5, and one of them
+# left an M6 wire, so M1 to M6 and V1 to V5 change. Every other layer is held.
 [frozen]
 start = "build/flow/results/final/eider_rtt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -124,3 +126,25 @@ figure = "macro_power_mw"
 
 [[goal]]
 figure = "clock_power_mw"
+
+# Metal-only change: no cell added, removed, moved or resized, and no net
+# rerouted beyond the 28 that the gate list touches
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
