@@ -57,7 +57,7 @@ SIGNOFF_STATUS := $(BUILD)/signoff_steps
 # that file, which must then hold those of the same layout
 SIGNOFF_RELEASE ?=
 SIGNOFF_RUN_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
-SIGNOFF_STEPS := flow-clean finish power-sources eco-finish signoff-run reset-xstate reset-xstate-netlist \
+SIGNOFF_STEPS := flow-clean finish power-sources eco-finish eco-synth eco-flag-reads signoff-run reset-xstate reset-xstate-netlist \
 	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-spares check-routed \
 	eco-reset-xstate eco-reset-xstate-netlist eco-reset-xstate-layout eco-scan-shift eco-check-chains \
 	eco-probe-slack eco-clock-report eco-check-spares eco-check-routed equivalence-eco
