@@ -6,6 +6,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_FINAL := $(abspath $(FLOW_RESULTS))/final
 HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
 HANDOFF_SDC_FILES ?= $(HANDOFF_DIR)/eider_rtt_func.sdc $(HANDOFF_DIR)/eider_rtt_scan_shift.sdc
+HANDOFF_GDS ?= $(FINAL_GDS)
 
 # One layout session on the final database
 # The flow's variables give the libraries. Each session's log stays in the
@@ -25,13 +26,13 @@ HANDOFF_RUN = set -o pipefail; source $(ORFS_OBJECTS)/vars.sh && \
 # since write_timing_model counts the input driver into every arc from a
 # port, the clock ports included.
 handoff: SHELL := /bin/bash
-handoff: $(FINAL_GDS)
+handoff: $(HANDOFF_GDS)
 	@start=$$(date +%s); \
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK); \
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK); \
 	$(ORFS) vars > /dev/null || exit 1; \
 	echo "handoff: GDS"; \
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/eider_rtt.gds || exit 1; \
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/eider_rtt.gds || exit 1; \
 	echo "handoff: abstract"; \
 	$(call HANDOFF_RUN,handoff_abstract,LEF_FILE=$(HANDOFF_OUT)/eider_rtt.lef,abstract); \
 	echo "handoff: netlists"; \
