@@ -72,3 +72,10 @@ $(ECO_SPARES): eco/gate_list.txt
 
 eco-check-spares: $(ECO_SPARES)
 	$(ECO_CHECK) check-spares SPARES_DEF=$(ECO_FINAL)/eider_rtt.def SPARE_ECO_CELLS=$(abspath $(ECO_SPARES))
+
+# Hand-off views of the release 1.5 layout
+# The release 1.4 views stay in build/handoff, the change's go beside them.
+.PHONY: eco-handoff
+eco-handoff: $(ECO_FINAL)/eider_rtt.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(abspath $(ECO_FINAL)) HANDOFF_GDS=$(ECO_FINAL)/eider_rtt.gds \
+	  HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_WORK=$(ECO_DIR)/handoff
