@@ -436,8 +436,11 @@ covers P1 and P3.
        allows. The frozen layers are M8, M9 and every layer that the routed
        change leaves alone, read from the result, and the ECO note names the
        layers that change.
-     - release 1.5: the frozen check of the ECO configuration with its
-       layer list, and the rerouted net count in the ECO note
+     - release 1.5 (``doc/eco.rst``): the routing session holds every
+       untouched net, and the comparison finds 28 of 118,998 nets changed,
+       all of them touched. M1 to M6 and V1 to V5 change, and the sign-off
+       ``frozen`` check of ``eider_rtt_eco1`` holds V0, V6, M7, V7, M8,
+       V8, M9 and V9 with the base layers
    * - P2
      - Spare cells taken in through the netlist are removed by the floorplan
        step's dead-logic sweep, which keeps only cells that drive a port, a
@@ -467,8 +470,10 @@ covers P1 and P3.
        against the patched synthesis. Every group holds six NAND2 and six
        NOR2, and a tile with registers of two domains gets two spare flops
        of each.
-     - release 1.5: equivalence of the ECO configuration, the gate list in
-       the ECO note and the testbench of the patched copy
+     - release 1.5 (``doc/eco.rst``, ``runs/eco_1.rst``): 14 spare cells
+       in three groups and two moved D pins, proved by sign-off's
+       equivalence check of ``eider_rtt_eco1`` against the patched
+       synthesis, and the bench of the patched copy
    * - P4
      - The spare gates first planned (``NAND2xp5``, ``NOR2xp33``,
        ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``, ``HB1xp67``) are all barred

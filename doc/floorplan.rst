@@ -1060,7 +1060,11 @@ flags of pose beat 0 of the last committed frame to ``LAST_COUNTS`` (word
 *too few matches* and bit 27 is *pivot floor*. Both are captured at
 ``pose_valid`` with the other ``LAST_`` figures and cleared by a core reset.
 The change is made in the metal layers of release 1.4's routed database,
-using the spare groups of the section Spare cells. Release 1.4 keeps release
+using the spare groups of the section Spare cells. This section gives the
+plan that was checked against release 1.3's layout. The change as built
+(``doc/eco.rst``) moves the capture to group ``c03r01`` and buffers the
+flags in group ``c06r01``, because the first layout of this plan broke the
+slew limit on the hold term. Release 1.4 keeps release
 1.3's synthesized netlist, so the existing nets below carry their synthesis
 names. Their positions are read from the routed layout of the run "release
 1.3" (commit cf6ebaa), and the group points from ``flow/spare_tiles.txt``.
@@ -1208,8 +1212,10 @@ which makes it an OAI21, and gives D or (select and flag).
      - ``rdata27_next``, to D of ``u_cfg.cfg_rdata[27]``
 
 The D pins of ``u_cfg.cfg_rdata[26]`` and ``[27]`` leave their old nets
-(``_048649_`` and ``_048657_``). The inverters that drove them (``_136846_``
-and ``_136854_``) stay in place with no load, because no cell is removed.
+(``_048649_`` and ``_048657_`` in release 1.3, and in release 1.4 the
+nets of the hold buffers that the routed repair put behind them). The
+inverters that drove them (``_136846_`` and ``_136854_``) stay in place with
+no load, because no cell is removed.
 By kind the list holds 2 SDFHx1, 4 OAI22x1, 2 NAND2x1, 1 NOR2x1 and
 1 INVx1. A decode from the address ports would take about ten more gates,
 but synthesis already holds the capture and hold terms and most of the word

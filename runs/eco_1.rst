@@ -1,0 +1,147 @@
+Release 1.5: the first metal-only change
+========================================
+
+Release 1.5 adds the committed pose flags to ``LAST_COUNTS`` bits 26 and 27
+by a metal-only change on release 1.4's routed database (``doc/eco.rst``).
+Three layouts of the change were made, each with ``make eco-finish`` and
+``make eco-route-report`` on the dev build, whose release 1.4 database is
+equal to the one of the sign-off record of commit 889225e.
+
+Bench of the patched copy
+-------------------------
+
+The first bench run of the copy under ``signoff/eider_rtt_eco1.toml``
+passed 13 of 17 items. The bench, which stays as locked, reads its cases
+from ``tests/cases/bench`` under the project root, so it read release 1.4's
+cases against the patched RTL, and ``burst``, ``rows``, ``overflow`` and
+``backpressure`` failed on their ``LAST_COUNTS`` read:
+
+.. code-block:: text
+
+   read of 0x134 gave 0x0c000003, expected 0x00000003
+
+``eco/bench.patch`` points the copy's bench at the copy's cases. With it the
+bench passed 17 of 17 items (``--only lock,design,bench``), and mutants and
+coverage passed (``--only mutants,coverage``): 27 of 30 mutants and 19 of 20
+in control caught, 98.8% of lines and 97.1% of branches. The survivors are
+11, 28 and 110, as in release 1.4, and 19, which inverts bit 2 of the reset
+value of ``u_pose.shift``. That register is loaded from ``PIVOT_SHIFT`` at
+every end of pass 1 before a solve reads it, so no bench run can tell the
+mutant apart, and release 1.4's cases miss it too. No drawn mutant lies in
+the new logic. Four mutants of the new logic made by hand were run on the
+patched cases: the flags not cleared by a core reset (caught by
+``reset_core``), bits 26 and 27 swapped and bit 27 taken from flag 0
+(caught by ``degenerate``), and the flags taken every cycle instead of at
+``pose_valid``, which survives, because the solver's flags change only at
+the commit, one cycle before ``pose_valid``, and no read falls between.
+
+The patched cases without the RTL patch fail ``backpressure``, ``burst``,
+``degenerate``, ``overflow``, ``reset_core`` and ``rows``, each on its
+first ``LAST_COUNTS`` read with a flag set. ``eco/flag_reads.py`` fails on
+release 1.4's cases (both flags always clear) and passes on the copy's,
+where ``degenerate`` reads pivot floor alone and ``reset_core`` reads both
+flags set before a core reset and clear after it.
+
+Layout 1: capture in group c04r01
+---------------------------------
+
+The gate list of ``doc/floorplan.rst`` put the capture flops and their
+OAI22 gates in group ``c04r01``, nearest the ``LAST_`` registers. The
+router's checks were clean (0 violations, 25 nets rerouted, no other net
+changed), and the sign-off run of the configuration passed ``frozen`` (15 of
+15), ``equiv`` (6 of 6), ``slack`` and ``lvs``, but failed ``electrical``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst spare_c04r01_oai0/B1 0.3423 ns (at most 0.32)
+
+The six pins are every load of ``_048500_``, the hold term, which an
+``INVxp33`` drives from 24 um west of the group. Its wire grew from 1.0 to
+31.0 um. The capture term ``_048755_`` comes from an OR2 beside it.
+
+Layout 2: capture in group c03r01
+---------------------------------
+
+Both terms' drivers lie within 5 um of group ``c03r01``, which also holds
+two ``clk_core`` spare flops on ungated leaves, so the capture moved there.
+The hold term's wire fell to 7.0 um. The committed flags now ran 120 and 90
+um from the QN of ``u_pose.flags_out``, and the flow's routed check (which
+now counts slew and capacitance misses) found one:
+
+.. code-block:: text
+
+   spare_c03r01_oai0/A2                  320.00  320.02   -0.02 (VIOLATED)
+
+Layout 3: flags buffered beside u_pose
+--------------------------------------
+
+The two ``BUFx4`` of group ``c06r01``, 7 and 14 um from the flag flops,
+take the flags and drive the 73 and 76 um wires to the capture. The touched
+nets rose from 25 to 28. The flow's routed check found no slew or
+capacitance miss, and every new path meets setup and hold with at least
+17.9 ps at FF (``doc/eco.rst``). The project checks passed on it:
+``eco-reset-xstate``, ``eco-reset-xstate-netlist``,
+``eco-reset-xstate-layout``, ``eco-scan-shift`` (16 chains shifted
+through, the two used spare flops among them), ``eco-check-chains``,
+``eco-probe-slack``, ``eco-clock-report``, ``eco-check-spares`` and
+``eco-check-routed``.
+
+.. list-table:: Release 1.4 and the change (flow's routed check, ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Layout 1
+     - Layout 2
+     - Layout 3
+   * - Setup, ``func``, SS
+     - +47.4
+     - +47.4
+     - +47.4
+     - +47.4
+   * - Hold, ``func``, FF
+     - +9.9
+     - +9.9
+     - +9.9
+     - +9.9
+   * - Worst new path, hold at FF
+     - none
+     - +30.0
+     - +16.8
+     - +17.9
+   * - Slew misses at SS
+     - 0
+     - 6 (sign-off)
+     - 1
+     - 0
+   * - Nets rerouted
+     - none
+     - 25
+     - 25
+     - 28
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Cells
+     - 113,140
+     - 113,140
+     - 113,140
+     - 113,140
+
+Equivalence
+-----------
+
+Sign-off's equivalence check proves the change against the patched
+synthesis. The project's own equivalence target (``make equivalence-eco``,
+the checker that CI runs on the release flow) did not decide the change
+against the patched RTL. With the hints of the release synthesis or of the
+patched one, and with the resets named, it ended without a proof and
+without a difference.
+
+Not run
+-------
+
+The sign-off record and release runs of both configurations are in
+``runs/runs.rst`` and the README.
