@@ -217,11 +217,21 @@ report, the floorplan check, the spare cell check and the routed check.
      - 12.2%
      - 11.5%
 
+The sign-off command then ran with ``--release`` on that build (run
+"release 1.4"), against the record that the first run wrote:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eider_rtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the record run: setup +62.4 ps at SS and hold
++5.8 ps at FF in both modes, drop 0.48% on VDD and 0.52% on VSS, power
+57.6 mW with 43.0 mW in the SRAMs, 28 of 30 mutants and 19 of 20 in control
+caught, 98.8% of lines and 97.1% of branches, and 22.2 s for the twelve
+bench runs on the RTL.
+
 Not run
 -------
 
-The sign-off command with ``--release`` was not run on this build before
-this record was written, so release 1.4 is signed off by the ``--record``
-run only. The power and IR figures rest on the typical-only SRAM model. The
-scan mode hold at FF and the per-rail IR figures were not copied from the
-report here.
+The power and IR figures rest on the typical-only SRAM model.

@@ -10,86 +10,69 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed database of release 1.3, which `make
-signoff` rebuilt from commit cf6ebaa in the run "release 1.3" in
+The layout above is the routed database of release 1.4, which `make
+signoff` rebuilt from commit 889225e in the run "release 1.4" in
 `runs/runs.rst`. `runs/units.png` shows its placement with each register
 colored by its unit (key in `doc/floorplan.rst`). The sign-off command
-passes on release 1.3 with the release bars, in both modes, and every check
-of the project's own passes (`runs/area_recovery.rst`).
+passes on release 1.4 with the release bars, in both modes, and every check
+of the project's own passes (`runs/spare_cells.rst`).
 
-Release 1.3 recovers area. Its outline is sized from the synthesis at the
-specification's 62% starting utilization with no allowance, so the die is
-319.68 x 159.84 um (51,098 um2), 7.6% smaller than that of release 1.2. The
-scan chains are stitched after the clock tree, one clock leaf net at a time,
-which takes the hold cells on scan inputs from 8,422 to 103, and the flow
-adds 9,158 cells to the synthesized ones where it added 20,463. The function
-at the pins, the RTL (commit 29309a9, `LANES` = 1), the bench and the model
-are those of release 1.2.
+Release 1.4 adds 71 spare cell groups (2,304 cells, 272.5 um2, 174 of them
+scan flops), one in every tile of about 24 x 24 um that holds registers, so
+that a small late change can be made in metal alone. The outline, the pins,
+the synthesized netlist, the function, the bench and the model are those of
+release 1.3 (`doc/floorplan.rst`, Spare cells). Release 1.5 is the first
+such change, on release 1.4's routed database (`doc/eco.rst`).
 
 ## Targets and results
 
-Figures come from the run "release 1.3" (`runs/area_recovery.rst`) on the
-layout of commit cf6ebaa unless the last column says otherwise. The SRAMs
+Figures come from the run "release 1.4" (`runs/spare_cells.rst`) on the
+layout of commit 889225e unless the last column says otherwise. The SRAMs
 have a typical timing view only, so every timing and power figure that
 touches them is an estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +38.2 ps by sign-off, +32.9 ps in the flow's routed check | `runs/area_recovery.rst` |
-| Hold at SS and FF, both modes | slack >= 0 | +5.1 ps at FF (+27.5 ps at SS) by sign-off in both modes, +8.0 ps in the flow's routed check | `runs/area_recovery.rst` |
-| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +117.6 ps at SS (`ld_ready`), worst output hold +36.0 ps at FF (`res_tdata[59]`) by sign-off | `runs/area_recovery.rst` |
-| Pin registers | next to their pins | every register of the `res_`, `ld_` and pixel ports within 2.67 um of its pin, against a derived bound of 2.94 um; clock to `res_tdata[0]` 390 ps at SS (386 ps in release 1.2) | `doc/floorplan.rst`, `doc/views.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +62.4 ps by sign-off, +47.4 ps in the flow's routed check | `runs/spare_cells.rst` |
+| Hold at SS and FF, both modes | slack >= 0 | +5.8 ps at FF (+25.7 ps at SS) by sign-off in both modes, +9.9 ps in the flow's routed check | `runs/spare_cells.rst`, `doc/budgets.rst` |
+| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +135.7 ps at SS (`res_tvalid`), worst output hold +36.0 ps at FF (`res_tdata[71]`) by sign-off | `runs/spare_cells.rst` |
+| Pin registers | next to their pins | every register of the `res_`, `ld_` and pixel ports within 2.66 um of its pin, against a derived bound of 2.94 um | `doc/floorplan.rst` |
 | Pins | south edge in the interface document's order, one pitch, M5; configuration, clock, reset and scan on the west | held by the floorplan check (288 south pins at 1.008 um) | `doc/floorplan.rst` |
-| Reset with unknown start | every control output known after reset | 31 outputs known on all 7,400 edges, and every macro's `ce_in` and `clk` known and low from the fourth edge in reset, on the RTL, the synthesized and the routed netlist | `runs/area_recovery.rst` |
-| Hold margin at macro inputs and macro gate enables | 10 ps above the check at FF | at least 20.7 ps in the routed check | `doc/budgets.rst`, `runs/area_recovery.rst` |
-| Router DRC | none | 0 markers | `runs/area_recovery.rst` |
-| Global route before detailed routing | no overflow | missed: 1 track over the adjusted capacity on one edge, at the left moments table's inner corner, where the router reports free tracks | `runs/area_recovery.rst` |
-| Scan | 16 chains, one domain each, stitched by clock leaf net | 16 chains (14 of 1,377 to 1,419 flops in `clk_core`, 296 in `clk_cfg`, 868 in `clk_isp`), 863 links between leaf nets against 879 leaf nets, held by the chain check on the final database and shifted in simulation | `runs/area_recovery.rst`, `doc/floorplan.rst` |
+| Reset with unknown start | every control output known after reset | 31 outputs known after reset, and every macro's `ce_in` and `clk` known and low from the fourth edge in reset, on the RTL, the synthesized and the routed netlist | `runs/spare_cells.rst` |
+| Hold margin at macro inputs and macro gate enables | 10 ps above the check at FF | at least 19.8 ps in the routed check | `doc/budgets.rst` |
+| Router DRC | none | 0 markers | `runs/spare_cells.rst` |
+| Global route before detailed routing | no overflow | none on either route of the stage, which now stops on overflow | `runs/spare_cells.rst` |
+| Scan | 16 chains, one domain each, stitched by clock leaf net | 16 chains (14 of 1,388 to 1,429 flops in `clk_core`, 312 in `clk_cfg`, 884 in `clk_isp`, spare flops included), held by the chain check on the final database and shifted in simulation | `runs/spare_cells.rst`, `doc/floorplan.rst` |
+| Spare cells | a group in every tile of about 24 x 24 um with registers, tied and fixed | 71 groups, 2,304 cells, 272.5 um2; worst register-to-group wire distance 25.08 um (95th percentile 20.71 um) | `doc/floorplan.rst`, `make check-spares` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
-| Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets), as in release 1.2 | bench runs `workload`, `burst` |
+| Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets) | bench runs `workload`, `burst` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/rebank.rst` |
-| Probe read-path slack | >= 0 | +288.0 ps on the read cycle, +159.1 ps on address and enable, +178.4 ps into the hash gate enables, +127.9 ps into the map gate enables (estimates) | `doc/rebank.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 11, 28 and 110) | `runs/area_recovery.rst` |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/area_recovery.rst` |
-| Bench run time | all runs under 40 s | 31.6 s for the twelve runs on the RTL in the release run | `runs/area_recovery.rst` |
-| Outline | 2:1, long edge south, 62% start; die at most 51,098 um2 | die 319.68 x 159.84 um (51,098 um2), core 315.36 x 155.52 um (49,045 um2); the netlist and macros fill 60.93% of the core at the floorplan | `doc/floorplan.rst` |
-| Utilization after placement | reported | 61.7% | `runs/area_recovery.rst` |
-| SLVT share | at most 25% of cells | 1.3% after placement (floorplan check), 12.2% after routing (13,619 of 111,329 cells) | `runs/area_recovery.rst` |
-| Clock skew inside a unit | at most 60 ps, macros included | at most 57.0 ps (`u_index`) | `runs/area_recovery.rst` |
+| Probe read-path slack | >= 0 | +305.0 ps on the read cycle, +209.1 ps on address and enable, +197.9 ps into the hash gate enables, +103.7 ps into the map gate enables (estimates) | `doc/rebank.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 11, 28 and 110) | `runs/spare_cells.rst` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/spare_cells.rst` |
+| Bench run time | all runs under 40 s | 22.2 s for the twelve runs on the RTL in the release run | `runs/spare_cells.rst` |
+| Outline | 2:1, long edge south, 62% start; die at most 51,098 um2 | die 319.68 x 159.84 um (51,098 um2), core 315.36 x 155.52 um (49,045 um2); the netlist, scan flops, spare cells and macros fill 61.48% of the core at the floorplan | `doc/floorplan.rst` |
+| Utilization after placement | reported | 62.3% | `runs/spare_cells.rst` |
+| SLVT share | at most 25% of cells | 1.6% after placement (floorplan check), 11.5% after routing | `runs/spare_cells.rst` |
+| Clock skew inside a unit | at most 60 ps, macros and spare flops included | at most 47.3 ps (`u_index`) | `runs/spare_cells.rst` |
 | Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
 | Macros | 24, none of `fakeram_256x64` | 24, each behind its own `ICGx4` clock gate | `doc/rebank.rst` |
-| Size | about 85,000 placed cells, corrected to the one-lane count | 104,184 synthesized, 111,329 routed (121,809 in release 1.2) | `doc/budgets.rst` |
-| Static IR drop | 2% per rail | VDD 0.53%, VSS 0.70% (estimate; 1.02% and 0.84% in release 1.2) | `runs/area_recovery.rst` |
-| Power | the project's goal of 61 mW on the `workload` activity | 57.2 mW, 43.0 mW of it in the SRAMs (estimate) | `runs/area_recovery.rst`, `doc/budgets.rst` |
+| Size | about 85,000 placed cells, corrected to the one-lane count | 104,184 synthesized, 113,140 routed, 2,304 spare cells among them | `doc/budgets.rst` |
+| Static IR drop | 2% per rail | VDD 0.48%, VSS 0.52% (estimate) | `runs/spare_cells.rst` |
+| Power | the project's goal of 61 mW on the `workload` activity | 57.6 mW, 43.0 mW of it in the SRAMs (estimate) | `runs/spare_cells.rst`, `doc/budgets.rst` |
 
 ## Release 1.4
 
-Release 1.4 is commit 889225e. It adds 71 spare cell groups (2,304 cells,
-272.5 um2, 174 of them scan flops), one in every tile of about 24 x 24 um
-that holds registers, for metal-only changes, with the outline, pins,
-netlist and function of release 1.3 (`runs/spare_cells.rst`,
-`doc/floorplan.rst`, Spare cells). `make signoff` on a clean clone of it
-rebuilt the layout and ran the sign-off command with `--record`: SIGNOFF
-PASS, 28 passed, nothing pending, and every project step passed (setup
-+62.4 ps at SS, hold +5.8 ps at FF, power 57.6 mW and IR drop 0.52%,
-estimates; no global route overflow; 0 DRC). The `--release` run has not
-been made on it yet, so release 1.4 is not yet signed off with the release
-bars. The targets table below still gives the release 1.3 figures. To
-rebuild release 1.3, check out commit cf6ebaa as described below.
-
-## Release 1.3
-
-Release 1.3 is commit cf6ebaa. It holds the 576-row outline, the macro
-placement derived for it, the floorplan check on the starting utilization,
-the scan stitch by clock leaf net after the clock tree with the chain check
-on the final database, the placement, hold, global route and clock gate
-changes of `runs/area_recovery.rst`, and the cell class table. `make
-signoff` on a clean checkout of it rebuilt the layout and ran the sign-off
-command with `--record` (SIGNOFF PASS, 28 passed, nothing pending), which
-wrote `runs/signoff.csv`, and then every project check, all of which
-passed. The sign-off command then ran with `--release` on that build and
-passed against that record (SIGNOFF PASS, 29 passed, record 17 of 17 equal, goals 4 of 4). The record and the documents
-follow in later commits, which change no flow input.
+Release 1.4 is commit 889225e. `make signoff` on a clean clone of it
+rebuilt the layout and ran the sign-off command with `--record` (SIGNOFF
+PASS, 28 passed, nothing pending), which wrote `runs/signoff.csv`, and then
+every project check, all of which passed: the reset runs on all three
+netlists, the scan shift of the 16 chains, the probe slack, the clock
+report, the floorplan check, the spare cell check and the routed check. The
+sign-off command then ran with `--release` on that build and passed against
+that record (SIGNOFF PASS, 29 passed, record 17 of 17 equal, goals 4 of 4).
+The record and the documents follow in later commits, which change no flow
+input.
 
 Signed off: timing in `func` and `scan_shift` at SS and FF, DRC, LVS with
 the SRAMs as black boxes, equivalence, IR drop, power with the project's
@@ -97,11 +80,16 @@ goal, crossings, the bench, gate-level simulation, mutants, coverage and the
 locked goals, the outline goal of 51,098 um2 among them, with
 `signoff/pending` empty.
 
+## Earlier releases
+
 To rebuild an earlier release, clone the repository into a clean folder,
 check out its commit and run `make signoff` there, which rebuilds its layout
 and runs its sign-off with `--record` against its own record. Add
 `SIGNOFF_RELEASE=1` for its release bars.
 
+* Release 1.3, commit cf6ebaa (`runs/area_recovery.rst`): the 576-row
+  outline, the scan stitch by clock leaf net and the cell class table,
+  signed off with the release bars.
 * Release 1.2, commit 36a8a21 (`runs/power_recovery.rst`).
 * Release 1.1, commit bbfb288 (`runs/early_start.rst`).
 * Release 1.0, commit b76a6ac (`runs/release_1_0.rst`). Its one open goal,
@@ -124,21 +112,15 @@ Closed:
 * Synthesis, floorplan, pin registers, power grid, scan stitching, clock
   trees with the gated macros, routing and GDS at full size, and the whole
   sign-off in `func` and `scan_shift` with the release bars
-  (`runs/area_recovery.rst`).
-* Releases 1.0, 1.1, 1.2 and 1.3, with their hand-off views.
+  (`runs/spare_cells.rst`).
+* Releases 1.0, 1.1, 1.2, 1.3 and 1.4, with their hand-off views.
 
 Open (none of them in `signoff/pending`, which is empty):
 
-* The global route of the release layout ends 1 track over the router's
-  adjusted capacity on one edge at the left moments table's inner corner,
-  where the router reports free tracks, so detailed routing did not start
-  from a route without overflow. Detailed routing left no DRC marker
-  (`runs/area_recovery.rst`).
-* The hold cells at the macros rose from 628 to 997, and those at the pin
-  registers of input ports, the overshoot of the hold repair and the skew
-  between clock gate branches were not taken on in this release
-  (`doc/budgets.rst`, Area).
-
+* The hold cells at the pin registers of input ports, the overshoot of the
+  hold repair and the skew between clock gate branches were not taken on
+  (`doc/budgets.rst`, Area). The hold cells at the macros fell from 997 to
+  650 in release 1.4 (`runs/hold_trace.rst`).
 * The stereo unit pairs at most 16 accepted blobs of each camera at a time,
   so 64 targets closing on one line give only 16 targets
   (`doc/units/stereo.rst`).
