@@ -212,19 +212,19 @@ those points adds to it and must fit in the rest of the chip's budget.
 
    * - Rail
      - Release 1.2
-     - Release 1.3
+     - Release 1.4
    * - VDD
      - 1.02%, estimate
-     - not analysed
+     - 0.48%, estimate
    * - VSS
      - 0.84%, estimate
-     - not analysed
+     - 0.52%, estimate
 
 The release 1.2 figures are sign-off's, on the outline of 332.64 x 166.32 um
-(record "Release 1.2: macro clock power"), with the drop hot spots at a leaf
-clock buffer and at a stack of SRAM clock buffers near x = 300 um. The
-static drop of the release 1.3 layout has not been analysed, and its grid is
-built by the same script on the smaller outline.
+(record "Release 1.2: macro clock power"). The release 1.4 figures are
+sign-off's on the release 1.4 layout (run "release 1.4"), fed at the points
+below, with the worst drop at an SRAM clock buffer near (246.8, 98.0) um on
+VDD and at a hash macro near (309.2, 146.5) um on VSS.
 
 Feed points
 ~~~~~~~~~~~
@@ -244,11 +244,8 @@ real positions.
 Power estimate
 ~~~~~~~~~~~~~~
 
-For the chip's power plan, take 57.4 mW at the typical corner on the
-activity of the bench run ``workload`` (run "release 1.2", an estimate).
-The power of the release 1.3 layout has not been analysed. Its RTL and
-bench activity are those of release 1.2, but its clock trees and wires are
-not.
+For the chip's power plan, take 57.6 mW at the typical corner on the
+activity of the bench run ``workload`` (run "release 1.4", an estimate).
 That run loads both tables in full, sends five 384 x 40 frames at the full
 feed rate of both cameras, then one 2,048 x 160 frame with 512 targets and
 one more small frame.
@@ -261,15 +258,15 @@ one more small frame.
    * - SRAM macros, with the 1.5 mW counted for each of the 24
      - 43.0 (36.0 of it the count)
    * - Clock tree, clock gates included
-     - 4.4
+     - 4.5
    * - Registers
-     - 7.2
+     - 7.4
    * - Other logic
-     - 2.9
+     - 2.8
    * - Leakage of every cell and macro, at TT
      - 3.4 (within the parts above)
    * - Block
-     - 57.4
+     - 57.6
 
 Each SRAM macro is clocked only in its access cycles from release 1.2, so
 the macro power follows the memories' duty. A workload that reads the list
