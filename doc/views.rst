@@ -17,6 +17,12 @@ rebuilding it:
 
    make -o build/flow/results/final/eider_rtt.gds handoff
 
+Release 1.5 is a metal-only change on release 1.4's database
+(``doc/eco.rst``). ``make eco-handoff`` writes its views the same way from
+``build/eco/final/`` into ``build/handoff_eco/``, and leaves those of release
+1.4 in ``build/handoff/``. Use the release 1.5 views for a chip that takes
+release 1.5.
+
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
 are those of the release 1.4 layout (run "spare flow 5" in
@@ -125,6 +131,14 @@ The target printed the following for the release 1.4 layout:
    * - ``eider_rtt_scan_shift.sdc``
      - 0.24
      - 1,995 lines
+
+For the release 1.5 layout (``make eco-handoff`` on the dev build, whose
+final DEF equals that of the clean rebuild of the release 1.5 commit) the
+target took 71 s and printed the same sizes and figures, apart from the
+SPEF, which holds 118,540 nets against 118,532, since the change adds ten
+nets. The netlist holds the same 113,164 instances with the change's
+connections. The abstract and both models have the same 436 pins and 803
+arcs and checks, because the change touches no pin.
 
 Parasitics
 ----------
