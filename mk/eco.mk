@@ -9,13 +9,19 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # Patched copy of the RTL, model, bench and cases
 # The release 1.4 files stay as they are. The copy takes every patch in
 # eco/ in name order, and its bench cases are written again from its model.
+# It is built beside the old copy and replaces it only when they differ, so
+# that a sign-off run that reads the copy is never left without it.
 eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests/cases
-	cp -r rtl model tb models $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases/bench > $(ECO_DIR)/cases.log
-	@echo "eco: patched copy in $(ECO_SRC), $(words $(ECO_PATCHES)) patches"
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests/cases
+	cp -r rtl model tb models $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC).new < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SRC).new/model/gen_cases.py --output $(ECO_SRC).new/tests/cases/bench > $(ECO_DIR)/cases.log
+	@if [ -d $(ECO_SRC) ] && diff -r -q -x __pycache__ $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	  rm -rf $(ECO_SRC).new; echo "eco: the patched copy in $(ECO_SRC) is up to date, $(words $(ECO_PATCHES)) patches"; \
+	else \
+	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco: patched copy in $(ECO_SRC), $(words $(ECO_PATCHES)) patches"; \
+	fi
 
 # Synthesis of the patched copy
 # This netlist is the reference of the change's equivalence. It is made with
