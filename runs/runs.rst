@@ -554,3 +554,34 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,778
      - spare_cells.rst
+   * - eco layout 1
+     - release 1.5 patch, capture in group c04r01
+     - metal-only change on the spare flow 5 database, sign-off without
+       release bars
+     - 47.4
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,778
+     - eco_1.rst (sign-off slew over at SS on six pins)
+   * - eco layout 2
+     - as eco layout 1, capture in group c03r01
+     - metal-only change, routed check
+     - 47.4
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,778
+     - eco_1.rst (one slew miss in the routed check)
+   * - eco layout 3
+     - as eco layout 2, flags buffered in group c06r01
+     - metal-only change, every project check, hand-off views
+     - 47.4
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,778
+     - eco_1.rst
