@@ -134,11 +134,28 @@ Equivalence
 -----------
 
 Sign-off's equivalence check proves the change against the patched
-synthesis. The project's own equivalence target (``make equivalence-eco``,
-the checker that CI runs on the release flow) did not decide the change
-against the patched RTL. With the hints of the release synthesis or of the
-patched one, and with the resets named, it ended without a proof and
-without a difference.
+synthesis (``equiv``, 6 of 6, on layouts 1 and 3). The project's own
+target, ``make equivalence-eco``, compares the layout with the patched RTL
+the way ``make equivalence-routed`` does for release 1.4, and it ended with
+no answer (exit 2), neither a proof nor a difference. These jobs were run on
+layout 3's netlist by hand, in the target's folder, and none of them
+decided:
+
+* with the hints of the release synthesis (the target as committed), of
+  the patched synthesis, or of both;
+* with the three resets named and the mode that compares both designs after
+  reset, stopped by hand after 24 minutes;
+* with library clock gates taken as enables;
+* with the two used spare flops given the names of the RTL's registers in
+  the checker's copy of the netlist;
+* against the patched synthesis netlist in place of the RTL, with no hints.
+
+Each ended with the same diagnosis, in which some 2,000 points differ
+under the checker's register pairing but no run shows a difference at a
+port. The same checker proves the patched synthesis equal to the patched
+RTL with that synthesis's hints (exit 0), and sign-off proves the layout
+equal to that synthesis, so the change is proved in two steps. The
+target stays in ``make signoff`` as a listed miss (``signoff/pending``).
 
 Not run
 -------
