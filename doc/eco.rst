@@ -255,4 +255,35 @@ The worst slack of the whole layout is that of release 1.4 in both modes
 Frozen figures
 --------------
 
-FROZEN_FIGURES
+The sign-off run of ``eider_rtt_eco1`` with ``--record`` on the clean
+rebuild of the release commit (run "release 1.5") compared the final
+layout with release 1.4's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Result
+   * - ``cells_added``
+     - 0
+     - 0
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_resized``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 28, the nets that the gate list touches
+     - 28
+
+The ports, pins, pin order, outline, clock tree, placement and base layers
+showed no change, nor did V0, V6, M7, V7, M8, V8, M9 and V9. In the same run
+the worst slack of the whole layout was that of release 1.4 (setup
++62.4 ps at SS, hold +5.8 ps at FF in both modes), and power (57.6 mW) and
+drop (0.48% on VDD, 0.52% on VSS) did not change in the figures given,
+which are estimates.

@@ -157,8 +157,79 @@ RTL with that synthesis's hints (exit 0), and sign-off proves the layout
 equal to that synthesis, so the change is proved in two steps. The
 target stays in ``make signoff`` as a listed miss (``signoff/pending``).
 
+Sign-off
+--------
+
+``make signoff`` on a clean clone of commit dd434eb with an empty build
+rebuilt release 1.4 to GDS and applied the change. Both final DEFs equal
+those of the dev build. The clone was moved forward to commit 9afcd84,
+which changes only the recipe that writes the patched copy, and documents,
+before the step that writes the copy again. The ``eider_rtt_eco1`` run of
+the ``signoff-run`` step was killed by the kernel when memory ran out, while
+other jobs ran on the machine beside the two sign-off runs, so that step
+failed. The same command was then run again alone on the same build (run
+"release 1.5"):
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 530 s
+   PASS  equiv        6 of 6 items passed, 894 s
+   PASS  electrical   13 of 13 items passed, 1852 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS eider_rtt_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``eider_rtt`` run of the step gave SIGNOFF PASS (28 passed), with
+figures equal to release 1.4's record. Every project step passed on both
+databases, apart from ``equivalence-eco`` (exit 2), listed above:
+
+.. code-block:: text
+
+   signoff: signoff-run            FAIL (2)
+   signoff: eco-reset-xstate       pass
+   signoff: eco-scan-shift         pass
+   signoff: eco-check-spares       pass
+   signoff: eco-check-routed       pass
+   signoff: equivalence-eco        FAIL (2)
+
+.. list-table:: Release 1.4 against release 1.5 (sign-off, ``--record``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup at SS, ``func``
+     - +62.4 ps
+     - +62.4 ps
+   * - Hold at FF, both modes
+     - +5.8 ps
+     - +5.8 ps
+   * - Hold at SS, ``func``
+     - +25.7 ps
+     - +27.5 ps
+   * - Power (estimate)
+     - 57.6 mW
+     - 57.6 mW
+   * - Drop, VDD and VSS (estimate)
+     - 0.48%, 0.52%
+     - 0.48%, 0.52%
+   * - Cells, routed
+     - 113,140
+     - 113,140
+   * - Wire length
+     - 764,533 um
+     - 764,871 um
+   * - Mutants caught
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 98.8%, 97.1%
+     - 98.8%, 97.1%
+   * - Frozen figures
+     - none
+     - 0 cells added, removed, moved or resized, 28 nets rerouted
+
 Not run
 -------
 
-The sign-off record and release runs of both configurations are in
-``runs/runs.rst`` and the README.
+The chip-level use of the release 1.5 views was not tried. Power and drop
+rest on the typical-only SRAM model.
