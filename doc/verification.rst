@@ -851,15 +851,15 @@ bits never differ. The patched cases expect these values of bits 27 and 26:
      - 1 each
      - 0, 0
 
-Sign-off runs the bench from the repository root, where
-``tests/cases/bench`` holds the cases of release 1.4. ``signoff run
-signoff/eider_rtt_eco1.toml --only lock,design,bench`` therefore checks the
-patched RTL against those cases, and fails burst, rows, overflow and
-backpressure on their ``LAST_COUNTS`` reads. The results below were taken
-on commit 4cd79a7 from a folder in which ``tests/cases/bench`` is the
-copy's and every other path is the repository's: sign-off's bench, coverage
-and mutant checks of that configuration on the patched RTL, and sign-off's
-bench build of the release 1.4 RTL for the second row.
+The locked bench reads its cases from ``tests/cases/bench`` under the
+project root, where the cases of release 1.4 stay. The copy's bench takes
+``eco/bench.patch``, which points it at the copy's own cases, so that
+``signoff/eider_rtt_eco1.toml`` checks the patched RTL against the patched
+cases. Without that patch the configuration failed burst, rows, overflow
+and backpressure on their ``LAST_COUNTS`` reads. The figures below are those
+of the sign-off run "release 1.5" of that configuration, apart from the
+second row, which was run on commit 4cd79a7 with sign-off's bench build of
+the release 1.4 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +867,7 @@ bench build of the release 1.4 RTL for the second row.
    * - Check
      - Result
    * - Bench, patched RTL
-     - All twelve runs pass, 26.4 s (``rtl_simulation_s``)
+     - All twelve runs pass, 26.9 s (``rtl_simulation_s``)
    * - Bench, release 1.4 RTL with the patched cases
      - Fails backpressure, burst, degenerate, overflow, reset_core and rows,
        each on its first read of ``LAST_COUNTS`` with a flag set
