@@ -16,6 +16,13 @@ checks. Figures of the run "release 1.3" were not measured again on release
 and adds 71 groups of spare cells for metal-only changes
 (``doc/floorplan.rst``, Spare cells).
 
+Release 1.5 changes release 1.4 in metal alone: ``LAST_COUNTS`` gains the
+committed pose flags in bits 26 and 27 (``doc/eco.rst``). It keeps release
+1.4's cells, places, pins, outline, clock tree and base layers, so every
+figure of this note holds for it, and the sign-off run "release 1.5" gave
+the same slack at the pins, drop and power as release 1.4. Take its views
+from ``make eco-handoff`` (``doc/views.rst``).
+
 Outline and pins
 ----------------
 
