@@ -20,7 +20,7 @@ Release 1.5 changes release 1.4 in metal alone: ``LAST_COUNTS`` gains the
 committed pose flags in bits 26 and 27 (``doc/eco.rst``). It keeps release
 1.4's cells, places, pins, outline, clock tree and base layers, so every
 figure of this note holds for it, and the sign-off run "release 1.5" gave
-the same slack at the pins, drop and power as release 1.4. Take its views
+port slack within 2 ps of release 1.4's and the same drop and power. Take its views
 from ``make eco-handoff`` (``doc/views.rst``).
 
 Outline and pins
