@@ -228,6 +228,17 @@ databases, apart from ``equivalence-eco`` (exit 2), listed above:
      - none
      - 0 cells added, removed, moved or resized, 28 nets rerouted
 
+The sign-off command then ran with ``--release`` on the same build for
+both configurations, against the record that the runs above wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS eider_rtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       15 of 15 items passed, 393 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eider_rtt_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run
 -------
 

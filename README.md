@@ -54,7 +54,7 @@ them is an estimate.
 | Probe read-path slack | >= 0 | +305.0 ps on the read cycle, +209.1 ps on address and enable, +197.9 ps into the hash gate enables, +103.7 ps into the map gate enables (release 1.4, estimates) | `doc/rebank.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 11, 19, 28 and 110) | `runs/eco_1.rst` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/eco_1.rst` |
-| Bench run time | all runs under 40 s | 26.9 s for the twelve runs on the patched RTL | `runs/eco_1.rst` |
+| Bench run time | all runs under 40 s | 26.9 s for the twelve runs on the patched RTL (28.6 s in the release run) | `runs/eco_1.rst` |
 | Outline | 2:1, long edge south, 62% start; die at most 51,098 um2 | die 319.68 x 159.84 um (51,098 um2), core 315.36 x 155.52 um (49,045 um2); the netlist, scan flops, spare cells and macros fill 61.48% of the core at the floorplan | `doc/floorplan.rst` |
 | Utilization after placement | reported | 62.3% (release 1.4) | `runs/spare_cells.rst` |
 | SLVT share | at most 25% of cells | 1.6% after placement (floorplan check), 11.5% after routing | `runs/spare_cells.rst` |
@@ -88,10 +88,13 @@ direct equivalence of the changed layout and the patched RTL, which the
 equivalence checker does not decide (listed in `signoff/pending`). Sign-off's
 equivalence check proves the layout against the patched synthesis, and the
 checker proves that synthesis against the patched RTL (`runs/eco_1.rst`).
-The `eider_rtt` configuration then passed with `--release` on release 1.4's
-layout (run "release 1.4"). The `--release` run of `eider_rtt_eco1` on
-this build had not ended when this was written, so release 1.5 is signed
-off by its `--record` run only.
+The sign-off command then ran with `--release` on that build for both
+configurations and passed against that record: `eider_rtt` (SIGNOFF PASS,
+29 passed, record 17 of 17) and `eider_rtt_eco1` (SIGNOFF PASS, 30 passed,
+record 17 of 17, goals 9 of 9, frozen 15 of 15). The targets table comes
+from the `--record` run, whose figures the release run repeated, apart from
+the bench run time (28.6 s in the release run). The record and the
+documents follow in later commits, which change no flow input.
 
 To rebuild release 1.5, clone the repository into a clean folder, check out
 its commit and run `make signoff`, then `make signoff-run
