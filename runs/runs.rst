@@ -585,3 +585,24 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,778
      - eco_1.rst
+   * - release 1.4
+     - 29309a9 (commit 889225e)
+     - GDS, whole sign-off with the release bars, hand-off views
+     - 47.4
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,778
+     - spare_cells.rst
+   * - release 1.5
+     - 29309a9 with eco/rtl.patch (commit 9afcd84)
+     - metal-only change on release 1.4, whole sign-off of both
+       configurations with the release bars, hand-off views
+     - 47.4
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,778
+     - eco_1.rst
