@@ -22,7 +22,7 @@ CI_OUT := $(BUILD)/ci
 UNIT_CHECKS := pixel-path stereo indexer pose pose-step control
 
 .PHONY: ci ci-units ci-function ci-early cases-check
-ci: cases-check ci-units ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
+ci: cases-check flag-reads ci-units ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
 	@echo "ci: every step passed"
 
 ci-units:
@@ -57,10 +57,8 @@ SIGNOFF_STATUS := $(BUILD)/signoff_steps
 # that file, which must then hold those of the same layout
 SIGNOFF_RELEASE ?=
 SIGNOFF_RUN_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
-SIGNOFF_STEPS := flow-clean finish power-sources eco-finish eco-synth eco-flag-reads signoff-run reset-xstate reset-xstate-netlist \
-	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-spares check-routed \
-	eco-reset-xstate eco-reset-xstate-netlist eco-reset-xstate-layout eco-scan-shift eco-check-chains \
-	eco-probe-slack eco-clock-report eco-check-spares eco-check-routed equivalence-eco
+SIGNOFF_STEPS := flow-clean finish power-sources signoff-run reset-xstate reset-xstate-netlist \
+	reset-xstate-layout scan-shift probe-slack clock-report check-floorplan check-spares check-routed
 
 SIGNOFF_ARGS_reset-xstate-layout = SCAN_ODB=$(FINAL_DIR)/eider_rtt.odb
 SIGNOFF_ARGS_scan-shift = SCAN_ODB=$(FINAL_DIR)/eider_rtt.odb
@@ -92,24 +90,7 @@ signoff:
 # Whole sign-off run
 # The configuration reads its layout under build/, so BUILD must be that
 # folder or the one that build links to.
-# Both configurations run side by side, release 1.4's and the change's, at
-# four threads each. Their logs follow one after the other once both end.
-SIGNOFF_CONFIGS := eider_rtt eider_rtt_eco1
-
-signoff-run: SHELL := /bin/bash
 signoff-run:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || \
 	  { echo "signoff-run: the configuration reads build/, which is not $(BUILD)"; exit 1; }
-	@mkdir -p $(SIGNOFF_STATUS)
-	@for name in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff-run: signoff run signoff/$$name.toml -j 4 $(SIGNOFF_RUN_FLAGS)"; \
-	  signoff run signoff/$$name.toml -j 4 $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_STATUS)/run_$$name.log 2>&1 & \
-	  sleep 60; \
-	done; \
-	failed=0; \
-	for name in $(SIGNOFF_CONFIGS); do wait -n || failed=1; done; \
-	for name in $(SIGNOFF_CONFIGS); do echo "signoff-run: $$name"; cat $(SIGNOFF_STATUS)/run_$$name.log; done; \
-	for name in $(SIGNOFF_CONFIGS); do \
-	  tail -1 $(SIGNOFF_STATUS)/run_$$name.log | grep -q '^SIGNOFF PASS' || { echo "signoff-run: $$name did not pass"; failed=1; }; \
-	done; \
-	exit $$failed
+	signoff run signoff/eider_rtt.toml -j 4 $(SIGNOFF_RUN_FLAGS)

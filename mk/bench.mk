@@ -59,3 +59,8 @@ bench-verilator: bench-files
 	echo "bench: all runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Check the bench's reads of the LAST_COUNTS pose flags
+.PHONY: flag-reads
+flag-reads:
+	$(PYTHON) tests/flag_reads.py tests/cases/bench

@@ -675,6 +675,7 @@ module eider_rtt #(
         .solve_cycles      (solve_cycles),
         .pass_cycles       (pass_cycles),
         .step_cycles       (step_cycles),
+        .pose_flags        (pose_flags),
         .status_words      (status_words)
     );
 

@@ -4,4 +4,4 @@
 
 # Check the LAST_COUNTS reads of the patched cases
 eco-flag-reads: eco-source
-	$(PYTHON) eco/flag_reads.py $(ECO_SRC)/tests/cases/bench
+	$(PYTHON) tests/flag_reads.py $(ECO_SRC)/tests/cases/bench
