@@ -4,8 +4,10 @@
     "rtl/eider_rtt.v",
     "rtl/eider_cfg.v",
     "rtl/eider_clock_gate.v",
+    "rtl/eider_fe_balance.v",
     "rtl/eider_fe_crossing.v",
     "rtl/eider_fe_input.v",
+    "rtl/eider_fe_pair.v",
     "rtl/eider_fe_runs.v",
     "rtl/eider_fe_unpack.v",
     "rtl/eider_fe_walk.v",

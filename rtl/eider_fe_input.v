@@ -15,6 +15,11 @@ module eider_fe_input (
     input             thr_ack,
     input      [10:0] thr_data,
 
+    output            sof_accept,
+    output            line_accept,
+    output            pull_enable,
+    input             sof_admit,
+
     input      [3:0]  write_used,
     output            write_en,
     output     [42:0] write_entry
@@ -69,10 +74,16 @@ module eider_fe_input (
     reg [39:0] in_data;
     reg        in_user;
     reg        in_last;
+    reg        in_admit;
 
     assign pix_tready = ready_reg & ~reset;
 
     wire accept = pix_tvalid & pix_tready;
+
+    // Report each accepted start of frame and line end to the pairing
+    assign sof_accept  = accept & pix_tuser;
+    assign line_accept = accept & pix_tlast;
+    assign pull_enable = copy_enable;
 
     wire in_gclk;
 
@@ -87,6 +98,7 @@ module eider_fe_input (
         in_data <= pix_tdata;
         in_user <= pix_tuser;
         in_last <= pix_tlast;
+        in_admit <= sof_admit;
     end
 
     // Hold the enable and threshold of the frame
@@ -94,7 +106,7 @@ module eider_fe_input (
     reg       frame_enable;
     reg [9:0] frame_threshold;
 
-    wire       beat_enable    = in_user ? copy_enable : frame_enable;
+    wire       beat_enable    = in_user ? in_admit : frame_enable;
     wire [9:0] beat_threshold = in_user ? copy_threshold : frame_threshold;
     wire       beat_write     = in_user | (frame_open & frame_enable);
     wire       room           = ~write_used[3];
@@ -135,7 +147,7 @@ module eider_fe_input (
 
     always @(posedge clk) begin
         if (consume && in_user) begin
-            frame_enable    <= copy_enable;
+            frame_enable    <= in_admit;
             frame_threshold <= copy_threshold;
         end
     end

@@ -3,7 +3,10 @@
 module eider_fe_unpack (
     input             clk,
     input             reset,
-    input             isp_cut,
+    input             cut_hold,
+    input             phantom,
+    output            frame_start,
+    output            frame_active,
 
     input             head_valid,
     input      [42:0] head_entry,
@@ -50,17 +53,24 @@ module eider_fe_unpack (
     reg        line_started;
     reg        long_pending;
 
-    wire entry_cut  = head_entry[42];
-    wire entry_user = head_entry[41];
-    wire entry_last = head_entry[40];
-
     // Classify the head entry
     wire in_frame   = (state == ACTIVE);
 
-    // Close the frame as short while the pixel clock domain is in reset
-    wire force_cut  = isp_cut & in_frame;
+    // Close the frame as short while the crossing is held after a cut
+    wire force_cut  = cut_hold & in_frame;
 
-    wire take       = (head_valid | force_cut) & advance;
+    // Stand in an empty start of frame for one lost at the cut
+    // A dark start-of-frame entry opens the frame, and force_cut then closes
+    // it after its first pixel, so the other camera's cut frame has a partner.
+    wire synthetic  = phantom & ~in_frame;
+
+    wire [42:0] entry = synthetic ? {3'b010, 40'd0} : head_entry;
+
+    wire entry_cut  = entry[42];
+    wire entry_user = entry[41];
+    wire entry_last = entry[40];
+
+    wire take       = (synthetic | (head_valid & ~cut_hold) | force_cut) & advance;
     wire is_cut     = entry_cut | force_cut;
     wire is_start   = ~is_cut & entry_user & (pixel == 2'd0);
     wire is_pixel   = ~is_cut & (in_frame | is_start);
@@ -78,14 +88,17 @@ module eider_fe_unpack (
 
     always @(*) begin
         case (pixel)
-            2'd0:    weight = head_entry[9:0];
-            2'd1:    weight = head_entry[19:10];
-            2'd2:    weight = head_entry[29:20];
-            default: weight = head_entry[39:30];
+            2'd0:    weight = entry[9:0];
+            2'd1:    weight = entry[19:10];
+            2'd2:    weight = entry[29:20];
+            default: weight = entry[39:30];
         endcase
     end
 
-    assign head_pop = take & ~force_cut & (is_cut | drop_beat | last_pixel);
+    assign head_pop = take & ~force_cut & ~synthetic & (is_cut | drop_beat | last_pixel);
+
+    assign frame_start  = take & is_start;
+    assign frame_active = in_frame;
 
     // Follow the frame
     always @(posedge clk) begin
@@ -101,6 +114,7 @@ module eider_fe_unpack (
         end else if (take) begin
             if (is_cut) begin
                 state <= IDLE;
+                pixel <= 2'd0;
                 if (in_frame)
                     long_pending <= 1'b0;
             end else if (drop_beat) begin

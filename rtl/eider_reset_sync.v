@@ -4,6 +4,8 @@ module eider_reset_sync (
     input  clk,
     input  rst_n,
     input  test_mode,
+    input  enter,
+    output synced,
     output reset
 );
 
@@ -16,6 +18,11 @@ module eider_reset_sync (
         stage2 <= stage1;
     end
 
+    // Hold the assertion until enter is high
+    wire entered = stage2 & enter;
+
+    assign synced = stage2;
+
     // Let the pin act directly in test mode
     // The bypass is one kit cell that synthesis keeps, so that holding
     // test_mode low cuts the pin from the reset net in every cell.
@@ -26,7 +33,7 @@ module eider_reset_sync (
         .A1 (test_mode),
         .A2 (pin_asserted),
         .B1 (functional),
-        .B2 (stage2),
+        .B2 (entered),
         .Y  (reset)
     );
 

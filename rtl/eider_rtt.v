@@ -64,11 +64,25 @@ module eider_rtt #(
     wire isp_reset;
     wire core_reset_isp;
     wire isp_reset_core;
+    wire core_synced_isp;
+    wire core_entered_isp;
+
+    // Let the core enter reset only after the pixel ports have seen the pin
+    // The pixel ready registers fall on clk_isp, so the clk_isp side of the
+    // core reset is passed back to clk_core before the core asserts its own.
+    eider_sync u_core_entry_sync (
+        .clk   (clk_core),
+        .reset (1'b0),
+        .d     (core_synced_isp),
+        .q     (core_entered_isp)
+    );
 
     eider_reset_sync u_rst_core (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
+        .enter     (core_entered_isp),
+        .synced    (),
         .reset     (core_reset)
     );
 
@@ -76,6 +90,8 @@ module eider_rtt #(
         .clk       (clk_cfg),
         .rst_n     (rst_cfg_n),
         .test_mode (test_mode),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (cfg_reset)
     );
 
@@ -83,6 +99,8 @@ module eider_rtt #(
         .clk       (clk_isp),
         .rst_n     (rst_isp_n),
         .test_mode (test_mode),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (isp_reset)
     );
 
@@ -90,6 +108,8 @@ module eider_rtt #(
         .clk       (clk_isp),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
+        .enter     (1'b1),
+        .synced    (core_synced_isp),
         .reset     (core_reset_isp)
     );
 
@@ -97,6 +117,8 @@ module eider_rtt #(
         .clk       (clk_core),
         .rst_n     (rst_isp_n),
         .test_mode (test_mode),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (isp_reset_core)
     );
 
@@ -205,6 +227,52 @@ module eider_rtt #(
     wire [5:0]  lbl_slot_r;
     wire        lbl_has_slot_r;
 
+    // Pair the frames of the two feeds in clk_isp
+    wire sof_accept_l;
+    wire line_accept_l;
+    wire pull_enable_l;
+    wire sof_admit_l;
+    wire sof_accept_r;
+    wire line_accept_r;
+    wire pull_enable_r;
+    wire sof_admit_r;
+
+    eider_fe_pair u_pair (
+        .clk          (clk_isp),
+        .isp_reset    (isp_reset),
+        .core_reset   (core_reset_isp),
+        .sof_left     (sof_accept_l),
+        .line_left    (line_accept_l),
+        .enable_left  (pull_enable_l),
+        .admit_left   (sof_admit_l),
+        .sof_right    (sof_accept_r),
+        .line_right   (line_accept_r),
+        .enable_right (pull_enable_r),
+        .admit_right  (sof_admit_r)
+    );
+
+    // Keep the cameras' frame counts equal across a pixel domain reset
+    wire cut_hold;
+    wire phantom_l;
+    wire phantom_r;
+    wire frame_start_l;
+    wire frame_active_l;
+    wire frame_start_r;
+    wire frame_active_r;
+
+    eider_fe_balance u_balance (
+        .clk           (clk_core),
+        .reset         (core_reset),
+        .isp_cut       (isp_reset_core),
+        .start_left    (frame_start_l),
+        .active_left   (frame_active_l),
+        .start_right   (frame_start_r),
+        .active_right  (frame_active_r),
+        .cut_hold      (cut_hold),
+        .phantom_left  (phantom_l),
+        .phantom_right (phantom_r)
+    );
+
     wire ev_run_drop_l;
     wire ev_short_l;
     wire ev_long_l;
@@ -223,9 +291,17 @@ module eider_rtt #(
         .thr_req       (thr_req_l),
         .thr_ack       (thr_ack_l),
         .thr_data      (thr_data_l),
+        .sof_accept    (sof_accept_l),
+        .line_accept   (line_accept_l),
+        .pull_enable   (pull_enable_l),
+        .sof_admit     (sof_admit_l),
         .clk_core      (clk_core),
         .core_reset    (core_reset),
         .isp_cut       (isp_reset_core),
+        .cut_hold      (cut_hold),
+        .phantom       (phantom_l),
+        .frame_start   (frame_start_l),
+        .frame_active  (frame_active_l),
         .scan_en       (scan_en),
         .frame_height  (cfg_frame_height),
         .run_valid     (run_valid_l),
@@ -259,9 +335,17 @@ module eider_rtt #(
         .thr_req       (thr_req_r),
         .thr_ack       (thr_ack_r),
         .thr_data      (thr_data_r),
+        .sof_accept    (sof_accept_r),
+        .line_accept   (line_accept_r),
+        .pull_enable   (pull_enable_r),
+        .sof_admit     (sof_admit_r),
         .clk_core      (clk_core),
         .core_reset    (core_reset),
         .isp_cut       (isp_reset_core),
+        .cut_hold      (cut_hold),
+        .phantom       (phantom_r),
+        .frame_start   (frame_start_r),
+        .frame_active  (frame_active_r),
         .scan_en       (scan_en),
         .frame_height  (cfg_frame_height),
         .run_valid     (run_valid_r),

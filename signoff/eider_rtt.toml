@@ -19,6 +19,11 @@ reason = "Gray-coded pointers of the pixel crossing FIFOs, one bit changing per 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rst_core_isp.stage2"]
+reason = "the clk_isp side of the core reset, passed back to clk_core so that the core enters reset only after the pixel ready registers have fallen"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_fe_l.u_input.thr_req", "u_fe_r.u_input.thr_req", "u_cfg.thr_ack_l", "u_cfg.thr_ack_r"]
 reason = "request and acknowledge toggles of the threshold pull"
 

@@ -50,6 +50,9 @@ module pixel_path_pair (
     output         ev_slot_drop
 );
 
+    // Let the one camera admit its frames on its own enable
+    wire       pull_enable;
+
     wire       lbl_valid;
     wire [5:0] lbl_slot;
     wire       lbl_has_slot;
@@ -65,9 +68,17 @@ module pixel_path_pair (
         .thr_req      (thr_req),
         .thr_ack      (thr_ack),
         .thr_data     (thr_data),
+        .sof_accept   (),
+        .line_accept  (),
+        .pull_enable  (pull_enable),
+        .sof_admit    (pull_enable),
         .clk_core     (clk_core),
         .core_reset   (core_reset),
         .isp_cut      (1'b0),
+        .cut_hold     (1'b0),
+        .phantom      (1'b0),
+        .frame_start  (),
+        .frame_active (),
         .scan_en      (scan_en),
         .frame_height (frame_height),
         .run_valid    (run_valid),

@@ -43,6 +43,8 @@ module tb_pixel_path;
         .clk       (clk_isp),
         .rst_n     (rst_n),
         .test_mode (1'b0),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (isp_reset)
     );
 
@@ -50,6 +52,8 @@ module tb_pixel_path;
         .clk       (clk_core),
         .rst_n     (rst_n),
         .test_mode (1'b0),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (core_reset)
     );
 
@@ -57,6 +61,8 @@ module tb_pixel_path;
         .clk       (clk_cfg),
         .rst_n     (rst_n),
         .test_mode (1'b0),
+        .enter     (1'b1),
+        .synced    (),
         .reset     (cfg_reset)
     );
 
