@@ -40,7 +40,12 @@ Clocks and resets
 Every reset pin is sampled by a two-stage synchronizer in its own domain, and
 by a second two-stage synchronizer in each other domain that it affects. Both
 assertion and release therefore take effect on a clock edge of the domain
-concerned, two or three cycles after the pin changes. Hold each reset low for
+concerned, two or three cycles after the pin changes. The one exception is
+the core's entry into reset, which waits for the pixel ports: the
+``clk_isp`` synchronizer of ``rst_core_n`` is passed back to ``clk_core``
+through two more stages, and the core is in reset from two or three
+``clk_core`` cycles after that synchronizer asserts. The core leaves reset
+two or three ``clk_core`` cycles after the pin rises. Hold each reset low for
 at least 20 ns and at least four cycles of its own clock, with all three
 clocks running. In ``test_mode`` the synchronizers are bypassed and the reset
 pins act on the registers directly.
@@ -48,7 +53,10 @@ pins act on the registers directly.
 A domain is *in reset* from the edge at which its synchronized reset asserts
 to the edge at which it releases. No port accepts a transfer while any logic
 behind it is in reset, because each ready output is its register ANDed with
-an in-reset flag that is itself a register in the port's clock.
+an in-reset flag that is itself a register in the port's clock. For the
+pixel ports that flag asserts before the core enters reset and releases
+after the core has left it, so ``pixl_tready`` and ``pixr_tready`` are low at
+every ``clk_isp`` edge at which the core is in reset.
 
 .. list-table:: Ports held while a domain is in reset
    :header-rows: 1
@@ -56,8 +64,9 @@ an in-reset flag that is itself a register in the port's clock.
    * - Port
      - Held by
    * - ``pixl_tready``, ``pixr_tready``
-     - ``clk_isp`` domain in reset, or ``clk_core`` domain in reset
-       (seen through a synchronizer in ``clk_isp``)
+     - ``clk_isp`` domain in reset, or ``rst_core_n`` seen through its
+       synchronizer in ``clk_isp``, which covers the time that the
+       ``clk_core`` domain is in reset
    * - ``ld_ready``
      - ``clk_core`` domain in reset
    * - ``res_tvalid``
@@ -111,20 +120,23 @@ A pixel is *lit* when its value is greater than the camera's threshold
 (``THRESH_L`` or ``THRESH_R``), and its weight is then the value minus the
 threshold. Unlit pixels have weight 0.
 
-The block takes one pixel per camera per ``clk_core`` cycle, so at the full
-feed rate of one beat per ``clk_isp`` cycle, ``tready`` stays high. It falls
+The block takes one pixel per camera per ``clk_core`` cycle, so on lines of
+at least two beats, at the full feed rate of one beat per ``clk_isp`` cycle,
+``tready`` stays high. It falls
 only when the blob processing behind it has more work than buffer space
 (many blobs closing on one line), and while a domain behind it is in reset.
 
 Frames
 ~~~~~~
 
-* A frame is processed when ``CONTROL.enable`` was set in the threshold set
-  that its start-of-frame beat took. Beats of a frame that is not processed
+* A frame is processed when ``CONTROL.enable`` was set in the threshold copy
+  that the first start of frame of its pair took (Pairing). Beats of a frame that is not processed
   are accepted and dropped.
 * After a reset of either ``clk_isp`` or ``clk_core``, and until the first
   pull of thresholds has completed, ``tready`` stays low. After that, beats
-  are accepted and dropped up to the next beat with ``tuser``.
+  are accepted and dropped up to the next beat with ``tuser``. When the reset
+  fell between the two starts of frame of an ISP frame, the later one is
+  accepted and dropped with its frame as well (Pairing).
 * A frame ends after line ``FRAME_HEIGHT - 1``. Every blob still open is then
   closed, and once the targets of those blobs have reached the target list,
   the frame end commits the frame's result (Frame results).
@@ -135,9 +147,32 @@ Frames
   frame. Such a frame is counted in ``LONG_FRAMES``, and the next packet's
   header carries the *previous long* flag, because the long frame has already
   been closed.
-* The two feeds must carry the same frames. The left and the right frame of
-  the same rank are paired. The block tolerates a skew of several lines
-  between the feeds; a larger skew stalls the leading feed.
+Pairing
+~~~~~~~
+
+The two feeds must carry the same frames, and the block pairs the left and
+the right frame of one ISP frame by their start-of-frame beats. The first
+start of frame accepted on either feed opens a pair. The other feed's next
+start of frame belongs to the same ISP frame and joins the pair when it is
+accepted before the first feed has accepted 16 line ends since its start of
+frame (that beat's own line included) and before the first feed's next start
+of frame. That is the bound on the skew between the feeds. A start of frame
+that comes later opens a pair of its own, and the cameras' frames are then
+paired off by one until the next core reset. Within the bound,
+a skew that the front ends' line buffers cannot hold stalls the leading feed
+until the other catches up.
+
+Both frames of a pair take ``CONTROL.enable`` from the threshold copy of the
+feed that opened it, so they are processed together or dropped together,
+and each takes the threshold of its own copy. A reset alone never leaves one
+camera with a frame that the other lacks. ``rst_core_n`` or ``rst_isp_n``
+that falls between the two starts of frame of a pair makes the later start
+of frame, when it joins, be accepted and dropped with its frame. After
+``rst_isp_n``, a camera whose frame of the ISP frame in progress did not
+reach the core (its start of frame was still in the crossing or not yet
+accepted) is given an empty frame, cut short with one line, and the other
+camera's cut frame pairs with it. That frame gives a packet without targets,
+flagged *short*, and both empty and cut frames count in ``SHORT_FRAMES``.
 
 Thresholds and enable
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,10 +187,8 @@ frame or to the next one. After ``rst_cfg_n``, the registers return to their
 reset values, and frames that start 100 ns or more after the reset has
 released use those values.
 
-Change ``CONTROL.enable`` only while both feeds are between frames. A change
-that falls between the two feeds' start-of-frame beats enables one camera's
-frame and not the other's, and pairing then stays off by one frame until the
-next core reset.
+``CONTROL.enable`` can change at any time. It applies to a pair as the
+first feed's start of frame takes it (Pairing).
 
 Result stream
 -------------
@@ -522,7 +555,10 @@ When a write and a read of the same register are accepted in the same cycle,
 the read returns the old value.
 
 Configuration values are used by the core at the following points, so a
-write takes effect there and never in the middle of a frame.
+write takes effect there and never in the middle of a frame. A unit takes a
+start-of-frame value when the frame's start reaches it, which can be up to
+about 49 us after the start of frame at the pins while the previous frame's
+list is held. A write in that time applies to that frame or to the next.
 
 .. list-table:: Control and calibration registers (read and write)
    :header-rows: 1
@@ -725,18 +761,23 @@ Resets alone
        committed) and any packet in progress are lost, and no packet comes
        for that frame. The pose returns to the identity. Status counters
        clear. A load command in progress is cut.
-     - ``pixl_tready`` and ``pixr_tready`` fall (two or three ``clk_isp``
-       cycles after the core enters reset) and stay low until the core has
-       left reset and a threshold pull has completed. Beats already in the
-       crossing are dropped. Frames resume at the next start of frame.
-       Configuration registers keep their values.
+     - ``pixl_tready`` and ``pixr_tready`` fall two or three ``clk_isp``
+       cycles after the pin falls, before the core enters reset, and stay
+       low until the core has left reset and a threshold pull has completed.
+       Beats accepted before the core enters reset and beats in the crossing
+       are dropped. Frames resume at the next start of frame, except that the
+       later start of frame of a pair that the reset split is dropped with its
+       frame. Configuration registers keep their values.
    * - ``rst_isp_n``
      - The pixel input registers and the write side of both crossings
        return to idle.
      - The core side of both front ends closes the frame in progress as a
-       short frame, then waits for the next start of frame. The frame's run
-       goes on and is committed as for any cut frame. The rest of the core,
-       the load port and the result stream carry on.
+       short frame, then waits for the next start of frame. A camera whose
+       frame of that ISP frame had not reached the core is given an empty
+       frame cut short, and the later start of frame of a pair that the reset
+       split is dropped with its frame (Pairing). The frame's run goes on and
+       is committed as for any cut frame. The rest of the core, the load port
+       and the result stream carry on.
    * - ``rst_cfg_n``
      - Every configuration register returns to its reset value. An access in
        progress is lost without response.

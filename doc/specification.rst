@@ -161,7 +161,8 @@ increasing slot order, followed by the line end of ``y``; then at the
 frame's end, every blob still open in increasing slot order, with
 ``blob_line`` equal to the number of lines; then the frame end. A full frame
 ends with its last line, which therefore has no line end of its own. A frame
-cut short ends after its last complete line, or with its partial line.
+cut short ends after its last complete line, or with its partial line,
+whose blobs close at the frame end.
 Tainted blobs are never sent.
 
 Target stream, stereo to indexer
@@ -626,9 +627,18 @@ Each reset pin feeds an ``eider_reset_sync`` in its own domain. The
 ``clk_core`` reset also feeds one in ``clk_isp``, and the ``clk_isp`` reset
 feeds one in ``clk_core``. The latter does not reset core logic: it resets
 the read side of both crossings and closes the frame in progress as a short
-frame, so that every unit behind the front ends sees a complete frame. Every other register resets synchronously from
-these outputs, which change only on their clock, so no path starts at an
-unclocked reset edge.
+frame, so that every unit behind the front ends sees a complete frame. Every
+other register resets synchronously from these outputs, which change only on
+their clock, so no path starts at an unclocked reset edge.
+
+The core enters reset only after the pixel ports have. ``u_rst_core`` asserts
+its output once its own second stage and ``u_core_entry_sync``, which passes
+the second stage of ``u_rst_core_isp`` back to ``clk_core``, are both set.
+The pixel ready registers clear at the ``clk_isp`` edge after that stage
+sets, so ``tready`` is low at every ``clk_isp`` edge at which the core is in
+reset, and each ready stays a register of its own port's clock. The release
+follows ``u_rst_core``'s own stages alone. In ``test_mode`` the pin acts
+directly, as for every reset.
 
 .. list-table::
    :header-rows: 1
@@ -648,15 +658,19 @@ unclocked reset edge.
    * - ``u_rst_isp``
      - ``clk_isp``
      - ``rst_isp_n``
-     - pixel input side
+     - pixel input side and the pairing unit
    * - ``u_rst_core_isp``
      - ``clk_isp``
      - ``rst_core_n``
-     - pixel input side and ``tready``
+     - pixel input side, ``tready`` and the pairing unit
+   * - ``u_core_entry_sync``
+     - ``clk_core``
+     - second stage of ``u_rst_core_isp``
+     - assertion of ``u_rst_core``
    * - ``u_rst_isp_core``
      - ``clk_core``
      - ``rst_isp_n``
-     - read side of both crossings, frame cut
+     - read side of both crossings, the balance unit's cut
 
 .. include:: units/front_end.rst
 

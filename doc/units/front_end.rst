@@ -45,11 +45,40 @@ Ports
      - 1, 11
      - Acknowledge toggle and held ``{enable, threshold[9:0]}`` from
        ``u_cfg``, both in ``clk_cfg``
+   * - ``sof_accept``, ``line_accept``
+     - out
+     - 1
+     - A beat with ``tuser``, or with ``tlast``, accepted at this edge, to the
+       pairing unit
+   * - ``pull_enable``
+     - out
+     - 1
+     - Enable of the latest threshold copy, to the pairing unit
+   * - ``sof_admit``
+     - in
+     - 1
+     - From the pairing unit: the start of frame accepted at this edge is
+       processed
    * - ``clk_core``, ``core_reset``
      - in
      - 1
-     - Core clock and the core-side reset (``rst_core_n`` or ``rst_isp_n``,
-       synchronized to ``clk_core``)
+     - Core clock and the core reset (``rst_core_n`` synchronized to
+       ``clk_core``)
+   * - ``isp_cut``
+     - in
+     - 1
+     - ``rst_isp_n`` synchronized to ``clk_core``, which resets the read side
+       of the crossing
+   * - ``cut_hold``, ``phantom``
+     - in
+     - 1
+     - From the balance unit: close the frame in progress and hold the
+       crossing, and open an empty frame
+   * - ``frame_start``, ``frame_active``
+     - out
+     - 1
+     - A frame start taken by the core side, and a frame in progress, to the
+       balance unit
    * - ``scan_en``
      - in
      - 1
@@ -99,8 +128,8 @@ that it is high unless the input register holds a beat that the crossing
 cannot take. Every beat accepted by the handshake enters the input register,
 and it is processed from there in the next cycle.
 
-Each beat with ``tuser`` starts a frame and takes the latest copy as the
-frame's enable and threshold. After a reset, beats are accepted and dropped
+Each beat with ``tuser`` starts a frame. It takes the latest copy's threshold
+and the enable that the pairing unit gives it (Frame pairing). After a reset, beats are accepted and dropped
 up to the first beat with ``tuser``. Beats of a frame whose enable is 0 are
 accepted and dropped as well. The start-of-frame beat of such a frame still
 writes one *cut* entry into the crossing, so that the core side closes the
@@ -112,6 +141,33 @@ weights. Pixel ``i`` (bits ``10i+9:10i`` of ``pix_tdata``) has the weight::
     w = 0                   otherwise
 
 A pixel is *lit* when its weight is not zero.
+
+Frame pairing
+~~~~~~~~~~~~~
+
+The stereo unit pairs the two cameras' frames in the order in which they
+reach it, so a frame that one camera has and the other has not would shift
+every later pair. The pairing unit (``u_pair``, module ``eider_fe_pair``), in
+``clk_isp`` and shared by both front ends, therefore decides once for both
+feeds whether the frame of an ISP frame is processed.
+
+* The first start-of-frame beat accepted on either feed opens a pair, which
+  takes the enable of that feed's latest copy.
+* The other feed's next start of frame joins the pair and takes the same
+  enable, if it is accepted before the first feed has accepted 16 line ends
+  since its start-of-frame beat (that beat's own included) and before the
+  first feed's next start of frame. Otherwise the pair closes unjoined, and
+  that start of frame opens a new pair.
+* Starts of frame accepted at the same edge form one pair.
+* A reset of the ``clk_isp`` side (``rst_isp_n``, or ``rst_core_n`` as seen
+  in ``clk_isp``) keeps an open pair but sets its enable to 0, because the
+  first frame of the pair has been cut or lost. The other feed's start of
+  frame, when it joins that pair, is then accepted and dropped with its
+  frame. Only ``rst_isp_n`` and ``rst_core_n`` together clear the pair.
+
+The enable given to a start of frame is registered with the beat in the
+input register, and the frame's beats are written or dropped by it as
+described in Pixel side.
 
 Crossing
 ~~~~~~~~
@@ -138,13 +194,15 @@ has no synchronizer.
      - Cut: the start of a frame that is not processed (weights unused)
 
 The write side resets with ``isp_reset`` and the read side with
-``core_reset``. Both reset inputs combine the core and the ISP reset, so
-either pin resets both sides. The read side enters and leaves reset two or
-three ``clk_isp`` cycles before the write side, because ``clk_core`` is
-faster, and each pin is held low for at least 20 ns. The write pointer
-therefore returns to zero while the read side is still in reset, and the
-read side never sees it go back. Beats in the crossing when a reset arrives
-are lost.
+``core_reset`` or ``isp_cut``, so either pin resets both sides. For
+``rst_isp_n`` the read side enters reset first, two or three ``clk_core``
+cycles after the pin. For ``rst_core_n`` the write side's reset asserts first
+and the core follows two or three ``clk_core`` cycles later, which is before
+the next ``clk_isp`` edge, the one at which the write pointer is cleared.
+For both pins the read side leaves reset before the write side, and each pin
+is held low for at least 20 ns. The write pointer therefore returns to zero
+while the read side is in reset, and the read side never sees it go back.
+Beats in the crossing when a reset arrives are lost.
 
 Lines and frames
 ~~~~~~~~~~~~~~~~
@@ -319,7 +377,8 @@ not list are undefined, and the labeler ignores them.
 
 For each frame the order is FRAME_START, then for every line its LINK and
 RUN beats in column order followed by its LINE_END, except that the last
-line of a complete frame ends with the FRAME_END instead. Only enabled
+line of a complete frame, and the partial line of a frame cut short, end
+with the FRAME_END instead. Only enabled
 frames produce beats. ``lbl_valid`` pulses for one cycle, at least one cycle
 after the RUN beat that it answers has been taken, and the front end takes
 it in any cycle.
@@ -342,10 +401,38 @@ Resets
 state and the write side of the crossing to idle, and ``pix_tready`` falls in
 the same cycle. ``core_reset`` returns the read side, the encoder, the run
 queue, the walk and the line buffer counts to idle and clears the *previous
-long* flag. The line buffers themselves are not cleared. Both resets act
-together, because each combines the reset of the other domain, so a frame in
-progress is lost without a frame end, and the next frame begins with the next
-beat that carries ``tuser`` after the first threshold pull.
+long* flag. The line buffers themselves are not cleared. A core reset
+therefore loses the frame in progress without a frame end. ``rst_isp_n``
+reaches the core side only as ``isp_cut``, which resets the read side of the
+crossing and, through the balance unit, closes the frame in progress as a
+short frame (Balance at a pixel reset). After either reset the next frame
+begins with the next beat that carries ``tuser`` after the first threshold
+pull, unless the pairing unit drops it.
+
+Balance at a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start of frame that is still in a crossing, or not yet accepted, when
+``rst_isp_n`` arrives is lost, while the other camera's start of frame of the
+same ISP frame may already have reached its core side. The balance unit
+(``u_balance``, module ``eider_fe_balance``, in ``clk_core``) counts the
+frame starts that the two core sides take, the left's minus the right's in
+four bits. From ``isp_cut`` on it raises ``cut_hold`` for both cameras, until
+the count is zero and neither core side is in a frame.
+
+* While ``cut_hold`` is high, a core side in a frame cuts it short as a cut
+  entry does, and no entry is taken from the crossing.
+* The camera that is behind gets ``phantom``. Once its core side is out of a
+  frame, it opens an empty frame on a dark pixel at ``x = 0`` of line 0,
+  which ``cut_hold`` then cuts short with one line. The empty frame counts as
+  a frame start, and ``ev_short`` pulses for it as for any cut frame.
+* ``cut_hold`` falls one cycle after the count is zero with both core sides
+  out of a frame, and the crossings are read again from then on.
+
+Both cameras thus leave the reset with the same number of frames, and a cut
+frame whose partner was lost pairs with an empty frame, in which the stereo
+unit finds no pair. The partner's own start of frame, if it comes later, is
+dropped by the pairing unit, because the reset split its pair.
 
 Clock gates
 ~~~~~~~~~~~

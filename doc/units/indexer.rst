@@ -461,7 +461,8 @@ Pass 1 timing
 ~~~~~~~~~~~~~
 
 Each entry needs four list accesses: its own read, the coordinate reads of
-its two neighbors and the match write. They are scheduled on the two banks
+its two neighbors and the match write. An entry whose second neighbor is
+empty reads neither neighbor. The accesses are scheduled on the two banks
 by the following rules, which the model follows edge by edge. Let pass 1
 start at edge ``P``. Decisions for edge ``e`` are made from the state after
 edge ``e - 1``.
