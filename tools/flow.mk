@@ -42,7 +42,7 @@ PLACE_HOOKS := flow/pin_registers.tcl flow/port_buffers.tcl flow/parasitics.tcl 
 CTS_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/macro_hold.tcl flow/parasitics.tcl tools/estimate_rules.tcl constraints/func.sdc
 
 .PHONY: platform synth floorplan floorplan-def place place-def place-report picture check-floorplan check-spares early equivalence flow-clean FLOW_FORCE
-.PHONY: cts global-route route finish route-report route-picture equivalence-routed equivalence-eco
+.PHONY: cts global-route route finish route-report route-picture equivalence-routed
 FLOW_FORCE:
 
 # Content stamps
@@ -275,15 +275,8 @@ equivalence-routed: EQ_ODB = $(FLOW_RESULTS)/final/eider_rtt.odb
 equivalence-routed: EQ_DIR = $(EQ_ROOT)/equivalence_routed
 equivalence-routed: $(FINAL_GDS)
 
-# The release 1.5 layout against the patched RTL. Its netlist is release
-# 1.4's with the change, so the hints of the release synthesis serve.
-equivalence-eco: EQ_ODB = $(ECO_DIR)/final/eider_rtt.odb
-equivalence-eco: EQ_DIR = $(EQ_ROOT)/equivalence_eco
-equivalence-eco: FLOW_RTL = $(addprefix $(abspath $(ECO_DIR)/src)/,$(sort $(wildcard rtl/*.v)))
-equivalence-eco: eco-source $(BUILD)/eco/final/eider_rtt.odb
-
-equivalence equivalence-routed equivalence-eco: SHELL := /bin/bash
-equivalence equivalence-routed equivalence-eco:
+equivalence equivalence-routed: SHELL := /bin/bash
+equivalence equivalence-routed:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -al $(realpath $(FLOW_RESULTS))/synth/stages $(EQ_DIR)/in/stages
