@@ -205,15 +205,63 @@ module eider_ix_probe (
     assign map_point = forward7 ? word7 : map_rdata[macro7*60 +: 60];
 
 `ifndef SYNTHESIS
-    // Check that the hit vector follows the key by four edges
+    // Follow each key beside the pipeline
+    reg        check_valid [0:4];
+    reg [35:0] check_key [0:3];
+    reg [3:0]  check_forward;
+    reg [155:0] check_words;
+    reg [3:0]  check_hit;
+    integer    stage;
+
+    // Give the hits of a key against the words of one read
+    function [3:0] hits_of_key;
+        input [35:0]  key;
+        input [3:0]   forward;
+        input [155:0] words;
+        input [311:0] rdata;
+        reg   [35:0]  value;
+        reg   [38:0]  word;
+        integer       index;
+        begin
+            value = mix(key);
+            for (index = 0; index < 4; index = index + 1) begin
+                word = forward[index] ? words[index*39 +: 39]
+                     : rdata[(2*index + value[7])*39 +: 39];
+                hits_of_key[index] = word[0] & (word[28:1] == value[35:8]);
+            end
+        end
+    endfunction
+
+    // Take the key at edge 0, the forwarded words at edge 3 and the macro
+    // words in the cycle after edge 3
+    always @(posedge clk) begin
+        if (reset || flush) begin
+            for (stage = 0; stage <= 4; stage = stage + 1)
+                check_valid[stage] <= 1'b0;
+        end else begin
+            check_valid[0] <= side_valid;
+            for (stage = 1; stage <= 4; stage = stage + 1)
+                check_valid[stage] <= check_valid[stage - 1];
+        end
+
+        check_key[0]  <= (side_b < side_c) ? {side_opp, side_b, side_c}
+                                           : {side_opp, side_c, side_b};
+        for (stage = 1; stage <= 3; stage = stage + 1)
+            check_key[stage] <= check_key[stage - 1];
+        check_forward <= forward_hit;
+        check_words   <= forward_words;
+        check_hit     <= hits_of_key(check_key[3], check_forward, check_words, hash_rdata);
+    end
+
+    // Check the hit vector registered at edge 4 against its own key
     property hit_latency;
         @(posedge clk) disable iff (reset)
-        !flush && !$past(flush) && !$past(flush, 2) && !$past(flush, 3)
-        |=> valid4 == $past(valid0, 4);
+        check_valid[4] |-> hit4 == check_hit;
     endproperty
 
     assert property (hit_latency)
-        else $error("probe: hit vector not four edges after the key");
+        else $error("probe: hit vector at edge 4 is %b, not the hits %b of its key",
+                    $sampled(hit4), $sampled(check_hit));
 `endif
 
 endmodule
