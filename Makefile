@@ -13,7 +13,8 @@ include tools/sim.mk
 .PHONY: all
 all:
 
-# Continuous integration: unit benches, the top-level bench under sign-off,
+# Continuous integration: unit benches, the probe's hit vector assertion on a
+# late compare, the top-level bench under sign-off,
 # the floorplan check and the early sign-off check on the placed layout, the
 # flow at full size through detailed routing to GDS, the spare cell rules, the
 # scan chain rules and the routed check on the final layout, and the
@@ -22,7 +23,7 @@ CI_OUT := $(BUILD)/ci
 UNIT_CHECKS := pixel-path stereo indexer pose pose-step control
 
 .PHONY: ci ci-units ci-function ci-early cases-check
-ci: cases-check flag-reads ci-units ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
+ci: cases-check flag-reads ci-units probe-late ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
 	@echo "ci: every step passed"
 
 ci-units:
