@@ -139,9 +139,15 @@ so it adds one 2:1 multiplexer to the read cycle and no pipeline stage.
      - Hit vector (four bits)
 
 The hit vector is registered four edges after the key, as in the reference
-model. The property ``hit_latency`` in ``rtl/eider_ix_probe.v`` checks it in
-simulation of the RTL. At one lane the pass 1 throttle holds keys back
-before the key register, so it does not change this latency.
+model. In simulation of the RTL the property ``hit_latency`` in
+``rtl/eider_ix_probe.v`` carries each key and its valid bit beside the
+pipeline, computes the hits of that key against the words forwarded at
+edge 3 and the macro words read at edge 3, and requires the hit vector
+after edge 4 to equal them while the probe is valid. ``make probe-late``
+moves the compare one cycle later in a copy of the RTL and passes only when
+the indexer unit bench fails on this property in the simulator and in
+Verilator. At one lane the pass 1 throttle holds keys back before the key
+register, so it does not change this latency.
 
 The accumulate loop stays one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,7 +50,7 @@ them is an estimate.
 | Spare cells | a group in every tile of about 24 x 24 um with registers, tied and fixed | 71 groups, 2,304 cells, 272.5 um2, 14 of them used by the change; worst register-to-group wire distance 25.08 um (95th percentile 20.71 um) | `doc/floorplan.rst`, `doc/eco.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets) | bench runs `workload`, `burst` |
-| Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL | `doc/rebank.rst` |
+| Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL on every bench run, which requires the hit vector after edge 4 to equal the hits of its own key against the words read. The assertion fails on a copy with the compare one cycle later (`make probe-late`) | `doc/rebank.rst` |
 | Probe read-path slack | >= 0 | +305.0 ps on the read cycle, +209.1 ps on address and enable, +197.9 ps into the hash gate enables, +103.7 ps into the map gate enables (release 1.4, estimates) | `doc/rebank.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 11, 19, 28 and 110) | `runs/eco_1.rst` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | `runs/eco_1.rst` |
