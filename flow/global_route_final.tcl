@@ -9,6 +9,15 @@
 # route reach the flow's congestion report.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_report
+
+# Clear the markers of the earlier routes
+# The router writes the markers that an earlier route of the session left
+# into this route's report, even when this route has none, so clear them.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers != "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 
 # Stop on any overflow
