@@ -14,7 +14,8 @@ which release 1.2 brings, A1 to A4 from the review of the area recovery
 (its findings 33 to 36), which release 1.3 brings, and P1 to P7 from the
 review of the spare cells and the first metal-only ECO (its findings 37 to
 43). Release 1.4 brings the spare cells, and release 1.5 the ECO, which
-covers P1 and P3.
+covers P1 and P3. K1 to K8 come from the review of the pixel path reset
+repair (its findings 44 to 51), which release 1.6 brings.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +510,77 @@ covers P1 and P3.
        tile's macros push off center takes a narrow box in a pin channel.
      - the derivation of the grid in the floorplan document (worst 25.08 um
        on release 1.4)
+   * - K1
+     - FRAME_HEIGHT 2 with 16-beat lines and the right feed 20 beats behind.
+       The block stalls the right feed for 13 cycles, so the skew as
+       accepted grows to 33 beats. A reset falls between the two starts of
+       frame of frame F, and after it the left start of frame F + 1 is
+       accepted before the right start of frame F, which then joins the
+       pair of F + 1.
+     - serious
+     - No fix. The case breaks the pairing bound, which counts beats as
+       accepted: the second start of frame must come before the first
+       feed's next one. The interface states that a stall of the trailing
+       feed adds to the skew and that frames must be longer than it.
+     - none; the bound is stated in the interface (Pairing)
+   * - K2
+     - ``rst_isp_n`` reached the read side of both crossings through its
+       ``clk_core`` synchronizer in under 3 ns, while ``tready`` fell only
+       with the ``clk_isp`` synchronizer, up to 10 ns later, so beats were
+       accepted with the read side in reset.
+     - serious
+     - ``u_rst_isp_core`` asserts only after the second stage of
+       ``u_rst_isp`` has been passed back to ``clk_core``, as the core reset
+       does for ``rst_core_n``.
+     - bench runs of the pixel reset tests
+   * - K3
+     - ``rst_isp_n`` and ``rst_core_n`` overlap while a pair is open, which
+       clears the pairing unit. If the ISP goes on streaming, the right
+       start of frame of that frame opens a pair of its own after the
+       release, and later frames pair off by one.
+     - serious
+     - No fix in the design, because the pairing unit must start from a
+       known state after a reset of both domains. The interface asks you to
+       restart both feeds with a start of frame after a reset of both
+       domains together.
+     - none; the rule is stated in the interface (Pairing)
+   * - K4
+     - Each camera's core side takes ``FRAME_HEIGHT`` when its own start of
+       frame reaches it, up to the skew apart, so a write or ``rst_cfg_n``
+       between the two gives the two frames of one pair different heights.
+     - minor
+     - No fix. Later frames pair as usual. The interface says that a
+       change between the two starts of frame can apply to one camera's
+       frame and not the other's.
+     - none
+   * - K5
+     - ``rst_isp_n`` cuts the two cameras at lines up to the skew apart, so
+       a blob that crosses the lagging camera's cut line closes early and
+       can still pair with the other camera's whole blob.
+     - minor
+     - No fix. A frame cut by a reset keeps its run, as before the repair,
+       and its packet is flagged *short*.
+     - none
+   * - K6
+     - The specification said that the pixel ready registers clear at the
+       ``clk_isp`` edge after the synchronizer sets, which would accept a
+       beat at that edge with the core in reset.
+     - minor
+     - The specification now says that ``tready`` is the ready register
+       ANDed with the inverse of the synchronizer's second stage, both
+       registers in ``clk_isp``, so it falls just after the edge at which
+       the stage sets.
+     - bench run of the core reset phases
+   * - K7
+     - The interface promised an empty frame whenever a camera's frame did
+       not reach the core, but when neither camera's did, no frame is
+       balanced and that ISP frame gives no packet.
+     - minor
+     - The interface now gives both outcomes.
+     - bench runs of the pixel reset tests
+   * - K8
+     - Lines and frames gave no rule for a cut entry that arrives after a
+       frame has ended.
+     - minor
+     - The front end section says that it leaves the core side idle.
+     - none

@@ -40,12 +40,13 @@ Clocks and resets
 Every reset pin is sampled by a two-stage synchronizer in its own domain, and
 by a second two-stage synchronizer in each other domain that it affects. Both
 assertion and release therefore take effect on a clock edge of the domain
-concerned, two or three cycles after the pin changes. The one exception is
-the core's entry into reset, which waits for the pixel ports: the
-``clk_isp`` synchronizer of ``rst_core_n`` is passed back to ``clk_core``
-through two more stages, and the core is in reset from two or three
-``clk_core`` cycles after that synchronizer asserts. The core leaves reset
-two or three ``clk_core`` cycles after the pin rises. Hold each reset low for
+concerned, two or three cycles after the pin changes. The exceptions are
+the core side's entries into reset, which wait for the pixel ports. The
+``clk_isp`` synchronizers of ``rst_core_n`` and ``rst_isp_n`` are passed back
+to ``clk_core`` through two more stages, and the core enters reset, or the
+front ends' core side starts the cut of ``rst_isp_n``, two or three
+``clk_core`` cycles after that synchronizer asserts. Both follow the pin's
+release two or three ``clk_core`` cycles after it rises. Hold each reset low for
 at least 20 ns and at least four cycles of its own clock, with all three
 clocks running. In ``test_mode`` the synchronizers are bypassed and the reset
 pins act on the registers directly.
@@ -156,9 +157,15 @@ start of frame accepted on either feed opens a pair. The other feed's next
 start of frame belongs to the same ISP frame and joins the pair when it is
 accepted before the first feed has accepted 16 line ends since its start of
 frame (that beat's own line included) and before the first feed's next start
-of frame. That is the bound on the skew between the feeds. A start of frame
-that comes later opens a pair of its own, and the cameras' frames are then
-paired off by one until the next core reset. Within the bound,
+of frame. That is the bound on the skew between the feeds. It counts beats
+as the block accepts them, so a stall of the trailing feed adds to the skew,
+and frames must be longer than the skew. A start of frame that comes later
+opens a pair of its own, and the cameras' frames are then paired off by one
+until the next core reset. A reset of ``clk_isp`` and ``clk_core`` together
+clears the pairing, so restart both feeds with a start of frame after it.
+``FRAME_HEIGHT`` is taken by each camera when its own start of frame
+reaches the core, so a change between the two can apply to one camera's
+frame and not the other's. Within the bound,
 a skew that the front ends' line buffers cannot hold stalls the leading feed
 until the other catches up.
 
@@ -170,8 +177,9 @@ that falls between the two starts of frame of a pair makes the later start
 of frame, when it joins, be accepted and dropped with its frame. After
 ``rst_isp_n``, a camera whose frame of the ISP frame in progress did not
 reach the core (its start of frame was still in the crossing or not yet
-accepted) is given an empty frame, cut short with one line, and the other
-camera's cut frame pairs with it. That frame gives a packet without targets,
+accepted), while the other camera's did, is given an empty frame, cut short
+with one line, and the other camera's cut frame pairs with it. When neither
+reached the core, that ISP frame gives no packet. That frame gives a packet without targets,
 flagged *short*, and both empty and cut frames count in ``SHORT_FRAMES``.
 
 Thresholds and enable

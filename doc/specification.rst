@@ -631,14 +631,18 @@ frame, so that every unit behind the front ends sees a complete frame. Every
 other register resets synchronously from these outputs, which change only on
 their clock, so no path starts at an unclocked reset edge.
 
-The core enters reset only after the pixel ports have. ``u_rst_core`` asserts
-its output once its own second stage and ``u_core_entry_sync``, which passes
-the second stage of ``u_rst_core_isp`` back to ``clk_core``, are both set.
-The pixel ready registers clear at the ``clk_isp`` edge after that stage
-sets, so ``tready`` is low at every ``clk_isp`` edge at which the core is in
-reset, and each ready stays a register of its own port's clock. The release
-follows ``u_rst_core``'s own stages alone. In ``test_mode`` the pin acts
-directly, as for every reset.
+The core side enters either reset only after the pixel ports have.
+``u_rst_core`` asserts its output once its own second stage and
+``u_core_entry_sync``, which passes the second stage of ``u_rst_core_isp``
+back to ``clk_core``, are both set. ``u_rst_isp_core`` waits in the same way
+for ``u_isp_entry_sync``, which passes back the second stage of
+``u_rst_isp``. ``tready`` is its ready register ANDed with the inverse of
+that second stage, both registers in ``clk_isp``, so it falls just after
+the ``clk_isp`` edge at which the stage sets. The core side asserts two or
+three ``clk_core`` cycles later, before the next ``clk_isp`` edge, so
+``tready`` is low at every ``clk_isp`` edge at which the logic behind it is
+in reset. The release follows each synchronizer's own stages alone. In
+``test_mode`` the pin acts directly, as for every reset.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +671,10 @@ directly, as for every reset.
      - ``clk_core``
      - second stage of ``u_rst_core_isp``
      - assertion of ``u_rst_core``
+   * - ``u_isp_entry_sync``
+     - ``clk_core``
+     - second stage of ``u_rst_isp``
+     - assertion of ``u_rst_isp_core``
    * - ``u_rst_isp_core``
      - ``clk_core``
      - ``rst_isp_n``

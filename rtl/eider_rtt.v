@@ -66,15 +66,24 @@ module eider_rtt #(
     wire isp_reset_core;
     wire core_synced_isp;
     wire core_entered_isp;
+    wire isp_synced;
+    wire isp_entered_core;
 
-    // Let the core enter reset only after the pixel ports have seen the pin
-    // The pixel ready registers fall on clk_isp, so the clk_isp side of the
-    // core reset is passed back to clk_core before the core asserts its own.
+    // Hold the core side's entry into each reset for the pixel ports
+    // The pixel readies fall on clk_isp, so the clk_isp synchronizer of each
+    // pin is passed back to clk_core before the core side asserts its own.
     eider_sync u_core_entry_sync (
         .clk   (clk_core),
         .reset (1'b0),
         .d     (core_synced_isp),
         .q     (core_entered_isp)
+    );
+
+    eider_sync u_isp_entry_sync (
+        .clk   (clk_core),
+        .reset (1'b0),
+        .d     (isp_synced),
+        .q     (isp_entered_core)
     );
 
     eider_reset_sync u_rst_core (
@@ -100,7 +109,7 @@ module eider_rtt #(
         .rst_n     (rst_isp_n),
         .test_mode (test_mode),
         .enter     (1'b1),
-        .synced    (),
+        .synced    (isp_synced),
         .reset     (isp_reset)
     );
 
@@ -117,7 +126,7 @@ module eider_rtt #(
         .clk       (clk_core),
         .rst_n     (rst_isp_n),
         .test_mode (test_mode),
-        .enter     (1'b1),
+        .enter     (isp_entered_core),
         .synced    (),
         .reset     (isp_reset_core)
     );

@@ -19,8 +19,8 @@ reason = "Gray-coded pointers of the pixel crossing FIFOs, one bit changing per 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_core_isp.stage2"]
-reason = "the clk_isp side of the core reset, passed back to clk_core so that the core enters reset only after the pixel ready registers have fallen"
+from = ["u_rst_core_isp.stage2", "u_rst_isp.stage2"]
+reason = "the clk_isp synchronizers of rst_core_n and rst_isp_n, passed back to clk_core so that the core side enters either reset only after the pixel ready registers have fallen"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -194,13 +194,11 @@ has no synchronizer.
      - Cut: the start of a frame that is not processed (weights unused)
 
 The write side resets with ``isp_reset`` and the read side with
-``core_reset`` or ``isp_cut``, so either pin resets both sides. For
-``rst_isp_n`` the read side enters reset first, two or three ``clk_core``
-cycles after the pin. For ``rst_core_n`` the write side's reset asserts first
-and the core follows two or three ``clk_core`` cycles later, which is before
-the next ``clk_isp`` edge, the one at which the write pointer is cleared.
-For both pins the read side leaves reset before the write side, and each pin
-is held low for at least 20 ns. The write pointer therefore returns to zero
+``core_reset`` or ``isp_cut``, so either pin resets both sides. For both
+pins the write side's reset asserts first and the read side follows two or
+three ``clk_core`` cycles later, which is before the next ``clk_isp`` edge,
+the one at which the write pointer is cleared. The read side leaves reset
+before the write side, and each pin is held low for at least 20 ns. The write pointer therefore returns to zero
 while the read side is in reset, and the read side never sees it go back.
 Beats in the crossing when a reset arrives are lost.
 
@@ -229,6 +227,7 @@ a frame.
   and otherwise ``y`` lines. The frame end then follows directly, flagged
   *short*, and ``ev_short`` pulses. A cut entry leaves the core side idle.
 * In the idle state, beats without ``tuser`` and cut entries are dropped.
+  After a frame, a cut entry leaves the core side idle.
 
 A frame therefore always has between 1 and 4,095 lines. The last line of a
 frame that reached ``H`` lines has no line end marker, and its runs are
