@@ -14,11 +14,18 @@ with the spare cells of release 1.4 (``doc/floorplan.rst``, Spare cells). No
 cell is added, removed, moved or resized, and the ports, pins, outline,
 clock tree and base layers of release 1.4 are kept.
 
+From release 1.6 on, the RTL, the model and the bench cases carry the
+change themselves, and release 1.6 is a new layout. The change's patches,
+gate list and scripts stay in the tree as they ran, but the tree no longer
+builds them: their make includes are in ``eco/mk/``, and ``make signoff``
+runs them at commit 9afcd84, the release 1.5 commit, as this page describes.
+
 How the change is built
 -----------------------
 
-Release 1.4's RTL, model, bench, cases and scripts stay as they are, and
-``make`` rebuilds its database. The change lives in ``eco/``:
+At commit 9afcd84, release 1.4's RTL, model, bench, cases and scripts stay
+as they are, and ``make`` rebuilds its database. The change lives in
+``eco/``:
 
 .. list-table::
    :header-rows: 1
