@@ -15,7 +15,9 @@ module reset_xstate_tb;
   localparam integer MACRO_REPORT_LIMIT = 10;
   localparam integer RESET_SYNC_STAGES = 2;
 
-  // The enables clear one edge after the synchronizer stages, and the gates are closed from the next
+  // The core's entry into reset waits for the clk_isp synchronizer, which is
+  // passed back through the same number of clk_core stages. The enables clear
+  // one edge after those stages, and the gates are closed from the next.
   localparam integer GATES_CLOSED_EDGE = RESET_SYNC_STAGES + 2;
 
   // Clocks and resets
@@ -121,8 +123,9 @@ module reset_xstate_tb;
     .scan_out    (scan_out)
   );
 
-  // Count the rising clk_core edges in reset
+  // Count the rising clk_core edges in reset once the clk_isp side has asserted
   integer core_reset_edges = 0;
+  integer isp_reset_edges = 0;
 
   // Toggle clk_cfg on every rising clk_core edge
   // Both clocks change in one statement, so that no delta cycle separates
@@ -133,7 +136,7 @@ module reset_xstate_tb;
     clk_core = ~clk_core;
     if (clk_core)
       clk_cfg = ~clk_cfg;
-    if (clk_core && !rst_core_n)
+    if (clk_core && !rst_core_n && isp_reset_edges >= RESET_SYNC_STAGES)
       core_reset_edges = core_reset_edges + 1;
   end
 
@@ -142,6 +145,8 @@ module reset_xstate_tb;
     #(ISP_PHASE_NS);
     forever begin
       clk_isp = ~clk_isp;
+      if (clk_isp && !rst_core_n)
+        isp_reset_edges = isp_reset_edges + 1;
       #(ISP_HALF_NS);
     end
   end
@@ -310,7 +315,7 @@ module reset_xstate_tb;
       bad_count[i] = 0;
       first_bad_ns[i] = 0.0;
     end
-    $display("reset_xstate: resets low for %0.1f ns, macro pins checked from clk_core edge %0d in reset",
+    $display("reset_xstate: resets low for %0.1f ns, macro pins checked from clk_core edge %0d after the clk_isp side",
              RESET_NS, GATES_CLOSED_EDGE);
     #(RESET_NS);
 
