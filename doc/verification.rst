@@ -89,7 +89,9 @@ Checks
        cut
    * - Ports in reset
      - ``ld_ready`` and ``res_tvalid`` are low from the fourth ``clk_core``
-       edge of a core reset; both ``tready`` are low from the fourth
+       edge after the third ``clk_isp`` edge of a core reset, because the
+       core enters reset only after the pixel ports; both ``tready`` are low
+       from the fourth
        ``clk_isp`` edge of a pixel reset, or from the fourth ``clk_isp`` edge
        after the core has been in reset for three cycles; every
        configuration ready and valid is low from the fourth ``clk_cfg`` edge
