@@ -107,6 +107,17 @@ Checks
    * - Figures
      - ``stall_beats`` of the workload run must be 0, and ``solve_cycles``
        of the workload run must be at most the goal (below)
+   * - Ports in a core reset
+     - While the sequence turns the check on, both ``tready`` are low at
+       every ``clk_isp`` edge at which ``ld_ready`` is low, which with the
+       load port idle marks the core in reset. At least one such edge must
+       be seen
+   * - Feeds not stalled
+     - Where the sequence bounds it, each feed sends its released frames
+       within twice their stimulus plus a margin
+   * - Schedule
+     - A reset that the sequence aims at a point of a feed finds the other
+       feed where the run needs it
    * - Watchdog
      - A run that lasts longer than twice its stimulus plus 200 us ends with
        ``BENCH FAIL``
@@ -118,6 +129,12 @@ apart, and at pose beat 0 it prefers those whose bounds hold the solve
 cycles. The packet fails at the first beat that no alternative matches.
 The backpressure run uses this for the targets kept at the stereo output
 queue, and the load_probe run for a map word rewritten during a run.
+
+An optional slot also offers the next slot's alternatives at its header.
+When one of those matches the whole packet, the optional packet is taken
+as absent, and every later header of the segment is expected with a frame
+count one lower. The runs that split a pair with a reset use this for the
+frame that lost one camera's image.
 
 Solve cycles
 ------------
@@ -200,9 +217,11 @@ beat.
        first line and of the previous frame's last line (``FFFFFFFF`` for
        none), the model's lower and upper bound, and flags (bit 0 complete
        frame), then one line per beat with ``tuser`` in bit 0 and ``tlast``
-       in bit 1 of the first number. ``2 N C`` ends a segment at a core
-       reset, of which N packets must have completed and one must be cut when
-       C is 1
+       in bit 1 of the first number. ``3 K M`` starts an optional packet
+       with K alternatives given in the same way: with bit 0 of M it may be
+       absent, and with bit 1 any packet is taken in its place. ``2 N C``
+       ends a segment at a core reset, of which N packets must have
+       completed and one must be cut when C is 1
    * - ``seq.hex``
      - The operations below, one a line
 
@@ -287,6 +306,31 @@ beat.
    * - 16
      - address
      - Read ``LAST_SOLVE`` and expect the solve cycles of the last packet
+   * - 17
+     - feed, record, beat, accepted
+     - Wait until that feed (0 left, 1 right) has presented that beat of
+       the record, or had it accepted when accepted is 1
+   * - 18
+     - feeds, frame
+     - The ISP drops that frame on the feeds in the mask (bit 0 left, bit 1
+       right): ``tvalid`` falls at once, and the feed goes on with the next
+       start of frame
+   * - 19
+     - feed, record, position
+     - Check that the feed has not yet presented beat 0 of the record
+       (position 0), is inside it (1), or is in the idle cycles before its
+       first beat (2)
+   * - 1A
+     - ps
+     - Wait
+   * - 1B
+     - ns
+     - Wait until both feeds have sent every released frame, and fail for
+       each feed that has not within that time
+   * - 1C
+     - on
+     - Check ``tready`` against ``ld_ready`` from now on (1), or stop and
+       report the check (0)
 
 Scenes
 ------

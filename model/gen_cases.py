@@ -47,6 +47,28 @@ OP_WRITE_WAIT = 0x13
 OP_IN_FRAME = 0x14
 OP_SOLVE_GOAL = 0x15
 OP_READ_SOLVE = 0x16
+OP_WAIT_BEAT = 0x17
+OP_DROP = 0x18
+OP_CHECK_FEED = 0x19
+OP_WAIT_PS = 0x1A
+OP_WAIT_SENT = 0x1B
+OP_READY_CHECK = 0x1C
+
+LEFT_FEED = 0
+RIGHT_FEED = 1
+BOTH_FEEDS = 3
+
+# Feed positions that the sequence checks against a record
+BEFORE_RECORD = 0
+IN_RECORD = 1
+IN_GAP = 2
+
+PRESENTED = 0
+ACCEPTED = 1
+
+# Optional packet slots: the packet may be absent, or any packet is taken
+MAY_BE_ABSENT = 1
+ANY_CONTENT = 2
 
 CORE = 1
 ISP = 2
@@ -135,6 +157,14 @@ class FrameRecord:
     def __init__(self, first_record, lines):
         self.first_record = first_record
         self.lines = lines
+
+
+class OptionalSlot(list):
+    """Alternatives of a packet that may not come, or that may be any packet."""
+
+    def __init__(self, alternatives, mode):
+        super().__init__(alternatives)
+        self.mode = mode
 
 
 class Case:
@@ -252,8 +282,9 @@ class Case:
             gap = frame.gaps.get(y, gap)
             flags = (1 if y == 0 else 0) | (0 if y == frame.cut_line else 2)
             left_delay = frame.left_delay if y == 0 else 0
+            right_delay = getattr(frame, "right_delay", 0) if y == 0 else 0
             self.records.append((frame.marks.get(y, 0), gap, flags,
-                                 pack_pixels(frame.left[y]), pack_pixels(frame.right[y]), left_delay))
+                                 pack_pixels(frame.left[y]), pack_pixels(frame.right[y]), left_delay, right_delay))
         self.frames.append((FrameRecord(first, frame.height), frame))
         return len(self.frames) - 1
 
@@ -310,6 +341,14 @@ class Case:
         self.model = outcomes[0][0]
         return outcomes
 
+    def expect_optional(self, alternatives, mode):
+        """Expect a packet that may be absent or any packet, as mode says."""
+        self.segments[-1].append(OptionalSlot(alternatives, mode))
+
+    def record(self, frame_index, line):
+        """Record number of a line of a queued frame."""
+        return self.frames[frame_index][0].first_record + line
+
     def end_segment(self, min_done, expect_cut):
         self.segment_info.append((min_done, expect_cut))
         self.segments.append([])
@@ -322,7 +361,7 @@ class Case:
 
     def duration_us(self):
         """Rough length of the run: pixel beats and gaps, load beats and explicit waits."""
-        isp_cycles = sum(record[1] + record[5] + len(record[3]) for record in self.records)
+        isp_cycles = sum(record[1] + max(record[5], record[6]) + len(record[3]) for record in self.records)
         waits = sum(tokens[1] for tokens in self.ops if tokens[0] == OP_WAIT_NS)
         return (isp_cycles * 5.0 + len(self.load_beats) * 0.909 + waits) / 1000.0
 
@@ -340,8 +379,7 @@ class Case:
                 for record in self.records:
                     mark, gap, flags = record[:3]
                     beats = record[3 + feed]
-                    if feed == 0:
-                        gap += record[5]
+                    gap += record[5] if feed == 0 else record[6]
                     out.write("%x %x %x %x %s\n" % (mark, gap, flags, len(beats),
                                                     " ".join("%010x" % beat for beat in beats)))
         with open(os.path.join(directory, "load.hex"), "w") as out:
@@ -352,7 +390,10 @@ class Case:
             out.write(HEADER)
             for index, slots in enumerate(self.segments):
                 for alternatives in slots:
-                    out.write("1 %x\n" % len(alternatives))
+                    if isinstance(alternatives, OptionalSlot):
+                        out.write("3 %x %x\n" % (len(alternatives), alternatives.mode))
+                    else:
+                        out.write("1 %x\n" % len(alternatives))
                     for alt in alternatives:
                         out.write("%x %x %x %x %x %x %x\n" % (
                             len(alt["beats"]), alt["last_target"], alt["start"], alt["previous_end"],
