@@ -113,7 +113,14 @@
       "+test=degenerate",
       "+test=frames",
       "+test=poses",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_entry",
+      "+test=pair_core",
+      "+test=pair_isp",
+      "+test=pair_crossing",
+      "+test=pair_cfg",
+      "+test=pair_lost",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/specification.rst",

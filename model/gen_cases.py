@@ -12,6 +12,7 @@ from eider import indexer  # noqa: E402
 from eider import pixel_path  # noqa: E402
 from eider import pose  # noqa: E402
 from eider import pose_step  # noqa: E402
+from eider import result  # noqa: E402
 from eider import scene  # noqa: E402
 from eider import stereo  # noqa: E402
 from eider import top  # noqa: E402
@@ -2001,6 +2002,344 @@ def run_backpressure(case):
     case.finish()
 
 
+# Pixel path resets on 64-pixel lines, at f = 400 px with disparities of 10 to 20 pixels
+NARROW_WIDTH = 64
+NARROW = dict(BASE, frame_height=24, cal_cx=(NARROW_WIDTH // 2) << 8, cal_cy=12 << 8,
+              disp_min=6 << 8, disp_max=28 << 8)
+NARROW_BEATS = NARROW_WIDTH // 4
+FULL_RATE_GAP = 4
+PULSE_NS = 25
+
+
+def spot_placements(case, count, rows):
+    """Lone spots on separate lines, clear of each other in both images."""
+    placed = []
+    for attempt in range(10000):
+        if len(placed) == count:
+            break
+        # Start again when the first spots leave no room
+        if attempt % 100 == 99:
+            placed = []
+        disparity = case.rng.uniform(10.0, 20.0)
+        x = case.rng.uniform(disparity + 5.0, NARROW_WIDTH - 6.0)
+        y = case.rng.uniform(*rows)
+        clear = all(abs(y - other_y) >= 5.0 and (abs(y - other_y) >= 8.0 or (abs(x - other_x) >= 9.0
+                    and abs(x - disparity - other_x + other_d) >= 9.0)) for other_x, other_y, other_d in placed)
+        if clear:
+            placed.append((x, y, disparity))
+    require(len(placed) == count, "no room for %d spots" % count)
+    return placed
+
+
+def spot_frame(case, cfg, height, rows=(4.0, 15.0), count=3, line_gap=FULL_RATE_GAP, frame_gap=None):
+    """A narrow frame of a few lit spots of its own."""
+    frame = small_renderer(case, cfg).frame(NARROW_WIDTH, height, pairs=spot_placements(case, count, rows))
+    frame.line_gap = line_gap
+    frame.frame_gap = 2 * (NARROW_BEATS + line_gap) if frame_gap is None else frame_gap
+    return frame
+
+
+def expect_spots(case, frame_index, count=3, **options):
+    outcome = case.expect_frame(frame_index, **options)
+    require(outcome is not None and outcome["n_targets"] == count,
+            "%s: frame %d gives %s targets" % (case.name, frame_index, outcome and outcome["n_targets"]))
+    return outcome
+
+
+def blank_tables(case, cfg):
+    """Load both tables empty, so that no target matches and every pose stays the identity."""
+    prologue(case, [], [0] * top.TABLE_WORDS, cfg)
+
+
+def empty_packets(case):
+    """The packet of a frame that gives no target, flagged short or not.
+
+    The model counts the frame, and the bench lowers the frame count of
+    the later headers when the packet does not come. The solve cycles of
+    such a frame are not held to a figure.
+    """
+    probe = case.model.clone()
+    dark = [[0] * NARROW_WIDTH]
+    outcome = probe.frame(dark, dark)
+    require(outcome["n_targets"] == 0, "a dark line gives targets")
+    alternatives = []
+    for short in (True, False):
+        beats = list(outcome["beats"])
+        header, user, last = beats[0]
+        header = header | (1 << 52) if short else header & ~(1 << 52)
+        beats[0] = (header, user, last)
+        alternatives.append({"beats": beats, "last_target": NO_EVENT, "start": NO_EVENT, "previous_end": NO_EVENT,
+                             "lower": 0, "upper": result.SOLVE_CYCLES_MAX, "flags": 0})
+    case.model = probe
+    return alternatives
+
+
+def feed_ns(case, frames):
+    """Time that the feeds take for these frames without a stall."""
+    cycles = 0
+    for index in frames:
+        record, _ = case.frames[index]
+        for line in range(record.lines):
+            mark, gap, flags, left, right, left_delay, right_delay = case.records[record.first_record + line]
+            cycles += gap + max(left_delay, right_delay) + len(left)
+    return cycles * ISP_NS
+
+
+def wait_sent(case, frames, margin_ns=3000):
+    """Fail unless both feeds send the released frames in about the time they need."""
+    case.op(OP_WAIT_SENT, int(2 * feed_ns(case, frames) + margin_ns))
+
+
+def run_reset_entry(case):
+    """Pixel reset in the middle of a line, with the ISP dropping the rest of the frame."""
+    cfg = dict(NARROW, frame_height=48, cal_cy=24 << 8)
+    blank_tables(case, cfg)
+    cut_line = 30
+    cuts = ((4, 600), (6, 1900), (8, 3200))
+
+    # Queue a full frame, three frames that the pixel reset cuts in line 30, and a full frame.
+    # Every frame after a cut starts as soon as it is released.
+    frames = [case.add_frame(spot_frame(case, cfg, 48, rows=(4.0, 18.0)), gap_before=START_GAP)]
+    for index in range(len(cuts)):
+        frame = spot_frame(case, cfg, 48, rows=(4.0, 18.0))
+        frame.left = frame.left[:cut_line + 1]
+        frame.right = frame.right[:cut_line + 1]
+        frame.cut_line = cut_line
+        frames.append(case.add_frame(frame, gap_before=0 if index else None))
+    frames.append(case.add_frame(spot_frame(case, cfg, 48, rows=(4.0, 18.0)), gap_before=0))
+
+    case.release_frames(2)
+    expect_spots(case, frames[0])
+    for index, (beat, phase_ps) in enumerate(cuts):
+        cut = frames[index + 1]
+        record = case.record(cut, cut_line)
+        case.op(OP_WAIT_BEAT, LEFT_FEED, record, beat, ACCEPTED)
+        case.op(OP_CHECK_FEED, RIGHT_FEED, record, IN_RECORD)
+        case.op(OP_WAIT_PS, phase_ps)
+        case.op(OP_DROP, BOTH_FEEDS, cut)
+        case.op(OP_RESET, ISP, 0)
+        outcome = expect_spots(case, cut)
+        require(outcome["flags"] & 1, "the cut frame is not short")
+        case.wait_ns(PULSE_NS)
+        case.op(OP_RELEASE, ISP)
+        case.wait_ns(300)
+        case.release_frames(1)
+    expect_spots(case, frames[-1])
+    wait_sent(case, frames[-1:])
+    case.wait_packets()
+    case.read_status()
+    case.finish()
+
+
+def run_pair_core(case):
+    """Core reset between the two feeds' starts of frame."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    case.op(OP_READY_CHECK, 1)
+
+    # Let the right feed trail by two lines, and leave time for the first packet before frame 1
+    line_cycles = NARROW_BEATS + FULL_RATE_GAP
+    frames = []
+    for index in range(4):
+        frame = spot_frame(case, cfg, 24)
+        if index == 0:
+            frame.right_delay = 2 * line_cycles
+        frames.append(case.add_frame(frame, gap_before=START_GAP if index == 0 else 800 if index == 1 else None))
+
+    # Reset half a line after the left start of frame 1
+    case.release_frames(4)
+    expect_spots(case, frames[0])
+    start = case.record(frames[1], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, NARROW_BEATS // 2, ACCEPTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
+    case.op(OP_WAIT_PS, 700)
+    case.op(OP_RESET, CORE, 0)
+    case.model.core_reset()
+    case.end_segment(1, False)
+    case.wait_ns(PULSE_NS)
+    case.op(OP_RELEASE, CORE)
+
+    # Frame 1 lost its left image, and frames 2 and 3 pair as usual
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    expect_spots(case, frames[2])
+    expect_spots(case, frames[3])
+    wait_sent(case, frames[1:])
+    case.wait_packets()
+    case.finish()
+
+
+def run_pair_isp(case):
+    """Pixel reset in the left line blanking while the right feed is between frames."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    blanking = 40
+    skew = 2 * (NARROW_BEATS + blanking)
+    frames = []
+    for index in range(4):
+        frame = spot_frame(case, cfg, 24, line_gap=blanking)
+        if index in (0, 2):
+            frame.right_delay = skew
+        frames.append(case.add_frame(frame, gap_before={0: START_GAP, 1: 800, 2: 0}.get(index)))
+
+    # Reset ten cycles into the blanking after line 0 of the left frame 1
+    case.release_frames(2)
+    expect_spots(case, frames[0])
+    start = case.record(frames[1], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, NARROW_BEATS - 1, ACCEPTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
+    case.wait_ns(50)
+    case.op(OP_DROP, BOTH_FEEDS, frames[1])
+    case.op(OP_RESET, ISP, 0)
+    case.wait_ns(PULSE_NS)
+    case.op(OP_RELEASE, ISP)
+
+    # Frame 1 lost its right image, and frames 2 and 3 start whole
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    case.wait_ns(300)
+    case.release_frames(2)
+    expect_spots(case, frames[2])
+    expect_spots(case, frames[3])
+    wait_sent(case, frames[2:])
+    case.wait_packets()
+    case.finish()
+
+
+def run_pair_crossing(case):
+    """Pixel reset while the right start of frame is still in its crossing."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    blanking = 40
+    frames = []
+    for index in range(4):
+        frame = spot_frame(case, cfg, 24, line_gap=blanking)
+        if index == 0:
+            frame.right_delay = NARROW_BEATS + blanking + 30
+        frames.append(case.add_frame(frame, gap_before=START_GAP if index == 0 else 800 if index == 1 else None))
+
+    # Reset 1 ns after the right start of frame 1 is accepted, with the left feed in its blanking
+    # after line 1, and let the ISP go on with the rest of frame 1
+    case.release_frames(4)
+    expect_spots(case, frames[0])
+    case.op(OP_WAIT_BEAT, RIGHT_FEED, case.record(frames[1], 0), 0, ACCEPTED)
+    case.op(OP_CHECK_FEED, LEFT_FEED, case.record(frames[1], 2), IN_GAP)
+    case.op(OP_WAIT_PS, 1000)
+    case.op(OP_RESET, ISP, 0)
+    case.wait_ns(PULSE_NS)
+    case.op(OP_RELEASE, ISP)
+
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    expect_spots(case, frames[2])
+    expect_spots(case, frames[3])
+    wait_sent(case, frames[1:])
+    case.wait_packets()
+    case.finish()
+
+
+def run_pair_cfg(case):
+    """Configuration reset between the two feeds' starts of frame."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    frames = []
+    for index in range(5):
+        frame = spot_frame(case, cfg, 24)
+        if index in (0, 2):
+            frame.right_delay = 4 * (NARROW_BEATS + FULL_RATE_GAP)
+        frames.append(case.add_frame(frame, gap_before={0: START_GAP, 2: 0}.get(index)))
+
+    # Reset just after the left start of frame 1, so that the right one takes enable 0
+    case.release_frames(2)
+    expect_spots(case, frames[0])
+    start = case.record(frames[1], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, 0, ACCEPTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, BEFORE_RECORD)
+    case.op(OP_WAIT_PS, 700)
+    case.op(OP_RESET, CFG, 0)
+    case.model.cfg_reset()
+    case.wait_ns(30)
+    case.op(OP_RELEASE, CFG)
+
+    # Neither feed may be left stalled in frame 1 while enable is 0, and frame 1 may give anything
+    wait_sent(case, frames[1:2])
+    case.read("control")
+    case.expect_optional([], MAY_BE_ABSENT | ANY_CONTENT)
+    case.model.frame_count += 1
+
+    # Write the configuration again for frames 2 to 4
+    values = dict(cfg)
+    values["control"] = 1
+    case.configure(values)
+    case.wait_ns(300)
+    case.release_frames(3)
+    for index in frames[2:]:
+        expect_spots(case, index)
+    wait_sent(case, frames[2:])
+    case.wait_packets()
+    case.finish()
+
+
+def run_pair_lost(case):
+    """Core reset just after the left start of frame is presented, with the right one behind."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    case.op(OP_READY_CHECK, 1)
+    frames = []
+    for index in range(4):
+        frame = spot_frame(case, cfg, 24)
+        if index == 0:
+            frame.right_delay = 10
+        frames.append(case.add_frame(frame, gap_before=START_GAP if index == 0 else 800 if index == 1 else None))
+
+    case.release_frames(4)
+    expect_spots(case, frames[0])
+    start = case.record(frames[1], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, 0, PRESENTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
+    case.op(OP_WAIT_PS, 200)
+    case.op(OP_RESET, CORE, 0)
+    case.model.core_reset()
+    case.end_segment(1, False)
+    case.wait_ns(PULSE_NS)
+    case.op(OP_RELEASE, CORE)
+
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    expect_spots(case, frames[2])
+    expect_spots(case, frames[3])
+    wait_sent(case, frames[1:])
+    case.wait_packets()
+    case.finish()
+
+
+def run_reset_ready(case):
+    """Core resets at random phases while both feeds offer a beat at every edge."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    frames = [case.add_frame(spot_frame(case, cfg, 24, line_gap=0, frame_gap=0),
+                             gap_before=START_GAP if index == 0 else None) for index in range(8)]
+
+    # Pulse twice in each of the first six frames, which are all lost
+    case.op(OP_READY_CHECK, 1)
+    case.release_frames(len(frames))
+    for frame in frames[:6]:
+        for lines in ((3, 9), (13, 19)):
+            line = case.rng.randint(*lines)
+            beat = case.rng.randrange(NARROW_BEATS)
+            case.op(OP_WAIT_BEAT, LEFT_FEED, case.record(frame, line), beat, ACCEPTED)
+            case.op(OP_WAIT_PS, case.rng.randrange(5000))
+            case.op(OP_RESET, CORE, 0)
+            case.model.core_reset()
+            case.end_segment(0, False)
+            case.op(OP_WAIT_PS, case.rng.randint(20000, 30000))
+            case.op(OP_RELEASE, CORE)
+
+    # Expect the last two frames whole
+    for frame in frames[6:]:
+        expect_spots(case, frame)
+    wait_sent(case, frames)
+    case.wait_packets()
+    case.op(OP_READY_CHECK, 0)
+    case.finish()
+
+
 RUNS = {
     "workload": run_workload,
     "burst": run_burst,
@@ -2014,6 +2353,13 @@ RUNS = {
     "frames": run_frames,
     "poses": run_poses,
     "backpressure": run_backpressure,
+    "reset_entry": run_reset_entry,
+    "pair_core": run_pair_core,
+    "pair_isp": run_pair_isp,
+    "pair_crossing": run_pair_crossing,
+    "pair_cfg": run_pair_cfg,
+    "pair_lost": run_pair_lost,
+    "reset_ready": run_reset_ready,
 }
 
 
