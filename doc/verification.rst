@@ -26,7 +26,7 @@ Running the bench
      - Writes the cases into the build folder and fails when they differ
        from the committed ones
    * - ``make bench``
-     - Runs all twelve runs in the simulator and prints ``bench: N passed,
+     - Runs every run in the simulator and prints ``bench: N passed,
        N failed``
    * - ``make bench-RUN``
      - Runs one run in the simulator, with its log on the screen
@@ -361,6 +361,17 @@ target of a frame whose packet is awaited before the next one, and in lines
 that the design drops (after a reset, or beyond the frame height). The
 first frame of a run starts 40 ``clk_isp`` cycles after it is released.
 
+The runs of the pixel path resets use frames of 64 pixels a line, 24 lines
+(48 in reset_entry) and ``FRAME_HEIGHT`` equal to that, seen with the
+principal point at their center and a disparity window of 6 to 28 pixels.
+Each frame holds three Gaussian spots of its own at disparities of 10 to 20
+pixels, on lines at least five apart, so that a packet that pairs the left
+image of one ISP frame with the right image of another shows in its target
+beats. Both tables are loaded empty, so no target matches, every pose stays
+the identity, and a frame that gives no packet changes nothing in the later
+packets but their frame count. Lines are sent whole, at 16 beats and 4 idle
+cycles, or with 40 idle cycles where a run needs line blanking.
+
 The burst run draws flat disks of radius 2.3 pixels, and its map holds the
 targets exactly as the model measures them, hashed under their exact keys
 with ``SIDE_SHIFT`` = 0. A map of 512 targets fills half of the hash, so the
@@ -534,6 +545,58 @@ Runs
      - The held packet unchanged; the next frame with three targets, the
        dropped flag and a count that holds its wait; ``TARGETS_DROPPED``
      - S6
+   * - reset_entry
+     - 64 x 48 frames at the full rate. ``rst_isp_n`` is held 25 ns from
+       0.6, 1.9 and 3.2 ns after the acceptance of beats 4, 6 and 8 of line
+       30 in three frames in turn, so that the core side meets the cut at
+       different pixels of an entry. The ISP drops the rest of each cut
+       frame, and the next frame starts 300 ns after the release
+     - Each cut frame's packet flagged short, with its targets; every later
+       frame's packet; ``BLOBS`` and ``SHORT_FRAMES``
+     - Resets alone
+   * - pair_core
+     - ``rst_core_n`` for 25 ns half a line after the left start of frame
+       1, with the right feed two lines behind
+     - Frame 1 gives no packet or one without targets; frames 2 and 3 the
+       model's packets; both feeds send every frame; ``tready`` in the core
+       reset
+     - Pixel feeds
+   * - pair_isp
+     - 40 idle cycles a line, the right feed two lines behind.
+       ``rst_isp_n`` for 25 ns in the blanking after line 0 of the left
+       frame 1, with the right feed between frames, and the ISP dropping
+       frame 1 on both feeds
+     - As pair_core, without the ``tready`` check
+     - Pixel feeds
+   * - pair_crossing
+     - 40 idle cycles a line, the left feed a line and 30 cycles ahead.
+       ``rst_isp_n`` for 25 ns from 1 ns after the right start of frame 1
+       is accepted, with the left feed in its blanking after line 1. The
+       ISP goes on with frame 1
+     - As pair_isp
+     - Pixel feeds
+   * - pair_cfg
+     - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
+       after the left start of frame 1, so that the right one takes the
+       reset value of ``CONTROL.enable``; then the configuration written
+       again and frames 2 to 4
+     - Neither feed stalled in frame 1 while enable is 0; frame 1 may give
+       any packet or none; frames 2 to 4 the model's packets
+     - Pixel feeds
+   * - pair_lost
+     - ``rst_core_n`` for 25 ns from 0.2 ns after the left start of frame 1
+       is presented, with the right one ten cycles behind, so that the left
+       one is taken at the next edge around the core's entry into reset
+     - As pair_core
+     - Pixel feeds
+   * - reset_ready
+     - Both feeds offer a beat at every ``clk_isp`` edge. ``rst_core_n`` is
+       pulsed twelve times, two in each of six frames, for 20 to 30 ns at a
+       random phase against ``clk_isp`` (seeded by the run name); then two
+       more frames
+     - ``tready`` low at every ``clk_isp`` edge with the core in reset; no
+       packet from the six frames; both later frames' packets
+     - Clocks and resets
 
 Each run also checks the ports held in reset at the initial reset. Finding
 R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
@@ -581,6 +644,82 @@ count of every such frame are the model's.
      - Every small frame: pass 1 of fewer than about 50 entries is shorter
        than the 260 cycles between two targets, so every later target
        cancels a run that has rewritten every entry
+
+Runs of the pixel path resets
+-----------------------------
+
+Each of these runs aims its reset at a beat of one feed (operation 17) and
+first checks that the other feed stands where the run needs it (19), so a
+change of the pixel path's timing that moves the reset fails the run
+instead of testing something else. The pair runs end with a bounded wait
+for the feeds (1B), and every run that resets the core with the load port
+idle checks ``tready`` against ``ld_ready`` (1C).
+
+The three cuts of reset_entry fall at different phases against the core
+side's pixel count, which the pins do not show. On the release 1.5 RTL the
+first two cuts leave the block working and the third leaves it dead, so
+the run needs all three.
+
+Each new check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Failure
+   * - The release 1.5 RTL, reset_ready
+     - ``pixl_tready and pixr_tready high at a clk_isp edge with the core
+       in reset (ld_ready low), 4.485 ns after rst_core_n fell``, twice at
+       each of the twelve pulses
+   * - The release 1.5 RTL, pair_cfg
+     - ``the left feed has not sent frame 1 within 8160 ns: left feed in
+       frame 1, record 30, beat 3 on the bus, 3 accepted, tvalid 1 tready 0``
+   * - The release 1.5 RTL, pair_crossing
+     - ``packet 2 beat 1: got target (-431 -1416 74270) ..., expected
+       target (-489 -1606 84245) ...``
+   * - The release 1.5 RTL, reset_entry
+     - ``2 expected packets never arrived``, at the watchdog
+   * - The optional slot of pair_core made a plain one, on the mended RTL
+     - ``packet 0 beat 0: got header count 0 targets 3 ..., expected header
+       count 0 targets 0 ... flags 00001``
+   * - The ``tready`` check turned on in pair_isp, which has no core reset
+     - ``no clk_isp edge fell in a core reset while tready was checked``
+   * - The right feed required in the gap before its start of frame 1 in
+       pair_cfg, where it trails by four lines
+     - ``the schedule needs the right feed before the first beat of record
+       24, but it is the right feed in frame 0, before beat 0 of record 22``
+
+With the pixel path resets mended (RTL of commit 0f43116, in a scratch
+copy), all nineteen runs pass in the simulator and in Verilator. In
+pair_core and pair_lost frame 1 gives no packet, and in pair_isp and
+pair_crossing it gives a short packet without targets. The frame 1 of
+pair_cfg, whose right start of frame came after the configuration reset,
+gave a short packet with three targets. reset_ready saw 42 ``clk_isp``
+edges in the twelve core resets, with both ``tready`` low at each.
+
+.. list-table:: Simulated time of the reset runs
+   :header-rows: 1
+
+   * - Run
+     - Time (us)
+   * - reset_entry
+     - 26
+   * - pair_core
+     - 22
+   * - pair_isp
+     - 32
+   * - pair_crossing
+     - 38
+   * - pair_cfg
+     - 25
+   * - pair_lost
+     - 22
+   * - reset_ready
+     - 25
+
+In Verilator the seven runs took 4.5 s and all nineteen 36.1 s with
+``make bench-verilator``, on a machine busy with other jobs, where the
+twelve earlier runs took 31.6 s.
 
 Results
 -------
@@ -961,5 +1100,9 @@ The following are not checked by the bench:
   workload's largest frame has exactly 512, so that its solve cycles measure
   the budget.
 * ``test_mode``, the scan ports and the clock gates' test enables.
-* Changes of ``CONTROL.enable`` while a frame is in flight, which the
-  interface forbids.
+* Changes of ``CONTROL.enable`` written while a frame is in flight. The
+  pair_cfg run changes it only by a configuration reset between the two
+  starts of frame.
+* The frame of a pair that a reset splits is accepted with no packet or
+  with a packet without targets, short or not, whatever the solve cycles.
+  Its status counters are therefore not read in the pair runs.
