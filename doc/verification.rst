@@ -719,7 +719,10 @@ edges in the twelve core resets, with both ``tready`` low at each.
 
 In Verilator the seven runs took 4.5 s and all nineteen 36.1 s with
 ``make bench-verilator``, on a machine busy with other jobs, where the
-twelve earlier runs took 31.6 s.
+twelve earlier runs took 31.6 s. Sign-off's bench check (``signoff run
+signoff/eider_rtt.toml --only bench``) on the same copy, with the file list
+and sign-off configuration of commit 0f43116, passed all nineteen runs in
+26.7 s (``rtl_simulation_s``).
 
 Results
 -------
