@@ -689,8 +689,10 @@ Each new check was seen to fail on a bad input:
      - ``the schedule needs the right feed before the first beat of record
        24, but it is the right feed in frame 0, before beat 0 of record 22``
 
-With the pixel path resets mended (RTL of commit 0f43116, in a scratch
-copy), all nineteen runs pass in the simulator and in Verilator. In
+With the pixel path resets mended (RTL of commit 0f43116, and again of
+commit 53c123b, whose core side also waits for the pixel ports at
+``rst_isp_n``, each in a scratch copy), all nineteen runs pass in the
+simulator and in Verilator, with the same outcomes on both. In
 pair_core and pair_lost frame 1 gives no packet, and in pair_isp and
 pair_crossing it gives a short packet without targets. The frame 1 of
 pair_cfg, whose right start of frame came after the configuration reset,
@@ -718,11 +720,12 @@ edges in the twelve core resets, with both ``tready`` low at each.
      - 25
 
 In Verilator the seven runs took 4.5 s and all nineteen 36.1 s with
-``make bench-verilator``, on a machine busy with other jobs, where the
-twelve earlier runs took 31.6 s. Sign-off's bench check (``signoff run
-signoff/eider_rtt.toml --only bench``) on the same copy, with the file list
-and sign-off configuration of commit 0f43116, passed all nineteen runs in
-26.7 s (``rtl_simulation_s``).
+``make bench-verilator`` on the RTL of commit 0f43116, on a machine busy
+with other jobs, where the twelve earlier runs took 31.6 s. On the RTL of
+commit 53c123b they took 3.8 s and 30.0 s. Sign-off's bench check
+(``signoff run signoff/eider_rtt.toml --only bench``) on each copy, with
+the file list and sign-off configuration of its commit, passed all
+nineteen runs in 26.7 s and 29.3 s (``rtl_simulation_s``).
 
 Results
 -------
