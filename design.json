@@ -115,14 +115,7 @@
       "+test=degenerate",
       "+test=frames",
       "+test=poses",
-      "+test=backpressure",
-      "+test=reset_entry",
-      "+test=pair_core",
-      "+test=pair_isp",
-      "+test=pair_crossing",
-      "+test=pair_cfg",
-      "+test=pair_lost",
-      "+test=reset_ready"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

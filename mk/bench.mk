@@ -4,8 +4,7 @@ BENCH_BUILD := $(BUILD)/bench
 BENCH_FILES := $(BENCH_BUILD)/files.f
 BENCH_PERIOD_NS := 0.909
 BENCH_RUNS := workload burst rows overflow reset_core reset_isp reset_cfg load_probe \
-              degenerate frames poses backpressure reset_entry pair_core pair_isp pair_crossing \
-              pair_cfg pair_lost reset_ready
+              degenerate frames poses backpressure
 BENCH_SOURCES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) tb/eider_rtt_tb.sv
 
 .PHONY: cases bench bench-files bench-verilator $(addprefix bench-,$(BENCH_RUNS))

@@ -354,6 +354,15 @@ class Case:
         self.segment_info.append((min_done, expect_cut))
         self.segments.append([])
 
+    def required_packets(self):
+        """Packets of the segment so far that must come, optional ones left out."""
+        return sum(1 for slots in self.segments[-1] if not (isinstance(slots, OptionalSlot)
+                                                             and slots.mode & MAY_BE_ABSENT))
+
+    def start_scenario(self, name):
+        """Draw the next scenario from its own seed, so that it sends the same pixels in any run."""
+        self.rng = scene.seeded(name)
+
     def finish(self, tail_ns=500):
         self.wait_ns(tail_ns)
         self.op(OP_END)
@@ -566,7 +575,7 @@ def run_workload(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def burst_frame(case, cfg, rows, width=2048, height=32):
@@ -1023,7 +1032,7 @@ def run_burst(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def run_rows(case):
@@ -1089,7 +1098,7 @@ def run_rows(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def comb_and_target(left, right, disparity):
@@ -1244,7 +1253,7 @@ def run_overflow(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def standard_map(case, count=18, tol=6, cfg=None):
@@ -1354,7 +1363,7 @@ def run_reset_core(case):
     case.op(OP_RELEASE, CORE)
     case.wait_ns(200)
     case.read_status()
-    case.finish()
+
 
 
 def threshold_scene(case, renderer, pose, map_points):
@@ -1405,7 +1414,7 @@ def run_reset_isp(case):
     case.wait_packets()
     case.read("thresh_l")
     case.read_status()
-    case.finish()
+
 
 
 def run_reset_cfg(case):
@@ -1494,7 +1503,7 @@ def run_reset_cfg(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def probe_sets(case, outcome):
@@ -1673,7 +1682,7 @@ def run_load_probe(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def run_degenerate(case):
@@ -1780,7 +1789,7 @@ def run_degenerate(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 CUT_LINE = 23
@@ -1870,7 +1879,7 @@ def run_frames(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def run_poses(case):
@@ -1935,7 +1944,7 @@ def run_poses(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def phase_frame(case, cfg):
@@ -1999,7 +2008,7 @@ def run_backpressure(case):
     case.wait_feeds()
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 # Pixel path resets on 64-pixel lines, at f = 400 px with disparities of 10 to 20 pixels
@@ -2128,7 +2137,7 @@ def run_reset_entry(case):
     wait_sent(case, frames[-1:])
     case.wait_packets()
     case.read_status()
-    case.finish()
+
 
 
 def run_pair_core(case):
@@ -2155,7 +2164,7 @@ def run_pair_core(case):
     case.op(OP_WAIT_PS, 700)
     case.op(OP_RESET, CORE, 0)
     case.model.core_reset()
-    case.end_segment(1, False)
+    case.end_segment(case.required_packets(), False)
     case.wait_ns(PULSE_NS)
     case.op(OP_RELEASE, CORE)
 
@@ -2165,7 +2174,8 @@ def run_pair_core(case):
     expect_spots(case, frames[3])
     wait_sent(case, frames[1:])
     case.wait_packets()
-    case.finish()
+    case.op(OP_READY_CHECK, 0)
+
 
 
 def run_pair_isp(case):
@@ -2201,7 +2211,7 @@ def run_pair_isp(case):
     expect_spots(case, frames[3])
     wait_sent(case, frames[2:])
     case.wait_packets()
-    case.finish()
+
 
 
 def run_pair_crossing(case):
@@ -2232,7 +2242,7 @@ def run_pair_crossing(case):
     expect_spots(case, frames[3])
     wait_sent(case, frames[1:])
     case.wait_packets()
-    case.finish()
+
 
 
 def run_pair_cfg(case):
@@ -2274,7 +2284,7 @@ def run_pair_cfg(case):
         expect_spots(case, index)
     wait_sent(case, frames[2:])
     case.wait_packets()
-    case.finish()
+
 
 
 def run_pair_lost(case):
@@ -2297,7 +2307,7 @@ def run_pair_lost(case):
     case.op(OP_WAIT_PS, 200)
     case.op(OP_RESET, CORE, 0)
     case.model.core_reset()
-    case.end_segment(1, False)
+    case.end_segment(case.required_packets(), False)
     case.wait_ns(PULSE_NS)
     case.op(OP_RELEASE, CORE)
 
@@ -2306,7 +2316,8 @@ def run_pair_lost(case):
     expect_spots(case, frames[3])
     wait_sent(case, frames[1:])
     case.wait_packets()
-    case.finish()
+    case.op(OP_READY_CHECK, 0)
+
 
 
 def run_reset_ready(case):
@@ -2327,7 +2338,7 @@ def run_reset_ready(case):
             case.op(OP_WAIT_PS, case.rng.randrange(5000))
             case.op(OP_RESET, CORE, 0)
             case.model.core_reset()
-            case.end_segment(0, False)
+            case.end_segment(case.required_packets(), False)
             case.op(OP_WAIT_PS, case.rng.randint(20000, 30000))
             case.op(OP_RELEASE, CORE)
 
@@ -2337,30 +2348,27 @@ def run_reset_ready(case):
     wait_sent(case, frames)
     case.wait_packets()
     case.op(OP_READY_CHECK, 0)
-    case.finish()
 
 
+# The reset runs also carry the pixel path reset scenarios, each after the run's own sequence
 RUNS = {
-    "workload": run_workload,
-    "burst": run_burst,
-    "rows": run_rows,
-    "overflow": run_overflow,
-    "reset_core": run_reset_core,
-    "reset_isp": run_reset_isp,
-    "reset_cfg": run_reset_cfg,
-    "load_probe": run_load_probe,
-    "degenerate": run_degenerate,
-    "frames": run_frames,
-    "poses": run_poses,
-    "backpressure": run_backpressure,
-    "reset_entry": run_reset_entry,
-    "pair_core": run_pair_core,
-    "pair_isp": run_pair_isp,
-    "pair_crossing": run_pair_crossing,
-    "pair_cfg": run_pair_cfg,
-    "pair_lost": run_pair_lost,
-    "reset_ready": run_reset_ready,
+    "workload": [run_workload],
+    "burst": [run_burst],
+    "rows": [run_rows],
+    "overflow": [run_overflow],
+    "reset_core": [run_reset_core, run_pair_core, run_pair_lost, run_reset_ready],
+    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing],
+    "reset_cfg": [run_reset_cfg, run_pair_cfg],
+    "load_probe": [run_load_probe],
+    "degenerate": [run_degenerate],
+    "frames": [run_frames],
+    "poses": [run_poses],
+    "backpressure": [run_backpressure],
 }
+
+
+def scenario_name(function):
+    return function.__name__[len("run_"):]
 
 
 def main():
@@ -2374,7 +2382,12 @@ def main():
             raise SystemExit("gen_cases: unknown run %s" % name)
         print("gen_cases: %s" % name)
         case = Case(name)
-        RUNS[name](case)
+        for index, function in enumerate(RUNS[name]):
+            if index > 0:
+                print("gen_cases: %s: %s from record %d" % (name, scenario_name(function), len(case.records)))
+                case.start_scenario(scenario_name(function))
+            function(case)
+        case.finish()
         case.write_files(os.path.join(args.output, name))
         print("gen_cases: %s written, %d records, %d load beats, %d operations" % (
             name, len(case.records), len(case.load_beats), len(case.ops)))
