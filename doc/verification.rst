@@ -110,8 +110,8 @@ Checks
    * - Ports in a core reset
      - While the sequence turns the check on, both ``tready`` are low at
        every ``clk_isp`` edge at which ``ld_ready`` is low, which with the
-       load port idle marks the core in reset. At least one such edge must
-       be seen
+       load port idle marks the core in reset. Every stretch in which the
+       check is on must see at least one such edge
    * - Feeds not stalled
      - Where the sequence bounds it, each feed sends its released frames
        within twice their stimulus plus a margin
@@ -361,16 +361,17 @@ target of a frame whose packet is awaited before the next one, and in lines
 that the design drops (after a reset, or beyond the frame height). The
 first frame of a run starts 40 ``clk_isp`` cycles after it is released.
 
-The runs of the pixel path resets use frames of 64 pixels a line, 24 lines
+The pixel path reset scenarios use frames of 64 pixels a line, 24 lines
 (48 in reset_entry) and ``FRAME_HEIGHT`` equal to that, seen with the
 principal point at their center and a disparity window of 6 to 28 pixels.
 Each frame holds three Gaussian spots of its own at disparities of 10 to 20
 pixels, on lines at least five apart, so that a packet that pairs the left
 image of one ISP frame with the right image of another shows in its target
 beats. Both tables are loaded empty, so no target matches, every pose stays
-the identity, and a frame that gives no packet changes nothing in the later
-packets but their frame count. Lines are sent whole, at 16 beats and 4 idle
-cycles, or with 40 idle cycles where a run needs line blanking.
+the one that the run held when the scenario started, and a frame that gives
+no packet changes nothing in the later packets but their frame count. Lines
+are sent whole, at 16 beats and 4 idle cycles, or with 40 idle cycles where
+a scenario needs line blanking.
 
 The burst run draws flat disks of radius 2.3 pixels, and its map holds the
 targets exactly as the model measures them, hashed under their exact keys
@@ -468,29 +469,31 @@ Runs
        second reset ended; packets after each reset from frame count 0 and
        the identity pose; the map load and the frame start taken in the
        first cycle after the reset; ``LOAD_ERRORS`` = 1; the reloaded tables
-       in use; ``STATUS`` = 0 in reset; ports held in reset
-     - R7, R8, R9, S3, S5
+       in use; ``STATUS`` = 0 in reset; ports held in reset. Then the
+       pair_core, pair_lost and reset_ready scenarios
+     - R7, R8, R9, S3, S5, pixel feeds, clocks and resets
    * - reset_isp
      - Thresholds of 150 and 160 with wide blobs; in the first frame, a pixel
        reset in a 2 us gap after line 20, while a run is in progress, with
        the frame's lines from line 22 on as one beat each; then a pixel reset
        between frames, in the run that the frame end started, with the next
-       frame start offered
+       frame start offered. Then the reset_entry, pair_isp and pair_crossing
+       scenarios
      - The cut frame as a short frame of 21 lines, whose closing blobs cancel
        the run; the following frames with the written thresholds;
        ``SHORT_FRAMES``
-     - R10
+     - R10, resets alone, pixel feeds
    * - reset_cfg
      - Register port checks (``ID``, unmapped read, strobe, write and read in
        one cycle); a configuration reset during a write, before any frame;
        a disabled frame of three targets;
        frames with the reset values after enable; a second reset, in the run
        of the open frame, with a write offered in its first cycle; rewritten
-       values, each read back
+       values, each read back. Then the pair_cfg scenario
      - No packet for the disabled frame; reset-value frames closed short by
        the next frame start, the run in progress unaffected by the reset;
        the first write after the reset applied; packets
-     - R10, S5
+     - R10, S5, pixel feeds
    * - load_probe
      - A hash load during the frame that needs it; about 3,000 beats of
        rewrites of every word of the sets that a frame probes, from its
@@ -545,58 +548,6 @@ Runs
      - The held packet unchanged; the next frame with three targets, the
        dropped flag and a count that holds its wait; ``TARGETS_DROPPED``
      - S6
-   * - reset_entry
-     - 64 x 48 frames at the full rate. ``rst_isp_n`` is held 25 ns from
-       0.6, 1.9 and 3.2 ns after the acceptance of beats 4, 6 and 8 of line
-       30 in three frames in turn, so that the core side meets the cut at
-       different pixels of an entry. The ISP drops the rest of each cut
-       frame, and the next frame starts 300 ns after the release
-     - Each cut frame's packet flagged short, with its targets; every later
-       frame's packet; ``BLOBS`` and ``SHORT_FRAMES``
-     - Resets alone
-   * - pair_core
-     - ``rst_core_n`` for 25 ns half a line after the left start of frame
-       1, with the right feed two lines behind
-     - Frame 1 gives no packet or one without targets; frames 2 and 3 the
-       model's packets; both feeds send every frame; ``tready`` in the core
-       reset
-     - Pixel feeds
-   * - pair_isp
-     - 40 idle cycles a line, the right feed two lines behind.
-       ``rst_isp_n`` for 25 ns in the blanking after line 0 of the left
-       frame 1, with the right feed between frames, and the ISP dropping
-       frame 1 on both feeds
-     - As pair_core, without the ``tready`` check
-     - Pixel feeds
-   * - pair_crossing
-     - 40 idle cycles a line, the left feed a line and 30 cycles ahead.
-       ``rst_isp_n`` for 25 ns from 1 ns after the right start of frame 1
-       is accepted, with the left feed in its blanking after line 1. The
-       ISP goes on with frame 1
-     - As pair_isp
-     - Pixel feeds
-   * - pair_cfg
-     - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
-       after the left start of frame 1, so that the right one takes the
-       reset value of ``CONTROL.enable``; then the configuration written
-       again and frames 2 to 4
-     - Neither feed stalled in frame 1 while enable is 0; frame 1 may give
-       any packet or none; frames 2 to 4 the model's packets
-     - Pixel feeds
-   * - pair_lost
-     - ``rst_core_n`` for 25 ns from 0.2 ns after the left start of frame 1
-       is presented, with the right one ten cycles behind, so that the left
-       one is taken at the next edge around the core's entry into reset
-     - As pair_core
-     - Pixel feeds
-   * - reset_ready
-     - Both feeds offer a beat at every ``clk_isp`` edge. ``rst_core_n`` is
-       pulsed twelve times, two in each of six frames, for 20 to 30 ns at a
-       random phase against ``clk_isp`` (seeded by the run name); then two
-       more frames
-     - ``tready`` low at every ``clk_isp`` edge with the core in reset; no
-       packet from the six frames; both later frames' packets
-     - Clocks and resets
 
 Each run also checks the ports held in reset at the initial reset. Finding
 R16 to R18 and R21 are covered by the flow and sign-off, not by the bench.
@@ -645,22 +596,105 @@ count of every such frame are the model's.
        than the 260 cycles between two targets, so every later target
        cancels a run that has rewritten every entry
 
-Runs of the pixel path resets
------------------------------
+Pixel path reset scenarios
+--------------------------
 
-Each of these runs aims its reset at a beat of one feed (operation 17) and
-first checks that the other feed stands where the run needs it (19), so a
-change of the pixel path's timing that moves the reset fails the run
-instead of testing something else. The pair runs end with a bounded wait
-for the feeds (1B), and every run that resets the core with the load port
-idle checks ``tready`` against ``ld_ready`` (1C).
+The seven scenarios of the pixel path resets run inside the reset run of
+their domain, after that run's own sequence, as further parts of the same
+case. Each part loads the empty tables and writes the whole configuration
+again, with its own frame size and ``FRAME_HEIGHT``, as a user would, and
+draws its frames and reset phases from a seed of its own name. A scenario
+therefore sends the same pixels, skews and reset timing in its run as it
+did when it was a run of its own. Only its frame numbers, the frame count
+in its headers, its pose beats and its record numbers follow on from the
+part before it. The frames in the table below are counted from the
+scenario's first frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 42 32
+
+   * - Scenario
+     - Run
+     - Drives
+     - Checks
+   * - pair_core
+     - reset_core
+     - ``rst_core_n`` for 25 ns half a line after the left start of frame
+       1, with the right feed two lines behind
+     - Frame 1 gives no packet or one without targets; frames 2 and 3 the
+       model's packets; both feeds send every frame; ``tready`` in the core
+       reset
+   * - pair_lost
+     - reset_core
+     - ``rst_core_n`` for 25 ns from 0.2 ns after the left start of frame 1
+       is presented, with the right one ten cycles behind, so that the left
+       one is taken at the next edge around the core's entry into reset
+     - As pair_core
+   * - reset_ready
+     - reset_core
+     - Both feeds offer a beat at every ``clk_isp`` edge. ``rst_core_n`` is
+       pulsed twelve times, two in each of six frames, for 20 to 30 ns at a
+       random phase against ``clk_isp`` (seeded by the scenario's name);
+       then two more frames
+     - ``tready`` low at every ``clk_isp`` edge with the core in reset; no
+       packet from the six frames; both later frames' packets
+   * - reset_entry
+     - reset_isp
+     - 64 x 48 frames at the full rate. ``rst_isp_n`` is held 25 ns from
+       0.6, 1.9 and 3.2 ns after the acceptance of beats 4, 6 and 8 of line
+       30 in three frames in turn, so that the core side meets the cut at
+       different pixels of an entry. The ISP drops the rest of each cut
+       frame, and the next frame starts 300 ns after the release
+     - Each cut frame's packet flagged short, with its targets; every later
+       frame's packet; ``BLOBS`` and ``SHORT_FRAMES``
+   * - pair_isp
+     - reset_isp
+     - 40 idle cycles a line, the right feed two lines behind.
+       ``rst_isp_n`` for 25 ns in the blanking after line 0 of the left
+       frame 1, with the right feed between frames, and the ISP dropping
+       frame 1 on both feeds
+     - As pair_core, without the ``tready`` check
+   * - pair_crossing
+     - reset_isp
+     - 40 idle cycles a line, the left feed a line and 30 cycles ahead.
+       ``rst_isp_n`` for 25 ns from 1 ns after the right start of frame 1
+       is accepted, with the left feed in its blanking after line 1. The
+       ISP goes on with frame 1
+     - As pair_isp
+   * - pair_cfg
+     - reset_cfg
+     - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
+       after the left start of frame 1, so that the right one takes the
+       reset value of ``CONTROL.enable``; then the configuration written
+       again and frames 2 to 4
+     - Neither feed stalled in frame 1 while enable is 0; frame 1 may give
+       any packet or none; frames 2 to 4 the model's packets
+
+Each scenario aims its reset at a beat of one feed (operation 17) and
+first checks that the other feed stands where the scenario needs it (19),
+so a change of the pixel path's timing that moves the reset fails the run
+instead of testing something else. The pair scenarios end with a bounded
+wait for the feeds (1B), and every scenario that resets the core with the
+load port idle checks ``tready`` against ``ld_ready`` (1C). The check is
+turned off at the end of each of those scenarios, before the next part
+loads its tables, because ``ld_ready`` marks the core's reset only while
+the load port is idle.
+
+A core reset inside a run ends the segment of expected packets, so the
+scenarios of reset_core require every packet of their segment that is not
+optional to have completed before their reset, the packets of the part
+before included. The frame that a pair reset splits may give no packet,
+and the bench then expects every later header of the segment one frame
+lower, across the following scenarios too.
 
 The three cuts of reset_entry fall at different phases against the core
 side's pixel count, which the pins do not show. On the release 1.5 RTL the
 first two cuts leave the block working and the third leaves it dead, so
-the run needs all three.
+the scenario needs all three.
 
-Each new check was seen to fail on a bad input:
+The scenarios were first written as seven runs of their own, and each new
+check was then seen to fail on a bad input:
 
 .. list-table::
    :header-rows: 1
@@ -691,41 +725,106 @@ Each new check was seen to fail on a bad input:
 
 With the pixel path resets mended (RTL of commit 0f43116, and again of
 commit 53c123b, whose core side also waits for the pixel ports at
-``rst_isp_n``, each in a scratch copy), all nineteen runs pass in the
-simulator and in Verilator, with the same outcomes on both. In
-pair_core and pair_lost frame 1 gives no packet, and in pair_isp and
-pair_crossing it gives a short packet without targets. The frame 1 of
-pair_cfg, whose right start of frame came after the configuration reset,
-gave a short packet with three targets. reset_ready saw 42 ``clk_isp``
-edges in the twelve core resets, with both ``tready`` low at each.
+``rst_isp_n``, each in a scratch copy), all nineteen runs of that bench
+passed in the simulator and in Verilator, in 30.0 s of Verilator time on
+the RTL of commit 53c123b.
 
-.. list-table:: Simulated time of the reset runs
+Folded into the reset runs, the scenarios give the same outcomes on the
+present RTL, in the simulator and in Verilator. In pair_core and pair_lost
+frame 1 gives no packet, and in pair_isp and pair_crossing it gives a short
+packet without targets. The frame 1 of pair_cfg, whose right start of frame
+came after the configuration reset, gave a short packet with three targets.
+reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
+``tready`` low at each.
+
+.. list-table:: Simulated time of the reset runs and their scenarios
    :header-rows: 1
 
-   * - Run
-     - Time (us)
-   * - reset_entry
-     - 26
+   * - Part
+     - As a run of its own (us)
+     - Inside its run (us)
+   * - reset_core, own sequence
+     - 110
+     - 109
    * - pair_core
      - 22
-   * - pair_isp
-     - 32
-   * - pair_crossing
-     - 38
-   * - pair_cfg
-     - 25
+     - 21
    * - pair_lost
      - 22
+     - 21
    * - reset_ready
      - 25
+     - 25
+   * - reset_isp, own sequence
+     - 60
+     - 59
+   * - reset_entry
+     - 26
+     - 26
+   * - pair_isp
+     - 32
+     - 31
+   * - pair_crossing
+     - 38
+     - 38
+   * - reset_cfg, own sequence
+     - 66
+     - 66
+   * - pair_cfg
+     - 25
+     - 25
 
-In Verilator the seven runs took 4.5 s and all nineteen 36.1 s with
-``make bench-verilator`` on the RTL of commit 0f43116, on a machine busy
-with other jobs, where the twelve earlier runs took 31.6 s. On the RTL of
-commit 53c123b they took 3.8 s and 30.0 s. Sign-off's bench check
-(``signoff run signoff/eider_rtt.toml --only bench``) on each copy, with
-the file list and sign-off configuration of its commit, passed all
-nineteen runs in 26.7 s and 29.3 s (``rtl_simulation_s``).
+The runs take 176 us (reset_core), 154 us (reset_isp) and 91 us
+(reset_cfg) in all. The first column comes from the runs before the fold on
+the present RTL, and includes the 0.5 us at the end of each run.
+
+The folded runs were also run on the RTL of commit 77601a0, which lacks
+the repair of the pixel path resets, with the bench and cases of the
+folded tree. Each of the three runs fails there, in its scenarios alone,
+because the run's own sequence passes to its end on that RTL as before.
+
+.. list-table:: Folded runs on the RTL of commit 77601a0
+   :header-rows: 1
+
+   * - Run and scenario
+     - First failure of the scenario
+   * - reset_core, pair_core
+     - ``pixl_tready and pixr_tready high at a clk_isp edge with the core
+       in reset (ld_ready low), 4.300 ns after rst_core_n fell``, then
+       ``packet 0 beat 0: got header count 0 targets 2 ..., expected header
+       count 0 targets 0 ... flags 00001``
+   * - reset_core, pair_lost
+     - ``pixl_tready high at a clk_isp edge with the core in reset
+       (ld_ready low), 4.750 ns after rst_core_n fell``
+   * - reset_core, reset_ready
+     - ``pixl_tready and pixr_tready high at a clk_isp edge with the core
+       in reset (ld_ready low), 4.485 ns after rst_core_n fell``, twice at
+       each of the twelve pulses
+   * - reset_isp, reset_entry
+     - ``watchdog: the run is still going after 491 us`` and ``11 expected
+       packets never arrived``
+   * - reset_cfg, pair_cfg
+     - ``the left feed has not sent frame 5 within 8160 ns: left feed in
+       frame 5, record 190, beat 3 on the bus, 3 accepted, tvalid 1 tready
+       0``
+
+On that RTL the third cut of reset_entry leaves the block dead, so the
+pair_isp and pair_crossing scenarios of reset_isp are not reached. Each was
+seen to fail there in a scratch case of reset_isp written without the
+scenarios before it, pair_isp with ``packet 5 beat 0: got header count 5
+targets 0 ..., expected header count 5 targets 3`` and pair_crossing with
+``packet 5 beat 1: got target (-431 -1416 74270) ..., expected target
+(-489 -1606 84245) ...``. These are the failures of their own runs, with
+the packet numbers moved on by the part before.
+A run prints its first 100 failures.
+
+In Verilator the twelve runs took 21.3 s with ``make bench-verilator`` on
+four cores of a machine busy with another sign-off run (load average 7
+on 15 cores), of which reset_core took 2.4 s, reset_isp 2.3 s and
+reset_cfg 1.5 s. Sign-off's function checks (``signoff run
+signoff/eider_rtt.toml --only lock,design,bench,coverage -j 4``) passed,
+with the design check at 12 runs of at most 12, the bench at 21.1 s
+(``rtl_simulation_s``), and 98.8% of lines and 97.2% of branches covered.
 
 Results
 -------
@@ -1107,8 +1206,10 @@ The following are not checked by the bench:
   the budget.
 * ``test_mode``, the scan ports and the clock gates' test enables.
 * Changes of ``CONTROL.enable`` written while a frame is in flight. The
-  pair_cfg run changes it only by a configuration reset between the two
-  starts of frame.
+  pair_cfg scenario changes it only by a configuration reset between the
+  two starts of frame.
 * The frame of a pair that a reset splits is accepted with no packet or
   with a packet without targets, short or not, whatever the solve cycles.
-  Its status counters are therefore not read in the pair runs.
+  Its status counters are therefore not read in the pair scenarios, and
+  reset_entry, which reads them, runs before the pair scenarios of
+  reset_isp.
