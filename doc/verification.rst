@@ -818,12 +818,12 @@ targets 0 ..., expected header count 5 targets 3`` and pair_crossing with
 the packet numbers moved on by the part before.
 A run prints its first 100 failures.
 
-In Verilator the twelve runs took 21.3 s with ``make bench-verilator`` on
-four cores of a machine busy with another sign-off run (load average 7
-on 15 cores), of which reset_core took 2.4 s, reset_isp 2.3 s and
-reset_cfg 1.5 s. Sign-off's function checks (``signoff run
+In Verilator the twelve runs took 23.6 s with ``make bench-verilator`` on
+four cores of a machine busy with another sign-off run (load average 5
+on 15 cores), of which reset_core took 2.3 s, reset_isp 2.0 s and
+reset_cfg 1.2 s. Sign-off's function checks (``signoff run
 signoff/eider_rtt.toml --only lock,design,bench,coverage -j 4``) passed,
-with the design check at 12 runs of at most 12, the bench at 21.1 s
+with the design check at 12 runs of at most 12, the bench at 26.0 s
 (``rtl_simulation_s``), and 98.8% of lines and 97.2% of branches covered.
 
 Results
