@@ -239,6 +239,7 @@ module control_tb;
         .solve_cycles    (solve_cycles),
         .pass_cycles     (pass_cycles),
         .step_cycles     (step_cycles),
+        .pose_flags      (pose_flags),
         .status_words    (status_words)
     );
 
@@ -702,17 +703,20 @@ module control_tb;
         solve_cycles = 16'd13560;
         pass_cycles = 16'd530;
         step_cycles = 16'd220;
+        pose_flags = 2'b10;
         commit = 1'b1;
         @(negedge clk_core);
         commit = 1'b0;
         pose_valid = 1'b1;
         @(negedge clk_core);
         pose_valid = 1'b0;
+        pose_flags = 2'b01;
         expect_read(12'h100, 32'h3, 2'b00);
         solve_cycles = 16'hFFFF;
         pass_cycles = 16'hFFFF;
         frame_targets = 10'd0;
-        expect_read(12'h134, {6'd0, 10'd301, 6'd0, 10'd512}, 2'b00);
+        expect_read(12'h134, {4'd0, 2'b10, 10'd301, 6'd0, 10'd512}, 2'b00);
+        pose_flags = 2'b00;
         expect_read(12'h138, 32'd13560, 2'b00);
         expect_read(12'h13C, {16'd220, 16'd530}, 2'b00);
 
