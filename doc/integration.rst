@@ -8,20 +8,13 @@ note gives what you need to place it, clock it, feed it and test it in the
 chip. The views that you place and time it with, and how ``make`` builds
 them, are described in the section Hand-off views of ``doc/views.rst``.
 
-Figures name the run that gave them. Those of the run "release 1.4" were
-measured on the release 1.4 layout, the routed database that the release
+Figures name the run that gave them. Those of the run "release 1.6" were
+measured on the release 1.6 layout, the routed database that the release
 run rebuilds, by the sign-off command, the layout tool and the project's own
-checks. Figures of the run "release 1.3" were not measured again on release
-1.4, which keeps release 1.3's outline, pins, netlist and macro placement
-and adds 71 groups of spare cells for metal-only changes
-(``doc/floorplan.rst``, Spare cells).
-
-Release 1.5 changes release 1.4 in metal alone: ``LAST_COUNTS`` gains the
-committed pose flags in bits 26 and 27 (``doc/eco.rst``). It keeps release
-1.4's cells, places, pins, outline, clock tree and base layers, so every
-figure of this note holds for it, and the sign-off run "release 1.5" gave
-port slack within 2 ps of release 1.4's and the same drop and power. Take its views
-from ``make eco-handoff`` (``doc/views.rst``).
+checks (``runs/pixel_resets.rst``). Release 1.6 is a new layout of the
+mended RTL on release 1.4's outline, pins, floorplan and spare cell grid.
+Figures of the runs "release 1.3" and "release 1.4" were not measured again
+on it.
 
 Outline and pins
 ----------------
@@ -48,7 +41,7 @@ Outline and pins
        6.0 um. M8 and M9 carry the grid and no signals.
 
 The outline is derived in ``doc/floorplan.rst`` (Outline) from the one-lane
-synthesis of release 1.2, which releases 1.3 and 1.4 keep. The south pins are
+synthesis of release 1.2, which releases 1.3 to 1.6 keep. The south pins are
 centred on the edge in the vision interconnect's order, and the west pins
 are centred too. Both edges keep the order and pitch of release 1.2, so
 every pin has moved with the centre of its edge, by 6.432 um west on the
@@ -119,9 +112,9 @@ the release 1.3 layout (run "release 1.3") in a layout session with both
 corners and the final SPEF. The pin counts are those of the clock report
 (``make clock-report``), which also counts the 24 SRAM clock pins and
 reads the late arrival with the 5% derate. On release 1.3 it gave 352.1 ps
-for ``clk_core`` at SS, 23 ps more. On release 1.4 it gives a largest skew
-inside a unit of 47.3 ps (``u_index``, with its 14 spare flops) against the
-project's 60 ps (57.0 ps in release 1.3). Its arrivals at the SRAM
+for ``clk_core`` at SS, 23 ps more. On release 1.6 it gives a largest skew
+inside a unit of 42.1 ps (``u_index``, with its 17 spare flops) against the
+project's 60 ps (47.3 ps in release 1.4). Its arrivals at the SRAM
 clock pins rest on the typical-only SRAM model and are estimates.
 
 Resets
@@ -130,7 +123,10 @@ Resets
 Each domain has its own active-low reset. A reset pin is sampled by a
 two-stage synchronizer in its own domain and in each other domain that it
 affects, so assertion and release take effect two or three cycles of the
-domain's clock after the pin changes.
+domain's clock after the pin changes. The core side waits for the pixel
+side before it enters ``rst_core_n`` or the cut of ``rst_isp_n``, two or
+three ``clk_core`` cycles after the ``clk_isp`` synchronizer has asserted,
+so that no pixel beat is accepted while logic behind the port is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +159,11 @@ in any order. Bring the block up as follows:
 #. Write the thresholds and the calibration, then load the map and the hash
    in full through ``ld_``. No reset clears them, and they power up
    undefined.
-#. Set ``CONTROL.enable`` while both feeds are between frames.
+#. Set ``CONTROL.enable``. Both frames of an ISP frame take it from the
+   first start of frame, so it can change at any time.
+#. After a reset of ``clk_isp`` and ``clk_core`` together, restart both
+   feeds with a start of frame, because that reset clears the pairing of the
+   feeds' frames (interface document, Pairing).
 
 In ``test_mode`` the synchronizers are bypassed and the reset pins act on
 the registers directly. The constraints then time each reset pin from its
@@ -220,18 +220,22 @@ those points adds to it and must fit in the rest of the chip's budget.
    * - Rail
      - Release 1.2
      - Release 1.4
+     - Release 1.6
    * - VDD
      - 1.02%, estimate
      - 0.48%, estimate
+     - 0.56%, estimate
    * - VSS
      - 0.84%, estimate
      - 0.52%, estimate
+     - 0.52%, estimate
 
 The release 1.2 figures are sign-off's, on the outline of 332.64 x 166.32 um
-(record "Release 1.2: macro clock power"). The release 1.4 figures are
-sign-off's on the release 1.4 layout (run "release 1.4"), fed at the points
-below, with the worst drop at an SRAM clock buffer near (246.8, 98.0) um on
-VDD and at a hash macro near (309.2, 146.5) um on VSS.
+(record "Release 1.2: macro clock power"). The release 1.4 and 1.6 figures
+are sign-off's on those layouts (runs "release 1.4" and "release 1.6"), fed
+at the points below. On release 1.6 the worst drop lies at a clock leaf
+buffer near (235.9, 81.8) um on VDD and at a hash macro near (309.2,
+146.5) um on VSS.
 
 Feed points
 ~~~~~~~~~~~
@@ -242,17 +246,17 @@ south-west pad. The pads are centred in a 9 x 5 division of the die, 35.52
 um apart in x and 31.968 um in y, the first at (17.76, 15.984) um. Each pad
 feeds every M9 strap of its net that lies under it, at four points 4 um
 apart along the strap. ``make power-sources`` writes these points from the
-routed DEF into ``signoff/power_sources.toml``. On the final DEF of the
-release 1.4 layout it writes 204 points for VDD on 23 pads and 216 for VSS
-on 22 pads. If your
+routed DEF into ``signoff/power_sources.toml``. On the final DEFs of the
+release 1.4 and 1.6 layouts it writes the same 204 points for VDD on 23
+pads and 216 for VSS on 22 pads. If your
 bumps stand elsewhere, the block's drop must be analysed again from their
 real positions.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
-For the chip's power plan, take 57.6 mW at the typical corner on the
-activity of the bench run ``workload`` (run "release 1.4", an estimate).
+For the chip's power plan, take 57.7 mW at the typical corner on the
+activity of the bench run ``workload`` (run "release 1.6", an estimate).
 That run loads both tables in full, sends five 384 x 40 frames at the full
 feed rate of both cameras, then one 2,048 x 160 frame with 512 targets and
 one more small frame.
@@ -265,15 +269,15 @@ one more small frame.
    * - SRAM macros, with the 1.5 mW counted for each of the 24
      - 43.0 (36.0 of it the count)
    * - Clock tree, clock gates included
-     - 4.5
+     - 4.6
    * - Registers
      - 7.4
    * - Other logic
-     - 2.8
+     - 2.7
    * - Leakage of every cell and macro, at TT
      - 3.4 (within the parts above)
    * - Block
-     - 57.6
+     - 57.7
 
 Each SRAM macro is clocked only in its access cycles from release 1.2, so
 the macro power follows the memories' duty. A workload that reads the list
@@ -297,18 +301,18 @@ stages of the reset synchronizers are left off the chains.
      - Flops per chain
    * - 0 to 13
      - ``clk_core``
-     - 1,388 to 1,429
+     - 1,398 to 1,433
    * - 14
      - ``clk_cfg``
      - 312
    * - 15
      - ``clk_isp``
-     - 884
+     - 894
 
-These are the lengths on the release 1.4 layout (run "release 1.4"), which
+These are the lengths on the release 1.6 layout (run "release 1.6"), which
 ``make check-chains`` traced on the netlist of the final database, and
 ``make scan-shift`` shifted every chain at them in the simulator. The 16
-chains hold all 20,957 scan flops on 910 clock leaf nets, the 174 spare
+chains hold all 20,978 scan flops on 927 clock leaf nets, the 174 spare
 flops among them, which your test patterns must shift like every other
 flop. Each chain keeps
 the flops of one clock leaf net together, so the lengths follow the leaf
@@ -368,6 +372,10 @@ to that frame, whose count includes the wait.
 Known limits
 ------------
 
+* The second start of frame of an ISP frame must be accepted before the
+  first feed has accepted 16 line ends of that frame and before its next
+  start of frame, counting any stall of the trailing feed, so frames must be
+  longer than the skew (interface document, Pairing).
 * Each camera pairs from a pending window of 16 blobs. When 64 targets close
   on one line, only 16 of them come out (bench run ``burst``).
 * At one lane the target list is held from the frame end until its release,
@@ -389,9 +397,9 @@ Known limits
   cycles, the model's exact count for it.
 * The SRAMs' hold checks come from a typical view alone. The flow keeps
   10 ps more than that check at every macro input at FF (Budgets, Hold
-  margin at the macro inputs). On the release 1.4 layout the routed check
-  (``make check-routed``) reads a worst hold slack at FF of +9.9 ps, at a
-  scan input of ``u_index.u_scan``, and at least +19.8 ps at every macro
-  input and macro gate enable, on the flow's extraction. Flat timing at the top can read
+  margin at the macro inputs). On the release 1.6 layout the routed check
+  (``make check-routed``) reads a worst hold slack at FF of +9.6 ps, from
+  ``cfg_wdata[14]`` into ``u_cfg.disp_max[14]``, and at least +20.0 ps at
+  every macro input and macro gate enable, on the flow's extraction. Flat timing at the top can read
   hold inside a block a few picoseconds worse than the block alone, so time
   hold flat across the block at FF.

@@ -17,19 +17,13 @@ rebuilding it:
 
    make -o build/flow/results/final/eider_rtt.gds handoff
 
-Release 1.5 is a metal-only change on release 1.4's database
-(``doc/eco.rst``). ``make eco-handoff`` writes its views the same way from
-``build/eco/final/`` into ``build/handoff_eco/``, and leaves those of release
-1.4 in ``build/handoff/``. Use the release 1.5 views for a chip that takes
-release 1.5.
-
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-are those of the release 1.4 layout (run "spare flow 5" in
-``runs/spare_cells.rst``, whose DEF the release run rebuilds), unless a
-table names release 1.3. On that database the target took 61 s. The views of earlier
-releases are described in the versions of this page at their release
-commits.
+are those of the release 1.6 layout (flow 3 in ``runs/pixel_resets.rst``,
+whose DEF the clean rebuild of the release equals), unless a table names an
+earlier release. On that database the target took 41 s. The views of
+earlier releases are described in the versions of this page at their
+release commits.
 
 Views
 -----
@@ -98,7 +92,7 @@ Views
      - ``scan_shift``
      - Nothing
 
-The target printed the following for the release 1.4 layout:
+The target printed the following for the release 1.6 layout:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +101,7 @@ The target printed the following for the release 1.4 layout:
      - Size (MB)
      - Contents
    * - ``eider_rtt.gds``
-     - 151.5
+     - 152.1
      - Copy of the final GDS
    * - ``eider_rtt.lef``
      - 2.6
@@ -116,29 +110,21 @@ The target printed the following for the release 1.4 layout:
      - 1.1 each
      - 436 pins, 803 arcs and checks
    * - ``eider_rtt.v``
-     - 15.1
-     - 113,164 instances without taps, fill and decaps (the 24 SRAMs, their
+     - 15.0
+     - 112,209 instances without taps, fill and decaps (the 24 SRAMs, their
        24 clock gates and the 2,304 spare cells included)
    * - ``eider_rtt_pg.v``
-     - 27.1
-     - 244,010 instances
+     - 27.0
+     - 243,261 instances
    * - ``eider_rtt_ss.spef``, ``eider_rtt_ff.spef``
-     - 135.7 each
-     - 118,532 nets
+     - 134.4 each
+     - 117,592 nets
    * - ``eider_rtt_func.sdc``
      - 0.25
      - 1,727 lines
    * - ``eider_rtt_scan_shift.sdc``
      - 0.24
      - 1,995 lines
-
-For the release 1.5 layout (``make eco-handoff`` on the dev build, whose
-final DEF equals that of the clean rebuild of the release 1.5 commit) the
-target took 71 s and printed the same sizes and figures, apart from the
-SPEF, which holds 118,540 nets against 118,532, since the change adds ten
-nets. The netlist holds the same 113,164 instances with the change's
-connections. The abstract and both models have the same 436 pins and 803
-arcs and checks, because the change touches no pin.
 
 Parasitics
 ----------
@@ -165,31 +151,36 @@ follows (rise, in ps):
      - Release 1.2, SS
      - Release 1.3, SS
      - Release 1.4, SS
-     - Release 1.4, FF
+     - Release 1.6, SS
+     - Release 1.6, FF
    * - ``res_tdata[0]``
      - first
      - 386
      - 390
      - 393
-     - 229
+     - 417
+     - 239
    * - ``res_tdata[0]``
      - second
      - 406
      - 410
      - 414
-     - 239
+     - 437
+     - 250
    * - ``res_tvalid``
      - first
      - 440
      - 401
      - 424
-     - 249
+     - 424
+     - 245
    * - ``res_tvalid``
      - second
      - 519
      - 568
      - 581
-     - 342
+     - 564
+     - 332
 
 A top that times against a model uses the longer of the two arcs. The
 release 1.2 figures come from an SS model written again from the release 1.2

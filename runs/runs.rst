@@ -606,3 +606,44 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,778
      - eco_1.rst
+   * - release 1.6 flow 1
+     - 0f43116
+     - global route, stopped by the stage's overflow check on a marker of
+       an earlier route
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - not kept
+     - pixel_resets.rst
+   * - release 1.6 flow 2
+     - 0f43116, with the markers cleared before the final global route
+     - GDS, sign-off slack and electrical checks
+     - 4.6
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 17,664
+     - pixel_resets.rst
+   * - release 1.6 flow 3
+     - 53c123b
+     - GDS, every project check, hand-off views
+     - 46.6
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 17,742
+     - pixel_resets.rst
+   * - release 1.6
+     - 86e3e14 (commit 1d8622a)
+     - GDS, whole sign-off with the record, every project check
+     - 46.6
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 17,742
+     - pixel_resets.rst
