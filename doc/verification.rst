@@ -1025,6 +1025,13 @@ Release 1.3 changes no RTL, bench or model. Its release run
 30 and 19 of 20 caught, gave 98.8% of lines and 97.1% of branches, and its
 twelve runs took 31.6 s on the RTL.
 
+Release 1.6 adds the pairing and balance units and the reset entry
+synchronizers, and the draw moves. Its record run (``runs/pixel_resets.rst``,
+commit 86e3e14) caught 28 of 30 and 20 of 20, with survivors 11 and 29, and
+gave 98.8% of lines and 97.2% of branches. Mutant 29 is mutant 28 of the
+earlier draws, the reset of ``u_index.u_scan.virtual_r`` stuck at 0, with
+the reasoning above. The indexer's ``tgt_ready`` mutant is no longer drawn.
+
 The shortened runs were checked against the mutants of that draw with
 sign-off's own mutant build of the bench: every one of the 45 caught
 mutants still fails a run. Mutant 25 (bit 2 of an axis difference in
@@ -1088,38 +1095,34 @@ during it. Targets arrive at least 260 cycles apart, and a scan of two
 targets lasts at most 511 cycles, so that scan has ended before a fifth
 target can be offered.
 
-Release 1.5
------------
+Pose flags
+----------
 
-Release 1.5 adds the committed pose flags to ``LAST_COUNTS`` as a metal-only
-change, so the bench and the committed cases stay those of release 1.4.
-``make eco-source`` applies the patches in ``eco/`` to a copy in
-``build/eco/src`` and writes the copy's cases from its patched model. The
-model patch sets bits 26 and 27, and the test patch changes two runs:
+``LAST_COUNTS`` bits 26 and 27 carry the *too few matches* and *pivot floor*
+flags of the last committed frame. The model sets them, and two runs read
+them where a fault shows:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Change
+     - Reads
      - What it catches
    * - degenerate
-     - ``LAST_COUNTS`` is read after each of the four small frames
+     - ``LAST_COUNTS`` after each of the four small frames
      - The collinear frame gives *pivot floor* without *too few matches*,
        which is the only read in which the two bits differ, so swapped or
        shorted flags fail there
    * - reset_core
-     - A frame without targets, with both flags set, follows the last frame.
-       The idle core is then reset, and every status register is read
-       200 ns after the release
+     - A frame without targets, with both flags set, then a reset of the
+       idle core and every status register read 200 ns after the release
      - Flags that a core reset does not clear
 
-``make eco-flag-reads`` rebuilds the copy and lists every read of
-``LAST_COUNTS`` in its cases. It fails when a read masks bit 26 or 27 off,
-when a flag is never seen set or never seen clear, or when the two bits are
-equal in every read. On the release 1.4 cases it fails, since both bits are
-always 0, and on the cases of the model patch alone it fails because the
-bits never differ. The patched cases expect these values of bits 27 and 26:
+``make flag-reads`` lists every read of ``LAST_COUNTS`` in the committed
+cases. It fails when a read masks bit 26 or 27 off, when a flag is never
+seen set or never seen clear, or when the two bits are equal in every read.
+It failed on the cases of release 1.4, in which both bits are always 0. The
+cases expect these values of bits 27 and 26:
 
 .. list-table::
    :header-rows: 1
@@ -1136,48 +1139,22 @@ bits never differ. The patched cases expect these values of bits 27 and 26:
        and 0, 0 (far frame)
    * - reset_core
      - 4
-     - 0, 0 twice, 1, 1 before the last reset and 0, 0 after it
-   * - frames, load_probe, poses, reset_cfg, reset_isp, workload
+     - 0, 0 twice, 1, 1 before the last reset of its own sequence and 0, 0
+       after it
+   * - reset_isp
+     - 2
+     - 0, 0, then 1, 1 in the status read after the reset inside an entry
+   * - frames, load_probe, poses, reset_cfg, workload
      - 1 each
      - 0, 0
 
-The locked bench reads its cases from ``tests/cases/bench`` under the
-project root, where the cases of release 1.4 stay. The copy's bench takes
-``eco/bench.patch``, which points it at the copy's own cases, so that
-``signoff/eider_rtt_eco1.toml`` checks the patched RTL against the patched
-cases. Without that patch the configuration failed burst, rows, overflow
-and backpressure on their ``LAST_COUNTS`` reads. The figures below are those
-of the sign-off run "release 1.5" of that configuration, apart from the
-second row, which was run on commit 4cd79a7 with sign-off's bench build of
-the release 1.4 RTL.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Bench, patched RTL
-     - All twelve runs pass, 26.9 s (``rtl_simulation_s``)
-   * - Bench, release 1.4 RTL with the patched cases
-     - Fails backpressure, burst, degenerate, overflow, reset_core and rows,
-       each on its first read of ``LAST_COUNTS`` with a flag set
-   * - Coverage
-     - 98.8% of lines and 97.1% of branches
-   * - Mutants
-     - 27 of 30 and 19 of 20 caught, survivors 11, 19, 28 and 110
-
-Mutant 19 is new to the draw and lies outside the change. It sets the reset
-value of the solver's ``shift`` to 4 instead of 0. ``shift`` is loaded from
-``PIVOT_SHIFT`` at every ``pass1_done``, before any solve reads it, so the
-reset value is never used. No mutant of the draw lies in the new logic, so
-four changes of it were made by hand in a scratch copy of the patched RTL
-and run against the patched cases in Verilator. A flag register without its
-reset fails reset_core, and swapped flags, or bit 27 taken from the *too few
-matches* flag, fail degenerate. None of the three fails a run on the cases
-of the model patch alone. Flags taken in every cycle instead of at
-``pose_valid`` pass every run, because the solver's ``pose_flags`` change
-only at the commit, one cycle before ``pose_valid``, and no read lands in
-that cycle.
+A flag register without its reset fails reset_core, and swapped flags, or
+bit 27 taken from the *too few matches* flag, fail degenerate. Flags taken
+in every cycle instead of at ``pose_valid`` pass every top-level run,
+because the solver's flags change only at the commit, one cycle before
+``pose_valid``, and no read lands in that cycle. The control unit bench
+catches that change: it sets the flags before a commit, changes them after
+``pose_valid`` and expects the value of the commit.
 
 Limits
 ------

@@ -186,8 +186,9 @@ spare cell and routed checks.
 The worst output setup path now starts at the clock-to-output of
 ``u_core_entry_sync``, whose second stage lets the core reset assert, and
 runs through the reset gate of ``ld_ready``. The survivors are mutant 11,
-which holds a clock gate enable at 1, and mutant 29, which removes the
-reset of the indexer's neighbor scan registers and was not analysed.
+which holds a clock gate enable at 1, and mutant 29, the reset of
+``u_index.u_scan.virtual_r`` stuck at 0, which earlier draws numbered 28
+(``doc/verification.rst``, Mutants).
 
 What was not run or stays open
 ------------------------------
