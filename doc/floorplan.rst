@@ -1064,9 +1064,10 @@ using the spare groups of the section Spare cells. This section gives the
 plan that was checked against release 1.3's layout. The change as built
 (``doc/eco.rst``) moves the capture to group ``c03r01`` and buffers the
 flags in group ``c06r01``, because the first layout of this plan broke the
-slew limit on the hold term. Release 1.4 keeps release
-1.3's synthesized netlist, so the existing nets below carry their synthesis
-names. Their positions are read from the routed layout of the run "release
+slew limit on the hold term. From release 1.6 the RTL carries the change
+itself, so this section applies to release 1.4's database alone. Release
+1.4 keeps release 1.3's synthesized netlist, so the existing nets below
+carry their synthesis names. Their positions are read from the routed layout of the run "release
 1.3" (commit cf6ebaa), and the group points from ``flow/spare_tiles.txt``.
 
 Where the change connects
