@@ -532,7 +532,7 @@ repair (its findings 44 to 51), which release 1.6 brings.
      - ``u_rst_isp_core`` asserts only after the second stage of
        ``u_rst_isp`` has been passed back to ``clk_core``, as the core reset
        does for ``rst_core_n``.
-     - bench runs of the pixel reset tests
+     - none; the read side's reset cannot be seen at the pins
    * - K3
      - ``rst_isp_n`` and ``rst_core_n`` overlap while a pair is open, which
        clears the pairing unit. If the ISP goes on streaming, the right
@@ -570,14 +570,15 @@ repair (its findings 44 to 51), which release 1.6 brings.
        ANDed with the inverse of the synchronizer's second stage, both
        registers in ``clk_isp``, so it falls just after the edge at which
        the stage sets.
-     - bench run of the core reset phases
+     - bench run ``reset_core`` (``tready`` against ``ld_ready`` over twelve
+       core reset pulses)
    * - K7
      - The interface promised an empty frame whenever a camera's frame did
        not reach the core, but when neither camera's did, no frame is
        balanced and that ISP frame gives no packet.
      - minor
      - The interface now gives both outcomes.
-     - bench runs of the pixel reset tests
+     - bench run ``reset_isp`` (the empty frame of a split pair)
    * - K8
      - Lines and frames gave no rule for a cut entry that arrives after a
        frame has ended.
