@@ -190,6 +190,17 @@ which holds a clock gate enable at 1, and mutant 29, the reset of
 ``u_index.u_scan.virtual_r`` stuck at 0, which earlier draws numbered 28
 (``doc/verification.rst``, Mutants).
 
+``make signoff-run SIGNOFF_RELEASE=1`` then ran the sign-off command with
+``--release`` on the same build at commit 1d8622a, which adds the record,
+in 66 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eider_rtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the record's, apart from the bench run time (21.6 s).
+
 What was not run or stays open
 ------------------------------
 

@@ -639,7 +639,8 @@ detailed router's marker count, and area is the standard-cell area in um2
      - pixel_resets.rst
    * - release 1.6
      - 86e3e14 (commit 1d8622a)
-     - GDS, whole sign-off with the record, every project check
+     - GDS, whole sign-off with the release bars, every project check,
+       hand-off views
      - 46.6
      - 0
      - 9.5
