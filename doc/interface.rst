@@ -165,9 +165,9 @@ until the next core reset. A reset of ``clk_isp`` and ``clk_core`` together
 clears the pairing, so restart both feeds with a start of frame after it.
 ``FRAME_HEIGHT`` is taken by each camera when its own start of frame
 reaches the core, so a change between the two can apply to one camera's
-frame and not the other's. Within the bound,
-a skew that the front ends' line buffers cannot hold stalls the leading feed
-until the other catches up.
+frame and not the other's. Within the bound, a skew that the front ends'
+line buffers cannot hold stalls the leading feed until the other catches
+up.
 
 Both frames of a pair take ``CONTROL.enable`` from the threshold copy of the
 feed that opened it, so they are processed together or dropped together,
@@ -178,9 +178,10 @@ of frame, when it joins, be accepted and dropped with its frame. After
 ``rst_isp_n``, a camera whose frame of the ISP frame in progress did not
 reach the core (its start of frame was still in the crossing or not yet
 accepted), while the other camera's did, is given an empty frame, cut short
-with one line, and the other camera's cut frame pairs with it. When neither
-reached the core, that ISP frame gives no packet. That frame gives a packet without targets,
-flagged *short*, and both empty and cut frames count in ``SHORT_FRAMES``.
+with one line, and the other camera's cut frame pairs with it. That frame gives a packet without
+targets, flagged *short*, and both empty and cut frames count in
+``SHORT_FRAMES``. When neither camera's frame reached the core, that ISP
+frame gives no packet.
 
 Thresholds and enable
 ~~~~~~~~~~~~~~~~~~~~~
