@@ -54,6 +54,7 @@ OP_CHECK_FEED = 0x19
 OP_WAIT_PS = 0x1A
 OP_WAIT_SENT = 0x1B
 OP_READY_CHECK = 0x1C
+OP_SAME_EDGE = 0x1D
 
 LEFT_FEED = 0
 RIGHT_FEED = 1
@@ -2083,6 +2084,18 @@ def empty_packets(case):
     return alternatives
 
 
+def empty_or_own(case, frame_index):
+    """The packet of a frame that gives no target, as empty_packets, or the frame's own packet."""
+    saved = case.model.clone()
+    alternatives = empty_packets(case)
+    after_empty = case.model
+    case.model = saved
+    expect_spots(case, frame_index)
+    alternatives.extend(case.segments[-1].pop())
+    case.model = after_empty
+    return alternatives
+
+
 def feed_ns(case, frames):
     """Time that the feeds take for these frames without a stall."""
     cycles = 0
@@ -2178,6 +2191,24 @@ def run_pair_core(case):
 
 
 
+def reset_after_left_line(case, frames):
+    """Pixel reset ten cycles into the blanking after line 0 of the left frame 1, which the ISP drops."""
+    case.release_frames(2)
+    expect_spots(case, frames[0])
+    start = case.record(frames[1], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, NARROW_BEATS - 1, ACCEPTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
+    case.wait_ns(50)
+    case.op(OP_DROP, BOTH_FEEDS, frames[1])
+    case.op(OP_RESET, ISP, 0)
+    case.wait_ns(PULSE_NS)
+    case.op(OP_RELEASE, ISP)
+
+    # Frame 1 lost its right image
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    case.wait_ns(300)
+
+
 def run_pair_isp(case):
     """Pixel reset in the left line blanking while the right feed is between frames."""
     cfg = dict(NARROW)
@@ -2191,21 +2222,8 @@ def run_pair_isp(case):
             frame.right_delay = skew
         frames.append(case.add_frame(frame, gap_before={0: START_GAP, 1: 800, 2: 0}.get(index)))
 
-    # Reset ten cycles into the blanking after line 0 of the left frame 1
-    case.release_frames(2)
-    expect_spots(case, frames[0])
-    start = case.record(frames[1], 0)
-    case.op(OP_WAIT_BEAT, LEFT_FEED, start, NARROW_BEATS - 1, ACCEPTED)
-    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
-    case.wait_ns(50)
-    case.op(OP_DROP, BOTH_FEEDS, frames[1])
-    case.op(OP_RESET, ISP, 0)
-    case.wait_ns(PULSE_NS)
-    case.op(OP_RELEASE, ISP)
-
-    # Frame 1 lost its right image, and frames 2 and 3 start whole
-    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
-    case.wait_ns(300)
+    # Frames 2 and 3 start whole, the right feed two lines behind again
+    reset_after_left_line(case, frames)
     case.release_frames(2)
     expect_spots(case, frames[2])
     expect_spots(case, frames[3])
@@ -2241,6 +2259,60 @@ def run_pair_crossing(case):
     expect_spots(case, frames[2])
     expect_spots(case, frames[3])
     wait_sent(case, frames[1:])
+    case.wait_packets()
+
+
+def restart_frames(case, cfg, count, lead=None):
+    """Spot frames at 40 idle cycles a line and 100 between frames, the right feed two lines behind in frame 0.
+
+    Both feeds start frame 2 together, or with lead RIGHT_FEED the right feed is two lines ahead
+    from frame 2 on.
+    """
+    blanking = 40
+    skew = 2 * (NARROW_BEATS + blanking)
+    frames = []
+    for index in range(count):
+        frame = spot_frame(case, cfg, 24, line_gap=blanking, frame_gap=100)
+        if index == 0:
+            frame.right_delay = skew
+        elif index == 2 and lead == RIGHT_FEED:
+            frame.left_delay = skew
+        frames.append(case.add_frame(frame, gap_before={0: START_GAP, 2: 0}.get(index)))
+    return frames
+
+
+def run_pair_together(case):
+    """Pixel reset between the feeds' starts of frame, then both feeds starting again at one edge."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    frames = restart_frames(case, cfg, 4)
+    reset_after_left_line(case, frames)
+
+    # Both starts of frame 2 form one pair
+    case.release_frames(2)
+    case.op(OP_SAME_EDGE, case.record(frames[2], 0))
+    expect_spots(case, frames[2])
+    expect_spots(case, frames[3])
+    wait_sent(case, frames[2:])
+    case.wait_packets()
+
+
+def run_pair_lead(case):
+    """Pixel reset between the feeds' starts of frame, then the right feed leading by two lines."""
+    cfg = dict(NARROW)
+    blank_tables(case, cfg)
+    frames = restart_frames(case, cfg, 5, lead=RIGHT_FEED)
+    reset_after_left_line(case, frames)
+    case.release_frames(3)
+    start = case.record(frames[2], 0)
+    case.op(OP_WAIT_BEAT, RIGHT_FEED, start, 0, ACCEPTED)
+    case.op(OP_CHECK_FEED, LEFT_FEED, start, IN_GAP)
+
+    # Frame 2 may be lost as well, and frames 3 and 4 pair as usual
+    case.expect_optional(empty_or_own(case, frames[2]), MAY_BE_ABSENT)
+    expect_spots(case, frames[3])
+    expect_spots(case, frames[4])
+    wait_sent(case, frames[2:])
     case.wait_packets()
 
 
@@ -2357,7 +2429,8 @@ RUNS = {
     "rows": [run_rows],
     "overflow": [run_overflow],
     "reset_core": [run_reset_core, run_pair_core, run_pair_lost, run_reset_ready],
-    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing],
+    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing, run_pair_together,
+                  run_pair_lead],
     "reset_cfg": [run_reset_cfg, run_pair_cfg],
     "load_probe": [run_load_probe],
     "degenerate": [run_degenerate],
