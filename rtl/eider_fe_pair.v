@@ -11,11 +11,13 @@ module eider_fe_pair #(
     input  line_left,
     input  enable_left,
     output admit_left,
+    output lone_left,
 
     input  sof_right,
     input  line_right,
     input  enable_right,
-    output admit_right
+    output admit_right,
+    output lone_right
 );
 
     reg       open;
@@ -24,8 +26,10 @@ module eider_fe_pair #(
     reg [4:0] lines;
 
     // Join the open pair or start a new one
-    wire join_left  = open & open_right & sof_left;
-    wire join_right = open & ~open_right & sof_right;
+    // A start of frame joins only when the feed that opened the pair has none
+    // at the same edge, so that starts of frame at one edge form one pair.
+    wire join_left  = open & open_right & sof_left & ~sof_right;
+    wire join_right = open & ~open_right & sof_right & ~sof_left;
     wire new_left   = sof_left & ~join_left;
     wire new_right  = sof_right & ~join_right;
     wire new_enable = new_left ? enable_left : enable_right;
@@ -36,6 +40,17 @@ module eider_fe_pair #(
     // Count the line ends of the feed that opened the pair
     wire opener_line = open_right ? line_right : line_left;
     wire window_end  = opener_line & (lines == WINDOW_LINES - 1);
+
+    // Close a pair that the other feed did not join
+    // When the first frame of that pair went to the core, the other camera
+    // is given an empty frame in its place, so that each pair gives the core
+    // one frame of each camera. A reset alone clears open_admit, because the
+    // balance of the core side then evens out the frame counts.
+    wire close_lone = open & ~join_left & ~join_right & (new_left | new_right | window_end);
+    wire owed       = close_lone & open_admit & ~isp_reset & ~core_reset;
+
+    assign lone_left  = owed & open_right;
+    assign lone_right = owed & ~open_right;
 
     // Follow the open pair
     // Either reset alone keeps the open pair, so that the other feed's start
