@@ -116,17 +116,18 @@ module eider_fe_input (
 
     // Write an empty frame for a pair that this feed did not join
     // The empty frame is a dark start-of-frame entry and then a cut entry.
-    // It goes after a beat of the frame before and ahead of a start of
-    // frame held in the input register.
+    // It goes ahead of a start of frame accepted at the edge that closed the
+    // pair, which belongs to the next pair, and after every earlier beat.
     localparam EMPTY_NONE  = 2'd0;
     localparam EMPTY_START = 2'd1;
     localparam EMPTY_CUT   = 2'd2;
 
     reg [1:0] empty;
+    reg       empty_ahead;
 
     wire empty_due   = (empty != EMPTY_NONE);
-    wire hold_start  = empty_due & in_valid & in_user;
-    wire beat_first  = in_valid & ~in_user & beat_write;
+    wire hold_start  = empty_due & empty_ahead & in_valid;
+    wire beat_first  = in_valid & ~empty_ahead & beat_write;
     wire empty_write = empty_due & ~beat_first & room;
     wire beat_go     = in_valid & ~hold_start;
     wire consume     = beat_go & (~beat_write | room);
@@ -161,14 +162,17 @@ module eider_fe_input (
 
     always @(posedge clk) begin
         if (reset) begin
-            ready_reg  <= 1'b0;
-            in_valid   <= 1'b0;
-            frame_open <= 1'b0;
-            empty      <= EMPTY_NONE;
+            ready_reg   <= 1'b0;
+            in_valid    <= 1'b0;
+            frame_open  <= 1'b0;
+            empty       <= EMPTY_NONE;
+            empty_ahead <= 1'b0;
         end else begin
             ready_reg <= copy_valid & ~pair_busy & (~in_valid_next | (used_next < 4'd8));
             in_valid  <= in_valid_next;
             empty     <= empty_next;
+            if (lone)
+                empty_ahead <= sof_accept;
             if (consume && in_user)
                 frame_open <= 1'b1;
         end
