@@ -134,7 +134,11 @@ An optional slot also offers the next slot's alternatives at its header.
 When one of those matches the whole packet, the optional packet is taken
 as absent, and every later header of the segment is expected with a frame
 count one lower. The runs that split a pair with a reset use this for the
-frame that lost one camera's image.
+frame that lost one camera's image. When optional slots follow one another,
+the first also offers the alternatives of each later slot up to the first
+one that is not optional, so that any number of them can be absent, and the
+frame count is lowered by one for each. No two optional slots followed one
+another before the pair_lead scenario, whose frames 1 and 2 use this.
 
 Solve cycles
 ------------
@@ -331,6 +335,10 @@ beat.
      - on
      - Check ``tready`` against ``ld_ready`` from now on (1), or stop and
        report the check (0)
+   * - 1D
+     - record
+     - Wait until both feeds have had beat 0 of the record accepted, and
+       check that they were accepted at the same ``clk_isp`` edge
 
 Scenes
 ------
@@ -477,8 +485,8 @@ Runs
        reset in a 2 us gap after line 20, while a run is in progress, with
        the frame's lines from line 22 on as one beat each; then a pixel reset
        between frames, in the run that the frame end started, with the next
-       frame start offered. Then the reset_entry, pair_isp and pair_crossing
-       scenarios
+       frame start offered. Then the reset_entry, pair_isp, pair_crossing,
+       pair_together and pair_lead scenarios
      - The cut frame as a short frame of 21 lines, whose closing blobs cancel
        the run; the following frames with the written thresholds;
        ``SHORT_FRAMES``
@@ -599,7 +607,7 @@ count of every such frame are the model's.
 Pixel path reset scenarios
 --------------------------
 
-The seven scenarios of the pixel path resets run inside the reset run of
+The nine scenarios of the pixel path resets run inside the reset run of
 their domain, after that run's own sequence, as further parts of the same
 case. Each part loads the empty tables and writes the whole configuration
 again, with its own frame size and ``FRAME_HEIGHT``, as a user would, and
@@ -662,6 +670,24 @@ scenario's first frame.
        is accepted, with the left feed in its blanking after line 1. The
        ISP goes on with frame 1
      - As pair_isp
+   * - pair_together
+     - reset_isp
+     - 40 idle cycles a line and 100 between frames, the right feed two
+       lines behind. ``rst_isp_n`` for 25 ns in the blanking after line 0
+       of the left frame 1, with the right feed between frames 0 and 1 and
+       the ISP dropping frame 1 on both feeds. Frames 2 and 3 follow 300 ns
+       after the release with no skew
+     - Both starts of frame 2 accepted at one ``clk_isp`` edge (1D); frame
+       1 gives no packet or one without targets; frames 2 and 3 the model's
+       packets; both feeds send every frame
+   * - pair_lead
+     - reset_isp
+     - As pair_together, but from frame 2 on the right feed leads by two
+       lines (112 cycles), and frame 4 follows frame 3
+     - The right start of frame 2 accepted with the left feed still before
+       its own; frames 1 and 2 each give no packet or one without targets,
+       and frame 2 may give its own packet instead; frames 3 and 4 the
+       model's packets; both feeds send every frame
    * - pair_cfg
      - reset_cfg
      - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
@@ -687,6 +713,13 @@ optional to have completed before their reset, the packets of the part
 before included. The frame that a pair reset splits may give no packet,
 and the bench then expects every later header of the segment one frame
 lower, across the following scenarios too.
+
+In pair_together the two starts of frame 2 meet at one edge, so they must
+form one pair, even though the pair that the reset split is still open. In
+pair_lead the right start of frame 2 comes first, and a reset may cost frame
+1 and frame 2, but from frame 3 on every packet must carry the two images of
+one ISP frame. Frame 4 shows that the pairing stays right after frame 3 and
+that the last left frame is not left waiting.
 
 The three cuts of reset_entry fall at different phases against the core
 side's pixel count, which the pins do not show. On the release 1.5 RTL the
@@ -767,6 +800,9 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
    * - pair_crossing
      - 38
      - 38
+   * - pair_together
+     - 28
+     - 27
    * - reset_cfg, own sequence
      - 66
      - 66
@@ -825,6 +861,66 @@ reset_cfg 1.2 s. Sign-off's function checks (``signoff run
 signoff/eider_rtt.toml --only lock,design,bench,coverage -j 4``) passed,
 with the design check at 12 runs of at most 12, the bench at 26.0 s
 (``rtl_simulation_s``), and 98.8% of lines and 97.2% of branches covered.
+
+Pairing after a pixel reset
+---------------------------
+
+The pair_together and pair_lead scenarios were run in the simulator, each
+alone in a scratch case that holds only that scenario, and folded into
+reset_isp, on the RTL of commit 3c66206, which lacks the pairing change of
+commit fbc2df7. Each fails alone. In the folded run pair_together fails
+first, and its missing packet holds the run until the watchdog, so pair_lead
+is not reached there. Verilator gives the same failures for both scenarios
+alone.
+
+.. list-table:: Runs on the RTL of commit 3c66206
+   :header-rows: 1
+
+   * - Case
+     - Failures
+   * - pair_together alone
+     - ``packet 2 beat 0: got header count 2 targets 2 matched 0 flags
+       00000 ..., expected header count 2 targets 3 matched 0 flags 00000
+       ...``, then ``the left feed has not sent frame 3 within 30080 ns:
+       left feed in frame 3, record 78, beat 0 on the bus, 0 accepted,
+       tvalid 1 tready 0`` and ``1 expected packets never arrived``
+   * - pair_lead alone
+     - ``packet 3 beat 1: got target (4455 -1475 74216) ..., expected target
+       (7898 -2615 131577) ...``, then ``the left feed has not sent frame 4
+       within 45240 ns: left feed in frame 4, record 102, beat 5 on the bus,
+       5 accepted, tvalid 1 tready 0`` and ``1 expected packets never
+       arrived``
+   * - reset_isp
+     - ``packet 18 beat 0: got header count 18 targets 2 matched 0 flags
+       00000 ..., expected header count 18 targets 3 ...``, then ``the left
+       feed has not sent frame 19 within 30080 ns: left feed in frame 19,
+       record 579, beat 0 on the bus, 0 accepted, tvalid 1 tready 0`` and
+       ``6 expected packets never arrived``
+
+On the present RTL (commit 401f07e, and commit fbc2df7 before it, both in
+the simulator), pair_together passes alone and inside reset_isp, where both
+starts of frame 2 are accepted at one edge and frame 1 gives a short packet
+without targets. pair_lead still fails, alone and inside reset_isp, with the
+failures that it gave on the RTL of commit 3c66206. Inside the run they read
+``packet 23 beat 1: got target (4455 -1475 74216) ..., expected target
+(7898 -2615 131577) ...`` and ``the left feed has not sent frame 24 within
+45240 ns: left feed in frame 24, record 699, beat 5 on the bus, 5 accepted,
+tvalid 1 tready 0``. The reset_isp run therefore fails, and pair_lead stays
+in it as a listed miss until the pairing passes it.
+
+The new checks were tried in scratch cases on the present RTL. With the
+right start of frame 2 of pair_together one cycle late, operation 1D
+reports ``beat 0 of record 48 was accepted at 10086.313 ns on the left feed
+and 10091.313 ns on the right``. With two more optional packets expected
+before frame 2, neither of which comes, the bench takes frame 2's packet two
+slots on and the case passes.
+
+With both scenarios in reset_isp, ``make bench-verilator`` ran the twelve
+runs in 38.1 s on four cores of a machine with a load average of about 2.
+reset_isp took 9.2 s of that, because pair_lead fails and the run goes on
+to its watchdog at 628 us of simulated time. The other eleven runs took
+28.8 s together. The time of a passing reset_isp was not measured. Up to
+the start of pair_lead it simulates 180 us.
 
 Results
 -------
@@ -1190,3 +1286,7 @@ The following are not checked by the bench:
   Its status counters are therefore not read in the pair scenarios, and
   reset_entry, which reads them, runs before the pair scenarios of
   reset_isp.
+* A packet without targets from frame 2 of pair_lead, which the bench
+  accepts, cannot be told from a packet that pairs the left frame 2 with a
+  right frame whose spots give no pair. A wrong pairing shows in the packets
+  of frames 3 and 4.
