@@ -20,7 +20,7 @@ all:
 # scan chain rules and the routed check on the final layout, and the
 # equivalence of the routed netlist
 CI_OUT := $(BUILD)/ci
-UNIT_CHECKS := pixel-path stereo indexer pose pose-step control
+UNIT_CHECKS := pixel-path pairing stereo indexer pose pose-step control
 
 .PHONY: ci ci-units ci-function ci-early cases-check
 ci: cases-check flag-reads ci-units probe-late ci-function place-def check-floorplan ci-early finish check-spares check-chains check-routed equivalence-routed
