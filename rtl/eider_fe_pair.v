@@ -24,6 +24,7 @@ module eider_fe_pair #(
     reg       open_right;
     reg       open_admit;
     reg [4:0] lines;
+    reg [4:0] other_lines;
 
     // Join the open pair or start a new one
     // A start of frame joins only when the feed that opened the pair has none
@@ -37,9 +38,13 @@ module eider_fe_pair #(
     assign admit_left  = join_left ? open_admit : new_enable;
     assign admit_right = join_right ? open_admit : new_enable;
 
-    // Count the line ends of the feed that opened the pair
+    // Count the line ends of both feeds from the start of frame that opened the pair
+    // The other feed's count closes a pair whose first feed is stalled,
+    // because its core side waits for a frame that the other feed dropped.
     wire opener_line = open_right ? line_right : line_left;
-    wire window_end  = opener_line & (lines == WINDOW_LINES - 1);
+    wire other_line  = open_right ? line_left : line_right;
+    wire window_end  = (opener_line & (lines == WINDOW_LINES - 1)) |
+                       (other_line & (other_lines == WINDOW_LINES - 1));
 
     // Close a pair that the other feed did not join
     // When the first frame of that pair went to the core, the other camera
@@ -58,23 +63,26 @@ module eider_fe_pair #(
     // because the first frame of the pair was cut or lost.
     always @(posedge clk) begin
         if (isp_reset & core_reset) begin
-            open       <= 1'b0;
-            open_right <= 1'b0;
-            open_admit <= 1'b0;
-            lines      <= 5'd0;
+            open        <= 1'b0;
+            open_right  <= 1'b0;
+            open_admit  <= 1'b0;
+            lines       <= 5'd0;
+            other_lines <= 5'd0;
         end else if (isp_reset | core_reset) begin
             open_admit <= 1'b0;
         end else if (new_left & new_right) begin
             open <= 1'b0;
         end else if (new_left | new_right) begin
-            open       <= 1'b1;
-            open_right <= new_right;
-            open_admit <= new_enable;
-            lines      <= {4'd0, (new_right ? line_right : line_left)};
+            open        <= 1'b1;
+            open_right  <= new_right;
+            open_admit  <= new_enable;
+            lines       <= {4'd0, (new_right ? line_right : line_left)};
+            other_lines <= {4'd0, (new_right ? line_left : line_right)};
         end else if (join_left | join_right) begin
             open <= 1'b0;
-        end else if (open & opener_line) begin
-            lines <= lines + 5'd1;
+        end else if (open & (opener_line | other_line)) begin
+            lines       <= lines + {4'd0, opener_line};
+            other_lines <= other_lines + {4'd0, other_line};
             if (window_end)
                 open <= 1'b0;
         end
