@@ -19,9 +19,6 @@ module eider_fe_input (
     output            line_accept,
     output            pull_enable,
     input             sof_admit,
-    input             lone,
-    output            lone_busy,
-    input             pair_busy,
 
     input      [3:0]  write_used,
     output            write_en,
@@ -113,32 +110,9 @@ module eider_fe_input (
     wire [9:0] beat_threshold = in_user ? copy_threshold : frame_threshold;
     wire       beat_write     = in_user | (frame_open & frame_enable);
     wire       room           = ~write_used[3];
+    wire       consume        = in_valid & (~beat_write | room);
 
-    // Write an empty frame for a pair that this feed did not join
-    // The empty frame is a dark start-of-frame entry and then a cut entry.
-    // It goes ahead of a start of frame accepted at the edge that closed the
-    // pair, which belongs to the next pair, and after every earlier beat.
-    localparam EMPTY_NONE  = 2'd0;
-    localparam EMPTY_START = 2'd1;
-    localparam EMPTY_CUT   = 2'd2;
-
-    reg [1:0] empty;
-    reg       empty_ahead;
-
-    wire empty_due   = (empty != EMPTY_NONE);
-    wire hold_start  = empty_due & empty_ahead & in_valid;
-    wire beat_first  = in_valid & ~empty_ahead & beat_write;
-    wire empty_write = empty_due & ~beat_first & room;
-    wire beat_go     = in_valid & ~hold_start;
-    wire consume     = beat_go & (~beat_write | room);
-
-    wire [1:0] empty_next = lone ? EMPTY_START :
-                            ~empty_write ? empty :
-                            (empty == EMPTY_START) ? EMPTY_CUT : EMPTY_NONE;
-
-    assign lone_busy = (empty_next != EMPTY_NONE);
-
-    assign write_en = (beat_go & beat_write & room) | empty_write;
+    assign write_en = in_valid & beat_write & room;
 
     // Subtract the threshold
     wire [10:0] diff0 = {1'b0, in_data[9:0]}   - {1'b0, beat_threshold};
@@ -151,28 +125,21 @@ module eider_fe_input (
     wire [9:0] weight2 = diff2[10] ? 10'd0 : diff2[9:0];
     wire [9:0] weight3 = diff3[10] ? 10'd0 : diff3[9:0];
 
-    assign write_entry = empty_write ? {empty == EMPTY_CUT, 1'b1, 1'b0, 40'd0} :
-                         {in_user & ~beat_enable, in_user, in_last,
+    assign write_entry = {in_user & ~beat_enable, in_user, in_last,
                           weight3, weight2, weight1, weight0};
 
     // Set the next ready as if no read freed an entry meanwhile
-    // Both feeds wait while either writes an empty frame.
     wire       in_valid_next = accept | (in_valid & ~consume);
     wire [3:0] used_next     = write_used + {3'd0, write_en};
 
     always @(posedge clk) begin
         if (reset) begin
-            ready_reg   <= 1'b0;
-            in_valid    <= 1'b0;
-            frame_open  <= 1'b0;
-            empty       <= EMPTY_NONE;
-            empty_ahead <= 1'b0;
+            ready_reg  <= 1'b0;
+            in_valid   <= 1'b0;
+            frame_open <= 1'b0;
         end else begin
-            ready_reg <= copy_valid & ~pair_busy & (~in_valid_next | (used_next < 4'd8));
+            ready_reg <= copy_valid & (~in_valid_next | (used_next < 4'd8));
             in_valid  <= in_valid_next;
-            empty     <= empty_next;
-            if (lone)
-                empty_ahead <= sof_accept;
             if (consume && in_user)
                 frame_open <= 1'b1;
         end

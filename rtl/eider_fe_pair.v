@@ -11,20 +11,18 @@ module eider_fe_pair #(
     input  line_left,
     input  enable_left,
     output admit_left,
-    output lone_left,
 
     input  sof_right,
     input  line_right,
     input  enable_right,
-    output admit_right,
-    output lone_right
+    output admit_right
 );
 
     reg       open;
     reg       open_right;
     reg       open_admit;
+    reg       open_split;
     reg [4:0] lines;
-    reg [4:0] other_lines;
 
     // Join the open pair or start a new one
     // A start of frame joins only when the feed that opened the pair has none
@@ -38,51 +36,43 @@ module eider_fe_pair #(
     assign admit_left  = join_left ? open_admit : new_enable;
     assign admit_right = join_right ? open_admit : new_enable;
 
-    // Count the line ends of both feeds from the start of frame that opened the pair
-    // The other feed's count closes a pair whose first feed is stalled,
-    // because its core side waits for a frame that the other feed dropped.
+    // Count the line ends of the feed that opened the pair
     wire opener_line = open_right ? line_right : line_left;
-    wire other_line  = open_right ? line_left : line_right;
-    wire window_end  = (opener_line & (lines == WINDOW_LINES - 1)) |
-                       (other_line & (other_lines == WINDOW_LINES - 1));
-
-    // Close a pair that the other feed did not join
-    // When the first frame of that pair went to the core, the other camera
-    // is given an empty frame in its place, so that each pair gives the core
-    // one frame of each camera. A reset alone clears open_admit, because the
-    // balance of the core side then evens out the frame counts.
-    wire close_lone = open & ~join_left & ~join_right & (new_left | new_right | window_end);
-    wire owed       = close_lone & open_admit & ~isp_reset & ~core_reset;
-
-    assign lone_left  = owed & open_right;
-    assign lone_right = owed & ~open_right;
+    wire window_end  = opener_line & (lines == WINDOW_LINES - 1);
 
     // Follow the open pair
     // Either reset alone keeps the open pair, so that the other feed's start
     // of frame is still taken as its partner, but no longer admits it,
-    // because the first frame of the pair was cut or lost.
+    // because the first frame of the pair was cut or lost. That start of
+    // frame can as well be an early one of the next ISP frame, so it opens a
+    // pair of its own with enable 0 in place of the split one, and the first
+    // feed's next start of frame is dropped too when it comes in the window.
     always @(posedge clk) begin
         if (isp_reset & core_reset) begin
-            open        <= 1'b0;
-            open_right  <= 1'b0;
-            open_admit  <= 1'b0;
-            lines       <= 5'd0;
-            other_lines <= 5'd0;
+            open       <= 1'b0;
+            open_right <= 1'b0;
+            open_admit <= 1'b0;
+            open_split <= 1'b0;
+            lines      <= 5'd0;
         end else if (isp_reset | core_reset) begin
             open_admit <= 1'b0;
+            open_split <= open;
+        end else if ((join_left | join_right) & open_split) begin
+            open_right <= join_right;
+            open_split <= 1'b0;
+            lines      <= {4'd0, (join_right ? line_right : line_left)};
         end else if (new_left & new_right) begin
             open <= 1'b0;
         end else if (new_left | new_right) begin
-            open        <= 1'b1;
-            open_right  <= new_right;
-            open_admit  <= new_enable;
-            lines       <= {4'd0, (new_right ? line_right : line_left)};
-            other_lines <= {4'd0, (new_right ? line_left : line_right)};
+            open       <= 1'b1;
+            open_right <= new_right;
+            open_admit <= new_enable;
+            open_split <= 1'b0;
+            lines      <= {4'd0, (new_right ? line_right : line_left)};
         end else if (join_left | join_right) begin
             open <= 1'b0;
-        end else if (open & (opener_line | other_line)) begin
-            lines       <= lines + {4'd0, opener_line};
-            other_lines <= other_lines + {4'd0, other_line};
+        end else if (open & opener_line) begin
+            lines <= lines + 5'd1;
             if (window_end)
                 open <= 1'b0;
         end

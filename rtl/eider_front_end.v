@@ -15,9 +15,6 @@ module eider_front_end (
     output        line_accept,
     output        pull_enable,
     input         sof_admit,
-    input         lone,
-    output        lone_busy,
-    input         pair_busy,
 
     input         clk_core,
     input         core_reset,
@@ -72,9 +69,6 @@ module eider_front_end (
         .line_accept (line_accept),
         .pull_enable (pull_enable),
         .sof_admit   (sof_admit),
-        .lone        (lone),
-        .lone_busy   (lone_busy),
-        .pair_busy   (pair_busy),
         .write_used  (write_used),
         .write_en    (write_en),
         .write_entry (write_entry)

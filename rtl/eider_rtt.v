@@ -245,11 +245,6 @@ module eider_rtt #(
     wire line_accept_r;
     wire pull_enable_r;
     wire sof_admit_r;
-    wire lone_l;
-    wire lone_r;
-    wire lone_busy_l;
-    wire lone_busy_r;
-    wire pair_busy = lone_busy_l | lone_busy_r;
 
     eider_fe_pair u_pair (
         .clk          (clk_isp),
@@ -259,12 +254,10 @@ module eider_rtt #(
         .line_left    (line_accept_l),
         .enable_left  (pull_enable_l),
         .admit_left   (sof_admit_l),
-        .lone_left    (lone_l),
         .sof_right    (sof_accept_r),
         .line_right   (line_accept_r),
         .enable_right (pull_enable_r),
-        .admit_right  (sof_admit_r),
-        .lone_right   (lone_r)
+        .admit_right  (sof_admit_r)
     );
 
     // Keep the cameras' frame counts equal across a pixel domain reset
@@ -311,9 +304,6 @@ module eider_rtt #(
         .line_accept   (line_accept_l),
         .pull_enable   (pull_enable_l),
         .sof_admit     (sof_admit_l),
-        .lone          (lone_l),
-        .lone_busy     (lone_busy_l),
-        .pair_busy     (pair_busy),
         .clk_core      (clk_core),
         .core_reset    (core_reset),
         .isp_cut       (isp_reset_core),
@@ -358,9 +348,6 @@ module eider_rtt #(
         .line_accept   (line_accept_r),
         .pull_enable   (pull_enable_r),
         .sof_admit     (sof_admit_r),
-        .lone          (lone_r),
-        .lone_busy     (lone_busy_r),
-        .pair_busy     (pair_busy),
         .clk_core      (clk_core),
         .core_reset    (core_reset),
         .isp_cut       (isp_reset_core),

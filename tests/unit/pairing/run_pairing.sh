@@ -9,14 +9,18 @@ log_dir=$1
 shift
 mkdir -p "$log_dir"
 
-# Independent random feeds, then the same ISP frames with a skew and lost
-# frames, then the same frames with short ones among them and none lost
+# Both feeds carry the same ISP frames: at skews within the window with
+# either feed leading, with short frames among them, and with pixel resets,
+# the core sides waiting as the stereo unit does and the enable always set
 settings=(
-    "+seed=1" "+seed=2" "+seed=3" "+seed=4"
-    "+same=1 +seed=5 +offset=0" "+same=1 +seed=6 +offset=-80" "+same=1 +seed=7 +offset=-30"
-    "+same=1 +seed=8 +offset=30" "+same=1 +seed=9 +offset=80"
-    "+same=1 +short=1 +seed=10 +offset=0" "+same=1 +short=1 +seed=11 +offset=-20"
-    "+same=1 +short=1 +seed=12 +offset=20"
+    "+seed=1 +offset=0" "+seed=2 +offset=-80" "+seed=3 +offset=30" "+seed=4 +offset=80"
+    "+short=1 +seed=5 +offset=0" "+short=1 +seed=6 +offset=-20" "+short=1 +seed=7 +offset=20"
+    "+wait=1 +enabled +resets=5000 +seed=8 +offset=50"
+    "+wait=1 +enabled +resets=5000 +seed=9 +offset=-50"
+    "+wait=1 +enabled +resets=3000 +seed=10 +offset=0"
+    "+wait=1 +enabled +resets=3000 +seed=11 +offset=30"
+    "+wait=1 +enabled +resets=2000 +seed=12 +offset=-30"
+    "+wait=1 +enabled +resets=2000 +seed=13 +offset=0"
 )
 
 passed=0
