@@ -137,7 +137,8 @@ Frames
   pull of thresholds has completed, ``tready`` stays low. After that, beats
   are accepted and dropped up to the next beat with ``tuser``. When the reset
   fell between the two starts of frame of a pair, the other feed's next
-  start of frame is accepted and dropped with its frame as well (Pairing).
+  start of frame, and the first feed's next one when it follows closely, are
+  accepted and dropped with their frames as well (Pairing).
 * A frame ends after line ``FRAME_HEIGHT - 1``. Every blob still open is then
   closed, and once the targets of those blobs have reached the target list,
   the frame end commits the frame's result (Frame results).
@@ -160,41 +161,36 @@ accepted before the first feed has accepted 16 line ends since its start of
 frame (that beat's own line included) and before the first feed's next start
 of frame. That is the bound on the skew between the feeds, with either feed
 leading. It counts beats as the block accepts them, so a stall of the
-trailing feed adds to the skew, and frames must be longer than the skew.
-Within the bound, a skew that the front ends' line buffers cannot hold
-stalls the leading feed until the other catches up.
-
-A pair that closes without the other feed's start of frame, and whose first
-frame is processed, gives the other camera an empty frame in its place. The
-pair then gives a packet without targets, flagged *short*, and the empty
-frame counts in ``SHORT_FRAMES``. When frames are at least 16 lines longer
-than the skew, a frame that the ISP drops on one feed therefore costs that
-ISP frame alone. A start of frame that comes after the bound opens a pair of
-its own, so beyond the bound frames of two ISP frames can be paired. A reset
-of ``clk_isp`` and ``clk_core`` together clears the pairing, so restart both
-feeds with a start of frame after it. ``FRAME_HEIGHT`` is taken by each
-camera when its own start of frame reaches the core, so a change between the
-two can apply to one camera's frame and not the other's.
+trailing feed adds to the skew, and frames must be longer than the skew. A
+start of frame that comes later opens a pair of its own, so beyond the bound
+the images of two ISP frames are paired. Within the bound, a skew that the
+front ends' line buffers cannot hold stalls the leading feed until the other
+catches up. A reset of ``clk_isp`` and ``clk_core`` together clears the
+pairing, so restart both feeds with a start of frame after it.
+``FRAME_HEIGHT`` is taken by each camera when its own start of frame
+reaches the core, so a change between the two can apply to one camera's
+frame and not the other's.
 
 Both frames of a pair take ``CONTROL.enable`` from the threshold copy of the
 feed that opened it, so they are processed together or dropped together,
 and each takes the threshold of its own copy. A reset alone never leaves one
-camera with a frame that the other lacks. It costs at most the ISP frame in
-progress and the next one, and from the ISP frame after those every packet
-carries the two images of one ISP frame.
+camera with a frame that the other lacks. When frames are at least 16 lines
+longer than the skew, a reset alone costs at most the ISP frame in progress
+and the next one, and from the ISP frame after those every packet carries
+the two images of one ISP frame.
 
 * ``rst_core_n`` or ``rst_isp_n`` that falls between the first start of
-  frame of a pair and the other feed's leaves that pair open with enable 0.
-  The other feed's next start of frame then joins it and is accepted and
-  dropped with its frame. At the pins a late start of frame of the ISP frame
-  in progress cannot be told from an early one of the next ISP frame. When
-  the other feed's start of frame of the next ISP frame comes first, because
-  that feed leads or its start of frame of the ISP frame in progress never
-  came, the next ISP frame is dropped on that feed. Its frame on the first
-  feed then closes its own pair alone and gives a packet without targets,
-  flagged *short*. When the first feed leads, or both starts of frame of the
-  next ISP frame are accepted at the same edge, the next ISP frame is
-  processed as usual.
+  frame of a pair and the other feed's splits the pair. The other feed's
+  next start of frame then joins it and is accepted and dropped with its
+  frame. At the pins that start of frame can be a late one of the ISP frame
+  in progress or an early one of the next ISP frame, so it also opens a pair
+  of its own, with enable 0. The first feed's next start of frame joins that
+  pair, and is dropped with its frame too, when it comes before the other
+  feed has accepted 16 line ends since the dropped start of frame (that
+  beat's own line included) and before the other feed's next start of frame.
+  The next ISP frame then gives no packet. This is the case when the other
+  feed leads. When it trails, or both starts of frame of the next ISP frame
+  are accepted at the same edge, the next ISP frame is processed as usual.
 * After ``rst_isp_n``, a camera whose frame of the ISP frame in progress did
   not reach the core (its start of frame was still in the crossing or not
   yet accepted), while the other camera's did, is given an empty frame, cut
@@ -795,8 +791,9 @@ Resets alone
        low until the core has left reset and a threshold pull has completed.
        Beats accepted before the core enters reset and beats in the crossing
        are dropped. Frames resume at the next start of frame, except that,
-       when the reset split a pair, the other feed's next start of frame is
-       dropped with its frame (Pairing). Configuration registers keep their
+       when the reset split a pair, the other feed's next start of frame,
+       and the first feed's next one when it follows closely, are dropped
+       with their frames (Pairing). Configuration registers keep their
        values.
    * - ``rst_isp_n``
      - The pixel input registers and the write side of both crossings
@@ -805,9 +802,10 @@ Resets alone
        short frame, then waits for the next start of frame. A camera whose
        frame of that ISP frame had not reached the core is given an empty
        frame cut short. When the reset split a pair, the other feed's next
-       start of frame is dropped with its frame (Pairing). The frame's run
-       goes on and is committed as for any cut frame. The rest of the core,
-       the load port and the result stream carry on.
+       start of frame, and the first feed's next one when it follows
+       closely, are dropped with their frames (Pairing). The frame's run goes
+       on and is committed as for any cut frame. The rest of the core, the
+       load port and the result stream carry on.
    * - ``rst_cfg_n``
      - Every configuration register returns to its reset value. An access in
        progress is lost without response.

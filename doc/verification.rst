@@ -803,6 +803,9 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
    * - pair_together
      - 28
      - 27
+   * - pair_lead
+     - 36
+     - 35
    * - reset_cfg, own sequence
      - 66
      - 66
@@ -810,9 +813,10 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
      - 25
      - 25
 
-The runs take 176 us (reset_core), 154 us (reset_isp) and 91 us
+The runs take 176 us (reset_core), 216 us (reset_isp) and 91 us
 (reset_cfg) in all. The first column comes from the runs before the fold on
-the present RTL, and includes the 0.5 us at the end of each run.
+the present RTL, and for pair_together and pair_lead from scratch cases that
+hold that scenario alone, and it includes the 0.5 us at the end of each run.
 
 The folded runs were also run on the RTL of commit 77601a0, which lacks
 the repair of the pixel path resets, with the bench and cases of the
@@ -867,8 +871,8 @@ Pairing after a pixel reset
 
 The pair_together and pair_lead scenarios were run in the simulator, each
 alone in a scratch case that holds only that scenario, and folded into
-reset_isp, on the RTL of commit 3c66206, which lacks the pairing change of
-commit fbc2df7. Each fails alone. In the folded run pair_together fails
+reset_isp, on the RTL of commit 3c66206, which lacks the pairing change.
+Each fails alone. In the folded run pair_together fails
 first, and its missing packet holds the run until the watchdog, so pair_lead
 is not reached there. Verilator gives the same failures for both scenarios
 alone.
@@ -897,30 +901,24 @@ alone.
        record 579, beat 0 on the bus, 0 accepted, tvalid 1 tready 0`` and
        ``6 expected packets never arrived``
 
-On the present RTL (commit 401f07e, and commit fbc2df7 before it, both in
-the simulator), pair_together passes alone and inside reset_isp, where both
-starts of frame 2 are accepted at one edge and frame 1 gives a short packet
-without targets. pair_lead still fails, alone and inside reset_isp, with the
-failures that it gave on the RTL of commit 3c66206. Inside the run they read
-``packet 23 beat 1: got target (4455 -1475 74216) ..., expected target
-(7898 -2615 131577) ...`` and ``the left feed has not sent frame 24 within
-45240 ns: left feed in frame 24, record 699, beat 5 on the bus, 5 accepted,
-tvalid 1 tready 0``. The reset_isp run therefore fails, and pair_lead stays
-in it as a listed miss until the pairing passes it.
+On the present RTL both
+scenarios pass alone and inside reset_isp. In pair_together both starts of
+frame 2 are accepted at one edge, frame 1 gives a short packet without
+targets, and frames 2 and 3 give their own packets. In pair_lead frame 1
+gives a short packet without targets, frame 2 gives no packet, because the
+right start of frame 2 opened a pair with enable 0 that the left one
+joined, and frames 3 and 4 give their own packets.
 
-The new checks were tried in scratch cases on the present RTL. With the
+The new checks were tried in scratch cases on the RTL of commit 401f07e. With the
 right start of frame 2 of pair_together one cycle late, operation 1D
 reports ``beat 0 of record 48 was accepted at 10086.313 ns on the left feed
 and 10091.313 ns on the right``. With two more optional packets expected
 before frame 2, neither of which comes, the bench takes frame 2's packet two
 slots on and the case passes.
 
-With both scenarios in reset_isp, ``make bench-verilator`` ran the twelve
-runs in 38.1 s on four cores of a machine with a load average of about 2.
-reset_isp took 9.2 s of that, because pair_lead fails and the run goes on
-to its watchdog at 628 us of simulated time. The other eleven runs took
-28.8 s together. The time of a passing reset_isp was not measured. Up to
-the start of pair_lead it simulates 180 us.
+With both scenarios in reset_isp, ``make bench-verilator`` on the present
+RTL passed the twelve runs in 32.0 s on four cores of a machine busy with a
+layout run, of which reset_isp took 3.3 s.
 
 Results
 -------

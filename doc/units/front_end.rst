@@ -59,20 +59,6 @@ Ports
      - 1
      - From the pairing unit: the start of frame accepted at this edge is
        processed
-   * - ``lone``
-     - in
-     - 1
-     - From the pairing unit: a pair that this feed did not join has closed
-       with its first frame processed, so write an empty frame
-   * - ``lone_busy``
-     - out
-     - 1
-     - An empty frame is due at the next edge or being written, to the other
-       front end
-   * - ``pair_busy``
-     - in
-     - 1
-     - ``lone_busy`` of either front end, which holds ``pix_tready`` low
    * - ``clk_core``, ``core_reset``
      - in
      - 1
@@ -139,9 +125,8 @@ Pixel side
 ``pix_tready`` is its register ANDed with ``NOT isp_reset``. The register is
 low in reset and stays low until the first valid copy has been taken. After
 that it is high unless the input register holds a beat that the crossing
-cannot take, or either front end writes an empty frame (Frame pairing).
-Every beat accepted by the handshake enters the input register, and it is
-processed from there in the next cycle.
+cannot take. Every beat accepted by the handshake enters the input register,
+and it is processed from there in the next cycle.
 
 Each beat with ``tuser`` starts a frame. It takes the latest copy's threshold
 and the enable that the pairing unit gives it (Frame pairing). After a reset, beats are accepted and dropped
@@ -164,8 +149,7 @@ The stereo unit pairs the two cameras' frames in the order in which they
 reach it, so a frame that one camera has and the other has not would shift
 every later pair. The pairing unit (``u_pair``, module ``eider_fe_pair``), in
 ``clk_isp`` and shared by both front ends, therefore decides once for both
-feeds whether the frame of an ISP frame is processed, and every pair that it
-forms gives the core one frame of each camera or none.
+feeds whether the frame of an ISP frame is processed.
 
 * The first start-of-frame beat accepted on either feed opens a pair, which
   takes the enable of that feed's latest copy.
@@ -173,40 +157,33 @@ forms gives the core one frame of each camera or none.
 * The other feed's next start of frame joins the pair and takes the same
   enable, if it is accepted before the first feed has accepted 16 line ends
   since its start-of-frame beat (that beat's own included) and before the
-  first feed's next start of frame. A start of frame of the first feed at the
-  same edge takes precedence, and the two then open a new pair.
-* A pair that closes unjoined, at its 16th line end or at a new pair, pulses
-  ``lone`` to the other feed's input when its first frame is processed.
+  first feed's next start of frame. A start of frame of the first feed at
+  the same edge takes precedence, and the two then open a new pair.
+  Otherwise the pair closes unjoined, and that start of frame opens a new
+  pair.
 * A reset of the ``clk_isp`` side (``rst_isp_n``, or ``rst_core_n`` as seen
-  in ``clk_isp``) keeps an open pair but sets its enable to 0, because the
-  first frame of the pair has been cut or lost, and the balance unit evens
-  out what reached the core (Balance at a pixel reset). The other feed's next
-  start of frame, when it joins that pair, is then accepted and dropped with
-  its frame, and the pair gives no ``lone``. Only ``rst_isp_n`` and
-  ``rst_core_n`` together clear the pair.
+  in ``clk_isp``) keeps an open pair but sets its enable to 0 and marks it
+  split, because the first frame of the pair has been cut or lost. The other
+  feed's start of frame, when it joins a split pair, is accepted and dropped
+  with its frame, and it opens a pair of its own with enable 0 in place of
+  the split one. Only ``rst_isp_n`` and ``rst_core_n`` together clear the
+  pair.
 
 The enable given to a start of frame is registered with the beat in the
 input register, and the frame's beats are written or dropped by it as
 described in Pixel side.
 
-On ``lone`` the input side writes an empty frame into its crossing: a start
-entry with all weights 0, then a cut entry. The core side takes them as a
-frame of one dark line that is cut short, which counts as a short frame.
-The empty frame is written after the beat in the input register, unless that
-beat is a start of frame accepted at the edge that closed the pair, which
-belongs to the next pair and waits behind it. While either input side has an
-empty frame due, ``pair_busy`` holds both ready registers low, so no second
-pair can close before the empty frame is written. Each empty frame holds
-``tready`` low on both feeds for two or three cycles, or longer while the
-crossing is full.
-
-After a reset that split a pair, the other feed's next start of frame may
-belong to the next ISP frame, because at the pins a late start of frame of
-the split ISP frame looks like an early one of the next. That start of frame
-then joins the split pair and is dropped, and the first feed's frame of the
-next ISP frame opens a pair that closes unjoined and is given an empty
-partner. A wrong guess thus costs the next ISP frame, and the pairs are in
-step again from the one after it.
+After a reset, the pins do not tell a late start of frame of the split ISP
+frame from an early one of the next ISP frame. The pair that the other
+feed's start of frame opens in place of the split one covers both readings.
+When the other feed led, the first feed's start of frame of that next ISP
+frame comes within the window and is dropped as well, so neither camera
+processes that ISP frame. When the other feed trailed, the first feed's next
+start of frame comes after the window, provided that frames are at least 16
+lines longer than the skew, and opens a new pair as usual. Either way the
+pairs are in step again from the ISP frame after the split one's successor
+at the latest, and no frame of one camera waits for a partner that was
+dropped.
 
 Crossing
 ~~~~~~~~
@@ -230,8 +207,7 @@ has no synchronizer.
    * - 41
      - ``tuser``
    * - 42
-     - Cut: the start of a frame that is not processed, or the end of an
-       empty frame (weights unused)
+     - Cut: the start of a frame that is not processed (weights unused)
 
 The write side resets with ``isp_reset`` and the read side with
 ``core_reset`` or ``isp_cut``, so either pin resets both sides. For both
@@ -488,27 +464,29 @@ Pairing bench
 ~~~~~~~~~~~~~
 
 ``make pairing`` runs the pairing unit and both input sides
-(``tests/unit/pairing/tb_pairing.sv``) in the simulator, with the crossings
-replaced by counters that are read at random rates, and the threshold pull
-answered with an enable that is 0 for about one copy in eight. The bench
-numbers each pair as the unit opens it, follows each start of frame to the
-start entry that it writes, and requires the two feeds to write the start
-entries of the same pairs in the same order, empty frames included. At the
-end only a pair still open may leave one feed a start ahead. It runs twelve
-settings:
+(``tests/unit/pairing/tb_pairing.sv``) in the simulator, with each crossing
+replaced by a model that reads one entry per cycle. Both feeds carry the
+same ISP frames, each numbered in its pixel data, and the bench follows the
+start entries that the core sides take. It requires the two core sides to
+take the same ISP frames in the same order. It runs thirteen settings:
 
-* four seeds of independent random feeds, with frames of 1 to 30 lines, so
-  that most pairs close unjoined,
-* five seeds of both feeds carrying the same ISP frames of 26 to 33 lines,
-  one in twelve of them lost on one feed, at skews of 0, 30 and 80
-  ``clk_isp`` cycles with either feed leading, where every pair of start
-  entries must also be of one ISP frame,
-* three seeds of the same ISP frames with short frames of 3 to 12 lines
-  among them and none lost, at skews of 0 and 20 cycles.
+* four with frames of 26 to 33 lines at skews of 0, 30 and 80 ``clk_isp``
+  cycles with either feed leading, and the threshold pull answering with
+  enable 0 for about one copy in eight,
+* three with frames of 3 to 12 lines among them, at skews of 0 and 20
+  cycles,
+* six with ``rst_isp_n`` pulsed every 1,000 to 7,500 cycles, mostly between
+  the two starts of frame of an ISP frame, with the enable always set. After
+  each pulse the ISP either carries on, or drops the rest of the frame on
+  both feeds and starts again with either feed up to 60 cycles behind. A
+  reset loses the crossings' entries and gives the camera that is behind
+  empty frames until both have taken as many, as the balance unit does, and
+  a core side that has taken a frame more than the other stops reading after
+  24 entries, as the stereo unit waits for the partner. Every ISP frame
+  that both feeds began must reach both core sides as a pair, except the
+  ISP frame in progress at a reset and the next one, and no feed may be
+  left stalled.
 
-With frames lost on one feed and short frames together, a start of frame of
-the next ISP frame can join the pair of a short frame that lost its partner,
-because it comes within the window, so the bench does not combine the two.
-On the RTL with the empty frame no longer waiting for a start of frame
-accepted at the closing edge, three of the twelve settings fail, and with
-``lone_right`` tied to 0 nine fail.
+The RTL of release 1.6 fails all six reset settings, for example with
+``frame 35 pairs ISP frame 36 on the left with 37 on the right``. So do
+copies with the same-edge rule or the pair with enable 0 taken out.
