@@ -176,13 +176,15 @@ pixel pins on the south edge to its line buffers in the north row.
 Every 20 um square of free rows holds at most 65% cells after placement,
 before the clock tree and the hold repair add to them. In the new outline
 the cells fill 53.7% of the free rows on average after placement, against
-47.9% in release 1.2, and global placement still aims at 62%
-(``PLACE_DENSITY``). Both figures were judged again on the global routes
-of the new outline: no bin passed 65% (64.0% at most in the release layout)
-and no overflow lay in the rows, since every overflow of those routes sat at
-the moments tables' pin edges and corners, over or beside the macros. A
-trial at a density of 58% overflowed at the same corner, so the 62% and
-the 65% limit stay.
+47.9% in release 1.2. Both figures were judged again on the global routes
+of the new outline: no bin passed 65% (64.0% at most in the release 1.4
+layout) and no overflow lay in the rows, since every overflow of those
+routes sat at the moments tables' pin edges and corners, over or beside the
+macros. A trial at a density of 58% overflowed at the same corner. Global
+placement aimed at 62% (``PLACE_DENSITY``) up to release 1.6. On the RTL of
+release 1.7 that target left one bin of the indexer at 65.2%, with the next
+at 64.6%, so it aims at 61% from release 1.7 on, which gave 63.8% at most
+and a final route without overflow.
 
 .. figure:: ../runs/units.png
    :alt: Placement of release 1.3 with each register colored by its unit

@@ -50,9 +50,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(EIDER_ROOT)/flow/pdn.tcl
 
 # Placement
-# Spread the cells to 62%, so that no region passes 65% before the clock
-# tree and hold repair add to it.
-export PLACE_DENSITY = 0.62
+# Spread the cells to 61%, so that no region passes 65% before the clock
+# tree and hold repair add to it. At 62% one bin of the indexer reached
+# 65.2% on the RTL of release 1.7.
+export PLACE_DENSITY = 0.61
 # Timing-driven placement buffers and sizes on its early estimates and keeps
 # what it did (5,124 buffers in release 1.2, 1,287 of them on scan_en), so it
 # leaves the netlist to the repairs that follow.
