@@ -19,9 +19,9 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-are those of the release 1.6 layout (flow 3 in ``runs/pixel_resets.rst``,
+are those of the release 1.7 layout (flow 4 in ``runs/split_pairs.rst``,
 whose DEF the clean rebuild of the release equals), unless a table names an
-earlier release. On that database the target took 41 s. The views of
+earlier release. On that database the target took 36 s. The views of
 earlier releases are described in the versions of this page at their
 release commits.
 
@@ -92,7 +92,7 @@ Views
      - ``scan_shift``
      - Nothing
 
-The target printed the following for the release 1.6 layout:
+The target printed the following for the release 1.7 layout:
 
 .. list-table::
    :header-rows: 1
@@ -101,29 +101,29 @@ The target printed the following for the release 1.6 layout:
      - Size (MB)
      - Contents
    * - ``eider_rtt.gds``
-     - 152.1
+     - 150.9
      - Copy of the final GDS
    * - ``eider_rtt.lef``
-     - 2.6
+     - 2.5
      - 436 pins (434 signal pins, VDD and VSS)
    * - ``eider_rtt_ss.lib``, ``eider_rtt_ff.lib``
      - 1.1 each
      - 436 pins, 803 arcs and checks
    * - ``eider_rtt.v``
      - 15.0
-     - 112,209 instances without taps, fill and decaps (the 24 SRAMs, their
+     - 112,377 instances without taps, fill and decaps (the 24 SRAMs, their
        24 clock gates and the 2,304 spare cells included)
    * - ``eider_rtt_pg.v``
      - 27.0
-     - 243,261 instances
+     - 243,017 instances
    * - ``eider_rtt_ss.spef``, ``eider_rtt_ff.spef``
-     - 134.4 each
-     - 117,592 nets
+     - 134.6 each
+     - 117,782 nets
    * - ``eider_rtt_func.sdc``
-     - 0.25
+     - 0.24
      - 1,727 lines
    * - ``eider_rtt_scan_shift.sdc``
-     - 0.24
+     - 0.23
      - 1,995 lines
 
 Parasitics
@@ -152,35 +152,40 @@ follows (rise, in ps):
      - Release 1.3, SS
      - Release 1.4, SS
      - Release 1.6, SS
-     - Release 1.6, FF
+     - Release 1.7, SS
+     - Release 1.7, FF
    * - ``res_tdata[0]``
      - first
      - 386
      - 390
      - 393
      - 417
-     - 239
+     - 390
+     - 230
    * - ``res_tdata[0]``
      - second
      - 406
      - 410
      - 414
      - 437
-     - 250
+     - 411
+     - 241
    * - ``res_tvalid``
      - first
      - 440
      - 401
      - 424
      - 424
-     - 245
+     - 430
+     - 252
    * - ``res_tvalid``
      - second
      - 519
      - 568
      - 581
      - 564
-     - 332
+     - 606
+     - 361
 
 A top that times against a model uses the longer of the two arcs. The
 release 1.2 figures come from an SS model written again from the release 1.2
