@@ -8,13 +8,13 @@ note gives what you need to place it, clock it, feed it and test it in the
 chip. The views that you place and time it with, and how ``make`` builds
 them, are described in the section Hand-off views of ``doc/views.rst``.
 
-Figures name the run that gave them. Those of the run "release 1.6" were
-measured on the release 1.6 layout, the routed database that the release
+Figures name the run that gave them. Those of the run "release 1.7" were
+measured on the release 1.7 layout, the routed database that the release
 run rebuilds, by the sign-off command, the layout tool and the project's own
-checks (``runs/pixel_resets.rst``). Release 1.6 is a new layout of the
+checks (``runs/split_pairs.rst``). Release 1.7 is a new layout of the
 mended RTL on release 1.4's outline, pins, floorplan and spare cell grid.
-Figures of the runs "release 1.3" and "release 1.4" were not measured again
-on it.
+Figures of the runs "release 1.3", "release 1.4" and "release 1.6" were not
+measured again on it.
 
 Outline and pins
 ----------------
@@ -112,9 +112,9 @@ the release 1.3 layout (run "release 1.3") in a layout session with both
 corners and the final SPEF. The pin counts are those of the clock report
 (``make clock-report``), which also counts the 24 SRAM clock pins and
 reads the late arrival with the 5% derate. On release 1.3 it gave 352.1 ps
-for ``clk_core`` at SS, 23 ps more. On release 1.6 it gives a largest skew
-inside a unit of 42.1 ps (``u_index``, with its 17 spare flops) against the
-project's 60 ps (47.3 ps in release 1.4). Its arrivals at the SRAM
+for ``clk_core`` at SS, 23 ps more. On release 1.7 it gives a largest skew
+inside a unit of 38.8 ps (``u_index``, with its 29 spare flops) against the
+project's 60 ps (42.1 ps in release 1.6, 47.3 ps in release 1.4). Its arrivals at the SRAM
 clock pins rest on the typical-only SRAM model and are estimates.
 
 Resets
@@ -301,18 +301,18 @@ stages of the reset synchronizers are left off the chains.
      - Flops per chain
    * - 0 to 13
      - ``clk_core``
-     - 1,398 to 1,433
+     - 1,396 to 1,430
    * - 14
      - ``clk_cfg``
      - 312
    * - 15
      - ``clk_isp``
-     - 894
+     - 895
 
-These are the lengths on the release 1.6 layout (run "release 1.6"), which
+These are the lengths on the release 1.7 layout (run "release 1.7"), which
 ``make check-chains`` traced on the netlist of the final database, and
 ``make scan-shift`` shifted every chain at them in the simulator. The 16
-chains hold all 20,978 scan flops on 927 clock leaf nets, the 174 spare
+chains hold all 20,979 scan flops on 892 clock leaf nets, the 174 spare
 flops among them, which your test patterns must shift like every other
 flop. Each chain keeps
 the flops of one clock leaf net together, so the lengths follow the leaf
@@ -399,9 +399,9 @@ Known limits
   cycles, the model's exact count for it.
 * The SRAMs' hold checks come from a typical view alone. The flow keeps
   10 ps more than that check at every macro input at FF (Budgets, Hold
-  margin at the macro inputs). On the release 1.6 layout the routed check
+  margin at the macro inputs). On the release 1.7 layout the routed check
   (``make check-routed``) reads a worst hold slack at FF of +9.6 ps, from
-  ``cfg_wdata[14]`` into ``u_cfg.disp_max[14]``, and at least +20.0 ps at
+  ``cfg_wdata[8]`` into ``u_cfg.ecc_limit[8]``, and at least +20.3 ps at
   every macro input and macro gate enable, on the flow's extraction. Flat timing at the top can read
   hold inside a block a few picoseconds worse than the block alone, so time
   hold flat across the block at FF.

@@ -1189,6 +1189,11 @@ during it. Targets arrive at least 260 cycles apart, and a scan of two
 targets lasts at most 511 cycles, so that scan has ended before a fifth
 target can be offered.
 
+Release 1.7 changes the pairing unit and adds the pair_together and
+pair_lead scenarios. Its record run (``runs/split_pairs.rst``, commit
+cda03ec) caught 28 of 30 and 20 of 20 with the same survivors, 11 and 29,
+and gave 98.8% of lines and 97.2% of branches.
+
 Pose flags
 ----------
 

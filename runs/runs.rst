@@ -648,3 +648,55 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,742
      - pixel_resets.rst
+   * - release 1.7 flow 1
+     - 401f07e, with empty frames for unjoined pairs
+     - global route, stopped by the stage's overflow check
+     - not kept
+     - not kept
+     - not kept
+     - 2
+     - not routed
+     - not kept
+     - split_pairs.rst
+   * - release 1.7 flow 2
+     - 04b452e
+     - GDS, no check run
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - split_pairs.rst
+   * - release 1.7 flow 3
+     - eb8fc81
+     - GDS, whole sign-off with ``--record``, every project check (the
+       floorplan check failed)
+     - 27.6
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 17,843
+     - split_pairs.rst
+   * - release 1.7 flow 4
+     - cda03ec, placement density 61%
+     - GDS, every project check, hand-off views
+     - 38.9
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 17,751
+     - split_pairs.rst
+   * - release 1.7
+     - cda03ec (record at 7600544)
+     - GDS, whole sign-off with the release bars, every project check,
+       hand-off views
+     - 38.9
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 17,751
+     - split_pairs.rst
