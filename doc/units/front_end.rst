@@ -157,10 +157,9 @@ feeds whether the frame of an ISP frame is processed.
 * The other feed's next start of frame joins the pair and takes the same
   enable, if it is accepted before the first feed has accepted 16 line ends
   since its start-of-frame beat (that beat's own included) and before the
-  first feed's next start of frame. A start of frame of the first feed at
-  the same edge takes precedence, and the two then open a new pair.
-  Otherwise the pair closes unjoined, and that start of frame opens a new
-  pair.
+  first feed's next start of frame. Otherwise the pair closes unjoined, and
+  that start of frame opens a new pair. When the first feed has a start of
+  frame at the same edge, the two open a new pair.
 * A reset of the ``clk_isp`` side (``rst_isp_n``, or ``rst_core_n`` as seen
   in ``clk_isp``) keeps an open pair but sets its enable to 0 and marks it
   split, because the first frame of the pair has been cut or lost. The other
