@@ -221,21 +221,24 @@ those points adds to it and must fit in the rest of the chip's budget.
      - Release 1.2
      - Release 1.4
      - Release 1.6
+     - Release 1.7
    * - VDD
      - 1.02%, estimate
      - 0.48%, estimate
      - 0.56%, estimate
+     - 0.70%, estimate
    * - VSS
      - 0.84%, estimate
      - 0.52%, estimate
      - 0.52%, estimate
+     - 0.51%, estimate
 
 The release 1.2 figures are sign-off's, on the outline of 332.64 x 166.32 um
-(record "Release 1.2: macro clock power"). The release 1.4 and 1.6 figures
-are sign-off's on those layouts (runs "release 1.4" and "release 1.6"), fed
-at the points below. On release 1.6 the worst drop lies at a clock leaf
-buffer near (235.9, 81.8) um on VDD and at a hash macro near (309.2,
-146.5) um on VSS.
+(record "Release 1.2: macro clock power"). The release 1.4, 1.6 and 1.7
+figures are sign-off's on those layouts (runs "release 1.4", "release 1.6"
+and "release 1.7"), fed at the points below. On release 1.7 the worst drop
+lies at a buffer of the SRAM clocks near (259.0, 62.9) um on VDD and at a
+hash macro near (309.2, 146.5) um on VSS.
 
 Feed points
 ~~~~~~~~~~~
@@ -247,7 +250,7 @@ um apart in x and 31.968 um in y, the first at (17.76, 15.984) um. Each pad
 feeds every M9 strap of its net that lies under it, at four points 4 um
 apart along the strap. ``make power-sources`` writes these points from the
 routed DEF into ``signoff/power_sources.toml``. On the final DEFs of the
-release 1.4 and 1.6 layouts it writes the same 204 points for VDD on 23
+release 1.4, 1.6 and 1.7 layouts it writes the same 204 points for VDD on 23
 pads and 216 for VSS on 22 pads. If your
 bumps stand elsewhere, the block's drop must be analysed again from their
 real positions.
@@ -256,7 +259,7 @@ Power estimate
 ~~~~~~~~~~~~~~
 
 For the chip's power plan, take 57.7 mW at the typical corner on the
-activity of the bench run ``workload`` (run "release 1.6", an estimate).
+activity of the bench run ``workload`` (run "release 1.7", an estimate).
 That run loads both tables in full, sends five 384 x 40 frames at the full
 feed rate of both cameras, then one 2,048 x 160 frame with 512 targets and
 one more small frame.
