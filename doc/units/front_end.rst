@@ -447,7 +447,8 @@ Both cameras thus leave the reset with the same number of frames, and a cut
 frame whose partner was lost pairs with an empty frame, in which the stereo
 unit finds no pair. The other feed's next start of frame, whether it is the
 partner's own or one of the next ISP frame, is dropped by the pairing unit,
-because the reset split its pair (Frame pairing).
+because the reset split its pair, and so is the first feed's next one when
+it comes within that start of frame's window (Frame pairing).
 
 Clock gates
 ~~~~~~~~~~~
