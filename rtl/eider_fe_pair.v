@@ -21,7 +21,6 @@ module eider_fe_pair #(
     reg       open;
     reg       open_right;
     reg       open_admit;
-    reg       open_split;
     reg [4:0] lines;
 
     // Join the open pair or start a new one
@@ -43,31 +42,23 @@ module eider_fe_pair #(
     // Follow the open pair
     // Either reset alone keeps the open pair, so that the other feed's start
     // of frame is still taken as its partner, but no longer admits it,
-    // because the first frame of the pair was cut or lost. That start of
-    // frame can as well be an early one of the next ISP frame, so it opens a
-    // pair of its own with enable 0 in place of the split one, and the first
-    // feed's next start of frame is dropped too when it comes in the window.
+    // because the first frame of the pair was cut or lost. The ISP carries on
+    // with both feeds across the reset, or ends that ISP frame on both and
+    // starts the next one with the first feed not behind the other.
     always @(posedge clk) begin
         if (isp_reset & core_reset) begin
             open       <= 1'b0;
             open_right <= 1'b0;
             open_admit <= 1'b0;
-            open_split <= 1'b0;
             lines      <= 5'd0;
         end else if (isp_reset | core_reset) begin
             open_admit <= 1'b0;
-            open_split <= open;
-        end else if ((join_left | join_right) & open_split) begin
-            open_right <= join_right;
-            open_split <= 1'b0;
-            lines      <= {4'd0, (join_right ? line_right : line_left)};
         end else if (new_left & new_right) begin
             open <= 1'b0;
         end else if (new_left | new_right) begin
             open       <= 1'b1;
             open_right <= new_right;
             open_admit <= new_enable;
-            open_split <= 1'b0;
             lines      <= {4'd0, (new_right ? line_right : line_left)};
         end else if (join_left | join_right) begin
             open <= 1'b0;
