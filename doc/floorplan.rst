@@ -148,9 +148,13 @@ of this outline overflowed by one track along the left table's pin edge
 (runs in ``runs/area_recovery.rst``). The channel is therefore wide enough to
 hold the cells that connect to both tables (about 1,150 a table, 194 um2)
 with the logic after them, and its pin edges stand on the global router's
-0.57 um cells. Soft blockages keep cells out of the 6 um on either side of
-each inner table corner, below the table, where the wires to the logic south
-of the tables leave the pin edges.
+0.57 um cells. A soft blockage below each inner table corner, 18 um deep,
+keeps cells out of the first 6 um of the channel and the first 24 um under
+the table, where the wires to the logic south of the tables leave the pin
+edges. Up to release 1.7 it reached 6 um under the table. On the RTL of
+release 1.8 the placer then put the table logic just beyond it, and the read
+data wires that turned the corner towards it overflowed the global route by
+one track on two edges there.
 
 The array keeps the gaps of release 1.2:
 

@@ -146,14 +146,18 @@ $blockage setSoft
 # The read data pins fill the lowest 19.5 um of each pin edge, and their
 # wires run straight down beside the edge to the read-modify-write logic
 # placed below the corner, which overflowed the vertical tracks there by one
-# or two. Keeping 6 um on either side of the edge free for 18 um below the
-# table moves that logic south and east, so the wires spread over the
-# channel before they turn down.
+# or two. The area kept free reaches 6 um into the channel and 24 um under
+# the table, for 18 um below it, so that the logic goes south and into the
+# channel. With 6 um under the table, the placer put it just beyond, below
+# the table, and the wires turning the corner towards it overflowed there.
 foreach name [list [lindex $moments_left 0] [lindex $moments_right 0]] {
     set box [[$block findInst $name] getBBox]
     set edge [expr {[[$block findInst $name] getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set under [expr {[[$block findInst $name] getOrient] eq "MY" ? -1 : 1}]
+    set x0 [expr {$edge - $under * round(6.0 * $dbu)}]
+    set x1 [expr {$edge + $under * round(24.0 * $dbu)}]
     set corner [odb::dbBlockage_create $block \
-        [expr {$edge - round(6.0 * $dbu)}] [expr {[$box yMin] - round(18.0 * $dbu)}] \
-        [expr {$edge + round(6.0 * $dbu)}] [$box yMin]]
+        [expr {min($x0, $x1)}] [expr {[$box yMin] - round(18.0 * $dbu)}] \
+        [expr {max($x0, $x1)}] [$box yMin]]
     $corner setSoft
 }
