@@ -378,9 +378,12 @@ Known limits
 * The second start of frame of an ISP frame must be accepted before the
   first feed has accepted 16 line ends of that frame and before its next
   start of frame, counting any stall of the trailing feed, so frames must be
-  longer than the skew (interface document, Pairing). A reset alone that
-  falls between the two starts of frame costs at most two ISP frames only
-  when frames are at least 16 lines longer than the skew.
+  longer than the skew (interface document, Pairing).
+* Across ``rst_isp_n`` the ISP must carry on with both feeds, or end the ISP
+  frame in progress on both and start the next one with the feed whose start
+  of frame was accepted not behind the other. An ISP that starts again with
+  the other feed ahead leaves its frames paired off by one until both
+  domains are reset together (interface document, Pairing).
 * Each camera pairs from a pending window of 16 blobs. When 64 targets close
   on one line, only 16 of them come out (bench run ``burst``).
 * At one lane the target list is held from the frame end until its release,

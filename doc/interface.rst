@@ -137,8 +137,7 @@ Frames
   pull of thresholds has completed, ``tready`` stays low. After that, beats
   are accepted and dropped up to the next beat with ``tuser``. When the reset
   fell between the two starts of frame of a pair, the other feed's next
-  start of frame, and the first feed's next one when it follows closely, are
-  accepted and dropped with their frames as well (Pairing).
+  start of frame is accepted and dropped with its frame as well (Pairing).
 * A frame ends after line ``FRAME_HEIGHT - 1``. Every blob still open is then
   closed, and once the targets of those blobs have reached the target list,
   the frame end commits the frame's result (Frame results).
@@ -174,23 +173,25 @@ frame and not the other's.
 Both frames of a pair take ``CONTROL.enable`` from the threshold copy of the
 feed that opened it, so they are processed together or dropped together,
 and each takes the threshold of its own copy. A reset alone never leaves one
-camera with a frame that the other lacks. When frames are at least 16 lines
-longer than the skew, a reset alone costs at most the ISP frame in progress
-and the next one, and from the ISP frame after those every packet carries
-the two images of one ISP frame.
+camera with a frame that the other lacks. It costs at most the ISP frame in
+progress and the next one, at any frame height and with frames cut short,
+and from then on every packet carries the two images of one ISP frame.
 
 * ``rst_core_n`` or ``rst_isp_n`` that falls between the first start of
   frame of a pair and the other feed's splits the pair. The other feed's
-  next start of frame then joins it and is accepted and dropped with its
-  frame. At the pins that start of frame can be a late one of the ISP frame
-  in progress or an early one of the next ISP frame, so it also opens a pair
-  of its own, with enable 0. The first feed's next start of frame joins that
-  pair, and is dropped with its frame too, when it comes before the other
-  feed has accepted 16 line ends since the dropped start of frame (that
-  beat's own line included) and before the other feed's next start of frame.
-  The next ISP frame then gives no packet. This is the case when the other
-  feed leads. When it trails, or both starts of frame of the next ISP frame
-  are accepted at the same edge, the next ISP frame is processed as usual.
+  next start of frame then joins it within the bound above and is accepted
+  and dropped with its frame. ``rst_core_n`` does not reset the ISP, so that
+  start of frame is the partner's own.
+* Across ``rst_isp_n`` the ISP must either carry on with the ISP frame in
+  progress on both feeds, or end it on both feeds and start the next ISP
+  frame. In the second case, a feed whose start of frame of the ended ISP
+  frame was accepted must not start the next ISP frame after the other feed.
+  Its start of frame then comes first, or at the same edge as the other
+  feed's, and opens a new pair, so the split pair closes unjoined. At the
+  pins a late start of frame of the ended ISP frame cannot be told from an
+  early one of the next, so an ISP that starts again with the other feed
+  ahead has every later ISP frame paired off by one until both domains are
+  reset together.
 * After ``rst_isp_n``, a camera whose frame of the ISP frame in progress did
   not reach the core (its start of frame was still in the crossing or not
   yet accepted), while the other camera's did, is given an empty frame, cut
@@ -791,9 +792,8 @@ Resets alone
        low until the core has left reset and a threshold pull has completed.
        Beats accepted before the core enters reset and beats in the crossing
        are dropped. Frames resume at the next start of frame, except that,
-       when the reset split a pair, the other feed's next start of frame,
-       and the first feed's next one when it follows closely, are dropped
-       with their frames (Pairing). Configuration registers keep their
+       when the reset split a pair, the other feed's next start of frame is
+       dropped with its frame (Pairing). Configuration registers keep their
        values.
    * - ``rst_isp_n``
      - The pixel input registers and the write side of both crossings
@@ -801,11 +801,11 @@ Resets alone
      - The core side of both front ends closes the frame in progress as a
        short frame, then waits for the next start of frame. A camera whose
        frame of that ISP frame had not reached the core is given an empty
-       frame cut short. When the reset split a pair, the other feed's next
-       start of frame, and the first feed's next one when it follows
-       closely, are dropped with their frames (Pairing). The frame's run goes
-       on and is committed as for any cut frame. The rest of the core, the
-       load port and the result stream carry on.
+       frame cut short. When the reset split a pair and the ISP carries on,
+       the other feed's next start of frame is dropped with its frame
+       (Pairing). The frame's run goes on and is committed as for any cut
+       frame. The rest of the core, the load port and the result stream
+       carry on.
    * - ``rst_cfg_n``
      - Every configuration register returns to its reset value. An access in
        progress is lost without response.

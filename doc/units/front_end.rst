@@ -161,28 +161,24 @@ feeds whether the frame of an ISP frame is processed.
   that start of frame opens a new pair. When the first feed has a start of
   frame at the same edge, the two open a new pair.
 * A reset of the ``clk_isp`` side (``rst_isp_n``, or ``rst_core_n`` as seen
-  in ``clk_isp``) keeps an open pair but sets its enable to 0 and marks it
-  split, because the first frame of the pair has been cut or lost. The other
-  feed's start of frame, when it joins a split pair, is accepted and dropped
-  with its frame, and it opens a pair of its own with enable 0 in place of
-  the split one. Only ``rst_isp_n`` and ``rst_core_n`` together clear the
-  pair.
+  in ``clk_isp``) keeps an open pair but sets its enable to 0, because the
+  first frame of the pair has been cut or lost. The other feed's start of
+  frame, when it joins that pair, is then accepted and dropped with its
+  frame. Only ``rst_isp_n`` and ``rst_core_n`` together clear the pair.
 
 The enable given to a start of frame is registered with the beat in the
 input register, and the frame's beats are written or dropped by it as
 described in Pixel side.
 
-After a reset, the pins do not tell a late start of frame of the split ISP
-frame from an early one of the next ISP frame. The pair that the other
-feed's start of frame opens in place of the split one covers both readings.
-When the other feed led, the first feed's start of frame of that next ISP
-frame comes within the window and is dropped as well, so neither camera
-processes that ISP frame. When the other feed trailed, the first feed's next
-start of frame comes after the window, provided that frames are at least 16
-lines longer than the skew, and opens a new pair as usual. Either way the
-pairs are in step again from the ISP frame after the split one's successor
-at the latest, and no frame of one camera waits for a partner that was
-dropped.
+The split pair needs no guess. ``rst_core_n`` does not reset the ISP, so the
+other feed's next start of frame is the partner's own. Across ``rst_isp_n``
+the interface requires the ISP either to carry on with both feeds, which
+gives the same sequence, or to end the ISP frame in progress on both feeds
+and start the next one with the first feed not behind the other. The first
+feed's start of frame then opens a new pair, alone or with the other feed's
+at the same edge, and the split pair closes unjoined. Either way the pairs
+are in step from the next ISP frame, and no frame of one camera waits for a
+partner that was dropped.
 
 Crossing
 ~~~~~~~~
@@ -445,10 +441,9 @@ the count is zero and neither core side is in a frame.
 
 Both cameras thus leave the reset with the same number of frames, and a cut
 frame whose partner was lost pairs with an empty frame, in which the stereo
-unit finds no pair. The other feed's next start of frame, whether it is the
-partner's own or one of the next ISP frame, is dropped by the pairing unit,
-because the reset split its pair, and so is the first feed's next one when
-it comes within that start of frame's window (Frame pairing).
+unit finds no pair. When the ISP carries on, the partner's own start of
+frame comes later and is dropped by the pairing unit, because the reset
+split its pair (Frame pairing).
 
 Clock gates
 ~~~~~~~~~~~
