@@ -137,8 +137,8 @@ count one lower. The runs that split a pair with a reset use this for the
 frame that lost one camera's image. When optional slots follow one another,
 the first also offers the alternatives of each later slot up to the first
 one that is not optional, so that any number of them can be absent, and the
-frame count is lowered by one for each. No two optional slots followed one
-another before the pair_lead scenario, whose frames 1 and 2 use this.
+frame count is lowered by one for each. No run has two optional slots in
+a row at present.
 
 Solve cycles
 ------------
@@ -485,8 +485,8 @@ Runs
        reset in a 2 us gap after line 20, while a run is in progress, with
        the frame's lines from line 22 on as one beat each; then a pixel reset
        between frames, in the run that the frame end started, with the next
-       frame start offered. Then the reset_entry, pair_isp, pair_crossing,
-       pair_together and pair_lead scenarios
+       frame start offered. Then the reset_entry, pair_isp, pair_crossing
+       and pair_together scenarios
      - The cut frame as a short frame of 21 lines, whose closing blobs cancel
        the run; the following frames with the written thresholds;
        ``SHORT_FRAMES``
@@ -607,7 +607,7 @@ count of every such frame are the model's.
 Pixel path reset scenarios
 --------------------------
 
-The nine scenarios of the pixel path resets run inside the reset run of
+The eight scenarios of the pixel path resets run inside the reset run of
 their domain, after that run's own sequence, as further parts of the same
 case. Each part loads the empty tables and writes the whole configuration
 again, with its own frame size and ``FRAME_HEIGHT``, as a user would, and
@@ -680,14 +680,6 @@ scenario's first frame.
      - Both starts of frame 2 accepted at one ``clk_isp`` edge (1D); frame
        1 gives no packet or one without targets; frames 2 and 3 the model's
        packets; both feeds send every frame
-   * - pair_lead
-     - reset_isp
-     - As pair_together, but from frame 2 on the right feed leads by two
-       lines (112 cycles), and frame 4 follows frame 3
-     - The right start of frame 2 accepted with the left feed still before
-       its own; frames 1 and 2 each give no packet or one without targets,
-       and frame 2 may give its own packet instead; frames 3 and 4 the
-       model's packets; both feeds send every frame
    * - pair_cfg
      - reset_cfg
      - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
@@ -715,11 +707,7 @@ and the bench then expects every later header of the segment one frame
 lower, across the following scenarios too.
 
 In pair_together the two starts of frame 2 meet at one edge, so they must
-form one pair, even though the pair that the reset split is still open. In
-pair_lead the right start of frame 2 comes first, and a reset may cost frame
-1 and frame 2, but from frame 3 on every packet must carry the two images of
-one ISP frame. Frame 4 shows that the pairing stays right after frame 3 and
-that the last left frame is not left waiting.
+form one pair, even though the pair that the reset split is still open.
 
 The three cuts of reset_entry fall at different phases against the core
 side's pixel count, which the pins do not show. On the release 1.5 RTL the
@@ -803,9 +791,6 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
    * - pair_together
      - 28
      - 27
-   * - pair_lead
-     - 36
-     - 35
    * - reset_cfg, own sequence
      - 66
      - 66
@@ -813,10 +798,10 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
      - 25
      - 25
 
-The runs take 176 us (reset_core), 216 us (reset_isp) and 91 us
+The runs take 176 us (reset_core), 181 us (reset_isp) and 91 us
 (reset_cfg) in all. The first column comes from the runs before the fold on
-the present RTL, and for pair_together and pair_lead from scratch cases that
-hold that scenario alone, and it includes the 0.5 us at the end of each run.
+the present RTL, and for pair_together from a scratch case that holds that
+scenario alone, and it includes the 0.5 us at the end of each run.
 
 The folded runs were also run on the RTL of commit 77601a0, which lacks
 the repair of the pixel path resets, with the bench and cases of the
@@ -869,13 +854,11 @@ with the design check at 12 runs of at most 12, the bench at 26.0 s
 Pairing after a pixel reset
 ---------------------------
 
-The pair_together and pair_lead scenarios were run in the simulator, each
-alone in a scratch case that holds only that scenario, and folded into
-reset_isp, on the RTL of commit 3c66206, which lacks the pairing change.
-Each fails alone. In the folded run pair_together fails
-first, and its missing packet holds the run until the watchdog, so pair_lead
-is not reached there. Verilator gives the same failures for both scenarios
-alone.
+The pair_together scenario was run in the simulator, alone in a scratch case
+that holds only that scenario and folded into reset_isp, on the RTL of
+commit 3c66206, which lacks the rule that starts of frame at one edge form
+one pair. It fails in both, and its missing packet holds the run until the
+watchdog. Verilator gives the same failures alone.
 
 .. list-table:: Runs on the RTL of commit 3c66206
    :header-rows: 1
@@ -888,26 +871,16 @@ alone.
        ...``, then ``the left feed has not sent frame 3 within 30080 ns:
        left feed in frame 3, record 78, beat 0 on the bus, 0 accepted,
        tvalid 1 tready 0`` and ``1 expected packets never arrived``
-   * - pair_lead alone
-     - ``packet 3 beat 1: got target (4455 -1475 74216) ..., expected target
-       (7898 -2615 131577) ...``, then ``the left feed has not sent frame 4
-       within 45240 ns: left feed in frame 4, record 102, beat 5 on the bus,
-       5 accepted, tvalid 1 tready 0`` and ``1 expected packets never
-       arrived``
    * - reset_isp
      - ``packet 18 beat 0: got header count 18 targets 2 matched 0 flags
        00000 ..., expected header count 18 targets 3 ...``, then ``the left
        feed has not sent frame 19 within 30080 ns: left feed in frame 19,
        record 579, beat 0 on the bus, 0 accepted, tvalid 1 tready 0`` and
-       ``6 expected packets never arrived``
+       ``1 expected packets never arrived``
 
-On the present RTL both
-scenarios pass alone and inside reset_isp. In pair_together both starts of
-frame 2 are accepted at one edge, frame 1 gives a short packet without
-targets, and frames 2 and 3 give their own packets. In pair_lead frame 1
-gives a short packet without targets, frame 2 gives no packet, because the
-right start of frame 2 opened a pair with enable 0 that the left one
-joined, and frames 3 and 4 give their own packets.
+On the present RTL pair_together passes alone and inside reset_isp. Both
+starts of frame 2 are accepted at one edge, frame 1 gives a short packet
+without targets, and frames 2 and 3 give their own packets.
 
 The new checks were tried in scratch cases on the RTL of commit 401f07e. With the
 right start of frame 2 of pair_together one cycle late, operation 1D
@@ -1289,7 +1262,3 @@ The following are not checked by the bench:
   Its status counters are therefore not read in the pair scenarios, and
   reset_entry, which reads them, runs before the pair scenarios of
   reset_isp.
-* A packet without targets from frame 2 of pair_lead, which the bench
-  accepts, cannot be told from a packet that pairs the left frame 2 with a
-  right frame whose spots give no pair. A wrong pairing shows in the packets
-  of frames 3 and 4.

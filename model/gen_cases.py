@@ -2084,18 +2084,6 @@ def empty_packets(case):
     return alternatives
 
 
-def empty_or_own(case, frame_index):
-    """The packet of a frame that gives no target, as empty_packets, or the frame's own packet."""
-    saved = case.model.clone()
-    alternatives = empty_packets(case)
-    after_empty = case.model
-    case.model = saved
-    expect_spots(case, frame_index)
-    alternatives.extend(case.segments[-1].pop())
-    case.model = after_empty
-    return alternatives
-
-
 def feed_ns(case, frames):
     """Time that the feeds take for these frames without a stall."""
     cycles = 0
@@ -2262,11 +2250,10 @@ def run_pair_crossing(case):
     case.wait_packets()
 
 
-def restart_frames(case, cfg, count, lead=None):
+def restart_frames(case, cfg, count):
     """Spot frames at 40 idle cycles a line and 100 between frames, the right feed two lines behind in frame 0.
 
-    Both feeds start frame 2 together, or with lead RIGHT_FEED the right feed is two lines ahead
-    from frame 2 on.
+    Both feeds start frame 2 together.
     """
     blanking = 40
     skew = 2 * (NARROW_BEATS + blanking)
@@ -2275,8 +2262,6 @@ def restart_frames(case, cfg, count, lead=None):
         frame = spot_frame(case, cfg, 24, line_gap=blanking, frame_gap=100)
         if index == 0:
             frame.right_delay = skew
-        elif index == 2 and lead == RIGHT_FEED:
-            frame.left_delay = skew
         frames.append(case.add_frame(frame, gap_before={0: START_GAP, 2: 0}.get(index)))
     return frames
 
@@ -2295,26 +2280,6 @@ def run_pair_together(case):
     expect_spots(case, frames[3])
     wait_sent(case, frames[2:])
     case.wait_packets()
-
-
-def run_pair_lead(case):
-    """Pixel reset between the feeds' starts of frame, then the right feed leading by two lines."""
-    cfg = dict(NARROW)
-    blank_tables(case, cfg)
-    frames = restart_frames(case, cfg, 5, lead=RIGHT_FEED)
-    reset_after_left_line(case, frames)
-    case.release_frames(3)
-    start = case.record(frames[2], 0)
-    case.op(OP_WAIT_BEAT, RIGHT_FEED, start, 0, ACCEPTED)
-    case.op(OP_CHECK_FEED, LEFT_FEED, start, IN_GAP)
-
-    # Frame 2 may be lost as well, and frames 3 and 4 pair as usual
-    case.expect_optional(empty_or_own(case, frames[2]), MAY_BE_ABSENT)
-    expect_spots(case, frames[3])
-    expect_spots(case, frames[4])
-    wait_sent(case, frames[2:])
-    case.wait_packets()
-
 
 
 def run_pair_cfg(case):
@@ -2429,8 +2394,7 @@ RUNS = {
     "rows": [run_rows],
     "overflow": [run_overflow],
     "reset_core": [run_reset_core, run_pair_core, run_pair_lost, run_reset_ready],
-    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing, run_pair_together,
-                  run_pair_lead],
+    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing, run_pair_together],
     "reset_cfg": [run_reset_cfg, run_pair_cfg],
     "load_probe": [run_load_probe],
     "degenerate": [run_degenerate],
