@@ -2357,6 +2357,106 @@ def run_pair_lost(case):
 
 
 
+# Split pair scenarios: a reset alone falls between the feeds' starts of
+# frame 0, and the ISP carries on with both feeds. Each comes in two forms:
+# frames of 24 lines with frame 0 cut short after line 5, and whole frames of
+# 16 lines with the right feed four lines behind, whose spots lie on lines 2
+# to 13.
+SPLIT_BLANKING = 40
+SPLIT_CUT = dict(NARROW)
+SPLIT_SHORT = dict(NARROW, frame_height=16, cal_cy=8 << 8)
+
+
+def split_frames(case, cfg, skew, cut_after=None):
+    """Four spot frames of FRAME_HEIGHT lines at 40 idle cycles a line and 100 between frames.
+
+    The right feed trails by skew clk_isp cycles throughout. With cut_after, the ISP cuts
+    frame 0 short after that line, and each feed's start of frame 1 follows 20 idle cycles
+    later.
+    """
+    height = cfg["frame_height"]
+    rows = (4.0, 15.0) if height == 24 else (2.0, 13.0)
+    frames = []
+    for index in range(4):
+        frame = spot_frame(case, cfg, height, rows=rows, line_gap=SPLIT_BLANKING, frame_gap=100)
+        gap = None
+        if index == 0:
+            frame.right_delay = skew
+            gap = START_GAP
+            if cut_after is not None:
+                frame.left = frame.left[:cut_after + 1]
+                frame.right = frame.right[:cut_after + 1]
+        elif index == 1 and cut_after is not None:
+            gap = 20
+        frames.append(case.add_frame(frame, gap_before=gap))
+    return frames
+
+
+def reset_split(case, frames, domain, pulse_ns):
+    """Reset ten cycles into the blanking after line 0 of the left frame 0, with the right feed before it."""
+    start = case.record(frames[0], 0)
+    case.op(OP_WAIT_BEAT, LEFT_FEED, start, NARROW_BEATS - 1, ACCEPTED)
+    case.op(OP_CHECK_FEED, RIGHT_FEED, start, IN_GAP)
+    case.wait_ns(50)
+    case.op(OP_RESET, domain, 0)
+    if domain == CORE:
+        case.model.core_reset()
+        case.end_segment(case.required_packets(), False)
+    case.wait_ns(pulse_ns)
+    case.op(OP_RELEASE, domain)
+
+
+def split_core(case, cfg, skew, cut_after=None):
+    """Core reset between the feeds' starts of frame 0, which gives no packet; frames 1 to 3 pair as usual."""
+    blank_tables(case, cfg)
+    case.op(OP_READY_CHECK, 1)
+    frames = split_frames(case, cfg, skew, cut_after)
+    case.release_frames(len(frames))
+    reset_split(case, frames, CORE, 20)
+    for index in frames[1:]:
+        expect_spots(case, index)
+    wait_sent(case, frames)
+    case.wait_packets()
+    case.op(OP_READY_CHECK, 0)
+
+
+def split_isp(case, cfg, skew, cut_after=None):
+    """Pixel reset between the feeds' starts of frame 0, which gives no packet or one without targets.
+
+    Frames 1 to 3 pair as usual.
+    """
+    blank_tables(case, cfg)
+    frames = split_frames(case, cfg, skew, cut_after)
+    case.release_frames(len(frames))
+    reset_split(case, frames, ISP, PULSE_NS)
+    case.expect_optional(empty_packets(case), MAY_BE_ABSENT)
+    for index in frames[1:]:
+        expect_spots(case, index)
+    wait_sent(case, frames)
+    case.wait_packets()
+
+
+def run_pair_core_cut(case):
+    """Core reset in a pair split by two lines of skew, with the ISP cutting frame 0 short after line 5."""
+    split_core(case, SPLIT_CUT, 2 * (NARROW_BEATS + SPLIT_BLANKING), cut_after=5)
+
+
+def run_pair_core_short(case):
+    """Core reset in a pair split by four lines of skew, in frames of 16 lines."""
+    split_core(case, SPLIT_SHORT, 4 * (NARROW_BEATS + SPLIT_BLANKING))
+
+
+def run_pair_isp_cut(case):
+    """Pixel reset in a pair split by two lines of skew, with the ISP cutting frame 0 short after line 5."""
+    split_isp(case, SPLIT_CUT, 2 * (NARROW_BEATS + SPLIT_BLANKING), cut_after=5)
+
+
+def run_pair_isp_short(case):
+    """Pixel reset in a pair split by four lines of skew, in frames of 16 lines."""
+    split_isp(case, SPLIT_SHORT, 4 * (NARROW_BEATS + SPLIT_BLANKING))
+
+
+
 def run_reset_ready(case):
     """Core resets at random phases while both feeds offer a beat at every edge."""
     cfg = dict(NARROW)
@@ -2393,8 +2493,10 @@ RUNS = {
     "burst": [run_burst],
     "rows": [run_rows],
     "overflow": [run_overflow],
-    "reset_core": [run_reset_core, run_pair_core, run_pair_lost, run_reset_ready],
-    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing, run_pair_together],
+    "reset_core": [run_reset_core, run_pair_core, run_pair_lost, run_reset_ready, run_pair_core_cut,
+                   run_pair_core_short],
+    "reset_isp": [run_reset_isp, run_reset_entry, run_pair_isp, run_pair_crossing, run_pair_together,
+                  run_pair_isp_cut, run_pair_isp_short],
     "reset_cfg": [run_reset_cfg, run_pair_cfg],
     "load_probe": [run_load_probe],
     "degenerate": [run_degenerate],
