@@ -133,12 +133,13 @@ queue, and the load_probe run for a map word rewritten during a run.
 An optional slot also offers the next slot's alternatives at its header.
 When one of those matches the whole packet, the optional packet is taken
 as absent, and every later header of the segment is expected with a frame
-count one lower. The runs that split a pair with a reset use this for the
-frame that lost one camera's image. When optional slots follow one another,
-the first also offers the alternatives of each later slot up to the first
-one that is not optional, so that any number of them can be absent, and the
-frame count is lowered by one for each. No run has two optional slots in
-a row at present.
+count one lower. The scenarios that split a pair with a reset use this for
+the frame that lost one camera's image, apart from pair_core_cut and
+pair_core_short, in which that frame must give no packet. When optional
+slots follow one another, the first also offers the alternatives of each
+later slot up to the first one that is not optional, so that any number of
+them can be absent, and the frame count is lowered by one for each. No run
+has two optional slots in a row at present.
 
 Solve cycles
 ------------
@@ -370,8 +371,9 @@ that the design drops (after a reset, or beyond the frame height). The
 first frame of a run starts 40 ``clk_isp`` cycles after it is released.
 
 The pixel path reset scenarios use frames of 64 pixels a line, 24 lines
-(48 in reset_entry) and ``FRAME_HEIGHT`` equal to that, seen with the
-principal point at their center and a disparity window of 6 to 28 pixels.
+(48 in reset_entry, 16 in pair_core_short and pair_isp_short) and
+``FRAME_HEIGHT`` equal to that, seen with the principal point at their
+center and a disparity window of 6 to 28 pixels.
 Each frame holds three Gaussian spots of its own at disparities of 10 to 20
 pixels, on lines at least five apart, so that a packet that pairs the left
 image of one ISP frame with the right image of another shows in its target
@@ -478,15 +480,16 @@ Runs
        the identity pose; the map load and the frame start taken in the
        first cycle after the reset; ``LOAD_ERRORS`` = 1; the reloaded tables
        in use; ``STATUS`` = 0 in reset; ports held in reset. Then the
-       pair_core, pair_lost and reset_ready scenarios
+       pair_core, pair_lost, reset_ready, pair_core_cut and pair_core_short
+       scenarios
      - R7, R8, R9, S3, S5, pixel feeds, clocks and resets
    * - reset_isp
      - Thresholds of 150 and 160 with wide blobs; in the first frame, a pixel
        reset in a 2 us gap after line 20, while a run is in progress, with
        the frame's lines from line 22 on as one beat each; then a pixel reset
        between frames, in the run that the frame end started, with the next
-       frame start offered. Then the reset_entry, pair_isp, pair_crossing
-       and pair_together scenarios
+       frame start offered. Then the reset_entry, pair_isp, pair_crossing,
+       pair_together, pair_isp_cut and pair_isp_short scenarios
      - The cut frame as a short frame of 21 lines, whose closing blobs cancel
        the run; the following frames with the written thresholds;
        ``SHORT_FRAMES``
@@ -607,7 +610,7 @@ count of every such frame are the model's.
 Pixel path reset scenarios
 --------------------------
 
-The eight scenarios of the pixel path resets run inside the reset run of
+The twelve scenarios of the pixel path resets run inside the reset run of
 their domain, after that run's own sequence, as further parts of the same
 case. Each part loads the empty tables and writes the whole configuration
 again, with its own frame size and ``FRAME_HEIGHT``, as a user would, and
@@ -647,6 +650,22 @@ scenario's first frame.
        then two more frames
      - ``tready`` low at every ``clk_isp`` edge with the core in reset; no
        packet from the six frames; both later frames' packets
+   * - pair_core_cut
+     - reset_core
+     - 40 idle cycles a line and 100 between frames, the right feed two
+       lines (112 cycles) behind throughout. ``rst_core_n`` for 20 ns in
+       the blanking after line 0 of the left frame 0, with the right feed
+       before its start of frame 0. The ISP carries on with both feeds,
+       cuts frame 0 short after line 5, and sends each feed's start of frame
+       1 20 idle cycles later; frames 1 to 3 whole
+     - Frame 0 gives no packet; frames 1 to 3 the model's packets, each
+       with its own three targets; both feeds send every frame; ``tready``
+       in the core reset
+   * - pair_core_short
+     - reset_core
+     - As pair_core_cut, with whole frames of 16 lines, ``FRAME_HEIGHT`` 16
+       and the right feed four lines (224 cycles) behind
+     - As pair_core_cut
    * - reset_entry
      - reset_isp
      - 64 x 48 frames at the full rate. ``rst_isp_n`` is held 25 ns from
@@ -680,6 +699,19 @@ scenario's first frame.
      - Both starts of frame 2 accepted at one ``clk_isp`` edge (1D); frame
        1 gives no packet or one without targets; frames 2 and 3 the model's
        packets; both feeds send every frame
+   * - pair_isp_cut
+     - reset_isp
+     - As pair_core_cut, with ``rst_isp_n`` for 25 ns in place of
+       ``rst_core_n``. The ISP carries on with the rest of the left frame 0
+       and the whole right frame 0
+     - Frame 0 gives no packet or one without targets; frames 1 to 3 the
+       model's packets, each with its own three targets; both feeds send
+       every frame
+   * - pair_isp_short
+     - reset_isp
+     - As pair_core_short, with ``rst_isp_n`` for 25 ns in place of
+       ``rst_core_n``
+     - As pair_isp_cut
    * - pair_cfg
      - reset_cfg
      - The right feed four lines behind. ``rst_cfg_n`` for 30 ns just
@@ -708,6 +740,16 @@ lower, across the following scenarios too.
 
 In pair_together the two starts of frame 2 meet at one edge, so they must
 form one pair, even though the pair that the reset split is still open.
+
+In pair_core_cut, pair_core_short, pair_isp_cut and pair_isp_short the ISP
+carries on with both feeds across the reset, which it always does across
+``rst_core_n`` and may do across ``rst_isp_n``. Frame 0 is cut short, or
+frames are only 16 lines long, so the left start of frame 1 comes before the
+right feed has sent 16 line ends of frame 0. The right start of frame 0 must
+then be taken as the partner of the pair that the reset split, and the left
+start of frame 1 must open a new pair. Frames 1 to 3 show in their targets
+that each pairs the two images of one ISP frame, and the bounded wait shows
+that the right frame 3 is not left waiting for a partner.
 
 The three cuts of reset_entry fall at different phases against the core
 side's pixel count, which the pins do not show. On the release 1.5 RTL the
@@ -776,6 +818,12 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
    * - reset_ready
      - 25
      - 25
+   * - pair_core_cut
+     - 29
+     - 29
+   * - pair_core_short
+     - 27
+     - 26
    * - reset_isp, own sequence
      - 60
      - 59
@@ -791,6 +839,12 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
    * - pair_together
      - 28
      - 27
+   * - pair_isp_cut
+     - 29
+     - 29
+   * - pair_isp_short
+     - 27
+     - 26
    * - reset_cfg, own sequence
      - 66
      - 66
@@ -798,10 +852,11 @@ reset_ready saw 42 ``clk_isp`` edges in the twelve core resets, with both
      - 25
      - 25
 
-The runs take 176 us (reset_core), 181 us (reset_isp) and 91 us
+The runs take 231 us (reset_core), 235 us (reset_isp) and 91 us
 (reset_cfg) in all. The first column comes from the runs before the fold on
-the present RTL, and for pair_together from a scratch case that holds that
-scenario alone, and it includes the 0.5 us at the end of each run.
+the present RTL, and for pair_together and the four split pair scenarios
+from scratch cases that hold that scenario alone, and it includes the
+0.5 us at the end of each run.
 
 The folded runs were also run on the RTL of commit 77601a0, which lacks
 the repair of the pixel path resets, with the bench and cases of the
@@ -889,9 +944,97 @@ and 10091.313 ns on the right``. With two more optional packets expected
 before frame 2, neither of which comes, the bench takes frame 2's packet two
 slots on and the case passes.
 
-With both scenarios in reset_isp, ``make bench-verilator`` on the present
-RTL passed the twelve runs in 32.0 s on four cores of a machine busy with a
-layout run, of which reset_isp took 3.3 s.
+The split pair scenarios (pair_core_cut, pair_core_short, pair_isp_cut
+and pair_isp_short) were run with the bench and cases of commit daaf91c on
+the RTL of release 1.7 (commit fa29bdb), whose pairing unit takes the start
+of frame that joins a split pair as opening a pair of its own with enable
+0, and on the present RTL. Each ran alone, in a scratch case that holds
+only that scenario as its run draws it, and folded into its run, in the
+simulator with ``make bench-RUN`` and in Verilator with ``make
+bench-verilator``, which give the same failures. On the release 1.7 RTL each
+fails alone: the packets that come in place of those of frames 1 and 2
+lack their targets or carry other ones, as a pair of the right frame n with
+the left frame n + 1 gives, and the right feed stalls in frame 3. In a
+folded run pair_core_cut or pair_isp_cut fails first and its
+missing packet holds the run until the watchdog, so pair_core_short and
+pair_isp_short were seen to fail folded in scratch cases of their runs
+written without pair_core_cut and pair_isp_cut.
+
+.. list-table:: Runs on the RTL of release 1.7 (commit fa29bdb)
+   :header-rows: 1
+
+   * - Case
+     - First failures
+   * - pair_core_cut alone
+     - ``packet 0 beat 0: got header count 0 targets 0 matched 0 flags 00000
+       ..., expected header count 0 targets 3 matched 0 flags 00000 ...``,
+       the same for packet 1, then ``the right feed has not sent frame 3
+       within 48800 ns: right feed in frame 3, record 58, beat 13 on the
+       bus, 13 accepted, tvalid 1 tready 0`` and ``1 expected packets never
+       arrived``
+   * - pair_core_short alone
+     - ``packet 0 beat 0: got header count 0 targets 1 matched 0 flags 00000
+       ..., expected header count 0 targets 3 matched 0 flags 00000 ...``,
+       the same for packet 1, then ``the right feed has not sent frame 3
+       within 42880 ns: right feed in frame 3, record 53, beat 9 on the bus,
+       9 accepted, tvalid 1 tready 0`` and ``1 expected packets never
+       arrived``
+   * - pair_isp_cut alone
+     - ``packet 1 beat 1: got target (2748 -1354 67893) ..., expected target
+       (2452 -1639 83951) ...``, then ``packet 2 beat 0: got header count 2
+       targets 0 ..., expected header count 2 targets 3 ...``, ``the right
+       feed has not sent frame 3 within 48800 ns: right feed in frame 3,
+       record 58, beat 11 on the bus, 11 accepted, tvalid 1 tready 0`` and
+       ``1 expected packets never arrived``
+   * - pair_isp_short alone
+     - ``packet 1 beat 0: got header count 1 targets 2 matched 0 flags 00000
+       ..., expected header count 1 targets 3 matched 0 flags 00000 ...``,
+       the same for packet 2, then ``the right feed has not sent frame 3
+       within 42880 ns: right feed in frame 3, record 52, beat 13 on the
+       bus, 13 accepted, tvalid 1 tready 0`` and ``1 expected packets never
+       arrived``
+   * - reset_core
+     - In pair_core_cut, ``packet 0 beat 0: got header count 0 targets 0
+       ..., expected header count 0 targets 3 ...``, then ``the right feed
+       has not sent frame 26 within 48800 ns: right feed in frame 26, record
+       722, beat 13 on the bus, 13 accepted, tvalid 1 tready 0`` and
+       ``watchdog: the run is still going after 591 us``
+   * - reset_core without pair_core_cut
+     - In pair_core_short, ``packet 0 beat 0: got header count 0 targets 1
+       ..., expected header count 0 targets 3 ...``, then ``the right feed
+       has not sent frame 26 within 42880 ns: right feed in frame 26, record
+       717, beat 9 on the bus, 9 accepted, tvalid 1 tready 0``
+   * - reset_isp
+     - In pair_isp_cut, ``packet 21 beat 1: got target (2748 -1354 67893)
+       ..., expected target (2452 -1639 83951) ...``, then ``the right feed
+       has not sent frame 23 within 48800 ns: right feed in frame 23, record
+       655, beat 11 on the bus, 11 accepted, tvalid 1 tready 0`` and ``5
+       expected packets never arrived``
+   * - reset_isp without pair_isp_cut
+     - In pair_isp_short, ``packet 21 beat 0: got header count 21 targets 2
+       ..., expected header count 21 targets 3 ...``, then ``the right feed
+       has not sent frame 23 within 42880 ns: right feed in frame 23, record
+       649, beat 13 on the bus, 13 accepted, tvalid 1 tready 0``
+
+The parts of reset_core and reset_isp before the four scenarios pass on
+that RTL. On the present RTL the four scenarios pass
+alone and in their runs, and so do the two scratch runs without
+pair_core_cut and pair_isp_cut. In pair_core_cut and pair_core_short frame
+0 gives no packet, in pair_isp_cut and pair_isp_short it gives a short
+packet without targets, and in all four frames 1 to 3 give their own
+packets. The RTL of commit 3c66206, which lacks the rule that starts of
+frame at one edge form one pair, passes the four scenarios alone in the
+simulator, and reset_core as a whole.
+
+With the four scenarios in their runs, ``make bench-verilator`` on the RTL
+and cases of commit daaf91c passed the twelve runs in 22.9 s and, in a
+second run, 22.6 s on four cores of a quiet machine (load average under 2
+on 15 cores), of which reset_core took 3.0 and 3.2 s and reset_isp 3.5 and
+3.0 s. On that machine the reset_core and reset_isp cases of commit
+4146a25, without the four scenarios, take 2.2 to 2.4 s each, and each
+scenario alone takes 0.3 to 0.4 s. Sign-off's bench check (``signoff run
+signoff/eider_rtt.toml --only bench -j 4``) passed on the same tree with
+``rtl_simulation_s`` at 21.4 s.
 
 Results
 -------
@@ -1258,7 +1401,9 @@ The following are not checked by the bench:
   pair_cfg scenario changes it only by a configuration reset between the
   two starts of frame.
 * The frame of a pair that a reset splits is accepted with no packet or
-  with a packet without targets, short or not, whatever the solve cycles.
+  with a packet without targets, short or not, whatever the solve cycles,
+  except in pair_core_cut and pair_core_short, where it must give no
+  packet.
   Its status counters are therefore not read in the pair scenarios, and
   reset_entry, which reads them, runs before the pair scenarios of
   reset_isp.
