@@ -5,15 +5,34 @@
 module tb_pairing;
 
     // Clock and resets
-    // reset stands for both resets together, and pixel_reset for rst_isp_n
-    // alone, which the core side answers by evening out the frame counts.
+    // reset stands for both resets together, pixel_reset for rst_isp_n alone
+    // as its clk_isp synchronizer gives it, and core_pin for rst_core_n alone
+    // at the pin.
     reg clk = 1'b0;
     reg reset = 1'b1;
     reg pixel_reset = 1'b0;
-
-    wire input_reset = reset | pixel_reset;
+    reg core_pin = 1'b0;
 
     always #2 clk = ~clk;
+
+    // Model rst_core_n on the one bench clock
+    // The pairing unit and both input units see it after two stages, as
+    // core_reset, and the core side enters reset two stages later again, once
+    // the entry has been passed back, and leaves it with them. The model
+    // leaves out the ratio and phase of clk_core to clk_isp, the crossing's
+    // own pointer resets (it loses every entry at once), and all that the
+    // core side does besides counting frames and waiting for a partner.
+    reg [1:0] core_stages = 2'b00;
+    reg [1:0] entry_stages = 2'b00;
+
+    always @(posedge clk) begin
+        core_stages <= {core_stages[0], core_pin};
+        entry_stages <= {entry_stages[0], core_stages[1]};
+    end
+
+    wire core_reset_isp = core_stages[1];
+    wire core_side_reset = core_reset_isp & entry_stages[1];
+    wire input_reset = reset | pixel_reset | core_reset_isp;
 
     // Feeds, pairing unit and both input units
     reg  [39:0] tdata [0:1];
@@ -34,8 +53,8 @@ module tb_pairing;
 
     eider_fe_pair u_pair (
         .clk          (clk),
-        .isp_reset    (input_reset),
-        .core_reset   (reset),
+        .isp_reset    (reset | pixel_reset),
+        .core_reset   (reset | core_reset_isp),
         .sof_left     (sof_accept[0]),
         .line_left    (line_accept[0]),
         .enable_left  (pull_enable[0]),
@@ -77,9 +96,16 @@ module tb_pairing;
     integer cycles;
     integer offset;
     integer short_frames;
+    integer height;
+    integer spread;
+    integer cut_every;
+    integer cut_lines;
+    integer idle;
     integer core_wait;
     integer reset_every;
+    integer core_share;
     integer enable_always;
+    integer stall_limit;
     integer trace;
 
     initial begin
@@ -91,10 +117,24 @@ module tb_pairing;
             offset = 0;
         if (!$value$plusargs("short=%d", short_frames))
             short_frames = 0;
+        if (!$value$plusargs("height=%d", height))
+            height = 0;
+        if (!$value$plusargs("spread=%d", spread))
+            spread = 0;
+        if (!$value$plusargs("cut=%d", cut_every))
+            cut_every = 0;
+        if (!$value$plusargs("cut_lines=%d", cut_lines))
+            cut_lines = 2;
+        if (!$value$plusargs("idle=%d", idle))
+            idle = 4;
         if (!$value$plusargs("wait=%d", core_wait))
             core_wait = 0;
         if (!$value$plusargs("resets=%d", reset_every))
             reset_every = 0;
+        if (!$value$plusargs("core=%d", core_share))
+            core_share = 0;
+        if (!$value$plusargs("stall=%d", stall_limit))
+            stall_limit = 5000;
         if (!$value$plusargs("trace=%d", trace))
             trace = 0;
         enable_always = $test$plusargs("enabled");
@@ -113,22 +153,46 @@ module tb_pairing;
         end
     endfunction
 
+    integer now = 0;
+
+    always @(posedge clk)
+        now <= now + 1;
+
     // Frame plan of the ISP, the same for both feeds
     integer plan_lines [0:4095];
     integer plan_beats [0:4095];
     integer plan_gap [0:4095];
+    reg     plan_cut [0:4095];
+    integer cut_frames;
 
     // Feed state
+    // The feed that the offset puts ahead presents each start of frame after
+    // its gap. The other one presents it the offset later, or as soon as its
+    // own frame has ended, so that the skew does not drift with stalls.
     integer frame [0:1];
     integer line [0:1];
     integer beat [0:1];
     integer wait_cycles [0:1];
+    integer presented [0:1][0:4095];
+    integer lead_feed;
+    integer skew;
     integer stopping;
     integer stop_frame;
 
+    // Start after a reset that ended the ISP frame in progress
+    integer hold [0:1];
+    integer ending;
+    integer ended_frame;
+    integer free_frame;
+    integer end_lead;
+    integer end_together;
+    integer end_skew;
+
     // Crossings and the frames that each core side takes
     // A start entry carries its ISP frame number plus one in its weights.
-    // An empty frame that the core side gives at a pixel reset is taken as -1.
+    // An empty frame that the core side gives at a pixel reset is taken as
+    // -1, and so is the missing partner of a frame that a core reset threw
+    // away, since the core side counts frames from 0 again after it.
     reg [42:0] crossing [0:1][0:15];
     integer write_count [0:1];
     integer read_count [0:1];
@@ -136,16 +200,23 @@ module tb_pairing;
     integer takes [0:1];
     integer since_start [0:1];
 
-    // Starts of frame accepted, and the ISP frame at each pixel reset
+    // Starts of frame accepted, and the ISP frame at each reset alone
     reg     sent [0:1][0:4095];
     integer sof_frame [0:1];
+    integer sof_cycle [0:1][0:4095];
+    integer lines_since [0:1];
     integer last_start;
     integer resets;
-    integer reset_frame [0:255];
+    integer core_resets;
+    integer ends;
+    integer split_restarts;
+    integer reset_frame [0:1023];
     integer next_reset;
     integer pulse;
+    integer stalled [0:1];
 
     integer errors;
+    integer traffic_errors;
     integer empty_frames;
     integer shared_edges;
     integer dropped_starts;
@@ -158,24 +229,51 @@ module tb_pairing;
     integer found;
     integer extra;
     integer stuck;
+    integer older;
+    integer limit;
+    integer later;
+    integer span;
 
     initial begin
         errors = 0;
+        traffic_errors = 0;
         empty_frames = 0;
         shared_edges = 0;
         dropped_starts = 0;
         resets = 0;
+        core_resets = 0;
+        ends = 0;
+        split_restarts = 0;
+        cut_frames = 0;
         last_start = -1;
         stopping = 0;
         stop_frame = 0;
+        ending = 0;
+        free_frame = -1;
         #1;
         state = 32'h9e3779b9 ^ seed;
+
+        // Plan the frames
         for (index = 0; index < 4096; index = index + 1) begin
-            plan_lines[index] = (short_frames && pick(3) == 0) ? 3 + pick(10) : 26 + pick(8);
+            if (height > 0)
+                plan_lines[index] = height + pick(spread + 1);
+            else
+                plan_lines[index] = (short_frames && pick(3) == 0) ? 3 + pick(10) : 26 + pick(8);
             plan_beats[index] = 2 + pick(6);
             plan_gap[index] = 20 + pick(300);
+            plan_cut[index] = 1'b0;
+
+            // Cut a frame short by the next start of frame
+            if (cut_every > 0 && plan_lines[index] > cut_lines && pick(cut_every) == 0) begin
+                plan_lines[index] = cut_lines + pick(plan_lines[index] - cut_lines);
+                plan_gap[index] = 20 + pick(40);
+                plan_cut[index] = 1'b1;
+            end
         end
+
         next_reset = reset_every ? 5000 + pick(reset_every) : -1;
+        lead_feed = (offset < 0) ? 1 : 0;
+        skew = (offset < 0) ? -offset : offset;
         for (k = 0; k < 2; k = k + 1) begin
             tvalid[k] = 1'b0;
             tuser[k] = 1'b0;
@@ -192,9 +290,16 @@ module tb_pairing;
             takes[k] = 0;
             since_start[k] = 0;
             sof_frame[k] = -1;
+            lines_since[k] = 0;
+            hold[k] = 0;
+            stalled[k] = 0;
+            for (index = 0; index < 4096; index = index + 1) begin
+                presented[k][index] = -1;
+                sof_cycle[k][index] = -1;
+            end
         end
-        wait_cycles[0] = 50 + ((offset < 0) ? -offset : 0);
-        wait_cycles[1] = 50 + ((offset > 0) ? offset : 0);
+        wait_cycles[0] = 50;
+        wait_cycles[1] = 50;
         repeat (5) @(posedge clk);
         reset = 1'b0;
     end
@@ -209,38 +314,136 @@ module tb_pairing;
         end
     end
 
-    // Pulse the pixel reset now and then, mostly between the two starts of frame of an ISP frame
-    // The ISP then drops the rest of the frame in progress on both feeds and
-    // starts them again together or with either one up to 60 cycles behind,
-    // or it carries on.
-    always @(posedge clk) begin
+    // Pulse one reset alone now and then, mostly between the two starts of frame of an ISP frame
+    // Across rst_core_n the ISP carries on. Across rst_isp_n it either
+    // carries on, or ends the ISP frame in progress on both feeds and starts
+    // the next one with the feed whose start of frame came first, or with
+    // both at one edge. It carries on whenever a start of frame is waiting on
+    // a feed, because a beat on the bus cannot be taken back. The choice is
+    // made at the falling edge, when the feeds and the notes of accepted
+    // starts of frame have settled.
+    integer core_noted = 0;
+
+    always @(negedge clk) begin
         if (!reset && reset_every) begin
-            if (pixel_reset) begin
-                if (pulse == 0)
-                    pixel_reset <= 1'b0;
-                else
+            if (pixel_reset || core_pin) begin
+                if (pulse == 0) begin
+                    pixel_reset = 1'b0;
+                    core_pin = 1'b0;
+                end else begin
                     pulse = pulse - 1;
-            end else if (next_reset == 0 && ((sof_frame[0] != sof_frame[1] && pick(20) == 0) || pick(2000) == 0)) begin
-                pixel_reset <= 1'b1;
+                end
+            end else if (next_reset == 0 && !ending && !stopping && !core_reset_isp
+                         && ((sof_frame[0] != sof_frame[1] && pick(20) == 0) || pick(2000) == 0)) begin
                 pulse = 4 + pick(8);
                 next_reset = reset_every / 2 + pick(reset_every);
-                reset_frame[resets] = last_start;
-                resets = resets + 1;
-                if (trace)
-                    $display("%0t ns: pixel reset after the start of ISP frame %0d, left in frame %0d line %0d, right in frame %0d line %0d",
-                             $time, last_start, frame[0], line[0], frame[1], line[1]);
-                if (pick(2) == 0) begin
-                    tag = pick(3);
-                    for (k = 0; k < 2; k = k + 1) begin
-                        if (frame[k] == last_start) begin
-                            wait_cycles[k] = plan_gap[frame[k]] + ((tag == k + 1) ? 1 + pick(60) : 0);
-                            line[k] = -1;
-                            frame[k] = frame[k] + 1;
+                if (pick(100) < core_share) begin
+                    core_pin = 1'b1;
+                    core_noted = 0;
+                    core_resets = core_resets + 1;
+                end else begin
+                    pixel_reset = 1'b1;
+                    reset_frame[resets] = last_start;
+                    resets = resets + 1;
+                    if (pick(2) == 0 && last_start >= 0 && !(tvalid[0] && tuser[0]) && !(tvalid[1] && tuser[1])) begin
+                        ending = 1;
+                        ends = ends + 1;
+                        ended_frame = last_start;
+                        free_frame = last_start + 1;
+                        if (sent[0][ended_frame] !== 1'b1)
+                            end_lead = 1;
+                        else if (sent[1][ended_frame] !== 1'b1)
+                            end_lead = 0;
+                        else if (sof_cycle[0][ended_frame] == sof_cycle[1][ended_frame])
+                            end_lead = pick(2);
+                        else
+                            end_lead = (sof_cycle[0][ended_frame] < sof_cycle[1][ended_frame]) ? 0 : 1;
+                        end_together = (pick(3) == 0);
+                        if (end_together && (sent[0][ended_frame] !== 1'b1 || sent[1][ended_frame] !== 1'b1))
+                            split_restarts = split_restarts + 1;
+
+                        // Keep the trailing start well inside 16 lines and the frame
+                        // The skew shrinks only by the gaps of the frames that
+                        // follow, so it must fit the next 16 frames as well.
+                        limit = 1000000;
+                        for (later = free_frame; later < free_frame + 16; later = later + 1) begin
+                            span = (plan_lines[later] > 16) ? 16 : plan_lines[later];
+                            span = (span - 1) * (plan_beats[later] + idle) - 30;
+                            if (span < limit)
+                                limit = span;
+                        end
+                        end_skew = 1 + ((limit > 1) ? pick(limit) : 0);
+
+                        // Drop the rest of the frame on both feeds
+                        for (k = 0; k < 2; k = k + 1) begin
+                            hold[k] = 1;
+                            if (frame[k] <= ended_frame) begin
+                                line[k] = -1;
+                                frame[k] = free_frame;
+                                wait_cycles[k] = plan_gap[ended_frame];
+                            end
                         end
                     end
                 end
+                if (trace)
+                    $display("cycle %0d: %0s reset after the start of ISP frame %0d, left in frame %0d line %0d, right in frame %0d line %0d, %0s",
+                             now, core_pin ? "core" : "pixel", last_start, frame[0], line[0], frame[1], line[1],
+                             !ending ? "carrying on" : end_together ? "ending it, next at one edge"
+                             : end_lead ? "ending it, next with the right feed ahead" : "ending it, next with the left feed ahead");
             end else if (next_reset > 0) begin
                 next_reset = next_reset - 1;
+            end
+
+            // Take the frame in progress of a core reset as the inputs enter it
+            if (core_reset_isp && !core_noted) begin
+                reset_frame[resets] = last_start;
+                resets = resets + 1;
+                core_noted = 1;
+            end
+        end
+    end
+
+    // Release the feeds after a reset that ended the frame
+    // Both wait until no beat of the ended frame is left on the bus. For one
+    // edge both inputs must be ready, and otherwise the trailing feed starts
+    // the drawn skew after the leading one's start of frame is accepted.
+    integer ending_cycles = 0;
+
+    always @(negedge clk) begin
+        if (ending) begin
+            ending_cycles = ending_cycles + 1;
+            if (ending_cycles == stall_limit) begin
+                $display("ERROR: the feeds did not restart within %0d cycles after the reset that ended ISP frame %0d",
+                         stall_limit, ended_frame);
+                errors = errors + 1;
+                hold[0] = 0;
+                hold[1] = 0;
+                ending = 0;
+            end
+        end else begin
+            ending_cycles = 0;
+        end
+        if (ending) begin
+            older = 0;
+            for (k = 0; k < 2; k = k + 1)
+                if (tvalid[k] && tdata[k][31:0] <= free_frame)
+                    older = 1;
+            if (!older && !pixel_reset) begin
+                if (end_together) begin
+                    if (tready[0] && tready[1] && wait_cycles[end_lead] == 0) begin
+                        wait_cycles[0] = 0;
+                        wait_cycles[1] = 0;
+                        hold[0] = 0;
+                        hold[1] = 0;
+                        ending = 0;
+                    end
+                end else if (hold[end_lead]) begin
+                    hold[end_lead] = 0;
+                end else if (sof_accept[end_lead] && tdata[end_lead][31:0] == free_frame + 1) begin
+                    wait_cycles[1 - end_lead] = end_skew;
+                    hold[1 - end_lead] = 0;
+                    ending = 0;
+                end
             end
         end
     end
@@ -248,11 +451,12 @@ module tb_pairing;
     // Read the crossings
     // Every edge reads, unless the core waits: a core side that has taken
     // more frames than the other stops after 24 entries, as the stereo unit
-    // holds a frame whose partner has not come. A pixel reset loses the
-    // entries, and the core side then gives the camera that is behind empty
-    // frames until both have taken as many.
+    // holds a frame whose partner has not come. Either reset alone loses the
+    // entries. After rst_isp_n the core side gives the camera that is behind
+    // empty frames until both have taken as many, and after rst_core_n it
+    // counts both cameras from 0 again, which comes to the same.
     always @(posedge clk) begin
-        if (reset || pixel_reset) begin
+        if (reset || pixel_reset || core_reset_isp || core_side_reset) begin
             for (k = 0; k < 2; k = k + 1) begin
                 used[k] <= 4'd0;
                 read_count[k] = write_count[k];
@@ -300,10 +504,18 @@ module tb_pairing;
                         wait_cycles[k] = wait_cycles[k] - 1;
                     end else if (line[k] < 0 && stopping && frame[k] >= stop_frame) begin
                         // Send no more frames
+                    end else if (line[k] < 0 && hold[k]) begin
+                        // Wait for the release after a reset
+                    end else if (line[k] < 0 && k != lead_feed && frame[k] != free_frame
+                                 && (presented[lead_feed][frame[k]] < 0 || now < presented[lead_feed][frame[k]] + skew)) begin
+                        // Keep the skew of the setting
                     end else begin
                         if (line[k] < 0) begin
                             line[k] = 0;
                             beat[k] = 0;
+                            presented[k][frame[k]] = now;
+                            if (k == 0 && plan_cut[frame[k]])
+                                cut_frames = cut_frames + 1;
                         end
                         tvalid[k] <= 1'b1;
                         tuser[k] <= (line[k] == 0 && beat[k] == 0);
@@ -311,10 +523,10 @@ module tb_pairing;
                         tdata[k] <= {8'd0, frame[k] + 1};
                         if (beat[k] == plan_beats[frame[k]] - 1) begin
                             beat[k] = 0;
-                            wait_cycles[k] = 4;
+                            wait_cycles[k] = idle;
                             if (line[k] == plan_lines[frame[k]] - 1) begin
                                 line[k] = -1;
-                                wait_cycles[k] = plan_gap[frame[k]];
+                                wait_cycles[k] = (k == lead_feed) ? plan_gap[frame[k]] : 4;
                                 frame[k] = frame[k] + 1;
                             end else begin
                                 line[k] = line[k] + 1;
@@ -328,37 +540,86 @@ module tb_pairing;
         end
     end
 
-    // Note each start of frame accepted
+    // Note each start of frame accepted and hold the traffic to the interface
+    // The second start of frame of an ISP frame must come before the first
+    // feed's 16th line end and before its next start of frame, and after a
+    // reset that ended a frame the next one starts on the feed whose start
+    // of frame came first, or on both at one edge. A miss fails the run. It
+    // is a fault of the ISP model, unless a stall that the pairing caused
+    // pushed the skew out.
     always @(posedge clk) begin
         if (!reset) begin
             if (u_pair.new_left && u_pair.new_right)
                 shared_edges = shared_edges + 1;
             for (k = 0; k < 2; k = k + 1) begin
+                other = 1 - k;
                 if (sof_accept[k]) begin
                     if (!admit[k])
                         dropped_starts = dropped_starts + 1;
-                    tag = tdata[k][31:0];
-                    sof_frame[k] = tag - 1;
-                    sent[k][tag - 1] = 1'b1;
-                    if (tag - 1 > last_start)
-                        last_start = tag - 1;
+                    tag = tdata[k][31:0] - 1;
+                    if (tag <= sof_frame[k]) begin
+                        $display("ERROR: traffic: %0s start of ISP frame %0d after frame %0d", k ? "right" : "left",
+                                 tag, sof_frame[k]);
+                        traffic_errors = traffic_errors + 1;
+                    end
+                    if (sent[other][tag] === 1'b1 && sof_cycle[other][tag] < now
+                        && (lines_since[other] > 15 || sof_frame[other] != tag)) begin
+                        $display("ERROR: traffic: %0s start of ISP frame %0d outside the skew bound, %0d line ends after the other's",
+                                 k ? "right" : "left", tag, lines_since[other]);
+                        traffic_errors = traffic_errors + 1;
+                    end
+                    if (tag == free_frame && sent[other][tag] !== 1'b1 && !(sof_accept[other] && tdata[other][31:0] == tag + 1)
+                        && (sent[k][tag - 1] !== 1'b1
+                            || (sent[other][tag - 1] === 1'b1 && sof_cycle[other][tag - 1] < sof_cycle[k][tag - 1]))) begin
+                        $display("ERROR: traffic: %0s start of ISP frame %0d first after a reset that ended frame %0d, which the other feed started first",
+                                 k ? "right" : "left", tag, tag - 1);
+                        traffic_errors = traffic_errors + 1;
+                    end
+                    sof_frame[k] = tag;
+                    sof_cycle[k][tag] = now;
+                    sent[k][tag] = 1'b1;
+                    if (tag > last_start)
+                        last_start = tag;
                     if (trace)
-                        $display("%0t ns: %0s start of ISP frame %0d, admit %0d, join %0d", $time, k ? "right" : "left",
-                                 tag - 1, admit[k], k ? u_pair.join_right : u_pair.join_left);
+                        $display("cycle %0d: %0s start of ISP frame %0d, admit %0d, join %0d", now, k ? "right" : "left",
+                                 tag, admit[k], k ? u_pair.join_right : u_pair.join_left);
                 end
+            end
+            for (k = 0; k < 2; k = k + 1) begin
+                if (sof_accept[k])
+                    lines_since[k] = line_accept[k] ? 1 : 0;
+                else if (line_accept[k])
+                    lines_since[k] = lines_since[k] + 1;
+            end
+        end
+    end
+
+    // Fail a feed that waits too long for tready
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            if (tvalid[k] && !tready[k])
+                stalled[k] = stalled[k] + 1;
+            else
+                stalled[k] = 0;
+            if (stalled[k] == stall_limit) begin
+                $display("ERROR: the %0s feed has waited %0d cycles in ISP frame %0d line %0d", k ? "right" : "left",
+                         stall_limit, frame[k], line[k]);
+                errors = errors + 1;
             end
         end
     end
 
     // Compare the two cameras' frames, frame by frame
     // The core sides must take the same ISP frames in the same order, except
-    // that an empty frame can stand in for one of the two ISP frames from a
-    // pixel reset on, and with the enable always set, every ISP frame that
-    // both feeds began must reach both, except those two.
+    // that an empty frame can stand in for the ISP frame in progress at a
+    // reset alone or the next one, and with the enable always set, every ISP
+    // frame that both feeds began must reach both, except those two.
     initial begin
         #1;
         repeat (cycles) @(posedge clk);
         next_reset = -1;
+        @(posedge clk);
+        wait (!ending && !pixel_reset && !core_pin && !core_side_reset);
         stop_frame = ((frame[0] > frame[1]) ? frame[0] : frame[1]) + 1;
         stopping = 1;
         repeat (20000) @(posedge clk);
@@ -420,12 +681,13 @@ module tb_pairing;
             errors = errors + 1;
         end
 
-        $display("pairing: %0d frames taken, %0d empty, %0d pairs at a shared edge, %0d starts of frame dropped, %0d pixel resets",
-                 takes[0], empty_frames, shared_edges, dropped_starts, resets);
-        if (errors == 0)
+        $display("pairing: %0d frames taken, %0d empty, %0d at a shared edge, %0d starts dropped, %0d cut short, %0d pixel resets, %0d ending the frame, %0d restarting at one edge after a split pair, %0d core resets",
+                 takes[0], empty_frames, shared_edges, dropped_starts, cut_frames, resets - core_resets, ends, split_restarts,
+                 core_resets);
+        if (errors == 0 && traffic_errors == 0)
             $display("pairing: PASS");
         else
-            $display("pairing: FAIL, %0d errors", errors);
+            $display("pairing: FAIL, %0d errors, %0d in the traffic", errors + traffic_errors, traffic_errors);
         $finish;
     end
 
