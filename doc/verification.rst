@@ -1036,6 +1036,254 @@ scenario alone takes 0.3 to 0.4 s. Sign-off's bench check (``signoff run
 signoff/eider_rtt.toml --only bench -j 4``) passed on the same tree with
 ``rtl_simulation_s`` at 21.4 s.
 
+Pairing unit bench
+------------------
+
+``make pairing`` runs the pairing unit and both pixel input units
+(``tests/unit/pairing/tb_pairing.sv``) in the simulator, with the crossings
+and the core sides replaced by models, over the 30 settings of
+``tests/unit/pairing/run_pairing.sh``. Both feeds carry the same ISP frames,
+each numbered in its pixel data, and the bench follows the start entries
+that the two core sides take. It prints one line for each setting and
+``pairing: N passed, N failed`` at the end, and each setting's log is kept
+in ``build/pairing/``. The target runs in CI and took 9.5 s on a machine
+with a load average of 7 on 15 cores.
+
+Traffic
+~~~~~~~
+
+A line has 2 to 7 beats, drawn per frame, followed by a blanking of 4
+``clk_isp`` cycles unless ``+idle`` sets it, and frames are 20 to 319
+cycles apart. The feed that the offset puts ahead starts each frame after
+its gap, and the other feed starts it the offset later, or as soon as its
+own frame has ended, so that stalls do not add up to a lasting skew. A
+frame that is cut short ends after 2 lines or more
+(``+cut_lines``) but before its last line, and the next start of frame
+follows it after 20 to 59 cycles, on both feeds alike. The pins show a cut
+frame as a short one, and the pairing unit does not know ``FRAME_HEIGHT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 34 10 16 14
+
+   * - Settings
+     - Reset alone
+     - Frames (lines)
+     - Blanking
+     - Offset (cycles)
+     - Core wait
+   * - 1 to 4
+     - none
+     - 26 to 33
+     - 4
+     - 0, -80, 30, 80
+     - no
+   * - 5 to 7
+     - none
+     - 26 to 33, a third of them 3 to 12
+     - 4
+     - 0, -20, 20
+     - no
+   * - 8 to 13
+     - ``rst_isp_n``
+     - 26 to 33
+     - 4
+     - 50, -50, 0, 30, -30, 0
+     - yes
+   * - 14, 15
+     - ``rst_isp_n``
+     - 4 to 16
+     - 4
+     - 10, -10
+     - yes
+   * - 16, 17
+     - ``rst_isp_n``
+     - 6 to 24, about one in three cut short
+     - 40
+     - 30, -30
+     - yes
+   * - 18, 19
+     - ``rst_isp_n``
+     - 16 to 24, about one in two cut short after 5 lines or more
+     - 40
+     - 112, -112
+     - yes
+   * - 20
+     - ``rst_isp_n``
+     - 3 to 23, about one in three cut short
+     - 4
+     - 0
+     - yes
+   * - 21, 22
+     - ``rst_isp_n``
+     - 4 to 16 and 6 to 16, about one in three cut short
+     - 10, 20
+     - -15, 25
+     - no
+   * - 23
+     - ``rst_core_n``
+     - 26 to 33
+     - 4
+     - 50
+     - yes
+   * - 24
+     - ``rst_core_n``
+     - 4 to 16
+     - 4
+     - -10
+     - yes
+   * - 25
+     - ``rst_core_n``
+     - 6 to 24, about one in three cut short
+     - 40
+     - 30
+     - yes
+   * - 26, 27
+     - ``rst_core_n``
+     - 16 to 24, about one in two cut short after 5 lines or more
+     - 40
+     - 112, -112
+     - yes
+   * - 28
+     - ``rst_core_n``
+     - 4 to 16, about one in three cut short
+     - 10
+     - 15
+     - no
+   * - 29, 30
+     - either, at random
+     - 4 to 32, about one in four cut short after 4 lines or more
+     - 20
+     - 40, -40
+     - yes
+
+A positive offset puts the right feed behind. The threshold pull answers
+with the enable set, except in settings 1 to 7, where about one copy in
+eight has it clear. The first reset comes 5,000 cycles or more after the
+start, and the next ones every 2,500 to 7,500 cycles in settings 8 and 9,
+every 1,500 to 4,500 cycles in settings 10, 11 and 23, and every 1,000 to
+3,000 cycles in the others. A reset falls mostly between the two starts of
+frame of an ISP frame, and it lasts 4 to 11 cycles.
+
+Resets and the ISP
+~~~~~~~~~~~~~~~~~~
+
+Across ``rst_core_n`` the ISP carries on with both feeds. Across
+``rst_isp_n`` it carries on in half of the resets. In the other half it ends
+the ISP frame in progress (the latest one whose start of frame was accepted
+on either feed) on both feeds, and starts the next one with the feed whose
+start of frame of the ended frame was accepted first. The other feed starts
+at a random skew, well inside 16 lines and the length of each of the next 16
+frames. In one restart of three, both starts of frame are accepted at the
+same edge instead. The bench presents them together only once both inputs
+are ready again. When a start of frame is waiting on a feed at the reset,
+the ISP carries on, because a beat on the bus cannot be taken back.
+
+The bench runs both clock domains on one clock. ``rst_isp_n`` resets the
+pairing unit's ``isp_reset`` and the input units at once.
+``rst_core_n`` reaches the pairing unit's ``core_reset`` and the input
+units after two cycles, as through their ``clk_isp`` synchronizer, and the
+core side two cycles later, and all release together. The input units stop
+accepting while they are held.
+
+The core side is reduced to counting frames. Either reset loses every entry
+in the crossings. After ``rst_isp_n``, the camera that is behind is given
+empty frames until both have taken as many, as the balance unit does. After
+``rst_core_n``, both core sides count from 0 again, which the bench
+expresses in the same way. In the settings with the core wait, a core side
+that has taken a frame more than the other stops reading after 24 entries,
+as the stereo unit holds a frame whose partner has not come, so that a
+wrong pair stalls a feed.
+
+Checks
+~~~~~~
+
+* Both core sides take the same ISP frames in the same order.
+* An empty frame stands only for the ISP frame in progress at a reset alone
+  or the next one. For ``rst_core_n`` the frame in progress is taken when
+  the input units enter the reset.
+* With the enable set, every ISP frame whose starts of frame both feeds had
+  accepted reaches both core sides as a pair, except those two frames of
+  each reset.
+* No feed waits 5,000 cycles for ``tready``, and every frame has been sent
+  20,000 cycles after the feeds stop.
+* The feeds restart within 5,000 cycles of a reset that ended a frame.
+* No crossing is written while full.
+
+The bench also holds its own traffic to the interface (Interface, Pairing)
+and fails the setting when it leaves it. The second start of frame of an
+ISP frame must be accepted before the first feed's 16th line end and
+before that feed's next start of frame, every feed must send its ISP frames
+in order, and after a reset that ended a frame, the next frame's first
+start of frame must be on the feed that accepted the ended frame's first,
+or on both at one edge. These failures are counted apart in the last line
+(``pairing: FAIL, N errors, N in the traffic``). They can follow from a
+wrong pair, because the stalls that it causes push the skew out.
+
+Each traffic check and the restart bound were seen to fail on scratch
+copies of the bench whose ISP restarted with the wrong feed, sent one ISP
+frame twice, or never restarted. The checks of the pairs, the empty
+frames, the frames that must reach both core sides and the stalls fail on
+the older RTL below. The check of a full crossing was not seen to fail.
+
+Runs
+~~~~
+
+The bench of commit a2a3ea4 was run on three versions of
+``rtl/eider_fe_pair.v``. For the older two, the file was copied into the
+build folder and the settings were run with a scratch files list that names
+the copy, using the command of ``make pairing`` with that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - RTL
+     - Result
+     - Failures
+   * - Commit 19befa3, ``make pairing``
+     - 30 passed, 0 failed
+     - none
+   * - Release 1.7 (commit fa29bdb)
+     - 15 passed, 15 failed
+     - Settings 14 to 19, 21, 22 and 24 to 30, for example ``frame 21 pairs
+       ISP frame 22 on the left with 21 on the right`` in setting 14, ``the
+       right feed has waited 5000 cycles in ISP frame 249 line 8`` in
+       setting 26, and ``the core sides took 809 left and 808 right frames,
+       0 pair open`` in setting 21. Settings 8 to 13 and 23, with frames of
+       26 to 33 lines, and setting 20, at offset 0, pass.
+   * - Release 1.6 (commit 3c66206)
+     - 16 passed, 14 failed
+     - Settings 8, 9, 11, 12, 14 to 19, 21, 22, 29 and 30, which are
+       exactly those in which the ISP restarts at one edge after a reset
+       that split a pair. Examples are ``the left feed has waited 5000
+       cycles in ISP frame 141 line 7`` in setting 8 and ``frame 31 pairs
+       ISP frame 32 on the left with 31 on the right`` in setting 21.
+
+With the restarts at one edge taken out of a scratch copy of the bench, the
+release 1.6 RTL passed 400 random settings drawn from the same options. The
+present RTL passed the same 400 with the full bench.
+
+Limits of the pairing bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``clk_isp`` and ``clk_core`` are one clock, so the ratio of the clocks,
+  the synchronizers' uncertainty and the crossing's own pointer resets are
+  not modelled, and the core side does nothing besides counting frames and
+  waiting for a partner. The balance unit and the stereo unit are models.
+* Both resets together are run only at the start. Resets alone are at
+  least 1,000 cycles apart, and none comes while the feeds wait to restart.
+* Only skews inside the bound are run, and cut frames have at least two
+  lines.
+* The enable never changes in the settings with resets.
+* The ISP presents both starts of frame of a restart at one edge only when
+  both inputs are ready. After ``rst_isp_n`` the two threshold pulls can end
+  at different edges. When the ISP presents both starts of frame earlier,
+  and the feed that had not accepted the ended frame's start of frame
+  becomes ready first, its start of frame is accepted first, which is
+  outside the rule. In a scratch copy of the bench that did this, the
+  present RTL kept the pairs an ISP frame apart from then on.
+
 Results
 -------
 
