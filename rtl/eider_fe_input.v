@@ -18,6 +18,8 @@ module eider_fe_input (
     output            sof_accept,
     output            line_accept,
     output            pull_enable,
+    output            pull_valid,
+    input             other_pull_valid,
     input             sof_admit,
 
     input      [3:0]  write_used,
@@ -84,6 +86,7 @@ module eider_fe_input (
     assign sof_accept  = accept & pix_tuser;
     assign line_accept = accept & pix_tlast;
     assign pull_enable = copy_enable;
+    assign pull_valid  = copy_valid;
 
     wire in_gclk;
 
@@ -129,6 +132,9 @@ module eider_fe_input (
                           weight3, weight2, weight1, weight0};
 
     // Set the next ready as if no read freed an entry meanwhile
+    // After a reset both feeds wait for both first pulls, so that their
+    // ready rises at one edge and starts of frame that the ISP offers
+    // together are accepted together (Frame pairing).
     wire       in_valid_next = accept | (in_valid & ~consume);
     wire [3:0] used_next     = write_used + {3'd0, write_en};
 
@@ -138,7 +144,7 @@ module eider_fe_input (
             in_valid   <= 1'b0;
             frame_open <= 1'b0;
         end else begin
-            ready_reg <= copy_valid & (~in_valid_next | (used_next < 4'd8));
+            ready_reg <= copy_valid & other_pull_valid & (~in_valid_next | (used_next < 4'd8));
             in_valid  <= in_valid_next;
             if (consume && in_user)
                 frame_open <= 1'b1;

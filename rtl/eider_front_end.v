@@ -14,6 +14,8 @@ module eider_front_end (
     output        sof_accept,
     output        line_accept,
     output        pull_enable,
+    output        pull_valid,
+    input         other_pull_valid,
     input         sof_admit,
 
     input         clk_core,
@@ -68,6 +70,8 @@ module eider_front_end (
         .sof_accept  (sof_accept),
         .line_accept (line_accept),
         .pull_enable (pull_enable),
+        .pull_valid  (pull_valid),
+        .other_pull_valid (other_pull_valid),
         .sof_admit   (sof_admit),
         .write_used  (write_used),
         .write_en    (write_en),

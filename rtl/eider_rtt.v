@@ -245,6 +245,8 @@ module eider_rtt #(
     wire line_accept_r;
     wire pull_enable_r;
     wire sof_admit_r;
+    wire pull_valid_l;
+    wire pull_valid_r;
 
     eider_fe_pair u_pair (
         .clk          (clk_isp),
@@ -303,6 +305,8 @@ module eider_rtt #(
         .sof_accept    (sof_accept_l),
         .line_accept   (line_accept_l),
         .pull_enable   (pull_enable_l),
+        .pull_valid    (pull_valid_l),
+        .other_pull_valid (pull_valid_r),
         .sof_admit     (sof_admit_l),
         .clk_core      (clk_core),
         .core_reset    (core_reset),
@@ -347,6 +351,8 @@ module eider_rtt #(
         .sof_accept    (sof_accept_r),
         .line_accept   (line_accept_r),
         .pull_enable   (pull_enable_r),
+        .pull_valid    (pull_valid_r),
+        .other_pull_valid (pull_valid_l),
         .sof_admit     (sof_admit_r),
         .clk_core      (clk_core),
         .core_reset    (core_reset),

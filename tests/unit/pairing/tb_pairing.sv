@@ -46,6 +46,7 @@ module tb_pairing;
     wire        sof_accept [0:1];
     wire        line_accept [0:1];
     wire        pull_enable [0:1];
+    wire        pull_valid [0:1];
     wire        admit [0:1];
     reg  [3:0]  used [0:1];
     wire        write_en [0:1];
@@ -83,6 +84,8 @@ module tb_pairing;
                 .sof_accept  (sof_accept[side]),
                 .line_accept (line_accept[side]),
                 .pull_enable (pull_enable[side]),
+                .pull_valid  (pull_valid[side]),
+                .other_pull_valid (pull_valid[1 - side]),
                 .sof_admit   (admit[side]),
                 .write_used  (used[side]),
                 .write_en    (write_en[side]),
@@ -405,8 +408,9 @@ module tb_pairing;
 
     // Release the feeds after a reset that ended the frame
     // Both wait until no beat of the ended frame is left on the bus. For one
-    // edge both inputs must be ready, and otherwise the trailing feed starts
-    // the drawn skew after the leading one's start of frame is accepted.
+    // edge both starts of frame are offered at once, and otherwise the
+    // trailing feed offers its start the drawn skew after the leading one
+    // offered its own. The ISP sees only tvalid, so neither waits for tready.
     integer ending_cycles = 0;
 
     always @(negedge clk) begin
@@ -430,7 +434,7 @@ module tb_pairing;
                     older = 1;
             if (!older && !pixel_reset) begin
                 if (end_together) begin
-                    if (tready[0] && tready[1] && wait_cycles[end_lead] == 0) begin
+                    if (wait_cycles[end_lead] == 0) begin
                         wait_cycles[0] = 0;
                         wait_cycles[1] = 0;
                         hold[0] = 0;
@@ -439,7 +443,7 @@ module tb_pairing;
                     end
                 end else if (hold[end_lead]) begin
                     hold[end_lead] = 0;
-                end else if (sof_accept[end_lead] && tdata[end_lead][31:0] == free_frame + 1) begin
+                end else if (tvalid[end_lead] && tuser[end_lead] && tdata[end_lead][31:0] == free_frame + 1) begin
                     wait_cycles[1 - end_lead] = end_skew;
                     hold[1 - end_lead] = 0;
                     ending = 0;
@@ -542,11 +546,12 @@ module tb_pairing;
 
     // Note each start of frame accepted and hold the traffic to the interface
     // The second start of frame of an ISP frame must come before the first
-    // feed's 16th line end and before its next start of frame, and after a
-    // reset that ended a frame the next one starts on the feed whose start
-    // of frame came first, or on both at one edge. A miss fails the run. It
-    // is a fault of the ISP model, unless a stall that the pairing caused
-    // pushed the skew out.
+    // feed's 16th line end and before its next start of frame. A miss fails
+    // the run. It is a fault of the ISP model, unless a stall that the
+    // pairing caused pushed the skew out. After a reset that ended a frame
+    // the model offers the next one first on the feed whose start of frame
+    // came first, or on both at once, and the block must accept them in that
+    // order or at one edge.
     always @(posedge clk) begin
         if (!reset) begin
             if (u_pair.new_left && u_pair.new_right)
@@ -571,9 +576,9 @@ module tb_pairing;
                     if (tag == free_frame && sent[other][tag] !== 1'b1 && !(sof_accept[other] && tdata[other][31:0] == tag + 1)
                         && (sent[k][tag - 1] !== 1'b1
                             || (sent[other][tag - 1] === 1'b1 && sof_cycle[other][tag - 1] < sof_cycle[k][tag - 1]))) begin
-                        $display("ERROR: traffic: %0s start of ISP frame %0d first after a reset that ended frame %0d, which the other feed started first",
+                        $display("ERROR: %0s start of ISP frame %0d accepted first after a reset that ended frame %0d, which the other feed started first",
                                  k ? "right" : "left", tag, tag - 1);
-                        traffic_errors = traffic_errors + 1;
+                        errors = errors + 1;
                     end
                     sof_frame[k] = tag;
                     sof_cycle[k][tag] = now;

@@ -52,6 +52,7 @@ module pixel_path_pair (
 
     // Let the one camera admit its frames on its own enable
     wire       pull_enable;
+    wire       pull_valid;
 
     wire       lbl_valid;
     wire [5:0] lbl_slot;
@@ -71,6 +72,8 @@ module pixel_path_pair (
         .sof_accept   (),
         .line_accept  (),
         .pull_enable  (pull_enable),
+        .pull_valid   (pull_valid),
+        .other_pull_valid (pull_valid),
         .sof_admit    (pull_enable),
         .clk_core     (clk_core),
         .core_reset   (core_reset),
