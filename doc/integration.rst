@@ -137,12 +137,12 @@ so that no pixel beat is accepted while logic behind the port is in reset.
    * - ``rst_core_n``
      - ``clk_core``, ``clk_isp``
      - ``ld_ready`` and ``res_tvalid`` low. ``pixl_tready`` and
-       ``pixr_tready`` stay low until the core has left reset and a
-       threshold pull has completed.
+       ``pixr_tready`` stay low until the core has left reset and the
+       threshold pulls of both feeds have completed.
    * - ``rst_isp_n``
      - ``clk_isp``, ``clk_core``
-     - ``pixl_tready`` and ``pixr_tready`` low until a threshold pull has
-       completed
+     - ``pixl_tready`` and ``pixr_tready`` low until the threshold pulls of
+       both feeds have completed
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - Every ready and valid output of ``cfg_`` low
@@ -380,8 +380,8 @@ Known limits
   start of frame, counting any stall of the trailing feed, so frames must be
   longer than the skew (interface document, Pairing).
 * Across ``rst_isp_n`` the ISP must carry on with both feeds, or end the ISP
-  frame in progress on both and start the next one with the feed whose start
-  of frame was accepted not behind the other. An ISP that starts again with
+  frame in progress on both and offer the next one's start of frame on the
+  feed whose start of frame was accepted no later than on the other. An ISP that starts again with
   the other feed ahead leaves its frames paired off by one until both
   domains are reset together (interface document, Pairing).
 * Each camera pairs from a pending window of 16 blobs. When 64 targets close

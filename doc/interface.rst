@@ -133,9 +133,10 @@ Frames
 * A frame is processed when ``CONTROL.enable`` was set in the threshold copy
   that the first start of frame of its pair took (Pairing). Beats of a frame that is not processed
   are accepted and dropped.
-* After a reset of either ``clk_isp`` or ``clk_core``, and until the first
-  pull of thresholds has completed, ``tready`` stays low. After that, beats
-  are accepted and dropped up to the next beat with ``tuser``. When the reset
+* After a reset of either ``clk_isp`` or ``clk_core``, ``tready`` stays low
+  on both feeds until the first pulls of thresholds of both have completed,
+  and then rises on both at the same edge. After that, beats are accepted
+  and dropped up to the next beat with ``tuser``. When the reset
   fell between the two starts of frame of a pair, the other feed's next
   start of frame is accepted and dropped with its frame as well (Pairing).
 * A frame ends after line ``FRAME_HEIGHT - 1``. Every blob still open is then
@@ -185,13 +186,14 @@ and from then on every packet carries the two images of one ISP frame.
 * Across ``rst_isp_n`` the ISP must either carry on with the ISP frame in
   progress on both feeds, or end it on both feeds and start the next ISP
   frame. In the second case, a feed whose start of frame of the ended ISP
-  frame was accepted must not start the next ISP frame after the other feed.
-  Its start of frame then comes first, or at the same edge as the other
-  feed's, and opens a new pair, so the split pair closes unjoined. At the
-  pins a late start of frame of the ended ISP frame cannot be told from an
-  early one of the next, so an ISP that starts again with the other feed
-  ahead has every later ISP frame paired off by one until both domains are
-  reset together.
+  frame was accepted must not offer the start of frame of the next one
+  (``tvalid`` with ``tuser``) after the other feed. Because both readies
+  rise at one edge after the reset, its start of frame is then accepted
+  first, or at the same edge as the other feed's, and opens a new pair, so
+  the split pair closes unjoined. At the pins a late start of frame of the
+  ended ISP frame cannot be told from an early one of the next, so an ISP
+  that starts again with the other feed ahead has every later ISP frame
+  paired off by one until both domains are reset together.
 * After ``rst_isp_n``, a camera whose frame of the ISP frame in progress did
   not reach the core (its start of frame was still in the crossing or not
   yet accepted), while the other camera's did, is given an empty frame, cut
@@ -789,7 +791,8 @@ Resets alone
        clear. A load command in progress is cut.
      - ``pixl_tready`` and ``pixr_tready`` fall two or three ``clk_isp``
        cycles after the pin falls, before the core enters reset, and stay
-       low until the core has left reset and a threshold pull has completed.
+       low until the core has left reset and the threshold pulls of both
+       feeds have completed.
        Beats accepted before the core enters reset and beats in the crossing
        are dropped. Frames resume at the next start of frame, except that,
        when the reset split a pair, the other feed's next start of frame is

@@ -1171,13 +1171,17 @@ Resets and the ISP
 Across ``rst_core_n`` the ISP carries on with both feeds. Across
 ``rst_isp_n`` it carries on in half of the resets. In the other half it ends
 the ISP frame in progress (the latest one whose start of frame was accepted
-on either feed) on both feeds, and starts the next one with the feed whose
-start of frame of the ended frame was accepted first. The other feed starts
-at a random skew, well inside 16 lines and the length of each of the next 16
-frames. In one restart of three, both starts of frame are accepted at the
-same edge instead. The bench presents them together only once both inputs
-are ready again. When a start of frame is waiting on a feed at the reset,
-the ISP carries on, because a beat on the bus cannot be taken back.
+on either feed) on both feeds, and offers the next one's start of frame
+first on the feed whose start of frame of the ended frame was accepted
+first. The other feed offers its own at a random skew after that, well
+inside 16 lines and the length of each of the next 16 frames. In one
+restart of three, both starts of frame are offered at once instead. The ISP
+model looks at ``tvalid`` alone and does not wait for ``tready``, which
+rises some cycles after the reset, when the threshold pulls have ended. The
+acknowledge of each pull comes after a random delay on each feed, so the two
+pulls end at different edges. When a start of frame is waiting on a feed at
+the reset, the ISP carries on, because a beat on the bus cannot be taken
+back.
 
 The bench runs both clock domains on one clock. ``rst_isp_n`` resets the
 pairing unit's ``isp_reset`` and the input units at once.
@@ -1208,31 +1212,33 @@ Checks
 * No feed waits 5,000 cycles for ``tready``, and every frame has been sent
   20,000 cycles after the feeds stop.
 * The feeds restart within 5,000 cycles of a reset that ended a frame.
+* After a reset that ended a frame, the next frame's first start of frame is
+  accepted on the feed whose start of frame of the ended frame was accepted
+  first, or on both at one edge, as the ISP model offers them.
 * No crossing is written while full.
 
 The bench also holds its own traffic to the interface (Interface, Pairing)
 and fails the setting when it leaves it. The second start of frame of an
 ISP frame must be accepted before the first feed's 16th line end and
-before that feed's next start of frame, every feed must send its ISP frames
-in order, and after a reset that ended a frame, the next frame's first
-start of frame must be on the feed that accepted the ended frame's first,
-or on both at one edge. These failures are counted apart in the last line
+before that feed's next start of frame, and every feed must send its ISP
+frames in order. These failures are counted apart in the last line
 (``pairing: FAIL, N errors, N in the traffic``). They can follow from a
 wrong pair, because the stalls that it causes push the skew out.
 
 Each traffic check and the restart bound were seen to fail on scratch
-copies of the bench whose ISP restarted with the wrong feed, sent one ISP
-frame twice, or never restarted. The checks of the pairs, the empty
-frames, the frames that must reach both core sides and the stalls fail on
-the older RTL below. The check of a full crossing was not seen to fail.
+copies of the bench that sent one ISP frame twice or never restarted. The
+checks of the pairs, the empty frames, the frames that must reach both core
+sides, the stalls and the order of a restart fail on the older RTL below.
+The check of a full crossing was not seen to fail.
 
 Runs
 ~~~~
 
-The bench of commit a2a3ea4 was run on three versions of
-``rtl/eider_fe_pair.v``. For the older two, the file was copied into the
-build folder and the settings were run with a scratch files list that names
-the copy, using the command of ``make pairing`` with that list.
+The bench of commit bef54de was run on the present RTL and on copies in the
+build folder, each run with a scratch files list that names the copies and
+the command of ``make pairing`` with that list. The older pairing units ran
+with a copy of the present input unit without its wait for the other feed's
+pulls, which is the input unit of those releases with the new ports.
 
 .. list-table::
    :header-rows: 1
@@ -1241,28 +1247,33 @@ the copy, using the command of ``make pairing`` with that list.
    * - RTL
      - Result
      - Failures
-   * - Commit 19befa3, ``make pairing``
+   * - Commit bef54de, ``make pairing``
      - 30 passed, 0 failed
      - none
+   * - Commit bef54de, the input unit without the wait for the other feed
+     - 28 passed, 2 failed
+     - Settings 18 and 21, ``right start of ISP frame 245 accepted first
+       after a reset that ended frame 244, which the other feed started
+       first`` and the same for the left start of ISP frame 136
    * - Release 1.7 (commit fa29bdb)
      - 15 passed, 15 failed
      - Settings 14 to 19, 21, 22 and 24 to 30, for example ``frame 21 pairs
-       ISP frame 22 on the left with 21 on the right`` in setting 14, ``the
-       right feed has waited 5000 cycles in ISP frame 249 line 8`` in
-       setting 26, and ``the core sides took 809 left and 808 right frames,
-       0 pair open`` in setting 21. Settings 8 to 13 and 23, with frames of
-       26 to 33 lines, and setting 20, at offset 0, pass.
+       ISP frame 22 on the left with 21 on the right`` in setting 14 and
+       ``the right feed has waited 5000 cycles in ISP frame 249 line 8`` in
+       setting 26. Settings 8 to 13 and 23, with frames of 26 to 33 lines,
+       and setting 20, at offset 0, pass.
    * - Release 1.6 (commit 3c66206)
      - 16 passed, 14 failed
-     - Settings 8, 9, 11, 12, 14 to 19, 21, 22, 29 and 30, which are
-       exactly those in which the ISP restarts at one edge after a reset
-       that split a pair. Examples are ``the left feed has waited 5000
-       cycles in ISP frame 141 line 7`` in setting 8 and ``frame 31 pairs
-       ISP frame 32 on the left with 31 on the right`` in setting 21.
+     - Settings 8, 9, 11, 12, 14 to 19, 21, 22, 29 and 30, those in which
+       the ISP restarts at one edge after a reset that split a pair
 
-With the restarts at one edge taken out of a scratch copy of the bench, the
-release 1.6 RTL passed 400 random settings drawn from the same options. The
-present RTL passed the same 400 with the full bench.
+The release 1.7 and 1.6 failures quoted in the table are those of the bench
+of commit a2a3ea4, whose ISP model waited for both readies before offering
+two starts of frame at once; the bench of commit bef54de failed the same
+settings. With the restarts at one edge taken out of a scratch copy of the
+bench of commit a2a3ea4, the release 1.6 RTL passed 400 random settings
+drawn from the same options, and the RTL of commit 19befa3 passed the same
+400 with the full bench.
 
 Limits of the pairing bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1276,13 +1287,9 @@ Limits of the pairing bench
 * Only skews inside the bound are run, and cut frames have at least two
   lines.
 * The enable never changes in the settings with resets.
-* The ISP presents both starts of frame of a restart at one edge only when
-  both inputs are ready. After ``rst_isp_n`` the two threshold pulls can end
-  at different edges. When the ISP presents both starts of frame earlier,
-  and the feed that had not accepted the ended frame's start of frame
-  becomes ready first, its start of frame is accepted first, which is
-  outside the rule. In a scratch copy of the bench that did this, the
-  present RTL kept the pairs an ISP frame apart from then on.
+* Readies rising apart after a reset are drawn only here, where each
+  pull's acknowledge has its own random delay. The top-level bench was not
+  examined for them.
 
 Results
 -------

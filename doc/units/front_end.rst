@@ -123,9 +123,10 @@ Pixel side
 ~~~~~~~~~~
 
 ``pix_tready`` is its register ANDed with ``NOT isp_reset``. The register is
-low in reset and stays low until the first valid copy has been taken. After
-that it is high unless the input register holds a beat that the crossing
-cannot take. Every beat accepted by the handshake enters the input register,
+low in reset and stays low until the first valid copy has been taken on both
+feeds, so that both readies rise at one edge after a reset (``pull_valid``
+of each input unit goes to the other). After that it is high unless the
+input register holds a beat that the crossing cannot take. Every beat accepted by the handshake enters the input register,
 and it is processed from there in the next cycle.
 
 Each beat with ``tuser`` starts a frame. It takes the latest copy's threshold
@@ -174,9 +175,13 @@ The split pair needs no guess. ``rst_core_n`` does not reset the ISP, so the
 other feed's next start of frame is the partner's own. Across ``rst_isp_n``
 the interface requires the ISP either to carry on with both feeds, which
 gives the same sequence, or to end the ISP frame in progress on both feeds
-and start the next one with the first feed not behind the other. The first
-feed's start of frame then opens a new pair, alone or with the other feed's
-at the same edge, and the split pair closes unjoined. Either way the pairs
+and offer the next one's start of frame on the first feed no later than on
+the other. The threshold pulls of the two feeds cross through separate
+synchronizers and can end some cycles apart, so both readies wait for both
+and rise at one edge, and the starts of frame are accepted in the order in
+which they were offered. The first feed's start of frame then opens a new
+pair, alone or with the other feed's at the same edge, and the split pair
+closes unjoined. Either way the pairs
 are in step from the next ISP frame, and no frame of one camera waits for a
 partner that was dropped.
 
@@ -458,30 +463,7 @@ free clocks.
 Pairing bench
 ~~~~~~~~~~~~~
 
-``make pairing`` runs the pairing unit and both input sides
-(``tests/unit/pairing/tb_pairing.sv``) in the simulator, with each crossing
-replaced by a model that reads one entry per cycle. Both feeds carry the
-same ISP frames, each numbered in its pixel data, and the bench follows the
-start entries that the core sides take. It requires the two core sides to
-take the same ISP frames in the same order. It runs thirteen settings:
-
-* four with frames of 26 to 33 lines at skews of 0, 30 and 80 ``clk_isp``
-  cycles with either feed leading, and the threshold pull answering with
-  enable 0 for about one copy in eight,
-* three with frames of 3 to 12 lines among them, at skews of 0 and 20
-  cycles,
-* six with ``rst_isp_n`` pulsed every 1,000 to 7,500 cycles, mostly between
-  the two starts of frame of an ISP frame, with the enable always set. After
-  each pulse the ISP either carries on, or drops the rest of the frame on
-  both feeds and starts again with either feed up to 60 cycles behind. A
-  reset loses the crossings' entries and gives the camera that is behind
-  empty frames until both have taken as many, as the balance unit does, and
-  a core side that has taken a frame more than the other stops reading after
-  24 entries, as the stereo unit waits for the partner. Every ISP frame
-  that both feeds began must reach both core sides as a pair, except the
-  ISP frame in progress at a reset and the next one, and no feed may be
-  left stalled.
-
-The RTL of release 1.6 fails all six reset settings, for example with
-``frame 35 pairs ISP frame 36 on the left with 37 on the right``. So do
-copies with the same-edge rule or the pair with enable 0 taken out.
+``make pairing`` runs the pairing unit and both input units with models of
+the crossings and the core sides, over random skews, frame heights, cut
+frames and resets alone. Its settings, models, checks and results are in
+the verification plan (Pairing unit bench).
