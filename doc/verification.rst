@@ -945,7 +945,7 @@ before frame 2, neither of which comes, the bench takes frame 2's packet two
 slots on and the case passes.
 
 The split pair scenarios (pair_core_cut, pair_core_short, pair_isp_cut
-and pair_isp_short) were run with the bench and cases of commit daaf91c on
+and pair_isp_short) were run with the bench and cases of commit cb8ad59 on
 the RTL of release 1.7 (commit fa29bdb), whose pairing unit takes the start
 of frame that joins a split pair as opening a pair of its own with enable
 0, and on the present RTL. Each ran alone, in a scratch case that holds
@@ -1027,11 +1027,11 @@ frame at one edge form one pair, passes the four scenarios alone in the
 simulator, and reset_core as a whole.
 
 With the four scenarios in their runs, ``make bench-verilator`` on the RTL
-and cases of commit daaf91c passed the twelve runs in 22.9 s and, in a
+and cases of commit cb8ad59 passed the twelve runs in 22.9 s and, in a
 second run, 22.6 s on four cores of a quiet machine (load average under 2
 on 15 cores), of which reset_core took 3.0 and 3.2 s and reset_isp 3.5 and
 3.0 s. On that machine the reset_core and reset_isp cases of commit
-4146a25, without the four scenarios, take 2.2 to 2.4 s each, and each
+b9c3991, without the four scenarios, take 2.2 to 2.4 s each, and each
 scenario alone takes 0.3 to 0.4 s. Sign-off's bench check (``signoff run
 signoff/eider_rtt.toml --only bench -j 4``) passed on the same tree with
 ``rtl_simulation_s`` at 21.4 s.
@@ -1268,10 +1268,10 @@ pulls, which is the input unit of those releases with the new ports.
        the ISP restarts at one edge after a reset that split a pair
 
 The release 1.7 and 1.6 failures quoted in the table are those of the bench
-of commit a2a3ea4, whose ISP model waited for both readies before offering
+of commit 9af4198, whose ISP model waited for both readies before offering
 two starts of frame at once; the bench of commit bef54de failed the same
 settings. With the restarts at one edge taken out of a scratch copy of the
-bench of commit a2a3ea4, the release 1.6 RTL passed 400 random settings
+bench of commit 9af4198, the release 1.6 RTL passed 400 random settings
 drawn from the same options, and the RTL of commit 19befa3 passed the same
 400 with the full bench.
 
