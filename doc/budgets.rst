@@ -303,7 +303,8 @@ the 24 macros, taps and endcaps, and fill and decap cells. Release 1.6
 synthesizes 104,139 and routes 112,185, the 2,304 spare cells of release
 1.4 among them (run "release 1.6" in ``runs/pixel_resets.rst``), and
 release 1.7 synthesizes 103,904 and routes 112,353 (run "release 1.7" in
-``runs/split_pairs.rst``). Release 1.2
+``runs/split_pairs.rst``), and release 1.8 synthesizes 104,622 and routes
+113,674 (run "release 1.8" in ``runs/split_pair_partner.rst``). Release 1.2
 routed 121,809 from the same netlist. The figures of release 1.2 in this
 section come from its layout rebuilt from commit dacf9bd (run "release 1.2
 rebuild"), with the extracted parasitics at SS and FF where a timing figure

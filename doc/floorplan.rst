@@ -188,7 +188,7 @@ macros. A trial at a density of 58% overflowed at the same corner. Global
 placement aimed at 62% (``PLACE_DENSITY``) up to release 1.6. On the RTL of
 release 1.7 that target left one bin of the indexer at 65.2%, with the next
 at 64.6%, so it aims at 61% from release 1.7 on, which gave 63.8% at most
-and a final route without overflow.
+and a final route without overflow. Release 1.8 gives 63.6% at most.
 
 .. figure:: ../runs/units.png
    :alt: Placement of release 1.3 with each register colored by its unit

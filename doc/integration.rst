@@ -8,12 +8,13 @@ note gives what you need to place it, clock it, feed it and test it in the
 chip. The views that you place and time it with, and how ``make`` builds
 them, are described in the section Hand-off views of ``doc/views.rst``.
 
-Figures name the run that gave them. Those of the run "release 1.7" were
-measured on the release 1.7 layout, the routed database that the release
+Figures name the run that gave them. Those of the run "release 1.8" were
+measured on the release 1.8 layout, the routed database that the release
 run rebuilds, by the sign-off command, the layout tool and the project's own
-checks (``runs/split_pairs.rst``). Release 1.7 is a new layout of the
-mended RTL on release 1.4's outline, pins, floorplan and spare cell grid.
-Figures of the runs "release 1.3", "release 1.4" and "release 1.6" were not
+checks (``runs/split_pair_partner.rst``). Release 1.8 is a new layout of the
+mended RTL on release 1.4's outline, pins and spare cell grid, with wider
+soft blockages under the moments tables' inner corners. Figures of the runs
+"release 1.3", "release 1.4", "release 1.6" and "release 1.7" were not
 measured again on it.
 
 Outline and pins
@@ -112,9 +113,9 @@ the release 1.3 layout (run "release 1.3") in a layout session with both
 corners and the final SPEF. The pin counts are those of the clock report
 (``make clock-report``), which also counts the 24 SRAM clock pins and
 reads the late arrival with the 5% derate. On release 1.3 it gave 352.1 ps
-for ``clk_core`` at SS, 23 ps more. On release 1.7 it gives a largest skew
-inside a unit of 38.8 ps (``u_index``, with its 29 spare flops) against the
-project's 60 ps (42.1 ps in release 1.6, 47.3 ps in release 1.4). Its arrivals at the SRAM
+for ``clk_core`` at SS, 23 ps more. On release 1.8 it gives a largest skew
+inside a unit of 43.0 ps (``u_index``, with its 19 spare flops) against the
+project's 60 ps (38.8 ps in release 1.7, 42.1 ps in release 1.6). Its arrivals at the SRAM
 clock pins rest on the typical-only SRAM model and are estimates.
 
 Resets
@@ -222,23 +223,26 @@ those points adds to it and must fit in the rest of the chip's budget.
      - Release 1.4
      - Release 1.6
      - Release 1.7
+     - Release 1.8
    * - VDD
      - 1.02%, estimate
      - 0.48%, estimate
      - 0.56%, estimate
      - 0.70%, estimate
+     - 0.60%, estimate
    * - VSS
      - 0.84%, estimate
      - 0.52%, estimate
      - 0.52%, estimate
      - 0.51%, estimate
+     - 0.54%, estimate
 
 The release 1.2 figures are sign-off's, on the outline of 332.64 x 166.32 um
-(record "Release 1.2: macro clock power"). The release 1.4, 1.6 and 1.7
-figures are sign-off's on those layouts (runs "release 1.4", "release 1.6"
-and "release 1.7"), fed at the points below. On release 1.7 the worst drop
-lies at a buffer of the SRAM clocks near (259.0, 62.9) um on VDD and at a
-hash macro near (309.2, 146.5) um on VSS.
+(record "Release 1.2: macro clock power"). The release 1.4, 1.6, 1.7 and
+1.8 figures are sign-off's on those layouts (runs "release 1.4", "release
+1.6", "release 1.7" and "release 1.8"), fed at the points below. On release
+1.8 the worst drop on both rails lies at a leaf buffer of ``clk_core`` near
+(227.2, 63.0) um.
 
 Feed points
 ~~~~~~~~~~~
@@ -250,7 +254,7 @@ um apart in x and 31.968 um in y, the first at (17.76, 15.984) um. Each pad
 feeds every M9 strap of its net that lies under it, at four points 4 um
 apart along the strap. ``make power-sources`` writes these points from the
 routed DEF into ``signoff/power_sources.toml``. On the final DEFs of the
-release 1.4, 1.6 and 1.7 layouts it writes the same 204 points for VDD on 23
+release 1.4, 1.6, 1.7 and 1.8 layouts it writes the same 204 points for VDD on 23
 pads and 216 for VSS on 22 pads. If your
 bumps stand elsewhere, the block's drop must be analysed again from their
 real positions.
@@ -259,7 +263,7 @@ Power estimate
 ~~~~~~~~~~~~~~
 
 For the chip's power plan, take 57.7 mW at the typical corner on the
-activity of the bench run ``workload`` (run "release 1.7", an estimate).
+activity of the bench run ``workload`` (run "release 1.8", an estimate).
 That run loads both tables in full, sends five 384 x 40 frames at the full
 feed rate of both cameras, then one 2,048 x 160 frame with 512 targets and
 one more small frame.
@@ -272,13 +276,13 @@ one more small frame.
    * - SRAM macros, with the 1.5 mW counted for each of the 24
      - 43.0 (36.0 of it the count)
    * - Clock tree, clock gates included
-     - 4.6
+     - 4.7
    * - Registers
      - 7.4
    * - Other logic
-     - 2.7
+     - 2.6
    * - Leakage of every cell and macro, at TT
-     - 3.4 (within the parts above)
+     - 3.3 (within the parts above)
    * - Block
      - 57.7
 
@@ -304,18 +308,18 @@ stages of the reset synchronizers are left off the chains.
      - Flops per chain
    * - 0 to 13
      - ``clk_core``
-     - 1,396 to 1,430
+     - 1,400 to 1,430
    * - 14
      - ``clk_cfg``
      - 312
    * - 15
      - ``clk_isp``
-     - 895
+     - 894
 
-These are the lengths on the release 1.7 layout (run "release 1.7"), which
-``make check-chains`` traced on the netlist of the final database, and
-``make scan-shift`` shifted every chain at them in the simulator. The 16
-chains hold all 20,979 scan flops on 892 clock leaf nets, the 174 spare
+These are the lengths on the release 1.8 layout (run "release 1.8"), which
+the chain trace of ``make scan-shift`` read from the netlist of the final
+database before it shifted every chain at them in the simulator. The 16
+chains hold all 20,978 scan flops on 916 clock leaf nets, the 174 spare
 flops among them, which your test patterns must shift like every other
 flop. Each chain keeps
 the flops of one clock leaf net together, so the lengths follow the leaf
@@ -405,9 +409,10 @@ Known limits
   cycles, the model's exact count for it.
 * The SRAMs' hold checks come from a typical view alone. The flow keeps
   10 ps more than that check at every macro input at FF (Budgets, Hold
-  margin at the macro inputs). On the release 1.7 layout the routed check
-  (``make check-routed``) reads a worst hold slack at FF of +9.6 ps, from
-  ``cfg_wdata[8]`` into ``u_cfg.ecc_limit[8]``, and at least +20.3 ps at
-  every macro input and macro gate enable, on the flow's extraction. Flat timing at the top can read
+  margin at the macro inputs). On the release 1.8 layout the routed check
+  (``make check-routed``) reads a worst hold slack at FF of +9.2 ps, from
+  ``pixr_tdata[21]`` into its pin register, and at least +21.0 ps at every
+  macro input and macro gate enable, on the flow's extraction. Sign-off
+  reads +3.1 ps on that input port path. Flat timing at the top can read
   hold inside a block a few picoseconds worse than the block alone, so time
   hold flat across the block at FF.

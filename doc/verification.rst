@@ -1565,6 +1565,14 @@ pair_lead scenarios. Its record run (``runs/split_pairs.rst``, commit
 cda03ec) caught 28 of 30 and 20 of 20 with the same survivors, 11 and 29,
 and gave 98.8% of lines and 97.2% of branches.
 
+Release 1.8 changes the pairing unit and the input unit's ready after a
+reset, removes the pair_lead scenario and adds four split pair scenarios.
+Its record run (``runs/split_pair_partner.rst``, commit 482dfff) caught 28
+of 30 and 20 of 20 with the same survivors, 11 and 29, and gave 98.8% of
+lines and 97.2% of branches. The close of a pair at the end of its window
+(``rtl/eider_fe_pair.v`` lines 67 and 68) is among the lines that the
+top-level bench does not reach.
+
 Pose flags
 ----------
 

@@ -19,9 +19,9 @@ rebuilding it:
 
 The target prints one line for each file with its size and a short figure.
 The views are build outputs and are not committed. The figures on this page
-are those of the release 1.7 layout (flow 4 in ``runs/split_pairs.rst``,
-whose DEF the clean rebuild of the release equals), unless a table names an
-earlier release. On that database the target took 36 s. The views of
+are those of the release 1.8 layout (the clean rebuild of commit 482dfff in
+``runs/split_pair_partner.rst``), unless a table names an earlier release.
+On that database the target took 35 s. The views of
 earlier releases are described in the versions of this page at their
 release commits.
 
@@ -92,7 +92,7 @@ Views
      - ``scan_shift``
      - Nothing
 
-The target printed the following for the release 1.7 layout:
+The target printed the following for the release 1.8 layout:
 
 .. list-table::
    :header-rows: 1
@@ -101,29 +101,30 @@ The target printed the following for the release 1.7 layout:
      - Size (MB)
      - Contents
    * - ``eider_rtt.gds``
-     - 150.9
+     - 151.8
      - Copy of the final GDS
    * - ``eider_rtt.lef``
-     - 2.5
-     - 436 pins (434 signal pins, VDD and VSS)
+     - 1.9
+     - 436 pins (434 signal pins, VDD and VSS), with obstructions on M1 to
+       M9 in 44,098 rectangles (59,032 in release 1.7)
    * - ``eider_rtt_ss.lib``, ``eider_rtt_ff.lib``
      - 1.1 each
      - 436 pins, 803 arcs and checks
    * - ``eider_rtt.v``
-     - 15.0
-     - 112,377 instances without taps, fill and decaps (the 24 SRAMs, their
+     - 15.1
+     - 113,698 instances without taps, fill and decaps (the 24 SRAMs, their
        24 clock gates and the 2,304 spare cells included)
    * - ``eider_rtt_pg.v``
-     - 27.0
-     - 243,017 instances
+     - 27.2
+     - 245,411 instances
    * - ``eider_rtt_ss.spef``, ``eider_rtt_ff.spef``
-     - 134.6 each
-     - 117,782 nets
+     - 135.1 each
+     - 119,000 nets
    * - ``eider_rtt_func.sdc``
-     - 0.24
+     - 0.25
      - 1,727 lines
    * - ``eider_rtt_scan_shift.sdc``
-     - 0.23
+     - 0.25
      - 1,995 lines
 
 Parasitics
@@ -153,7 +154,8 @@ follows (rise, in ps):
      - Release 1.4, SS
      - Release 1.6, SS
      - Release 1.7, SS
-     - Release 1.7, FF
+     - Release 1.8, SS
+     - Release 1.8, FF
    * - ``res_tdata[0]``
      - first
      - 386
@@ -161,7 +163,8 @@ follows (rise, in ps):
      - 393
      - 417
      - 390
-     - 230
+     - 407
+     - 242
    * - ``res_tdata[0]``
      - second
      - 406
@@ -169,7 +172,8 @@ follows (rise, in ps):
      - 414
      - 437
      - 411
-     - 241
+     - 427
+     - 252
    * - ``res_tvalid``
      - first
      - 440
@@ -177,7 +181,8 @@ follows (rise, in ps):
      - 424
      - 424
      - 430
-     - 252
+     - 477
+     - 275
    * - ``res_tvalid``
      - second
      - 519
@@ -185,7 +190,8 @@ follows (rise, in ps):
      - 581
      - 564
      - 606
-     - 361
+     - 652
+     - 370
 
 A top that times against a model uses the longer of the two arcs. The
 release 1.2 figures come from an SS model written again from the release 1.2

@@ -700,3 +700,54 @@ detailed router's marker count, and area is the standard-cell area in um2
      - 0
      - 17,751
      - split_pairs.rst
+   * - release 1.8 flow 1
+     - 19befa3, the partner of a split pair
+     - global route, stopped by the stage's overflow check
+     - not kept
+     - not kept
+     - not kept
+     - 2
+     - not routed
+     - not kept
+     - split_pair_partner.rst
+   * - release 1.8 trial, 18 um under the tables
+     - 19befa3
+     - global route, stopped by the stage's overflow check
+     - not kept
+     - not kept
+     - not kept
+     - 1
+     - not routed
+     - not kept
+     - split_pair_partner.rst
+   * - release 1.8 trial, 30 um under the tables
+     - 19befa3
+     - global route, floorplan check (failed, densest bin 66.2%)
+     - 23.9
+     - 0
+     - 10.1
+     - 0
+     - not routed
+     - not kept
+     - split_pair_partner.rst
+   * - release 1.8 flow 2
+     - c9073dd, 24 um under the tables
+     - GDS, sign-off timing levels only
+     - 20.1
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 17,732
+     - split_pair_partner.rst
+   * - release 1.8
+     - 482dfff, both readies at one edge (record at 183b1cd)
+     - GDS, whole sign-off with the release bars, every project check,
+       hand-off views
+     - 24.9
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 17,873
+     - split_pair_partner.rst

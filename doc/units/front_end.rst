@@ -54,6 +54,15 @@ Ports
      - out
      - 1
      - Enable of the latest threshold copy, to the pairing unit
+   * - ``pull_valid``
+     - out
+     - 1
+     - The first threshold copy since the reset has been taken, to the other
+       front end
+   * - ``other_pull_valid``
+     - in
+     - 1
+     - ``pull_valid`` of the other front end, which ``pix_tready`` waits for
    * - ``sof_admit``
      - in
      - 1
