@@ -10,10 +10,10 @@ distance-invariant triplets, and solves the scanner pose for every frame with
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed database of release 1.7, the current
-release. Release 1.7 mends the pairing of the two feeds' frames after a
-reset that falls between their starts of frame, and is laid out again from
-its RTL. `runs/units.png` shows the placement with each register colored by
+The layout above is the routed database of release 1.8, the current
+release. Release 1.8 mends the pairing of the two feeds' frames after a
+reset alone that falls between their starts of frame, for frames of any
+height and frames cut short, and is laid out again from its RTL. `runs/units.png` shows the placement with each register colored by
 its unit (key in `doc/floorplan.rst`).
 
 The layout keeps release 1.4's outline, pins and floorplan, with its 71
@@ -23,91 +23,110 @@ change can be made in metal alone (`doc/floorplan.rst`, Spare cells).
 
 ## Targets and results
 
-Figures come from the run "release 1.7" (`runs/split_pairs.rst`): the
-sign-off record of a clean rebuild of release 1.7, and the flow's and the
+Figures come from the run "release 1.8" (`runs/split_pair_partner.rst`):
+the sign-off record of a clean rebuild of release 1.8, and the flow's and the
 project's own checks on the same layout. The SRAMs have a typical timing
 view only, so every timing and power figure that touches them is an
 estimate.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +45.6 ps by sign-off, +38.9 ps in the flow's routed check | `runs/split_pairs.rst` |
-| Hold at SS and FF, both modes | slack >= 0 | +6.4 ps at FF (+27.4 ps at SS) by sign-off in both modes, on `pixl_tuser` into its pin register, +9.6 ps in the flow's routed check | `runs/split_pairs.rst`, `doc/budgets.rst` |
-| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +109.6 ps at SS (`res_tvalid`), worst output hold +36.9 ps at FF (`res_tdata[78]`) by sign-off | `runs/split_pairs.rst` |
-| Pin registers | next to their pins | every register of the `res_`, `ld_` and pixel ports within 2.662 um of its pin, against a derived bound of 2.94 um | `doc/floorplan.rst`, `runs/split_pairs.rst` |
+| `clk_core` setup at SS, `func` | 909 ps, slack >= 0 | +29.5 ps by sign-off, +24.9 ps in the flow's routed check | `runs/split_pair_partner.rst` |
+| Hold at SS and FF, both modes | slack >= 0 | +3.1 ps at FF (+27.8 ps at SS) by sign-off in both modes, on `pixr_tdata[21]` into its pin register, +9.2 ps in the flow's routed check | `runs/split_pair_partner.rst`, `doc/budgets.rst` |
+| Port budgets | the specification's input and output budgets, both modes | met: worst output setup +73.6 ps at SS (`res_tvalid`), worst output hold +40.3 ps at FF (`res_tdata[60]`) by sign-off | `runs/split_pair_partner.rst` |
+| Pin registers | next to their pins | every register of the `res_`, `ld_` and pixel ports within 2.662 um of its pin, against a derived bound of 2.94 um | `doc/floorplan.rst`, `runs/split_pair_partner.rst` |
 | Pins | south edge in the interface document's order, one pitch, M5; configuration, clock, reset and scan on the west | held by the floorplan check (288 south pins at 1.008 um) | `doc/floorplan.rst` |
-| Reset with unknown start | every control output known after reset | 31 outputs known after reset, and every macro's `ce_in` and `clk` known and low from the second `clk_core` edge after the core enters reset, on the RTL, its synthesized netlist and the layout | `runs/split_pairs.rst` |
-| Each reset alone in mid-traffic | the interface document's Resets alone, with every packet carrying both images of one ISP frame | met in the scenarios of bench runs `reset_core`, `reset_isp` and `reset_cfg`, each of which fails on the RTL of release 1.5; the scenarios `pair_together` and `pair_lead` of `reset_isp` each fail alone on the RTL of release 1.6 | `doc/verification.rst` |
+| Reset with unknown start | every control output known after reset | 31 outputs known after reset, and every macro's `ce_in` and `clk` known and low from the second `clk_core` edge after the core enters reset, on the RTL, its synthesized netlist and the layout | `runs/split_pair_partner.rst` |
+| Each reset alone in mid-traffic | the interface document's Resets alone, with every packet carrying both images of one ISP frame | met in the scenarios of bench runs `reset_core`, `reset_isp` and `reset_cfg`, each of which fails on the RTL of release 1.5; `pair_together` fails alone on the RTL of release 1.6, and `pair_core_cut`, `pair_core_short`, `pair_isp_cut` and `pair_isp_short` each fail alone on the RTL of release 1.7; `make pairing` runs either reset alone over random frame heights, cut frames and skews | `doc/verification.rst` |
 | No transfer into logic in reset | every ready low while logic behind it is in reset | `pixl_tready` and `pixr_tready` low at every `clk_isp` edge with the core in reset, over twelve `rst_core_n` pulses at random phases and two split pairs (bench run `reset_core`) | `doc/verification.rst` |
-| Hold margin at macro inputs and macro gate enables | 10 ps above the check at FF | at least 20.3 ps in the routed check | `doc/budgets.rst`, `runs/split_pairs.rst` |
-| Router DRC | none | 0 markers | `runs/split_pairs.rst` |
-| Global route before detailed routing | no overflow | none | `runs/split_pairs.rst` |
-| Scan | 16 chains, one domain each, stitched by clock leaf net | 16 chains (14 of 1,396 to 1,430 flops in `clk_core`, 312 in `clk_cfg`, 895 in `clk_isp`, spare flops included), held by the chain check and shifted in simulation on the layout | `runs/split_pairs.rst` |
+| Hold margin at macro inputs and macro gate enables | 10 ps above the check at FF | at least 21.0 ps in the routed check | `doc/budgets.rst`, `runs/split_pair_partner.rst` |
+| Router DRC | none | 0 markers | `runs/split_pair_partner.rst` |
+| Global route before detailed routing | no overflow | none | `runs/split_pair_partner.rst` |
+| Scan | 16 chains, one domain each, stitched by clock leaf net | 16 chains (14 of 1,400 to 1,430 flops in `clk_core`, 312 in `clk_cfg`, 894 in `clk_isp`, spare flops included), held by the chain check and shifted in simulation on the layout | `runs/split_pair_partner.rst` |
 | Spare cells | a group in every tile of about 24 x 24 um with registers, tied and fixed | 71 groups, 2,304 cells, 272.5 um2; worst register-to-group wire distance 25.08 um (95th percentile 20.71 um) | `doc/floorplan.rst` |
 | Sustained pixel feed | 0 stall beats | 0 | bench run `workload` |
 | Solve cycles, any complete frame after 50 us of blanking | at most 37,616 at one lane | 36,549 at most (512 targets) | bench runs `workload`, `burst` |
 | Probe latency | 4 cycles from key to hit vector | 4, asserted in the RTL on every bench run, which requires the hit vector after edge 4 to equal the hits of its own key against the words read. The assertion fails on a copy with the compare one cycle later (`make probe-late`) | `doc/rebank.rst` |
-| Probe read-path slack | >= 0 | +300.2 ps on the read cycle, +133.2 ps on address and enable, +147.5 ps into the hash gate enables, +143.5 ps into the map gate enables (estimates) | `doc/rebank.rst`, `runs/split_pairs.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (survivors 11 and 29) | `runs/split_pairs.rst` |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `runs/split_pairs.rst` |
-| Bench run time | all runs under 40 s | 28.1 s for the twelve runs in the release run, on a machine shared with other runs | `runs/split_pairs.rst` |
-| Outline | 2:1, long edge south, 62% start; die at most 51,098 um2 | die 319.68 x 159.84 um (51,098 um2), core 315.36 x 155.52 um (49,045 um2); the netlist, scan flops, spare cells and macros fill 61.50% of the core at the floorplan | `doc/floorplan.rst` |
-| Utilization after placement | reported | 62.5% | `runs/split_pairs.rst` |
-| SLVT share | at most 25% of cells | 2.1% after placement (floorplan check), 9.3% after routing | `runs/split_pairs.rst` |
-| Clock skew inside a unit | at most 60 ps, macros and spare flops included | at most 38.8 ps (`u_index`) | `runs/split_pairs.rst` |
+| Probe read-path slack | >= 0 | +348.9 ps on the read cycle, +138.7 ps on address and enable, +83.0 ps into the hash gate enables, +114.8 ps into the map gate enables (estimates) | `doc/rebank.rst`, `runs/split_pair_partner.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (survivors 11 and 29) | `runs/split_pair_partner.rst` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `runs/split_pair_partner.rst` |
+| Bench run time | all runs under 40 s | 23.8 s for the twelve runs in the record run | `runs/split_pair_partner.rst` |
+| Outline | 2:1, long edge south, 62% start; die at most 51,098 um2 | die 319.68 x 159.84 um (51,098 um2), core 315.36 x 155.52 um (49,045 um2); the netlist, scan flops, spare cells and macros fill 61.61% of the core at the floorplan | `doc/floorplan.rst` |
+| Utilization after placement | reported | 62.4% | `runs/split_pair_partner.rst` |
+| SLVT share | at most 25% of cells | 2.0% after placement (floorplan check), 4.1% after routing | `runs/split_pair_partner.rst` |
+| Clock skew inside a unit | at most 60 ps, macros and spare flops included | at most 43.0 ps (`u_index`) | `runs/split_pair_partner.rst` |
 | Signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and sign-off's routing check | `checks/floorplan.tcl` |
 | Macros | 24, none of `fakeram_256x64` | 24, each behind its own `ICGx4` clock gate | `doc/rebank.rst` |
-| Size | about 85,000 placed cells, corrected to the one-lane count | 103,904 synthesized, 112,353 routed, 2,304 spare cells among them | `doc/budgets.rst` |
-| Static IR drop | 2% per rail | VDD 0.70%, VSS 0.51% (estimate) | `runs/split_pairs.rst` |
-| Power | the project's goal of 61 mW on the `workload` activity | 57.7 mW, 43.0 mW of it in the SRAMs (estimate) | `runs/split_pairs.rst`, `doc/budgets.rst` |
+| Size | about 85,000 placed cells, corrected to the one-lane count | 104,622 synthesized, 113,674 routed, 2,304 spare cells among them | `doc/budgets.rst` |
+| Static IR drop | 2% per rail | VDD 0.60%, VSS 0.54% (estimate) | `runs/split_pair_partner.rst` |
+| Power | the project's goal of 61 mW on the `workload` activity | 57.7 mW, 43.0 mW of it in the SRAMs (estimate) | `runs/split_pair_partner.rst`, `doc/budgets.rst` |
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit 7600544. It mends the pairing of the two feeds'
-frames after `rst_isp_n` or `rst_core_n` falls between the two starts of
-frame of an ISP frame (`runs/split_pairs.rst`):
+Release 1.8 is commit 183b1cd. It mends the pairing of the two feeds'
+frames after `rst_isp_n` or `rst_core_n` alone falls between the two starts
+of frame of an ISP frame (`runs/split_pair_partner.rst`):
 
-* When both starts of frame of the next ISP frame were accepted at one
-  edge, one of them joined the pair that the reset had split and was
-  dropped, and every later packet paired the images of two ISP frames.
-  Starts of frame accepted at one edge now always form one pair.
-* When the feed that had not started the split pair led in the next ISP
-  frame, the same lasting shift followed. The start of frame that joins a
-  split pair is still dropped, and it now also opens a pair with enable 0,
-  so the other feed's start of frame of the same ISP frame is dropped too.
-  A reset alone then costs at most the ISP frame in progress and the next
-  one, when frames are at least 16 lines longer than the skew (interface
-  document, Pairing).
+* In release 1.7 the start of frame that joined a pair split by the reset
+  also opened a pair of its own with enable 0, which dropped the first
+  feed's next start of frame when it came within 16 lines. After a frame
+  cut short, or with frames less than 16 lines longer than the skew, that
+  was the start of the next ISP frame on one feed alone, and every later
+  packet paired the images of two ISP frames, with the last frame stalling
+  its feed. The pairing unit again takes the other feed's next start of
+  frame as the partner of the split pair and drops it with its frame, and
+  starts of frame at one edge still form one pair.
+* The interface now states what the ISP must do across `rst_isp_n`: carry
+  on with both feeds, or end the ISP frame in progress on both and offer the
+  next one's start of frame first on the feed whose start of frame was
+  accepted (interface document, Pairing). `rst_core_n` does not reset the
+  ISP. A reset alone then costs at most the ISP frame in progress and the
+  next one, at any frame height and with frames cut short.
+* After a reset both pixel readies now rise at the same edge, once the
+  threshold pulls of both feeds have ended, so that starts of frame that the
+  ISP offers together are accepted together.
 
-Only the pairing unit changes. The bench run `reset_isp` holds the two
-cases as the scenarios `pair_together` and `pair_lead`, and each fails
-alone on the RTL of release 1.6. `make pairing` runs the pairing unit with
-both input sides over random skews and pixel resets, and the RTL of
-release 1.6 fails its reset settings. The placement aims at a density of
-61%, because at 62% one bin of the new placement held 65.2%, over the
-project's 65% limit.
+The bench runs `reset_core` and `reset_isp` hold four new scenarios with
+the ISP carrying on, `pair_core_cut`, `pair_core_short`, `pair_isp_cut` and
+`pair_isp_short`, and each fails alone on the RTL of release 1.7. The
+scenario `pair_lead`, whose ISP starts again with the other feed ahead, was
+removed, because the rule leaves that input out. `make pairing` runs 30
+settings with either reset alone; the RTL of release 1.7 fails 15 of them,
+and the new RTL without the common ready fails 2. A soft blockage under the
+inner corner of each moments table now reaches 24 um under the table, where
+6 um left the final global route one track over on two edges
+(`doc/floorplan.rst`).
 
-`make signoff` on a clean clone of commit cda03ec rebuilt the layout,
-whose DEF equals that of the run's flow 4 byte for byte, and ran the
+`make signoff` on a clean clone of commit 482dfff rebuilt the layout,
+whose DEF equals that of the development build byte for byte, and ran the
 sign-off command with `--record` (SIGNOFF PASS, 28 passed, nothing
 pending), which wrote `runs/signoff.csv`, and then every project check, all
 of which passed: the reset runs on all three netlists, the scan shift of the
 16 chains, the probe slack, the clock report, the floorplan check, the spare
-cell check and the routed check. Commit 7600544 adds that record. The
-commit between the two draws the layout pictures and changes the views
-page, which are no flow input. The
-sign-off command then ran with `--release` on that build at commit 7600544
-and passed against that record (SIGNOFF PASS, 29 passed, record 17 of 17,
-goals 4 of 4), with the same figures. The documents follow in
-later commits, which change no flow input.
+cell check and the routed check. Commit 183b1cd adds that record after a
+commit of pictures. The sign-off command then ran with `--release` on
+that build at commit 183b1cd and passed against that record (SIGNOFF PASS,
+29 passed, record 17 of 17, goals 4 of 4), with the same figures apart from
+the bench run time (21.9 s). The documents follow in later commits, which
+change no flow input.
 
 Release 1.5's metal-only change is not built. Its patches, gate list and
 scripts stay in `eco/`, `eco/mk/`, `flow/eco_*.tcl` and
 `signoff/eider_rtt_eco1.toml`, and run at commit 9afcd84 (`doc/eco.rst`).
 
-To rebuild release 1.7, clone the repository into a clean folder, check out
+To rebuild release 1.8, clone the repository into a clean folder, check out
 its commit and run `make signoff`, then `make signoff-run
 SIGNOFF_RELEASE=1` for the release bars.
+
+## Release 1.7
+
+Release 1.7 is commit 7600544 (`runs/split_pairs.rst`). It made starts of
+frame accepted at one edge form one pair, and let the start of frame that
+joins a pair split by a reset open a pair with enable 0, which release 1.8
+takes back. `make signoff` on a clean clone of commit cda03ec passed with
+`--record` (SIGNOFF PASS, 28 passed) and every project check, and the
+sign-off command passed with `--release` at commit 7600544 (SIGNOFF PASS,
+29 passed, record 17 of 17, goals 4 of 4).
 
 ## Release 1.6
 
@@ -214,8 +233,8 @@ Closed:
 * Synthesis, floorplan, pin registers, power grid, scan stitching, clock
   trees with the gated macros, routing and GDS at full size, and the whole
   sign-off in `func` and `scan_shift` with the release bars
-  (`runs/split_pairs.rst`).
-* Releases 1.0 to 1.7, with their hand-off views.
+  (`runs/split_pair_partner.rst`).
+* Releases 1.0 to 1.8, with their hand-off views.
 
 Open (`signoff/pending` is empty):
 
@@ -227,27 +246,37 @@ Open (`signoff/pending` is empty):
   `FRAME_HEIGHT` at its own start of frame, and a pixel reset cuts the two
   cameras at lines up to the skew apart, whose cut frame keeps its run.
 * After a reset alone that splits a pair, the pins do not tell a late start
-  of frame of that ISP frame from an early one of the next. With frames
-  less than 16 lines longer than the skew, both fall inside the pairing
-  window, and the pairs can stay an ISP frame apart until a reset of both
-  domains. The bench runs frames of 24 lines at a skew of two lines, and
-  the pairing bench frames of 26 to 33 lines with resets, so no shorter
-  frame is run after a reset (`doc/units/front_end.rst`, Pairing bench).
-* The pairing bench stands a model in for the core side's wait and for the
-  balance unit, so its reset settings check the pairing unit and the input
-  sides against that model, not the whole block.
+  of frame of that ISP frame from an early one of the next. The interface
+  therefore requires the ISP to carry on across `rst_isp_n`, or to end the
+  ISP frame in progress on both feeds and offer the next one first on the
+  feed whose start of frame was accepted (Pairing). An ISP that starts
+  again with the other feed ahead leaves its frames paired off by one until
+  both domains are reset together, and the block cannot detect it.
+* The pairing bench stands models in for the crossings, the core side's
+  wait, the balance unit and the clock domains, so its reset settings check
+  the pairing unit and the input units against those models, not the whole
+  block. Both readies rising apart after a reset, which the wait for both
+  threshold pulls removes, was seen only there (`doc/verification.rst`,
+  Pairing unit bench).
 * Inside the run `reset_isp`, the scenarios of a split pair at a pixel
   reset (`pair_isp`, `pair_crossing`) come after the scenario of a reset
   inside an entry, which leaves the RTL of release 1.5 without frames, so
   on that RTL the run fails before it reaches them. Each was seen to fail
   on that RTL only when run on its own (`doc/verification.rst`). On the RTL
-  of release 1.6 the run fails in `pair_together` and holds there until its
-  watchdog, so `pair_lead` was seen to fail only alone.
+  of release 1.7 the runs `reset_core` and `reset_isp` fail in
+  `pair_core_cut` and `pair_isp_cut` and hold there until their watchdogs,
+  so `pair_core_short` and `pair_isp_short` were seen to fail in their runs
+  only in scratch cases without the `_cut` scenarios.
 * Mutants 11 and 29 survive and no test catches them. Mutant 11 only holds
   the enable of a clock gate at 1 and is listed as a change of power alone.
   Mutant 29, the reset of `u_index.u_scan.virtual_r` stuck at 0, is argued,
   not proved, to change nothing at the pins (`doc/verification.rst`,
   Mutants).
+* Hold at FF is +3.1 ps by sign-off on `pixr_tdata[21]` into its pin
+  register, an input port path with no extra margin for the top (+9.2 ps in
+  the flow's routed check, which extracts its own parasitics). Flat timing
+  at the top can read hold inside a block a few picoseconds worse
+  (`doc/integration.rst`, Known limits).
 * The hold cells at the pin registers of input ports, the overshoot of the
   hold repair and the skew between clock gate branches were not taken on
   (`doc/budgets.rst`, Area). The hold cells at the macros fell from 997 to
@@ -288,7 +317,7 @@ runs.
 | `make cases` | Rebuilds the bench cases from the model |
 | `make power-groups` | Shares out the power of a sign-off run by group and gives each macro's access duty (`doc/budgets.rst`, Power) |
 | `make bench-verilator` | Runs the twelve bench runs |
-| `make pairing` | Runs the pairing unit with both pixel input sides over random skews and pixel resets, and requires both core sides to take the same ISP frames (`doc/units/front_end.rst`, Pairing bench) |
+| `make pairing` | Runs the pairing unit with both pixel input units over random skews, frame heights, cut frames and resets alone, and requires both core sides to take the same ISP frames (`doc/verification.rst`, Pairing unit bench) |
 | `make probe-late` | Moves the probe's compare a cycle later in a copy of the RTL and passes only if the hit vector assertion stops the indexer unit bench |
 | `make synth floorplan place cts route finish` | The flow, stage by stage, into `build/flow/` |
 | `make picture route-picture unit-picture` | The placed and routed layout pictures, and the placement colored by unit |
