@@ -16,7 +16,8 @@ reset alone that falls between their starts of frame, for frames of any
 height and frames cut short, and is laid out again from its RTL. `runs/units.png` shows the placement with each register colored by
 its unit (key in `doc/floorplan.rst`).
 
-The layout keeps release 1.4's outline, pins and floorplan, with its 71
+The layout keeps release 1.4's outline, pins and floorplan, apart from
+wider soft blockages under the moments tables' inner corners, with its 71
 spare cell groups (2,304 cells, 272.5 um2, 174 of them scan flops), one in
 every tile of about 24 x 24 um that holds registers, so that a small late
 change can be made in metal alone (`doc/floorplan.rst`, Spare cells).
