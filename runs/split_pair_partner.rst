@@ -107,9 +107,10 @@ Flow 1 (commit 19befa3, the new RTL on the floorplan of release 1.7)
 stopped at the final global route with two tracks over the adjusted
 capacity, on M5 beside the left moments table's pin edge and on M6 over its
 inner corner, near (77.5, 110.9) um. Release 1.7's flow 1 had overflowed at
-the same corner. Every net on those edges was a read data net of the left
-table, leading to its read-modify-write logic, which the placer had put 8 to
-22 um west of the pin edge, below the table and just beyond the soft
+the same corner. The 14 of their 32 nets that were traced were all read
+data nets of the left table, leading to its read-modify-write logic and its
+sender registers. The placer had put that logic 8 to 22 um west of the pin
+edge, below the table and just beyond the soft
 blockage that reached 6 um under it. The wires turned the corner towards
 that logic.
 
