@@ -1017,9 +1017,12 @@ written without pair_core_cut and pair_isp_cut.
        649, beat 13 on the bus, 13 accepted, tvalid 1 tready 0``
 
 The parts of reset_core and reset_isp before the four scenarios pass on
-that RTL. On the present RTL the four scenarios pass
-alone and in their runs, and so do the two scratch runs without
-pair_core_cut and pair_isp_cut. In pair_core_cut and pair_core_short frame
+that RTL. On the RTL of commit 19befa3 the four scenarios pass alone and in
+their runs, and so do the two scratch runs without pair_core_cut and
+pair_isp_cut. On the RTL of commit bef54de, which adds the common rise of
+both readies after a reset, the twelve runs pass with the four scenarios in
+them (``make bench-verilator``, 21.8 s, and sign-off's bench check in the
+record run of release 1.8); the scenarios were not run alone on it. In pair_core_cut and pair_core_short frame
 0 gives no packet, in pair_isp_cut and pair_isp_short it gives a short
 packet without targets, and in all four frames 1 to 3 give their own
 packets. The RTL of commit 3c66206, which lacks the rule that starts of
